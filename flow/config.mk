@@ -1,0 +1,63 @@
+export DESIGN_NAME = cfu
+export DESIGN_NICKNAME = cfu
+export PLATFORM = asap7
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(DESIGN_CONFIG)))
+PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+ifeq ($(PROJECT_DIR),)
+  PROJECT_DIR := .
+endif
+
+# LIBRARIES
+# LVT gives the flops and clock buffers. The macro has a typical view only, which stands
+# in at both corners.
+export ASAP7_USE_VT = LVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# DFFHQx4 has no scan twin. The platform assigns this list after us, so it is overridden.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# SYNTHESIS
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SDC_FILE = $(PROJECT_DIR)/constraints/cfu_func.sdc
+export CFU_SDC = $(SDC_FILE)
+export SCAN_EN_FREE = 1
+
+# FLOORPLAN
+# The die is a 4:1 rectangle whose core holds the synthesized cells and the macros at 62%.
+SYNTH_NETLIST = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/1_2_yosys.v
+OUTLINE = $(eval OUTLINE := $(shell $(PYTHON_EXE) $(FLOW_DIR)/outline.py $(SYNTH_NETLIST) $(SC_LEF) $(ADDITIONAL_LEFS)))$(OUTLINE)
+export DIE_AREA = $(wordlist 1,4,$(OUTLINE))
+export CORE_AREA = $(wordlist 5,8,$(OUTLINE))
+
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
+export PIN_ORDER = $(FLOW_DIR)/pin_order.cfg
+export TAPCELL_TCL = $(FLOW_DIR)/taps.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placed.tcl
+
+# CLOCK TREE
+# Port budgets count from the mean clock arrival, so the constraints are read again once
+# the tree stands, and timing is repaired after that.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+# M8 and M9 belong to the grid of the chip.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
