@@ -1,0 +1,174 @@
+// Row tail: subtract from A(i,j), reciprocal square root of the pivot and scaling.
+module cfu_row_tail #(
+  parameter int LANES = 8
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        fac_start,
+  input  logic [31:0] entry,           // A(i,j) from the tree, 12 cycles ahead of the subtractor
+  input  logic [31:0] accumulated,
+  input  logic        pivot_start,     // s(j,j) leaves the subtractor
+  input  logic        parity_next,     // column parity of the row entering the scaler next cycle
+  output logic [31:0] result,
+  output logic        err_valid,
+  output logic [5:0]  err_column
+);
+
+  // ENTRY DELAY
+
+  logic [31:0] entry_late;
+  logic [31:0] entry_aligned;
+
+  cfu_delay #(
+    .WIDTH(32),
+    .DEPTH(12)
+  ) u_entry_delay (
+    .clk(clk),
+    .rst(1'b0),
+    .d  (entry),
+    .q  (entry_late)
+  );
+
+  // At four lanes the entry comes from the first half chunk when its column lies there,
+  // one read (four cycles) before the last. Only one of the two taps is nonzero.
+  if (LANES == 4) begin : g_half_entry
+    logic [31:0] entry_early;
+
+    cfu_delay #(
+      .WIDTH(32),
+      .DEPTH(4)
+    ) u_half_delay (
+      .clk(clk),
+      .rst(1'b0),
+      .d  (entry_late),
+      .q  (entry_early)
+    );
+
+    assign entry_aligned = entry_late | entry_early;
+  end else begin : g_entry
+    assign entry_aligned = entry_late;
+  end
+
+  // SUBTRACT
+
+  logic [31:0] reduced;
+
+  cfu_fp_add u_subtract (
+    .clk(clk),
+    .en (1'b1),
+    .a  (entry_aligned),
+    .b  ({~accumulated[31], accumulated[30:0]}),
+    .y  (reduced)
+  );
+
+  // RECIPROCAL SQUARE ROOT
+
+  logic        rsqrt_done;
+  logic        rsqrt_error;
+  logic [31:0] rsqrt_value;
+  logic [5:0]  pivot_column;           // column of the next result, in order
+  logic [31:0] scale [2];
+  logic        error_seen;
+
+  cfu_rsqrt u_rsqrt (
+    .clk  (clk),
+    .rst  (rst),
+    .start(pivot_start),
+    .x    (reduced),
+    .done (rsqrt_done),
+    .r    (rsqrt_value),
+    .error(rsqrt_error)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst || fac_start) begin
+      pivot_column <= 6'd0;
+      error_seen <= 1'b0;
+      err_valid <= 1'b0;
+    end else begin
+      err_valid <= 1'b0;
+      if (rsqrt_done) begin
+        pivot_column <= pivot_column + 6'd1;
+      end
+      if (rsqrt_done && rsqrt_error && !error_seen) begin
+        error_seen <= 1'b1;
+        err_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rsqrt_done && rsqrt_error && !error_seen) begin
+      err_column <= pivot_column;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rsqrt_done) begin
+      scale[pivot_column[0]] <= rsqrt_value;
+    end
+  end
+
+  // SCALE
+
+  // The first row of a column reaches the scaler in the cycle r(j) appears, so the factor
+  // comes straight from the unit then. The choice is registered a cycle ahead from the
+  // start of the pivot, 24 cycles before its result, in two copies for the two halves.
+  logic        done_next;
+  logic [1:0]  take_direct;
+  logic [1:0]  take_even;
+  logic [1:0]  take_odd;
+  logic [31:0] factor;
+
+  cfu_delay #(
+    .WIDTH(1),
+    .DEPTH(23),
+    .RESET(1'b1)
+  ) u_done_predict (
+    .clk(clk),
+    .rst(rst),
+    .d  (pivot_start),
+    .q  (done_next)
+  );
+
+  always_ff @(posedge clk) begin
+    take_direct <= {2{done_next && (pivot_column[0] == parity_next)}};
+    take_even <= {2{!(done_next && (pivot_column[0] == parity_next)) && !parity_next}};
+    take_odd <= {2{!(done_next && (pivot_column[0] == parity_next)) && parity_next}};
+  end
+
+  for (genvar h = 0; h < 2; h++) begin : g_factor
+    assign factor[16*h+15:16*h] = ({16{take_direct[h]}} & rsqrt_value[16*h+15:16*h]) |
+                                  ({16{take_even[h]}} & scale[0][16*h+15:16*h]) |
+                                  ({16{take_odd[h]}} & scale[1][16*h+15:16*h]);
+  end
+
+  cfu_fp_mul u_scale (
+    .clk(clk),
+    .en (1'b1),
+    .a  (reduced),
+    .b  (factor),
+    .y  (result)
+  );
+
+  // ASSERTIONS
+
+  logic [4:0] start_gap;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_gap <= 5'd31;
+    end else if (pivot_start) begin
+      start_gap <= 5'd0;
+    end else if (start_gap != 5'd31) begin
+      start_gap <= start_gap + 5'd1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst) pivot_start |-> start_gap >= 5'd24)
+    else $error("cfu_row_tail: pivot starts %0d cycles apart", start_gap + 1);
+
+  assert property (@(posedge clk) disable iff (rst) done_next |=> rsqrt_done)
+    else $error("cfu_row_tail: reciprocal square root result not in the predicted cycle");
+
+endmodule

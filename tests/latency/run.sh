@@ -1,0 +1,38 @@
+#!/bin/bash
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+# RTL_DIR points the harness at another copy of the engine, such as a deliberately broken one.
+rtl=${RTL_DIR:-$root/rtl}
+build=${BUILD_DIR:-$root/build/latency}
+lanes_list=${LANES_LIST:-"8 4"}
+
+sources=(
+  "$root/tests/latency/latency_tb.sv"
+  "$root/tests/latency/cfu_latency_check.sv"
+  "$root/tests/latency/cfu_latency_bind.sv"
+  "$root/tb/fakeram_256x64.sv"
+  "$root/tests/unit/store/ICGx2_ASAP7_75t_L.sv"
+  "$root/tests/unit/store/ICGx8DC_ASAP7_75t_L.sv"
+)
+for file in "$rtl"/cfu_engine.sv "$rtl"/cfu_sequencer.sv "$rtl"/cfu_lane.sv "$rtl"/cfu_tree_node.sv \
+            "$rtl"/cfu_accumulator.sv "$rtl"/cfu_row_tail.sv "$rtl"/cfu_writeback.sv \
+            "$rtl"/cfu_channel_regs.sv "$rtl"/cfu_delay.sv "$rtl"/cfu_fp_add.sv "$rtl"/cfu_fp_mul.sv \
+            "$rtl"/cfu_rsqrt.sv "$rtl"/cfu_rsqrt_seed.sv "$rtl"/cfu_clock_gate.sv; do
+  sources+=("$file")
+done
+
+status=0
+for lanes in $lanes_list; do
+  dir="$build/lanes$lanes"
+  mkdir -p "$dir"
+  verilator --binary --timing --assert -j 8 -Wno-fatal -Wno-lint -Wno-style \
+    --x-assign unique --x-initial unique -GLANES="$lanes" \
+    --top-module latency_tb -Mdir "$dir" -o latency_tb "${sources[@]}" > "$dir/build.log" 2>&1 \
+    || { tail -20 "$dir/build.log"; exit 1; }
+  if ! "$dir/latency_tb" +verilator+rand+reset+2 | tee "$dir/run.log"; then
+    status=1
+  fi
+  grep -q "latency_tb: LANES=$lanes PASS" "$dir/run.log" || status=1
+done
+exit $status
