@@ -1,0 +1,226 @@
+======================
+Design review findings
+======================
+
+The plan of Cartagena-CFU was reviewed before design work by reviewers who
+had no part in it and who worked concrete cases through it. R1 to R12 are the
+findings of that review. S1 to S5 are the cases of a second review of the plan,
+which read it against the requirements. Every finding below has been taken
+into the specification or the interface specification, and each names the
+test or run that covers it.
+
+A status of "not yet run" means that the test or run exists or is planned but
+has not been run on the current design. The model, the FP
+unit benches, the engine unit bench and the latency checker (engine alone, on
+the project's macro model) have been run. The full testbench, gate-level runs
+and layout runs have not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 26 26 20 16
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - high
+     - With a single pivot-row register, the next column's diagonal pass could
+       start only after L(j+1,j) was written, so the first row of column j+1
+       waited for the rest of column j. Column 1 came to about 65 cycles of
+       turnaround, column 16 to about 97 and the worst to about 157, against
+       55.
+     - Double-buffered pivot row loaded by the diagonal pass, first pair of a
+       column is the one holding row j+1, and the TURN rule with its LEFT
+       table. The turnaround is then 23 cycles plus the lag of the first pair
+       behind the diagonal pass, 47 to 53.
+     - Schedule model turnaround check on every column. Latency checker on the
+       RTL over full tiles.
+     - Model and latency checker on the engine passed at both lane counts
+       (worst 53). Full testbench not yet run.
+   * - R2
+     - high
+     - The odd row entered the lanes a cycle late, the whole-word write waited
+       for it, writes fell on the read parity and queued writes pushed rows
+       back in the first eight columns. With wire stages and a four-stage
+       accumulator the row latency reached 27 to 29, against 26.
+     - Macro read folded into the first multiply stage, three-stage
+       accumulator, no pure wire stage, reads on even and writes on odd
+       cycles so no write queue exists. Row latency 23.
+     - Schedule model row-latency check. Latency checker on every row of a
+       tile, columns 0 to 7 included.
+     - Model and latency checker passed (23 on every row).
+   * - R3
+     - high
+     - For even j, row j+1 was in neither the diagonal pass nor the row pass.
+       Column 0 never wrote L(1,0), and column 1's diagonal pass, which waits
+       for it, never started. The unit hung on the first tile.
+     - The row pass covers every pair from the diagonal pair down, both rows,
+       and writes L(j,j). For odd j the row above the diagonal in that pair is
+       written as +0.0.
+     - Schedule model write-once check. Write-once check in the latency
+       checker, and bit-exact results in the engine unit bench and in the
+       directed and random runs.
+     - Model, latency checker and engine unit bench (all 19 case files)
+       passed. Full testbench not yet run.
+   * - R4
+     - high
+     - A core reset in mid-traffic closed the lane gates, so the synchronous
+       reset never reached the valid bits behind them, and stale valids leaked
+       into the first tile after reset. In a four-state simulation the lane
+       registers stayed unknown.
+     - Every gate enable is ORed with its domain's reset, and the minimum
+       reset length counts the gate's latch and one gated edge.
+     - reset_core run (reset during load, factorization and unload, then a
+       bit-exact tile), four-state reset simulation, gate-level runs from
+       random start states.
+     - Not yet run.
+   * - R5
+     - medium
+     - Lanes with k >= j counted as idle and kept the previous tile's last
+       products behind their gate, so t(0) of the next tile was wrong. A pivot
+       register behind the gate lost captures after the lane drained.
+     - The mask is applied at the tree input from ungated flops, every issued
+       slot counts as lane work, and the pivot-row buffers sit outside the
+       lane gates.
+     - stream run (back-to-back tiles with different data), on RTL and on the
+       netlist.
+     - Not yet run.
+   * - R6
+     - high
+     - With one sticky record, a second failing tile was never recorded, a
+       clear after reading tile 3's error wiped tile 7's, and a STATUS read
+       just after the clear still showed the old error.
+     - FIRST and LATEST records with a count, a clear that names its tile,
+       and an acknowledge that waits for a snapshot taken after the clear.
+     - errors and error_clear runs, with failures at columns 40 and 3 in
+       consecutive tiles and clears at many clock phases.
+     - Not yet run.
+   * - R7
+     - high
+     - Halving x before the Newton step flushed pivots in [2^-126, 2^-125) to
+       zero, so a pivot of 1.5 x 2^-126 gave r 2.3 times too large with no
+       error. A +inf pivot gave r = +inf and moved the error to the next
+       column.
+     - Newton step as y(1.5 - 0.5((xy)y)), where the halving is an exponent
+       decrement of a value near 1. +inf and the lowest binade are specified
+       special cases.
+     - Directed pivots 0x00800000, 0x00C00000, 0x00FFFFFF and 0x7F800000
+       against a double-precision 1/sqrt in the model, and bit-exact in the
+       directed run and the reciprocal square root unit bench.
+     - Model passed (at most 0.56 ulp on these pivots). FP unit bench and
+       engine unit bench passed. Full testbench not yet run.
+   * - R8
+     - medium
+     - A four-lane tree that added half chunks straight into the accumulator
+       rounded differently from eight lanes (one ulp in L(20,16) in a worked
+       case). Five to seven lanes would need 20 to 28 macros.
+     - LANES is 4 or 8. At four lanes the two half sums are added before the
+       accumulator, and a bank is two macros.
+     - Testbench at LANES = 4 with the same cases, and the four-lane schedule
+       in the model.
+     - Model, latency checker (14,938 cycles) and engine unit bench at four
+       lanes passed. Full testbench at four lanes not yet run.
+   * - R9
+     - high
+     - A register-only macro read stage, a one-cycle seed stage and pure wire
+       stages would keep about 500 ps of slack beside FP add stages at 0 to
+       50 ps, against the allowed spread of 120 ps.
+     - Every stage carries logic. The read shares the first multiply stage,
+       the seed the first Newton multiply, and the tree wires the first stage
+       of their adder. Extra slack is recovered as power.
+     - FP units synthesized alone at SS with slack per stage, then the
+       per-stage slack script on the first placed design.
+     - FP units alone passed (every stage +43 ps or more, spread at most
+       65 ps). Placed design not yet run.
+   * - R10
+     - high
+     - A gated macro clock net has a single sink and gets no tree, so ICGx1
+       drove the 25 fF macro clock pin directly, about 209 ps of slew at TT
+       against 60 ps, and 325 ps at SS.
+     - The wrapper instantiates ICGx8DC_ASAP7_75t_L for macro clocks, 27 ps at
+       TT and 41 ps at SS from the library tables.
+     - Clock-pin slew at every macro after the clock tree at TT and SS, and
+       the sign-off clock and electrical checks.
+     - Library tables checked. Layout not yet run.
+   * - R11
+     - medium
+     - Sixteen macros and eight 10 um channels need 348 um, but the 62%
+       outline of a smaller design (four lanes, or a lower cell area) is
+       about 341 um wide.
+     - The outline follows from the synthesized area and is checked against
+       the macro row. If narrower, buffer 1 moves to the south edge and the
+       utilization stays at 62%.
+     - Floorplan rule script on the synthesized area.
+     - Not yet run.
+   * - R12
+     - medium
+     - The kit's fakeram_256x64 model ORs a write into the old word, so a
+       simulation with it read back wrong data after the first reload.
+     - Our benches use the project's macro model, which stores the written
+       word.
+     - Macro model unit bench (a write over a nonzero word), and the reload
+       path in the back-to-back tile runs.
+     - Not yet run.
+   * - S1
+     - high
+     - Tile 5 fails at column 3 and tile 6 at column 9 before the host clears.
+       With only the first failure stored, a clear naming tile 5 either
+       leaves ``error`` high with no way to learn or clear tile 6, or clears
+       tile 6 unseen.
+     - A LATEST record beside FIRST. A clear naming FIRST moves LATEST into
+       FIRST and keeps the flag, and only a clear naming LATEST clears it.
+     - error_clear run (two failures before one clear, then each cleared in
+       turn).
+     - Not yet run.
+   * - S2
+     - high
+     - After ``cfg_rst_n`` alone the shadows restart at 0, and a STATUS read in
+       the next cycle returned error = 0 while the core still held the error.
+       After ``rst_n`` alone the old shadow still showed error = 1 once the
+       core left reset.
+     - After either reset a core-status read waits for the first snapshot
+       taken after it. While the core is in reset such reads answer at once
+       with the reset values.
+     - reset_cfg, reset_core and reset_both runs, with reads in the first
+       cycle after each reset and sweeps across a snapshot and a clear
+       transfer.
+     - Not yet run.
+   * - S3
+     - high
+     - Counting the turnaround from the start of the row pass left out the
+       row's own chunk reads. Column 40 has six chunks per row, so row 41's
+       write came about 65 cycles after the diagonal pass, against 55.
+     - The turnaround is counted from the diagonal pass's last read, and the
+       diagonal pass and the first pair have the same read count, so the
+       chunk count cancels. The TURN rule's LEFT table, one value per chunk
+       count, keeps the first pair within 30 cycles of the diagonal pass.
+       Column 40 comes to 53.
+     - Schedule model turnaround check, and the latency checker on the RTL.
+     - Model and latency checker passed.
+   * - S4
+     - high
+     - ENABLE had a reset value but no function. Cleared after beat 200 of a
+       tile, it could stop the remaining beats or freeze the factorization,
+       and a host polling for busy to fall waited forever.
+     - ENABLE = 0 holds back only the first beat of a new tile. A started
+       tile loads, factors and unloads.
+     - enable run (cleared after beat 200, and while results leave under
+       back-pressure).
+     - Not yet run.
+   * - S5
+     - medium
+     - (1 + 2^-12) 2^-63 times (1 - 2^-12) 2^-63 is (1 - 2^-24) 2^-126. Rounding
+       into the FP32 format and then flushing gives 2^-126, while normalizing
+       to 24 bits first gives zero. Both readings followed the plan, and the
+       RTL and model could differ by a whole value.
+     - Results are rounded to 24 bits with an unbounded exponent and then
+       flushed below 2^-126, so the product is +0. The model and the FP units
+       follow this rule.
+     - The directed_product case file, the flushed-product tile in the
+       directed run, and the multiplier unit bench, whose vectors start with
+       this product.
+     - Model, multiplier unit bench and engine unit bench passed. Full
+       testbench not yet run.

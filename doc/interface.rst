@@ -1,0 +1,630 @@
+=====================================
+Cartagena-CFU interface specification
+=====================================
+
+Cartagena-CFU takes 64x64 FP32 tiles on one 256-bit stream and returns their
+lower Cholesky factors on another, in the order the tiles came. Both streams
+and the ``done`` and ``error`` levels are synchronous to ``clk``. A register
+port on ``cfg_clk``, asynchronous to ``clk``, identifies the unit, holds its
+enable, and reports status, tile counts and pivot errors. This document gives
+what is seen at the ports and registers. The arithmetic and the internal
+timing are in the Cartagena-CFU specification.
+
+
+Ports
+=====
+
+Ports are listed in the order of the module header. Budgets are the external
+delays in the ``func`` mode, counted from the mean clock arrival at the
+registers, for the maximum. The minimum is 0 ns for every port. Inputs are
+driven by BUFx2_ASAP7_75t_L and outputs load 5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 6 7 10 12 10 41
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Budget
+     - Edge
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     -
+     - west
+     - core clock, 833 ps
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - asynchronous
+     - west
+     - core reset, active low
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     -
+     - west
+     - configuration clock, 4.0 ns
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     -
+     - asynchronous
+     - west
+     - configuration reset, active low
+   * - ``tin_valid``
+     - in
+     - 1
+     - ``clk``
+     - 330 ps
+     - north
+     - a beat is offered
+   * - ``tin_data``
+     - in
+     - 256
+     - ``clk``
+     - 330 ps
+     - north
+     - input beat
+   * - ``tin_ready``
+     - out
+     - 1
+     - ``clk``
+     - 330 ps
+     - north
+     - the unit takes the beat
+   * - ``tout_valid``
+     - out
+     - 1
+     - ``clk``
+     - 375 ps
+     - south
+     - a result beat is offered
+   * - ``tout_data``
+     - out
+     - 256
+     - ``clk``
+     - 375 ps
+     - south
+     - result beat
+   * - ``tout_ready``
+     - in
+     - 1
+     - ``clk``
+     - 375 ps
+     - south
+     - the receiver takes the beat
+   * - ``done``
+     - out
+     - 1
+     - ``clk``
+     - 420 ps
+     - west
+     - level, see Status levels
+   * - ``error``
+     - out
+     - 1
+     - ``clk``
+     - 420 ps
+     - west
+     - sticky level, see Error records
+   * - ``reg_req``
+     - in
+     - 1
+     - ``cfg_clk``
+     - 2.2 ns
+     - west
+     - request
+   * - ``reg_we``
+     - in
+     - 1
+     - ``cfg_clk``
+     - 2.2 ns
+     - west
+     - 1 for a write
+   * - ``reg_addr``
+     - in
+     - 12
+     - ``cfg_clk``
+     - 2.2 ns
+     - west
+     - byte address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``cfg_clk``
+     - 2.2 ns
+     - west
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``cfg_clk``
+     - 2.2 ns
+     - west
+     - acknowledge, one cycle
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``cfg_clk``
+     - 2.2 ns
+     - west
+     - read data, valid with ``reg_ack``
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - 420 ps, 3.0 ns in ``shift``
+     - west
+     - scan shift enable, 0 in ``func``
+   * - ``scan_in``
+     - in
+     - 16
+     - see below
+     - 420 ps, 3.0 ns in ``shift``
+     - west
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - see below
+     - 420 ps, 3.0 ns in ``shift``
+     - west
+     - scan chain outputs
+
+In the ``shift`` mode both clock ports run at 10 ns and ``scan_en`` is 1.
+Chains 0 to 14 (``scan_in[14:0]``, ``scan_out[14:0]``) are timed on ``clk`` and
+chain 15 on ``cfg_clk``. The scan chains exist only in the netlist. In the RTL
+``scan_out`` is 0 and ``scan_in`` is unused.
+
+
+Tile streams
+============
+
+Beat format
+-----------
+
+A tile is 512 beats in row-major order, with no framing signal. Beat k
+(k = 0 to 511) carries row k/8 and columns 8(k mod 8) to 8(k mod 8)+7, and
+bits 32v+31:32v hold column 8(k mod 8)+v as an FP32 value. Tiles follow one
+another with no gap needed.
+
+Only entries with row >= column are used. The upper triangle of an input tile
+is ignored and may hold any value. The result tile has the same format. Entry
+(i, j) with i >= j holds L(i, j), and entries with i < j are +0.0
+(0x00000000).
+
+Handshake
+---------
+
+A beat moves on a rising edge of ``clk`` at which both valid and ready are 1.
+
+- ``tin_valid`` and ``tin_data`` follow the usual valid/ready rules. The unit
+  reads ``tin_data`` only at a transfer, so the sender may change it while
+  ``tin_valid`` is 0.
+- Inside a tile, from the transfer of its first beat to the transfer of its
+  last, ``tin_ready`` is 1 in every cycle. The unit never holds back beats 1 to
+  511 of a tile.
+- At a tile boundary, ``tin_ready`` is 1 only while ENABLE is 1 and the buffer
+  that the next tile will use is empty. It may be 0 for any number of cycles.
+- ``tout_valid`` and ``tout_data`` stay stable while ``tout_valid`` is 1 and
+  ``tout_ready`` is 0. ``tout_valid`` does not fall without a transfer.
+- With ``tout_ready`` held at 1, a tile's 512 result beats leave at one beat a
+  cycle.
+- The first result beat of a tile follows its last input beat by the
+  factorization time, about 7,500 cycles at ``LANES`` = 8 (see the
+  specification, section Tile time), plus the wait for the other buffer where
+  one tile queues behind another.
+
+Tiles leave in the order they came. While one tile is factored, the previous
+one unloads and the next one loads, so with both streams free a tile leaves
+every tile time plus a few cycles.
+
+
+Registers
+=========
+
+``reg_addr`` is a byte address, and the registers are 32 bits wide at word
+addresses. An address with ``reg_addr[1:0]`` not 0, or one not in the table,
+reads 0 and ignores writes. Every request is acknowledged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 14 60
+
+   * - Address
+     - Name
+     - Access
+     - Function
+   * - 0x000
+     - ID
+     - RO
+     - identity and size
+   * - 0x004
+     - CONTROL
+     - RW
+     - enable
+   * - 0x008
+     - STATUS
+     - RO, write clears
+     - status levels, error clear on write
+   * - 0x00C
+     - ERROR_INFO
+     - RO
+     - oldest failure not cleared, and the failure count
+   * - 0x010
+     - ERROR_LAST
+     - RO
+     - newest failure
+   * - 0x014
+     - TILE_COUNT
+     - RO
+     - tiles completed
+   * - 0x018
+     - TILE_CYCLES
+     - RO
+     - factorization time of the last tile
+
+.. list-table:: Fields
+   :header-rows: 1
+   :widths: 16 10 18 12 44
+
+   * - Register
+     - Bits
+     - Field
+     - Reset
+     - Meaning
+   * - ID
+     - 31:8
+     - identity
+     - 0x434655
+     - "CFU" in ASCII
+   * - ID
+     - 7:0
+     - lanes
+     - ``LANES``
+     - 8 or 4, so ID reads 0x43465508 at eight lanes
+   * - CONTROL
+     - 0
+     - ENABLE
+     - 1
+     - 0 holds back the first beat of the next tile
+   * - CONTROL
+     - 31:1
+     -
+     - 0
+     - read 0, writes ignored
+   * - STATUS
+     - 0
+     - busy
+     - 0
+     - a tile is in the unit
+   * - STATUS
+     - 1
+     - done
+     - 0
+     - same as the ``done`` port
+   * - STATUS
+     - 2
+     - error
+     - 0
+     - same as the ``error`` port
+   * - STATUS
+     - 3
+     - core_in_reset
+     - 0
+     - the core domain is in reset
+   * - STATUS
+     - 31:4
+     -
+     - 0
+     - read 0
+   * - STATUS write
+     - 15:0
+     - tile
+     -
+     - tile number that the error clear names
+   * - STATUS write
+     - 31:16
+     -
+     -
+     - ignored
+   * - ERROR_INFO
+     - 5:0
+     - column
+     - 0
+     - first failing column of the FIRST record
+   * - ERROR_INFO
+     - 7:6
+     -
+     - 0
+     - read 0
+   * - ERROR_INFO
+     - 23:8
+     - tile
+     - 0
+     - tile number of the FIRST record
+   * - ERROR_INFO
+     - 31:24
+     - count
+     - 0
+     - failing tiles since the error flag was last 0, saturating at 255
+   * - ERROR_LAST
+     - 5:0
+     - column
+     - 0
+     - first failing column of the LATEST record
+   * - ERROR_LAST
+     - 7:6
+     -
+     - 0
+     - read 0
+   * - ERROR_LAST
+     - 23:8
+     - tile
+     - 0
+     - tile number of the LATEST record
+   * - ERROR_LAST
+     - 31:24
+     -
+     - 0
+     - read 0
+   * - TILE_COUNT
+     - 31:0
+     - count
+     - 0
+     - tiles whose last result beat was sent since ``rst_n``, wrapping
+   * - TILE_CYCLES
+     - 31:0
+     - cycles
+     - 0
+     - ``clk`` cycle of the last write less the cycle of the first read, for
+       the last completed factorization
+
+The reset value of CONTROL is set by ``cfg_rst_n``. The fields of STATUS,
+ERROR_INFO, ERROR_LAST, TILE_COUNT and TILE_CYCLES belong to the core and take
+their reset values at ``rst_n``.
+
+TILE_CYCLES is updated when a factorization ends, before its tile unloads.
+At ``LANES`` = 8 it reads 7,521 if the engine follows the schedule model, which
+puts the first read at cycle 0 and the last write at cycle 7,521.
+
+Tile numbers
+------------
+
+A tile's number is the count of tiles whose first beat was accepted before it
+since ``rst_n``, 16 bits and wrapping. The first tile after ``rst_n`` is
+tile 0. The number travels with the tile and names it in the error records
+and in a clear.
+
+Register handshake
+------------------
+
+Cycles here are ``cfg_clk`` cycles, and cycle c is the first cycle in which
+the unit sees ``reg_req`` at 1 with no acknowledge pending.
+
+- The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``,
+  and holds all four until the cycle in which ``reg_ack`` is 1, that cycle
+  included.
+- ``reg_ack`` is 1 for exactly one cycle, and never in two consecutive cycles.
+  ``reg_rdata`` carries the read value in that cycle. It is 0 in every other
+  cycle and on the acknowledge of a write.
+- ``reg_req`` at 1 in the cycle after ``reg_ack`` starts a new request. The
+  fastest sequence is therefore one access every two cycles.
+- The acknowledge comes in cycle c+1 (latency 1) for these accesses:
+
+  - a read or write of ID or CONTROL,
+  - an access to an unmapped or misaligned address, or a write to a read-only
+    register,
+  - a read of a core-status register (STATUS, ERROR_INFO, ERROR_LAST,
+    TILE_COUNT, TILE_CYCLES) while the shadow copy is current, or while the
+    core is in reset,
+  - a STATUS write while the core is in reset.
+
+- A read of a core-status register waits after either reset until the first
+  status snapshot taken after that reset has arrived (see Status shadows).
+- A STATUS write (an error clear) waits until a status snapshot taken after the
+  core applied the clear has arrived. A further STATUS write also waits until
+  the core has seen the previous clear end.
+
+The waits are bounded. From the derivation in Status shadows a clear is
+acknowledged within about 16 cycles and a read after a reset within about
+8 cycles of both domains being out of reset. The store unit bench measured
+7 to 10 cycles for a clear and 5 for a read after a reset. The host must wait
+for ``reg_ack`` rather than count cycles.
+
+Status shadows
+--------------
+
+The core-status registers are copies in the configuration domain. The core
+samples all of their fields at one ``clk`` edge, holds them and toggles a
+request. The configuration side captures them once the synchronized request
+arrives, and toggles an acknowledge back, after which the core takes the next
+snapshot. Every read therefore returns one consistent state of the core.
+
+A capture follows its sample by at most five ``cfg_clk`` cycles (three
+synchronizer stages, one cycle of sampling uncertainty and the capture edge),
+and the next sample follows a capture by at most five ``clk`` cycles. A value
+read from a shadow is therefore a state that the core held at most about
+50 ns before the acknowledge (two captures and one return). This bound is
+derived, not measured.
+
+
+Status levels
+=============
+
+- busy is 1 from the cycle after the transfer of a tile's first beat to the
+  cycle after the transfer of its last result beat, while any tile is in the
+  unit. Up to three tiles can be in the unit (one loading, one factoring and
+  the last beats of one leaving).
+- ``done`` is 1 when at least one tile has completed since ``rst_n`` and no
+  tile is in the unit. It rises in the cycle after the transfer of a tile's
+  last result beat if no other tile's first beat has been accepted, and falls
+  in the cycle after the transfer of the next first beat.
+- ``error`` is the error flag of the records below. It rises while the failing
+  tile is still being factored, about 45 cycles after the last read of the
+  failing column's diagonal pass, and before any of that tile's results leave.
+- ``done`` and ``error`` are 0 while the core is in reset. ``cfg_rst_n`` does not
+  change them.
+
+
+Error records
+=============
+
+A pivot s(j,j) that is NaN or not positive after the flush is a failure of
+column j (see the specification, section Reciprocal square root). A tile
+reports only its first failing column, and completes normally.
+
+The core keeps an error flag (the ``error`` port and STATUS.error), a FIRST
+record and a LATEST record (each a tile number and a column) and a COUNT.
+
+- A failure when the flag is 0 sets the flag, sets FIRST and LATEST to
+  (tile, column) and sets COUNT to 1.
+- A failure when the flag is 1 sets LATEST to (tile, column) and adds 1 to
+  COUNT, saturating at 255. FIRST stays.
+- ERROR_INFO shows FIRST and COUNT, and ERROR_LAST shows LATEST.
+
+Clear
+-----
+
+A STATUS write names a tile t in ``reg_wdata[15:0]``. It is applied in the core
+as follows.
+
+- If the flag is 1 and t is LATEST's tile, the flag, both records and COUNT
+  return to 0.
+- Else, if the flag is 1 and t is FIRST's tile, FIRST takes LATEST's value and
+  the flag stays 1. COUNT stays.
+- Otherwise the clear has no effect.
+
+So a host that reads ERROR_INFO, handles that failure and clears it sees the
+next failure in ERROR_INFO, and the flag falls only when the newest failure is
+named. Failures between FIRST and LATEST are counted but not recorded. For
+example, with tile 5 failing at column 3 and then tile 6 at column 9, ERROR_INFO
+shows tile 5, column 3, count 2 and ERROR_LAST shows tile 6, column 9. A clear
+naming tile 5 moves tile 6, column 9 into ERROR_INFO and leaves ``error`` at 1.
+A clear naming tile 6 then clears everything. A clear naming tile 6 first clears
+everything at once.
+
+The flag and the records are cleared only by a clear as above or by
+``rst_n``, never by ``cfg_rst_n``.
+
+
+ENABLE
+======
+
+ENABLE = 0 holds back only the first beat of a new tile. A tile whose first
+beat has been accepted loads, factors and unloads normally, and busy then falls.
+ENABLE has no effect on tile out. After ENABLE returns to 1, the held tile
+starts at the next boundary.
+
+The core sees ENABLE through a synchronizer. A change takes effect at a tile
+boundary within five ``clk`` edges of the ``cfg_clk`` edge that raises the
+write's ``reg_ack`` (four through the synchronizer and one for ``tin_ready``).
+A first beat offered inside that window may or may not be accepted.
+
+
+Resets
+======
+
+Each reset is active low and asynchronous at its pin, takes effect in its own
+domain at once, and is released three edges of the domain's clock after the
+pin rises. Each reset must be held low for at least the minimum length given
+in the specification (section Minimum reset length). The resets may be
+applied alone, together or overlapping, in any order.
+
+Core reset (``rst_n``)
+----------------------
+
+- ``tin_ready``, ``tout_valid``, ``done`` and ``error`` are 0 from the moment
+  ``rst_n`` falls, without waiting for an edge.
+- Every tile in the unit is dropped, partly loaded, factored or unloaded. Beats
+  of a partly sent or partly received tile are lost, and the next beat
+  accepted after the reset is beat 0 of tile 0.
+- Tile numbers, the error flag, both records, COUNT, TILE_COUNT and
+  TILE_CYCLES return to 0, and busy and done to 0.
+- ``tin_ready`` stays 0 until the fourth rising edge of ``clk`` after ``rst_n``
+  rises (the fifth if ``rst_n`` rises close to an edge), and then follows ENABLE.
+- The configuration domain sees STATUS.core_in_reset = 1 within four
+  ``cfg_clk`` edges of ``rst_n`` falling, and 0 within four ``cfg_clk`` edges
+  of the core's release.
+- While the configuration domain sees the core in reset, reads of core-status
+  registers are acknowledged at once and return the reset values (STATUS reads
+  0x00000008, the others 0), and a STATUS write is acknowledged at once and has
+  no effect. ID and CONTROL behave normally, and a CONTROL write takes effect
+  for the core after the reset.
+- A clear that was waiting for its acknowledge when the core reset began is
+  acknowledged at once.
+
+Configuration reset (``cfg_rst_n``)
+-----------------------------------
+
+- ``reg_ack`` and ``reg_rdata`` are 0 from the moment ``cfg_rst_n`` falls. A
+  request in progress is not acknowledged.
+- CONTROL returns to ENABLE = 1, so a cfg reset re-enables tile starts. The
+  shadow copies return to 0 and are refilled by the next snapshot.
+- The core carries on. Tiles in flight, the streams, ``done``, ``error``, the
+  records and the counters are not affected.
+- A clear whose acknowledge had not been returned when ``cfg_rst_n`` fell may
+  or may not have been applied in the core. STATUS and the ``error`` port
+  agree once the next snapshot has arrived.
+- A request still held after the reset ends is taken as a new request from
+  the first cycle after the release.
+
+Order of simultaneous events
+============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Events
+     - Outcome
+   * - A clear and a new failure at the same ``clk`` edge
+     - The clear is applied first, then the failure is recorded. If the clear
+       named LATEST, the flag falls and the new failure sets it again with
+       FIRST = LATEST = the new failure and COUNT = 1.
+   * - A clear naming a tile that is still being factored and has not failed
+       yet
+     - No effect on that tile. If it fails later, its failure is recorded
+       normally.
+   * - Two clears naming different tiles
+     - They cannot overlap, because the port serves one request at a time and
+       the second waits until the core has seen the first end. Each is applied
+       by the rule above in the order written.
+   * - A STATUS read right after a clear's ``reg_ack``
+     - Returns the state after the clear.
+   * - A STATUS read in the first cycle after ``cfg_rst_n``'s release
+     - Waits for the first snapshot after the reset, then returns the core's
+       current state, so an error set before the reset reads 1.
+   * - A STATUS read right after ``rst_n``'s release
+     - While core_in_reset is still seen, 0x00000008 at once. After that it
+       waits for the first snapshot after the reset and returns the new state
+       (0, or busy if a tile has started).
+   * - A register access during ``cfg_rst_n``
+     - Not acknowledged during the reset. Served as a new request after it.
+   * - A register access during ``rst_n``
+     - As listed under Core reset. A read whose request begins in the first
+       four ``cfg_clk`` cycles after ``rst_n`` falls may return either the last
+       state before the reset or the reset values.
+   * - ENABLE cleared in the middle of a tile
+     - The tile completes and leaves, busy falls, and the next tile's first beat
+       waits while ENABLE is 0.
+   * - ENABLE changed near a tile boundary
+     - The order is free within the window given under ENABLE.
+   * - ``tout_ready`` held at 0
+     - Results wait with ``tout_valid`` and ``tout_data`` stable. The tile behind
+       finishes its factorization and waits, the next tile cannot start because
+       its buffer is still unloading, and ``tin_ready`` is 0 at that boundary.
+       Nothing is lost, busy stays 1 and ``done`` stays 0.
+   * - A tile-in beat in the first cycle after a core reset
+     - Not accepted, because ``tin_ready`` is 0. The sender keeps offering it and
+       it becomes beat 0 of tile 0 when ``tin_ready`` rises.
+   * - A tile-in beat during ``cfg_rst_n`` alone
+     - Accepted as usual. ENABLE becomes 1 at the first ``cfg_clk`` edge of the
+       reset and reaches the core four ``clk`` edges later.

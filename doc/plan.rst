@@ -1,0 +1,1149 @@
+===========================
+Cartagena-CFU specification
+===========================
+
+Cartagena-CFU factors one 64x64 symmetric positive-definite FP32 tile at a
+time into its lower Cholesky factor L, left-looking by column. A tile arrives
+on a 256-bit stream, is held in one of two ping-pong buffers of eight SRAM
+banks, is factored in place by eight dot-product lanes with an adder tree,
+accumulator, reciprocal square root and scaling multiplier, and leaves on a
+second stream while the next tile loads. A small register file on its own
+clock reports status and pivot errors. The block is hardened flat as ``cfu``
+in ASAP7 with 16 fakeram_256x64 macros, and the chip carries 16 copies in the
+strip between the tile-buffer channel (north) and the matrix-multiply cluster
+(south).
+
+What is seen at the ports and registers is specified in the Cartagena-CFU
+interface specification.
+
+
+Targets
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Target
+     - Where derived
+   * - Core clock ``clk``
+     - 833 ps (1.2 GHz) at SS, 0.63 V, 100 C
+     - Clock plan
+   * - Configuration clock ``cfg_clk``
+     - 4.0 ns, asynchronous to ``clk``
+     - Clock domains and crossings
+   * - Setup uncertainty
+     - 25 ps (``clk``), 120 ps (``cfg_clk``)
+     -
+   * - Hold uncertainty
+     - 10 ps
+     -
+   * - Scan shift
+     - 100 MHz on both clock ports, 16 chains
+     - Scan
+   * - Throughput at ``LANES`` = 8
+     - at most 10,000 core cycles per tile, loads and unloads hidden
+     - Tile time
+   * - Row latency
+     - at most 26 cycles
+     - Derived bounds
+   * - Column turnaround
+     - at most 55 cycles
+     - Derived bounds
+   * - Outline
+     - 4:1, long edges north and south, 62% starting utilization
+     - Floorplan
+   * - Signal layers
+     - M1 to M7 (M8 and M9 belong to the top)
+     - Floorplan
+   * - Static IR drop
+     - 3% per rail, 2 mW per macro
+     - Power grid
+   * - SLVT share
+     - at most 25% of cells
+     - Implementation
+   * - Flop fanout
+     - at most 24 loads, scan excluded
+     - Implementation
+   * - Per-stage setup slack
+     - every stage non-negative and within 120 ps of the worst
+     - Factorization pipeline
+
+The port timing budgets are listed with the ports in the interface
+specification.
+
+
+Arithmetic
+==========
+
+Results are bit-exact to the reference model (``model/cfu_model.py``, with the
+operations in ``model/fp32.py``). Both are written in integer arithmetic so that
+they do not depend on the host's floating point.
+
+FP32 operations
+---------------
+
+Every add, subtract and multiply follows these rules.
+
+- A subnormal input (exponent field 0, fraction nonzero) is taken as a zero of
+  the same sign.
+- The exact result is normalized and rounded to a 24-bit significand with
+  round to nearest even, with an unbounded exponent. If the rounded exponent
+  is below -126 the result is a zero of the same sign. If it is above 127 the
+  result is an infinity of the same sign.
+- x + (-x) is +0 for finite x. (+0) + (+0) is +0, (-0) + (-0) is -0 and
+  (+0) + (-0) is +0. a - b is a + (-b). The sign of a product is the XOR of
+  the operand signs, for zeros too.
+- An infinity plus a finite value, or plus an infinity of the same sign, is
+  that infinity. inf - inf is NaN. An infinity times a nonzero value is an
+  infinity, and times a zero is NaN.
+- Every NaN result is the canonical quiet NaN 0x7FC00000, including a result
+  of a NaN input of any payload or sign.
+
+Note that the flush is applied after rounding. The product of
+(1 + 2^-12) x 2^-63 and (1 - 2^-12) x 2^-63 (0x20000800 times 0x1FFFF000) is
+exactly (1 - 2^-24) x 2^-126. It rounds to 24 bits with exponent -127 and is
+therefore flushed to +0. A model that rounded into the FP32 format first would
+meet a tie and return 2^-126 instead. The case is a directed test.
+
+Factorization
+-------------
+
+For column j = 0 to 63 and every row i >= j:
+
+- p(i,j,k) = L(i,k) x L(j,k) for k < j, and +0.0 for k >= j (the mask).
+- Chunk c covers k = 8c to 8c+7, for c = 0 to j/8 (integer division). Lane v
+  holds k = 8c+v, and the chunk sum is the fixed tree
+  t(c) = ((p0+p1)+(p2+p3)) + ((p4+p5)+(p6+p7)).
+- acc starts at +0.0 and acc = acc + t(c) for c = 0 to j/8 in order.
+- s(i,j) = A(i,j) - acc, where A(i,j) is the input value.
+- r(j) = rsqrt(s(j,j)) as defined below.
+- L(i,j) = s(i,j) x r(j).
+
+L(i,k) for k < j are the rounded FP32 results of earlier columns. The chunk loop
+runs c = 0 to j/8 at both lane counts. Only entries with i >= j are read from
+the input, so the upper triangle of A is ignored.
+
+Reciprocal square root
+----------------------
+
+Special cases come first.
+
+- If x is NaN or x <= 0 (any zero after the flush, a negative value or -inf),
+  r is 0x7FC00000 and the pivot error is raised for the column.
+- If x is +inf, r is +0.0 and no error is raised.
+
+Otherwise x is a positive normal number with unbiased exponent e and fraction
+field m. We take p = e mod 2 (mathematical modulus, so e = -1 gives p = 1),
+k = (e - p)/2 and q = m[22:17].
+
+The seed table T[p][q] holds 10-bit integers. T is the integer nearest to
+1024/sqrt(X), where X is the midpoint of the interval that (p, q) selects,
+X = (129 + 2q)/128 for p = 0 and X = (129 + 2q)/64 for p = 1. It is computed
+exactly as the largest integer T with (2T - 1)^2 (129 + 2q) <= 2^29 for p = 0
+and <= 2^28 for p = 1. Ties cannot occur. The values run from 513 to 1020, and
+the corners are T[0][0] = 1020, T[0][63] = 725, T[1][0] = 721 and
+T[1][63] = 513. ``model/gen_seed_table.py`` writes the table into the RTL.
+
+The seed y0 = T x 2^(-k-10) is an exact FP32 value with sign 0, exponent field
+126 - k and fraction (T - 512) << 14. Two Newton steps follow, each operation
+rounded by the rules above:
+
+::
+
+   a = x * y
+   b = a * y
+   h = b * 0.5
+   c = 1.5 - h
+   y = y * c
+
+h is an FP32 multiply by 0.5. For a normal b with exponent field 2 or more it
+is an exponent decrement, for exponent field 1 or 0 it is a signed zero, and an
+infinity or NaN passes unchanged. Because a is near sqrt(x) and b is near 1, no
+intermediate value leaves the normal range for any normal x, the lowest binade
+(0x00800000 to 0x00FFFFFF) and the largest value 0x7F7FFFFF included. Halving
+x first would flush to zero below 2^-125 and is not used. r is y after the
+second step.
+
+A pivot s(j,j) that raises the error gives r(j) = 0x7FC00000, and the tile
+completes normally. Later columns follow from the NaN arithmetic. Only the
+first failing column of a tile is reported.
+
+The accuracy of r is a property of this definition, not a requirement.
+Because every operation scales by powers of two for normal x, the error
+depends only on p and m. The model's sweep over every fraction at both
+parities (``cfu_model.py rsqrt-sweep``) gives at most 2.16 ulp against a
+double-precision 1/sqrt(x), at x = 0x3F83C06F.
+
+.. list-table:: Directed pivots (bit-exact in the testbench)
+   :header-rows: 1
+   :widths: 20 20 15 45
+
+   * - s(j,j)
+     - r(j)
+     - error
+     - Reason
+   * - 0x00800000
+     - 0x5F000000
+     - 0
+     - smallest normal
+   * - 0x00C00000
+     - 0x5ED105EC
+     - 0
+     - lowest binade, odd parity
+   * - 0x00FFFFFF
+     - 0x5EB504F3
+     - 0
+     - top of the lowest binade
+   * - 0x7F7FFFFF
+     - 0x1F800000
+     - 0
+     - largest normal
+   * - 0x3F800000
+     - 0x3F800000
+     - 0
+     - one
+   * - 0x7F800000
+     - 0x00000000
+     - 0
+     - +inf
+   * - 0x00000000, 0x80000000, 0x00000001
+     - 0x7FC00000
+     - 1
+     - zero, -0, subnormal flushed to zero
+   * - 0xBF800000, 0xFF800000, 0x7FC00000
+     - 0x7FC00000
+     - 1
+     - negative, -inf, NaN
+
+
+Tile store
+==========
+
+Each of the two buffers (0 and 1) holds one tile in eight banks, and bank b of
+a buffer is one fakeram_256x64 macro, 16 macros in all. Bank b holds the
+columns j with j mod 8 = b. A 64-bit word holds one column of a row pair, so
+word 32(j/8) + i/2 of bank j mod 8 holds A(2p,j) in bits 31:0 and A(2p+1,j)
+in bits 63:32, with p = i/2.
+
+The macros are single-port, with one read or one write per clock and no write
+mask. The layout makes every write a whole word, because both rows of a pair
+finish a column together and the tile-in unit writes a pair as it completes.
+
+- Load. The tile-in unit keeps the even row of a pair, 32 bits for each of the
+  eight banks and eight column groups. When the odd row's beat for column
+  group g arrives, all eight banks of the loading buffer are written at
+  address 32g + p with the odd value above the even one. A tile is 256 such
+  writes, and the unit takes one beat per cycle.
+- Unload. The result beat for row i and group g reads address 32g + i/2 from
+  all eight banks and keeps half i mod 2. Entries with column above row are
+  replaced by +0.0. Each word is therefore read twice. A skid buffer of three
+  beats and the output register cover the read latency, so the stream runs at
+  one beat per cycle while ``tout_ready`` stays high.
+- Ping-pong. Tile n uses buffer n mod 2. A buffer steps through EMPTY,
+  LOADING, LOADED, FACTORING, FACTORED and UNLOADING back to EMPTY. The engine
+  takes buffers in tile order, tiles leave in the order they came, and a
+  buffer reloads only after it has unloaded.
+
+A load and an unload take about 520 cycles each against about 7,500 for a
+factorization, so both are hidden behind the other buffer's factorization.
+
+In the factoring buffer the engine reads only on even cycles of its cycle
+counter, always the same address from all eight banks, and writes only on
+odd cycles, always to one bank. Reads and writes therefore never meet on a
+bank.
+
+
+Factorization pipeline
+======================
+
+One read of the factoring buffer gives the lanes one chunk (eight columns) of
+two rows. Lane v multiplies the bank-v value by the pivot-row value of the
+same column, the lanes feed the three-level adder tree, and the tree feeds
+the accumulator, the subtractor and the scaling multiplier. The pair's two
+results go back to bank j mod 8 as one word.
+
+The FP adder and multiplier (``cfu_fp_add``, ``cfu_fp_mul``) have three
+stages each. Their first stage leaves about 300 ps for the arrival of its
+inputs (macro clock-to-output, wire and read mux in the lanes, the long wires
+into the tree).
+
+Stage table
+-----------
+
+Cycles are counted from the read cycle t of a row's last chunk, the cycle in
+which the address and chip enable are at the macro pins. Reads fall on even
+cycles, so t is even. The table follows the even row of the pair, and the odd
+row runs one cycle behind it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Stage group
+     - Cycles (even row)
+     - Length
+   * - Read data, read mux and multiply
+     - t+1 to t+3
+     - 3
+   * - Tree level 1
+     - t+4 to t+6
+     - 3
+   * - Tree level 2
+     - t+7 to t+9
+     - 3
+   * - Tree level 3
+     - t+10 to t+12
+     - 3
+   * - Accumulate
+     - t+13 to t+15
+     - 3
+   * - Subtract, s = A - acc
+     - t+16 to t+18
+     - 3
+   * - Scale, L = s x r(j)
+     - t+19 to t+21
+     - 3
+   * - Odd row of the pair
+     - t+22
+     - 1
+   * - Write slot
+     - t+23
+     - 1
+   * - Row latency, write cycle less last read cycle
+     - 23
+     - limit 26
+   * - Reciprocal square root (diagonal pass only), from s(j,j) at t+18
+     - t+19 to t+42
+     - 24
+
+Every stage carries logic. The macro read shares the first multiply stage, and
+the tree's long wires share the first stage of the adder they feed, so no
+stage is a register-only stage with several hundred picoseconds of slack
+beside adder stages near zero. A stage that ends with far more slack than the
+others is a candidate for power recovery, not for a spare register. A fourth
+stage anywhere in the row path would cost one of the three spare cycles of
+row latency.
+
+Synthesized alone at SS with those input arrivals, the adder, the multiplier
+and the reciprocal square root leave every stage with 43 ps of setup slack or
+more, and their stages lie within 65 ps of one another (run record "FP units,
+stand-alone synthesis"). Placement and wires are not in these figures.
+
+Lanes, mask and pivot row
+-------------------------
+
+- The odd row's halves are captured in a hold register in the cycle after the
+  read, because the macros need not hold their outputs, and enter multiply
+  stage 1 one cycle after the even row.
+- In a row pass lane v multiplies by P[j mod 2][c][v], the pivot-row value of
+  column 8c+v. In the diagonal pass the lane squares the value it reads and
+  also writes it into P[jd mod 2][c][v] for the next column jd. P holds
+  2 x 8 x 32 bits per lane and sits outside the lane clock gate, so captures
+  are not lost after the lane drains.
+- Products with k >= j are forced to +0.0 at the tree input. The mask bit
+  travels on ungated flops, so a lane that holds no work still contributes
+  +0.0 and never a stale product of an earlier tile.
+- The accumulator is one FP adder with a one-cycle register closing a 4-cycle
+  loop. Four rows (two pairs) are interleaved, each row slot receives a new
+  chunk every four cycles, and the first chunk adds to +0.0.
+- A(i,j) is taken from lane j mod 8 in the row's last chunk, as the raw stored
+  value, and is delayed beside the tree to the subtractor.
+- The diagonal pass result s(j,j) goes to the reciprocal square root and the
+  error check and is not written. The row pass computes row j again and
+  writes L(j,j). Both passes use the same summation, so the two values of
+  s(j,j) agree bit for bit.
+- The reciprocal square root (``cfu_rsqrt``) uses one multiplier and one adder
+  in sequence, eight operations of three cycles, with the seed lookup inside
+  the first multiply stage and the special cases applied at the end. Only one
+  operation is in flight, and r is held in two registers selected by column
+  parity.
+- The write of pair p in column j goes to bank j mod 8, address 32(j/8) + p,
+  in the odd cycle t+23. For odd j the diagonal pair's even row (row j-1,
+  above the diagonal) is written as +0.0.
+
+
+Sequencer
+=========
+
+The sequencer issues two kinds of item. The diagonal pass D(j) reads row j,
+chunks 0 to j/8. The pair item P(j,q) reads rows 2q and 2q+1, chunks 0 to j/8.
+Both take n(j) = j/8 + 1 reads.
+
+Streams
+-------
+
+Read slots are the even cycles. Slot t belongs to stream A if t mod 4 = 0 and
+to stream B if t mod 4 = 2. An item started in a stream takes one read in
+each of that stream's next n(j) slots, in chunk order and with no gap. This
+keeps each row's accumulator loop regular, since consecutive chunks of a row
+are four cycles apart.
+
+Row order
+---------
+
+Column j issues first the pair that holds row j+1, q = (j+1)/2, so that
+L(j+1,j) is among the first results. The diagonal pair q = j/2 follows if it
+is a different pair (odd j), and then the remaining pairs in increasing q up
+to 31. Column 63 has only pair 31. Every pair from the diagonal pair down is
+issued, both rows against the current pivot row.
+
+Issue policy
+------------
+
+At each slot whose stream is free, the sequencer issues the first of the
+following that is allowed, and never issues items out of this order.
+
+1. The diagonal pass D(jd) of the next column. jd is 0 at tile start, and
+   becomes j+1 once the first pair of the current column j has been issued.
+   It is allowed when all of these hold:
+
+   - DATA. For jd >= 1, the read of the chunk that holds column jd-1 (at
+     t + 4((jd-1)/8)) comes after the write of pair jd/2 in column jd-1.
+   - PIVOT. No read of column jd-2 remains to be issued, so pivot buffer
+     jd mod 2 is free.
+   - TURN. The reads of column j not yet issued (the rest of started items
+     plus n(j) for each unstarted pair) are at most LEFT[n(jd)].
+
+2. The next pair P(j,q) of the current column, when both of these hold:
+
+   - RSQRT. t >= start of D(j) + 24, so that its scaling meets r(j).
+   - RAW. Its read of the chunk that holds column j-1 (at t + 4((j-1)/8))
+     comes after the write of pair q in column j-1, if that write is still
+     pending.
+
+   The current column advances to j+1 once all of its pairs have been issued
+   and D(j+1) has been issued.
+
+3. Otherwise the slot stays empty.
+
+LEFT is a table of eight constants calibrated by the schedule model
+(``model/schedule.py``) so that every column turnaround is at most 53 cycles,
+two below the limit, at the least tile time.
+
+.. list-table:: LEFT[n], reads of the current column that may remain when D(jd) issues
+   :header-rows: 1
+   :widths: 20 10 10 10 10 10 10 10 10
+
+   * - n(jd)
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - ``LANES`` = 8
+     - 11
+     - 11
+     - 13
+     - 10
+     - 12
+     - 12
+     - 11
+     - 6
+   * - ``LANES`` = 4
+     - 11
+     - 10
+     - 10
+     - 6
+     - 6
+     - 6
+     - 7
+     - 7
+
+Derived bounds
+--------------
+
+Row latency. Every row is written 23 cycles after its last read, because a
+pair's two rows come from the same reads and the row path has no queue. This
+includes the diagonal row, which is written by its pair in the row pass, and
+the +0.0 above the diagonal for odd j. The limit is 26, so 3 cycles are
+spare.
+
+Column turnaround. We count it from the last read of D(j) to the write of
+L(j+1,j), which is the first pair of column j. D(j) and that pair both have
+n(j) reads four cycles apart. With d0 and p0 their first reads, the last reads
+are d0 + 4(n-1) and p0 + 4(n-1), and the write follows the pair's last read
+by 23 cycles, so
+
+::
+
+   turnaround(j) = 23 + (p0 - d0)
+
+The chunk count cancels. RSQRT gives p0 - d0 >= 24, so no column turns around
+in fewer than 47 cycles, and the limit of 55 allows p0 - d0 up to 32. TURN
+bounds the work of column j-1 that stands between D(j) and the first pair of
+column j, and LEFT is chosen to keep p0 - d0 at 30 or less. The schedule model
+gives these figures at ``LANES`` = 8:
+
+.. list-table:: Column turnaround by chunk count (schedule model)
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - n(j)
+     - Columns
+     - p0 - d0
+     - Turnaround
+     - Limit
+   * - 1
+     - 0 to 7
+     - 24
+     - 47
+     - 55
+   * - 2
+     - 8 to 15
+     - 24 to 26
+     - 47 to 49
+     - 55
+   * - 3
+     - 16 to 23
+     - 30
+     - 53
+     - 55
+   * - 4
+     - 24 to 31
+     - 26 to 28
+     - 49 to 51
+     - 55
+   * - 5
+     - 32 to 39
+     - 26 to 30
+     - 49 to 53
+     - 55
+   * - 6
+     - 40 to 47
+     - 24 to 30
+     - 47 to 53
+     - 55
+   * - 7
+     - 48 to 55
+     - 28
+     - 51
+     - 55
+   * - 8
+     - 56 to 62
+     - 26
+     - 49
+     - 55
+
+The worst column is 16 at 53 cycles.
+
+Read after write between columns. A read in cycle t sees a write of cycle w
+only if w < t, and since reads are even and writes odd the two never
+coincide. DATA orders the pivot row's read after L(jd, jd-1) is written, and
+RAW orders each pair's read after its own column-(j-1) word is written. The
+model checks this for every read of every column that the read carries.
+
+Write once. Each word of a pair at or below the diagonal pair is written
+exactly once per column, and pairs above it are not written. The model checks
+this, and the testbench repeats the check on the RTL.
+
+Pivot buffer and reciprocal square root. Column j's last use of
+P[j mod 2] comes before D(j+2) overwrites it (PIVOT), r(j) is not replaced
+by r(j+2) before column j's last scaling, and successive reciprocal square
+root starts are at least 25 cycles apart. The model checks all three.
+
+Tile time
+---------
+
+The tile time runs from the first read to the last write. Every read slot
+carries one read unless a rule holds it back, so
+
+::
+
+   tile time = 2 x (reads + empty slots) + 22
+   reads     = sum over j of n(j) x (pairs(j) + 1)
+
+where pairs(j) = 32 - j/2 is the number of pairs at or below the diagonal
+pair. The pair reads sum to 3,408 and the diagonal passes to 288, 3,696 reads
+or 7,392 cycles. Empty slots come from DATA in the first columns, from RSQRT
+at column starts, and from TURN in the columns whose turnaround binds. The
+schedule model finds 54 empty slots, so the tile time is 7,522 cycles at
+``LANES`` = 8, 98.6% of the slots in use. The latency checker measures the
+same 7,522 cycles on the engine RTL. With a load and an unload hidden,
+a tile leaves every 7,522 cycles plus a few cycles of hand-over between the
+buffers, against the limit of 10,000. The testbench's workload run measures
+this figure.
+
+
+Sizing: LANES = 4
+=================
+
+``LANES`` is 8 or 4, because 16 macros hold no other bank count. At four
+lanes a buffer has four banks of two macros. Columns j with j mod 4 = b go to
+bank b, and inside the bank to macro (j/4) mod 2.
+
+A chunk is still eight columns, processed as two half-chunks (8c to 8c+3,
+then 8c+4 to 8c+7) that take one read each. Each half goes through a two-level
+tree of four lanes, and the two half sums are added before the accumulator,
+which gives t(c) in the same order as at eight lanes. Results are therefore
+identical at both sizes, and the model has one arithmetic for both.
+
+The half-sum add takes the place of the third tree level, so the row path from
+the last read (the second half) is the same 23 cycles. The schedule model
+gives 14,938 cycles of tile time and a worst turnaround of 53 cycles at four
+lanes. The 10,000-cycle throughput target applies to eight lanes, and four
+lanes are accepted at twice the tile time. Four lanes remove about 40% of the
+cells, which changes the floorplan (see Floorplan).
+
+
+Clock domains and crossings
+===========================
+
+``clk`` (833 ps) runs everything except the register file. ``cfg_clk``
+(4.0 ns) runs the register file and the shadow copies of core status at the
+west end. The two are asynchronous. Every synchronizer is a ``cfu_sync``
+instance of three flops with nothing between the stages, and every crossing is
+one of the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Crossing
+     - Direction
+     - Scheme
+   * - ENABLE
+     - cfg to core
+     - level through a three-flop synchronizer
+   * - Error clear
+     - cfg to core
+     - a level request through a synchronizer, with the tile number held
+       stable while it is high. The core marks the clear as applied in the
+       snapshot, and the request falls only after a snapshot shows it
+   * - Status snapshot
+     - core to cfg
+     - the core samples every status field at one ``clk`` edge, holds them and
+       toggles a request, the configuration side captures them after the
+       synchronized toggle and toggles an acknowledge back
+   * - Reset state
+     - both ways
+     - each domain's reset through a synchronizer into the other domain
+
+The held snapshot fields and the clear's tile number are the only multi-bit
+crossings, and both are qualified by a synchronized handshake signal, so no
+bus is sampled while it changes. The snapshot repeats continuously. The
+resulting bound on the age of a status read is given in the interface
+specification (section Status shadows).
+
+
+Resets
+======
+
+``rst_n`` (core) and ``cfg_rst_n`` (configuration) are active low and
+asynchronous at the pins. Each enters a ``cfu_reset_sync`` in its own domain,
+three flops with asynchronous assertion and synchronous release, and all
+other logic uses the synchronous active-high reset that it gives (``rst`` and
+``cfg_rst``). ASAP7's scan flops have no asynchronous reset, so no other flop
+uses one.
+
+- A reset asserts in its domain at once. The outputs that signal a transfer
+  or a state (``tin_ready``, ``tout_valid``, ``done``, ``error``, ``reg_ack``
+  and ``reg_rdata``) are gated with the local reset and drop without waiting
+  for an edge, so no transfer can complete at the first edge of a reset.
+- The registers behind a clock gate see the reset because every gate enable is
+  ORed with its domain's reset. A reset that arrives too late for the gate's
+  latch is passed at the next edge, so two edges clear every register.
+- The release takes three edges of the domain's own clock.
+- Each domain's reset reaches the other domain through a synchronizer, where
+  it clears that domain's half of every handshake. The core drops its snapshot
+  request and its record of an applied clear, and the configuration side drops
+  its acknowledge, its clear request and the mark that its shadow is current.
+  A handshake restarts only when both sides are out of reset.
+
+Minimum reset length
+--------------------
+
+A reset must last until the other domain has seen it and cleared its half of
+the handshakes. If the configuration side missed a short core reset, for
+example, its acknowledge would keep a value that the core's cleared request no
+longer matches, and no snapshot would ever be taken again. The chain is
+counted in cycles of the other domain's clock:
+
+- one cycle for the reset state to be sampled, since a level that changes just
+  after an edge is first captured at the next one,
+- three cycles through the synchronizer,
+- one cycle for the receiving side to clear its handshake registers.
+
+That is five cycles of the other clock. After that the side in reset must
+also see the other side's cleared handshake signal through its own
+synchronizer before it is released, which its three release edges and one
+more cycle cover. The bounds are therefore
+
+::
+
+   rst_n low     >= 5 x T(cfg_clk) + T(clk)
+   cfg_rst_n low >= 5 x T(clk) + T(cfg_clk)
+
+In the core domain itself a reset also needs two ``clk`` edges to clear the
+gated registers. We round up to one figure for both resets, with margin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Reset
+     - Derived, ``func`` / ``shift``
+     - Specified minimum low time
+     - At the nominal clocks
+   * - ``rst_n``
+     - 20.8 ns / 60 ns
+     - 8 ``cfg_clk`` cycles and 16 ``clk`` cycles, whichever is longer
+     - 32 ns (160 ns in ``shift``)
+   * - ``cfg_rst_n``
+     - 8.2 ns / 60 ns
+     - 8 ``cfg_clk`` cycles and 16 ``clk`` cycles, whichever is longer
+     - 32 ns (160 ns in ``shift``)
+
+The testbench applies resets of exactly this length, alone and together, at
+random phases of both clocks. What each reset does at the ports is given in
+the interface specification.
+
+
+Clock gates
+===========
+
+Every clock gate is a ``cfu_clock_gate`` instance, with ``scan_en`` as its test
+enable. ICG cells are on the platform's dont-use list, so the wrapper names
+the cell.
+
+- Macro gates. Each of the 16 macros has its own gate, enabled while its buffer
+  is loading, factoring or unloading, and during the core reset.
+- Lane gates. Each lane's multiply pipeline registers sit behind one gate,
+  enabled while any issued chunk slot is in flight in the lane, and during the
+  core reset. The pivot-row buffers, the mask and the valid bits that the
+  gate enable is derived from are outside it.
+
+A gate that drives a macro clock pin alone gets no clock tree behind it, so
+the gate itself must meet the 60 ps clock-pin slew limit at the typical
+corner. The pin is 25 fF. From the cell library's tables at 40 ps input slew:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Cell
+     - Slew at 25 fF, TT
+     - At 30 fF, TT
+     - At 25 fF, SS
+   * - ICGx1_ASAP7_75t_L
+     - 187 ps
+     - 224 ps
+     - 291 ps
+   * - ICGx4_ASAP7_75t_L
+     - 51 ps
+     - 60 ps
+     - 78 ps
+   * - ICGx8DC_ASAP7_75t_L
+     - 27 ps
+     - 31 ps
+     - 41 ps
+
+The wrapper therefore uses ICGx8DC_ASAP7_75t_L for the macro gates, which
+leaves about 30 ps of margin at TT with 5 fF of wire, and ICGx2_ASAP7_75t_L
+for the lane gates, which drive a buffered tree. The gate is placed in the
+bank's channel next to the macro clock pin, to keep the wire short. ICGx4
+would reach the limit with 5 fF of wire and is not used.
+
+
+Scan
+====
+
+The scan ports (``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``) exist in the
+RTL, where ``scan_out`` is tied low and ``scan_in`` is unused. The flow replaces
+the flops by scan flops after the floorplan and stitches 16 chains by location
+after the first global placement.
+
+- Each chain stays within one clock domain. Chains 0 to 14 hold the core's
+  flops and chain 15 the configuration domain's.
+- Each core chain takes one horizontal band of the block. It runs east through
+  the lower half of the band and back west through the upper half, so both of
+  its ports are on the west edge with the other scan pins.
+- Synchronizer and reset synchronizer flops and the macros are not scanned,
+  and no chain ends on a synchronizer's first stage.
+- In the ``shift`` mode both clock ports run at 10 ns and ``scan_en`` is 1, which
+  opens every clock gate through its test enable.
+
+The trial synthesis has 15,770 flops. About 180 of them are in the
+configuration domain and about 40 are synchronizer stages, so the 15 core
+chains hold about 1,040 flops each and one load takes about 10.4 us at
+100 MHz. The configuration chain is about 180 flops. Both counts are
+estimates until the scan netlist exists.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The die is a 4:1 rectangle with its long edges north and south, and the core
+sits 2.16 um inside it (eight rows, and a whole number of M4 tracks). The core
+is sized from the synthesized area at 62% utilization (cells, taps and macros
+over the core area) and fixed at RTL freeze. ``flow/outline.py`` computes it
+from the netlist and the LEF sizes, snapped to rows and sites:
+
+::
+
+   core area = (cell area + macro area) / 0.62
+   die width = 4 x die height
+
+The macros are 16 x 16.72 x 42.0 um = 11,236 um2. The trial synthesis (LVT,
+before the scan swap, timing not yet met) gives 76,557 cells with 15,770
+flops and 10,913 um2 of cell area, close to the first estimate of 85,000
+cells and 11,000 um2.
+
+.. list-table:: Outline against the macro row
+   :header-rows: 1
+   :widths: 34 16 26 24
+
+   * - Case
+     - Cell area
+     - Die, core
+     - Channels
+   * - Trial synthesis, ``LANES`` = 8
+     - 10,913 um2
+     - 388.8 x 97.2, 384.5 x 92.9 um
+     - 14.6 um available, 14 used
+   * - Same with scan flops (estimate)
+     - 12,059 um2
+     - 398.6 x 99.6, 394.3 x 95.3 um
+     - 15.8 um available, 14 used
+   * - ``LANES`` = 4, 40% fewer cells (estimate)
+     - 6,548 um2
+     - 350.0 x 87.5, 345.7 x 83.2 um
+     - 9.8 um, the row does not fit
+
+The macro row needs 16 x 16.72 um = 267.5 um of macros and eight channels of
+10 to 14 um. The channel width is (core width - 267.5)/8, at most 14 um, and
+what is left over stays at the ends of the row. The scan flop (SDFHx1,
+0.365 um2) is 25% larger than the plain flop of the trial (0.292 um2), so the
+scan swap adds about 1,150 um2. At the outline of the plain netlist that is a
+utilization of about 65%, which is why the outline is taken from the netlist
+that includes the scan swap.
+
+Where the core is narrower than the row (four lanes, or a smaller synthesized
+area), buffer 1 moves to a second row along the south edge, the channels stay
+at 10 um or more, and the utilization stays at 62%. The outline script stops
+with an error in that case, so the four-lane floorplan is not yet written.
+
+Macro row
+---------
+
+- The macros form one row along the north edge of the core, flush with it,
+  as eight facing pairs in bank order from west to east. The row is centred,
+  so at the trial outline 2.5 um are left at each end (``flow/macros.tcl``).
+- A macro's pins are all on M4 along one 42 um edge. In pair b the buffer-0
+  macro is mirrored (pins east) and the buffer-1 macro is unmirrored (pins
+  west), so the pins of both face the channel between them.
+- The channel holds bank b's per-bank address and enable registers, the
+  write-data and read muxes, the two macro clock gates and bank b's slice of
+  the tile-in even-row buffer (256 flops). We estimate about 250 um2 of cells
+  a channel, 43% of a 14 um channel.
+- The pairs abut back to back, so the macros' blank edges touch and no
+  channel is wasted on them.
+- Rows are cut 2 um clear of the macros. Every row piece, including the short
+  ones in the channels, gets a tap at each end and one every 25 um, inside
+  the 30 um that sign-off allows. The stock tap insertion would leave rows
+  under 14 um beside a macro without taps.
+
+Logic region
+------------
+
+The region south of the macro row (about 51 um high at the trial outline) holds
+lane b under pair b, so a lane's read data travels a few microns from its
+channel. The tree adders sit between the lanes they join. The last tree
+level, the accumulator, the subtractor, the reciprocal square root, the
+scaling multiplier and the sequencer sit at the centre of the strip, between
+lanes 3 and 4. The tile-out skid buffer and output register are sliced by
+bank and sit along the south edge below their lanes. The configuration domain
+sits at the west end behind its pins.
+
+The bank address, enable, valid and row-index registers are duplicated in each
+channel and fed from the sequencer through one pipeline stage, and the write
+data travels from the centre to the channels the same way. No flop therefore
+drives a load across the full strip, and the 24-load fanout limit is met by
+construction before the post-placement duplication.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 20 35
+
+   * - Pins
+     - Edge
+     - Layers
+     - Placement
+   * - ``tin_data[32b+31:32b]``
+     - north
+     - M5, M7
+     - above channel b, 0.384 um apart
+   * - ``tin_valid``, ``tin_ready``
+     - north
+     - M5, M7
+     - middle of the edge
+   * - ``tout_data[32b+31:32b]``
+     - south
+     - M5, M7
+     - below pair b (lane b), 0.768 um apart
+   * - ``tout_valid``, ``tout_ready``
+     - south
+     - M5, M7
+     - middle of the edge
+   * - register port, ``clk``, ``cfg_clk``, resets, scan, ``done``, ``error``
+     - west
+     - M4, M6
+     - 118 pins below the macro row, 0.384 um apart
+
+The west pins stay clear of the macro row's part of the edge, where M4 is
+blocked by the first macro.
+
+Routing layers
+--------------
+
+Signals use M1 to M7. M8 and M9 stay empty for the top's power grid. The
+macros obstruct M1 to M4 over their full area, so M5 to M7 cross them.
+
+
+Power grid
+==========
+
+The grid (``flow/pdn.tcl``) uses M1 and M2 rails along the rows, M5 straps
+across the core and over the macros (where they join the macros' M4 supply
+rails), M6 straps, and M7 straps that are the block's supply pins. The top
+connects its M8 straps to the M7 pins. The vias between M6 and M7 take an
+80 nm cut pitch, because the generator's default arrays break the cut spacing
+above M6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Layer
+     - Width
+     - Pitch (VDD and VSS pair)
+     - Direction
+   * - M1, M2
+     - 0.018 um
+     - rows, 0.54 um a net
+     - horizontal
+   * - M5
+     - 0.12 um
+     - 5.4 um
+     - vertical
+   * - M6
+     - 0.288 um
+     - 5.4 um
+     - horizontal
+   * - M7 (pins)
+     - 0.544 um
+     - 21.6 um
+     - vertical
+
+Current
+-------
+
+The static drop is judged at the typical corner, 0.7 V, so 3% is 21 mV on
+each of VDD and VSS. The current is an estimate until the workload run gives
+the power.
+
+- Macros: 16 x 2 mW = 32 mW, or 2.9 mA a macro, 4.1 uA/um2 over its
+  702 um2.
+- Logic: about 60 mW at 1.2 GHz. This assumes the trial's 15,770 flops at
+  about 1.8 uW each with their clock pins, a clock tree of half that, and
+  about 20 mW in the combinational cells. It is an estimate, and clock gating
+  only lowers it.
+- Total: about 92 mW, or 130 mA, over the 35,700 um2 core. That is
+  3.6 uA/um2 on average, and we design for 5 uA/um2 to leave room for the
+  estimate.
+
+Drop
+----
+
+The M7 pins are the feed points. With J the current density, a strap of
+resistance r per micron that collects J over a width w between feeds at pitch
+P drops J w r P^2/8 at its middle, and a via carries J times the area it
+serves. The sheet resistances come from the platform's extraction table and
+are estimates, since the kit's technology LEF carries none. We count one cut
+a level below M5, two between M5 and M6 and four between M6 and M7, fewer than
+the arrays hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 20 20
+
+   * - Part
+     - Span
+     - Resistance
+     - Drop at 5 uA/um2
+   * - M1 and M2 rails
+     - between M5 straps, 5.4 um
+     - 27.9 ohm/um
+     - 0.3 mV
+   * - Via stack M2 to M5
+     - every rail crossing
+     - 46 ohm
+     - 0.7 mV
+   * - M5 straps
+     - between M6 straps, 5.4 um
+     - 3.9 ohm/um
+     - 0.4 mV
+   * - V5 at M5 and M6 crossings
+     -
+     - 5.9 ohm
+     - 0.9 mV
+   * - M6 straps
+     - between M7 straps, 21.6 um
+     - 1.3 ohm/um
+     - 2.1 mV
+   * - V6 at M6 and M7 crossings
+     -
+     - 2.1 ohm
+     - 1.2 mV
+   * - Total
+     -
+     -
+     - 5.5 mV, 0.8%
+
+The block uses about a quarter of the 3% limit at these pitches. The rest
+covers the current estimate, the macros' internal grid, which the abstract
+does not show, and the top's share, which adds to the block's drop. The
+M6 span between M7 straps dominates and grows with the square of the M7
+pitch, so the M7 pitch is the one that breaks the limit first. With M7 straps
+43.2 um apart and M5 and M6 at 10.8 um the same sum reaches about 30 mV, over
+the limit. The sign-off drop analysis replaces this estimate, and the M5 pitch
+is the one to open first if routing needs tracks.
+
+
+Clock plan
+==========
+
+``clk`` enters at the west end. A buffered trunk with a double-width,
+double-spacing rule runs east along the boundary between the macro row and the
+logic region, and the tree builder builds the leaves below its taps. This keeps
+the trunk equally close to the channel registers in the north and the lanes
+in the south.
+
+- Targets are about 300 ps of insertion delay and 30 ps of skew among the
+  port registers (the sign-off limit on ASAP7 is 5% of the period or 30 ps).
+  The tin registers are in the channels and the tout registers along the south
+  edge, so the trunk's position sets their balance.
+- Each macro clock pin is driven by its own gate, and the gates' clock inputs
+  hang on the register tree, not on a separate macro tree, with the macro pins
+  about 50 ps ahead of the registers. That helps the 50 ps hold requirement at
+  the macro inputs and gives the read path out of the macros the same 50 ps.
+  Because the tree builder would otherwise balance the macro pins as sinks of
+  their own, they are taken off its sink list while the tree is built.
+- The lane gates are leaves of the trunk, and each has its own subtree.
+- ``cfg_clk`` has a small tree of its own at the west end.
+
+The macros have a typical view only, so every timing figure through them is an
+estimate, and they take a 10% derate in sign-off.
+
+
+Implementation
+==============
+
+- The RTL is SystemVerilog, one module per file, pipelined for 833 ps at SS.
+  The only cell instances are in ``cfu_sram``, ``cfu_clock_gate``, ``cfu_sync``
+  and ``cfu_reset_sync``.
+- Synthesis maps to LVT first, which also gives the flops and clock buffers.
+  SLVT goes only where placed timing needs it, the FP add and multiply stages
+  first, and at most 25% of cells.
+- Registers with more than 24 loads are duplicated from post-placement timing,
+  scan excluded, and equivalence must still hold.
+- Every register stage in the lanes, tree, accumulator and reciprocal square
+  root must end with non-negative setup slack and within 120 ps of the worst
+  stage.
+
+
+Verification
+============
+
+Reference model
+---------------
+
+- ``model/fp32.py`` and ``model/cfu_model.py`` give the bit-exact arithmetic and
+  factorization for both lane counts.
+- ``model/schedule.py`` runs the issue policy cycle by cycle and checks slot
+  use, stream regularity, row latency, turnaround, write-once, read after
+  write, pivot buffer reuse and reciprocal square root timing. It also
+  recalibrates LEFT and fails if the result differs from its table.
+- ``model/gen_cases.py`` writes the directed cases into ``tests/cases``.
+- ``model/test_model.py`` checks the operations against known values and host
+  floats, the seed table, the directed pivots, the factorization against a
+  Cholesky check, identical results at both lane counts, the case files and
+  the schedule bounds, and that the schedule checks catch a broken rule.
+
+Testbench
+---------
+
+The self-checking testbench (``tb/cfu_tb.sv``) was written from this
+specification and the interface specification, with a model of its own in
+``tb/cfu_tb_model.sv``, and checks every result beat bit for bit. It uses the
+project's macro model (``tb/fakeram_256x64.sv``), which stores a write as
+written. The kit's model ORs a write into the old word and is not used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - What it covers
+   * - directed
+     - every case file, the special pivots and the flushed product
+   * - random
+     - random tiles with input gaps, random ``tout_ready`` and a register poller
+   * - stream
+     - back-to-back tiles with different data, every kind of gap and
+       back-pressure, and both buffers full with the output held
+   * - errors
+     - every failing pivot class alone, its records and its clear, and a clear
+       that names another tile
+   * - error_clear
+     - two failures before one clear, a clear applied while the next tile
+       fails, and clears at many clock phases
+   * - registers
+     - the register map, unmapped and misaligned addresses, back-to-back
+       requests and TILE_COUNT
+   * - enable
+     - ENABLE cleared after beat 200 of a tile and while results leave
+   * - reset_core
+     - ``rst_n`` alone in load, factorization and unload, accesses during it,
+       and a sweep across a snapshot transfer
+   * - reset_cfg
+     - ``cfg_rst_n`` alone in traffic, ENABLE after it, and sweeps across a
+       clear transfer
+   * - reset_both
+     - both resets with random skew, and a sweep across a clear transfer
+   * - workload
+     - five tiles back to back at full rate, measuring cycles per tile
+
+Project checks
+--------------
+
+- The latency checker (``tests/latency``) is bound into the engine, which runs
+  alone on the project's macro model at both lane counts. It asserts the read
+  and write parity, the row latency of every row, the turnaround of every
+  column, read after write between columns and the write-once rule.
+- Unit benches cover the FP adder, multiplier and reciprocal square root
+  against the model's vectors (``tests/unit/fp``), the engine alone
+  (``tests/unit/engine``), the tile store, streams and registers around a
+  stand-in engine, and the macro model with a write over a nonzero word
+  (``tests/unit/store``).
+- ``scripts/check_floorplan.py`` holds the placed design to the floorplan:
+  the outline from the synthesized netlist, utilization, macro row, channels,
+  orientation and keep-outs, pin edges and layers, the routing layers, taps
+  and the scan chains.
+- The SLVT share, flop fanout, per-stage slack, the scan shift simulation
+  through every chain and the four-state reset simulation each need a script
+  of their own. These scripts are not written yet.
+
+Figures in this document that rest on the macros' typical-only view, on the
+estimated cell area or on the estimated power are estimates, and are marked as
+such where they appear.
