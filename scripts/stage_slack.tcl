@@ -1,0 +1,177 @@
+set spread_max 120.0 ;# ps
+set corner SS
+set macro fakeram_256x64
+set platform $::env(FLOW_HOME)/platforms/asap7
+set root [file dirname [file dirname [file normalize [info script]]]]
+
+proc fail {text} {
+  puts "stage_slack: FAIL: $text"
+  exit 1
+}
+
+proc setting {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# INPUTS
+# A SPEF brings propagated clocks with it. STAGE_PROPAGATED=1 propagates them on a DEF
+# that has its tree but no SPEF yet.
+set def_file [setting STAGE_DEF]
+set spef_file [setting STAGE_SPEF]
+set sdc_file [setting STAGE_SDC $root/constraints/cfu_func.sdc]
+set propagated [expr {$spef_file ne "" || [setting STAGE_PROPAGATED 0]}]
+if {$def_file eq ""} {
+  fail "STAGE_DEF names no layout"
+}
+foreach path [list $def_file $sdc_file $spef_file] {
+  if {$path ne "" && ![file isfile $path]} {
+    fail "$path does not exist"
+  }
+}
+# The SDC holds scan_en low, as functional mode does, only where the layout flow's
+# switch is unset.
+unset -nocomplain ::env(SCAN_EN_FREE)
+
+# STAGES
+# Each group is the register rank that ends a pipeline stage. The FP units have three
+# stages, ended by stage1_*, stage2_* and y.
+set units {
+  "lane multiply"  {u_engine\.g_lane\[\d+\]\.u_lane\.u_multiply\.}
+  "tree level 1"   {u_engine\.g_level1\[\d+\]\.u_node\.u_add\.}
+  "tree level 2"   {u_engine\.g_level2\[\d+\]\.u_node\.u_add\.}
+  "tree level 3"   {u_engine\.g_(?:level3|halves)\.u_node\.u_add\.}
+  "accumulator"    {u_engine\.u_accumulator\.u_add\.}
+  "subtract"       {u_engine\.u_row_tail\.u_subtract\.}
+  "rsqrt multiply" {u_engine\.u_row_tail\.u_rsqrt\.u_multiply\.}
+  "rsqrt add"      {u_engine\.u_row_tail\.u_rsqrt\.u_add\.}
+  "scale"          {u_engine\.u_row_tail\.u_scale\.}
+}
+set stages {}
+foreach {unit prefix} $units {
+  foreach rank {1 2 3} register {stage1_ stage2_ {y\[}} {
+    lappend stages "$unit stage $rank" "^$prefix$register"
+  }
+  if {$unit eq "accumulator"} {
+    lappend stages "accumulator loop" {^u_engine\.u_accumulator\.u_loop\.stage}
+  }
+}
+
+# DESIGN
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach tag {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+read_lef $platform/lef/$macro.lef
+read_def $def_file
+
+# Liberty at SS for every Vt that the layout uses
+set vt_names {L LVT R RVT SL SLVT}
+set used {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> tag]} {
+    dict set used $tag 1
+  }
+}
+if {![dict size $used]} {
+  fail "$def_file holds no ASAP7 standard cell"
+}
+foreach tag [lsort [dict keys $used]] {
+  set vt [dict get $vt_names $tag]
+  foreach library [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*]] {
+    read_liberty $library
+  }
+}
+read_liberty $platform/lib/NLDM/$macro.lib
+
+# CONSTRAINTS AND PARASITICS
+# With the tree built, the SDC counts the port budgets from the mean clock arrival.
+if {$propagated} {
+  set ::clock_tree_built 1
+}
+read_sdc $sdc_file
+if {$propagated} {
+  set_propagated_clock [all_clocks]
+}
+source $platform/setRC.tcl
+if {$spef_file ne ""} {
+  read_spef $spef_file
+} else {
+  estimate_parasitics -placement
+}
+puts "layout $def_file"
+puts "constraints $sdc_file, clocks [expr {$propagated ? {propagated} : {ideal}}]"
+puts "parasitics [expr {$spef_file ne "" ? $spef_file : {estimated from placement}}]"
+puts "liberty at $corner for [join [lmap tag [lsort [dict keys $used]] {dict get $vt_names $tag}] {, }]"
+
+# ENDPOINT SLACK BY STAGE
+foreach {stage pattern} $stages {
+  set count($stage) 0
+  set unconstrained($stage) {}
+}
+foreach pin [all_registers -edge_triggered -data_pins] {
+  set name [get_full_name $pin]
+  if {![string match */D $name]} {
+    continue
+  }
+  foreach {stage pattern} $stages {
+    if {[regexp $pattern $name]} {
+      set slack [get_property $pin slack_max]
+      if {![string is double -strict $slack] || $slack > 1e20} {
+        lappend unconstrained($stage) $name
+      } else {
+        incr count($stage)
+        if {![info exists worst($stage)] || $slack < $worst($stage)} {
+          set worst($stage) $slack
+          set worst_pin($stage) $name
+        }
+      }
+      break
+    }
+  }
+}
+
+# TABLE
+set failures {}
+puts ""
+puts [format "%-24s %10s %10s  %s" stage "slack ps" endpoints "worst endpoint"]
+foreach {stage pattern} $stages {
+  if {[llength $unconstrained($stage)]} {
+    lappend failures "$stage has [llength $unconstrained($stage)] unconstrained endpoints, such as [lindex $unconstrained($stage) 0]"
+  }
+  if {![info exists worst($stage)]} {
+    if {![llength $unconstrained($stage)]} {
+      lappend failures "$stage: no register endpoint matches $pattern"
+    }
+    puts [format "%-24s %10s %10d" $stage - 0]
+    continue
+  }
+  puts [format "%-24s %10.1f %10d  %s" $stage $worst($stage) $count($stage) $worst_pin($stage)]
+}
+
+# RULES
+if {[array size worst]} {
+  set ranked [lsort -real -stride 2 -index 1 [array get worst]]
+  lassign [lrange $ranked 0 1] low_stage low
+  lassign [lrange $ranked end-1 end] high_stage high
+  puts ""
+  puts [format "worst %.1f ps (%s), best %.1f ps (%s), spread %.1f ps" $low $low_stage $high $high_stage [expr {$high - $low}]]
+  foreach {stage slack} $ranked {
+    if {$slack < 0} {
+      lappend failures [format "%s: worst slack %.1f ps is negative" $stage $slack]
+    } elseif {$slack - $low > $spread_max} {
+      lappend failures [format "%s: %.1f ps above the worst stage, more than %.0f" $stage [expr {$slack - $low}] $spread_max]
+    }
+  }
+}
+
+foreach text $failures {
+  puts "FAIL: $text"
+}
+if {[llength $failures]} {
+  puts "stage_slack: [llength $failures] failures"
+  exit 1
+}
+puts "stage_slack: pass"
