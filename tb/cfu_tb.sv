@@ -1,0 +1,1651 @@
+`timescale 1ns/1ps
+
+module cfu_tb;
+  import cfu_tb_model::*;
+
+  // REGISTER MAP
+  localparam bit [11:0] ADDR_ID = 12'h000;
+  localparam bit [11:0] ADDR_CONTROL = 12'h004;
+  localparam bit [11:0] ADDR_STATUS = 12'h008;
+  localparam bit [11:0] ADDR_ERROR_INFO = 12'h00C;
+  localparam bit [11:0] ADDR_ERROR_LAST = 12'h010;
+  localparam bit [11:0] ADDR_TILE_COUNT = 12'h014;
+  localparam bit [11:0] ADDR_TILE_CYCLES = 12'h018;
+  localparam bit [31:0] ID_VALUE = 32'h4346_5508;
+  localparam bit [31:0] STATUS_IN_RESET = 32'h0000_0008;
+
+  // LIMITS OF THE CHECKS
+  localparam int BEATS = 512;
+  localparam real SKEW_NS = 0.02;
+  localparam real CFG_PERIOD_NS = 4.0;
+  localparam int LEVEL_LAG = 8;            // clk cycles from a port event to done or error
+  localparam int REG_TIMEOUT = 400;        // cfg_clk cycles
+  localparam int STALL_LIMIT = 40000;      // clk cycles with work pending and no transfer
+  localparam real SNAPSHOT_AGE_NS = 200.0; // oldest state a shadow register may show
+  localparam int TILE_CYCLES_MIN = 7390;   // 3,696 reads, one every second cycle
+  localparam int TILE_CYCLES_MAX = 10000;
+
+  // PORTS
+  logic clk;
+  logic rst_n;
+  logic cfg_clk;
+  logic cfg_rst_n;
+  logic tin_valid;
+  logic [255:0] tin_data;
+  logic tin_ready;
+  logic tout_valid;
+  logic [255:0] tout_data;
+  logic tout_ready;
+  logic done;
+  logic error;
+  logic reg_req;
+  logic reg_we;
+  logic [11:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  cfu dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .cfg_clk(cfg_clk),
+    .cfg_rst_n(cfg_rst_n),
+    .tin_valid(tin_valid),
+    .tin_data(tin_data),
+    .tin_ready(tin_ready),
+    .tout_valid(tout_valid),
+    .tout_data(tout_data),
+    .tout_ready(tout_ready),
+    .done(done),
+    .error(error),
+    .reg_req(reg_req),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // RUN SETTINGS
+  string test_name;
+  int seed;
+  real period_ns;
+  real cfg_phase_ns;
+  real reset_ns;
+  cfu_random random;
+  cfu_tile_maker maker;
+  bit failed;
+
+  // BENCH STATE, CORE SIDE
+  longint cycle;
+  bit monitors_on;
+  int core_fall_edges;          // clk edges seen with rst_n low
+  int core_rise_edges;          // clk edges seen since rst_n rose
+  bit core_flush;
+
+  cfu_tile send_queue [$];
+  cfu_tile sending;
+  bit sending_valid;            // kept beside the handle, see tile_in_drive
+  int send_beat;
+  bit offer_held;
+  int gap_percent;
+  int gap_longest;
+  int gap_left;
+  bit gap_after_tile;
+
+  cfu_tile in_unit [$];         // first beat accepted, last result beat not yet sent
+  int loaded_tiles;             // tiles of in_unit whose last input beat was accepted
+  int out_beat;
+  int tiles_started;            // tile numbers since rst_n
+  int tiles_completed;          // TILE_COUNT since rst_n
+  longint completion_cycles [$];
+  int tiles_total;
+
+  typedef enum {READY_ALWAYS, READY_RANDOM, READY_TOGGLE, READY_BURSTS, READY_HOLD} ready_mode_t;
+  ready_mode_t ready_mode;
+  int ready_percent;
+  int burst_left;
+  bit previous_valid;
+  bit previous_ready;
+  logic [255:0] previous_data;
+
+  bit done_model;
+  longint done_changed;
+  bit previous_error;
+  int failing_in_unit;
+  longint failing_completed;
+  realtime error_fall_allowed_until;
+  longint stall_count;
+  bit stall_expected;
+  bit enable_hold_check;
+
+  // ERROR RECORDS AS THE HOST SHOULD SEE THEM
+  bit error_flag;
+  int first_tile;
+  int first_column;
+  int latest_tile;
+  int latest_column;
+  int failure_count;
+  bit manual_records;
+
+  // BENCH STATE, CONFIGURATION SIDE
+  int cfg_fall_edges;
+  int cfg_rise_edges;
+  bit previous_ack;
+  bit reg_port_busy;
+  bit enable_model;
+  bit poller_on;
+  bit poller_idle;
+
+  typedef struct {
+    realtime time_ns;
+    bit [31:0] status;
+    bit [31:0] count;
+  } core_state_t;
+  core_state_t state_log [$];
+
+  // CASE FILES
+  cfu_tile case_tiles [$];
+  bit [255:0] file_beats [512];
+
+  // FAILURE
+
+  function automatic void fail(string reason);
+    cfu_report::failure(reason, test_name, cycle, failed);
+    failed = 1;
+  endfunction
+
+  // CLOCKS
+  // The bench samples the ports SKEW_NS before each rising edge and drives
+  // them SKEW_NS after it, so no check depends on the order in which the
+  // simulator runs processes at an edge.
+
+  task automatic run_core_clock();
+    real high;
+    high = $floor(period_ns * 1000.0 / 2.0) / 1000.0;
+    forever begin
+      clk = 1;
+      next_core_edge = $realtime + period_ns;
+      #(SKEW_NS);
+      core_drive();
+      #(high - SKEW_NS);
+      clk = 0;
+      #(period_ns - high - SKEW_NS);
+      core_sample();
+      #(SKEW_NS);
+    end
+  endtask
+
+  task automatic run_cfg_clock();
+    #(cfg_phase_ns);
+    forever begin
+      cfg_clk = 1;
+      next_cfg_edge = $realtime + CFG_PERIOD_NS;
+      #(SKEW_NS);
+      cfg_drive();
+      #(CFG_PERIOD_NS / 2.0 - SKEW_NS);
+      cfg_clk = 0;
+      #(CFG_PERIOD_NS / 2.0 - SKEW_NS);
+      cfg_sample();
+      #(SKEW_NS);
+    end
+  endtask
+
+  // RESETS
+  // Each pulse is placed a given fraction of a clock period after an edge,
+  // so that every phase against both clocks can be reached. A reset edge
+  // that would fall between a sample and its clock edge is moved past the
+  // clock edge, so that the bench counts the same edges as the design.
+
+  realtime next_core_edge;
+  realtime next_cfg_edge;
+
+  task automatic clear_of_sampling();
+    realtime wait_core;
+    realtime wait_cfg;
+    wait_core = next_core_edge - $realtime;
+    wait_cfg = next_cfg_edge - $realtime;
+    if (wait_core <= SKEW_NS + 0.002) begin
+      #(wait_core + 0.002);
+      wait_cfg = next_cfg_edge - $realtime;
+    end
+    if (wait_cfg <= SKEW_NS + 0.002 && wait_cfg > -0.001)
+      #(wait_cfg + 0.002);
+  endtask
+
+  function automatic void flush_core_model();
+    core_flush = 1;
+    in_unit.delete();
+    loaded_tiles = 0;
+    out_beat = 0;
+    tiles_started = 0;
+    tiles_completed = 0;
+    failing_in_unit = 0;
+    error_flag = 0;
+    first_tile = 0;
+    first_column = 0;
+    latest_tile = 0;
+    latest_column = 0;
+    failure_count = 0;
+  endfunction
+
+  task automatic assert_core_reset();
+    clear_of_sampling();
+    rst_n = 0;
+    core_fall_edges = 0;
+    core_rise_edges = 0;
+    flush_core_model();
+  endtask
+
+  task automatic release_core_reset();
+    clear_of_sampling();
+    rst_n = 1;
+    core_rise_edges = 0;
+  endtask
+
+  task automatic assert_cfg_reset(input bit abandon);
+    clear_of_sampling();
+    cfg_rst_n = 0;
+    cfg_fall_edges = 0;
+    cfg_rise_edges = 0;
+    enable_model = 1;
+    if (abandon)
+      abandon_request();
+  endtask
+
+  task automatic release_cfg_reset();
+    clear_of_sampling();
+    cfg_rst_n = 1;
+    cfg_rise_edges = 0;
+  endtask
+
+  task automatic pulse_core_reset(real phase);
+    @(posedge clk);
+    #(phase);
+    assert_core_reset();
+    #(reset_ns);
+    release_core_reset();
+  endtask
+
+  task automatic pulse_cfg_reset_now(input bit abandon);
+    assert_cfg_reset(abandon);
+    #(reset_ns);
+    release_cfg_reset();
+  endtask
+
+  task automatic pulse_cfg_reset(input real phase, input bit abandon);
+    @(posedge cfg_clk);
+    #(phase);
+    pulse_cfg_reset_now(abandon);
+  endtask
+
+  // Both resets overlap, each for the minimum length, with the given skews
+  task automatic pulse_both_resets(input real phase, input real cfg_delay, input real core_extra, input bit abandon);
+    if (phase > 0.0) begin
+      @(posedge clk);
+      #(phase);
+    end
+    assert_core_reset();
+    #(cfg_delay);
+    assert_cfg_reset(abandon);
+    #(reset_ns - cfg_delay + core_extra);
+    release_core_reset();
+    #(cfg_delay - core_extra > 0 ? cfg_delay - core_extra : 0.0);
+    release_cfg_reset();
+  endtask
+
+  function automatic real random_phase(real period);
+    return 0.05 + (period - 0.1) * random.uniform();
+  endfunction
+
+  // TILE IN DRIVER
+
+  function automatic void tile_in_sample(bit reset_edge);
+    if (core_flush) begin
+      sending = null;
+      sending_valid = 0;
+      send_beat = 0;
+      offer_held = 0;
+      core_flush = 0;
+      return;
+    end
+    if (reset_edge || !(tin_valid && tin_ready))
+      return;
+    if (!offer_held || !sending_valid)
+      fail("tile in accepted a beat that was not offered");
+    if (send_beat == 0) begin
+      sending.number = tiles_started;
+      tiles_started = (tiles_started + 1) % 65536;
+      in_unit.push_back(sending);
+      if (sending.error_column >= 0)
+        failing_in_unit++;
+      if (enable_hold_check)
+        fail("tile in accepted a first beat while ENABLE was 0");
+    end
+    offer_held = 0;
+    send_beat++;
+    if (send_beat == BEATS) begin
+      loaded_tiles++;
+      sending = null;
+      sending_valid = 0;
+      send_beat = 0;
+      gap_left = gap_after_tile ? random.range(1, gap_longest) : 0;
+    end else if (gap_percent > 0 && random.chance(gap_percent)) begin
+      gap_left = random.range(1, gap_longest);
+    end
+  endfunction
+
+  function automatic void tile_in_drive();
+    if (offer_held)
+      return;
+    if (gap_left > 0)
+      gap_left--;
+    // The simulator drops a comparison with null from a conjunction, so a
+    // separate bit says whether a tile is being sent.
+    if (!sending_valid && send_queue.size() > 0 && gap_left == 0) begin
+      sending = send_queue.pop_front();
+      sending_valid = 1;
+      send_beat = 0;
+    end
+    if (sending_valid && gap_left == 0) begin
+      tin_valid = 1;
+      tin_data = sending.input_beat(send_beat);
+      offer_held = 1;
+    end else begin
+      tin_valid = 0;
+      tin_data = random.beat();
+    end
+  endfunction
+
+  // TILE OUT MONITOR AND SCOREBOARD
+
+  function automatic void report_beat_mismatch(cfu_tile tile, int beat, logic [255:0] seen);
+    int row;
+    int column;
+    int shown;
+    row = beat / 8;
+    shown = 0;
+    $display("tile %0d (%s), result beat %0d (row %0d, columns %0d to %0d):",
+             tile.number, tile.name, beat, row, 8 * (beat % 8), 8 * (beat % 8) + 7);
+    for (int v = 0; v < 8; v++) begin
+      column = 8 * (beat % 8) + v;
+      if (seen[32*v +: 32] !== tile.expected[beat][32*v +: 32] && shown < 8) begin
+        $display("  L(%0d,%0d) expected %08h seen %08h", row, column, tile.expected[beat][32*v +: 32], seen[32*v +: 32]);
+        shown++;
+      end
+    end
+  endfunction
+
+  function automatic void tile_out_sample();
+    cfu_tile tile;
+    if (previous_valid && !previous_ready) begin
+      if (!tout_valid)
+        fail("tout_valid fell while tout_ready was 0");
+      if (tout_data !== previous_data)
+        fail("tout_data changed while tout_valid was 1 and tout_ready was 0");
+    end
+    if (tout_valid && in_unit.size() == 0)
+      fail("tout_valid is 1 with no tile in the unit");
+    if (tout_valid && loaded_tiles == 0)
+      fail("tout_valid is 1 before the tile's last input beat was accepted");
+    if (!(tout_valid && tout_ready))
+      return;
+
+    tile = in_unit[0];
+    if (tout_data !== tile.expected[out_beat]) begin
+      report_beat_mismatch(tile, out_beat, tout_data);
+      fail($sformatf("result beat %0d of tile %0d (%s) differs from the expected tile", out_beat, tile.number, tile.name));
+    end
+    out_beat++;
+    if (out_beat == BEATS) begin
+      out_beat = 0;
+      void'(in_unit.pop_front());
+      loaded_tiles--;
+      tiles_completed++;
+      tiles_total++;
+      completion_cycles.push_back(cycle);
+      if (tile.error_column >= 0) begin
+        failing_in_unit--;
+        failing_completed = cycle;
+        if (!manual_records)
+          record_failure(tile.number, tile.error_column);
+      end
+    end
+  endfunction
+
+  function automatic void tile_out_drive();
+    bit ready;
+    case (ready_mode)
+      READY_ALWAYS: ready = 1;
+      READY_RANDOM: ready = random.chance(ready_percent);
+      READY_TOGGLE: ready = !tout_ready;
+      READY_BURSTS: begin
+        if (burst_left == 0)
+          burst_left = random.chance(50) ? random.range(1, 40) : -random.range(1, 300);
+        if (burst_left > 0) begin
+          ready = 1;
+          burst_left--;
+        end else begin
+          ready = 0;
+          burst_left++;
+        end
+      end
+      default: ready = 0;
+    endcase
+    tout_ready = ready;
+  endfunction
+
+  // LEVEL AND PROTOCOL CHECKS, CORE SIDE
+
+  function automatic void record_failure(int tile_number, int column);
+    if (!error_flag) begin
+      error_flag = 1;
+      first_tile = tile_number;
+      first_column = column;
+      failure_count = 1;
+    end else if (failure_count < 255) begin
+      failure_count++;
+    end
+    latest_tile = tile_number;
+    latest_column = column;
+  endfunction
+
+  function automatic void apply_clear(int tile_number);
+    if (error_flag && tile_number == latest_tile) begin
+      error_flag = 0;
+      failure_count = 0;
+      first_tile = 0;
+      first_column = 0;
+      latest_tile = 0;
+      latest_column = 0;
+    end else if (error_flag && tile_number == first_tile) begin
+      first_tile = latest_tile;
+      first_column = latest_column;
+    end
+  endfunction
+
+  function automatic bit [31:0] status_model();
+    return {28'b0, 1'b0, error_flag, done_model, in_unit.size() > 0};
+  endfunction
+
+  function automatic void check_quiet_outputs();
+    if (tin_ready !== 0)
+      fail($sformatf("tin_ready is 1 while the core is in reset (rst_n %0b, %0d edges)", rst_n, rst_n ? core_rise_edges : core_fall_edges));
+    if (tout_valid !== 0)
+      fail("tout_valid is 1 while the core is in reset");
+    if (done !== 0)
+      fail("done is 1 while the core is in reset");
+    if (error !== 0)
+      fail("error is 1 while the core is in reset");
+  endfunction
+
+  function automatic void check_levels();
+    bit expected_done;
+
+    expected_done = tiles_completed > 0 && in_unit.size() == 0;
+    if (expected_done != done_model) begin
+      done_model = expected_done;
+      done_changed = cycle;
+    end
+    if (cycle - done_changed > LEVEL_LAG && done !== done_model)
+      fail($sformatf("done is %0b, expected %0b", done, done_model));
+
+    if (error === 1 && !previous_error && failing_in_unit == 0 && cycle - failing_completed > LEVEL_LAG)
+      fail("error rose with no failing tile in the unit");
+    if (error === 0 && previous_error && $realtime > error_fall_allowed_until)
+      fail("error fell without a clear");
+    if (!manual_records && error_flag && error !== 1 && cycle - failing_completed > LEVEL_LAG
+        && $realtime > error_fall_allowed_until)
+      fail("error is 0 after a failing tile completed");
+    if (error !== 0 && error !== 1)
+      fail("error is unknown");
+    previous_error = error;
+
+
+    if ((in_unit.size() > 0 || sending_valid) && !stall_expected)
+      stall_count++;
+    else
+      stall_count = 0;
+    if (stall_count > STALL_LIMIT)
+      fail($sformatf("no transfer for %0d cycles with %0d tiles in the unit", STALL_LIMIT, in_unit.size()));
+  endfunction
+
+  function automatic void log_core_state(bit in_reset);
+    core_state_t state;
+    state.time_ns = $realtime;
+    state.status = in_reset ? STATUS_IN_RESET : {28'b0, 1'b0, error === 1, done_model, in_unit.size() > 0};
+    state.count = in_reset ? 0 : tiles_completed;
+    if (state_log.size() > 0 && state_log[$].status == state.status && state_log[$].count == state.count)
+      return;
+    state_log.push_back(state);
+    while (state_log.size() > 2 && state_log[1].time_ns < $realtime - 4.0 * SNAPSHOT_AGE_NS)
+      void'(state_log.pop_front());
+  endfunction
+
+  // The cycle that ends at the coming edge
+  function automatic void core_sample();
+    bit reset_edge;
+    bit quiet;
+    bit transfer;
+
+    reset_edge = !rst_n && core_fall_edges == 0;
+    quiet = (!rst_n && core_fall_edges >= 1) || (rst_n && core_rise_edges < 3);
+    transfer = (tin_valid && tin_ready) || (tout_valid && tout_ready);
+
+    if (monitors_on) begin
+      if (quiet)
+        check_quiet_outputs();
+      if (enable_hold_check && !(sending_valid && send_beat > 0) && tin_ready === 1)
+        fail("tin_ready is 1 at a tile boundary while ENABLE is 0");
+      tile_in_sample(reset_edge || quiet);
+      if (reset_edge || quiet) begin
+        previous_valid = 0;
+        previous_ready = 0;
+        previous_error = 0;
+        done_model = 0;
+        done_changed = cycle;
+        stall_count = 0;
+      end else begin
+        tile_out_sample();
+        if (transfer)
+          stall_count = 0;
+        check_levels();
+        previous_valid = tout_valid;
+        previous_ready = tout_ready;
+        previous_data = tout_data;
+      end
+      log_core_state(!rst_n || quiet);
+    end
+
+    if (!rst_n)
+      core_fall_edges++;
+    else if (core_rise_edges < 1000000)
+      core_rise_edges++;
+    cycle++;
+  endfunction
+
+  function automatic void core_drive();
+    tile_in_drive();
+    tile_out_drive();
+  endfunction
+
+  // REGISTER PORT
+  // The host holds reg_req and its fields up to and including the cycle of
+  // reg_ack. A request issued at once after an acknowledge starts in the
+  // next cycle (back to back).
+
+  bit request_pending;
+  bit request_write;
+  bit [11:0] request_address;
+  bit [31:0] request_data;
+  bit [31:0] response_data;
+  int response_latency;
+  bit port_active;
+  bit port_acknowledged;
+  bit port_timed;
+  bit request_abandoned;
+
+  function automatic void launch_request();
+    reg_req = 1;
+    reg_we = request_write;
+    reg_addr = request_address;
+    reg_wdata = request_data;
+    port_active = 1;
+    port_acknowledged = 0;
+    response_latency = -1;
+    port_timed = cfg_rst_n && cfg_rise_edges > 8 && (request_address == ADDR_ID || request_address == ADDR_CONTROL);
+  endfunction
+
+  function automatic void release_port();
+    reg_req = 0;
+    reg_we = random.chance(50);
+    reg_addr = 12'(random.word());
+    reg_wdata = random.word();
+    port_active = 0;
+    port_acknowledged = 0;
+  endfunction
+
+  // The host gives up a request when it resets the configuration side
+  function automatic void abandon_request();
+    if (request_pending)
+      request_abandoned = 1;
+    request_pending = 0;
+    reg_port_busy = 0;
+    release_port();
+  endfunction
+
+  function automatic void cfg_drive();
+    if (port_acknowledged)
+      release_port();
+    if (request_pending && !port_active)
+      launch_request();
+  endfunction
+
+  function automatic void cfg_sample();
+    bit reset_edge;
+    bit quiet;
+
+    reset_edge = !cfg_rst_n && cfg_fall_edges == 0;
+    quiet = (!cfg_rst_n && cfg_fall_edges >= 1) || (cfg_rst_n && cfg_rise_edges < 3);
+    if (monitors_on && !reset_edge) begin
+      if (quiet && reg_ack !== 0)
+        fail("reg_ack is 1 while the configuration domain is in reset");
+      if (reg_ack === 1 && previous_ack)
+        fail("reg_ack is 1 in two consecutive cycles");
+      if (reg_ack === 1 && reg_req !== 1)
+        fail("reg_ack without a request");
+      if (reg_ack !== 1 && reg_rdata !== 0)
+        fail($sformatf("reg_rdata is %08h without reg_ack", reg_rdata));
+      if (reg_ack === 1 && reg_we === 1 && reg_rdata !== 0)
+        fail($sformatf("reg_rdata is %08h on the acknowledge of a write", reg_rdata));
+      if (reg_ack !== 0 && reg_ack !== 1)
+        fail("reg_ack is unknown");
+    end
+    previous_ack = monitors_on && !reset_edge && reg_ack === 1;
+
+    if (port_active && !port_acknowledged) begin
+      response_latency++;
+      if (reg_ack === 1 && cfg_rst_n) begin
+        response_data = reg_rdata;
+        port_acknowledged = 1;
+        request_pending = 0;
+        if (port_timed && response_latency != 1)
+          fail($sformatf("access to address %03h took %0d cycles, expected 1", request_address, response_latency));
+      end else if (response_latency > REG_TIMEOUT) begin
+        fail($sformatf("no reg_ack for %0s of address %03h within %0d cycles",
+                       request_write ? "a write" : "a read", request_address, REG_TIMEOUT));
+      end
+    end
+
+    if (!cfg_rst_n)
+      cfg_fall_edges++;
+    else if (cfg_rise_edges < 1000000)
+      cfg_rise_edges++;
+  endfunction
+
+  // With back_to_back the request follows the last acknowledge at once, and
+  // with immediate it is driven now rather than after the next edge.
+  task automatic reg_access(input bit write, input bit [11:0] address, input bit [31:0] data,
+                            output bit [31:0] read_data, output int latency,
+                            input bit back_to_back = 0, input bit keep_port = 0, input bit immediate = 0);
+    if (!back_to_back && !immediate) begin
+      while (reg_port_busy || port_active)
+        @(posedge cfg_clk);
+      @(posedge cfg_clk);
+    end
+    reg_port_busy = 1;
+    request_write = write;
+    request_address = address;
+    request_data = data;
+    request_abandoned = 0;
+    request_pending = 1;
+    if (immediate)
+      launch_request();
+    wait (!request_pending);
+    read_data = response_data;
+    latency = response_latency;
+    if (request_abandoned) begin
+      read_data = 0;
+      latency = -1;
+      return;
+    end
+    if (!keep_port)
+      reg_port_busy = 0;
+  endtask
+
+  // Starts a request and returns, for a test that cuts it with a reset
+  task automatic reg_start(input bit write, input bit [11:0] address, input bit [31:0] data);
+    while (reg_port_busy || port_active)
+      @(posedge cfg_clk);
+    @(posedge cfg_clk);
+    reg_port_busy = 1;
+    request_write = write;
+    request_address = address;
+    request_data = data;
+    request_abandoned = 0;
+    request_pending = 1;
+  endtask
+
+  task automatic reg_read(input bit [11:0] address, output bit [31:0] value);
+    int latency;
+    reg_access(0, address, 0, value, latency);
+  endtask
+
+  task automatic reg_write(input bit [11:0] address, input bit [31:0] value);
+    bit [31:0] ignored;
+    int latency;
+    reg_access(1, address, value, ignored, latency);
+    if (address == ADDR_CONTROL)
+      enable_model = value[0];
+  endtask
+
+  task automatic reg_expect(input bit [11:0] address, input bit [31:0] expected, input string what);
+    bit [31:0] value;
+    reg_read(address, value);
+    if (value !== expected)
+      fail($sformatf("%s: address %03h read %08h, expected %08h", what, address, value, expected));
+  endtask
+
+  // The clear and the STATUS read in the cycle after its acknowledge
+  task automatic clear_error(input int tile_number, input string what, output bit [31:0] status_after,
+                             input bit check = 1);
+    bit [31:0] ignored;
+    int latency;
+    error_fall_allowed_until = 1.0e12;
+    reg_access(1, ADDR_STATUS, tile_number, ignored, latency, 0, 1);
+    if (!manual_records)
+      apply_clear(tile_number);
+    reg_access(0, ADDR_STATUS, 0, status_after, latency, 1, 0);
+    error_fall_allowed_until = $realtime + 4.0 * period_ns;
+    if (check && status_after[2] !== error_flag)
+      fail($sformatf("%s: STATUS read right after the clear of tile %0d shows error %0b, expected %0b",
+                     what, tile_number, status_after[2], error_flag));
+  endtask
+
+  function automatic bit [31:0] error_info_model();
+    return {8'(failure_count), 16'(first_tile), 2'b0, 6'(first_column)};
+  endfunction
+
+  function automatic bit [31:0] error_last_model();
+    return {8'b0, 16'(latest_tile), 2'b0, 6'(latest_column)};
+  endfunction
+
+  // Registers of a unit that has been idle long enough for its snapshot to settle
+  task automatic check_settled(input string what);
+    bit [31:0] value;
+    repeat (60)
+      @(posedge cfg_clk);
+    if (error !== error_flag)
+      fail($sformatf("%s: error port is %0b, expected %0b", what, error, error_flag));
+    reg_expect(ADDR_STATUS, status_model(), {what, ", STATUS"});
+    reg_expect(ADDR_ERROR_INFO, error_info_model(), {what, ", ERROR_INFO"});
+    reg_expect(ADDR_ERROR_LAST, error_last_model(), {what, ", ERROR_LAST"});
+    reg_expect(ADDR_TILE_COUNT, tiles_completed, {what, ", TILE_COUNT"});
+    reg_read(ADDR_TILE_CYCLES, value);
+    if (tiles_started == 0 && value !== 0)
+      fail($sformatf("%s: TILE_CYCLES is %0d with no tile since the core reset", what, value));
+    if (tiles_completed > 0 && (value < TILE_CYCLES_MIN || value > TILE_CYCLES_MAX))
+      fail($sformatf("%s: TILE_CYCLES is %0d, outside %0d to %0d", what, value, TILE_CYCLES_MIN, TILE_CYCLES_MAX));
+  endtask
+
+  // A shadow register may lag the core, but only by one snapshot
+  function automatic bit state_seen(bit [11:0] address, bit [31:0] value, realtime since);
+    foreach (state_log[n]) begin
+      if (n + 1 < state_log.size() && state_log[n + 1].time_ns < since)
+        continue;
+      if (address == ADDR_STATUS && state_log[n].status == value)
+        return 1;
+      if (address == ADDR_TILE_COUNT && state_log[n].count == value)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  task automatic poll_once(input bit [11:0] address);
+    bit [31:0] value;
+    int latency;
+    realtime start;
+    start = $realtime;
+    reg_access(0, address, 0, value, latency);
+    if (latency >= 0 && !state_seen(address, value, start - SNAPSHOT_AGE_NS))
+      fail($sformatf("address %03h read %08h, a state the core was not in", address, value));
+  endtask
+
+  task automatic run_poller();
+    forever begin
+      poller_idle = 1;
+      wait (poller_on);
+      poller_idle = 0;
+      poll_once(random.chance(70) ? ADDR_STATUS : ADDR_TILE_COUNT);
+      repeat (random.range(0, 12))
+        @(posedge cfg_clk);
+    end
+  endtask
+
+  task automatic stop_poller();
+    poller_on = 0;
+    wait (poller_idle);
+  endtask
+
+  // TILE HELPERS
+
+  task automatic send(cfu_tile tile);
+    send_queue.push_back(tile);
+  endtask
+
+  function automatic bit unit_idle();
+    return send_queue.size() == 0 && !sending_valid && in_unit.size() == 0;
+  endfunction
+
+  task automatic wait_idle(input string what, input int limit = 200000);
+    int waited;
+    waited = 0;
+    while (!unit_idle()) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit)
+        fail($sformatf("%s: tiles still pending after %0d cycles", what, limit));
+    end
+    repeat (LEVEL_LAG + 2)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_cfg_cycles(int count);
+    repeat (count)
+      @(posedge cfg_clk);
+  endtask
+
+  task automatic wait_first_beat_out();
+    while (!(tout_valid && tout_ready && in_unit.size() > 0))
+      @(posedge clk);
+  endtask
+
+  function automatic cfu_tile random_tile(string name);
+    return maker.mixed(name);
+  endfunction
+
+  function automatic cfu_tile failing_tile(string name, int column, bit [31:0] pivot);
+    cfu_tile tile;
+    tile = maker.failing(name, column, pivot);
+    if (tile.error_column != column)
+      fail($sformatf("generated tile %s fails at column %0d, meant %0d", name, tile.error_column, column));
+    return tile;
+  endfunction
+
+  // CASE FILES
+  // Every case is also factored by the bench's own model, so that a
+  // disagreement between the two references is found before the RTL is blamed.
+
+  task automatic load_cases();
+    int manifest;
+    string line;
+    string name;
+    int column;
+    cfu_tile tile;
+
+    manifest = $fopen("tests/cases/manifest.txt", "r");
+    if (manifest == 0)
+      fail("cannot open tests/cases/manifest.txt");
+    while ($fgets(line, manifest) > 0) begin
+      if ($sscanf(line, "%s %d", name, column) != 2)
+        continue;
+      tile = new(name);
+      read_case_file({"tests/cases/", name, ".in.hex"});
+      for (int k = 0; k < BEATS; k++)
+        tile.set_input_beat(k, file_beats[k]);
+      tile.factor();
+      read_case_file({"tests/cases/", name, ".out.hex"});
+      for (int k = 0; k < BEATS; k++)
+        if (file_beats[k] !== tile.expected[k]) begin
+          report_beat_mismatch(tile, k, file_beats[k]);
+          fail($sformatf("bench model and tests/cases/%s.out.hex differ at beat %0d", name, k));
+        end
+      if (tile.error_column != column)
+        fail($sformatf("bench model puts the first failing pivot of %s at %0d, the manifest at %0d",
+                       name, tile.error_column, column));
+      case_tiles.push_back(tile);
+    end
+    $fclose(manifest);
+    if (case_tiles.size() == 0)
+      fail("tests/cases/manifest.txt lists no cases");
+  endtask
+
+  task automatic read_case_file(input string path);
+    int file;
+    file = $fopen(path, "r");
+    if (file == 0)
+      fail($sformatf("cannot open %s", path));
+    $fclose(file);
+    for (int k = 0; k < BEATS; k++)
+      file_beats[k] = {8{32'hDEAD_BEEF}};
+    $readmemh(path, file_beats);
+    if (file_beats[BEATS - 1] == {8{32'hDEAD_BEEF}})
+      fail($sformatf("%s holds fewer than %0d beats", path, BEATS));
+  endtask
+
+  function automatic void select_cases(output cfu_tile selected [$], input bit failing);
+    selected.delete();
+    foreach (case_tiles[n])
+      if ((case_tiles[n].error_column >= 0) == failing)
+        selected.push_back(case_tiles[n]);
+  endfunction
+
+  // TESTS
+
+  // Files first, then the pivots that the arithmetic treats specially
+  task automatic test_directed();
+    cfu_tile selected [$];
+    int columns [$];
+    bit [31:0] pivots [$];
+    cfu_tile tile;
+
+    load_cases();
+    select_cases(selected, 0);
+    foreach (selected[n])
+      send(selected[n].copy(selected[n].name));
+
+    columns = '{1, 8, 17, 30, 41, 63};
+    pivots = '{32'h0080_0000, 32'h00C0_0000, 32'h00FF_FFFF, 32'h7F80_0000, 32'h7F7F_FFFF, 32'h3F80_0000};
+    tile = maker.pivots("special_pivots", columns, pivots);
+    if (tile.error_column >= 0)
+      fail("special_pivots should not fail");
+    send(tile);
+
+    tile = maker.flush_product("flush_product");
+    send(tile);
+
+    wait_idle("directed tiles");
+    check_settled("after the directed tiles");
+  endtask
+
+  task automatic test_random();
+    cfu_tile selected [$];
+    cfu_tile tile;
+
+    load_cases();
+    gap_percent = 15;
+    gap_longest = 6;
+    gap_after_tile = 1;
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    poller_on = 1;
+
+    foreach (case_tiles[n])
+      if (case_tiles[n].error_column < 0 && random.chance(40)) begin
+        tile = case_tiles[n].copy({case_tiles[n].name, "_upper"});
+        tile.fill_upper(random);
+        send(tile);
+      end
+    for (int n = 0; n < 4; n++)
+      send(random_tile($sformatf("random_%0d", n)));
+
+    wait_idle("random tiles");
+    stop_poller();
+    check_settled("after the random tiles");
+  endtask
+
+  // Different data back to back, then every kind of gap and back-pressure
+  task automatic test_stream();
+    cfu_tile first;
+    cfu_tile second;
+
+    ready_mode = READY_ALWAYS;
+    first = maker.spd("large_values", 40, 0.5);
+    first.factor();
+    second = maker.sparse("sparse_values");
+    second.factor();
+    send(first);
+    send(second);
+    send(random_tile("after_sparse"));
+    wait_idle("back-to-back tiles");
+
+    ready_mode = READY_TOGGLE;
+    gap_percent = 50;
+    gap_longest = 3;
+    gap_after_tile = 0;
+    send(random_tile("toggled_ready"));
+    send(random_tile("gapped_input"));
+    wait_cycles(3000);
+    ready_mode = READY_BURSTS;
+    poller_on = 1;
+    send(random_tile("burst_ready"));
+    wait_first_beat_out();
+
+    // Both buffers full while the output is held
+    ready_mode = READY_HOLD;
+    stall_expected = 1;
+    gap_percent = 0;
+    send(random_tile("held_output"));
+    wait_cycles(12000);
+    if (tin_ready === 1 && sending_valid)
+      fail("tile in still accepts beats with both buffers occupied and tile out held");
+    stall_expected = 0;
+    ready_mode = READY_RANDOM;
+    ready_percent = 30;
+    wait_idle("tiles under back-pressure", 400000);
+    stop_poller();
+    check_settled("after back-pressure");
+  endtask
+
+  task automatic check_error_records(input string what);
+    if (error !== error_flag)
+      fail($sformatf("%s: error port is %0b, expected %0b", what, error, error_flag));
+    reg_expect(ADDR_ERROR_INFO, error_info_model(), {what, ", ERROR_INFO"});
+    reg_expect(ADDR_ERROR_LAST, error_last_model(), {what, ", ERROR_LAST"});
+    reg_expect(ADDR_STATUS, status_model(), {what, ", STATUS"});
+  endtask
+
+  // Every failing case alone, with its records and the clear that follows
+  task automatic test_errors();
+    cfu_tile selected [$];
+    cfu_tile tile;
+    bit [31:0] pivots [$];
+    int columns [$];
+    bit [31:0] status_after;
+
+    load_cases();
+    select_cases(selected, 1);
+    pivots = '{32'h8000_0000, 32'h0000_0000, 32'h0000_0001, 32'hBF80_0000, 32'h7FC0_0000, 32'hFF80_0000,
+               32'hFFC0_0001, 32'h807F_FFFF};
+    columns = '{0, 7, 8, 33, 40, 63, 15, 56};
+    foreach (pivots[n])
+      selected.push_back(failing_tile($sformatf("pivot_%08h", pivots[n]), columns[n], pivots[n]));
+
+    foreach (selected[n]) begin
+      tile = selected[n].copy(selected[n].name);
+      send(tile);
+      wait_idle({"failing tile ", tile.name});
+      wait_cfg_cycles(60);
+      check_error_records({"after failing tile ", tile.name});
+      if (!error_flag)
+        fail($sformatf("%s: no error recorded", tile.name));
+
+      // A clear naming another tile has no effect
+      clear_error(tile.number + 1, {"stale clear after ", tile.name}, status_after);
+      check_error_records({"after a stale clear of ", tile.name});
+
+      clear_error(tile.number, {"clear after ", tile.name}, status_after);
+      wait_cycles(4);
+      check_error_records({"after the clear of ", tile.name});
+    end
+    check_settled("after the failing tiles");
+  endtask
+
+  // Two failures before one clear, and a clear that meets a later failure
+  task automatic test_error_clear();
+    cfu_tile early;
+    cfu_tile later;
+    bit [31:0] status_after;
+    int waited;
+
+    // Both failures recorded before the host clears
+    send(failing_tile("first_of_two", 3, 32'hBF80_0000));
+    send(failing_tile("second_of_two", 9, 32'h0000_0000));
+    wait_idle("two failing tiles");
+    wait_cfg_cycles(60);
+    if (failure_count != 2 || first_tile != 0 || latest_tile != 1)
+      fail("bench record model disagrees with itself");
+    check_error_records("two failures");
+    clear_error(0, "clear of the older failure", status_after);
+    if (status_after[2] !== 1 || error !== 1)
+      fail("the clear of the older failure also cleared the newer one");
+    check_error_records("after the clear of the older failure");
+    clear_error(0, "repeated clear of the older failure", status_after);
+    check_error_records("after a repeated clear");
+    clear_error(1, "clear of the newer failure", status_after);
+    check_error_records("after the clear of the newer failure");
+
+    // The clear of tile n is applied while tile n+1 still waits for the engine
+    manual_records = 1;
+    early = failing_tile("fails_at_40", 40, 32'h8000_0000);
+    later = failing_tile("fails_at_3", 3, 32'hBF80_0000);
+    send(early);
+    send(later);
+    waited = 0;
+    while (error !== 1) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 30000)
+        fail("error did not rise for the failure at column 40");
+    end
+    if (in_unit.size() != 2 || out_beat != 0)
+      fail("the failure at column 40 was seen only after its tile started to leave");
+    record_failure(2, 40);
+    clear_error(2, "clear during the next tile", status_after, 0);
+    apply_clear(2);
+    if (status_after[2] !== 0)
+      fail("STATUS read right after the clear of tile 2 still shows the error");
+    if (error !== 0)
+      fail("error port still 1 after the clear of tile 2 was acknowledged");
+    wait_idle("tile after the clear");
+    record_failure(3, 3);
+    manual_records = 0;
+    wait_cfg_cycles(60);
+    check_error_records("after the failure that followed the clear");
+
+    // Clear and read at many phases of cfg_clk against clk
+    for (int n = 0; n < 10; n++) begin
+      wait_cfg_cycles(random.range(0, 7));
+      clear_error(latest_tile + 100 + n, "stale clear at another phase", status_after);
+      if (status_after !== status_model())
+        fail($sformatf("STATUS after a stale clear is %08h, expected %08h", status_after, status_model()));
+    end
+    clear_error(latest_tile, "final clear", status_after);
+    check_settled("after the clear sequence");
+  endtask
+
+  task automatic test_registers();
+    bit [11:0] unmapped [$];
+    bit [31:0] value;
+    int latency;
+
+    reg_access(0, ADDR_ID, 0, value, latency);
+    if (value !== ID_VALUE)
+      fail($sformatf("ID is %08h, expected %08h", value, ID_VALUE));
+    reg_expect(ADDR_CONTROL, 32'h1, "CONTROL after reset");
+    check_settled("after reset");
+    reg_expect(ADDR_TILE_CYCLES, 0, "TILE_CYCLES after reset");
+
+    unmapped = '{12'h001, 12'h002, 12'h003, 12'h005, 12'h006, 12'h007, 12'h009, 12'h00A, 12'h00B,
+                 12'h00D, 12'h012, 12'h017, 12'h019, 12'h01B, 12'h01C, 12'h020, 12'h024, 12'h040,
+                 12'h080, 12'h104, 12'h204, 12'h404, 12'h804, 12'hFFC, 12'hFFF};
+    foreach (unmapped[n])
+      reg_expect(unmapped[n], 0, "unmapped or misaligned address");
+    foreach (unmapped[n])
+      reg_write(unmapped[n], 32'h0000_0000);
+    enable_model = 1;
+    reg_expect(ADDR_CONTROL, 32'h1, "CONTROL after writes to other addresses");
+    reg_write(ADDR_ID, 32'hFFFF_FFFF);
+    reg_write(ADDR_ERROR_INFO, 32'hFFFF_FFFF);
+    reg_write(ADDR_ERROR_LAST, 32'hFFFF_FFFF);
+    reg_write(ADDR_TILE_COUNT, 32'hFFFF_FFFF);
+    reg_write(ADDR_TILE_CYCLES, 32'hFFFF_FFFF);
+    reg_expect(ADDR_ID, ID_VALUE, "ID after a write");
+    foreach (unmapped[n])
+      reg_expect(unmapped[n], 0, "unmapped address after writes");
+
+    reg_write(ADDR_CONTROL, 32'hFFFF_FFFE);
+    reg_expect(ADDR_CONTROL, 32'h0, "CONTROL after writing ENABLE = 0");
+    reg_write(ADDR_CONTROL, 32'hFFFF_FFFF);
+    reg_expect(ADDR_CONTROL, 32'h1, "CONTROL after writing all ones");
+
+    // Requests back to back, each starting in the cycle after the last acknowledge
+    reg_access(0, ADDR_ID, 0, value, latency, 0, 1);
+    for (int n = 0; n < 12; n++) begin
+      reg_access(0, n % 2 == 1 ? ADDR_CONTROL : ADDR_ID, 0, value, latency, 1, 1);
+      if (value !== (n % 2 == 1 ? 32'h1 : ID_VALUE) || latency != 1)
+        fail($sformatf("back-to-back read %0d returned %08h after %0d cycles", n, value, latency));
+    end
+    reg_access(0, ADDR_TILE_COUNT, 0, value, latency, 1, 0);
+
+    send(random_tile("count_first"));
+    send(random_tile("count_second"));
+    wait_idle("counted tiles");
+    check_settled("after two tiles");
+    reg_expect(ADDR_TILE_COUNT, 2, "TILE_COUNT");
+    for (int n = 0; n < 40; n++) begin
+      value = random.word();
+      reg_write(12'(random.word()) | 12'h020, value);
+    end
+    check_settled("after random writes to unmapped addresses");
+  endtask
+
+  // ENABLE = 0 stops only the next tile's first beat
+  task automatic test_enable();
+    cfu_tile held;
+
+    send(random_tile("enable_running"));
+    held = random_tile("enable_held");
+    send(held);
+    while (!(sending_valid && tiles_started == 1 && send_beat >= 200))
+      @(posedge clk);
+    reg_write(ADDR_CONTROL, 0);
+    wait_cycles(8);
+    enable_hold_check = 1;
+    stall_expected = 1;
+    while (in_unit.size() > 0)
+      @(posedge clk);
+    if (tiles_completed != 1)
+      fail("the tile running when ENABLE fell did not complete");
+    wait_cycles(3000);
+    if (in_unit.size() != 0 || !sending_valid || send_beat != 0 || send_queue.size() != 0)
+      fail("the held tile moved while ENABLE was 0");
+    check_settled("while ENABLE holds a tile");
+    enable_hold_check = 0;
+    stall_expected = 0;
+    reg_write(ADDR_CONTROL, 1);
+    wait_idle("tile released by ENABLE");
+
+    // Cleared while results leave under back-pressure
+    ready_mode = READY_RANDOM;
+    ready_percent = 40;
+    send(random_tile("enable_unload"));
+    wait_first_beat_out();
+    reg_write(ADDR_CONTROL, 0);
+    wait_cycles(8);
+    enable_hold_check = 1;
+    stall_expected = 1;
+    while (in_unit.size() > 0)
+      @(posedge clk);
+    send(random_tile("enable_idle"));
+    wait_cycles(1000);
+    if (in_unit.size() != 0)
+      fail("a tile started while ENABLE was 0");
+    enable_hold_check = 0;
+    stall_expected = 0;
+    reg_write(ADDR_CONTROL, 1);
+    wait_idle("tile after ENABLE returned");
+    check_settled("after the ENABLE test");
+  endtask
+
+  // Reads right after a reset ends, either reset values or fresh ones
+  task automatic first_read_after_core_reset(input string what, input bit busy_allowed = 1);
+    bit [31:0] value;
+    bit [31:0] ignored_bits;
+    int waited;
+    ignored_bits = busy_allowed ? 32'h1 : 32'h0;
+    reg_read(ADDR_STATUS, value);
+    if (value !== STATUS_IN_RESET && (value & ~ignored_bits) !== 0)
+      fail($sformatf("%s: STATUS right after the core reset is %08h", what, value));
+    waited = 0;
+    while (value[3]) begin
+      reg_read(ADDR_STATUS, value);
+      waited++;
+      if (waited > 100)
+        fail($sformatf("%s: STATUS shows the core in reset long after rst_n rose", what));
+    end
+    if ((value & ~ignored_bits) !== 0)
+      fail($sformatf("%s: STATUS after the core left reset is %08h", what, value));
+    reg_expect(ADDR_ERROR_INFO, 0, {what, ", ERROR_INFO"});
+    reg_expect(ADDR_ERROR_LAST, 0, {what, ", ERROR_LAST"});
+    reg_expect(ADDR_TILE_COUNT, 0, {what, ", TILE_COUNT"});
+  endtask
+
+  // Reads and a clear while rst_n is low, answered at once
+  task automatic access_during_core_reset(input string what);
+    bit [31:0] value;
+    int latency;
+    wait_cfg_cycles(4);
+    reg_access(0, ADDR_STATUS, 0, value, latency, 0, 1);
+    if (value !== STATUS_IN_RESET || latency != 1)
+      fail($sformatf("%s: STATUS during the core reset is %08h after %0d cycles", what, value, latency));
+    reg_access(1, ADDR_STATUS, 0, value, latency, 1, 0);
+    if (latency != 1)
+      fail($sformatf("%s: clear during the core reset took %0d cycles", what, latency));
+  endtask
+
+  task automatic core_reset_in_traffic(input string point, input cfu_tile after);
+    real phase;
+    phase = random_phase(period_ns);
+    $display("core reset %s, phase %0.3f ns", point, phase);
+    fork
+      pulse_core_reset(phase);
+      begin
+        wait (!rst_n);
+        send(after);
+        access_during_core_reset(point);
+      end
+    join
+    first_read_after_core_reset(point);
+    wait_idle({"first tile after the core reset ", point});
+    check_settled({"after the core reset ", point});
+  endtask
+
+  task automatic test_reset_core();
+    cfu_tile after;
+    int target;
+
+    ready_mode = READY_RANDOM;
+    ready_percent = 80;
+
+    send(random_tile("cut_in_load"));
+    target = random.range(20, 480);
+    while (!(sending_valid && send_beat >= target))
+      @(posedge clk);
+    core_reset_in_traffic("in load", random_tile("after_load_reset"));
+
+    send(random_tile("cut_in_factor_early"));
+    send(random_tile("queued_behind"));
+    while (loaded_tiles == 0)
+      @(posedge clk);
+    wait_cycles(random.range(100, 400));
+    core_reset_in_traffic("early in factorization", random_tile("after_early_reset"));
+
+    send(random_tile("cut_in_factor_late"));
+    while (loaded_tiles == 0)
+      @(posedge clk);
+    wait_cycles(random.range(5000, 7000));
+    core_reset_in_traffic("late in factorization", failing_tile("failing_after_reset", 5, 32'h0000_0000));
+    if (first_tile != 0)
+      fail("tile numbers did not restart after the core reset");
+
+    ready_mode = READY_BURSTS;
+    send(random_tile("cut_in_unload"));
+    send(random_tile("loaded_behind"));
+    wait_first_beat_out();
+    wait_cycles(random.range(50, 400));
+    ready_mode = READY_RANDOM;
+    core_reset_in_traffic("in unload", random_tile("after_unload_reset"));
+
+    // Sweep across a snapshot transfer, with a busy unit before each reset
+    for (int step = 0; step < 32; step++) begin
+      after = random_tile($sformatf("partial_%0d", step));
+      send(after);
+      while (in_unit.size() == 0)
+        @(posedge clk);
+      send_queue.delete();
+      wait_cycles(step);
+      pulse_core_reset(period_ns * (0.1 + 0.8 * step / 32.0));
+      first_read_after_core_reset($sformatf("sweep step %0d", step), 0);
+    end
+    send(random_tile("after_sweep"));
+    wait_idle("tile after the sweep");
+    check_settled("after the core reset sweep");
+  endtask
+
+  // A read driven at the moment cfg_rst_n rises, so it is seen at the first edge
+  task automatic first_read_after_cfg_reset(input bit [11:0] address, output bit [31:0] value);
+    int latency;
+    @(posedge cfg_rst_n);
+    reg_access(0, address, 0, value, latency, 0, 0, 1);
+  endtask
+
+  // A stale or matching clear is started, and a configuration reset cuts it
+  // offset nanoseconds later, in some cases together with a core reset
+  task automatic cut_clear(input int tile_number, input real offset, input bit core_too, input bit [11:0] address,
+                           output bit [31:0] value);
+    fork
+      begin
+        reg_start(1, ADDR_STATUS, tile_number);
+        error_fall_allowed_until = 1.0e12;
+        #(offset);
+        if (core_too)
+          pulse_both_resets(0.0, 0.5 * random.uniform(), 0.5 * random.uniform(), 1);
+        else
+          pulse_cfg_reset_now(1);
+      end
+      first_read_after_cfg_reset(address, value);
+    join
+  endtask
+
+  task automatic test_reset_cfg();
+    bit [11:0] addresses [4];
+    bit [31:0] expected [4];
+    bit [31:0] value;
+    int pick;
+
+    // Mid-traffic, with the poller's request held through each reset
+    ready_mode = READY_RANDOM;
+    ready_percent = 60;
+    gap_percent = 10;
+    gap_longest = 4;
+    poller_on = 1;
+    send(failing_tile("cfg_traffic_fails", 20, 32'hBF80_0000));
+    send(random_tile("cfg_traffic_second"));
+    send(random_tile("cfg_traffic_third"));
+    for (int n = 0; n < 6; n++) begin
+      wait_cycles(random.range(1500, 3500));
+      pulse_cfg_reset(random_phase(CFG_PERIOD_NS), 0);
+    end
+    wait_idle("tiles across configuration resets");
+    stop_poller();
+    gap_percent = 0;
+    if (error !== 1)
+      fail("error lost across configuration resets");
+    check_settled("after configuration resets in traffic");
+
+    // ENABLE returns to its reset value
+    reg_write(ADDR_CONTROL, 0);
+    pulse_cfg_reset(random_phase(CFG_PERIOD_NS), 1);
+    reg_expect(ADDR_CONTROL, 1, "CONTROL after the configuration reset");
+    send(random_tile("enable_after_cfg_reset"));
+    wait_idle("tile after ENABLE was reset");
+
+    // Sweep across a stale clear, one clk cycle a step
+    addresses = '{ADDR_STATUS, ADDR_ERROR_INFO, ADDR_ID, ADDR_CONTROL};
+    for (int step = 0; step < 64; step++) begin
+      expected[0] = status_model();
+      expected[1] = error_info_model();
+      expected[2] = ID_VALUE;
+      expected[3] = 32'h1;
+      pick = step % 4;
+      cut_clear(latest_tile + 7, period_ns * step + 0.3 * random.uniform(), 0, addresses[pick], value);
+      if (value !== expected[pick])
+        fail($sformatf("clear sweep step %0d: address %03h read %08h in the first cycle after the reset, expected %08h",
+                       step, addresses[pick], value, expected[pick]));
+      if (error !== 1)
+        fail("a stale clear cut by a configuration reset cleared the error");
+      error_fall_allowed_until = $realtime;
+    end
+    check_settled("after the clear sweep");
+
+    // Matching clears cut by the reset: either outcome, but a consistent one
+    for (int n = 0; n < 3; n++) begin
+      cut_clear(latest_tile, CFG_PERIOD_NS * (1 + 5 * n) + random.uniform(), 0, ADDR_STATUS, value);
+      wait_cfg_cycles(20);
+      if (value[2] !== error)
+        fail($sformatf("STATUS %08h and the error port disagree after a clear cut by a reset", value));
+      if (value[2] === 0) begin
+        apply_clear(latest_tile);
+        check_error_records("after a clear that completed across a reset");
+        send(failing_tile($sformatf("refail_%0d", n), 11, 32'h0000_0000));
+        wait_idle("failing tile for the next cut clear");
+        wait_cfg_cycles(60);
+      end else begin
+        check_error_records("after a clear lost to a reset");
+      end
+      error_fall_allowed_until = $realtime;
+    end
+    clear_error(latest_tile, "clear after the configuration resets", value);
+    check_settled("after the configuration reset test");
+  endtask
+
+  task automatic test_reset_both();
+    bit [31:0] value;
+    cfu_tile after;
+
+    ready_mode = READY_RANDOM;
+    ready_percent = 75;
+    for (int n = 0; n < 3; n++) begin
+      send(random_tile($sformatf("both_cut_%0d", n)));
+      send(random_tile($sformatf("both_behind_%0d", n)));
+      while (loaded_tiles == 0)
+        @(posedge clk);
+      wait_cycles(random.range(10, 6000));
+      after = random_tile($sformatf("after_both_%0d", n));
+      fork
+        pulse_both_resets(random_phase(period_ns), 2.0 * random.uniform(), 2.0 * random.uniform(), 0);
+        begin
+          wait (!rst_n);
+          send(after);
+        end
+        begin
+          first_read_after_cfg_reset(ADDR_ID, value);
+          if (value !== ID_VALUE)
+            fail($sformatf("ID read %08h in the first cycle after both resets", value));
+        end
+      join
+      first_read_after_core_reset("after both resets");
+      wait_idle("tile after both resets");
+      check_settled("after both resets");
+    end
+
+    // Sweep across a clear transfer
+    send(failing_tile("both_sweep_fails", 2, 32'h0000_0000));
+    wait_idle("failing tile before the sweep");
+    for (int step = 0; step < 24; step++) begin
+      cut_clear(latest_tile, 2.0 * period_ns * step + 0.4 * random.uniform(), 1, ADDR_STATUS, value);
+      if (value !== STATUS_IN_RESET && value !== 0)
+        fail($sformatf("both resets, sweep step %0d: STATUS read %08h in the first cycle after the reset", step, value));
+      error_fall_allowed_until = $realtime;
+      first_read_after_core_reset($sformatf("both resets, sweep step %0d", step), 0);
+      if (step % 8 == 7) begin
+        send(failing_tile($sformatf("both_sweep_refail_%0d", step), 4, 32'h8000_0000));
+        wait_idle("failing tile in the sweep");
+      end
+    end
+    send(random_tile("after_both_sweep"));
+    wait_idle("tile after the sweep of both resets");
+    check_settled("after the reset test");
+  endtask
+
+  // Back-to-back tiles at full rate; the steady interval between last result beats
+  task automatic test_workload();
+    int tiles;
+    longint interval;
+    longint total;
+
+    tiles = 5;
+    ready_mode = READY_ALWAYS;
+    gap_percent = 0;
+    for (int n = 0; n < tiles; n++)
+      send(random_tile($sformatf("workload_%0d", n)));
+    wait_idle("workload", 400000);
+    if (completion_cycles.size() != tiles)
+      fail("workload tiles missing");
+    total = 0;
+    for (int n = 2; n < tiles; n++) begin
+      interval = completion_cycles[n] - completion_cycles[n - 1];
+      $display("interval between tiles %0d and %0d: %0d cycles", n - 1, n, interval);
+      total += interval;
+    end
+    $display("FIGURE cycles_per_tile %0d", (total + (tiles - 2) / 2) / (tiles - 2));
+    check_settled("after the workload");
+  endtask
+
+  // WATCHDOG
+
+  initial begin : watchdog
+    #400_000;
+    fail("watchdog: the run took longer than 400 us of simulated time");
+  end
+
+  // Every variable gets its value here, because gate-level runs start the
+  // bench's own variables at random too.
+  function automatic void init_bench_state();
+    failed = 0;
+    cycle = 0;
+    monitors_on = 0;
+    core_fall_edges = 0;
+    core_rise_edges = 0;
+    core_flush = 0;
+    sending = null;
+    sending_valid = 0;
+    send_beat = 0;
+    offer_held = 0;
+    gap_percent = 0;
+    gap_longest = 1;
+    gap_left = 0;
+    gap_after_tile = 0;
+    loaded_tiles = 0;
+    out_beat = 0;
+    tiles_started = 0;
+    tiles_completed = 0;
+    tiles_total = 0;
+    ready_mode = READY_ALWAYS;
+    ready_percent = 100;
+    burst_left = 0;
+    previous_valid = 0;
+    previous_ready = 0;
+    previous_data = 0;
+    done_model = 0;
+    done_changed = 0;
+    previous_error = 0;
+    failing_in_unit = 0;
+    failing_completed = -1000;
+    error_fall_allowed_until = 0;
+    stall_count = 0;
+    stall_expected = 0;
+    enable_hold_check = 0;
+    error_flag = 0;
+    first_tile = 0;
+    first_column = 0;
+    latest_tile = 0;
+    latest_column = 0;
+    failure_count = 0;
+    manual_records = 0;
+    cfg_fall_edges = 0;
+    cfg_rise_edges = 0;
+    previous_ack = 0;
+    reg_port_busy = 0;
+    enable_model = 1;
+    poller_on = 0;
+    poller_idle = 1;
+    request_pending = 0;
+    request_write = 0;
+    request_address = 0;
+    request_data = 0;
+    response_data = 0;
+    response_latency = 0;
+    port_active = 0;
+    port_acknowledged = 0;
+    port_timed = 0;
+    request_abandoned = 0;
+    next_core_edge = 0;
+    next_cfg_edge = 0;
+  endfunction
+
+  // MAIN
+
+  initial begin : main
+    init_bench_state();
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "directed";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.833;
+    random = new(seed);
+    maker = new(random);
+    if (!$value$plusargs("cfg_phase_ns=%f", cfg_phase_ns))
+      cfg_phase_ns = random_phase(CFG_PERIOD_NS);
+    reset_ns = 8.0 * CFG_PERIOD_NS > 16.0 * period_ns ? 8.0 * CFG_PERIOD_NS : 16.0 * period_ns;
+    $display("test %s, seed %0d, clk %0.3f ns, cfg_clk phase %0.3f ns, resets %0.1f ns",
+             test_name, seed, period_ns, cfg_phase_ns, reset_ns);
+
+    clk = 0;
+    cfg_clk = 0;
+    rst_n = 1;
+    cfg_rst_n = 1;
+    tin_valid = 0;
+    tin_data = 0;
+    tout_ready = 0;
+    reg_req = 0;
+    reg_we = 0;
+    reg_addr = 0;
+    reg_wdata = 0;
+    scan_en = 0;
+    scan_in = 0;
+
+    fork
+      run_core_clock();
+      run_cfg_clock();
+      run_poller();
+    join_none
+
+    // Power-on reset, both domains
+    #1;
+    assert_core_reset();
+    assert_cfg_reset(1);
+    monitors_on = 1;
+    #(reset_ns);
+    release_cfg_reset();
+    #(random_phase(period_ns));
+    release_core_reset();
+    wait_cfg_cycles(20);
+
+    case (test_name)
+      "directed": test_directed();
+      "random": test_random();
+      "stream": test_stream();
+      "errors": test_errors();
+      "error_clear": test_error_clear();
+      "registers": test_registers();
+      "enable": test_enable();
+      "reset_core": test_reset_core();
+      "reset_cfg": test_reset_cfg();
+      "reset_both": test_reset_both();
+      "workload": test_workload();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    if (!unit_idle())
+      fail("tiles still pending at the end of the run");
+    $display("%0d tiles checked, %0d clk cycles", tiles_total, cycle);
+    if (!failed)
+      $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
