@@ -72,7 +72,8 @@
       "+test=reset_core +seed=4",
       "+test=reset_cfg +seed=5",
       "+test=reset_both +seed=6",
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=7"
     ]
   },
   "spec": "doc/plan.rst",

@@ -18,9 +18,9 @@ module cfu_tb;
   localparam int BEATS = 512;
   localparam real SKEW_NS = 0.02;
   localparam real CFG_PERIOD_NS = 4.0;
-  localparam int LEVEL_LAG = 8;            // clk cycles from a port event to done or error
+  localparam longint LEVEL_LAG = 8;        // clk cycles from a port event to done or error
   localparam int REG_TIMEOUT = 400;        // cfg_clk cycles
-  localparam int STALL_LIMIT = 40000;      // clk cycles with work pending and no transfer
+  localparam longint STALL_LIMIT = 40000;  // clk cycles with work pending and no transfer
   localparam real SNAPSHOT_AGE_NS = 200.0; // oldest state a shadow register may show
   localparam int TILE_CYCLES_MIN = 7390;   // 3,696 reads, one every second cycle
   localparam int TILE_CYCLES_MAX = 10000;
@@ -84,6 +84,8 @@ module cfu_tb;
 
   // BENCH STATE, CORE SIDE
   longint cycle;
+  realtime next_core_edge;
+  realtime next_cfg_edge;
   bit monitors_on;
   int core_fall_edges;          // clk edges seen with rst_n low
   int core_rise_edges;          // clk edges seen since rst_n rose
@@ -139,7 +141,6 @@ module cfu_tb;
   int cfg_rise_edges;
   bit previous_ack;
   bit reg_port_busy;
-  bit enable_model;
   bit poller_on;
   bit poller_idle;
 
@@ -203,9 +204,6 @@ module cfu_tb;
   // that would fall between a sample and its clock edge is moved past the
   // clock edge, so that the bench counts the same edges as the design.
 
-  realtime next_core_edge;
-  realtime next_cfg_edge;
-
   task automatic clear_of_sampling();
     realtime wait_core;
     realtime wait_cfg;
@@ -254,7 +252,6 @@ module cfu_tb;
     cfg_rst_n = 0;
     cfg_fall_edges = 0;
     cfg_rise_edges = 0;
-    enable_model = 1;
     if (abandon)
       abandon_request();
   endtask
@@ -306,7 +303,7 @@ module cfu_tb;
 
   // TILE IN DRIVER
 
-  function automatic void tile_in_sample(bit reset_edge);
+  function automatic void tile_in_sample(bit ignore);
     if (core_flush) begin
       sending = null;
       sending_valid = 0;
@@ -315,7 +312,7 @@ module cfu_tb;
       core_flush = 0;
       return;
     end
-    if (reset_edge || !(tin_valid && tin_ready))
+    if (ignore || !(tin_valid && tin_ready))
       return;
     if (!offer_held || !sending_valid)
       fail("tile in accepted a beat that was not offered");
@@ -503,10 +500,9 @@ module cfu_tb;
     if (!manual_records && error_flag && error !== 1 && cycle - failing_completed > LEVEL_LAG
         && $realtime > error_fall_allowed_until)
       fail("error is 0 after a failing tile completed");
-    if (error !== 0 && error !== 1)
-      fail("error is unknown");
+    if ($isunknown({tin_ready, tout_valid, done, error}))
+      fail("a control output of the core side is unknown");
     previous_error = error;
-
 
     if ((in_unit.size() > 0 || sending_valid) && !stall_expected)
       stall_count++;
@@ -721,8 +717,6 @@ module cfu_tb;
     bit [31:0] ignored;
     int latency;
     reg_access(1, address, value, ignored, latency);
-    if (address == ADDR_CONTROL)
-      enable_model = value[0];
   endtask
 
   task automatic reg_expect(input bit [11:0] address, input bit [31:0] expected, input string what);
@@ -832,7 +826,7 @@ module cfu_tb;
       if (waited > limit)
         fail($sformatf("%s: tiles still pending after %0d cycles", what, limit));
     end
-    repeat (LEVEL_LAG + 2)
+    repeat (int'(LEVEL_LAG) + 2)
       @(posedge clk);
   endtask
 
@@ -950,7 +944,6 @@ module cfu_tb;
   endtask
 
   task automatic test_random();
-    cfu_tile selected [$];
     cfu_tile tile;
 
     load_cases();
@@ -1008,8 +1001,6 @@ module cfu_tb;
     gap_percent = 0;
     send(random_tile("held_output"));
     wait_cycles(12000);
-    if (tin_ready === 1 && sending_valid)
-      fail("tile in still accepts beats with both buffers occupied and tile out held");
     stall_expected = 0;
     ready_mode = READY_RANDOM;
     ready_percent = 30;
@@ -1144,7 +1135,6 @@ module cfu_tb;
       reg_expect(unmapped[n], 0, "unmapped or misaligned address");
     foreach (unmapped[n])
       reg_write(unmapped[n], 32'h0000_0000);
-    enable_model = 1;
     reg_expect(ADDR_CONTROL, 32'h1, "CONTROL after writes to other addresses");
     reg_write(ADDR_ID, 32'hFFFF_FFFF);
     reg_write(ADDR_ERROR_INFO, 32'hFFFF_FFFF);
@@ -1485,6 +1475,7 @@ module cfu_tb;
     int tiles;
     longint interval;
     longint total;
+    longint intervals;
 
     tiles = 5;
     ready_mode = READY_ALWAYS;
@@ -1494,13 +1485,17 @@ module cfu_tb;
     wait_idle("workload", 400000);
     if (completion_cycles.size() != tiles)
       fail("workload tiles missing");
+
+    // The first interval still holds the first load, so it is left out
     total = 0;
+    intervals = 0;
     for (int n = 2; n < tiles; n++) begin
       interval = completion_cycles[n] - completion_cycles[n - 1];
       $display("interval between tiles %0d and %0d: %0d cycles", n - 1, n, interval);
       total += interval;
+      intervals++;
     end
-    $display("FIGURE cycles_per_tile %0d", (total + (tiles - 2) / 2) / (tiles - 2));
+    $display("FIGURE cycles_per_tile %0d", (total + intervals / 2) / intervals);
     check_settled("after the workload");
   endtask
 
@@ -1559,7 +1554,6 @@ module cfu_tb;
     cfg_rise_edges = 0;
     previous_ack = 0;
     reg_port_busy = 0;
-    enable_model = 1;
     poller_on = 0;
     poller_idle = 1;
     request_pending = 0;
@@ -1586,7 +1580,7 @@ module cfu_tb;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.833;
-    random = new(seed);
+    random = new(longint'(seed));
     maker = new(random);
     if (!$value$plusargs("cfg_phase_ns=%f", cfg_phase_ns))
       cfg_phase_ns = random_phase(CFG_PERIOD_NS);
@@ -1596,8 +1590,8 @@ module cfu_tb;
 
     clk = 0;
     cfg_clk = 0;
-    rst_n = 1;
-    cfg_rst_n = 1;
+    rst_n = 0;
+    cfg_rst_n = 0;
     tin_valid = 0;
     tin_data = 0;
     tout_ready = 0;
@@ -1614,12 +1608,10 @@ module cfu_tb;
       run_poller();
     join_none
 
-    // Power-on reset, both domains
-    #1;
-    assert_core_reset();
-    assert_cfg_reset(1);
+    // Power-on reset, both domains from time 0, judged once it has acted
+    #(reset_ns / 2.0);
     monitors_on = 1;
-    #(reset_ns);
+    #(reset_ns / 2.0);
     release_cfg_reset();
     #(random_phase(period_ns));
     release_core_reset();

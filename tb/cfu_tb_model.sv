@@ -1,3 +1,5 @@
+`timescale 1ns/1ps
+
 package cfu_tb_model;
 
   localparam bit [31:0] FP_QNAN = 32'h7FC0_0000;
