@@ -1,0 +1,34 @@
+#!/bin/bash
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+build=${BUILD_DIR:-$root/build/reset_sim}
+mkdir -p "$build"
+
+files="$build/files.f"
+{
+  ls "$root"/rtl/*.sv
+  echo "$root/tb/fakeram_256x64.sv"
+  echo "$root/tests/unit/store/ICGx2_ASAP7_75t_L.sv"
+  echo "$root/tests/unit/store/ICGx8DC_ASAP7_75t_L.sv"
+  echo "$root/tests/reset/cfu_reset_tb.sv"
+} > "$files"
+
+cd "$root"
+# Extra arguments go to the simulator (+reset_ns=0.8 shortens both resets).
+# The design's assertions may repeat every cycle while its state is unknown,
+# so the log is cut at a few megabytes.
+set +o pipefail
+timeout 600 poppy sim -f "$files" --top cfu_reset_tb "$@" 2>&1 | head -c 4000000 > "$build/run.log"
+status=${PIPESTATUS[0]}
+set -o pipefail
+grep -v "concurrent assertion failed\|^ *Time:" "$build/run.log" | head -40
+
+if [ "$status" -ne 0 ]; then
+  echo "reset_sim: the simulator exited with $status"
+  exit 1
+fi
+if ! grep -q "^RESET SIM PASS" "$build/run.log"; then
+  echo "reset_sim: no pass line in $build/run.log"
+  exit 1
+fi
