@@ -548,8 +548,11 @@ Core reset (``rst_n``)
   accepted after the reset is beat 0 of tile 0.
 - Tile numbers, the error flag, both records, COUNT, TILE_COUNT and
   TILE_CYCLES return to 0, and busy and done to 0.
-- ``tin_ready`` stays 0 until the fourth rising edge of ``clk`` after ``rst_n``
-  rises (the fifth if ``rst_n`` rises close to an edge), and then follows ENABLE.
+- ``tin_ready`` is 0 up to the fourth rising edge of ``clk`` after ``rst_n``
+  rises and follows ENABLE from just after that edge, so with ENABLE at 1 the
+  first beat can transfer at the fifth edge. The first edge is counted only if
+  ``rst_n`` rises early enough to meet the recovery time of the reset
+  synchronizer, so a rise close to an edge delays ``tin_ready`` by one cycle.
 - The configuration domain sees STATUS.core_in_reset = 1 within four
   ``cfg_clk`` edges of ``rst_n`` falling, and 0 within four ``cfg_clk`` edges
   of the core's release.

@@ -126,6 +126,8 @@ module cfu_tb;
   longint stall_count;
   bit stall_expected;
   bit enable_hold_check;
+  bit enable_model;             // CONTROL.ENABLE as last written or reset
+  realtime enable_changed;
 
   // ERROR RECORDS AS THE HOST SHOULD SEE THEM
   bit error_flag;
@@ -252,6 +254,7 @@ module cfu_tb;
     cfg_rst_n = 0;
     cfg_fall_edges = 0;
     cfg_rise_edges = 0;
+    set_enable_model(1, $realtime + CFG_PERIOD_NS);
     if (abandon)
       abandon_request();
   endtask
@@ -482,6 +485,28 @@ module cfu_tb;
       fail("error is 1 while the core is in reset");
   endfunction
 
+  function automatic void set_enable_model(bit value, realtime at);
+    if (value != enable_model)
+      enable_changed = at;
+    enable_model = value;
+  endfunction
+
+  // ENABLE has reached the core through its synchronizer
+  function automatic bit enable_settled();
+    return enable_model && $realtime - enable_changed > 4.0 * CFG_PERIOD_NS;
+  endfunction
+
+  // Counting the first clk edge after rst_n rises as edge 1, tin_ready must be
+  // 0 after edge 3 and, with ENABLE at 1, 1 after edge 4.
+  function automatic void check_release();
+    if (!rst_n || core_rise_edges < 3 || core_rise_edges > 4)
+      return;
+    if (core_rise_edges == 3 && tin_ready !== 0)
+      fail("tin_ready is 1 after the third clk edge after rst_n rose");
+    if (core_rise_edges == 4 && enable_settled() && tin_ready !== 1)
+      fail("tin_ready is not 1 after the fourth clk edge after rst_n rose, with ENABLE at 1");
+  endfunction
+
   function automatic void check_levels();
     bit expected_done;
 
@@ -537,6 +562,7 @@ module cfu_tb;
     if (monitors_on) begin
       if (quiet)
         check_quiet_outputs();
+      check_release();
       if (enable_hold_check && !(sending_valid && send_beat > 0) && tin_ready === 1)
         fail("tin_ready is 1 at a tile boundary while ENABLE is 0");
       tile_in_sample(reset_edge || quiet);
@@ -651,6 +677,8 @@ module cfu_tb;
         response_data = reg_rdata;
         port_acknowledged = 1;
         request_pending = 0;
+        if (request_write && request_address == ADDR_CONTROL)
+          set_enable_model(request_data[0], $realtime);
         if (port_timed && response_latency != 1)
           fail($sformatf("access to address %03h took %0d cycles, expected 1", request_address, response_latency));
       end else if (response_latency > REG_TIMEOUT) begin
@@ -1017,6 +1045,54 @@ module cfu_tb;
     reg_expect(ADDR_STATUS, status_model(), {what, ", STATUS"});
   endtask
 
+  // ERROR_INFO read back to back while a failure is recorded. Each read must show
+  // the cleared record or the whole new one, never the new FIRST with the old COUNT.
+  task automatic watch_first_record(input cfu_tile tile);
+    bit [31:0] value;
+    bit [31:0] cleared;
+    bit [31:0] recorded;
+    int latency;
+    int reads;
+
+    while (in_unit.size() == 0)
+      @(posedge clk);
+    cleared = error_info_model();
+    recorded = {8'd1, 16'(tile.number), 2'b0, 6'(tile.error_column)};
+    reg_access(0, ADDR_ERROR_INFO, 0, value, latency, 0, 1);
+    reads = 1;
+    while (value !== recorded && reads < 4000) begin
+      if (value !== cleared)
+        fail($sformatf("%s: ERROR_INFO read %08h while its failure was recorded, expected %08h or %08h",
+                       tile.name, value, cleared, recorded));
+      reg_access(0, ADDR_ERROR_INFO, 0, value, latency, 1, 1);
+      reads++;
+    end
+    reg_port_busy = 0;
+    if (value !== recorded)
+      fail($sformatf("%s: ERROR_INFO still %08h after %0d reads, expected %08h", tile.name, value, reads, recorded));
+  endtask
+
+  // STATUS read back to back until the failing tile has left. busy and done come
+  // from one snapshot, so a read shows busy alone and then done alone.
+  task automatic watch_completion(input cfu_tile tile);
+    bit [31:0] value;
+    int latency;
+    int reads_after;
+
+    reg_access(0, ADDR_STATUS, 0, value, latency, 0, 1);
+    reads_after = 0;
+    while (reads_after < 20) begin
+      if (value !== 32'h5 && value !== 32'h6)
+        fail($sformatf("%s: STATUS read %08h while the tile left, expected 00000005 or 00000006", tile.name, value));
+      if (in_unit.size() == 0)
+        reads_after++;
+      reg_access(0, ADDR_STATUS, 0, value, latency, 1, 1);
+    end
+    reg_port_busy = 0;
+    if (value !== 32'h6)
+      fail($sformatf("%s: STATUS read %08h after the tile left, expected 00000006", tile.name, value));
+  endtask
+
   // Every failing case alone, with its records and the clear that follows
   task automatic test_errors();
     cfu_tile selected [$];
@@ -1036,6 +1112,8 @@ module cfu_tb;
     foreach (selected[n]) begin
       tile = selected[n].copy(selected[n].name);
       send(tile);
+      watch_first_record(tile);
+      watch_completion(tile);
       wait_idle({"failing tile ", tile.name});
       wait_cfg_cycles(60);
       check_error_records({"after failing tile ", tile.name});
@@ -1543,6 +1621,8 @@ module cfu_tb;
     stall_count = 0;
     stall_expected = 0;
     enable_hold_check = 0;
+    enable_model = 1;
+    enable_changed = 0;
     error_flag = 0;
     first_tile = 0;
     first_column = 0;
