@@ -30,7 +30,7 @@ export SCAN_EN_FREE = 1
 
 # FLOORPLAN
 # The die is a 4:1 rectangle whose core holds the synthesized cells and the macros at 62%.
-SYNTH_NETLIST = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/1_2_yosys.v
+SYNTH_NETLIST ?= $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/1_2_yosys.v
 OUTLINE = $(eval OUTLINE := $(shell $(PYTHON_EXE) $(FLOW_DIR)/outline.py $(SYNTH_NETLIST) $(SC_LEF) $(ADDITIONAL_LEFS)))$(OUTLINE)
 export DIE_AREA = $(wordlist 1,4,$(OUTLINE))
 export CORE_AREA = $(wordlist 5,8,$(OUTLINE))
@@ -51,9 +51,12 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placed.tcl
 
 # CLOCK TREE
 # Port budgets count from the mean clock arrival, so the constraints are read again once
-# the tree stands, and timing is repaired after that.
+# the tree stands, and timing is repaired after that at both corners. The clock trunk
+# cost more than it gave against the stock tree (run 005), so it is off.
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CLOCK_TRUNK ?= 0
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export HOLD_SLACK_MARGIN = 10
 

@@ -3,3 +3,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 002,2026-12-22,9992ce0,placement,-0.9,-1.1,,,,24019,87860,ideal clocks; both corners; before setup repair
 003,2026-12-22,9992ce0,placement repair,28.4,0,,,,,,setup repair after placement
 004,2026-12-22,9992ce0,clock tree (trial),19.9,0,9.5,,,,,stock tree builder; latency 317-343 ps; skew 25 ps
+005,2026-12-22,6fb4457,cts,1.7,0,6.9,,,24438,93834,trunk with eight taps; latency spread 133 ps and 5888 hold buffers; not kept
+006,2026-12-22,6fb4457,cts,22.8,0,7.6,,,24242,91244,stock tree with root rule; macro gates one level up (15 to 34 ps early); 3599 hold buffers
+007,2026-12-22,6fb4457,finish,30.6,0,7.5,0,0,24317,92040,routed M2 to M7 with fill and GDS; global route +24.4 ps setup and no overflow
+008,2026-12-22,6fb4457,eco,35.3,0,7.1,0,0,24317,92040,sign-off parasitics; nothing to repair; sign-off slack passes at +35.4 and +7.1 ps

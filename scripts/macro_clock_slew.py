@@ -7,8 +7,8 @@ import sys
 import tempfile
 
 MACRO = "fakeram_256x64"
-CORNERS = {"TT": None, "SS": None}
-LIMIT_PS = {"TT": 60.0}          # review finding R10; SS is reported only
+CORNERS = ("TT", "SS")
+LIMIT_PS = 60.0                  # at TT, review finding R10; SS is reported only
 LIBRARY_STEMS = [
     "AO_{vt}_{corner}_nldm_211120.lib.gz",
     "INVBUF_{vt}_{corner}_nldm_220122.lib.gz",
@@ -55,12 +55,16 @@ def routed(path):
     return False
 
 
+# A routed DEF is timed with its extracted parasitics, by default the SPEF beside it.
+# OpenROAD's extraction of the router's DEF gave no wire capacitance, so it is not used.
 def parasitics(args):
-    if args.spef:
-        return f"read_spef {args.spef}"
-    if routed(args.def_file):
-        return ("define_process_corner -ext_model_index 0 X\n"
-                f"extract_parasitics -ext_model_file {args.platform}/rcx_patterns.rules")
+    spef = args.spef
+    if not spef and routed(args.def_file):
+        spef = os.path.splitext(args.def_file)[0] + ".spef"
+        if not os.path.exists(spef):
+            sys.exit(f"macro_clock_slew: {args.def_file} is routed and no SPEF was found ({spef})")
+    if spef:
+        return f"read_spef {spef}"
     return "estimate_parasitics -placement"
 
 
@@ -105,7 +109,7 @@ def main():
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms", "asap7"))
     parser.add_argument("--openroad", default="openroad")
-    parser.add_argument("--limit", type=float, default=LIMIT_PS["TT"], help="TT limit in ps")
+    parser.add_argument("--limit", type=float, default=LIMIT_PS, help="TT limit in ps")
     args = parser.parse_args()
 
     table = {corner: corner_slews(args, corner) for corner in CORNERS}

@@ -1,0 +1,101 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+
+proc eco_report {stage} {
+  foreach corner {slow fast} {
+    utl::info FLW 61 [format "ECO %s, %s corner: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" \
+      $stage $corner [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  }
+}
+
+# ROUTED DESIGN
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_SOURCE)
+set ::clock_tree_built 1
+read_sdc $::env(CFU_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# PARASITICS
+# Sign-off's own parasitics, one file a corner, where a sign-off run has left them, and
+# otherwise those that the flow extracted from the routed design, read for each corner.
+# An extraction of the design just read gave 30 ps more setup slack and 16 ps less hold
+# slack than both of these, so it is not used.
+set slow_spef [file join $::env(ECO_SPEF_DIR) SS.spef]
+set fast_spef [file join $::env(ECO_SPEF_DIR) FF.spef]
+if {![file exists $slow_spef] || ![file exists $fast_spef]} {
+  set slow_spef [file rootname $::env(ECO_SOURCE)].spef
+  set fast_spef $slow_spef
+}
+foreach corner {slow fast} file [list $slow_spef $fast_spef] {
+  utl::info FLW 62 "ECO: $corner corner parasitics from $file"
+  read_spef -corner $corner $file
+}
+eco_report before
+
+# REPAIR
+# Every cell and net is noted first, so that the nets whose pins change, move or are
+# resized can be found afterwards.
+remove_fillers
+foreach inst [$block getInsts] {
+  set cell([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+foreach net [$block getNets] {
+  set pins([$net getName]) [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+}
+global_route -start_incremental
+
+# Setup and hold are repaired only where an end fails, so that the met paths of the
+# routed design stay as they are. Hold repair then aims at the flow's margin.
+if {[worst_slack -max] < 0} {
+  repair_timing -setup -setup_margin 0 -verbose
+}
+if {[worst_slack -min] < 0} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+}
+detailed_placement
+check_placement -verbose
+
+# Nets on such pins lose their wires, so that the router routes them again from the
+# updated guides.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists cell($name)] || $cell($name) ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
+        dict set touched [[$iterm getNet] getName] [$iterm getNet]
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![info exists pins($name)] || $pins($name) ne [lsort [lmap iterm [$net getITerms] {$iterm getName}]]} {
+    dict set touched $name $net
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+utl::info FLW 60 "ECO: [dict size $touched] nets to route again"
+
+# ROUTING AND FILL
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# RESULT
+# The final report and the GDS of the flow are made from these two files.
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+eco_report after
