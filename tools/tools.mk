@@ -32,10 +32,33 @@ $(NETLIST): $(wildcard rtl/*.sv) constraints/cfu_func.sdc tools/synth.tcl
 	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef --report | tee $(FLOW_REPORTS)/outline.txt
 
 # LAYOUT
-# The stages of OpenROAD-flow-scripts, run by laypnr.
-.PHONY: floorplan place place_repair_timing cts route finish
-floorplan place place_repair_timing cts route finish: $(NETLIST)
+# The stages of OpenROAD-flow-scripts, run by laypnr. finish writes the routed design as
+# 6_final.def, which sign-off reads, and the GDS merged from it.
+.PHONY: floorplan place place_repair_timing cts grt route finish
+floorplan place place_repair_timing cts grt route finish: $(NETLIST)
 	$(ORFS) $@
+
+# ECO
+# The repair stage on the routed design of FLOW_VARIANT, with sign-off's parasitics where a
+# run has left them. It writes a variant of its own, whose final report and GDS merge
+# give its DEF and GDS. It runs through routing and fill even when nothing needs repair.
+ECO_VARIANT ?= $(FLOW_VARIANT)_eco
+ECO_SPEF_DIR ?= build/signoff/cfu/parasitics
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/cfu/$(ECO_VARIANT)
+ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) \
+  NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST=$(abspath $(NETLIST)) \
+  -o $(abspath $(ECO_RESULTS)/1_2_yosys.v) -o $(abspath $(ECO_RESULTS)/1_2_yosys.sdc)
+
+.PHONY: eco
+eco: $(FLOW_RESULTS)/6_final.odb
+	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
+	$(ORFS_ECO) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	  ECO_SOURCE=$(abspath $<) ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR))
+	$(ORFS_ECO) do-6_report do-gds
+
+$(FLOW_RESULTS)/6_final.odb:
+	$(MAKE) finish
 
 # EQUIVALENCE
 # The synthesized netlist against the RTL, in functional mode (scan_en low) with both
