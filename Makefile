@@ -6,7 +6,7 @@ include tools/tools.mk
 
 PLACED_DEF = $(FLOW_RESULTS)/3_place.def
 
-.PHONY: help ci model cases unit latency reset-sim signoff-ci early floorplan-check signoff views clean
+.PHONY: help ci model cases unit latency reset-sim signoff-ci early floorplan-check signoff clean
 
 help:
 	@echo "make ci            the checks that CI runs (see README)"
@@ -20,7 +20,8 @@ help:
 	@echo "make eqcheck       synthesized netlist against the RTL"
 	@echo "make early         sign-off constraint and tap checks on the placed design"
 	@echo "make floorplan-check   floorplan and scan rules on the placed design"
-	@echo "make signoff       every level rebuilt and the whole sign-off run"
+	@echo "make route-check   router violations and slack of the routed design"
+	@echo "make signoff       the layout rebuilt to GDS and the whole sign-off run"
 
 # MODEL AND CASES
 model:
@@ -44,7 +45,7 @@ reset-sim:
 
 # SIGN-OFF
 signoff-ci:
-	signoff run signoff/cfu.toml --only lock,design,bench --out build/signoff-ci
+	signoff run signoff/cfu.toml --only lock,design,bench,mutants --out build/signoff-ci
 
 early: $(PLACED_DEF)
 	signoff run signoff/cfu.toml --early $(PLACED_DEF) --out build/signoff-early
@@ -73,8 +74,23 @@ scan-shift: $(PLACED_DEF)
 
 own-checks: stage-slack fanout vt-share scan-shift
 
+# ROUTED DESIGN
+# Router violations or negative slack fail CI unless signoff/pending lists them.
+FINAL_DEF = $(FLOW_RESULTS)/6_final.def
+.PHONY: route-check macro-clock-slew
+route-check:
+	scripts/listed.sh route_check $(PYTHON) scripts/route_check.py $(FLOW_REPORTS)/5_route_drc.rpt $(FLOW_REPORTS)/6_finish.rpt
+
+macro-clock-slew:
+	scripts/listed.sh macro_clock_slew $(PYTHON) scripts/macro_clock_slew.py $(FINAL_DEF)
+
+# SIGN-OFF RUN
+# The whole run takes about 36 GB and half an hour on this block.
+signoff: finish
+	signoff run signoff/cfu.toml --out build/signoff/cfu
+
 # CONTINUOUS INTEGRATION
-ci: model cases unit latency reset-sim signoff-ci place eqcheck early floorplan-check own-checks
+ci: model cases unit latency reset-sim signoff-ci finish route-check macro-clock-slew eqcheck early floorplan-check own-checks
 
 clean:
 	rm -rf build/*
