@@ -10,10 +10,10 @@ into the specification or the interface specification, and each names the
 test or run that covers it.
 
 A status of "not yet run" means that the test or run exists or is planned but
-has not been run on the current design. The model, the FP
-unit benches, the engine unit bench and the latency checker (engine alone, on
-the project's macro model) have been run. The full testbench, gate-level runs
-and layout runs have not.
+has not been run on the current design. The statuses below come from the model
+and unit benches, the latency checker, and the first whole sign-off run on the
+routed layout (commit e890589), in which the twelve testbench runs passed on the
+RTL and, from random start states, on the synthesized and the routed netlists.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +39,7 @@ and layout runs have not.
      - Schedule model turnaround check on every column. Latency checker on the
        RTL over full tiles.
      - Model and latency checker on the engine passed at both lane counts
-       (worst 53). Full testbench not yet run.
+       (worst 53). The full testbench passed on RTL and netlists.
    * - R2
      - high
      - The odd row entered the lanes a cycle late, the whole-word write waited
@@ -64,7 +64,7 @@ and layout runs have not.
        checker, and bit-exact results in the engine unit bench and in the
        directed and random runs.
      - Model, latency checker and engine unit bench (all 19 case files)
-       passed. Full testbench not yet run.
+       passed. The directed and random runs passed.
    * - R4
      - high
      - A core reset in mid-traffic closed the lane gates, so the synchronous
@@ -76,7 +76,7 @@ and layout runs have not.
      - reset_core run (reset during load, factorization and unload, then a
        bit-exact tile), four-state reset simulation, gate-level runs from
        random start states.
-     - Not yet run.
+     - reset_core run, four-state reset simulation and gate-level runs from random start states passed.
    * - R5
      - medium
      - Lanes with k >= j counted as idle and kept the previous tile's last
@@ -87,7 +87,7 @@ and layout runs have not.
        lane gates.
      - stream run (back-to-back tiles with different data), on RTL and on the
        netlist.
-     - Not yet run.
+     - stream run passed on RTL and on the synthesized and routed netlists.
    * - R6
      - high
      - With one sticky record, a second failing tile was never recorded, a
@@ -97,7 +97,7 @@ and layout runs have not.
        and an acknowledge that waits for a snapshot taken after the clear.
      - errors and error_clear runs, with failures at columns 40 and 3 in
        consecutive tiles and clears at many clock phases.
-     - Not yet run.
+     - errors and error_clear runs passed.
    * - R7
      - high
      - Halving x before the Newton step flushed pivots in [2^-126, 2^-125) to
@@ -111,7 +111,7 @@ and layout runs have not.
        against a double-precision 1/sqrt in the model, and bit-exact in the
        directed run and the reciprocal square root unit bench.
      - Model passed (at most 0.56 ulp on these pivots). FP unit bench and
-       engine unit bench passed. Full testbench not yet run.
+       engine unit bench passed. The directed run passed.
    * - R8
      - medium
      - A four-lane tree that added half chunks straight into the accumulator
@@ -122,7 +122,8 @@ and layout runs have not.
      - Testbench at LANES = 4 with the same cases, and the four-lane schedule
        in the model.
      - Model, latency checker (14,938 cycles) and engine unit bench at four
-       lanes passed. Full testbench at four lanes not yet run.
+       lanes passed. The testbench can not set LANES, so it has not run at four
+       lanes.
    * - R9
      - high
      - A register-only macro read stage, a one-cycle seed stage and pure wire
@@ -134,7 +135,8 @@ and layout runs have not.
      - FP units synthesized alone at SS with slack per stage, then the
        per-stage slack script on the first placed design.
      - FP units alone passed (every stage +43 ps or more, spread at most
-       65 ps). Placed design not yet run.
+       65 ps). On the placed design the script fails: subtract stage 3 at
+       -43 ps and the accumulator loop register leaves a 685 ps spread. Open.
    * - R10
      - high
      - A gated macro clock net has a single sink and gets no tree, so ICGx1
@@ -144,7 +146,8 @@ and layout runs have not.
        TT and 41 ps at SS from the library tables.
      - Clock-pin slew at every macro after the clock tree at TT and SS, and
        the sign-off clock and electrical checks.
-     - Library tables checked. Layout not yet run.
+     - Routed layout: 19.8 to 21.0 ps at TT and 27.8 to 28.9 ps at SS on all
+       16 pins. Sign-off clocks and electrical passed.
    * - R11
      - medium
      - Sixteen macros and eight 10 um channels need 348 um, but the 62%
@@ -154,7 +157,7 @@ and layout runs have not.
        the macro row. If narrower, buffer 1 moves to the south edge and the
        utilization stays at 62%.
      - Floorplan rule script on the synthesized area.
-     - Not yet run.
+     - Passed at eight lanes (the row takes 379.5 um of a 386.3 um core). The four-lane arrangement is not in the flow yet.
    * - R12
      - medium
      - The kit's fakeram_256x64 model ORs a write into the old word, so a
@@ -163,7 +166,7 @@ and layout runs have not.
        word.
      - Macro model unit bench (a write over a nonzero word), and the reload
        path in the back-to-back tile runs.
-     - Not yet run.
+     - Macro model unit bench and the back-to-back runs passed.
    * - S1
      - high
      - Tile 5 fails at column 3 and tile 6 at column 9 before the host clears.
@@ -174,7 +177,7 @@ and layout runs have not.
        FIRST and keeps the flag, and only a clear naming LATEST clears it.
      - error_clear run (two failures before one clear, then each cleared in
        turn).
-     - Not yet run.
+     - error_clear run passed.
    * - S2
      - high
      - After ``cfg_rst_n`` alone the shadows restart at 0, and a STATUS read in
@@ -187,7 +190,7 @@ and layout runs have not.
      - reset_cfg, reset_core and reset_both runs, with reads in the first
        cycle after each reset and sweeps across a snapshot and a clear
        transfer.
-     - Not yet run.
+     - reset_cfg, reset_core and reset_both runs passed.
    * - S3
      - high
      - Counting the turnaround from the start of the row pass left out the
@@ -209,7 +212,7 @@ and layout runs have not.
        tile loads, factors and unloads.
      - enable run (cleared after beat 200, and while results leave under
        back-pressure).
-     - Not yet run.
+     - enable run passed.
    * - S5
      - medium
      - (1 + 2^-12) 2^-63 times (1 - 2^-12) 2^-63 is (1 - 2^-24) 2^-126. Rounding
@@ -222,5 +225,5 @@ and layout runs have not.
      - The directed_product case file, the flushed-product tile in the
        directed run, and the multiplier unit bench, whose vectors start with
        this product.
-     - Model, multiplier unit bench and engine unit bench passed. Full
-       testbench not yet run.
+     - Model, multiplier unit bench, engine unit bench and the directed run
+       passed.
