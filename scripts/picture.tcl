@@ -8,7 +8,7 @@ read_def $::env(PICTURE_DEF)
 # VIEW
 # The supply straps on M5 to M7 hide the cells, so those layers are left out.
 set hidden {}
-foreach layer {M1 M2 M3 M4 M5 V5 M6 V6 M7} {
+foreach layer {M1 M5 V5 M6 V6 M7} {
   lappend hidden -display_option [list "Layers/$layer" false]
 }
-save_image -width 1200 {*}$hidden $::env(PICTURE_PNG)
+save_image -width 800 {*}$hidden $::env(PICTURE_PNG)

@@ -8,47 +8,64 @@ block, `cfu`, at 1.2 GHz (833 ps at SS, 0.63 V, 100 C). Results are bit-exact to
 reference model in `model/`. The specification is `doc/plan.rst`, the port and register
 behaviour `doc/interface.rst`.
 
-![Placed floorplan of cfu](doc/img/cfu_layout.png)
+![Routed layout of cfu](doc/img/cfu_layout.png)
 
-The picture is the placed design of run 003 (commit 9992ce0): eight facing macro pairs on
-the north edge with their channels, the lanes and the centre logic below.
+The picture is the routed layout of run 007 (flow of commit 1355167, RTL of 6fb4457):
+eight facing macro pairs along the north edge with their channels, the lanes and the
+centre logic below, M2 to M4 wiring shown.
 
-**Status: not signed off.** The design is placed at 833 ps; routing and a whole sign-off
-run are open.
+**Status: not signed off.** The first whole sign-off run (run 009) passed 26 checks and
+failed structure, crossings and record, which the configuration now answers; the own
+checks for per-stage slack and flop fanout fail and stand in `signoff/pending`.
 
 ## Targets and results
 
-| target | limit | measured | run, commit |
+Figures from the sign-off run of run 009 (commit e890589, layout of run 007) unless the
+row names another run.
+
+| target | limit | measured | source |
 |---|---|---|---|
-| core clock at SS | 833 ps | placement WNS +28.4 ps after repair, trial clock tree +19.9 ps | runs 003, 004 at 9992ce0 |
-| cycles per tile, sustained | at most 10,000 | 7,527 (bench workload); 7,522 first read to last write | sign-off bench at 6fb4457 |
-| row latency | at most 26 cycles | 23 on every row | latency check at f9caaba |
-| column turnaround | at most 55 cycles | 53 worst (column 16) | latency check at f9caaba |
-| placed cells | about 85,000 | 87,860 (76,573 synthesized) | runs 001, 002 |
-| utilization at start | 62% | 62.0% at synthesis, 66.5% placed | run 003 |
-| outline | 4:1 | 390.6 x 97.7 um die | run 002 |
-| SLVT share | at most 25% | 0% (placed) | runs/checks-placed.rst |
-| flop fanout | at most 24 loads | 219 flops over, worst 803: open | runs/checks-placed.rst |
-| per-stage slack | all >= 0, spread <= 120 ps | -43.4 ps worst, spread 685 ps: open | runs/checks-placed.rst |
+| core clock at SS, setup | 833 ps | +35.4 ps (func), +204.8 ps (shift) | sign-off slack, run 009 |
+| hold, every corner | >= 0 | +7.1 ps (FF) | sign-off slack, run 009 |
+| cycles per tile, sustained | at most 10,000 | 7,527 | bench workload, run 009 |
+| row latency | at most 26 cycles | 23 on every row | latency check, commit f9caaba |
+| column turnaround | at most 55 cycles | 53 worst (column 16) | latency check, commit f9caaba |
+| static IR drop per rail | at most 3% | 1.0% (7.0 mV) | sign-off ir, run 009 |
+| macro clock-pin slew | at most 60 ps at TT | 19.8 to 21.0 ps | run 006/007 |
+| clock skew at port registers | 30 ps planned | 16.9 ps port skew, 31.2 ps overall | sign-off clocks, run 009 |
+| placed cells | about 85,000 | 87,065 (77,373 synthesized) | run 009 |
+| utilization at start | 62% | 62.0% at floorplan, 68.2% routed | runs 002, 009 |
+| outline | 4:1, long edges north and south | 390.6 x 97.7 um die | run 002 |
+| routing layers | M1 to M7 | M2 to M7 used, M8 and M9 empty | run 007 |
+| router violations | 0 | 0 | run 007 |
+| SLVT share | at most 25% | 0% | runs/checks-placed.rst |
+| flop fanout | at most 24 loads, scan excluded | 219 flops over, worst 803: open | runs/checks-placed.rst |
+| per-stage slack | all >= 0, spread <= 120 ps | -43.4 ps worst, spread 685 ps (placed): open | runs/checks-placed.rst |
 | scan | 16 chains | 16 chains shift end to end | runs/checks-placed.rst |
-| setup and hold, both modes, SS and FF | >= 0 | not yet measured on a routed layout | |
-| static IR drop | at most 3% | about 1.2% by hand estimate; not yet measured | doc/plan.rst |
+| power on the workload | | 118.3 mW at TT (62.9 mW macros) | run 009 |
 
 ## What is closed and what is open
 
 Closed: the specification and review table, the bit-exact reference model and schedule
-model, the full-size RTL at LANES = 8 (LANES = 4 also passes the engine's unit bench), the
-top-level testbench (all eleven runs pass in the sign-off bench check), the own latency
-check, the synthesized netlist proved equal to the RTL, and placement on the designed
-floorplan within the timing target.
+model, the full-size RTL at LANES = 8 (LANES = 4 passes the engine's own benches), the
+top-level testbench (twelve runs, on RTL and on the synthesized and routed netlists),
+mutants and coverage, equivalence, the layout through detailed routing and GDS with no
+router violation, and sign-off's timing, electrical, clock, power, IR-drop, DRC and LVS
+checks on it.
 
-Open, each listed in `signoff/pending` where it has a key:
-- clock tree with the planned trunk, routing, GDS and the whole sign-off run in both modes;
-- per-stage slack (the subtractor's last stage, and the accumulator's loop register that
-  leaves far more slack than the other stages);
-- flop fanout above 24 loads, since the flow does not yet copy registers after placement;
-- coverage and mutants are being brought into CI;
-- the four-lane floorplan (buffer 1 on the south edge) is not in the flow.
+Open:
+- a whole sign-off run that passes, with `runs/signoff.csv` recorded from it; the
+  crossing and structure entries added after run 009 are not yet seen passing;
+- per-stage slack: the subtractor's last stage is negative on the placed design and the
+  accumulator's loop register leaves far more slack than the other stages (listed);
+- flop fanout above 24 loads, since the flow does not yet copy registers after
+  placement (listed);
+- the planned clock trunk was built and dropped (run 005), and the macro clock pins come
+  15 to 35 ps early rather than about 50;
+- mutant 31 (an adder-tree leading-zero count) survives and needs a directed tile;
+- the four-lane floorplan (buffer 1 on the south edge) is not in the flow, and the
+  testbench can not run at LANES = 4;
+- the hand-off views (LEF, Liberty at SS and FF) and RTL freeze are not done yet.
 
 ## Building and testing
 
@@ -58,9 +75,13 @@ The test command, which CI runs (`.ci/run`):
 
 It runs the model self-tests, regenerates the test cases, the FP unit, store and engine
 unit benches, the latency check, the four-state reset simulation, the sign-off checks
-`lock`, `design` and `bench`, synthesis and placement at full size, the equivalence check
-of the netlist against the RTL, the sign-off constraint and tap checks on the placed
-design (`--early`), and the floorplan and scan rule check. `make help` lists the stages;
+`lock`, `design`, `bench` and `mutants`, the layout at full size through detailed routing
+and GDS with a check of router violations and slack, the macro clock slew, the
+equivalence check of the netlist against the RTL, the sign-off constraint and tap checks
+on the placed design (`--early`), and the own floorplan, per-stage slack, fanout, Vt and
+scan shift checks. A failing own check passes CI only while `signoff/pending` lists it.
+`make signoff` rebuilds the layout and runs the whole sign-off (about 36 GB and half an
+hour). `make help` lists the stages;
 `make synth floorplan place cts route` builds the layout step by step in `build/flow`.
 
 The project needs the sign-off command `signoff` (configured in `signoff/cfu.toml`, with
