@@ -8,3 +8,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 007,2026-12-22,6fb4457,finish,30.6,0,7.5,0,0,24317,92040,routed M2 to M7 with fill and GDS; global route +24.4 ps setup and no overflow
 008,2026-12-22,6fb4457,eco,35.3,0,7.1,0,0,24317,92040,sign-off parasitics; nothing to repair; sign-off slack passes at +35.4 and +7.1 ps
 009,2026-12-22,e890589,sign-off,35.4,0,7.1,0,0,24317,87065,first whole sign-off run: 26 checks pass; structure, crossings and record fail
+010,2026-12-22,6f0437b,sign-off,35.4,0,7.1,0,0,24317,87065,whole sign-off run with --record: SIGNOFF PASS (28 checks); own per-stage slack and fanout checks still fail

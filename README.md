@@ -14,14 +14,14 @@ The picture is the routed layout of run 007 (flow of commit 1355167, RTL of 6fb4
 eight facing macro pairs along the north edge with their channels, the lanes and the
 centre logic below, M2 to M4 wiring shown.
 
-**Status: not signed off.** The first whole sign-off run (run 009) passed 26 checks and
-failed structure, crossings and record, which the configuration now answers; the own
-checks for per-stage slack and flop fanout fail and stand in `signoff/pending`.
+**Status: not signed off.** The whole sign-off run of run 010 (commit 6f0437b) gives
+SIGNOFF PASS, but the project's own checks for per-stage slack and flop fanout fail on
+the same layout and stand in `signoff/pending`.
 
 ## Targets and results
 
-Figures from the sign-off run of run 009 (commit e890589, layout of run 007) unless the
-row names another run.
+Figures from the sign-off runs 009 and 010 (commits e890589 and 6f0437b, layout of run
+007, figures recorded in `runs/signoff.csv`) unless the row names another run.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -54,8 +54,6 @@ router violation, and sign-off's timing, electrical, clock, power, IR-drop, DRC 
 checks on it.
 
 Open:
-- a whole sign-off run that passes, with `runs/signoff.csv` recorded from it; the
-  crossing and structure entries added after run 009 are not yet seen passing;
 - per-stage slack: the subtractor's last stage is negative on the placed design and the
   accumulator's loop register leaves far more slack than the other stages (listed);
 - flop fanout above 24 loads, since the flow does not yet copy registers after
