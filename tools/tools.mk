@@ -60,6 +60,26 @@ eco: $(FLOW_RESULTS)/6_final.odb
 $(FLOW_RESULTS)/6_final.odb:
 	$(MAKE) finish
 
+# HAND-OFF VIEWS
+# laypnr reads its own routed database, through the flow's run target so that the scripts
+# see the platform's library lists. Each Liberty corner gets a session of its own.
+VIEWS_DIR ?= build/views
+VIEW_THREADS ?= 2
+VIEW_SOURCE = $(FLOW_RESULTS)/6_final.odb
+VIEW_SDC = $(VIEWS_DIR)/model/cfu_func.sdc
+ORFS_VIEW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+  NUM_CORES=$(VIEW_THREADS) OPENROAD_EXE=$(LAYPNR) \
+  VIEW_SOURCE=$(abspath $(VIEW_SOURCE)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) run
+
+.PHONY: views-abstract views-slow views-fast
+views-abstract: $(VIEW_SOURCE)
+	$(ORFS_VIEW) RUN_SCRIPT=flow/abstract.tcl RUN_LOG_NAME_STEM=views_abstract
+
+views-slow views-fast: views-%: $(VIEW_SOURCE) $(VIEW_SDC)
+	$(ORFS_VIEW) RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_$* \
+	  VIEW_CORNER=$* VIEW_SDC=$(abspath $(VIEW_SDC))
+
 # EQUIVALENCE
 # The synthesized netlist against the RTL, in functional mode (scan_en low) with both
 # clocks. eqcheck refuses links and inputs in its own folder, so the job runs in the real
