@@ -21,6 +21,7 @@ help:
 	@echo "make early         sign-off constraint and tap checks on the placed design"
 	@echo "make floorplan-check   floorplan and scan rules on the placed design"
 	@echo "make route-check   router violations and slack of the routed design"
+	@echo "make views         GDS, LEF, Liberty, netlist, SPEF, SDC and pin table for the top"
 	@echo "make signoff       the layout rebuilt to GDS and the whole sign-off run"
 
 # MODEL AND CASES
@@ -83,6 +84,24 @@ route-check:
 
 macro-clock-slew:
 	scripts/listed.sh macro_clock_slew $(PYTHON) scripts/macro_clock_slew.py $(FINAL_DEF)
+
+# HAND-OFF VIEWS
+# The views of the routed design in FLOW_RESULTS, written to VIEWS_DIR and checked against
+# its DEF. The timing models read the functional constraints without the driving cells,
+# because the model writer may count the clock port's driver into every arc.
+TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+
+.PHONY: views
+views: views-abstract views-slow views-fast
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/cfu.gds
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/cfu.v
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/cfu.spef
+	cp constraints/cfu_func.sdc constraints/cfu_shift.sdc $(VIEWS_DIR)/
+	$(PYTHON) scripts/check_views.py --def $(FINAL_DEF) --tech-lef $(TECH_LEF) --views $(VIEWS_DIR)
+
+$(VIEW_SDC): constraints/cfu_func.sdc
+	mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $< > $@
 
 # SIGN-OFF RUN
 # The whole run takes about 36 GB and half an hour on this block.

@@ -1,0 +1,473 @@
+===============================
+Cartagena-CFU integration notes
+===============================
+
+``cfu`` is one flat ASAP7 block of 390.636 x 97.659 um with its 16
+fakeram_256x64 macros in a row along the north edge. It runs on two clocks,
+``clk`` (833 ps) and ``cfg_clk`` (4.0 ns, asynchronous to ``clk``), and the
+chip places 16 copies in the strip between the tile-buffer channel (north) and
+the matrix-multiply cluster (south).
+
+The views below were built from the routed layout of run 007, which passed the
+whole sign-off run 010 (SIGNOFF PASS at commit 6f0437b). The block is not yet
+signed off, because two of the project's own checks (per-stage slack and flop
+fanout) still fail on that layout. The views will be built again once a new
+layout lands, and every figure here names the run that gave it.
+
+
+Views
+=====
+
+``make views`` takes the routed design of the flow (``FLOW_WORK`` and
+``FLOW_VARIANT`` choose it, as for ``make finish``) and writes the hand-off
+files to ``build/views``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - File
+     - Content
+     - Made by
+   * - ``cfu.gds``
+     - layout, cells and macros merged
+     - the flow's final GDS, copied
+   * - ``cfu.lef``
+     - abstract: pins, supply pins, obstructions on M1 to M7
+     - the router, from its routed database
+   * - ``cfu_ss.lib``
+     - timing model at SS (0.63 V, 100 C), functional mode
+     - the router, a session with the SS libraries alone
+   * - ``cfu_ff.lib``
+     - timing model at FF (0.77 V, 0 C), functional mode
+     - the router, a session with the FF libraries alone
+   * - ``cfu.v``
+     - routed netlist, without fill, taps or supplies
+     - the flow's final netlist, copied
+   * - ``cfu.spef``
+     - parasitics of the routed design, one file for both corners
+     - the flow's final extraction, copied
+   * - ``cfu_func.sdc``, ``cfu_shift.sdc``
+     - the block's constraints by mode, as sign-off read them
+     - copied from ``constraints/``
+   * - ``cfu_pins.csv``
+     - pin table: pin, direction, side, layer and centre (x, y in um) of
+       every pin shape
+     - the router, from its routed database
+
+The two models read the functional constraints with their
+``set_driving_cell`` lines removed, because a model writer can count the clock
+port's driving cell into every arc. With the router's present version the SS
+model came out the same with and without those lines. Each corner is written
+in a session that loads only that corner's libraries. A fast model written
+with both corners loaded took the slow minimum period of ``clk`` (802.4 ps in
+place of 561.1 ps), which is the kind of fault that hides hold misses at the
+top. The constraints hold ``scan_en`` low, so the models are of functional mode
+only.
+
+Note that the SDC files source the sign-off command's SDC procedures
+(``/opt/signoff/sdc.tcl``), which set the port budgets against the mean clock
+arrival of this layout's registers.
+
+At the end ``make views`` runs its own check (``scripts/check_views.py``)
+against the layout's DEF and fails on any of these:
+
+- a port of the DEF that is not a LEF pin with the same direction, use, layers
+  and shapes to the database unit, or a LEF pin that is no port,
+- a LEF size or GDS extent other than the die, or a GDS whose top cell is not
+  ``cfu``,
+- a LEF pin or obstruction on any layer above M7, or a layer from M1 to M7
+  without an obstruction,
+- a pin table row that differs from the DEF in direction, side, layer or
+  centre,
+- a netlist port list that differs from the DEF,
+- a model that lacks a signal port or has a wrong direction, or that has no
+  clock pin ``clk`` or ``cfg_clk``,
+- an FF clock-to-output or minimum-period arc that is not at least 5% faster
+  than the same SS arc, or two models with the same nominal voltage,
+- a hand-off file that is missing or empty.
+
+Run on the layout of run 007 at two threads, the abstract took 2.6 s, each
+corner's model 31 s, the check 7 s and the whole target 71 s, and the check
+passed:
+
+.. code-block:: text
+
+   636 ports, 670 pin shapes, 670 table rows, obstructions on LVTN, LVTP, M1, M2,
+   M3, M4, M5, M6, M7, 620 corner arcs compared, nominal 0.63 V and 0.77 V
+   views check: PASS
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 30 20
+
+   * - File
+     - Size
+     - File
+     - Size
+   * - ``cfu.gds``
+     - 104.1 MB
+     - ``cfu.spef``
+     - 87.8 MB
+   * - ``cfu.v``
+     - 11.3 MB
+     - ``cfu_ss.lib``
+     - 1.70 MB
+   * - ``cfu_ff.lib``
+     - 1.71 MB
+     - ``cfu.lef``
+     - 100 kB
+   * - ``cfu_pins.csv``
+     - 28.5 kB
+     - ``cfu_func.sdc``, ``cfu_shift.sdc``
+     - 5.1 kB, 4.2 kB
+
+The check was seen to fail on six bad inputs: the LEF with ``tin_data[0]``
+moved east by one pin pitch (0.384 um), the LEF with an M8 obstruction added,
+the SS model given as the FF model, an FF model written with both corners
+loaded (the two minimum-period arcs above), a netlist with one bit of
+``tout_data`` missing and a GDS of the wrong height. OpenROAD also read ``cfu.lef``
+with the technology LEF, and both models, without a warning.
+
+
+Outline and pins
+================
+
+The LEF is a ``CLASS BLOCK`` macro of 390.636 x 97.659 um with its origin at
+the die's lower left corner. Pins sit on three edges, and the exact positions
+are in ``cfu_pins.csv``. The order comes from ``flow/pin_order.cfg``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 14 34
+
+   * - Edge
+     - Ports
+     - Layers
+     - Span
+   * - north
+     - ``tin_data[255:0]``, ``tin_valid``, ``tin_ready``
+     - M5, M7
+     - 258 pins, x from 23.292 to 367.248 um
+   * - south
+     - ``tout_data[255:0]``, ``tout_valid``, ``tout_ready``
+     - M5, M7
+     - 258 pins, x from 17.340 to 373.200 um
+   * - west
+     - register port, ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``,
+       ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``, ``done``, ``error``
+     - M4, M6
+     - 118 pins, y from 4.428 to 49.360 um
+
+- ``tin_data[32b+31:32b]`` sits above the channel of macro pair b and
+  ``tout_data[32b+31:32b]`` below macro pair b and its lane. The valid and ready pins are at the
+  middle of their edge (x = 194.940 and 195.728 um).
+- Pins are 0.384 um apart on every edge, each on a track of its layer. North
+  and south pins alternate between M5 and M7, west pins between M4 and M6.
+- The west pins stay below the macro row. ``clk`` is the top pin (M6,
+  y = 49.360 um) and ``cfg_clk`` sits at y = 47.824 um.
+- The east edge has no pin.
+
+Layers and blockages
+--------------------
+
+The abstract blocks every layer that the block uses, M1 to M7 and the LVT
+implant layers, over the whole die. Nothing is drawn on V7, M8 or M9, which
+belong to the top's power grid. The top therefore cannot route across the
+block below M8. Nets between the tile-buffer channel and the matrix-multiply
+cluster must run between the instances.
+
+The ASAP7 technology LEF has no antenna rules, so the abstract carries no
+antenna values.
+
+
+Supplies
+========
+
+VDD and VSS are each 18 straps on M7, 0.544 um wide and 92.4 um long, running
+north to south. The straps of one net are 21.6 um apart, and a VSS strap lies
+0.672 um west of each VDD strap (first VSS strap at x = 4.160 um, first VDD
+strap at x = 4.832 um). The top connects its M8 straps to them through V7. The
+block's own grid below them is M1 and M2 rails, M5 straps joined to the macros'
+M4 supply rails, and M6 straps, as the specification describes (section Power
+grid).
+
+
+Clocks
+======
+
+``clk`` and ``cfg_clk`` enter on the west edge. Each has its own tree. The
+macro clock gates hang on the register tree of ``clk``, so the macro clock pins
+are not balanced as separate sinks. Sign-off's clocks group on the run 007
+layout (run 010) gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - ``clk``, mean register arrival from the port
+     - 304.3 ps
+     - 227.1 ps
+     - 183.5 ps
+   * - ``cfg_clk``, mean register arrival from the port
+     - 79.0 ps
+     - 58.1 ps
+     - 45.9 ps
+   * - ``clk`` skew at the 634 port registers
+     - 16.9 ps
+     - 12.7 ps
+     - 10.5 ps
+   * - ``cfg_clk`` skew at the 54 port registers
+     - 1.5 ps
+     - 1.2 ps
+     - 1.2 ps
+
+The skew over all ``clk`` registers was 31.2 ps and the worst clock-pin slew
+24.9 ps at TT (limit 60 ps). In the flow's own report of run 007 the macro
+clock pins came 17 to 33 ps ahead of the registers at SS.
+
+The models carry the tree as clock-tree paths at the clock port. At the
+smallest input slew they give:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Clock tree path (rise)
+     - SS, min / max
+     - FF, min / max
+   * - ``clk``
+     - 251.4 / 314.5 ps
+     - 154.3 / 190.2 ps
+   * - ``cfg_clk``
+     - 59.7 / 66.5 ps
+     - 36.5 / 40.8 ps
+
+A top that balances its own flops against the block's port registers must
+deliver ``clk`` at the block's pin about 300 ps early at SS, and the top's
+tree must allow for the latency that the models give.
+
+
+Port budgets
+============
+
+The budgets are those of the interface specification (section Ports). They
+are external delays in functional mode, counted from the mean clock arrival at
+the block's registers, with a minimum of 0 ns for every port. Inputs are driven
+by BUFx2_ASAP7_75t_L and outputs load 5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 16 32
+
+   * - Ports
+     - Clock
+     - Budget
+     - Direction
+   * - ``tin_valid``, ``tin_data``
+     - ``clk``
+     - 330 ps
+     - input
+   * - ``tin_ready``
+     - ``clk``
+     - 330 ps
+     - output
+   * - ``tout_valid``, ``tout_data``
+     - ``clk``
+     - 375 ps
+     - output
+   * - ``tout_ready``
+     - ``clk``
+     - 375 ps
+     - input
+   * - ``done``, ``error``
+     - ``clk``
+     - 420 ps
+     - output
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - ``cfg_clk``
+     - 2.2 ns
+     - input
+   * - ``reg_ack``, ``reg_rdata``
+     - ``cfg_clk``
+     - 2.2 ns
+     - output
+
+Scan ports have 420 ps in functional mode and 3.0 ns in shift, in the
+constraints. ``rst_n`` and ``cfg_rst_n`` are asynchronous.
+
+Seen from the clock pin, the models give these worst figures by port group.
+Setup and hold are at the smallest slews. Clock-to-output is at the smallest
+clock slew and 5 fF, the latest arc at SS and the earliest at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Ports
+     - setup SS / FF (ps)
+     - hold SS / FF (ps)
+     - output late, SS (ps)
+     - output early, FF (ps)
+   * - ``tin_data``
+     - -69.9 / -60.2
+     - 202.7 / 128.5
+     -
+     -
+   * - ``tin_valid``
+     - 53.4 / 7.8
+     - 211.8 / 136.3
+     -
+     -
+   * - ``tin_ready``
+     -
+     -
+     - 564.5
+     - 254.1
+   * - ``tout_data``
+     -
+     -
+     - 429.3
+     - 218.5
+   * - ``tout_valid``
+     -
+     -
+     - 562.4
+     - 244.7
+   * - ``tout_ready``
+     - 42.5 / 14.1
+     - 212.0 / 127.1
+     -
+     -
+   * - ``done``, ``error``
+     -
+     -
+     - 549.3
+     - 243.1
+   * - ``reg_addr``, ``reg_req``, ``reg_we``, ``reg_wdata``
+     - 458.1 / 240.0
+     - 2.6 / 8.4
+     -
+     -
+   * - ``reg_ack``, ``reg_rdata``
+     -
+     -
+     - 307.9
+     - 92.8
+
+The input hold figures are large because the port registers are clocked about
+300 ps after the clock pin at SS. They fall away once the top's tree delivers
+``clk`` early, as above.
+
+
+Resets
+======
+
+``rst_n`` (core) and ``cfg_rst_n`` (configuration) are active low and
+asynchronous at the pins. Each enters a three-flop synchronizer in its own
+domain, which asserts at once and releases three edges of that domain's clock
+after the pin rises, so the top may drive both from any clock or none. The
+pins are bounded to one core period (833 ps) to their synchronizers and have no
+hold check.
+
+Each reset must be held low for at least 8 ``cfg_clk`` cycles and 16 ``clk``
+cycles, whichever is longer (specification, section Minimum reset length):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Reset
+     - Functional clocks
+     - Shift (both clocks 10 ns)
+   * - ``rst_n``
+     - 32 ns
+     - 160 ns
+   * - ``cfg_rst_n``
+     - 32 ns
+     - 160 ns
+
+While the core is in reset ``tin_ready``, ``tout_valid``, ``done`` and
+``error`` are 0, and while the configuration domain is in reset ``reg_ack`` is
+0 (interface specification, section Resets). The top may apply the two resets
+alone, together or overlapping.
+
+
+IR drop
+=======
+
+The limit is 3% of the supply on each rail, and it is shared between the block
+and the top, whose drops add. Sign-off's static analysis in run 010 fed each
+rail ideally at its 18 M7 pin shapes, at TT (0.7 V):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Rail
+     - Block's own drop
+     - Limit
+     - Left for the top
+   * - VDD
+     - 6.98 mV (1.00%)
+     - 21 mV (3%)
+     - 14.0 mV (2.0%)
+   * - VSS
+     - 5.45 mV (0.78%)
+     - 21 mV (3%)
+     - 15.5 mV (2.2%)
+
+The top's drop from its bumps down to the M7 pins must stay within the last
+column.
+
+
+Hold margin
+===========
+
+Sign-off gave +7.1 ps of hold slack at FF (+14.4 ps at TT and +25.0 ps at SS,
+run 010), and the flow repairs hold with a 10 ps margin. On this kit flat
+timing of a block inside its top has read 4 to 6 ps worse hold than the block
+alone, so the block keeps that margin. At the top about 1 ps may remain on the
+worst path. We expect the top to time hold flat, with ``cfu.v`` and
+``cfu.spef`` under the instance, rather than from the models alone.
+
+
+Macro timing view
+=================
+
+fakeram_256x64 has a typical Liberty view only. It stands in at SS and FF, with
+a 10% derate (0.90 early, 1.10 late) in both modes. Every figure that rests on
+paths through the macros is therefore an estimate. That includes the block's
+setup slack (+35.4 ps at SS), the minimum periods in the models (802.4 ps at
+SS and 561.1 ps at FF for ``clk``) and any port arc whose path reaches a macro
+pin.
+
+
+Scan
+====
+
+The block has 16 scan chains on the ports ``scan_en``, ``scan_in[15:0]`` and
+``scan_out[15:0]``, all on the west edge. The flow swaps the flops for scan
+flops after the floorplan and stitches the chains by location after global
+placement. Chains 0 to 14 hold core flops (1,026 or 1,027 each on the run 007
+layout) and chain 15 the 175 flops of the configuration domain. Synchronizer flops and the
+macros are not scanned. Shift runs both clocks at 10 ns with ``scan_en`` at 1.
+Functional mode holds ``scan_en`` at 0, and the top must do the same. Sign-off
+gave +204.8 ps of setup slack in shift at SS (run 010). The chains are listed
+in the flow's ``scan_chains.tsv``, which is not part of the hand-off.
+
+
+Not checked
+===========
+
+- No top exists yet, so the abstract has not been placed or routed in one, and
+  no flat timing across a top has been run.
+- The GDS was checked for its top cell and extent only. It was not compared
+  with the abstract shape by shape, and no DRC or LVS was run on the views
+  themselves (sign-off ran both on the same GDS in run 010).
+- There is no model at TT and none of shift mode.
+- Which port arcs pass through a macro was not listed.
