@@ -39,11 +39,12 @@ floorplan place place_repair_timing cts grt route finish: $(NETLIST)
 	$(ORFS) $@
 
 # ECO
-# The repair stage on the routed design of FLOW_VARIANT, with sign-off's parasitics where a
-# run has left them. It writes a variant of its own, whose final report and GDS merge
-# give its DEF and GDS. It runs through routing and fill even when nothing needs repair.
+# Power recovery and repair on the routed design of FLOW_VARIANT. The flow's parasitics
+# are used unless ECO_SPEF_DIR names sign-off's parasitics of that same layout. It writes
+# a variant of its own, whose final report and GDS merge give its DEF and GDS. It runs
+# through routing and fill even when nothing needs repair.
 ECO_VARIANT ?= $(FLOW_VARIANT)_eco
-ECO_SPEF_DIR ?= build/signoff/cfu/parasitics
+ECO_SPEF_DIR ?=
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/cfu/$(ECO_VARIANT)
 ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) \
@@ -54,7 +55,7 @@ ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 eco: $(FLOW_RESULTS)/6_final.odb
 	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
 	$(ORFS_ECO) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-	  ECO_SOURCE=$(abspath $<) ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR))
+	  ECO_SOURCE=$(abspath $<) ECO_SPEF_DIR=$(if $(ECO_SPEF_DIR),$(abspath $(ECO_SPEF_DIR)))
 	$(ORFS_ECO) do-6_report do-gds
 
 $(FLOW_RESULTS)/6_final.odb:
@@ -65,7 +66,7 @@ $(FLOW_RESULTS)/6_final.odb:
 # see the platform's library lists. Each Liberty corner gets a session of its own.
 VIEWS_DIR ?= build/views
 VIEW_THREADS ?= 2
-VIEW_SOURCE = $(FLOW_RESULTS)/6_final.odb
+VIEW_SOURCE = $(ECO_RESULTS)/6_final.odb
 VIEW_SDC = $(VIEWS_DIR)/model/cfu_func.sdc
 ORFS_VIEW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
