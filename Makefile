@@ -58,44 +58,56 @@ floorplan-check: $(PLACED_DEF)
 $(PLACED_DEF):
 	$(MAKE) place
 
-# OWN CHECKS ON THE PLACED DESIGN
-# A failing check passes CI only while signoff/pending lists it.
+# FINAL LAYOUT
+# The ECO stage, with its power recovery, gives the final layout, which sign-off, the
+# hand-off views and the own checks read.
+FINAL_RESULTS = $(ECO_RESULTS)
+FINAL_REPORTS = $(FLOW_WORK)/reports/asap7/cfu/$(ECO_VARIANT)
+FINAL_DEF = $(FINAL_RESULTS)/6_final.def
+FINAL_SPEF = $(FINAL_RESULTS)/6_final.spef
+
+$(FINAL_DEF): $(FLOW_RESULTS)/6_final.odb
+	$(MAKE) eco
+
+# OWN CHECKS ON THE FINAL LAYOUT
+# A failing check passes CI only while signoff/pending lists it. Per-stage slack reads the
+# routed parasitics with propagated clocks.
 .PHONY: stage-slack fanout vt-share scan-shift own-checks
-stage-slack: $(PLACED_DEF)
-	STAGE_DEF=$(PLACED_DEF) scripts/listed.sh stage_slack $(OPENROAD) -exit -no_init -threads 4 scripts/stage_slack.tcl
+stage-slack: $(FINAL_DEF)
+	STAGE_DEF=$(FINAL_DEF) STAGE_SPEF=$(FINAL_SPEF) scripts/listed.sh stage_slack $(OPENROAD) -exit -no_init -threads 4 scripts/stage_slack.tcl
 
-fanout: $(PLACED_DEF)
-	scripts/listed.sh fanout $(OPENROAD) -exit -no_init -python scripts/fanout_check.py --def $(PLACED_DEF)
+fanout: $(FINAL_DEF)
+	scripts/listed.sh fanout $(OPENROAD) -exit -no_init -python scripts/fanout_check.py --def $(FINAL_DEF)
 
-vt-share: $(PLACED_DEF)
-	scripts/listed.sh vt_share $(PYTHON) scripts/vt_share.py --def $(PLACED_DEF)
+vt-share: $(FINAL_DEF)
+	scripts/listed.sh vt_share $(PYTHON) scripts/vt_share.py --def $(FINAL_DEF)
 
-scan-shift: $(PLACED_DEF)
-	BUILD=build/scan_shift THREADS=4 scripts/listed.sh scan_shift scripts/scan_shift/run.sh $(PLACED_DEF) $(FLOW_RESULTS)/scan_chains.tsv
+scan-shift: $(FINAL_DEF)
+	BUILD=build/scan_shift THREADS=4 scripts/listed.sh scan_shift scripts/scan_shift/run.sh $(FINAL_DEF) $(FLOW_RESULTS)/scan_chains.tsv
 
 own-checks: stage-slack fanout vt-share scan-shift
 
 # ROUTED DESIGN
-# Router violations or negative slack fail CI unless signoff/pending lists them.
-FINAL_DEF = $(FLOW_RESULTS)/6_final.def
+# Router violations or negative slack fail CI unless signoff/pending lists them, in the
+# routing stage and again after the ECO stage.
 .PHONY: route-check macro-clock-slew
-route-check:
+route-check: $(FINAL_DEF)
 	scripts/listed.sh route_check $(PYTHON) scripts/route_check.py $(FLOW_REPORTS)/5_route_drc.rpt $(FLOW_REPORTS)/6_finish.rpt
+	scripts/listed.sh route_check $(PYTHON) scripts/route_check.py $(FINAL_REPORTS)/eco_drc.rpt $(FINAL_REPORTS)/6_finish.rpt
 
-macro-clock-slew:
+macro-clock-slew: $(FINAL_DEF)
 	scripts/listed.sh macro_clock_slew $(PYTHON) scripts/macro_clock_slew.py $(FINAL_DEF)
 
 # HAND-OFF VIEWS
-# The views of the routed design in FLOW_RESULTS, written to VIEWS_DIR and checked against
-# its DEF. The timing models read the functional constraints without the driving cells,
+# The views of the final layout, written to VIEWS_DIR and checked against its DEF. The timing models read the functional constraints without the driving cells,
 # because the model writer may count the clock port's driver into every arc.
 TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
 .PHONY: views
 views: views-abstract views-slow views-fast
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/cfu.gds
-	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/cfu.v
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/cfu.spef
+	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS_DIR)/cfu.gds
+	cp $(FINAL_RESULTS)/6_final.v $(VIEWS_DIR)/cfu.v
+	cp $(FINAL_RESULTS)/6_final.spef $(VIEWS_DIR)/cfu.spef
 	cp constraints/cfu_func.sdc constraints/cfu_shift.sdc $(VIEWS_DIR)/
 	$(PYTHON) scripts/check_views.py --def $(FINAL_DEF) --tech-lef $(TECH_LEF) --views $(VIEWS_DIR)
 
@@ -104,12 +116,16 @@ $(VIEW_SDC): constraints/cfu_func.sdc
 	sed '/^set_driving_cell/d' $< > $@
 
 # SIGN-OFF RUN
-# The whole run takes about 36 GB and half an hour on this block.
-signoff: finish
-	signoff run signoff/cfu.toml --out build/signoff/cfu
+# The layout is rebuilt to its final DEF and GDS, then the whole run (about 36 GB and
+# half an hour on this block) and the own checks follow. Every part runs even when an
+# earlier one fails.
+signoff: $(FINAL_DEF)
+	status=0; signoff run signoff/cfu.toml --out build/signoff/cfu || status=1; \
+	  $(MAKE) -k route-check macro-clock-slew floorplan-check own-checks views || status=1; \
+	  exit $$status
 
 # CONTINUOUS INTEGRATION
-ci: model cases unit latency reset-sim signoff-ci finish route-check macro-clock-slew eqcheck early floorplan-check own-checks
+ci: model cases unit latency reset-sim signoff-ci finish eco route-check macro-clock-slew eqcheck early floorplan-check own-checks
 
 clean:
 	rm -rf build/*

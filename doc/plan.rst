@@ -1055,6 +1055,12 @@ Implementation
 - Synthesis maps to LVT first, which also gives the flops and clock buffers.
   SLVT goes only where placed timing needs it, the FP add and multiply stages
   first, and at most 25% of cells.
+- After routing, an ECO stage recovers power. Combinational LVT cells whose
+  paths keep more than 60 ps of setup slack become their RVT twins, which have
+  the same footprint, so no wire changes. Swaps go from the largest slack down
+  and a swap that takes a path below the margin is undone. Flops, clock gates
+  and the clock network stay LVT. This saves leakage and also evens out the
+  slack of the pipeline stages.
 - Registers with more than 24 loads are duplicated from post-placement timing,
   scan excluded, and equivalence must still hold.
 - Every register stage in the lanes, tree, accumulator and reciprocal square

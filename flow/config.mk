@@ -9,9 +9,10 @@ ifeq ($(PROJECT_DIR),)
 endif
 
 # LIBRARIES
-# LVT gives the flops and clock buffers. The macro has a typical view only, which stands
-# in at both corners.
-export ASAP7_USE_VT = LVT
+# LVT gives the flops and clock buffers. RVT is loaded too, for the power recovery of
+# the ECO stage, and barred from every other repair by DONT_USE_CELLS. The macro has a
+# typical view only, which stands in at both corners.
+export ASAP7_USE_VT = LVT RVT
 export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
@@ -20,7 +21,7 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 # DFFHQx4 has no scan twin. The platform assigns this list after us, so it is overridden.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R
 
 # SYNTHESIS
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
@@ -64,3 +65,9 @@ export HOLD_SLACK_MARGIN = 10
 # M8 and M9 belong to the grid of the chip.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# ECO
+# Combinational cells with more setup slack than the margin move to RVT after routing,
+# which saves leakage and brings the pipeline stages' slack closer together.
+export POWER_RECOVERY_TCL = $(FLOW_DIR)/power_recovery.tcl
+export RECOVERY_MARGIN = 60

@@ -19,13 +19,14 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # PARASITICS
-# Sign-off's own parasitics, one file a corner, where a sign-off run has left them, and
-# otherwise those that the flow extracted from the routed design, read for each corner.
-# An extraction of the design just read gave 30 ps more setup slack and 16 ps less hold
-# slack than both of these, so it is not used.
-set slow_spef [file join $::env(ECO_SPEF_DIR) SS.spef]
-set fast_spef [file join $::env(ECO_SPEF_DIR) FF.spef]
-if {![file exists $slow_spef] || ![file exists $fast_spef]} {
+# The parasitics that the flow extracted from the routed design, read for each corner,
+# or sign-off's own, one file a corner, where ECO_SPEF_DIR names them. An extraction of
+# the design just read gave 30 ps more setup slack and 16 ps less hold slack than both
+# of these, so it is not used.
+set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
+set slow_spef [file join $spef_dir SS.spef]
+set fast_spef [file join $spef_dir FF.spef]
+if {$spef_dir eq "" || ![file exists $slow_spef] || ![file exists $fast_spef]} {
   set slow_spef [file rootname $::env(ECO_SOURCE)].spef
   set fast_spef $slow_spef
 }
@@ -37,15 +38,26 @@ eco_report before
 
 # REPAIR
 # Every cell and net is noted first, so that the nets whose pins change, move or are
-# resized can be found afterwards.
+# resized can be found afterwards. A cell that only changes its Vt keeps its footprint
+# and pins, so it is noted without the Vt tag.
+proc footprint {inst} {
+  regsub {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] {} name
+  return [list $name {*}[$inst getLocation] [$inst getOrient]]
+}
 remove_fillers
 foreach inst [$block getInsts] {
-  set cell([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  set cell([$inst getName]) [footprint $inst]
 }
 foreach net [$block getNets] {
   set pins([$net getName]) [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
 }
 global_route -start_incremental
+
+# RVT is kept out of the flow's repairs and opened here for the power recovery alone.
+unset_dont_use *_ASAP7_75t_R
+source $::env(POWER_RECOVERY_TCL)
+set_dont_use *_ASAP7_75t_R
+eco_report recovered
 
 # Setup and hold are repaired only where an end fails, so that the met paths of the
 # routed design stay as they are. Hold repair then aims at the flow's margin.
@@ -63,7 +75,7 @@ check_placement -verbose
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![info exists cell($name)] || $cell($name) ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+  if {![info exists cell($name)] || $cell($name) ne [footprint $inst]} {
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
         dict set touched [[$iterm getNet] getName] [$iterm getNet]
