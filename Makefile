@@ -6,7 +6,7 @@ include tools/tools.mk
 
 PLACED_DEF = $(FLOW_RESULTS)/3_place.def
 
-.PHONY: help ci model cases unit latency reset-sim signoff-ci early floorplan-check signoff clean
+.PHONY: help ci model cases unit latency reset-sim bench-lanes4 signoff-ci early floorplan-check signoff clean
 
 help:
 	@echo "make ci            the checks that CI runs (see README)"
@@ -15,6 +15,7 @@ help:
 	@echo "make unit          FP unit, store and engine unit benches"
 	@echo "make latency       row latency, column turnaround and write-once check"
 	@echo "make reset-sim     four-state reset simulation"
+	@echo "make bench-lanes4  testbench runs at LANES = 4, bit-exact, with the tile time"
 	@echo "make signoff-ci    sign-off lock, design and bench checks"
 	@echo "make synth | floorplan | place | cts | route | finish"
 	@echo "make eqcheck       synthesized netlist against the RTL"
@@ -41,7 +42,11 @@ latency:
 	BUILD=build/latency tests/latency/run.sh
 
 reset-sim:
-	BUILD=build/reset-sim tools/reset_sim.sh
+	BUILD_DIR=build/reset-sim tools/reset_sim.sh
+
+# The sign-off bench runs at the default size only.
+bench-lanes4:
+	LANES=4 BUILD_DIR=build/bench-lanes4 tools/bench_lanes.sh
 
 # SIGN-OFF
 signoff-ci:
@@ -90,7 +95,7 @@ signoff: finish
 	signoff run signoff/cfu.toml --out build/signoff/cfu
 
 # CONTINUOUS INTEGRATION
-ci: model cases unit latency reset-sim signoff-ci finish route-check macro-clock-slew eqcheck early floorplan-check own-checks
+ci: model cases unit latency reset-sim bench-lanes4 signoff-ci finish route-check macro-clock-slew eqcheck early floorplan-check own-checks
 
 clean:
 	rm -rf build/*

@@ -142,6 +142,87 @@ def directed_product_tile():
     return tile
 
 
+# CANCELLATION TILE
+# Columns 0 to 15 are unit columns, so every row below them keeps its inputs there as L.
+# The selector rows that follow hold +1, -1 and 0 in those columns, and each pair row holds
+# two values x and y whose difference leaves a chosen number of leading zeros in the
+# adder's 28-bit sum. A selector row j then puts x - y into one chosen adder for every
+# pair row i below it, and A(i, j) = 0 lets that result reach L(i, j) unchanged.
+
+CANCEL_BASIS = 16
+CANCEL_LANES = (0, 1, 1, 0, 1, 0, 0, 1)  # x (0) or y (1) in each lane of a chunk
+CANCEL_SELECTORS = [
+    (1, -1, 1, -1, 1, -1, 1, -1) + (0,) * 8,         # tree level 1
+    (1, 0, -1, 0, 1, 0, -1, 0) + (0,) * 8,           # tree level 2
+    (1, 0, 0, 0, -1, 0, 0, 0) + (0,) * 8,            # tree level 3
+    (1, 0, 0, 0, 0, 0, 0, 0) + (0, -1) + (0,) * 6,   # accumulator, x in chunk 0 and y in chunk 1
+    (1,) + (0,) * 15,                                # subtractor, against A(i, j) = y
+]
+CANCEL_SUBTRACT_SELECTOR = 4
+CANCEL_PAIR_DIAGONAL = 0x45800000  # 4096, above the pair rows' Gram matrix (largest eigenvalue 1,184)
+SIGNIFICAND_LOW = 1 << 23
+SIGNIFICAND_HIGH = 1 << 24
+
+
+def cancelling_pair(leading_zeros, shift, rng):
+    # x has exponent 0 and y has exponent -shift. With 24-bit significands X and Y, the
+    # adder's sum is 8(X - Y) for shift 0 and 4(2X - Y) for shift 1.
+    if leading_zeros == 0:
+        x = SIGNIFICAND_LOW + rng.getrandbits(23)
+        y = SIGNIFICAND_LOW + rng.getrandbits(23)
+        return fp32.pack(0, 127, x), fp32.pack(1, 127, y)
+
+    # The second bit of the difference stays clear, so x and y both fit in one binade.
+    width = 24 - leading_zeros + shift
+    difference = (1 << width) | rng.getrandbits(max(width - 2, 0))
+    if shift == 0:
+        y = rng.randrange(SIGNIFICAND_LOW, SIGNIFICAND_HIGH - difference)
+        x = y + difference
+    else:
+        lowest = max(SIGNIFICAND_LOW, (SIGNIFICAND_LOW + difference + 1) // 2)
+        highest = min(SIGNIFICAND_HIGH - 1, (SIGNIFICAND_HIGH - 1 + difference) // 2)
+        x = rng.randint(lowest, highest)
+        y = 2 * x - difference
+    return fp32.pack(0, 127, x), fp32.pack(0, 127 - shift, y)
+
+
+def cancelling_pairs(seed):
+    # Counts 26 and 27 need shift 2 or more, whose difference keeps at least 2^25 in the sum.
+    rng = random.Random(seed)
+    plan = [(0, 0), (1, 1)] + [(count, 0) for count in range(2, 25)] + [(25, 1)]
+
+    # deep cancellations again, one place apart
+    plan += [(count, 1) for count in range(8, 25)]
+    return [cancelling_pair(count, shift, rng) for count, shift in plan]
+
+
+def cancellation_tile(seed):
+    tile = empty_tile()
+    for k in range(CANCEL_BASIS):
+        tile[k][k] = fp32.ONE
+
+    selector_rows = range(CANCEL_BASIS, CANCEL_BASIS + len(CANCEL_SELECTORS))
+    for row, selector in zip(selector_rows, CANCEL_SELECTORS):
+        for k, value in enumerate(selector):
+            tile[row][k] = fp32.from_scaled_integer(value, 0)
+        for earlier, other in zip(selector_rows, CANCEL_SELECTORS):
+            if earlier < row:
+                # L(row, earlier) becomes zero, so no later chunk adds to the selected sum.
+                tile[row][earlier] = fp32.from_scaled_integer(sum(p * q for p, q in zip(selector, other)), 0)
+        tile[row][row] = fp32.from_scaled_integer(sum(p * p for p in selector) + 1, 0)
+
+    first_pair_row = CANCEL_BASIS + len(CANCEL_SELECTORS)
+    pairs = cancelling_pairs(seed)
+    if first_pair_row + len(pairs) != SIZE:
+        raise RuntimeError("cancellation tile: pair rows do not fill the tile")
+    for row, (x, y) in enumerate(pairs, first_pair_row):
+        for k in range(CANCEL_BASIS):
+            tile[row][k] = y if CANCEL_LANES[k % 8] else x
+        tile[row][selector_rows[CANCEL_SUBTRACT_SELECTOR]] = y
+        tile[row][row] = CANCEL_PAIR_DIAGONAL
+    return mirror(tile)
+
+
 # CASE LIST
 
 def error_tile(base_seed, column, pivot=None):
@@ -176,6 +257,7 @@ def cases():
         ("pivot_infinite", place_pivot(spd_tile(17), 33, 0x7F800000, 17), None),
         ("pivot_max_normal", place_pivot(spd_tile(18), 50, 0x7F7FFFFF, 18), None),
         ("directed_product", directed_product_tile(), None),
+        ("cancellation", cancellation_tile(19), None),
     ]
 
 

@@ -11,7 +11,7 @@ module cfu_tb;
   localparam bit [11:0] ADDR_ERROR_LAST = 12'h010;
   localparam bit [11:0] ADDR_TILE_COUNT = 12'h014;
   localparam bit [11:0] ADDR_TILE_CYCLES = 12'h018;
-  localparam bit [31:0] ID_VALUE = 32'h4346_5508;
+  localparam bit [23:0] ID_NAME = 24'h434655;
   localparam bit [31:0] STATUS_IN_RESET = 32'h0000_0008;
 
   // LIMITS OF THE CHECKS
@@ -22,8 +22,8 @@ module cfu_tb;
   localparam int REG_TIMEOUT = 400;        // cfg_clk cycles
   localparam longint STALL_LIMIT = 40000;  // clk cycles with work pending and no transfer
   localparam real SNAPSHOT_AGE_NS = 200.0; // oldest state a shadow register may show
-  localparam int TILE_CYCLES_MIN = 7390;   // 3,696 reads, one every second cycle
-  localparam int TILE_CYCLES_MAX = 10000;
+  localparam int TILE_CYCLES_MIN = 7390;   // 3,696 reads, one every second cycle, at eight lanes
+  localparam int TILE_CYCLES_MAX = 10000;  // at eight lanes
 
   // PORTS
   logic clk;
@@ -78,6 +78,10 @@ module cfu_tb;
   real period_ns;
   real cfg_phase_ns;
   real reset_ns;
+  int lanes;                    // LANES of dut, for the ID and the tile time
+  bit [31:0] id_value;
+  int tile_cycles_min;
+  int tile_cycles_max;
   cfu_random random;
   cfu_tile_maker maker;
   bit failed;
@@ -792,8 +796,8 @@ module cfu_tb;
     reg_read(ADDR_TILE_CYCLES, value);
     if (tiles_started == 0 && value !== 0)
       fail($sformatf("%s: TILE_CYCLES is %0d with no tile since the core reset", what, value));
-    if (tiles_completed > 0 && (value < TILE_CYCLES_MIN || value > TILE_CYCLES_MAX))
-      fail($sformatf("%s: TILE_CYCLES is %0d, outside %0d to %0d", what, value, TILE_CYCLES_MIN, TILE_CYCLES_MAX));
+    if (tiles_completed > 0 && (value < tile_cycles_min || value > tile_cycles_max))
+      fail($sformatf("%s: TILE_CYCLES is %0d, outside %0d to %0d", what, value, tile_cycles_min, tile_cycles_max));
   endtask
 
   // A shadow register may lag the core, but only by one snapshot
@@ -848,6 +852,7 @@ module cfu_tb;
   task automatic wait_idle(input string what, input int limit = 200000);
     int waited;
     waited = 0;
+    limit = limit / lanes * 8;
     while (!unit_idle()) begin
       @(posedge clk);
       waited++;
@@ -1200,8 +1205,8 @@ module cfu_tb;
     int latency;
 
     reg_access(0, ADDR_ID, 0, value, latency);
-    if (value !== ID_VALUE)
-      fail($sformatf("ID is %08h, expected %08h", value, ID_VALUE));
+    if (value !== id_value)
+      fail($sformatf("ID is %08h, expected %08h", value, id_value));
     reg_expect(ADDR_CONTROL, 32'h1, "CONTROL after reset");
     check_settled("after reset");
     reg_expect(ADDR_TILE_CYCLES, 0, "TILE_CYCLES after reset");
@@ -1219,7 +1224,7 @@ module cfu_tb;
     reg_write(ADDR_ERROR_LAST, 32'hFFFF_FFFF);
     reg_write(ADDR_TILE_COUNT, 32'hFFFF_FFFF);
     reg_write(ADDR_TILE_CYCLES, 32'hFFFF_FFFF);
-    reg_expect(ADDR_ID, ID_VALUE, "ID after a write");
+    reg_expect(ADDR_ID, id_value, "ID after a write");
     foreach (unmapped[n])
       reg_expect(unmapped[n], 0, "unmapped address after writes");
 
@@ -1232,7 +1237,7 @@ module cfu_tb;
     reg_access(0, ADDR_ID, 0, value, latency, 0, 1);
     for (int n = 0; n < 12; n++) begin
       reg_access(0, n % 2 == 1 ? ADDR_CONTROL : ADDR_ID, 0, value, latency, 1, 1);
-      if (value !== (n % 2 == 1 ? 32'h1 : ID_VALUE) || latency != 1)
+      if (value !== (n % 2 == 1 ? 32'h1 : id_value) || latency != 1)
         fail($sformatf("back-to-back read %0d returned %08h after %0d cycles", n, value, latency));
     end
     reg_access(0, ADDR_TILE_COUNT, 0, value, latency, 1, 0);
@@ -1465,7 +1470,7 @@ module cfu_tb;
     for (int step = 0; step < 64; step++) begin
       expected[0] = status_model();
       expected[1] = error_info_model();
-      expected[2] = ID_VALUE;
+      expected[2] = id_value;
       expected[3] = 32'h1;
       pick = step % 4;
       cut_clear(latest_tile + 7, period_ns * step + 0.3 * random.uniform(), 0, addresses[pick], value);
@@ -1520,7 +1525,7 @@ module cfu_tb;
         end
         begin
           first_read_after_cfg_reset(ADDR_ID, value);
-          if (value !== ID_VALUE)
+          if (value !== id_value)
             fail($sformatf("ID read %08h in the first cycle after both resets", value));
         end
       join
@@ -1554,6 +1559,7 @@ module cfu_tb;
     longint interval;
     longint total;
     longint intervals;
+    bit [31:0] value;
 
     tiles = 5;
     ready_mode = READY_ALWAYS;
@@ -1575,6 +1581,8 @@ module cfu_tb;
     end
     $display("FIGURE cycles_per_tile %0d", (total + intervals / 2) / intervals);
     check_settled("after the workload");
+    reg_read(ADDR_TILE_CYCLES, value);
+    $display("TILE_CYCLES %0d at LANES = %0d", value, lanes);
   endtask
 
   // WATCHDOG
@@ -1660,6 +1668,15 @@ module cfu_tb;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.833;
+    if (!$value$plusargs("lanes=%d", lanes))
+      lanes = 8;
+    if (lanes != 8 && lanes != 4)
+      fail($sformatf("+lanes=%0d names no size of the unit", lanes));
+    id_value = {ID_NAME, 8'(lanes)};
+
+    // Four lanes read every chunk in two halves, and their tile time may be twice the limit.
+    tile_cycles_min = TILE_CYCLES_MIN * 8 / lanes;
+    tile_cycles_max = TILE_CYCLES_MAX * 8 / lanes;
     random = new(longint'(seed));
     maker = new(random);
     if (!$value$plusargs("cfg_phase_ns=%f", cfg_phase_ns))
