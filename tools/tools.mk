@@ -61,24 +61,47 @@ $(FLOW_RESULTS)/6_final.odb:
 	$(MAKE) finish
 
 # EQUIVALENCE
-# The synthesized netlist against the RTL, in functional mode (scan_en low) with both
-# clocks. eqcheck refuses links and inputs in its own folder, so the job runs in the real
-# folder with its inputs one folder below.
-EQ_DIR = $(realpath $(FLOW_OBJECTS))/eqcheck
+# The routed netlist against the RTL in functional mode, with scan_en held low and both
+# clocks listed. The scan outputs carry only the chains, so they are taken off the
+# reference and become internal wires in a copy of the netlist, which also loses its
+# fill, tap and decap cells. eqcheck refuses links and inputs in its own folder, so each
+# job runs in the real folder with its inputs one folder below.
+EQ_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+EQ_WALL_S ?= 600
+EQ_RSS_GB ?= 16
+EQ_REMOVED_PORTS = scan_out
+EQ_DROPPED_CELLS = FILLER* DECAP* TAPCELL*
+EQ_ROOT = $(or $(realpath $(FLOW_OBJECTS)),$(error $(FLOW_OBJECTS) does not exist))
 EQ_LIBS = $(foreach lib,SEQ_LVT_SS_nldm_220123.lib INVBUF_LVT_SS_nldm_220122.lib.gz \
   SIMPLE_LVT_SS_nldm_211120.lib.gz AO_LVT_SS_nldm_211120.lib.gz OA_LVT_SS_nldm_211120.lib.gz,\
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(lib)) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 
-.PHONY: eqcheck
-eqcheck: $(NETLIST)
-	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	gatesyn ref --top cfu -G LANES=$(LANES) $(foreach lib,$(EQ_LIBS),--lib $(lib)) \
-	  -o $(EQ_DIR)/in/reference.v --findings $(EQ_DIR)/in/findings.txt $(sort $(wildcard rtl/*.sv))
-	cp $(NETLIST) $(EQ_DIR)/in/netlist.v
-	cp -r $(FLOW_OBJECTS)/synth_stages $(EQ_DIR)/in/stages
-	sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(EQ_LIBS)))|' -e 's|@THREADS@|$(THREADS)|' \
-	  tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
-	cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -20 eqcheck.log; exit $$status
+# Job folder and netlist as arguments. The outer time-out catches a checker that overruns
+# its own wall budget. Every exit but 0 fails, a time-out or no answer included.
+define eqcheck_job
+rm -rf $(1) && mkdir -p $(1)/in
+gatesyn ref --top cfu -G LANES=$(LANES) $(foreach lib,$(EQ_LIBS),--lib $(lib)) \
+  $(foreach port,$(EQ_REMOVED_PORTS),--remove-port $(port)) \
+  -o $(1)/in/reference.v --findings $(1)/in/findings.txt $(sort $(wildcard rtl/*.sv))
+$(PYTHON) tools/functional_netlist.py $(2) $(1)/in/netlist.v \
+  $(foreach port,$(EQ_REMOVED_PORTS),--remove-port $(port)) \
+  $(foreach cell,$(EQ_DROPPED_CELLS),--drop-cell '$(cell)')
+cp -r $(FLOW_OBJECTS)/synth_stages $(1)/in/stages
+sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(EQ_LIBS)))|' -e 's|@THREADS@|$(THREADS)|' \
+  -e 's|@WALL@|$(EQ_WALL_S)|' -e 's|@RSS@|$(EQ_RSS_GB)|' tools/eqcheck.yaml > $(1)/job.yaml
+cd $(1) && timeout -k 30 $$(($(EQ_WALL_S) + 120)) eqcheck --config job.yaml > eqcheck.log 2>&1; \
+  status=$$?; tail -8 eqcheck.log; echo "eqcheck exit $$status on $(2)"; exit $$status
+endef
+
+.PHONY: eqcheck eqcheck-synth
+eqcheck: $(EQ_NETLIST) $(FLOW_OBJECTS)/synth_stages
+	$(call eqcheck_job,$(EQ_ROOT)/eqcheck,$(abspath $(EQ_NETLIST)))
+
+eqcheck-synth: $(NETLIST)
+	$(call eqcheck_job,$(EQ_ROOT)/eqcheck_synth,$(abspath $(NETLIST)))
+
+$(FLOW_RESULTS)/6_final.v:
+	$(MAKE) finish
 
 comma := ,
 empty :=
