@@ -532,11 +532,12 @@ A first beat offered inside that window may or may not be accepted.
 Resets
 ======
 
-Each reset is active low and asynchronous at its pin, takes effect in its own
-domain at once, and is released three edges of the domain's clock after the
-pin rises. Each reset must be held low for at least the minimum length given
-in the specification (section Minimum reset length). The resets may be
-applied alone, together or overlapping, in any order.
+Each reset is active low and asynchronous at its pin and takes effect in its
+own domain at once. The configuration logic is released three ``cfg_clk``
+edges after ``cfg_rst_n`` rises, and the core logic behind the ports four
+``clk`` edges after ``rst_n`` rises. Each reset must be held low for at least
+the minimum length given in the specification (section Minimum reset length).
+The resets may be applied alone, together or overlapping, in any order.
 
 Core reset (``rst_n``)
 ----------------------
@@ -548,14 +549,15 @@ Core reset (``rst_n``)
   accepted after the reset is beat 0 of tile 0.
 - Tile numbers, the error flag, both records, COUNT, TILE_COUNT and
   TILE_CYCLES return to 0, and busy and done to 0.
-- ``tin_ready`` is 0 up to the fourth rising edge of ``clk`` after ``rst_n``
+- ``tin_ready`` is 0 up to the fifth rising edge of ``clk`` after ``rst_n``
   rises and follows ENABLE from just after that edge, so with ENABLE at 1 the
-  first beat can transfer at the fifth edge. The first edge is counted only if
+  first beat can transfer at the sixth edge. The first edge is counted only if
   ``rst_n`` rises early enough to meet the recovery time of the reset
   synchronizer, so a rise close to an edge delays ``tin_ready`` by one cycle.
 - The configuration domain sees STATUS.core_in_reset = 1 within four
   ``cfg_clk`` edges of ``rst_n`` falling, and 0 within four ``cfg_clk`` edges
-  of the core's release.
+  of the third ``clk`` edge after ``rst_n`` rises, when the core's reset
+  synchronizer releases. The core logic is out of reset by then.
 - While the configuration domain sees the core in reset, reads of core-status
   registers are acknowledged at once and return the reset values (STATUS reads
   0x00000008, the others 0), and a STATUS write is acknowledged at once and has
@@ -570,7 +572,8 @@ Configuration reset (``cfg_rst_n``)
 - ``reg_ack`` and ``reg_rdata`` are 0 from the moment ``cfg_rst_n`` falls. A
   request in progress is not acknowledged.
 - CONTROL returns to ENABLE = 1, so a cfg reset re-enables tile starts. The
-  shadow copies return to 0 and are refilled by the next snapshot.
+  shadow copies are refilled by the next snapshot, which reads of core status
+  wait for.
 - The core carries on. Tiles in flight, the streams, ``done``, ``error``, the
   records and the counters are not affected.
 - A clear whose acknowledge had not been returned when ``cfg_rst_n`` fell may

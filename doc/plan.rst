@@ -635,24 +635,95 @@ Resets
 
 ``rst_n`` (core) and ``cfg_rst_n`` (configuration) are active low and
 asynchronous at the pins. Each enters a ``cfu_reset_sync`` in its own domain,
-three flops with asynchronous assertion and synchronous release, and all
-other logic uses the synchronous active-high reset that it gives (``rst`` and
-``cfg_rst``). ASAP7's scan flops have no asynchronous reset, so no other flop
-uses one.
+three flops with asynchronous assertion and synchronous release, whose output
+we call ``rst`` and ``cfg_rst``. All other logic uses a synchronous active-high
+reset. ASAP7's scan flops have no asynchronous reset, so no other flop uses
+one.
 
 - A reset asserts in its domain at once. The outputs that signal a transfer
   or a state (``tin_ready``, ``tout_valid``, ``done``, ``error``, ``reg_ack``
-  and ``reg_rdata``) are gated with the local reset and drop without waiting
-  for an edge, so no transfer can complete at the first edge of a reset.
+  and ``reg_rdata``) are gated with ``rst`` or ``cfg_rst`` and drop without
+  waiting for an edge, so no transfer can complete at the first edge of a
+  reset. ``reg_rdata`` is gated with ``reg_ack``.
 - The registers behind a clock gate see the reset because every gate enable is
-  ORed with its domain's reset. A reset that arrives too late for the gate's
-  latch is passed at the next edge, so two edges clear every register.
-- The release takes three edges of the domain's own clock.
+  ORed with the reset register of its bank pair or lane.
 - Each domain's reset reaches the other domain through a synchronizer, where
   it clears that domain's half of every handshake. The core drops its snapshot
   request and its record of an applied clear, and the configuration side drops
   its acknowledge, its clear request and the mark that its shadow is current.
-  A handshake restarts only when both sides are out of reset.
+  A handshake restarts only when both sides are out of reset. Both crossings
+  start at the synchronizer outputs.
+
+Reset tree
+----------
+
+No flop may drive more than 24 loads, so ``rst`` reaches the core's registers
+through reset registers, each a plain scan flop that drives one unit, bank
+pair or lane and is placed with its loads. Every unit has its own reset
+registers and uses ``rst`` itself only to gate its ports and to disable its
+assertions. The store and the engine drive no ports and take ``rst`` through
+one more register, in the store itself and in the top level for the engine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Branch
+     - Level
+     - Registers
+   * - Tile in
+     - 1
+     - handshake and beat count, tile number, bank write valids
+   * - Tile out
+     - 1
+     - read issue, skid buffer and output register, stream beat count
+   * - Status
+     - 1
+     - levels and handshakes, each half of TILE_COUNT and TILE_CYCLES, the
+       FIRST and LATEST records
+   * - Store
+     - 2
+     - buffer states, and one for each bank pair with its two macro gates
+   * - Engine
+     - 2
+     - sequencer with the first-chunk delay, the pivot and parity delays, the
+       row tail, the write-back, and one for each bank column with its lane and
+       channel registers
+
+Registers whose value is never used before it is written have no reset: the
+status snapshot and the shadow copies of it, the factorization timer, the
+write tags of the engine and the data selects of the store and the streams.
+The write-back ignores the write tags for 31 cycles after its reset, which is
+longer than their delay line, and the first write of a factorization comes at
+least 46 cycles after its start (the row pass waits 24 cycles for r(j), and
+the row latency is 23). The configuration domain has 8 reset loads, so
+``cfg_rst`` needs no tree.
+
+Counted in ``clk`` edges, with the first edge after the pin changes as edge 1
+(on release only if the edge meets the synchronizer's recovery time):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Event
+     - After ``rst_n`` falls
+     - After ``rst_n`` rises
+   * - ``rst``
+     - at once
+     - falls at edge 3
+   * - Registers of tile in, tile out and status
+     - reset at edge 2
+     - run from edge 5
+   * - Registers of the store and the engine, gated ones included
+     - reset at edge 3
+     - run from edge 6
+   * - Macros
+     - see their reset inputs at edge 4
+     -
+
+So ``tin_ready`` rises after edge 5 and the first beat can transfer at edge 6.
+The configuration domain has no tree and keeps its three release edges.
 
 Minimum reset length
 --------------------
@@ -670,16 +741,18 @@ counted in cycles of the other domain's clock:
 
 That is five cycles of the other clock. After that the side in reset must
 also see the other side's cleared handshake signal through its own
-synchronizer before it is released, which its three release edges and one
-more cycle cover. The bounds are therefore
+synchronizer before it is released, which its release edges and one more
+cycle cover. The release takes three edges in the synchronizer and, in the
+core, one more in the reset tree. The bounds are therefore
 
 ::
 
    rst_n low     >= 5 x T(cfg_clk) + T(clk)
    cfg_rst_n low >= 5 x T(clk) + T(cfg_clk)
 
-In the core domain itself a reset also needs two ``clk`` edges to clear the
-gated registers. We round up to one figure for both resets, with margin:
+In the core domain itself a reset also needs four ``clk`` edges to reach every
+register and macro through the tree and the gates (see Reset tree). We round
+up to one figure for both resets, with margin:
 
 .. list-table::
    :header-rows: 1
@@ -763,7 +836,8 @@ after the first global placement.
   the lower half of the band and back west through the upper half, so both of
   its ports are on the west edge with the other scan pins.
 - Synchronizer and reset synchronizer flops and the macros are not scanned,
-  and no chain ends on a synchronizer's first stage.
+  and no chain ends on a synchronizer's first stage. The registers of the
+  reset tree are plain flops and are scanned.
 - In the ``shift`` mode both clock ports run at 10 ns and ``scan_en`` is 1, which
   opens every clock gate through its test enable.
 
@@ -1055,8 +1129,10 @@ Implementation
 - Synthesis maps to LVT first, which also gives the flops and clock buffers.
   SLVT goes only where placed timing needs it, the FP add and multiply stages
   first, and at most 25% of cells.
-- Registers with more than 24 loads are duplicated from post-placement timing,
-  scan excluded, and equivalence must still hold.
+- No flop may drive more than 24 loads, scan excluded. Registers with more are
+  copied in the RTL, each copy driving one bank, lane or part of a bus, and
+  the resets are distributed by the reset tree. Synthesis keeps every
+  register, so the copies survive, and equivalence must still hold.
 - Every register stage in the lanes, tree, accumulator and reciprocal square
   root must end with non-negative setup slack and within 120 ps of the worst
   stage.

@@ -44,6 +44,14 @@ module cfu #(
     .rst  (cfg_rst)
   );
 
+  // Every unit keeps its own reset registers and uses rst only for its ports and checks,
+  // except the engine, whose first reset register is this one.
+  logic engine_reset;
+
+  always_ff @(posedge clk) begin
+    engine_reset <= rst;
+  end
+
   // TILE IN
   logic         enable;
   logic [1:0]   buffer_empty;
@@ -149,7 +157,7 @@ module cfu #(
     .LANES(LANES)
   ) u_engine (
     .clk       (clk),
-    .rst       (rst),
+    .rst       (engine_reset),
     .fac_start (fac_start),
     .fac_buf   (fac_buf),
     .rd_data   (rd_data),

@@ -26,6 +26,26 @@ module cfu_engine #(
     $error("cfu_engine: LANES must be 4 or 8");
   end
 
+  // RESET REGISTERS
+
+  // One register for each sub-unit and one for each bank column, which serves the lane
+  // and the channel registers of that column.
+  logic       sequence_reset;
+  logic       pivot_reset;
+  logic       parity_reset;
+  logic       tail_reset;
+  logic       write_reset;
+  logic [7:0] column_reset;
+
+  always_ff @(posedge clk) begin
+    sequence_reset <= rst;
+    pivot_reset <= rst;
+    parity_reset <= rst;
+    tail_reset <= rst;
+    write_reset <= rst;
+    column_reset <= {8{rst}};
+  end
+
   // SEQUENCER
 
   logic             phase;
@@ -47,7 +67,7 @@ module cfu_engine #(
     .LEFT (LEFT)
   ) u_sequencer (
     .clk            (clk),
-    .rst            (rst),
+    .rst            (sequence_reset),
     .fac_start      (fac_start),
     .fac_done       (fac_done),
     .running        (busy),
@@ -93,7 +113,7 @@ module cfu_engine #(
     .RESET(1'b1)
   ) u_first_delay (
     .clk(clk),
-    .rst(rst),
+    .rst(sequence_reset),
     .d  (tag_first),
     .q  (first_even)
   );
@@ -104,7 +124,7 @@ module cfu_engine #(
     .RESET(1'b1)
   ) u_pivot_delay (
     .clk(clk),
-    .rst(rst),
+    .rst(pivot_reset),
     .d  (tag_pivot),
     .q  (pivot_start)
   );
@@ -115,7 +135,7 @@ module cfu_engine #(
     .RESET(1'b1)
   ) u_parity_delay (
     .clk(clk),
-    .rst(rst),
+    .rst(parity_reset),
     .d  (tag_parity),
     .q  (parity_even)
   );
@@ -126,7 +146,7 @@ module cfu_engine #(
     .RESET(1'b1)
   ) u_write_delay (
     .clk(clk),
-    .rst(rst),
+    .rst(1'b0),                              // the write-back ignores it after a reset
     .d  (tag_write),
     .q  (row_write)
   );
@@ -148,7 +168,7 @@ module cfu_engine #(
       .BANK (b)
     ) u_channel (
       .clk          (clk),
-      .rst          (rst),
+      .rst          (column_reset[b]),
       .read_valid   (issue_valid),
       .read_address (issue_address),
       .read_half    (issue_half),
@@ -172,7 +192,7 @@ module cfu_engine #(
       .LANE (v)
     ) u_lane (
       .clk           (clk),
-      .rst           (rst),
+      .rst           (column_reset[v]),
       .scan_en       (scan_en),
       .phase         (phase),
       .issue_valid   (issue_valid),
@@ -276,7 +296,7 @@ module cfu_engine #(
     .LANES(LANES)
   ) u_row_tail (
     .clk        (clk),
-    .rst        (rst),
+    .rst        (tail_reset),
     .fac_start  (fac_start),
     .entry      (chunk_entry),
     .accumulated(accumulated),
@@ -291,7 +311,7 @@ module cfu_engine #(
 
   cfu_writeback u_writeback (
     .clk          (clk),
-    .rst          (rst),
+    .rst          (write_reset),
     .result       (result),
     .row_write    (row_write[13]),
     .row_bank     (row_write[10:8]),

@@ -24,7 +24,9 @@ module cfu_lane #(
   // CONTROL FROM THE SEQUENCER
 
   logic             hop_phase;
-  logic             hop_pivot_phase;  // copy of hop_phase for the pivot read
+  logic             hop_select_phase; // copy of hop_phase for the operand selects
+  logic             hop_tap_phase;    // copy of hop_phase for the entry taps
+  logic [3:0]       hop_pivot_phase;  // copies of hop_phase for the pivot read, one a byte
   logic             hop_valid;
   logic             hop_diagonal;
   logic             hop_high;
@@ -42,7 +44,9 @@ module cfu_lane #(
 
   always_ff @(posedge clk) begin
     hop_phase <= phase;
-    hop_pivot_phase <= phase;
+    hop_select_phase <= phase;
+    hop_tap_phase <= phase;
+    hop_pivot_phase <= {4{phase}};
     hop_diagonal <= issue_diagonal;
     hop_high <= issue_high;
     hop_column <= issue_column;
@@ -59,7 +63,7 @@ module cfu_lane #(
   logic             lane_diagonal;
   logic             lane_parity;
   logic             lane_mask;
-  logic             lane_tap;
+  logic [3:0]       lane_tap;         // one copy for each byte of the entry
   logic [RBITS-1:0] lane_read;
 
   always_ff @(posedge clk) begin
@@ -79,8 +83,13 @@ module cfu_lane #(
       lane_diagonal <= hop_diagonal;
       lane_parity <= hop_column[0];
       lane_mask <= !hop_valid || (hop_k >= hop_column);
-      lane_tap <= hop_valid && (hop_k == hop_column);
       lane_read <= hop_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hop_tap_phase) begin
+      lane_tap <= {4{hop_valid && (hop_k == hop_column)}};
     end
   end
 
@@ -110,25 +119,25 @@ module cfu_lane #(
 
   // OPERAND SELECT
 
-  // One-hot selects are registered a cycle ahead, two copies each, so that the read data
-  // passes a single AND-OR level on its way into the multiplier.
-  logic [1:0] take_low;               // even row from the low half
-  logic [1:0] take_high;              // even row of a diagonal pass from the high half
-  logic [1:0] take_hold;              // odd row
-  logic [1:0] square_low;
-  logic [1:0] square_high;
-  logic [1:0] take_pivot;
+  // One-hot selects are registered a cycle ahead, one copy for each byte of the operand,
+  // so that the read data passes a single AND-OR level on its way into the multiplier.
+  logic [3:0] take_low;               // even row from the low half
+  logic [3:0] take_high;              // even row of a diagonal pass from the high half
+  logic [3:0] take_hold;              // odd row
+  logic [3:0] square_low;
+  logic [3:0] square_high;
+  logic [3:0] take_pivot;
   logic       split;
 
   assign split = hop_diagonal && hop_high;
 
   always_ff @(posedge clk) begin
-    take_low <= {2{hop_phase && !split}};
-    take_high <= {2{hop_phase && split}};
-    take_hold <= {2{!hop_phase}};
-    square_low <= {2{hop_phase && hop_diagonal && !hop_high}};
-    square_high <= {2{hop_phase && split}};
-    take_pivot <= {2{!(hop_phase && hop_diagonal)}};
+    take_low <= {4{hop_select_phase && !split}};
+    take_high <= {4{hop_select_phase && split}};
+    take_hold <= {4{!hop_select_phase}};
+    square_low <= {4{hop_select_phase && hop_diagonal && !hop_high}};
+    square_high <= {4{hop_select_phase && split}};
+    take_pivot <= {4{!(hop_select_phase && hop_diagonal)}};
   end
 
   logic [63:0] word;
@@ -138,33 +147,33 @@ module cfu_lane #(
   logic [31:0] pivot_value;
 
   if (LANES == 4) begin : g_half_select
-    logic [1:0] take_upper;           // second half chunk, macro LANE + 4
+    logic [7:0] take_upper;           // second half chunk, macro LANE + 4, one a byte
 
     always_ff @(posedge clk) begin
-      take_upper <= {2{hop_read[0]}};
+      take_upper <= {8{hop_read[0]}};
     end
 
-    for (genvar h = 0; h < 2; h++) begin : g_half
-      assign word[32*h+31:32*h] = take_upper[h] ? read_word_high[32*h+31:32*h] : read_word_low[32*h+31:32*h];
+    for (genvar k = 0; k < 8; k++) begin : g_byte
+      assign word[8*k +: 8] = take_upper[k] ? read_word_high[8*k +: 8] : read_word_low[8*k +: 8];
     end
   end else begin : g_word
     assign word = read_word_low;
   end
 
   // The macro output is valid for one cycle only, so the odd row is held for the second.
+  // The hold register is loaded on every lane clock and read only in the cycle after a
+  // read, so it needs no enable.
   always_ff @(posedge gated_clk) begin
-    if (even_row) begin
-      odd_hold <= word[63:32];
-    end
+    odd_hold <= word[63:32];
   end
 
-  for (genvar h = 0; h < 2; h++) begin : g_operand
-    assign operand_a[16*h+15:16*h] = ({16{take_low[h]}} & word[16*h+15:16*h]) |
-                                     ({16{take_high[h]}} & word[16*h+47:16*h+32]) |
-                                     ({16{take_hold[h]}} & odd_hold[16*h+15:16*h]);
-    assign operand_b[16*h+15:16*h] = ({16{square_low[h]}} & word[16*h+15:16*h]) |
-                                     ({16{square_high[h]}} & word[16*h+47:16*h+32]) |
-                                     ({16{take_pivot[h]}} & pivot_value[16*h+15:16*h]);
+  for (genvar k = 0; k < 4; k++) begin : g_operand
+    assign operand_a[8*k +: 8] = ({8{take_low[k]}} & word[8*k +: 8]) |
+                                 ({8{take_high[k]}} & word[32 + 8*k +: 8]) |
+                                 ({8{take_hold[k]}} & odd_hold[8*k +: 8]);
+    assign operand_b[8*k +: 8] = ({8{square_low[k]}} & word[8*k +: 8]) |
+                                 ({8{square_high[k]}} & word[32 + 8*k +: 8]) |
+                                 ({8{take_pivot[k]}} & pivot_value[8*k +: 8]);
   end
 
   // PIVOT ROW
@@ -179,9 +188,11 @@ module cfu_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (hop_pivot_phase) begin
-      pivot_value <= pivot[{hop_column[0], hop_read}];
+  for (genvar k = 0; k < 4; k++) begin : g_pivot_byte
+    always_ff @(posedge clk) begin
+      if (hop_pivot_phase[k]) begin
+        pivot_value[8*k +: 8] <= pivot[{hop_column[0], hop_read}][8*k +: 8];
+      end
     end
   end
 
@@ -208,6 +219,8 @@ module cfu_lane #(
     assign product[8*k+7:8*k] = mask_byte[k] ? 8'd0 : raw_product[8*k+7:8*k];
   end
 
-  assign entry = lane_tap ? operand_a : 32'd0;
+  for (genvar k = 0; k < 4; k++) begin : g_entry
+    assign entry[8*k +: 8] = lane_tap[k] ? operand_a[8*k +: 8] : 8'd0;
+  end
 
 endmodule

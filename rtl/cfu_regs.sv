@@ -64,7 +64,8 @@ module cfu_regs #(
 
   // SHADOW COPIES
   // A snapshot sent while the core was entering reset is not live and leaves the shadow
-  // stale, so reads keep waiting for a live one.
+  // stale, so reads keep waiting for a live one. The copies themselves have no reset,
+  // because nothing reads them before a live capture after either reset.
   logic        ack_q;
   logic        fresh_q;
   logic        busy_q;
@@ -93,19 +94,7 @@ module cfu_regs #(
   end
 
   always_ff @(posedge cfg_clk) begin
-    if (cfg_rst) begin
-      busy_q <= 1'b0;
-      done_q <= 1'b0;
-      error_q <= 1'b0;
-      first_column_q <= '0;
-      first_tile_q <= '0;
-      error_count_q <= '0;
-      latest_column_q <= '0;
-      latest_tile_q <= '0;
-      tile_count_q <= '0;
-      tile_cycles_q <= '0;
-      clear_applied_q <= 1'b0;
-    end else if (capture) begin
+    if (capture) begin
       busy_q <= snapshot_busy;
       done_q <= snapshot_done;
       error_q <= snapshot_error;
@@ -267,15 +256,19 @@ module cfu_regs #(
   always_ff @(posedge cfg_clk) begin
     if (cfg_rst) begin
       reg_ack_q <= 1'b0;
-      reg_rdata_q <= '0;
     end else begin
       reg_ack_q <= answer;
-      reg_rdata_q <= (answer & ~reg_we) ? read_value : 32'd0;
     end
   end
 
+  always_ff @(posedge cfg_clk) begin
+    reg_rdata_q <= (answer & ~reg_we) ? read_value : 32'd0;
+  end
+
+  // The ports drop at once when the configuration reset is asserted, before the first edge.
+  // The read data follows the acknowledge, so the reset reaches it through one gate.
   assign reg_ack = reg_ack_q & ~cfg_rst;
-  assign reg_rdata = reg_rdata_q & {32{~cfg_rst}};
+  assign reg_rdata = reg_rdata_q & {32{reg_ack}};
 
   // CHECKS
   property ack_is_one_cycle;

@@ -44,6 +44,21 @@ module cfu_status (
   output logic        snapshot_clear_applied
 );
 
+  // RESET REGISTERS
+  // rst itself only gates the ports, which must drop before the first edge. Each 32-bit
+  // count takes its reset from two registers, one for each half.
+  logic       level_reset;                 // busy, done, error flag and handshakes
+  logic [1:0] count_reset;                 // TILE_COUNT
+  logic [1:0] cycles_reset;                // TILE_CYCLES
+  logic [2:0] record_reset;                // FIRST tile, LATEST tile, both columns
+
+  always_ff @(posedge clk) begin
+    level_reset <= rst;
+    count_reset <= {2{rst}};
+    cycles_reset <= {2{rst}};
+    record_reset <= {3{rst}};
+  end
+
   // SYNCHRONIZERS
   logic cfg_in_reset;
   logic clear_seen;
@@ -88,28 +103,39 @@ module cfu_status (
   assign completed_next = completed_q | tile_end;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (level_reset) begin
       in_unit_q <= '0;
       completed_q <= 1'b0;
       busy_q <= 1'b0;
       done_q <= 1'b0;
-      tile_count_q <= '0;
     end else begin
       in_unit_q <= in_unit_next;
       completed_q <= completed_next;
       busy_q <= (in_unit_next != 2'd0);
       done_q <= completed_next & (in_unit_next == 2'd0);
-      if (tile_end) begin
-        tile_count_q <= tile_count_q + 32'd1;
+    end
+  end
+
+  logic [31:0] tile_count_next;
+
+  assign tile_count_next = tile_count_q + 32'd1;
+
+  for (genvar half = 0; half < 2; half++) begin : g_tile_count
+    always_ff @(posedge clk) begin
+      if (count_reset[half]) begin
+        tile_count_q[16*half +: 16] <= '0;
+      end else if (tile_end) begin
+        tile_count_q[16*half +: 16] <= tile_count_next[16*half +: 16];
       end
     end
   end
 
   // FACTORIZATION TIME
   // elapsed_q counts from the first engine read, one cycle behind the macro pins, and
-  // last_write_q keeps its value at the latest write.
+  // last_write_q keeps its value at the latest write. Both are written before they are
+  // used in every factorization, so they have no reset.
   logic        read_seen_q;
-  logic        write_seen_q;
+  logic [3:0]  write_seen_q;               // one copy for each byte of last_write_q
   logic        started_q;
   logic [31:0] elapsed_q;
   logic [31:0] last_write_q;
@@ -117,31 +143,45 @@ module cfu_status (
   logic [31:0] tile_cycles_q;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (level_reset) begin
       read_seen_q <= 1'b0;
-      write_seen_q <= 1'b0;
+      write_seen_q <= '0;
       started_q <= 1'b0;
-      elapsed_q <= '0;
-      last_write_q <= '0;
       fac_done_q <= 1'b0;
-      tile_cycles_q <= '0;
     end else begin
       read_seen_q <= |(bank_ce & ~bank_we);
-      write_seen_q <= |(bank_ce & bank_we);
+      write_seen_q <= {4{|(bank_ce & bank_we)}};
       fac_done_q <= fac_done;
       if (fac_start) begin
         started_q <= 1'b0;
       end else if (read_seen_q & ~started_q) begin
         started_q <= 1'b1;
-        elapsed_q <= 32'd1;
-      end else if (started_q) begin
-        elapsed_q <= elapsed_q + 32'd1;
       end
-      if (write_seen_q) begin
-        last_write_q <= elapsed_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~fac_start & read_seen_q & ~started_q) begin
+      elapsed_q <= 32'd1;
+    end else if (~fac_start & started_q) begin
+      elapsed_q <= elapsed_q + 32'd1;
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_last_write
+    always_ff @(posedge clk) begin
+      if (write_seen_q[k]) begin
+        last_write_q[8*k +: 8] <= elapsed_q[8*k +: 8];
       end
-      if (fac_done_q) begin
-        tile_cycles_q <= last_write_q;
+    end
+  end
+
+  for (genvar half = 0; half < 2; half++) begin : g_tile_cycles
+    always_ff @(posedge clk) begin
+      if (cycles_reset[half]) begin
+        tile_cycles_q[16*half +: 16] <= '0;
+      end else if (fac_done_q) begin
+        tile_cycles_q[16*half +: 16] <= last_write_q[16*half +: 16];
       end
     end
   end
@@ -206,21 +246,13 @@ module cfu_status (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (level_reset) begin
       error_q <= 1'b0;
-      first_column_q <= '0;
-      first_tile_q <= '0;
       error_count_q <= '0;
-      latest_column_q <= '0;
-      latest_tile_q <= '0;
       clear_applied_q <= 1'b0;
     end else begin
       error_q <= error_next;
-      first_column_q <= first_column_next;
-      first_tile_q <= first_tile_next;
       error_count_q <= error_count_next;
-      latest_column_q <= latest_column_next;
-      latest_tile_q <= latest_tile_next;
       if (~clear_seen | cfg_in_reset) begin
         clear_applied_q <= 1'b0;
       end else if (clear_now) begin
@@ -229,12 +261,40 @@ module cfu_status (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (record_reset[0]) begin
+      first_tile_q <= '0;
+    end else begin
+      first_tile_q <= first_tile_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (record_reset[1]) begin
+      latest_tile_q <= '0;
+    end else begin
+      latest_tile_q <= latest_tile_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (record_reset[2]) begin
+      first_column_q <= '0;
+      latest_column_q <= '0;
+    end else begin
+      first_column_q <= first_column_next;
+      latest_column_q <= latest_column_next;
+    end
+  end
+
   assign done = done_q & ~rst;
   assign error = error_q & ~rst;
 
   // SNAPSHOT
   // A new snapshot is taken once the previous one has been acknowledged. All fields are
-  // sampled at one edge and held until the acknowledge returns.
+  // sampled at one edge and held until the acknowledge returns. The configuration side
+  // captures the fields only after a request toggle, which loads them, so only the request
+  // and live_q are reset.
   logic request_q;
   logic live_q;
   logic busy_s_q;
@@ -253,25 +313,19 @@ module cfu_status (
   assign take_snapshot = (ack_seen == request_q) & ~cfg_in_reset;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (level_reset) begin
       request_q <= 1'b0;
       live_q <= 1'b0;
-      busy_s_q <= 1'b0;
-      done_s_q <= 1'b0;
-      error_s_q <= 1'b0;
-      first_column_s_q <= '0;
-      first_tile_s_q <= '0;
-      error_count_s_q <= '0;
-      latest_column_s_q <= '0;
-      latest_tile_s_q <= '0;
-      tile_count_s_q <= '0;
-      tile_cycles_s_q <= '0;
-      clear_applied_s_q <= 1'b0;
     end else if (cfg_in_reset) begin
       request_q <= 1'b0;
     end else if (take_snapshot) begin
       request_q <= ~request_q;
       live_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_snapshot) begin
       busy_s_q <= busy_q;
       done_s_q <= done_q;
       error_s_q <= error_q;
@@ -307,7 +361,7 @@ module cfu_status (
   assert property (engine_reads_on_even_cycles);
 
   property engine_writes_on_odd_cycles;
-    @(posedge clk) disable iff (rst) write_seen_q |-> (started_q & elapsed_q[0]);
+    @(posedge clk) disable iff (rst) write_seen_q[0] |-> (started_q & elapsed_q[0]);
   endproperty
   assert property (engine_writes_on_odd_cycles);
 

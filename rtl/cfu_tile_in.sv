@@ -23,10 +23,23 @@ module cfu_tile_in (
   output logic [511:0] write_data          // 64 bits per bank
 );
 
+  // RESET REGISTERS
+  // rst itself only gates the port, which must drop before the first edge.
+  logic accept_reset;                      // handshake and beat count
+  logic number_reset;                      // tile number
+  logic valid_reset;                       // bank write valids
+
+  always_ff @(posedge clk) begin
+    accept_reset <= rst;
+    number_reset <= rst;
+    valid_reset <= rst;
+  end
+
   // ACCEPT
   logic        ready_q;
   logic        accept;
   logic [8:0]  beat_q;                     // beat of the tile that comes next
+  logic [2:0]  group_copy_q;               // copy of beat_q[2:0] for banks 4 to 7
   logic        mid_tile_q;                 // beat_q != 0
   logic        last_beat_q;                // beat_q == 511
   logic        buffer_q;                   // buffer of the current or next tile
@@ -50,24 +63,30 @@ module cfu_tile_in (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (accept_reset) begin
       ready_q <= 1'b0;
       beat_q <= '0;
+      group_copy_q <= '0;
       mid_tile_q <= 1'b0;
       last_beat_q <= 1'b0;
       buffer_q <= 1'b0;
-      tile_q <= '0;
     end else begin
       ready_q <= ready_next;
       mid_tile_q <= mid_tile_next;
       buffer_q <= buffer_next;
       if (accept) begin
         beat_q <= beat_q + 9'd1;
+        group_copy_q <= beat_q[2:0] + 3'd1;
         last_beat_q <= (beat_q == 9'd510);
       end
-      if (accept & last_beat_q) begin
-        tile_q <= tile_q + 16'd1;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (number_reset) begin
+      tile_q <= '0;
+    end else if (accept & last_beat_q) begin
+      tile_q <= tile_q + 16'd1;
     end
   end
 
@@ -84,6 +103,7 @@ module cfu_tile_in (
   logic [7:0]   beat_valid_q;              // one copy per bank
   logic [7:0]   beat_odd_q;
   logic [2:0]   beat_group_q [8];
+  logic [2:0]   pick_group_q [8][2];      // even row read, one copy for each 16 bits
   logic [4:0]   beat_pair_q [8];
 
   always_ff @(posedge clk) begin
@@ -91,13 +111,19 @@ module cfu_tile_in (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (accept_reset) begin
       beat_first_q <= 1'b0;
       beat_last_q <= 1'b0;
-      beat_valid_q <= '0;
     end else begin
       beat_first_q <= tile_start;
       beat_last_q <= accept & last_beat_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (valid_reset) begin
+      beat_valid_q <= '0;
+    end else begin
       beat_valid_q <= {8{accept}};
     end
   end
@@ -108,9 +134,15 @@ module cfu_tile_in (
   end
 
   for (genvar bank = 0; bank < 8; bank++) begin : g_beat
+    logic [2:0] group;
+
+    assign group = (bank < 4) ? beat_q[2:0] : group_copy_q;
+
     always_ff @(posedge clk) begin
       beat_odd_q[bank] <= beat_q[3];
-      beat_group_q[bank] <= beat_q[2:0];
+      beat_group_q[bank] <= group;
+      pick_group_q[bank][0] <= group;
+      pick_group_q[bank][1] <= group;
       beat_pair_q[bank] <= beat_q[8:4];
     end
   end
@@ -139,22 +171,24 @@ module cfu_tile_in (
 
     assign write_enable[bank] = beat_valid_q[bank] & beat_odd_q[bank];
     assign write_address[8*bank +: 8] = {beat_group_q[bank], beat_pair_q[bank]};
-    assign write_data[64*bank +: 64] = {beat_value, even_q[bank][beat_group_q[bank]]};
+    assign write_data[64*bank +: 64] = {beat_value,
+                                        even_q[bank][pick_group_q[bank][1]][31:16],
+                                        even_q[bank][pick_group_q[bank][0]][15:0]};
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (accept_reset) begin
       load_begin_q <= 1'b0;
     end else begin
       load_begin_q <= beat_first_q;
     end
   end
 
+  // Buffer and tile number change only at the last beat of a tile, so they need no enable
+  // to be valid with load_begin.
   always_ff @(posedge clk) begin
-    if (beat_first_q) begin
-      load_buffer_q <= beat_buffer_q;
-      load_tile_q <= beat_tile_q;
-    end
+    load_buffer_q <= beat_buffer_q;
+    load_tile_q <= beat_tile_q;
   end
 
   assign load_begin = load_begin_q;

@@ -43,6 +43,19 @@ module cfu_tile_store (
     UNLOADING = 3'd5
   } buffer_state_t;
 
+  // RESET REGISTERS
+  // rst comes straight from the reset synchronizer. Below the store's own register there is
+  // one for the buffer states and one for each bank pair, which sits in the pair's channel.
+  logic       store_reset;
+  logic       state_reset;
+  logic [7:0] bank_reset;
+
+  always_ff @(posedge clk) begin
+    store_reset <= rst;
+    state_reset <= store_reset;
+    bank_reset <= {8{store_reset}};
+  end
+
   // BUFFER STATES
   // Tile n uses buffer n % 2, so the engine and the unload each follow their own pointer.
   buffer_state_t state_q [2];
@@ -98,7 +111,7 @@ module cfu_tile_store (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (state_reset) begin
       state_q[0] <= EMPTY;
       state_q[1] <= EMPTY;
       factor_pointer_q <= 1'b0;
@@ -125,13 +138,14 @@ module cfu_tile_store (
   assign buffer_empty[1] = (state_q[1] == EMPTY);
 
   // ENGINE AND UNLOAD STARTS
-  logic fac_start_q;
-  logic fac_buf_q;
-  logic unload_go_q;
-  logic unload_buffer_q;
+  logic       fac_start_q;
+  logic       fac_buf_q;
+  logic [1:0] tile_select_q;               // copies of fac_buf_q, one for each byte of fac_tile
+  logic       unload_go_q;
+  logic       unload_buffer_q;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (state_reset) begin
       fac_start_q <= 1'b0;
       unload_go_q <= 1'b0;
     end else begin
@@ -143,6 +157,7 @@ module cfu_tile_store (
   always_ff @(posedge clk) begin
     if (start_factor) begin
       fac_buf_q <= factor_pointer_q;
+      tile_select_q <= {2{factor_pointer_q}};
     end
     if (start_unload) begin
       unload_buffer_q <= unload_pointer_q;
@@ -151,21 +166,23 @@ module cfu_tile_store (
 
   assign fac_start = fac_start_q;
   assign fac_buf = fac_buf_q;
-  assign fac_tile = tile_q[fac_buf_q];
+  assign fac_tile[7:0] = tile_q[tile_select_q[0]][7:0];
+  assign fac_tile[15:8] = tile_q[tile_select_q[1]][15:8];
   assign unload_go = unload_go_q;
   assign unload_buffer = unload_buffer_q;
 
   // MACROS
-  // Each macro has its own registered copy of its buffer's mode, placed in the bank's
+  // Each macro has its own registered copies of its buffer's mode, placed in the bank's
   // channel, so that no flop drives selects along the strip. The engine's registers reach
-  // the pins through one AND-OR level.
-  logic [7:0] rdata_mux_q;                 // fac_buf per bank
-
+  // the pins through one AND-OR level. The write data selects have one copy for each
+  // byte of the word and no reset, because the data is not used without a write.
   for (genvar buffer = 0; buffer < 2; buffer++) begin : g_buffer
     for (genvar bank = 0; bank < 8; bank++) begin : g_bank
       logic        engine_mode_q;
       logic        load_mode_q;
       logic        unload_mode_q;
+      logic [7:0]  engine_data_q;
+      logic [7:0]  load_data_q;
       logic        gate_enable;
       logic        gated_clk;
       logic        ce;
@@ -175,7 +192,7 @@ module cfu_tile_store (
       logic [63:0] rdata;
 
       always_ff @(posedge clk) begin
-        if (rst) begin
+        if (bank_reset[bank]) begin
           engine_mode_q <= 1'b0;
           load_mode_q <= 1'b0;
           unload_mode_q <= 1'b0;
@@ -186,6 +203,11 @@ module cfu_tile_store (
         end
       end
 
+      always_ff @(posedge clk) begin
+        engine_data_q <= {8{state_next[buffer] == FACTORING}};
+        load_data_q <= {8{state_next[buffer] == LOADING}};
+      end
+
       assign ce = (engine_mode_q & bank_ce[bank])
                 | (load_mode_q & load_write_enable[bank])
                 | (unload_mode_q & unload_read_enable[bank]);
@@ -194,10 +216,14 @@ module cfu_tile_store (
       assign addr = ({8{engine_mode_q}} & bank_addr[8*bank +: 8])
                   | ({8{load_mode_q}} & load_address[8*bank +: 8])
                   | ({8{unload_mode_q}} & unload_address[8*bank +: 8]);
-      assign wdata = engine_mode_q ? bank_wdata : load_wdata[64*bank +: 64];
+
+      for (genvar k = 0; k < 8; k++) begin : g_wdata
+        assign wdata[8*k +: 8] = ({8{engine_data_q[k]}} & bank_wdata[8*k +: 8])
+                               | ({8{load_data_q[k]}} & load_wdata[64*bank + 8*k +: 8]);
+      end
 
       // The reset opens the gate so that the macro sees the reset values of its inputs.
-      assign gate_enable = engine_mode_q | load_mode_q | unload_mode_q | rst;
+      assign gate_enable = engine_mode_q | load_mode_q | unload_mode_q | bank_reset[bank];
 
       cfu_clock_gate #(
         .DRIVE(8)
@@ -221,15 +247,23 @@ module cfu_tile_store (
     end
   end
 
+  // The engine's read mux has one select for each buffer and byte of the word.
   for (genvar bank = 0; bank < 8; bank++) begin : g_read_mux
+    logic [7:0] read_low_q;                // buffer 0 factoring
+    logic [7:0] read_high_q;               // buffer 1 factoring
+
     always_ff @(posedge clk) begin
       if (start_factor) begin
-        rdata_mux_q[bank] <= factor_pointer_q;
+        read_low_q <= {8{~factor_pointer_q}};
+        read_high_q <= {8{factor_pointer_q}};
       end
     end
 
-    assign rd_data[64*bank +: 64] = rdata_mux_q[bank] ? buffer_rdata[512 + 64*bank +: 64]
-                                                      : buffer_rdata[64*bank +: 64];
+    for (genvar k = 0; k < 8; k++) begin : g_byte
+      assign rd_data[64*bank + 8*k +: 8] =
+        ({8{read_low_q[k]}} & buffer_rdata[64*bank + 8*k +: 8])
+        | ({8{read_high_q[k]}} & buffer_rdata[512 + 64*bank + 8*k +: 8]);
+    end
   end
 
   // CHECKS

@@ -497,14 +497,14 @@ module cfu_tb;
   endfunction
 
   // Counting the first clk edge after rst_n rises as edge 1, tin_ready must be
-  // 0 after edge 3 and, with ENABLE at 1, 1 after edge 4.
+  // 0 after edge 4 and, with ENABLE at 1, 1 after edge 5.
   function automatic void check_release();
-    if (!rst_n || core_rise_edges < 3 || core_rise_edges > 4)
+    if (!rst_n || core_rise_edges < 4 || core_rise_edges > 5)
       return;
-    if (core_rise_edges == 3 && tin_ready !== 0)
-      fail("tin_ready is 1 after the third clk edge after rst_n rose");
-    if (core_rise_edges == 4 && enable_settled() && tin_ready !== 1)
-      fail("tin_ready is not 1 after the fourth clk edge after rst_n rose, with ENABLE at 1");
+    if (core_rise_edges == 4 && tin_ready !== 0)
+      fail("tin_ready is 1 after the fourth clk edge after rst_n rose");
+    if (core_rise_edges == 5 && enable_settled() && tin_ready !== 1)
+      fail("tin_ready is not 1 after the fifth clk edge after rst_n rose, with ENABLE at 1");
   endfunction
 
   function automatic void check_levels();
@@ -556,7 +556,7 @@ module cfu_tb;
     bit transfer;
 
     reset_edge = !rst_n && core_fall_edges == 0;
-    quiet = (!rst_n && core_fall_edges >= 1) || (rst_n && core_rise_edges < 3);
+    quiet = (!rst_n && core_fall_edges >= 1) || (rst_n && core_rise_edges < 4);
     transfer = (tin_valid && tin_ready) || (tout_valid && tout_ready);
 
     if (monitors_on) begin
