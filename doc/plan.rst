@@ -267,7 +267,9 @@ results go back to bank j mod 8 as one word.
 The FP adder and multiplier (``cfu_fp_add``, ``cfu_fp_mul``) have three
 stages each. Their first stage leaves about 300 ps for the arrival of its
 inputs (macro clock-to-output, wire and read mux in the lanes, the long wires
-into the tree).
+into the tree). The accumulator and the subtractor use the adder with a fourth
+stage (``STAGES`` = 4), which registers the operands after the swap and aligns
+the smaller significand in a stage of its own.
 
 Stage table
 -----------
@@ -297,34 +299,41 @@ row runs one cycle behind it.
      - t+10 to t+12
      - 3
    * - Accumulate
-     - t+13 to t+15
-     - 3
+     - t+13 to t+16
+     - 4
    * - Subtract, s = A - acc
-     - t+16 to t+18
-     - 3
+     - t+17 to t+20
+     - 4
    * - Scale, L = s x r(j)
-     - t+19 to t+21
+     - t+21 to t+23
      - 3
    * - Odd row of the pair
-     - t+22
+     - t+24
      - 1
    * - Write slot
-     - t+23
+     - t+25
      - 1
    * - Row latency, write cycle less last read cycle
-     - 23
+     - 25
      - limit 26
-   * - Reciprocal square root (diagonal pass only), from s(j,j) at t+18
-     - t+19 to t+42
+   * - Reciprocal square root (diagonal pass only), from s(j,j) at t+20
+     - t+21 to t+44
      - 24
 
 Every stage carries logic. The macro read shares the first multiply stage, and
 the tree's long wires share the first stage of the adder they feed, so no
 stage is a register-only stage with several hundred picoseconds of slack
 beside adder stages near zero. A stage that ends with far more slack than the
-others is a candidate for power recovery, not for a spare register. A fourth
-stage anywhere in the row path would cost one of the three spare cycles of
-row latency.
+others is a candidate for power recovery, not for a spare register.
+
+The accumulator closes a loop of four cycles (see below). A three-stage adder
+would need a pure register in that loop, so its adder has four stages. The row
+path then has 22 stages from the read data to the scaled even row, the odd row
+follows one cycle later, and its word could be written in cycle t+24. That
+cycle is even and belongs to the reads, so the write waits until t+25. We give
+the waiting cycle to the subtractor as a fourth stage rather than leave a
+register-only stage in front of the write. The row latency is 25, one cycle
+below the limit.
 
 Synthesized alone at SS with those input arrivals, the adder, the multiplier
 and the reciprocal square root leave every stage with 43 ps of setup slack or
@@ -345,9 +354,10 @@ Lanes, mask and pivot row
 - Products with k >= j are forced to +0.0 at the tree input. The mask bit
   travels on ungated flops, so a lane that holds no work still contributes
   +0.0 and never a stale product of an earlier tile.
-- The accumulator is one FP adder with a one-cycle register closing a 4-cycle
-  loop. Four rows (two pairs) are interleaved, each row slot receives a new
-  chunk every four cycles, and the first chunk adds to +0.0.
+- The accumulator is one four-stage FP adder whose result feeds straight back
+  to its input, a loop of four cycles. Four rows (two pairs) are interleaved,
+  each row slot receives a new chunk every four cycles, and the first chunk
+  adds to +0.0.
 - A(i,j) is taken from lane j mod 8 in the row's last chunk, as the raw stored
   value, and is delayed beside the tree to the subtractor.
 - The diagonal pass result s(j,j) goes to the reciprocal square root and the
@@ -360,8 +370,55 @@ Lanes, mask and pivot row
   operation is in flight, and r is held in two registers selected by column
   parity.
 - The write of pair p in column j goes to bank j mod 8, address 32(j/8) + p,
-  in the odd cycle t+23. For odd j the diagonal pair's even row (row j-1,
+  in the odd cycle t+25. For odd j the diagonal pair's even row (row j-1,
   above the diagonal) is written as +0.0.
+
+Register copies
+---------------
+
+The registers below would drive more than 24 loads as single flops, so the RTL
+writes them as copies that share the loads. Synthesis keeps every register as
+written, so the copies reach the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - Register
+     - Copies
+     - Loads of each copy
+   * - ``stage1_subtract`` (every FP adder)
+     - 2
+     - one half of the significand adder
+   * - ``stage2_leading_zeros``, ``stage2_shift`` (every FP adder)
+     - 1 + 6
+     - the exponent, and 3 to 7 result bits of the normalize shifter each,
+       fewer at the top where each bit draws on more of the shifter
+   * - ``first`` in the accumulator
+     - 8
+     - four bits of the fed-back sum
+   * - ``y`` of the subtractor
+     - 3
+     - the scaling multiplier, the reciprocal square root, its seed lookup
+   * - ``idle`` in the reciprocal square root
+     - 16
+     - a byte of an operand select or of a hold register
+   * - ``select_sum``, ``select_x`` in the reciprocal square root
+     - 4, 8
+     - a byte of an operand select or of the estimate
+   * - ``pair_write_cycle`` in the sequencer
+     - 4
+     - 8 entries of the write table
+   * - ``table_pair`` in the sequencer
+     - 5
+     - the write enables of eight table entries, or the table lookup
+   * - ``phase`` in the sequencer
+     - 1
+     - the lanes, apart from the cycle counter's own bit
+
+The reciprocal square root loads its operand registers in every idle cycle
+rather than on ``start``, because a start never meets a busy unit. The pivot
+start from the engine's delay line then drives only the unit's control.
 
 
 Sequencer
@@ -438,11 +495,11 @@ two below the limit, at the least tile time.
    * - ``LANES`` = 8
      - 11
      - 11
-     - 13
-     - 10
-     - 12
-     - 12
      - 11
+     - 10
+     - 11
+     - 11
+     - 10
      - 6
    * - ``LANES`` = 4
      - 11
@@ -451,33 +508,35 @@ two below the limit, at the least tile time.
      - 6
      - 6
      - 6
-     - 7
-     - 7
+     - 6
+     - 6
 
 Derived bounds
 --------------
 
-Row latency. Every row is written 23 cycles after its last read, because a
+Row latency. Every row is written 25 cycles after its last read, because a
 pair's two rows come from the same reads and the row path has no queue. This
 includes the diagonal row, which is written by its pair in the row pass, and
-the +0.0 above the diagonal for odd j. The limit is 26, so 3 cycles are
-spare.
+the +0.0 above the diagonal for odd j. The limit is 26, so 1 cycle is spare.
+Reads are even and writes odd, so the row latency must be odd. The next
+figure below the limit would be 23.
 
 Column turnaround. We count it from the last read of D(j) to the write of
 L(j+1,j), which is the first pair of column j. D(j) and that pair both have
 n(j) reads four cycles apart. With d0 and p0 their first reads, the last reads
 are d0 + 4(n-1) and p0 + 4(n-1), and the write follows the pair's last read
-by 23 cycles, so
+by 25 cycles, so
 
 ::
 
-   turnaround(j) = 23 + (p0 - d0)
+   turnaround(j) = 25 + (p0 - d0)
 
-The chunk count cancels. RSQRT gives p0 - d0 >= 24, so no column turns around
-in fewer than 47 cycles, and the limit of 55 allows p0 - d0 up to 32. TURN
-bounds the work of column j-1 that stands between D(j) and the first pair of
-column j, and LEFT is chosen to keep p0 - d0 at 30 or less. The schedule model
-gives these figures at ``LANES`` = 8:
+The chunk count cancels. The accumulator and the subtractor delay s(j,j) and
+the rows alike, so RSQRT still gives p0 - d0 >= 24, and no column turns
+around in fewer than 49 cycles. The limit of 55 allows p0 - d0 up to 30.
+TURN bounds the work of column j-1 that stands between D(j) and the first
+pair of column j, and LEFT is chosen to keep p0 - d0 at 28 or less. The
+schedule model gives these figures at ``LANES`` = 8:
 
 .. list-table:: Column turnaround by chunk count (schedule model)
    :header-rows: 1
@@ -491,45 +550,45 @@ gives these figures at ``LANES`` = 8:
    * - 1
      - 0 to 7
      - 24
-     - 47
+     - 49
      - 55
    * - 2
      - 8 to 15
      - 24 to 26
-     - 47 to 49
+     - 49 to 51
      - 55
    * - 3
      - 16 to 23
-     - 30
-     - 53
+     - 24 to 26
+     - 49 to 51
      - 55
    * - 4
      - 24 to 31
-     - 26 to 28
-     - 49 to 51
+     - 26
+     - 51
      - 55
    * - 5
      - 32 to 39
-     - 26 to 30
-     - 49 to 53
+     - 24 to 26
+     - 49 to 51
      - 55
    * - 6
      - 40 to 47
-     - 24 to 30
-     - 47 to 53
+     - 24 to 26
+     - 49 to 51
      - 55
    * - 7
      - 48 to 55
      - 28
-     - 51
+     - 53
      - 55
    * - 8
      - 56 to 62
      - 26
-     - 49
+     - 51
      - 55
 
-The worst column is 16 at 53 cycles.
+The worst columns are 48 to 55 at 53 cycles.
 
 Read after write between columns. A read in cycle t sees a write of cycle w
 only if w < t, and since reads are even and writes odd the two never
@@ -554,17 +613,18 @@ carries one read unless a rule holds it back, so
 
 ::
 
-   tile time = 2 x (reads + empty slots) + 22
+   tile time = 2 x (reads + empty slots) + 24
    reads     = sum over j of n(j) x (pairs(j) + 1)
 
 where pairs(j) = 32 - j/2 is the number of pairs at or below the diagonal
 pair. The pair reads sum to 3,408 and the diagonal passes to 288, 3,696 reads
 or 7,392 cycles. Empty slots come from DATA in the first columns, from RSQRT
-at column starts, and from TURN in the columns whose turnaround binds. The
-schedule model finds 54 empty slots, so the tile time is 7,522 cycles at
-``LANES`` = 8, 98.6% of the slots in use. The latency checker measures the
-same 7,522 cycles on the engine RTL. With a load and an unload hidden,
-a tile leaves every 7,522 cycles plus a few cycles of hand-over between the
+at column starts, from TURN in the columns whose turnaround binds (none at
+``LANES`` = 8) and from the end of the tile. The schedule model finds 58
+empty slots (5 DATA, 47 RSQRT, 6 at the end), so the tile time is 7,532 cycles at
+``LANES`` = 8, 98.5% of the slots in use. The latency checker measures the
+same 7,532 cycles on the engine RTL. With a load and an unload hidden,
+a tile leaves every 7,532 cycles plus a few cycles of hand-over between the
 buffers, against the limit of 10,000. The testbench's workload run measures
 this figure.
 
@@ -583,9 +643,11 @@ which gives t(c) in the same order as at eight lanes. Results are therefore
 identical at both sizes, and the model has one arithmetic for both.
 
 The half-sum add takes the place of the third tree level, so the row path from
-the last read (the second half) is the same 23 cycles. The schedule model
-gives 14,938 cycles of tile time and a worst turnaround of 53 cycles at four
-lanes. The 10,000-cycle throughput target applies to eight lanes, and four
+the last read (the second half) is the same 25 cycles. A row gets a chunk
+every eight cycles, so the accumulator's loop holds a four-cycle delay behind
+its four-stage adder. That delay is a register-only stage at four lanes. The
+schedule model gives 14,960 cycles of tile time and a worst turnaround of 51
+cycles at four lanes. The 10,000-cycle throughput target applies to eight lanes, and four
 lanes are accepted at twice the tile time. Four lanes remove about 40% of the
 cells, which changes the floorplan (see Floorplan).
 

@@ -4,10 +4,10 @@ import sys
 
 SIZE = 64
 CHUNK = 8
-ROW_LATENCY = 23
+ROW_LATENCY = 25
 RSQRT_LATENCY = 24
 RSQRT_LEAD = 24
-SCALE_OFFSET = 19
+SCALE_OFFSET = 21
 SLOT_PERIOD = 4
 TURNAROUND_LIMIT = 55
 TURNAROUND_TARGET = 53
@@ -18,8 +18,8 @@ START_LEFT = [None] + [max(0, 12 - 2 * n) for n in range(1, 9)]
 # Chunk reads of the current column that may remain when the next diagonal pass
 # issues, indexed by that pass's chunk count (LEFT[0] unused).
 LEFT = {
-    8: [None, 11, 11, 13, 10, 12, 12, 11, 6],
-    4: [None, 11, 10, 10, 6, 6, 6, 7, 7],
+    8: [None, 11, 11, 11, 10, 11, 11, 10, 6],
+    4: [None, 11, 10, 10, 6, 6, 6, 6, 6],
 }
 
 

@@ -396,3 +396,9 @@ def test_schedule_checks_catch_broken_rules():
     assert problems["rsqrt"]
     problems = schedule.check(EarlyDiagonal(schedule.LEFT[8], 8))
     assert problems["read after write"] and problems["turnaround"]
+
+
+def test_schedule_even_row_latency_collides_with_reads(monkeypatch):
+    monkeypatch.setattr(schedule, "ROW_LATENCY", schedule.ROW_LATENCY - 1)
+    problems = schedule.check(schedule.Schedule(schedule.LEFT[8], 8))
+    assert "write on an even cycle" in problems["slots"]

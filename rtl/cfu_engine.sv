@@ -1,8 +1,8 @@
 // Factorization engine: sequencer, lanes, adder tree, accumulator, row tail and write-back.
 module cfu_engine #(
   parameter int LANES = 8,
-  parameter int LEFT [1:8] = (LANES == 8) ? '{11, 11, 13, 10, 12, 12, 11, 6}
-                                          : '{11, 10, 10, 6, 6, 6, 7, 7}
+  parameter int LEFT [1:8] = (LANES == 8) ? '{11, 11, 11, 10, 11, 11, 10, 6}
+                                          : '{11, 10, 10, 6, 6, 6, 6, 6}
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -100,7 +100,7 @@ module cfu_engine #(
 
   cfu_delay #(
     .WIDTH(1),
-    .DEPTH(20),
+    .DEPTH(22),
     .RESET(1'b1)
   ) u_pivot_delay (
     .clk(clk),
@@ -111,7 +111,7 @@ module cfu_engine #(
 
   cfu_delay #(
     .WIDTH(1),
-    .DEPTH(19),
+    .DEPTH(21),
     .RESET(1'b1)
   ) u_parity_delay (
     .clk(clk),
@@ -122,7 +122,7 @@ module cfu_engine #(
 
   cfu_delay #(
     .WIDTH(14),
-    .DEPTH(22),
+    .DEPTH(24),
     .RESET(1'b1)
   ) u_write_delay (
     .clk(clk),

@@ -5,7 +5,7 @@ module cfu_row_tail #(
   input  logic        clk,
   input  logic        rst,
   input  logic        fac_start,
-  input  logic [31:0] entry,           // A(i,j) from the tree, 12 cycles ahead of the subtractor
+  input  logic [31:0] entry,           // A(i,j) from the tree, 13 cycles ahead of the subtractor
   input  logic [31:0] accumulated,
   input  logic        pivot_start,     // s(j,j) leaves the subtractor
   input  logic        parity_next,     // column parity of the row entering the scaler next cycle
@@ -21,7 +21,7 @@ module cfu_row_tail #(
 
   cfu_delay #(
     .WIDTH(32),
-    .DEPTH(12)
+    .DEPTH(13)
   ) u_entry_delay (
     .clk(clk),
     .rst(1'b0),
@@ -51,9 +51,15 @@ module cfu_row_tail #(
 
   // SUBTRACT
 
-  logic [31:0] reduced;
+  // With the four-stage accumulator alone a pair would complete on an even cycle, which
+  // belongs to the reads, so the subtractor takes a fourth stage as well. Its result
+  // register has copies for the scaler, the reciprocal square root and its seed lookup.
+  logic [2:0][31:0] reduced;
 
-  cfu_fp_add u_subtract (
+  cfu_fp_add #(
+    .STAGES(4),
+    .COPIES(3)
+  ) u_subtract (
     .clk(clk),
     .en (1'b1),
     .a  (entry_aligned),
@@ -71,13 +77,14 @@ module cfu_row_tail #(
   logic        error_seen;
 
   cfu_rsqrt u_rsqrt (
-    .clk  (clk),
-    .rst  (rst),
-    .start(pivot_start),
-    .x    (reduced),
-    .done (rsqrt_done),
-    .r    (rsqrt_value),
-    .error(rsqrt_error)
+    .clk   (clk),
+    .rst   (rst),
+    .start (pivot_start),
+    .x     (reduced[0]),
+    .x_seed(reduced[2]),
+    .done  (rsqrt_done),
+    .r     (rsqrt_value),
+    .error (rsqrt_error)
   );
 
   always_ff @(posedge clk) begin
@@ -146,7 +153,7 @@ module cfu_row_tail #(
   cfu_fp_mul u_scale (
     .clk(clk),
     .en (1'b1),
-    .a  (reduced),
+    .a  (reduced[1]),
     .b  (factor),
     .y  (result)
   );

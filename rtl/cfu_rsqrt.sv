@@ -4,6 +4,7 @@ module cfu_rsqrt (
   input  logic        rst,
   input  logic        start,
   input  logic [31:0] x,
+  input  logic [31:0] x_seed,          // copy of x for the seed lookup
   output logic        done,
   output logic [31:0] r,
   output logic        error
@@ -17,27 +18,31 @@ module cfu_rsqrt (
   // The operand selects are registered one cycle ahead, so that no phase decode
   // sits in front of the multiplier's first stage.
 
-  logic       busy;
-  logic [4:0] phase;       // cycles since start
-  logic       select_sum;  // multiplier takes the adder result (phases 9 and 21)
-  logic       select_x;    // multiplier takes x for the second step (phase 12)
+  logic        busy;
+  logic [4:0]  phase;      // cycles since start
+  logic [3:0]  select_sum; // multiplier takes the adder result (phases 9 and 21), one copy per byte
+  logic [7:0]  select_x;   // multiplier takes x for the second step (phase 12), as for idle
+  logic [15:0] idle;       // copies of !busy, one per byte of each operand select and hold register
 
   always_ff @(posedge clk) begin
     if (rst) begin
       busy <= 1'b0;
+      idle <= '1;
       phase <= 5'd0;
-      select_sum <= 1'b0;
-      select_x <= 1'b0;
+      select_sum <= '0;
+      select_x <= '0;
     end else if (start) begin
       busy <= 1'b1;
+      idle <= '0;
       phase <= 5'd1;
-      select_sum <= 1'b0;
-      select_x <= 1'b0;
+      select_sum <= '0;
+      select_x <= '0;
     end else if (busy) begin
       busy <= phase != 5'd23;
+      idle <= {16{phase == 5'd23}};
       phase <= phase + 5'd1;
-      select_sum <= (phase == 5'd8) || (phase == 5'd20);
-      select_x <= phase == 5'd11;
+      select_sum <= {4{(phase == 5'd8) || (phase == 5'd20)}};
+      select_x <= {8{phase == 5'd11}};
     end
   end
 
@@ -48,15 +53,18 @@ module cfu_rsqrt (
   logic [31:0] seed;
 
   cfu_rsqrt_seed u_seed (
-    .index ({~x[23], x[22:17]}),
+    .index ({~x_seed[23], x_seed[22:17]}),
     .seed  (table_entry)
   );
 
-  assign seed_exponent = 8'd190 - 8'((9'(x[30:23]) + 9'd1) >> 1);
+  assign seed_exponent = 8'd190 - 8'((9'(x_seed[30:23]) + 9'd1) >> 1);
   assign seed = {1'b0, seed_exponent, table_entry[8:0], 14'd0};
 
   // OPERANDS
 
+  // A start never meets a busy unit, so the operand selects and hold registers take x and
+  // the seed in every idle cycle instead of on start. That leaves start with a few loads,
+  // and the idle copies share the 128 operand bits.
   logic [31:0] held_x;
   logic [31:0] estimate;
   logic [31:0] product;
@@ -65,16 +73,26 @@ module cfu_rsqrt (
   logic [31:0] multiply_b;
   logic        pipeline_enable;
 
-  assign multiply_a = start ? x : select_sum ? sum : product;
-  assign multiply_b = start ? seed : select_x ? held_x : estimate;
   assign pipeline_enable = start || busy;
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      held_x <= x;
-      estimate <= seed;
-    end else if (select_x) begin
-      estimate <= product;
+  for (genvar g = 0; g < 4; g++) begin : g_operand_byte
+    assign multiply_a[8*g+7:8*g] = idle[g] ? x[8*g+7:8*g] :
+                                   select_sum[g] ? sum[8*g+7:8*g] : product[8*g+7:8*g];
+    assign multiply_b[8*g+7:8*g] = idle[4+g] ? seed[8*g+7:8*g] :
+                                   select_x[g] ? held_x[8*g+7:8*g] : estimate[8*g+7:8*g];
+
+    always_ff @(posedge clk) begin
+      if (idle[8+g]) begin
+        held_x[8*g+7:8*g] <= x[8*g+7:8*g];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (idle[12+g]) begin
+        estimate[8*g+7:8*g] <= seed[8*g+7:8*g];
+      end else if (select_x[4+g]) begin
+        estimate[8*g+7:8*g] <= product[8*g+7:8*g];
+      end
     end
   end
 

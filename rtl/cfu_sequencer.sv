@@ -1,7 +1,7 @@
 // Column sequencer that issues diagonal passes and pair items into two read streams.
 module cfu_sequencer #(
   parameter int LANES = 8,
-  parameter int LEFT [1:8] = '{11, 11, 13, 10, 12, 12, 11, 6},
+  parameter int LEFT [1:8] = '{11, 11, 11, 10, 11, 11, 10, 6},
   localparam int RBITS = (LANES == 8) ? 3 : 4,
   localparam int TBITS = (LANES == 8) ? 14 : 15
 ) (
@@ -27,7 +27,7 @@ module cfu_sequencer #(
 
   localparam int RPC = 8 / LANES;        // reads per chunk
   localparam int RSQRT_LEAD = 24;
-  localparam int ROW_LATENCY = 23;
+  localparam int ROW_LATENCY = 25;
 
   function automatic logic [RBITS:0] item_reads(input logic [5:0] j);
     logic [RBITS:0] chunks;
@@ -72,7 +72,15 @@ module cfu_sequencer #(
     end
   end
 
-  assign phase = cycle[0];
+  // The lanes take a copy of the counter's low bit, so that the bit itself stays local.
+  always_ff @(posedge clk) begin
+    if (rst || fac_start) begin
+      phase <= 1'b0;
+    end else if (running) begin
+      phase <= !phase;
+    end
+  end
+
   assign precheck = running && cycle[0];
   assign slot = cycle + TBITS'(2);
   assign slot_next = cycle + TBITS'(3);
@@ -94,6 +102,7 @@ module cfu_sequencer #(
   logic [1:0]       pair_index;           // pairs started in this column, saturating at 2
   logic [5:0]       pairs_left;
   logic [4:0]       next_pair;
+  logic [4:0]       table_pair [5];       // copies of next_pair, one per eight table entries and the lookup
   logic [8:0]       column_left;          // reads of the row column not yet issued
   logic             diagonal_issued;      // next column's diagonal pass issued
   logic [TBITS-1:0] diagonal_start;
@@ -107,7 +116,7 @@ module cfu_sequencer #(
   logic             check_diagonal;
   logic             check_pair;
   logic             check_advance;
-  logic [TBITS-1:0] pair_write_cycle;
+  logic [TBITS-1:0] pair_write_cycle [4]; // one copy per eight entries of the write table
   logic [8:0]       next_column_left;
 
   // CHECKS FOR THE NEXT SLOT
@@ -139,7 +148,7 @@ module cfu_sequencer #(
                       (stream_active[1] && (stream_column[1] == column - 6'd1));
   assign turn_ok = !column_open || (column_left <= left_limit(diagonal_column[5:3]));
   assign rsqrt_ok = slot_next >= diagonal_start + TBITS'(RSQRT_LEAD);
-  assign raw_ok = (column == 6'd0) || (write_cycle[next_pair] < raw_time);
+  assign raw_ok = (column == 6'd0) || (write_cycle[table_pair[4]] < raw_time);
 
   assign next_stream = slot_next[1];
   assign diagonal_ok = diagonal_eligible && data_ok && !(column_open && column != 6'd0 && pivot_busy) && turn_ok;
@@ -167,7 +176,9 @@ module cfu_sequencer #(
       check_advance <= column_open && (column != 6'd63) &&
                        ((pairs_left == 6'd0) || ((pairs_left == 6'd1) && pair_next)) &&
                        (diagonal_issued || diagonal_next);
-      pair_write_cycle <= slot_next + TBITS'({item_reads(column) - 1'b1, 2'b00}) + TBITS'(ROW_LATENCY);
+      for (int part = 0; part < 4; part++) begin
+        pair_write_cycle[part] <= slot_next + TBITS'({item_reads(column) - 1'b1, 2'b00}) + TBITS'(ROW_LATENCY);
+      end
       next_column_left <= 9'(pairs_after) * 9'(item_reads(column_after));
     end
   end
@@ -296,6 +307,7 @@ module cfu_sequencer #(
       pair_index <= 2'd0;
       pairs_left <= 6'd32;
       next_pair <= 5'd0;
+      table_pair <= '{default: 5'd0};
       column_left <= 9'(32 * RPC);
       diagonal_issued <= 1'b0;
       diagonal_start <= '0;
@@ -305,6 +317,7 @@ module cfu_sequencer #(
         pair_index <= (pair_index == 2'd2) ? 2'd2 : pair_index + 2'd1;
         pairs_left <= pairs_left - 6'd1;
         next_pair <= following_pair;
+        table_pair <= '{default: following_pair};
       end
       if (start_pair || (continue_item && check_current)) begin
         column_left <= column_left - 9'd1;
@@ -322,6 +335,7 @@ module cfu_sequencer #(
         pair_index <= 2'd0;
         pairs_left <= pairs_after;
         next_pair <= first_pair_after;
+        table_pair <= '{default: first_pair_after};
         column_left <= next_column_left;
         diagonal_issued <= 1'b0;
         diagonal_start <= start_diagonal ? slot : diagonal_start_next;
@@ -329,9 +343,11 @@ module cfu_sequencer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start_pair) begin
-      write_cycle[next_pair] <= pair_write_cycle;
+  for (genvar q = 0; q < 32; q++) begin : g_write_cycle
+    always_ff @(posedge clk) begin
+      if (start_pair && (table_pair[q / 8] == 5'(q))) begin
+        write_cycle[q] <= pair_write_cycle[q / 8];
+      end
     end
   end
 

@@ -37,25 +37,29 @@ unset -nocomplain ::env(SCAN_EN_FREE)
 
 # STAGES
 # Each group is the register rank that ends a pipeline stage. The FP units have three
-# stages, ended by stage1_*, stage2_* and y.
+# stages, ended by stage1_*, stage2_* and y. The four-stage adders of the accumulator and
+# the subtractor end their first stage with swap_*.
 set units {
-  "lane multiply"  {u_engine\.g_lane\[\d+\]\.u_lane\.u_multiply\.}
-  "tree level 1"   {u_engine\.g_level1\[\d+\]\.u_node\.u_add\.}
-  "tree level 2"   {u_engine\.g_level2\[\d+\]\.u_node\.u_add\.}
-  "tree level 3"   {u_engine\.g_(?:level3|halves)\.u_node\.u_add\.}
-  "accumulator"    {u_engine\.u_accumulator\.u_add\.}
-  "subtract"       {u_engine\.u_row_tail\.u_subtract\.}
-  "rsqrt multiply" {u_engine\.u_row_tail\.u_rsqrt\.u_multiply\.}
-  "rsqrt add"      {u_engine\.u_row_tail\.u_rsqrt\.u_add\.}
-  "scale"          {u_engine\.u_row_tail\.u_scale\.}
+  "lane multiply"  3 {u_engine\.g_lane\[\d+\]\.u_lane\.u_multiply\.}
+  "tree level 1"   3 {u_engine\.g_level1\[\d+\]\.u_node\.u_add\.}
+  "tree level 2"   3 {u_engine\.g_level2\[\d+\]\.u_node\.u_add\.}
+  "tree level 3"   3 {u_engine\.g_(?:level3|halves)\.u_node\.u_add\.}
+  "accumulator"    4 {u_engine\.u_accumulator\.u_add\.}
+  "subtract"       4 {u_engine\.u_row_tail\.u_subtract\.}
+  "rsqrt multiply" 3 {u_engine\.u_row_tail\.u_rsqrt\.u_multiply\.}
+  "rsqrt add"      3 {u_engine\.u_row_tail\.u_rsqrt\.u_add\.}
+  "scale"          3 {u_engine\.u_row_tail\.u_scale\.}
 }
 set stages {}
-foreach {unit prefix} $units {
-  foreach rank {1 2 3} register {stage1_ stage2_ {y\[}} {
-    lappend stages "$unit stage $rank" "^$prefix$register"
+foreach {unit depth prefix} $units {
+  set registers [list stage1_ stage2_ {y\[}]
+  if {$depth == 4} {
+    set registers [linsert $registers 0 swap_]
   }
-  if {$unit eq "accumulator"} {
-    lappend stages "accumulator loop" {^u_engine\.u_accumulator\.u_loop\.stage}
+  set rank 0
+  foreach register $registers {
+    incr rank
+    lappend stages "$unit stage $rank" "^$prefix$register"
   }
 }
 

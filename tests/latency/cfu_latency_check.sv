@@ -42,9 +42,23 @@ module cfu_latency_check #(
     violations++;
   endfunction
 
+  // figures of the schedule model, checked where given
+  int expected_row;
+  int expected_turn;
+  int expected_time;
+
   initial begin
     tiles = 0;
     violations = 0;
+    if (!$value$plusargs("row_latency=%d", expected_row)) begin
+      expected_row = -1;
+    end
+    if (!$value$plusargs("turnaround=%d", expected_turn)) begin
+      expected_turn = -1;
+    end
+    if (!$value$plusargs("tile_time=%d", expected_time)) begin
+      expected_time = -1;
+    end
   end
 
   always @(posedge clk) begin
@@ -156,6 +170,10 @@ module cfu_latency_check #(
               if (latency > ROW_LIMIT) begin
                 violation($sformatf("row latency %0d in column %0d pair %0d", latency, j, q));
               end
+              if (expected_row >= 0 && latency != expected_row) begin
+                violation($sformatf("row latency %0d in column %0d pair %0d, the model gives %0d",
+                                    latency, j, q, expected_row));
+              end
             end
           end else if (write_count[j][q] != 0) begin
             violation($sformatf("column %0d pair %0d above the diagonal written", j, q));
@@ -187,6 +205,12 @@ module cfu_latency_check #(
         end
       end
       tile_time = last_write - first_read + 1;
+      if (expected_turn >= 0 && worst_turn != expected_turn) begin
+        violation($sformatf("worst turnaround %0d, the model gives %0d", worst_turn, expected_turn));
+      end
+      if (expected_time >= 0 && tile_time != expected_time) begin
+        violation($sformatf("tile time %0d, the model gives %0d", tile_time, expected_time));
+      end
       tiles++;
       $display("latency check: tile %0d LANES=%0d tile time %0d cycles, worst row latency %0d (column %0d), worst turnaround %0d (column %0d), %0d violations",
                tiles, LANES, tile_time, worst_row, worst_row_column, worst_turn, worst_turn_column, violations);

@@ -26,11 +26,18 @@ status=0
 for lanes in $lanes_list; do
   dir="$build/lanes$lanes"
   mkdir -p "$dir"
-  verilator --binary --timing --assert -j 8 -Wno-fatal -Wno-lint -Wno-style \
+  verilator --binary --timing --assert -j "${THREADS:-8}" -Wno-fatal -Wno-lint -Wno-style \
     --x-assign unique --x-initial unique -GLANES="$lanes" \
     --top-module latency_tb -Mdir "$dir" -o latency_tb "${sources[@]}" > "$dir/build.log" 2>&1 \
     || { tail -20 "$dir/build.log"; exit 1; }
-  if ! "$dir/latency_tb" +verilator+rand+reset+2 | tee "$dir/run.log"; then
+  # The engine must follow the schedule model cycle for cycle.
+  figures=$(cd "$root/model" && python3 -c "import schedule
+plan = schedule.Schedule(schedule.LEFT[$lanes], $lanes)
+print(schedule.ROW_LATENCY, max(plan.turnarounds()), plan.tile_time())")
+  read -r row turn time <<< "$figures"
+  echo "schedule model: LANES=$lanes row latency $row, worst turnaround $turn, tile time $time"
+  if ! "$dir/latency_tb" +verilator+rand+reset+2 +row_latency="$row" +turnaround="$turn" +tile_time="$time" \
+      | tee "$dir/run.log"; then
     status=1
   fi
   grep -q "latency_tb: LANES=$lanes PASS" "$dir/run.log" || status=1

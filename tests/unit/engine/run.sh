@@ -27,7 +27,7 @@ status=0
 for lanes in $lanes_list; do
   dir="$build/lanes$lanes"
   mkdir -p "$dir"
-  verilator --binary --timing --assert -j 8 -Wno-fatal -Wno-lint -Wno-style \
+  verilator --binary --timing --assert -j "${THREADS:-8}" -Wno-fatal -Wno-lint -Wno-style \
     --x-assign unique --x-initial unique -GLANES="$lanes" \
     --top-module engine_tb -Mdir "$dir" -o engine_tb "${sources[@]}" > "$dir/build.log" 2>&1 \
     || { tail -20 "$dir/build.log"; exit 1; }

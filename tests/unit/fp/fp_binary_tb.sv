@@ -2,6 +2,7 @@
 module fp_binary_tb;
 
   parameter bit MULTIPLY = 1'b0;
+  parameter int STAGES = 3;            // adder only, the multiplier has three
 
   logic        clk = 1'b0;
   logic        en = 1'b0;
@@ -14,14 +15,16 @@ module fp_binary_tb;
   if (MULTIPLY) begin : g_multiply
     cfu_fp_mul u_dut (.clk(clk), .en(en), .a(a), .b(b), .y(y));
   end else begin : g_add
-    cfu_fp_add u_dut (.clk(clk), .en(en), .a(a), .b(b), .y(y));
+    cfu_fp_add #(.STAGES(STAGES)) u_dut (.clk(clk), .en(en), .a(a), .b(b), .y(y));
   end
 
   // PIPELINE SCOREBOARD
 
-  // Entry 0 is the vector presented at the last enabled edge; entry 2 is due at the output.
-  logic        in_flight [3];
-  logic [95:0] expected [3];
+  // Entry 0 is the vector presented at the last enabled edge, the last entry is due at the output.
+  localparam int DEPTH = MULTIPLY ? 3 : STAGES;
+
+  logic        in_flight [DEPTH];
+  logic [95:0] expected [DEPTH];
 
   string       path;
   int          handle;
@@ -48,22 +51,23 @@ module fp_binary_tb;
     if (handle == 0) begin
       $fatal(1, "cannot open %s", path);
     end
-    for (int stage = 0; stage < 3; stage++) begin
+    for (int stage = 0; stage < DEPTH; stage++) begin
       in_flight[stage] = 1'b0;
     end
 
     have_vector = 1'b1;
-    while (have_vector || in_flight[0] || in_flight[1] || in_flight[2]) begin
+    while (have_vector || in_flight.or()) begin
       @(negedge clk);
 
       // outcome of the edge just past
       if (en) begin
-        if (in_flight[2]) begin
+        if (in_flight[DEPTH-1]) begin
           checked++;
-          if (y !== expected[2][31:0]) begin
+          if (y !== expected[DEPTH-1][31:0]) begin
             failed++;
             if (failed <= 10) begin
-              $display("MISMATCH a %08h b %08h: got %08h, expected %08h", expected[2][95:64], expected[2][63:32], y, expected[2][31:0]);
+              $display("MISMATCH a %08h b %08h: got %08h, expected %08h",
+                       expected[DEPTH-1][95:64], expected[DEPTH-1][63:32], y, expected[DEPTH-1][31:0]);
             end
           end
         end
@@ -80,10 +84,10 @@ module fp_binary_tb;
         en = 1'b1;
         a = have_vector ? next_a : $urandom();
         b = have_vector ? next_b ^ {subtract, 31'd0} : $urandom();
-        in_flight[2] = in_flight[1];
-        expected[2] = expected[1];
-        in_flight[1] = in_flight[0];
-        expected[1] = expected[0];
+        for (int stage = DEPTH - 1; stage > 0; stage--) begin
+          in_flight[stage] = in_flight[stage-1];
+          expected[stage] = expected[stage-1];
+        end
         in_flight[0] = have_vector;
         expected[0] = {next_a, next_b, next_y};
         read_count += have_vector ? 1 : 0;
@@ -91,7 +95,8 @@ module fp_binary_tb;
     end
 
     $fclose(handle);
-    $display("%s: %0d vectors from %s", MULTIPLY ? "cfu_fp_mul" : "cfu_fp_add", read_count, path);
+    $display("%s: %0d vectors from %s", MULTIPLY ? "cfu_fp_mul" : $sformatf("cfu_fp_add, %0d stages", STAGES),
+             read_count, path);
     $display("%0d passed, %0d failed", checked - failed, failed);
     if (checked == 0 || failed != 0) begin
       $fatal(1, "FAIL");

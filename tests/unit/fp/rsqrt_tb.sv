@@ -16,6 +16,7 @@ module rsqrt_tb;
     .rst   (rst),
     .start (start),
     .x     (x),
+    .x_seed(x),
     .done  (done),
     .r     (r),
     .error (error)

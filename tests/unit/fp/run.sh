@@ -26,6 +26,8 @@ build_bench() {
 }
 build_bench add --top-module fp_binary_tb -GMULTIPLY=0 \
   "$rtl/cfu_fp_add.sv" "$rtl/cfu_fp_mul.sv" "$root/tests/unit/fp/fp_binary_tb.sv"
+build_bench add4 --top-module fp_binary_tb -GMULTIPLY=0 -GSTAGES=4 \
+  "$rtl/cfu_fp_add.sv" "$rtl/cfu_fp_mul.sv" "$root/tests/unit/fp/fp_binary_tb.sv"
 build_bench mul --top-module fp_binary_tb -GMULTIPLY=1 \
   "$rtl/cfu_fp_add.sv" "$rtl/cfu_fp_mul.sv" "$root/tests/unit/fp/fp_binary_tb.sv"
 build_bench rsqrt --top-module rsqrt_tb \
@@ -34,11 +36,11 @@ build_bench rsqrt --top-module rsqrt_tb \
 
 # RUN
 status=0
-for run in add:add: sub:add:+subtract mul:mul: rsqrt:rsqrt:; do
+for run in add:add: sub:add:+subtract add:add4: sub:add4:+subtract mul:mul: rsqrt:rsqrt:; do
   IFS=: read -r vectors bench option <<< "$run"
-  echo "== $vectors"
-  "$build/$bench/$bench" +vectors="$build/$vectors.hex" +seed="$seed" $option | tee "$build/$vectors.log" || status=1
-  grep -q "^[0-9]* passed, 0 failed$" "$build/$vectors.log" || status=1
+  echo "== $vectors on $bench"
+  "$build/$bench/$bench" +vectors="$build/$vectors.hex" +seed="$seed" $option | tee "$build/$bench-$vectors.log" || status=1
+  grep -q "^[0-9]* passed, 0 failed$" "$build/$bench-$vectors.log" || status=1
 done
 
 if [ "$status" -ne 0 ]; then
