@@ -439,6 +439,10 @@ worst path. We expect the top to time hold flat, with ``cfu.v`` and
 Macro timing view
 =================
 
+The models were written with the block's own derates in the constraints (5%
+on cells and nets, 10% on the macros), which moved their setup and hold arcs by
+about 20 ps. The top must therefore not derate the ``cfu`` model cell again.
+
 fakeram_256x64 has a typical Liberty view only. It stands in at SS and FF, with
 a 10% derate (0.90 early, 1.10 late) in both modes. Every figure that rests on
 paths through the macros is therefore an estimate. That includes the block's
