@@ -147,7 +147,7 @@ module cfu #(
   );
 
   // ENGINE
-  logic       err_valid;
+  logic [1:0] err_valid;
   logic [5:0] err_column;
   /* verilator lint_off UNUSEDSIGNAL */
   logic       engine_busy;

@@ -15,7 +15,7 @@ module cfu_engine #(
   output logic [63:0]  bank_addr,
   output logic [63:0]  bank_wdata,
   output logic         fac_done,
-  output logic         err_valid,
+  output logic [1:0]   err_valid,
   output logic [5:0]   err_column,
   output logic         busy
 );
@@ -48,8 +48,9 @@ module cfu_engine #(
 
   // SEQUENCER
 
-  logic             phase;
+  logic [LANES-1:0] phase;
   logic             issue_valid;
+  logic [7:0]       column_issue_valid;
   logic             issue_diagonal;
   logic             issue_high;
   logic             issue_first;
@@ -73,6 +74,7 @@ module cfu_engine #(
     .running        (busy),
     .phase          (phase),
     .issue_valid    (issue_valid),
+    .column_issue_valid(column_issue_valid),
     .issue_diagonal (issue_diagonal),
     .issue_high     (issue_high),
     .issue_first    (issue_first),
@@ -158,7 +160,7 @@ module cfu_engine #(
 
   // CHANNEL REGISTERS
 
-  logic       write_valid;
+  logic [7:0] write_valid;             // one copy a bank channel
   logic [2:0] write_bank;
   logic [7:0] write_address;
 
@@ -169,10 +171,10 @@ module cfu_engine #(
     ) u_channel (
       .clk          (clk),
       .rst          (column_reset[b]),
-      .read_valid   (issue_valid),
+      .read_valid   (column_issue_valid[b]),
       .read_address (issue_address),
       .read_half    (issue_half),
-      .write_valid  (write_valid),
+      .write_valid  (write_valid[b]),
       .write_bank   (write_bank),
       .write_address(write_address),
       .ce           (bank_ce[b]),
@@ -194,8 +196,8 @@ module cfu_engine #(
       .clk           (clk),
       .rst           (column_reset[v]),
       .scan_en       (scan_en),
-      .phase         (phase),
-      .issue_valid   (issue_valid),
+      .phase         (phase[v]),
+      .issue_valid   (column_issue_valid[v]),
       .issue_diagonal(issue_diagonal),
       .issue_high    (issue_high),
       .issue_column  (issue_column),
@@ -327,7 +329,7 @@ module cfu_engine #(
 
   // ASSERTIONS
 
-  assert property (@(posedge clk) disable iff (rst) write_valid |-> !phase)
+  assert property (@(posedge clk) disable iff (rst) write_valid[0] |-> !phase[0])
     else $error("cfu_engine: write command for an even cycle");
 
 endmodule

@@ -169,7 +169,7 @@ module cfu_fp_add #(
   logic [7:0]  stage2_exponent;
   logic [27:0] stage2_sum;
   logic [4:0]  stage2_leading_zeros;     // exponent adjust
-  logic [4:0]  stage2_shift [6];         // normalize shift, one copy per part of the result
+  logic [4:0]  stage2_shift [9];         // normalize shift, one copy per part of the result
   logic        stage2_special;
   logic        stage2_special_nan;
   logic        stage2_special_sign;
@@ -181,7 +181,7 @@ module cfu_fp_add #(
       stage2_exponent <= stage1_exponent;
       stage2_sum <= sum;
       stage2_leading_zeros <= leading_zeros;
-      for (int part = 0; part < 6; part++) begin
+      for (int part = 0; part < 9; part++) begin
         stage2_shift[part] <= leading_zeros;
       end
       stage2_special <= stage1_special;
@@ -202,9 +202,9 @@ module cfu_fp_add #(
   logic [31:0] result;
 
   // The upper result bits draw on more of the shifter, so their parts are narrower.
-  localparam int PART_LOW [7] = '{0, 7, 13, 18, 22, 25, 28};
+  localparam int PART_LOW [10] = '{0, 6, 11, 15, 19, 21, 22, 24, 26, 28};
 
-  for (genvar part = 0; part < 6; part++) begin : g_normalize
+  for (genvar part = 0; part < 9; part++) begin : g_normalize
     logic [27:0] sum_shifted;
 
     assign sum_shifted = stage2_sum << stage2_shift[part];

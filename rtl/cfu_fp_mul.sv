@@ -1,10 +1,13 @@
 // FP32 multiplier in three pipeline stages, with subnormals flushed to zero.
-module cfu_fp_mul (
-  input  logic        clk,
-  input  logic        en,
-  input  logic [31:0] a,
-  input  logic [31:0] b,
-  output logic [31:0] y
+module cfu_fp_mul #(
+  parameter int A_COPIES = 1,              // copies of a, each feeding its share of the groups
+  parameter int COPIES = 1                 // copies of the result register
+) (
+  input  logic                      clk,
+  input  logic                      en,
+  input  logic [A_COPIES-1:0][31:0] a,
+  input  logic [31:0]               b,
+  output logic [COPIES-1:0][31:0]   y
 );
 
   localparam int GROUPS = 8;               // partial products of 24 x 3 bits
@@ -18,17 +21,20 @@ module cfu_fp_mul (
   logic        zero_b;
   logic        high_a;
   logic        high_b;
-  logic [23:0] significand_a;
+  logic [A_COPIES-1:0][23:0] significand_a;
   logic [23:0] significand_b;
 
-  assign exponent_a = a[30:23];
+  assign exponent_a = a[0][30:23];
   assign exponent_b = b[30:23];
   assign zero_a = exponent_a == 8'd0;
   assign zero_b = exponent_b == 8'd0;
   assign high_a = exponent_a == 8'hFF;
   assign high_b = exponent_b == 8'hFF;
-  assign significand_a = {1'b1, a[22:0]};
   assign significand_b = {1'b1, b[22:0]};
+
+  for (genvar copy = 0; copy < A_COPIES; copy++) begin : g_copy
+    assign significand_a[copy] = {1'b1, a[copy][22:0]};
+  end
 
   // special operands
   logic nan_a;
@@ -37,7 +43,7 @@ module cfu_fp_mul (
   logic special_nan;
   logic zero_result;
 
-  assign nan_a = high_a && (a[22:0] != 23'd0);
+  assign nan_a = high_a && (a[0][22:0] != 23'd0);
   assign nan_b = high_b && (b[22:0] != 23'd0);
   assign special = high_a || high_b;
   assign special_nan = nan_a || nan_b || (high_a && zero_b) || (high_b && zero_a);
@@ -47,7 +53,7 @@ module cfu_fp_mul (
 
   always_comb begin
     for (int group = 0; group < GROUPS; group++) begin
-      partial[group] = significand_a * significand_b[group * GROUP_BITS +: GROUP_BITS];
+      partial[group] = significand_a[group * A_COPIES / GROUPS] * significand_b[group * GROUP_BITS +: GROUP_BITS];
     end
   end
 
@@ -60,7 +66,7 @@ module cfu_fp_mul (
 
   always_ff @(posedge clk) begin
     if (en) begin
-      stage1_sign <= a[31] ^ b[31];
+      stage1_sign <= a[0][31] ^ b[31];
       stage1_exponent <= 10'(exponent_a) + 10'(exponent_b) - 10'd127;
       stage1_partial <= partial;
       stage1_special <= special;
@@ -140,7 +146,7 @@ module cfu_fp_mul (
 
   always_ff @(posedge clk) begin
     if (en) begin
-      y <= result;
+      y <= {COPIES{result}};
     end
   end
 

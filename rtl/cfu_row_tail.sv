@@ -10,7 +10,7 @@ module cfu_row_tail #(
   input  logic        pivot_start,     // s(j,j) leaves the subtractor
   input  logic        parity_next,     // column parity of the row entering the scaler next cycle
   output logic [31:0] result,
-  output logic        err_valid,
+  output logic [1:0]  err_valid,       // two copies for the status records
   output logic [5:0]  err_column
 );
 
@@ -53,12 +53,13 @@ module cfu_row_tail #(
 
   // With the four-stage accumulator alone a pair would complete on an even cycle, which
   // belongs to the reads, so the subtractor takes a fourth stage as well. Its result
-  // register has copies for the scaler, the reciprocal square root and its seed lookup.
-  logic [2:0][31:0] reduced;
+  // register has copies for the reciprocal square root, each quarter of its seed table
+  // and each quarter of the scaler's partial products.
+  logic [8:0][31:0] reduced;
 
   cfu_fp_add #(
     .STAGES(4),
-    .COPIES(3)
+    .COPIES(9)
   ) u_subtract (
     .clk(clk),
     .en (1'b1),
@@ -76,12 +77,23 @@ module cfu_row_tail #(
   logic [31:0] scale [2];
   logic        error_seen;
 
+  // The reciprocal square root and the done prediction take their own reset registers,
+  // which keeps the row tail's reset within 24 loads. They start no work for many cycles
+  // after a reset ends, so the cycle of lag is harmless.
+  logic rsqrt_reset;
+  logic predict_reset;
+
+  always_ff @(posedge clk) begin
+    rsqrt_reset <= rst;
+    predict_reset <= rst;
+  end
+
   cfu_rsqrt u_rsqrt (
     .clk   (clk),
-    .rst   (rst),
+    .rst   (rsqrt_reset),
     .start (pivot_start),
     .x     (reduced[0]),
-    .x_seed(reduced[2]),
+    .x_seed({reduced[8:6], reduced[1]}),
     .done  (rsqrt_done),
     .r     (rsqrt_value),
     .error (rsqrt_error)
@@ -91,15 +103,15 @@ module cfu_row_tail #(
     if (rst || fac_start) begin
       pivot_column <= 6'd0;
       error_seen <= 1'b0;
-      err_valid <= 1'b0;
+      err_valid <= '0;
     end else begin
-      err_valid <= 1'b0;
+      err_valid <= '0;
       if (rsqrt_done) begin
         pivot_column <= pivot_column + 6'd1;
       end
       if (rsqrt_done && rsqrt_error && !error_seen) begin
         error_seen <= 1'b1;
-        err_valid <= 1'b1;
+        err_valid <= '1;
       end
     end
   end
@@ -133,7 +145,7 @@ module cfu_row_tail #(
     .RESET(1'b1)
   ) u_done_predict (
     .clk(clk),
-    .rst(rst),
+    .rst(predict_reset),
     .d  (pivot_start),
     .q  (done_next)
   );
@@ -150,10 +162,12 @@ module cfu_row_tail #(
                                   ({16{take_odd[h]}} & scale[1][16*h+15:16*h]);
   end
 
-  cfu_fp_mul u_scale (
+  cfu_fp_mul #(
+    .A_COPIES(4)
+  ) u_scale (
     .clk(clk),
     .en (1'b1),
-    .a  (reduced[1]),
+    .a  (reduced[5:2]),
     .b  (factor),
     .y  (result)
   );

@@ -10,8 +10,9 @@ module cfu_sequencer #(
   input  logic             fac_start,
   input  logic             fac_done,
   output logic             running,
-  output logic             phase,            // low bit of the engine cycle counter
+  output logic [LANES-1:0] phase,            // low bit of the engine cycle counter, one copy a lane
   output logic             issue_valid,      // a read is at the macro pins in the next cycle
+  output logic [7:0]       column_issue_valid, // copies of issue_valid, one a bank column
   output logic             issue_diagonal,
   output logic             issue_high,       // diagonal pass of an odd row
   output logic             issue_first,      // read that completes chunk 0
@@ -42,6 +43,7 @@ module cfu_sequencer #(
   // CYCLE COUNTER
 
   logic [TBITS-1:0] cycle;
+  logic [TBITS-1:0] slot_cycle;          // copy of cycle for the next slot
   logic             decide;
   logic             precheck;
   logic [TBITS-1:0] slot;
@@ -52,14 +54,17 @@ module cfu_sequencer #(
     if (rst) begin
       running <= 1'b0;
       cycle <= '0;
+      slot_cycle <= '0;
     end else if (fac_start) begin
       running <= 1'b1;
       cycle <= '0;
+      slot_cycle <= '0;
     end else if (running) begin
       if (fac_done) begin
         running <= 1'b0;
       end
       cycle <= cycle + 1'b1;
+      slot_cycle <= slot_cycle + 1'b1;
     end
   end
 
@@ -72,18 +77,19 @@ module cfu_sequencer #(
     end
   end
 
-  // The lanes take a copy of the counter's low bit, so that the bit itself stays local.
+  // Each lane takes its own copy of the counter's low bit, because one register would
+  // drive the whole strip.
   always_ff @(posedge clk) begin
     if (rst || fac_start) begin
-      phase <= 1'b0;
+      phase <= '0;
     end else if (running) begin
-      phase <= !phase;
+      phase <= ~phase;
     end
   end
 
   assign precheck = running && cycle[0];
   assign slot = cycle + TBITS'(2);
-  assign slot_next = cycle + TBITS'(3);
+  assign slot_next = slot_cycle + TBITS'(3);
 
   // STATE
 
@@ -99,6 +105,8 @@ module cfu_sequencer #(
 
   logic             column_open;          // diagonal pass of the row column issued
   logic [5:0]       column;               // row column
+  logic [5:0]       sum_column;           // copy of column for the slot sums
+  logic [5:0]       stream_match_column;  // copy of column for the stream comparisons
   logic [1:0]       pair_index;           // pairs started in this column, saturating at 2
   logic [5:0]       pairs_left;
   logic [4:0]       next_pair;
@@ -139,13 +147,13 @@ module cfu_sequencer #(
   logic             pair_next;
 
   assign diagonal_column = column_open ? column + 6'd1 : column;
-  assign data_time = slot_next + TBITS'({column / 6'(LANES), 2'b00});
-  assign raw_time = slot_next + TBITS'({(column - 6'd1) / 6'(LANES), 2'b00});
+  assign data_time = slot_next + TBITS'({sum_column / 6'(LANES), 2'b00});
+  assign raw_time = slot_next + TBITS'({(sum_column - 6'd1) / 6'(LANES), 2'b00});
 
   assign diagonal_eligible = !column_open || ((pair_index != 2'd0) && !diagonal_issued && (column != 6'd63));
   assign data_ok = !column_open || (write_cycle[diagonal_column[5:1]] < data_time);
-  assign pivot_busy = (stream_active[0] && (stream_column[0] == column - 6'd1)) ||
-                      (stream_active[1] && (stream_column[1] == column - 6'd1));
+  assign pivot_busy = (stream_active[0] && (stream_column[0] == stream_match_column - 6'd1)) ||
+                      (stream_active[1] && (stream_column[1] == stream_match_column - 6'd1));
   assign turn_ok = !column_open || (column_left <= left_limit(diagonal_column[5:3]));
   assign rsqrt_ok = slot_next >= diagonal_start + TBITS'(RSQRT_LEAD);
   assign raw_ok = (column == 6'd0) || (write_cycle[table_pair[4]] < raw_time);
@@ -177,7 +185,7 @@ module cfu_sequencer #(
                        ((pairs_left == 6'd0) || ((pairs_left == 6'd1) && pair_next)) &&
                        (diagonal_issued || diagonal_next);
       for (int part = 0; part < 4; part++) begin
-        pair_write_cycle[part] <= slot_next + TBITS'({item_reads(column) - 1'b1, 2'b00}) + TBITS'(ROW_LATENCY);
+        pair_write_cycle[part] <= slot_next + TBITS'({item_reads(sum_column) - 1'b1, 2'b00}) + TBITS'(ROW_LATENCY);
       end
       next_column_left <= 9'(pairs_after) * 9'(item_reads(column_after));
     end
@@ -247,8 +255,10 @@ module cfu_sequencer #(
   always_ff @(posedge clk) begin
     if (rst) begin
       issue_valid <= 1'b0;
+      column_issue_valid <= '0;
     end else begin
       issue_valid <= read_valid;
+      column_issue_valid <= {8{read_valid}};
     end
   end
 
@@ -304,6 +314,8 @@ module cfu_sequencer #(
     if (rst || fac_start) begin
       column_open <= 1'b0;
       column <= 6'd0;
+      sum_column <= 6'd0;
+      stream_match_column <= 6'd0;
       pair_index <= 2'd0;
       pairs_left <= 6'd32;
       next_pair <= 5'd0;
@@ -332,6 +344,8 @@ module cfu_sequencer #(
       end
       if (advance) begin
         column <= column_after;
+        sum_column <= column_after;
+        stream_match_column <= column_after;
         pair_index <= 2'd0;
         pairs_left <= pairs_after;
         next_pair <= first_pair_after;
@@ -361,7 +375,7 @@ module cfu_sequencer #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) issue_valid |-> phase)
+  assert property (@(posedge clk) disable iff (rst) issue_valid |-> phase[0])
     else $error("cfu_sequencer: read issued for an odd cycle");
 
   // Every pair read must find its own column's pivot row in the buffer of that parity.

@@ -13,7 +13,7 @@ module cfu_status (
   // Engine
   input  logic [7:0]  bank_ce,
   input  logic [7:0]  bank_we,
-  input  logic        err_valid,
+  input  logic [1:0]  err_valid,       // two copies, one for each record
   input  logic [5:0]  err_column,
 
   // Ports
@@ -229,9 +229,11 @@ module cfu_status (
     end
 
     // Failure
-    if (err_valid) begin
+    if (err_valid[0]) begin
       latest_column_next = err_column;
       latest_tile_next = fac_tile;
+    end
+    if (err_valid[1]) begin
       if (error_next) begin
         if (error_count_next != 8'd255) begin
           error_count_next = error_count_next + 8'd1;

@@ -8,7 +8,7 @@ module cfu_writeback (
   input  logic [7:0]  row_address,
   input  logic        row_zero_even,
   input  logic        row_final,
-  output logic        write_valid,
+  output logic [7:0]  write_valid,     // one copy a bank channel
   output logic [2:0]  write_bank,
   output logic [7:0]  write_address,
   output logic [63:0] write_data,
@@ -19,7 +19,7 @@ module cfu_writeback (
 
   // The row tags come through a delay line without reset, so tags are ignored for 31 cycles
   // after a reset, which is longer than the line. The first write of a factorization comes
-  // at least 46 cycles after its start.
+  // at least 52 cycles after its start.
   logic [4:0] settle_q;
   logic       row_valid;
   logic       write_final;
@@ -38,12 +38,12 @@ module cfu_writeback (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_valid <= 1'b0;
+      write_valid <= '0;
       write_final <= 1'b0;
       final_written <= 1'b0;
       fac_done <= 1'b0;
     end else begin
-      write_valid <= row_valid;
+      write_valid <= {8{row_valid}};
       write_final <= row_valid && row_final;
       final_written <= write_final;
       fac_done <= final_written;

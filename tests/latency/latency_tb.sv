@@ -12,7 +12,7 @@ module latency_tb;
   logic [63:0]  bank_addr;
   logic [63:0]  bank_wdata;
   logic         fac_done;
-  logic         err_valid;
+  logic [1:0]   err_valid;
   logic [5:0]   err_column;
   logic         busy;
 
@@ -69,8 +69,12 @@ module latency_tb;
     end
   endtask
 
+  // The engine's reset registers hold their power-up value until the first edge, and the
+  // design's assertions would judge that state, so they wait until the reset has spread.
   initial begin
+    $assertoff(0);
     repeat (20) @(posedge clk);
+    $asserton(0);
     rst <= 1'b0;
     repeat (4) @(posedge clk);
     for (int tile = 0; tile < TILES; tile++) begin
@@ -90,7 +94,7 @@ module latency_tb;
       join_any
       disable fork;
       repeat (2) @(posedge clk);
-      if (err_valid) begin
+      if (err_valid[0]) begin
         $fatal(1, "latency_tb: pivot error on a positive definite tile");
       end
     end

@@ -11,7 +11,7 @@ module engine_tb;
   logic [63:0]  bank_addr;
   logic [63:0]  bank_wdata;
   logic         fac_done;
-  logic         err_valid;
+  logic [1:0]   err_valid;
   logic [5:0]   err_column;
   logic         busy;
 
@@ -101,7 +101,7 @@ module engine_tb;
   int first_error;
 
   always @(posedge clk) begin
-    if (err_valid) begin
+    if (err_valid[0]) begin
       errors_seen++;
       first_error = err_column;
     end
@@ -127,7 +127,11 @@ module engine_tb;
       $fatal(1, "engine_tb: no manifest in %s", cases_dir);
     end
 
+    // The engine's reset registers hold their power-up value until the first edge, and the
+    // design's assertions would judge that state, so they wait until the reset has spread.
+    $assertoff(0);
     repeat (20) @(posedge clk);
+    $asserton(0);
     rst <= 1'b0;
     repeat (4) @(posedge clk);
 

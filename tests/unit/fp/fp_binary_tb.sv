@@ -3,6 +3,7 @@ module fp_binary_tb;
 
   parameter bit MULTIPLY = 1'b0;
   parameter int STAGES = 3;            // adder only, the multiplier has three
+  parameter int A_COPIES = 1;          // multiplier only, every copy gets the same operand
 
   logic        clk = 1'b0;
   logic        en = 1'b0;
@@ -13,7 +14,7 @@ module fp_binary_tb;
   always #5 clk = ~clk;
 
   if (MULTIPLY) begin : g_multiply
-    cfu_fp_mul u_dut (.clk(clk), .en(en), .a(a), .b(b), .y(y));
+    cfu_fp_mul #(.A_COPIES(A_COPIES)) u_dut (.clk(clk), .en(en), .a({A_COPIES{a}}), .b(b), .y(y));
   end else begin : g_add
     cfu_fp_add #(.STAGES(STAGES)) u_dut (.clk(clk), .en(en), .a(a), .b(b), .y(y));
   end

@@ -16,7 +16,7 @@ module rsqrt_tb;
     .rst   (rst),
     .start (start),
     .x     (x),
-    .x_seed(x),
+    .x_seed({4{x}}),
     .done  (done),
     .r     (r),
     .error (error)

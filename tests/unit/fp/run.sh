@@ -30,13 +30,15 @@ build_bench add4 --top-module fp_binary_tb -GMULTIPLY=0 -GSTAGES=4 \
   "$rtl/cfu_fp_add.sv" "$rtl/cfu_fp_mul.sv" "$root/tests/unit/fp/fp_binary_tb.sv"
 build_bench mul --top-module fp_binary_tb -GMULTIPLY=1 \
   "$rtl/cfu_fp_add.sv" "$rtl/cfu_fp_mul.sv" "$root/tests/unit/fp/fp_binary_tb.sv"
+build_bench mul4 --top-module fp_binary_tb -GMULTIPLY=1 -GA_COPIES=4 \
+  "$rtl/cfu_fp_add.sv" "$rtl/cfu_fp_mul.sv" "$root/tests/unit/fp/fp_binary_tb.sv"
 build_bench rsqrt --top-module rsqrt_tb \
   "$rtl/cfu_fp_add.sv" "$rtl/cfu_fp_mul.sv" "$rtl/cfu_rsqrt_seed.sv" "$rtl/cfu_rsqrt.sv" \
   "$root/tests/unit/fp/rsqrt_tb.sv"
 
 # RUN
 status=0
-for run in add:add: sub:add:+subtract add:add4: sub:add4:+subtract mul:mul: rsqrt:rsqrt:; do
+for run in add:add: sub:add:+subtract add:add4: sub:add4:+subtract mul:mul: mul:mul4: rsqrt:rsqrt:; do
   IFS=: read -r vectors bench option <<< "$run"
   echo "== $vectors on $bench"
   "$build/$bench/$bench" +vectors="$build/$vectors.hex" +seed="$seed" $option | tee "$build/$bench-$vectors.log" || status=1

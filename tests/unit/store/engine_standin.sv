@@ -13,7 +13,7 @@ module cfu_engine #(
   output logic [63:0]  bank_addr,
   output logic [63:0]  bank_wdata,
   output logic         fac_done,
-  output logic         err_valid,
+  output logic [1:0]   err_valid,
   output logic [5:0]   err_column,
   output logic         busy
 );
@@ -36,13 +36,13 @@ module cfu_engine #(
       bank_ce <= '0;
       bank_we <= '0;
       fac_done <= 1'b0;
-      err_valid <= 1'b0;
+      err_valid <= '0;
       index <= 0;
     end else begin
       bank_ce <= '0;
       bank_we <= '0;
       fac_done <= 1'b0;
-      err_valid <= 1'b0;
+      err_valid <= '0;
       if (fac_start) begin
         busy <= 1'b1;
         count <= -1;
@@ -72,7 +72,7 @@ module cfu_engine #(
           end
         end
         if ((count == standin_fail_cycle) && standin_fail.exists(index)) begin
-          err_valid <= 1'b1;
+          err_valid <= '1;
           err_column <= 6'(standin_fail[index]);
         end
         if (count == (2 * words - 1) * FRAME + 17) begin
