@@ -16,15 +16,17 @@ help:
 	@echo "make latency       row latency, column turnaround and write-once check"
 	@echo "make reset-sim     four-state reset simulation"
 	@echo "make bench-lanes4  testbench runs at LANES = 4, bit-exact, with the tile time"
-	@echo "make signoff-ci    sign-off lock, design and bench checks"
+	@echo "make signoff-ci    sign-off lock, design, bench, mutants and coverage checks"
 	@echo "make synth | floorplan | place | cts | route | finish"
+	@echo "make eco           power recovery and repair on the routed design, the final layout"
 	@echo "make eqcheck       routed netlist against the RTL (EQ_NETLIST for another)"
 	@echo "make eqcheck-synth synthesized netlist against the RTL"
 	@echo "make early         sign-off constraint and tap checks on the placed design"
 	@echo "make floorplan-check   floorplan and scan rules on the placed design"
-	@echo "make route-check   router violations and slack of the routed design"
+	@echo "make route-check   router violations and slack of the routed and final layouts"
+	@echo "make stage-slack | fanout | vt-share | scan-shift   own checks on the final layout"
 	@echo "make views         GDS, LEF, Liberty, netlist, SPEF, SDC and pin table for the top"
-	@echo "make signoff       the layout rebuilt to GDS and the whole sign-off run"
+	@echo "make signoff       the final layout, the whole sign-off run and the own checks"
 
 # MODEL AND CASES
 model:
@@ -52,7 +54,7 @@ bench-lanes4:
 
 # SIGN-OFF
 signoff-ci:
-	signoff run signoff/cfu.toml --only lock,design,bench,mutants --out build/signoff-ci
+	signoff run signoff/cfu.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci
 
 early: $(PLACED_DEF)
 	signoff run signoff/cfu.toml --early $(PLACED_DEF) --out build/signoff-early

@@ -9,9 +9,11 @@ ifeq ($(PROJECT_DIR),)
 endif
 
 # LIBRARIES
-# LVT gives the flops and clock buffers. RVT is loaded too, for the power recovery of
-# the ECO stage, and barred from every other repair by DONT_USE_CELLS. The macro has a
-# typical view only, which stands in at both corners.
+# LVT gives the flops and clock buffers, and RVT is loaded too. The floorplan's timing
+# repair runs before the flow applies DONT_USE_CELLS and already moves cells with slack
+# to RVT, flops included. Later repairs are kept to LVT by DONT_USE_CELLS, and the ECO
+# stage recovers power on the routed design. The macro has a typical view only, which
+# stands in at both corners.
 export ASAP7_USE_VT = LVT RVT
 export CORNER = WC
 export CORNERS = slow fast
@@ -30,11 +32,10 @@ export CFU_SDC = $(SDC_FILE)
 export SCAN_EN_FREE = 1
 
 # FLOORPLAN
-# The die is a 4:1 rectangle whose core holds the synthesized cells and the macros at 62%.
-SYNTH_NETLIST ?= $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/1_2_yosys.v
-OUTLINE = $(eval OUTLINE := $(shell $(PYTHON_EXE) $(FLOW_DIR)/outline.py $(SYNTH_NETLIST) $(SC_LEF) $(ADDITIONAL_LEFS)))$(OUTLINE)
-export DIE_AREA = $(wordlist 1,4,$(OUTLINE))
-export CORE_AREA = $(wordlist 5,8,$(OUTLINE))
+# The outline is fixed since RTL freeze. flow/outline.py derived it from the frozen
+# netlist: a 4:1 die whose core holds the synthesized cells and the macros at 62%.
+export DIE_AREA = 0.000 0.000 400.032 100.008
+export CORE_AREA = 2.160 4.050 397.872 97.200
 
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl

@@ -337,9 +337,9 @@ def main():
 
     settings = read_config(args.config)
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
-    vt = settings.get("ASAP7_USE_VT", "LVT")[0]
+    vts = [vt[:-2] for vt in settings.get("ASAP7_USE_VT", "LVT").split()]
     lefs = [os.path.join(platform, "lef", name) for name in
-            ("asap7_tech_1x_201209.lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef", f"{MACRO}.lef")]
+            ["asap7_tech_1x_201209.lef"] + [f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in vts] + [f"{MACRO}.lef"]]
     tech = Tech()
     for lef in lefs:
         tech.readLef(lef)

@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/flow/results/asap7/cfu/base/1_2_yosys.v"
-def = "build/flow/results/asap7/cfu/base/6_final.def"
-gds = "build/flow/results/asap7/cfu/base/6_final.gds"
+def = "build/flow/results/asap7/cfu/base_eco/6_final.def"
+gds = "build/flow/results/asap7/cfu/base_eco/6_final.gds"
 
 # MACROS
 [[macro]]
