@@ -5,9 +5,11 @@ Design review findings
 The plan of Cartagena-CFU was reviewed before design work by reviewers who
 had no part in it and who worked concrete cases through it. R1 to R12 are the
 findings of that review. S1 to S5 are the cases of a second review of the plan,
-which read it against the requirements. Every finding below has been taken
-into the specification or the interface specification, and each names the
-test or run that covers it.
+which read it against the requirements. C1 to C4 are the findings of the review
+of a later change to the architecture: the four-stage accumulator and
+subtractor (row latency 25) and the reset trees. Every finding below has been
+taken into the specification or the interface specification, or is listed as
+open, and each names the test or run that covers it.
 
 A status of "not yet run" means that the test or run exists or is planned but
 has not been run on the current design. The statuses below come from the model
@@ -46,12 +48,13 @@ RTL and, from random start states, on the synthesized and the routed netlists.
        for it, writes fell on the read parity and queued writes pushed rows
        back in the first eight columns. With wire stages and a four-stage
        accumulator the row latency reached 27 to 29, against 26.
-     - Macro read folded into the first multiply stage, three-stage
-       accumulator, no pure wire stage, reads on even and writes on odd
-       cycles so no write queue exists. Row latency 23.
+     - Macro read folded into the first multiply stage, no pure wire stage,
+       reads on even and writes on odd cycles so no write queue exists. Row
+       latency 23 with a three-stage accumulator, and 25 since the
+       accumulator and subtractor have four stages each (see R9).
      - Schedule model row-latency check. Latency checker on every row of a
        tile, columns 0 to 7 included.
-     - Model and latency checker passed (23 on every row).
+     - Model and latency checker passed (25 on every row).
    * - R3
      - high
      - For even j, row j+1 was in neither the diagonal pass nor the row pass.
@@ -121,9 +124,11 @@ RTL and, from random start states, on the synthesized and the routed netlists.
        accumulator, and a bank is two macros.
      - Testbench at LANES = 4 with the same cases, and the four-lane schedule
        in the model.
-     - Model, latency checker (14,938 cycles) and engine unit bench at four
-       lanes passed. The testbench can not set LANES, so it has not run at four
-       lanes.
+     - Model, latency checker and engine unit bench at four lanes passed.
+       The testbench at LANES = 4 (``make bench-lanes4``) passed its directed,
+       register, error and workload runs bit-exact. No document names the case
+       of the one-ulp difference, so the spd_a and cancellation tiles stand in
+       for it.
    * - R9
      - high
      - A register-only macro read stage, a one-cycle seed stage and pure wire
@@ -135,8 +140,11 @@ RTL and, from random start states, on the synthesized and the routed netlists.
      - FP units synthesized alone at SS with slack per stage, then the
        per-stage slack script on the first placed design.
      - FP units alone passed (every stage +43 ps or more, spread at most
-       65 ps). On the placed design the script fails: subtract stage 3 at
-       -43 ps and the accumulator loop register leaves a 685 ps spread. Open.
+       65 ps). The three-stage accumulator in its four-row loop left a
+       register-only loop stage at +629 ps on the routed layout, so the
+       accumulator and subtractor became four-stage adders, and the ECO stage
+       recovers power by moving slack-rich cells to RVT. On the routed ECO
+       layout every stage is between +24.7 and +74.8 ps (spread 50.1 ps).
    * - R10
      - high
      - A gated macro clock net has a single sink and gets no tree, so ICGx1
@@ -227,3 +235,45 @@ RTL and, from random start states, on the synthesized and the routed netlists.
        this product.
      - Model, multiplier unit bench, engine unit bench and the directed run
        passed.
+   * - C1
+     - high
+     - Splitting the first adder stage in two would leave the accumulator's
+       two front stages with about 1,030 ps of slack between them, beside
+       back stages at 43 to 108 ps, a spread of 400 ps or more that an RVT
+       swap of about 465 ps of logic could not take back.
+     - None needed on the routed design. The synthesized front stages are
+       slower than estimated, and the power recovery moved their cells to RVT.
+     - Per-stage slack script on the routed ECO layout.
+     - Accumulator stages at +43.8 to +60.4 ps, subtractor +44.1 to +74.8 ps,
+       worst stage +24.7 ps. Passed.
+   * - C2
+     - medium
+     - At LANES = 4 the accumulator loop is eight cycles, the four-stage adder
+       and four register-only stages at about 700 ps of slack, against 43 ps
+       elsewhere.
+     - Not fixed, because only LANES = 8 is built. A four-cycle loop at four
+       lanes, with the half-sum output forced to +0.0 in the first-half
+       cycle, would keep the arithmetic.
+     - Per-stage slack script on a four-lane layout.
+     - Open. No four-lane layout exists.
+   * - C3
+     - low
+     - The row tail's one reset register reset the 23-stage done prediction
+       line, the reciprocal square root and the row tail's own registers, at
+       least 30 loads against 24.
+     - The reciprocal square root and the done prediction get reset registers
+       of their own.
+     - Fanout script on the routed layout, engine unit bench with a reset in
+       mid-tile.
+     - See the fanout row of the README for the current figure.
+   * - C4
+     - low
+     - The interface gave the rise of ``error`` as about 45 cycles after the
+       failing column's last diagonal read, and the specification and the
+       write-back still counted the first write at 46 cycles with a row
+       latency of 23. The RTL gives 47 and 52.
+     - The interface states 47 cycles, the specification and the write-back
+       52.
+     - The errors run checks that ``error`` rises before any result of the
+       failing tile leaves. The exact cycle is not asserted.
+     - Documents corrected. The exact cycle is not checked by a test.

@@ -468,7 +468,7 @@ Status levels
   last result beat if no other tile's first beat has been accepted, and falls
   in the cycle after the transfer of the next first beat.
 - ``error`` is the error flag of the records below. It rises while the failing
-  tile is still being factored, about 45 cycles after the last read of the
+  tile is still being factored, 47 cycles after the last read of the
   failing column's diagonal pass, and before any of that tile's results leave.
 - ``done`` and ``error`` are 0 while the core is in reset. ``cfg_rst_n`` does not
   change them.

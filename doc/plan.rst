@@ -757,8 +757,8 @@ status snapshot and the shadow copies of it, the factorization timer, the
 write tags of the engine and the data selects of the store and the streams.
 The write-back ignores the write tags for 31 cycles after its reset, which is
 longer than their delay line, and the first write of a factorization comes at
-least 46 cycles after its start (the row pass waits 24 cycles for r(j), and
-the row latency is 23). The configuration domain has 8 reset loads, so
+least 52 cycles after its start (the diagonal pass of column 0 reads at the
+third cycle, its first pair 24 cycles later, and the row latency is 25). The configuration domain has 8 reset loads, so
 ``cfg_rst`` needs no tree.
 
 Counted in ``clk`` edges, with the first edge after the pin changes as edge 1
@@ -965,6 +965,31 @@ Where the core is narrower than the row (four lanes, or a smaller synthesized
 area), buffer 1 moves to a second row along the south edge, the channels stay
 at 10 um or more, and the utilization stays at 62%. The outline script stops
 with an error in that case, so the four-lane floorplan is not yet written.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit f7fc26f. Its synthesized netlist has 79,408 cells
+and 11,617.1 um2 of cell area, so the outline is now fixed at:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Die
+     - 400.032 x 100.008 um, 40,006.4 um2, 4:1, long edges north and south
+   * - Core
+     - 395.712 x 93.150 um, 36,860.6 um2
+   * - Utilization at the floorplan
+     - 62.0% (cells and macros over the core)
+   * - Channels between macro pairs
+     - 14.0 um
+
+The flow configuration holds these figures instead of deriving them. From now
+on an RTL change needs a reason from a report, a review finding or a failing
+test, and coverage is part of CI.
 
 Macro row
 ---------
@@ -1191,12 +1216,13 @@ Implementation
 - Synthesis maps to LVT first, which also gives the flops and clock buffers.
   SLVT goes only where placed timing needs it, the FP add and multiply stages
   first, and at most 25% of cells.
-- After routing, an ECO stage recovers power. Combinational LVT cells whose
-  paths keep more than 60 ps of setup slack become their RVT twins, which have
-  the same footprint, so no wire changes. Swaps go from the largest slack down
-  and a swap that takes a path below the margin is undone. Flops, clock gates
-  and the clock network stay LVT. This saves leakage and also evens out the
-  slack of the pipeline stages.
+- RVT recovers leakage. The floorplan's timing repair already moves cells
+  with slack to RVT, flops included, on ideal timing. The later repairs of
+  the flow use LVT only. After routing, an ECO stage moves combinational LVT
+  cells whose paths keep more than 60 ps of setup slack to their RVT twins,
+  which have the same footprint, so no wire changes. Swaps go from the
+  largest slack down, and a swap that takes a path below the margin is
+  undone. This also evens out the slack of the pipeline stages.
 - No flop may drive more than 24 loads, scan excluded. The registers with more
   on the placed design, and those with little slack there, are copied in the
   RTL, each copy driving one bank, lane or part of a bus, and the resets are
