@@ -11,11 +11,10 @@ subtractor (row latency 25) and the reset trees. Every finding below has been
 taken into the specification or the interface specification, or is listed as
 open, and each names the test or run that covers it.
 
-A status of "not yet run" means that the test or run exists or is planned but
-has not been run on the current design. The statuses below come from the model
-and unit benches, the latency checker, and the first whole sign-off run on the
-routed layout (commit e890589), in which the twelve testbench runs passed on the
-RTL and, from random start states, on the synthesized and the routed netlists.
+The statuses below come from the model and unit benches, the latency checker,
+the project's own checks on the final layout, and the whole sign-off run 013 on
+the frozen RTL, in which the testbench runs passed on the RTL and, from random
+start states, on the synthesized and the routed netlists.
 
 .. list-table::
    :header-rows: 1

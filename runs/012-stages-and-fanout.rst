@@ -23,7 +23,8 @@ Cause and fix
   RTL, each copy driving one bank, lane, part of a bus or part of a table.
 
 The fanout list changed with each synthesis, because the mapping moves loads
-between bits, so we went round four times:
+between bits, so we went round seven times (outputs counted on the routed ECO
+layout unless marked placed):
 
 .. list-table::
    :header-rows: 1
@@ -36,30 +37,54 @@ between bits, so we went round four times:
      - none
      - 206 (placed)
      - 791, core reset synchronizer
-   * - first merge
+   * - 1
      - reset trees, copies in the store, lanes, tile out, FP adders and
        sequencer, four-stage accumulator
      - 29 (placed)
      - 58, the engine's cycle parity
-   * - second
+   * - 2
      - parity copy a lane, scaler operand in two halves
-     - 43 (routed)
+     - 43
      - 37, ``issue_valid``
-   * - third
+   * - 3
      - ``issue_valid`` copy a bank column, scaler operand in quarters, row-tail
        reset registers
-     - 5 (routed)
+     - 5
      - 68, the write-back's ``write_valid``
-   * - fourth
+   * - 4
      - ``write_valid`` copy a bank column, two ``err_valid`` copies, seed
        table in halves, two copies of the reciprocal square root's product
-     - 4 (routed)
+     - 4
      - 30, an accumulator shift copy
-   * - fifth
-     - eight shift copies in every adder, a second cycle counter for the slot
-       sums, seed table in quarters
-     - see run 013
-     -
+   * - 5
+     - eight shift copies in every adder, a second cycle counter, seed table
+       in quarters
+     - 4
+     - 38, the seed table's quarter select
+   * - 6
+     - separate copy for the quarter select, idle selects a nibble, a copy of
+       the row column for the slot sums
+     - 2
+     - 36, the quarter select
+   * - 7
+     - ten shift copies, the quarter select split by entry bits
+     - 10
+     - 30, the second cycle counter
+   * - 8 (frozen)
+     - nine shift copies, the slot from the first counter, a copy of the row
+       column for the stream comparisons
+     - 6
+     - 35, ``u_status.count_reset[0]``, which no round had touched
+
+From the third round on the count stayed between 2 and 10 and the worst between
+30 and 38 loads, and each round's misses were in registers that the round
+before had left under 24. Copies in the RTL alone do not converge, because
+synthesis decides how many gates a register bit drives. We froze the RTL at
+round 8. What remains needs a duplication step after placement that works on the
+netlist as synthesized, and an equivalence check that accepts its copies. The
+check of the routed netlist gave no answer on a netlist with one register
+copied by hand (``tools/README.rst``, Equivalence), so that step is not in the
+flow yet.
 
 Per-stage slack on the routed ECO layouts (SS, the flow's SPEF, propagated
 clocks):
@@ -75,27 +100,44 @@ clocks):
      - +30.6
      - +628.8 (accumulator loop)
      - 598.2
-   * - first merge
+   * - 1
      - +24.7
      - +74.8 (subtract stage 2)
      - 50.1
-   * - second
+   * - 2
      - +13.9
      - +130.6 (rsqrt multiply stage 3)
      - 116.7
-   * - fourth
+   * - 4
      - +13.0
      - +114.7 (subtract stage 2)
      - 101.8
+   * - 5
+     - +19.3
+     - +128.7 (rsqrt multiply stage 3)
+     - 109.3
+   * - 6
+     - +14.5
+     - +71.8 (subtract stage 2)
+     - 57.2
+   * - 7
+     - +22.9
+     - +115.1 (accumulator stage 2)
+     - 92.1
+   * - 8 (frozen)
+     - +17.3
+     - +107.0 (rsqrt multiply stage 3)
+     - 89.7
 
 The spread moves by tens of picoseconds from one synthesis to the next, and the
 second layout came within 3.3 ps of the 120 ps limit. The stage that stands out
 is a multiplier's last stage whose cells the floorplan's repair had already put
 in RVT, so the power recovery could not take more from it.
 
-Other figures of these layouts: routed setup +24.3, +14.8, +13.8 and +12.5 ps
-from the flow at SS, no router violation, the synthesized netlist at 77,298 to
-78,474 cells. The equivalence check of the routed netlist passed on each.
+Other figures of these layouts: routed setup +12.5 to +24.3 ps from the flow at
+SS, no router violation, the synthesized netlist at 77,298 to 79,408 cells. The
+equivalence check of the routed netlist passed on each, and the floorplan, Vt,
+scan shift, route and macro clock slew checks passed on each where they ran.
 
 Not checked
 -----------
