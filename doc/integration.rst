@@ -2,24 +2,27 @@
 Cartagena-CFU integration notes
 ===============================
 
-``cfu`` is one flat ASAP7 block of 390.636 x 97.659 um with its 16
+``cfu`` is one flat ASAP7 block of 400.032 x 100.008 um with its 16
 fakeram_256x64 macros in a row along the north edge. It runs on two clocks,
 ``clk`` (833 ps) and ``cfg_clk`` (4.0 ns, asynchronous to ``clk``), and the
 chip places 16 copies in the strip between the tile-buffer channel (north) and
 the matrix-multiply cluster (south).
 
-The views below were built from the routed layout of run 007, which passed the
-whole sign-off run 010 (SIGNOFF PASS at commit 6f0437b). The block is not yet
-signed off, because two of the project's own checks (per-stage slack and flop
-fanout) still fail on that layout. The views will be built again once a new
-layout lands, and every figure here names the run that gave it.
+``make views`` was last run on the final layout of run 013 (RTL frozen at
+commit f7fc26f), which passed the whole sign-off run 013, and its check passed
+there (636 ports, 672 pin shapes, 620 corner arcs compared). The block is not
+yet signed off, because flop fanout still fails the project's own check. The
+run times and several clock, hold and port figures below were measured on the
+layout of run 007 and its sign-off run 010, and each names its run. Run 013
+gave +7.3 ps of setup slack at SS, +9.4 ps of hold slack at FF, 298 ps of clock
+insertion at SS, 20.4 ps of port skew and a static drop of 1.13%.
 
 
 Views
 =====
 
-``make views`` takes the routed design of the flow (``FLOW_WORK`` and
-``FLOW_VARIANT`` choose it, as for ``make finish``) and writes the hand-off
+``make views`` takes the final layout, the ECO stage's database (``FLOW_WORK``
+and ``FLOW_VARIANT`` choose it, as for ``make eco``), and writes the hand-off
 files to ``build/views``:
 
 .. list-table::
@@ -133,7 +136,7 @@ with the technology LEF, and both models, without a warning.
 Outline and pins
 ================
 
-The LEF is a ``CLASS BLOCK`` macro of 390.636 x 97.659 um with its origin at
+The LEF is a ``CLASS BLOCK`` macro of 400.032 x 100.008 um with its origin at
 the die's lower left corner. Pins sit on three edges, and the exact positions
 are in ``cfu_pins.csv``. The order comes from ``flow/pin_order.cfg``.
 

@@ -9,3 +9,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 008,2026-12-22,6fb4457,eco,35.3,0,7.1,0,0,24317,92040,sign-off parasitics; nothing to repair; sign-off slack passes at +35.4 and +7.1 ps
 009,2026-12-22,e890589,sign-off,35.4,0,7.1,0,0,24317,87065,first whole sign-off run: 26 checks pass; structure, crossings and record fail
 010,2026-12-22,6f0437b,sign-off,35.4,0,7.1,0,0,24317,87065,whole sign-off run with --record: SIGNOFF PASS (28 checks); own per-stage slack and fanout checks still fail
+011,2026-12-23,22c38ef,eco (trial),30.7,0,,0,0,,,power recovery on the run 007 layout in an own session: 50171 cells to RVT with the worst slack unchanged; mixed-Vt layout passed sign-off drc lvs and slack
+012,2026-12-23,f7fc26f,eco,17.0,0,,0,0,25104,,eight rounds of register copies and the four-stage accumulator; per-stage slack passes (spread 89.7 ps); 6 flop outputs still over 24 loads
+013,2026-12-23,da66b72,sign-off,7.3,0,9.4,0,0,25104,79408,whole sign-off run of the frozen RTL with --record: SIGNOFF PASS (28 checks); fanout still open

@@ -6,64 +6,85 @@ store of 16 fakeram_256x64 macros in two ping-pong buffers, so that the next til
 and the last one unloads while the current one factors. It is hardened as one flat ASAP7
 block, `cfu`, at 1.2 GHz (833 ps at SS, 0.63 V, 100 C). Results are bit-exact to the
 reference model in `model/`. The specification is `doc/plan.rst`, the port and register
-behaviour `doc/interface.rst`.
+behaviour `doc/interface.rst`, and the notes for the top-level owner
+`doc/integration.rst`.
 
 ![Routed layout of cfu](doc/img/cfu_layout.png)
 
-The picture is the routed layout of run 007 (flow of commit 1355167, RTL of 6fb4457):
-eight facing macro pairs along the north edge with their channels, the lanes and the
-centre logic below, M2 to M4 wiring shown.
+The picture is the final layout of run 013 (RTL frozen at f7fc26f, flow of commit 919c411): eight facing macro pairs
+along the north edge with their channels, the lanes and the centre logic below, M2 to M4
+wiring shown.
 
-**Status: not signed off.** The whole sign-off run of run 010 (commit 6f0437b) gives
-SIGNOFF PASS, but the project's own checks for per-stage slack and flop fanout fail on
-the same layout and stand in `signoff/pending`.
+**Status: not signed off.** The whole sign-off run 013 on the frozen RTL gives SIGNOFF
+PASS (28 checks), and the project's own checks pass except flop fanout: 6 flop outputs
+still drive more than 24 loads (worst 35), listed in `signoff/pending`. RTL freeze is
+declared at commit f7fc26f with the outline below (`doc/plan.rst`, section RTL freeze).
 
 ## Targets and results
 
-Figures from the sign-off runs 009 and 010 (commits e890589 and 6f0437b, layout of run
-007, figures recorded in `runs/signoff.csv`) unless the row names another run.
+Figures from the whole sign-off run 013 (commit da66b72 for the configuration, RTL of f7fc26f, recorded in
+`runs/signoff.csv`) and the project's own checks on the same layout, unless the row names
+another source.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock at SS, setup | 833 ps | +35.4 ps (func), +204.8 ps (shift) | sign-off slack, run 009 |
-| hold, every corner | >= 0 | +7.1 ps (FF) | sign-off slack, run 009 |
-| cycles per tile, sustained | at most 10,000 | 7,527 | bench workload, run 009 |
-| row latency | at most 26 cycles | 23 on every row | latency check, commit f9caaba |
-| column turnaround | at most 55 cycles | 53 worst (column 16) | latency check, commit f9caaba |
-| static IR drop per rail | at most 3% | 1.0% (7.0 mV) | sign-off ir, run 009 |
-| macro clock-pin slew | at most 60 ps at TT | 19.8 to 21.0 ps | run 006/007 |
-| clock skew at port registers | 30 ps planned | 16.9 ps port skew, 31.2 ps overall | sign-off clocks, run 009 |
-| placed cells | about 85,000 | 87,065 (77,373 synthesized) | run 009 |
-| utilization at start | 62% | 62.0% at floorplan, 68.2% routed | runs 002, 009 |
-| outline | 4:1, long edges north and south | 390.6 x 97.7 um die | run 002 |
-| routing layers | M1 to M7 | M2 to M7 used, M8 and M9 empty | run 007 |
-| router violations | 0 | 0 | run 007 |
-| SLVT share | at most 25% | 0% | runs/checks-placed.rst |
-| flop fanout | at most 24 loads, scan excluded | 219 flops over, worst 803: open | runs/checks-placed.rst |
-| per-stage slack | all >= 0, spread <= 120 ps | -43.4 ps worst, spread 685 ps (placed): open | runs/checks-placed.rst |
-| scan | 16 chains | 16 chains shift end to end | runs/checks-placed.rst |
-| power on the workload | | 118.3 mW at TT (62.9 mW macros) | run 009 |
+| core clock at SS, setup | 833 ps | +7.3 ps (func), +66.2 ps (shift) | sign-off slack, run 013 |
+| hold, every corner | >= 0 | +9.4 ps (FF), +17.4 ps (TT), +31.6 ps (SS) | sign-off slack, run 013 |
+| cycles per tile, sustained | at most 10,000 | 7,537 | bench workload, run 013 |
+| row latency | at most 26 cycles | 25 on every row | latency check and schedule model |
+| column turnaround | at most 55 cycles | 53 worst (columns 48 to 55) | latency check and schedule model |
+| static IR drop per rail | at most 3% | 1.13% (7.9 mV) | sign-off ir, run 013 |
+| macro clock-pin slew | at most 60 ps at TT | 19.5 to 21.4 ps (29.3 ps at SS) | own macro clock slew check, run 013 layout |
+| clock skew at port registers | 30 ps planned | 20.4 ps port skew (FF), 34.7 ps over all registers | sign-off clocks, run 013 |
+| clock insertion | about 300 ps | 298 ps at SS | sign-off clocks, run 013 |
+| per-stage slack | all >= 0, spread <= 120 ps | worst +17.3 ps, spread 89.7 ps | own check on the routed ECO layout |
+| flop fanout | at most 24 loads, scan excluded | 6 outputs over, worst 35: open | own check on the routed ECO layout |
+| SLVT share | at most 25% | 0% (LVT 27.4%, RVT 72.6%) | own Vt check, run 013 layout |
+| outline | 4:1, long edges north and south, 62% | 400.032 x 100.008 um die, 62.0% at floorplan, 68% routed | flow, fixed at RTL freeze |
+| placed cells | about 85,000 | 79,408 synthesized, 87,873 logic cells placed | sign-off size, own Vt check |
+| routing layers | M1 to M7 | M2 to M7 used, M8 and M9 empty | sign-off routing, run 013 |
+| router violations | 0 | 0 (routing and ECO) | own route check |
+| scan | 16 chains | 16 chains shift end to end | own scan shift check |
+| coverage | 90% lines and branches | 99.2% lines, 99.0% branches | sign-off coverage, run 013 |
+| mutants | | 90% caught (80% of control mutants), 7 survivors | sign-off mutants, run 013 |
+| power on the workload | | 121.7 mW at TT (62.8 mW macros, 2.1 mW leakage) | sign-off power, run 013 (estimate: macro power is assumed) |
+
+The macro has a typical timing view only, so every figure on a path through a macro is
+an estimate. The LANES = 4 build is checked in simulation only (14,937 cycles per tile,
+bit-exact), not laid out.
 
 ## What is closed and what is open
 
-Closed: the specification and review table, the bit-exact reference model and schedule
-model, the full-size RTL at LANES = 8 (LANES = 4 passes the engine's own benches), the
-top-level testbench (twelve runs, on RTL and on the synthesized and routed netlists),
-mutants and coverage, equivalence, the layout through detailed routing and GDS with no
-router violation, and sign-off's timing, electrical, clock, power, IR-drop, DRC and LVS
-checks on it.
+Closed: the specification, interface and review table (including the review of the
+four-stage accumulator and the reset trees), the bit-exact reference and schedule models,
+the full-size RTL at LANES = 8, frozen at f7fc26f, the testbench (twelve runs on RTL and
+on the synthesized and routed netlists, and four runs at LANES = 4), coverage, the layout
+through detailed routing, an ECO stage with power recovery and GDS, equivalence of the
+final netlist, the hand-off views (`make views`: GDS, LEF, Liberty at SS and FF written
+one corner a session, netlist, SPEF, SDC, pin table, with their own check), the
+integration notes, and every sign-off check in run 013. The per-stage slack check, open
+before, passes on the final layout.
 
 Open:
-- per-stage slack: the subtractor's last stage is negative on the placed design and the
-  accumulator's loop register leaves far more slack than the other stages (listed);
-- flop fanout above 24 loads, since the flow does not yet copy registers after
-  placement (listed);
-- the planned clock trunk was built and dropped (run 005), and the macro clock pins come
-  15 to 35 ps early rather than about 50;
-- mutant 31 (an adder-tree leading-zero count) survives and needs a directed tile;
-- the four-lane floorplan (buffer 1 on the south edge) is not in the flow, and the
-  testbench can not run at LANES = 4;
-- the hand-off views (LEF, Liberty at SS and FF) and RTL freeze are not done yet.
+- Flop fanout: eight rounds of register copies in the RTL took the count from 206 to
+  between 2 and 10, worst 30 to 38 loads, but each synthesis maps loads differently and
+  new registers go over (run 012). It needs a duplication step after placement and an
+  equivalence check that accepts its copies; the routed-netlist proof gave no answer on a
+  hand-copied register. Listed in `signoff/pending`.
+- Seven mutants survive (sign-off run 013): a copy of the row column, the scaler's direct
+  factor select, a macro clock-gate enable, the TILE_CYCLES capture, a lane's pivot
+  phase copy, the slot-sum column copy and a channel's reset enable. Most are copies
+  whose effect the current tiles never expose, or power-only; none has a better test yet.
+- The design review's finding C2: at LANES = 4 the accumulator loop keeps four
+  register-only stages. Only LANES = 8 is laid out, so the per-stage check has not run
+  at four lanes, and the four-lane floorplan (buffer 1 on the south edge) is not in the
+  flow.
+- The planned clock trunk was built and dropped (run 005), and the macro clock pins come
+  15 to 35 ps early rather than about 50.
+- The integration notes still quote clock, hold and IR figures of run 007 and 010 in
+  places; run 013's are in this table.
+- The outline stands in the README and the specification; the locked limits file has no
+  outline entry.
 
 ## Building and testing
 
@@ -72,15 +93,16 @@ The test command, which CI runs (`.ci/run`):
     make ci
 
 It runs the model self-tests, regenerates the test cases, the FP unit, store and engine
-unit benches, the latency check, the four-state reset simulation, the sign-off checks
-`lock`, `design`, `bench` and `mutants`, the layout at full size through detailed routing
-and GDS with a check of router violations and slack, the macro clock slew, the
-equivalence check of the netlist against the RTL, the sign-off constraint and tap checks
-on the placed design (`--early`), and the own floorplan, per-stage slack, fanout, Vt and
-scan shift checks. A failing own check passes CI only while `signoff/pending` lists it.
-`make signoff` rebuilds the layout and runs the whole sign-off (about 36 GB and half an
-hour). `make help` lists the stages;
-`make synth floorplan place cts route` builds the layout step by step in `build/flow`.
+unit benches, the latency check, the four-state reset simulation, the testbench at
+LANES = 4, the sign-off checks `lock`, `design`, `bench`, `mutants` and `coverage`, the
+layout at full size through detailed routing, the ECO stage with its power recovery and
+GDS, a check of router violations and slack, the macro clock slew, the equivalence check
+of the final netlist against the RTL, the sign-off constraint and tap checks on the placed
+design (`--early`), and the own floorplan, per-stage slack, fanout, Vt and scan shift
+checks. A failing own check passes CI only while `signoff/pending` lists it. `make
+signoff` rebuilds the layout from a clean checkout and runs the whole sign-off (about
+36 GB and 40 minutes) and the own checks, and `make views` writes the hand-off views.
+`make help` lists the stages.
 
 The project needs the sign-off command `signoff` (configured in `signoff/cfu.toml`, with
 the specification's locked limits in `signoff/cfu.limits.toml`), OpenROAD-flow-scripts in
@@ -94,12 +116,12 @@ team's synthesis, layout, simulation and equivalence tools, which are named only
 |---|---|
 | rtl/ | SystemVerilog, one module per file; `cfu.sv` is the top |
 | tb/ | top-level testbench and the project's macro simulation model |
-| tests/ | test cases from the model, unit benches, latency check, reset simulation |
+| tests/ | test cases from the model, unit benches, latency check |
 | model/ | bit-exact reference model, schedule model, case and seed-table generators |
 | constraints/ | SDC for the functional and scan-shift modes |
-| flow/ | floorplan, macro, pin, power-grid, scan, clock-tree and placement scripts |
-| scripts/ | own checks: floorplan rules, per-stage slack, fanout, Vt share, scan shift |
+| flow/ | floorplan, macro, pin, power-grid, scan, clock-tree, ECO and view scripts |
+| scripts/ | own checks: floorplan rules, per-stage slack, fanout, Vt share, scan shift, views |
 | signoff/ | sign-off configuration, locked limits and the pending list |
-| doc/ | specification, interface, design review |
+| doc/ | specification, interface, design review, integration notes |
 | runs/ | table of runs and a record of each run that decided something |
 | tools/ | everything that names the team's tools |
