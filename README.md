@@ -102,7 +102,8 @@ design (`--early`), and the own floorplan, per-stage slack, fanout, Vt and scan 
 checks. A failing own check passes CI only while `signoff/pending` lists it. `make
 signoff` rebuilds the layout from a clean checkout and runs the whole sign-off (about
 36 GB and 40 minutes) and the own checks, and `make views` writes the hand-off views.
-`make help` lists the stages.
+`make help` lists the stages. A CI trial of commit e70c376 in a fresh clone with an empty
+HOME passed in 35 minutes at 8 threads, with the same layout figures as run 013.
 
 The project needs the sign-off command `signoff` (configured in `signoff/cfu.toml`, with
 the specification's locked limits in `signoff/cfu.limits.toml`), OpenROAD-flow-scripts in
