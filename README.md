@@ -11,9 +11,9 @@ behaviour `doc/interface.rst`, and the notes for the top-level owner
 
 ![Routed layout of cfu](doc/img/cfu_layout.png)
 
-The picture is the final layout of run 013 (RTL frozen at f7fc26f, flow of commit 919c411): eight facing macro pairs
-along the north edge with their channels, the lanes and the centre logic below, M2 to M4
-wiring shown.
+The picture is the final layout of run 013 (RTL frozen at f7fc26f, flow of commit
+919c411): eight facing macro pairs along the north edge with their channels, the lanes
+and the centre logic below, M2 to M4 wiring shown.
 
 **Status: not signed off.** The whole sign-off run 013 on the frozen RTL gives SIGNOFF
 PASS (28 checks), and the project's own checks pass except flop fanout: 6 flop outputs
@@ -22,9 +22,9 @@ declared at commit f7fc26f with the outline below (`doc/plan.rst`, section RTL f
 
 ## Targets and results
 
-Figures from the whole sign-off run 013 (commit da66b72 for the configuration, RTL of f7fc26f, recorded in
-`runs/signoff.csv`) and the project's own checks on the same layout, unless the row names
-another source.
+Figures from the whole sign-off run 013 (configuration of commit da66b72, RTL of f7fc26f,
+recorded in `runs/signoff.csv`) and the project's own checks on the same layout, unless
+the row names another source.
 
 | target | limit | measured | source |
 |---|---|---|---|
