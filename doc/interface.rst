@@ -392,8 +392,8 @@ ERROR_INFO, ERROR_LAST, TILE_COUNT and TILE_CYCLES belong to the core and take
 their reset values at ``rst_n``.
 
 TILE_CYCLES is updated when a factorization ends, before its tile unloads.
-At ``LANES`` = 8 it reads 7,531 if the engine follows the schedule model, which
-puts the first read at cycle 0 and the last write at cycle 7,531.
+The schedule does not depend on the data, so TILE_CYCLES reads 7,531 at
+``LANES`` = 8 and 14,959 at ``LANES`` = 4.
 
 Tile numbers
 ------------

@@ -22,8 +22,8 @@ module cfu_tb;
   localparam int REG_TIMEOUT = 400;        // cfg_clk cycles
   localparam longint STALL_LIMIT = 40000;  // clk cycles with work pending and no transfer
   localparam real SNAPSHOT_AGE_NS = 200.0; // oldest state a shadow register may show
-  localparam int TILE_CYCLES_MIN = 7390;   // 3,696 reads, one every second cycle, at eight lanes
-  localparam int TILE_CYCLES_MAX = 10000;  // at eight lanes
+  localparam int TILE_CYCLES_LANES8 = 7531;
+  localparam int TILE_CYCLES_LANES4 = 14959;
 
   // PORTS
   logic clk;
@@ -80,8 +80,7 @@ module cfu_tb;
   real reset_ns;
   int lanes;                    // LANES of dut, for the ID and the tile time
   bit [31:0] id_value;
-  int tile_cycles_min;
-  int tile_cycles_max;
+  int tile_cycles;              // TILE_CYCLES after any completed tile
   cfu_random random;
   cfu_tile_maker maker;
   bit failed;
@@ -796,8 +795,8 @@ module cfu_tb;
     reg_read(ADDR_TILE_CYCLES, value);
     if (tiles_started == 0 && value !== 0)
       fail($sformatf("%s: TILE_CYCLES is %0d with no tile since the core reset", what, value));
-    if (tiles_completed > 0 && (value < tile_cycles_min || value > tile_cycles_max))
-      fail($sformatf("%s: TILE_CYCLES is %0d, outside %0d to %0d", what, value, tile_cycles_min, tile_cycles_max));
+    if (tiles_completed > 0 && value !== tile_cycles)
+      fail($sformatf("%s: TILE_CYCLES is %0d, expected %0d", what, value, tile_cycles));
   endtask
 
   // A shadow register may lag the core, but only by one snapshot
@@ -1674,9 +1673,7 @@ module cfu_tb;
       fail($sformatf("+lanes=%0d names no size of the unit", lanes));
     id_value = {ID_NAME, 8'(lanes)};
 
-    // Four lanes read every chunk in two halves, and their tile time may be twice the limit.
-    tile_cycles_min = TILE_CYCLES_MIN * 8 / lanes;
-    tile_cycles_max = TILE_CYCLES_MAX * 8 / lanes;
+    tile_cycles = lanes == 8 ? TILE_CYCLES_LANES8 : TILE_CYCLES_LANES4;
     random = new(longint'(seed));
     maker = new(random);
     if (!$value$plusargs("cfg_phase_ns=%f", cfg_phase_ns))

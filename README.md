@@ -46,7 +46,7 @@ the row names another source.
 | router violations | 0 | 0 (routing and ECO) | own route check |
 | scan | 16 chains | 16 chains shift end to end | own scan shift check |
 | coverage | 90% lines and branches | 99.2% lines, 99.0% branches | sign-off coverage, run 013 |
-| mutants | | 90% caught (80% of control mutants), 7 survivors | sign-off mutants, run 013 |
+| mutants | | 90% caught (85% of control mutants), 6 survivors | sign-off mutants (`--only`) after the exact TILE_CYCLES check, commit after run 013 |
 | power on the workload | | 121.7 mW at TT (62.8 mW macros, 2.1 mW leakage) | sign-off power, run 013 (estimate: macro power is assumed) |
 
 The macro has a typical timing view only, so every figure on a path through a macro is
@@ -71,10 +71,12 @@ Open:
   new registers go over (run 012). It needs a duplication step after placement and an
   equivalence check that accepts its copies; the routed-netlist proof gave no answer on a
   hand-copied register. Listed in `signoff/pending`.
-- Seven mutants survive (sign-off run 013): a copy of the row column, the scaler's direct
-  factor select, a macro clock-gate enable, the TILE_CYCLES capture, a lane's pivot
-  phase copy, the slot-sum column copy and a channel's reset enable. Most are copies
-  whose effect the current tiles never expose, or power-only; none has a better test yet.
+- Six mutants survive: a copy of the row column, the scaler's direct factor select, a
+  macro clock-gate enable, the TILE_CYCLES capture, a lane's pivot phase copy and the
+  slot-sum column copy. Most are copies whose effect the current tiles never expose, or
+  power-only. The testbench now requires the exact TILE_CYCLES figure of the
+  specification, which caught a seventh (a channel's reset enable) that survived run 013;
+  the others have no better test yet.
 - The design review's finding C2: at LANES = 4 the accumulator loop keeps four
   register-only stages. Only LANES = 8 is laid out, so the per-stage check has not run
   at four lanes, and the four-lane floorplan (buffer 1 on the south edge) is not in the
