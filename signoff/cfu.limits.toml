@@ -81,3 +81,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_cycles_per_tile"     # FIGURE cycles_per_tile, sustained workload
 max = 10000
+
+# OUTLINE, FIXED AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"              # 400.032 x 100.008 um, 4:1 at 62% starting utilization
+max = 40007
