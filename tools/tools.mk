@@ -114,11 +114,11 @@ cd $(1) && timeout -k 30 $$(($(EQ_WALL_S) + 120)) eqcheck --config job.yaml > eq
   status=$$?; tail -8 eqcheck.log; echo "eqcheck exit $$status on $(2)"; exit $$status
 endef
 
-.PHONY: eqcheck eqcheck-synth
-eqcheck: $(EQ_NETLIST) $(FLOW_OBJECTS)/synth_stages
+.PHONY: equivalence equivalence-synth
+equivalence: $(EQ_NETLIST) $(FLOW_OBJECTS)/synth_stages
 	$(call eqcheck_job,$(EQ_ROOT)/eqcheck,$(abspath $(EQ_NETLIST)))
 
-eqcheck-synth: $(NETLIST)
+equivalence-synth: $(NETLIST)
 	$(call eqcheck_job,$(EQ_ROOT)/eqcheck_synth,$(abspath $(NETLIST)))
 
 $(ECO_RESULTS)/6_final.v:
@@ -127,3 +127,13 @@ $(ECO_RESULTS)/6_final.v:
 comma := ,
 empty :=
 space := $(empty) $(empty)
+
+# TOOLS ON THE MACHINE
+# CI asks for these before it starts.
+TEAM_TOOLS = gatesyn laypnr poppy eqcheck
+
+.PHONY: tools-present
+tools-present:
+	@for tool in $(TEAM_TOOLS); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
