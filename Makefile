@@ -19,8 +19,8 @@ help:
 	@echo "make signoff-ci    sign-off lock, design, bench, mutants and coverage checks"
 	@echo "make synth | floorplan | place | cts | route | finish"
 	@echo "make eco           power recovery and repair on the routed design, the final layout"
-	@echo "make eqcheck       routed netlist against the RTL (EQ_NETLIST for another)"
-	@echo "make eqcheck-synth synthesized netlist against the RTL"
+	@echo "make equivalence   routed netlist against the RTL (EQ_NETLIST for another)"
+	@echo "make equivalence-synth   synthesized netlist against the RTL"
 	@echo "make early         sign-off constraint and tap checks on the placed design"
 	@echo "make floorplan-check   floorplan and scan rules on the placed design"
 	@echo "make route-check   router violations and slack of the routed and final layouts"
@@ -133,7 +133,7 @@ signoff: $(FINAL_DEF)
 	  exit $$status
 
 # CONTINUOUS INTEGRATION
-ci: model cases unit latency reset-sim bench-lanes4 signoff-ci finish eco route-check macro-clock-slew eqcheck early floorplan-check own-checks
+ci: model cases unit latency reset-sim bench-lanes4 signoff-ci finish eco route-check macro-clock-slew equivalence early floorplan-check own-checks
 
 clean:
 	rm -rf build/*

@@ -107,6 +107,9 @@ signoff` rebuilds the layout from a clean checkout and runs the whole sign-off (
 `make help` lists the stages. A CI trial of commit e70c376 in a fresh clone with an empty
 HOME passed in 35 minutes at 8 threads, with the same layout figures as run 013.
 
+`cfu` is one flat level with no hardened partition inside it, so flat timing across a
+hierarchy does not apply: the sign-off run times the whole block at once.
+
 The project needs the sign-off command `signoff` (configured in `signoff/cfu.toml`, with
 the specification's locked limits in `signoff/cfu.limits.toml`), OpenROAD-flow-scripts in
 `$FLOW_HOME` with its asap7 platform, OpenROAD, Verilator, Python 3.11 with pytest, and the
