@@ -1,6 +1,7 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 OPENROAD ?= openroad
+KLAYOUT ?= klayout
 
 include tools/tools.mk
 
@@ -26,6 +27,7 @@ help:
 	@echo "make route-check   router violations and slack of the routed and final layouts"
 	@echo "make stage-slack | fanout | vt-share | scan-shift   own checks on the final layout"
 	@echo "make views         GDS, LEF, Liberty, netlist, SPEF, SDC and pin table for the top"
+	@echo "make picture       doc/img/cfu_layout.png from the final layout, cells coloured by unit"
 	@echo "make signoff       the final layout, the whole sign-off run and the own checks"
 
 # MODEL AND CASES
@@ -122,6 +124,17 @@ views: views-abstract views-slow views-fast
 $(VIEW_SDC): constraints/cfu_func.sdc
 	mkdir -p $(@D)
 	sed '/^set_driving_cell/d' $< > $@
+
+# LAYOUT PICTURE
+# The picture needs a font database, which KLayout has in -z mode but not in -zz.
+PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef)
+
+.PHONY: picture
+picture: $(FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -nc -rx -r scripts/picture.py \
+	  -rd def_file=$(FINAL_DEF) -rd png_file=doc/img/cfu_layout.png -rd lef_files="$(PICTURE_LEFS)"
 
 # SIGN-OFF RUN
 # The layout is rebuilt to its final DEF and GDS, then the whole run (about 36 GB and

@@ -9,11 +9,11 @@ reference model in `model/`. The specification is `doc/plan.rst`, the port and r
 behaviour `doc/interface.rst`, and the notes for the top-level owner
 `doc/integration.rst`.
 
-![Routed layout of cfu](doc/img/cfu_layout.png)
+![Placed cells of cfu coloured by unit](doc/img/cfu_layout.png)
 
-The picture is the final layout of run 013 (RTL frozen at f7fc26f, flow of commit
-919c411): eight facing macro pairs along the north edge with their channels, the lanes
-and the centre logic below, M2 to M4 wiring shown.
+Standard cells coloured by unit (unnamed synthesized cells take the unit of the cells
+they connect to), macros outlined, routing not drawn. Final layout of run 013 (RTL frozen
+at f7fc26f, flow of commit 919c411), drawn by `make picture`.
 
 **Status: not signed off.** The whole sign-off run 013 on the frozen RTL gives SIGNOFF
 PASS (28 checks), and the project's own checks pass except flop fanout: 6 flop outputs
@@ -103,7 +103,8 @@ of the final netlist against the RTL, the sign-off constraint and tap checks on 
 design (`--early`), and the own floorplan, per-stage slack, fanout, Vt and scan shift
 checks. A failing own check passes CI only while `signoff/pending` lists it. `make
 signoff` rebuilds the layout from a clean checkout and runs the whole sign-off (about
-36 GB and 40 minutes) and the own checks, and `make views` writes the hand-off views.
+36 GB and 40 minutes) and the own checks, `make views` writes the hand-off views, and
+`make picture` redraws the layout picture from the final DEF.
 `make help` lists the stages. A CI trial of commit e70c376 in a fresh clone with an empty
 HOME passed in 35 minutes at 8 threads, with the same layout figures as run 013.
 
@@ -123,7 +124,7 @@ team's synthesis, layout, simulation and equivalence tools, which are named only
 | model/ | bit-exact reference model, schedule model, case and seed-table generators |
 | constraints/ | SDC for the functional and scan-shift modes |
 | flow/ | floorplan, macro, pin, power-grid, scan, clock-tree, ECO and view scripts |
-| scripts/ | own checks: floorplan rules, per-stage slack, fanout, Vt share, scan shift, views |
+| scripts/ | own checks (floorplan rules, per-stage slack, fanout, Vt share, scan shift, views) and the layout picture |
 | signoff/ | sign-off configuration, locked limits and the pending list |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | table of runs and a record of each run that decided something |
