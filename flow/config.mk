@@ -48,7 +48,7 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_placed.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placed.tcl
 
 # CLOCK TREE
@@ -61,6 +61,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export HOLD_SLACK_MARGIN = 10
+
+# Timing repair after the flop copies keeps the netlist's logic: rebuilt cones and cloned
+# gates hang new loads on flops, which took one register from 24 loads to 35 (run 013).
+export SKIP_PIN_SWAP = 1
+export SKIP_GATE_CLONING = 1
 
 # ROUTING
 # M8 and M9 belong to the grid of the chip.

@@ -60,9 +60,10 @@ set_dont_use *_ASAP7_75t_R
 eco_report recovered
 
 # Setup and hold are repaired only where an end fails, so that the met paths of the
-# routed design stay as they are. Hold repair then aims at the flow's margin.
+# routed design stay as they are. Hold repair then aims at the flow's margin. As in the
+# flow, the repair keeps the logic, so that no flop gets new loads.
 if {[worst_slack -max] < 0} {
-  repair_timing -setup -setup_margin 0 -verbose
+  repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -verbose
 }
 if {[worst_slack -min] < 0} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose

@@ -1,0 +1,270 @@
+# FLOP COPIES
+# Loads are counted through buffers and inverters, scan inputs aside. A copy shares its
+# flop's clock, data and scan-enable nets, and the stitching that follows gives it its
+# scan input. Synchronizer stages are never copied, since a stage may feed one flop only.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set loads_max 24
+set copy_rounds 4
+set inverter_master [$db findMaster INVx2_ASAP7_75t_L]
+set synchronizer {(^|\.)u_\w+_sync\.(first|second|third|stage)_q}
+estimate_parasitics -placement
+
+# Loads of a net as {iterm parity} pairs, through buffers and inverters
+proc flop_loads {net parity} {
+  set loads {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend loads [list $bterm $parity]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    set name [$master getName]
+    if {[string match SDF* $name] && [[$iterm getMTerm] getName] eq "SI"} {
+      continue
+    }
+    if {[regexp {^(BUF|INV|HB)\w*_ASAP7_75t_} $name]} {
+      set output [[$iterm getInst] getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        set turn [string match INV* $name]
+        lappend loads {*}[flop_loads [$output getNet] [expr {$parity ^ $turn}]]
+      }
+      continue
+    }
+    lappend loads [list $iterm $parity]
+  }
+  return $loads
+}
+
+# Buffers and inverters between a net and its loads
+proc flop_repeaters {net} {
+  set repeaters {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV|HB)\w*_ASAP7_75t_} [[$inst getMaster] getName]]} {
+      lappend repeaters $inst
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend repeaters {*}[flop_repeaters [$output getNet]]
+      }
+    }
+  }
+  return $repeaters
+}
+
+# Splits loads {x y weight iterm parity} into count groups, halving along the longer span
+proc split_loads {loads count} {
+  if {$count == 1} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$span_x >= $span_y ? 0 : 1}]
+  set loads [lsort -integer -index $axis $loads]
+  set first [expr {$count / 2}]
+  set size [expr {([llength $loads] * $first + $count / 2) / $count}]
+  return [concat [split_loads [lrange $loads 0 $size-1] $first] \
+    [split_loads [lrange $loads $size end] [expr {$count - $first}]]]
+}
+
+proc centroid {loads {weighted 0}} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set sum 0.0
+  foreach load $loads {
+    lassign $load x y weight
+    set weight [expr {$weighted ? $weight : 1.0}]
+    set sum_x [expr {$sum_x + $weight * $x}]
+    set sum_y [expr {$sum_y + $weight * $y}]
+    set sum [expr {$sum + $weight}]
+  }
+  return [list [expr {round($sum_x / $sum)}] [expr {round($sum_y / $sum)}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Connects a group to its driver's net, through one new inverter for the loads that
+# need the other polarity
+proc connect_group {block driver_net loads name inverter_master} {
+  set inverted [lsearch -all -inline -index 4 -exact $loads 1]
+  foreach load $loads {
+    set iterm [lindex $load 3]
+    $iterm disconnect
+    if {[lindex $load 4] == 0} {
+      $iterm connect $driver_net
+    }
+  }
+  if {![llength $inverted]} {
+    return
+  }
+  set inverter [odb::dbInst_create $block $inverter_master ${name}_inverter]
+  lassign [centroid $inverted] x y
+  $inverter setLocation $x $y
+  $inverter setPlacementStatus PLACED
+  [$inverter findITerm A] connect $driver_net
+  set inverted_net [odb::dbNet_create $block ${name}_inverted]
+  [$inverter findITerm Y] connect $inverted_net
+  foreach load $inverted {
+    [lindex $load 3] connect $inverted_net
+  }
+}
+
+# COPY ROUNDS
+# A copy adds a load to the net before its flop, so that flop is looked at again in the
+# next round.
+set report [open $::env(REPORTS_DIR)/flop_copies.rpt w]
+puts $report "register\tdriver\tloads\tx_um\ty_um"
+set copied 0
+for {set round 1} {$round <= $copy_rounds} {incr round} {
+  set selected {}
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^S?DFF?\w*_ASAP7_75t_} [[$inst getMaster] getName]]
+        && ![regexp $synchronizer [$inst getName]]} {
+      lappend flops [list [$inst getName] $inst]
+    }
+  }
+  foreach flop [lsort -index 0 $flops] {
+    set inst [lindex $flop 1]
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        set loads [flop_loads [$output getNet] 0]
+        if {[llength $loads] > $loads_max} {
+          if {[lsearch -glob $loads {*dbBTerm*}] >= 0} {
+            utl::error FLW 81 "[$inst getName] drives a port and more than $loads_max loads"
+          }
+          lappend selected [list $inst $output $loads]
+        }
+      }
+    }
+  }
+  utl::info FLW 82 "flop copies, round $round: [llength $selected] flop outputs over $loads_max loads"
+  if {![llength $selected]} {
+    break
+  }
+
+  foreach entry $selected {
+    lassign $entry inst output loads
+    set name [$inst getName]
+    set net [$output getNet]
+
+    # Loads with place and setup slack at the slow corner
+    set slacks {}
+    set placed {}
+    foreach load $loads {
+      lassign $load iterm parity
+      lassign [$iterm getAvgXY] found x y
+      set slack [expr {min([get_property [sta::db_to_sta_pin $iterm] slack_max], 1e4)}]
+      lappend slacks $slack
+      lappend placed [list $x $y $slack $iterm $parity]
+    }
+    set worst [tcl::mathfunc::min {*}$slacks]
+    set best [tcl::mathfunc::max {*}$slacks]
+    set range [expr {max($best - $worst, 1.0)}]
+    set placed [lmap load $placed {lreplace $load 2 2 [expr {1.0 + 3.0 * ($best - [lindex $load 2]) / $range}]}]
+
+    # Groups by place. The flop keeps the group nearest to it, and each other group gets
+    # a copy at its centroid weighted toward the late loads.
+    set count [expr {([llength $placed] + $loads_max - 1) / $loads_max}]
+    set groups [split_loads $placed $count]
+    set home [$inst getLocation]
+    set kept 0
+    for {set group 1} {$group < $count} {incr group} {
+      if {[distance [centroid [lindex $groups $group]] $home] < [distance [centroid [lindex $groups $kept]] $home]} {
+        set kept $group
+      }
+    }
+    set drivers {}
+    set places {}
+    for {set group 0} {$group < $count} {incr group} {
+      if {$group == $kept} {
+        lappend drivers $inst
+        lappend places $home
+        continue
+      }
+      set copy [odb::dbInst_create $block [$inst getMaster] ${name}_copy$group]
+      foreach pin [$inst getITerms] {
+        if {[$pin isInputSignal] && [[$pin getMTerm] getName] ne "SI" && [$pin getNet] ne "NULL"} {
+          [$copy findITerm [[$pin getMTerm] getName]] connect [$pin getNet]
+        }
+      }
+      lassign [centroid [lindex $groups $group] 1] x y
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      lappend drivers $copy
+      lappend places [list $x $y]
+    }
+
+    # The late quarter of the loads goes to the nearest driver that has room.
+    set sizes [lmap group $groups {llength $group}]
+    set by_group {}
+    for {set group 0} {$group < $count} {incr group} {
+      foreach load [lindex $groups $group] {
+        lappend by_group [list {*}$load $group]
+      }
+    }
+    set by_group [lsort -real -decreasing -index 2 $by_group]
+    set late [expr {max(1, [llength $by_group] / 4)}]
+    for {set index 0} {$index < $late} {incr index} {
+      set load [lindex $by_group $index]
+      set group [lindex $load 5]
+      set nearest $group
+      for {set other 0} {$other < $count} {incr other} {
+        if {[lindex $sizes $other] < $loads_max
+            && [distance $load [lindex $places $other]] < [distance $load [lindex $places $nearest]]} {
+          set nearest $other
+        }
+      }
+      if {$nearest != $group} {
+        lset sizes $group [expr {[lindex $sizes $group] - 1}]
+        lset sizes $nearest [expr {[lindex $sizes $nearest] + 1}]
+        lset by_group $index 5 $nearest
+      }
+    }
+
+    # Old buffers and inverters go, and each group is wired to its driver.
+    foreach repeater [flop_repeaters $net] {
+      set repeater_net [[$repeater getFirstOutput] getNet]
+      odb::dbInst_destroy $repeater
+      if {$repeater_net ne "NULL"} {
+        odb::dbNet_destroy $repeater_net
+      }
+    }
+    for {set group 0} {$group < $count} {incr group} {
+      set driver [lindex $drivers $group]
+      set group_loads [lsearch -all -inline -index 5 -exact $by_group $group]
+      if {[llength $group_loads] > $loads_max} {
+        utl::error FLW 83 "$name: group $group has [llength $group_loads] loads"
+      }
+      set driver_output [$driver findITerm [[$output getMTerm] getName]]
+      set driver_net [$driver_output getNet]
+      if {$driver_net eq "NULL"} {
+        set driver_net [odb::dbNet_create $block [$driver getName]_[[$output getMTerm] getName]]
+        $driver_output connect $driver_net
+      }
+      connect_group $block $driver_net $group_loads [$driver getName] $inverter_master
+      lassign [lindex $places $group] x y
+      puts $report [format "%s\t%s\t%d\t%.2f\t%.2f" $name [$driver getName] [llength $group_loads] \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+    incr copied [expr {$count - 1}]
+  }
+  estimate_parasitics -placement
+}
+close $report
+if {$round > $copy_rounds} {
+  utl::error FLW 84 "flop outputs still over $loads_max loads after $copy_rounds rounds of copies"
+}
+utl::info FLW 85 "flop copies: $copied copies added, report in $::env(REPORTS_DIR)/flop_copies.rpt"
