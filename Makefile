@@ -27,6 +27,7 @@ help:
 	@echo "make stage-slack | fanout | vt-share | scan-shift   own checks on the final layout"
 	@echo "make views         GDS, LEF, Liberty, netlist, SPEF, SDC and pin table for the top"
 	@echo "make signoff       the final layout, the whole sign-off run and the own checks"
+	@echo "make trial-top     two blocks from the views in a trial top: layout, checks, timing, picture"
 
 # MODEL AND CASES
 model:
@@ -131,6 +132,29 @@ signoff: $(FINAL_DEF)
 	status=0; signoff run signoff/cfu.toml --out build/signoff/cfu || status=1; \
 	  $(MAKE) -k route-check macro-clock-slew floorplan-check own-checks views || status=1; \
 	  exit $$status
+
+# TRIAL TOP
+# Two blocks side by side from the hand-off views alone, laid out, checked, timed at SS
+# and FF and drawn. It runs outside CI. TOP_VIEWS names another views folder, and the
+# view variables other file names.
+TOP_VIEWS ?= build/views
+TOP_LEF ?= $(TOP_VIEWS)/cfu.lef
+TOP_SS_LIB ?= $(TOP_VIEWS)/cfu_ss.lib
+TOP_FF_LIB ?= $(TOP_VIEWS)/cfu_ff.lib
+TOP_OUT ?= build/top
+TOP_THREADS ?= 4
+TOP_PICTURE ?= doc/img/cfu_pair.png
+TOP_ENV = TOP_LEF=$(abspath $(TOP_LEF)) TOP_NETLIST=$(abspath flow/top/cfu_pair.v) \
+  TOP_SDC=$(abspath constraints/cfu_pair.sdc) TOP_OUT=$(abspath $(TOP_OUT))
+
+include tools/top.mk
+
+.PHONY: trial-top top-picture
+trial-top: top-layout top-checks top-timing-ss top-timing-ff top-picture
+
+top-picture: $(TOP_OUT)/cfu_pair.def
+	$(TOP_ENV) TOP_PICTURE=$(abspath $(TOP_PICTURE)) TOP_PICTURE_GAP=$(abspath $(TOP_PICTURE:.png=_gap.png)) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/top/picture.tcl > $(TOP_OUT)/picture.log 2>&1
 
 # CONTINUOUS INTEGRATION
 ci: model cases unit latency reset-sim bench-lanes4 signoff-ci finish eco route-check macro-clock-slew eqcheck early floorplan-check own-checks
