@@ -3,7 +3,9 @@
 # timing in one session a corner.
 LAYPNR_TOP = laypnr -exit -no_init -threads $(TOP_THREADS)
 
-$(TOP_OUT)/cfu_pair.def: $(wildcard flow/top/*.tcl) flow/top/cfu_pair.v $(TOP_LEF)
+TOP_LAYOUT_SCRIPTS = $(addprefix flow/top/,layout.tcl floorplan.tcl pdn.tcl pins.tcl route.tcl)
+
+$(TOP_OUT)/cfu_pair.def: $(TOP_LAYOUT_SCRIPTS) flow/top/cfu_pair.v $(TOP_LEF)
 	mkdir -p $(TOP_OUT)
 	$(TOP_ENV) $(LAYPNR_TOP) -log $(TOP_OUT)/layout.log flow/top/layout.tcl > /dev/null
 
