@@ -136,16 +136,18 @@ signoff: $(FINAL_DEF)
 # TRIAL TOP
 # Two blocks side by side from the hand-off views alone, laid out, checked, timed at SS
 # and FF and drawn. It runs outside CI. TOP_VIEWS names another views folder, and the
-# view variables other file names.
+# view variables other file names. TOP_SIDE_FEED=gap feeds the east block's side pins
+# over the gap instead of from the west edge, and needs a TOP_OUT of its own.
 TOP_VIEWS ?= build/views
 TOP_LEF ?= $(TOP_VIEWS)/cfu.lef
 TOP_SS_LIB ?= $(TOP_VIEWS)/cfu_ss.lib
 TOP_FF_LIB ?= $(TOP_VIEWS)/cfu_ff.lib
 TOP_OUT ?= build/top
 TOP_THREADS ?= 4
+TOP_SIDE_FEED ?= west
 TOP_PICTURE ?= doc/img/cfu_pair.png
 TOP_ENV = TOP_LEF=$(abspath $(TOP_LEF)) TOP_NETLIST=$(abspath flow/top/cfu_pair.v) \
-  TOP_SDC=$(abspath constraints/cfu_pair.sdc) TOP_OUT=$(abspath $(TOP_OUT))
+  TOP_SDC=$(abspath constraints/cfu_pair.sdc) TOP_OUT=$(abspath $(TOP_OUT)) TOP_SIDE_FEED=$(TOP_SIDE_FEED)
 
 include tools/top.mk
 
@@ -153,7 +155,7 @@ include tools/top.mk
 trial-top: top-layout top-checks top-timing-ss top-timing-ff top-picture
 
 top-picture: $(TOP_OUT)/cfu_pair.def
-	$(TOP_ENV) TOP_PICTURE=$(abspath $(TOP_PICTURE)) TOP_PICTURE_GAP=$(abspath $(TOP_PICTURE:.png=_gap.png)) \
+	$(TOP_ENV) TOP_PICTURE=$(abspath $(TOP_PICTURE)) TOP_PICTURE_DETAIL=$(abspath $(TOP_PICTURE:.png=_detail.png)) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/top/picture.tcl > $(TOP_OUT)/picture.log 2>&1
 
 # CONTINUOUS INTEGRATION

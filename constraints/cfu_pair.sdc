@@ -1,13 +1,14 @@
 # CLOCKS
-create_clock -name clk -period 833 [get_ports clk]
-create_clock -name cfg_clk -period 4000 [get_ports cfg_clk]
+# Each block has its own clock ports, as each gets a leaf of the chip's trees.
+create_clock -name clk -period 833 [get_ports {west_clk east_clk}]
+create_clock -name cfg_clk -period 4000 [get_ports {west_cfg_clk east_cfg_clk}]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -setup 120 [get_clocks cfg_clk]
 set_clock_uncertainty -hold 10 [all_clocks]
 set_propagated_clock [all_clocks]
 
 # MODE
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {west_scan_en east_scan_en}]
 
 # DRIVERS AND LOADS
 # The clock ports are left undriven, since the chip's own tree will drive them.
@@ -77,5 +78,6 @@ foreach side {west east} {
 # RESETS
 # rst_n and cfg_rst_n are asynchronous and reach only the blocks' reset synchronizers.
 # They keep the block's bound of one core period and have no hold check.
-set_max_delay 833 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
-set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
+set resets [get_ports {west_rst_n west_cfg_rst_n east_rst_n east_cfg_rst_n}]
+set_max_delay 833 -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets

@@ -1,12 +1,11 @@
 // Two cfu blocks side by side, as the chip's strip places them.
 module cfu_pair (
-  input          clk,
-  input          cfg_clk,
-  input          rst_n,
-  input          cfg_rst_n,
-  input          scan_en,
-
   // WEST BLOCK
+  input          west_clk,
+  input          west_cfg_clk,
+  input          west_rst_n,
+  input          west_cfg_rst_n,
+  input          west_scan_en,
   input  [255:0] west_tin_data,
   input          west_tin_valid,
   output         west_tin_ready,
@@ -25,6 +24,11 @@ module cfu_pair (
   output         west_error,
 
   // EAST BLOCK
+  input          east_clk,
+  input          east_cfg_clk,
+  input          east_rst_n,
+  input          east_cfg_rst_n,
+  input          east_scan_en,
   input  [255:0] east_tin_data,
   input          east_tin_valid,
   output         east_tin_ready,
@@ -44,11 +48,11 @@ module cfu_pair (
 );
 
   cfu u_west (
-    .clk        (clk),
-    .cfg_clk    (cfg_clk),
-    .rst_n      (rst_n),
-    .cfg_rst_n  (cfg_rst_n),
-    .scan_en    (scan_en),
+    .clk        (west_clk),
+    .cfg_clk    (west_cfg_clk),
+    .rst_n      (west_rst_n),
+    .cfg_rst_n  (west_cfg_rst_n),
+    .scan_en    (west_scan_en),
     .tin_data   (west_tin_data),
     .tin_valid  (west_tin_valid),
     .tin_ready  (west_tin_ready),
@@ -68,11 +72,11 @@ module cfu_pair (
   );
 
   cfu u_east (
-    .clk        (clk),
-    .cfg_clk    (cfg_clk),
-    .rst_n      (rst_n),
-    .cfg_rst_n  (cfg_rst_n),
-    .scan_en    (scan_en),
+    .clk        (east_clk),
+    .cfg_clk    (east_cfg_clk),
+    .rst_n      (east_rst_n),
+    .cfg_rst_n  (east_cfg_rst_n),
+    .scan_en    (east_scan_en),
     .tin_data   (east_tin_data),
     .tin_valid  (east_tin_valid),
     .tin_ready  (east_tin_ready),

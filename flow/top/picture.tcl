@@ -10,7 +10,7 @@ set hidden {}
 foreach layer {M8 V8 M9} {
   lappend hidden -display_option [list "Layers/$layer" false]
 }
-save_image -width 1600 {*}$hidden $::env(TOP_PICTURE)
+save_image -width 1200 {*}$hidden $::env(TOP_PICTURE)
 
 # The gap and the west end of the east block, where its side pins are reached.
-save_image -area {380 0 460 129.96} -width 640 {*}$hidden $::env(TOP_PICTURE_GAP)
+save_image -area {380 0 460 129.96} -width 480 {*}$hidden $::env(TOP_PICTURE_DETAIL)

@@ -63,32 +63,58 @@ foreach inst_name {u_west u_east} {
 }
 
 # EAST BLOCK SIDE PINS
-# The east block's side pins can be reached only around the west block, so their top
-# pins stand on the west edge within the margins, the lower half of them in the south
-# margin and the upper half in the north. Each stack keeps the order of the block pins,
-# which lets the nets reach the gap without crossing on one layer.
+# The west block shuts the east block's side pins off from the west edge. With the west
+# feed (TOP_SIDE_FEED=west) their top pins stand on the west edge within the margins,
+# the lower half in the south margin and the upper half in the north, and the nets run
+# along the margins to the gap. With the gap feed (gap) they stand on the north and south
+# edges over the gap, as the chip's channels would feed them. Every stack keeps the order
+# of the block pins, so that the nets reach them without crossing on one layer.
+set feed $::env(TOP_SIDE_FEED)
 set step 0.192
-set clearance 1.536
 set east_side [lsort -real -index 0 $east_side]
 set half [expr {[llength $east_side] / 2}]
 set south [lrange $east_side 0 [expr {$half - 1}]]
 set north [lrange $east_side $half end]
-set stacks [list \
-  [expr {$margin_edge - $clearance - ([llength $south] - 1) * $step}] $south \
-  [expr {$die_top - $margin_edge + $clearance}] $north]
-foreach {start stack} $stacks {
-  if {$start < $die_bottom + $step || $start + [llength $stack] * $step > $die_top - $step} {
-    utl::error FLW 42 "[llength $stack] side pins of u_east do not fit a margin"
+
+if {$feed eq "west"} {
+  set clearance 1.536
+  set stacks [list \
+    [expr {$margin_edge - $clearance - ([llength $south] - 1) * $step}] $south \
+    [expr {$die_top - $margin_edge + $clearance}] $north]
+  foreach {start stack} $stacks {
+    if {$start < $die_bottom + $step || $start + [llength $stack] * $step > $die_top - $step} {
+      utl::error FLW 42 "[llength $stack] side pins of u_east do not fit a margin"
+    }
+    set index 0
+    foreach entry $stack {
+      set y [expr {$start + $index * $step}]
+      set layer [lindex {M4 M6} [expr {$index % 2}]]
+      place_pin -pin_name [lindex $entry 1] -layer $layer -location [list $die_left $y] -force_to_die_boundary
+      dict set placed [lindex $entry 1] 1
+      incr index
+    }
   }
-  set index 0
-  foreach entry $stack {
-    set pin [lindex $entry 1]
-    set y [expr {$start + $index * $step}]
-    set layer [lindex {M4 M6} [expr {$index % 2}]]
-    place_pin -pin_name $pin -layer $layer -location [list $die_left $y] -force_to_die_boundary
-    dict set placed $pin 1
-    incr index
+} elseif {$feed eq "gap"} {
+  set west_right [expr {[[[$block findInst u_west] getBBox] xMax] / double($dbu)}]
+  set east_left [expr {[[[$block findInst u_east] getBBox] xMin] / double($dbu)}]
+  set middle [expr {($west_right + $east_left) / 2}]
+
+  # West to east, the south stack climbs to ever lower pins and the north stack descends
+  # to ever higher ones, so the nets for the pins nearest each edge run closest to the
+  # east block.
+  foreach {edge stack} [list $die_bottom [lreverse $south] $die_top $north] {
+    set start [expr {$middle - ([llength $stack] - 1) * $step / 2}]
+    set index 0
+    foreach entry $stack {
+      set x [expr {$start + $index * $step}]
+      set layer [lindex {M5 M7} [expr {$index % 2}]]
+      place_pin -pin_name [lindex $entry 1] -layer $layer -location [list $x $edge] -force_to_die_boundary
+      dict set placed [lindex $entry 1] 1
+      incr index
+    }
   }
+} else {
+  utl::error FLW 47 "TOP_SIDE_FEED is $feed, not west or gap"
 }
 
 set signal_pins 0
@@ -100,4 +126,4 @@ foreach bterm [$block getBTerms] {
 if {[dict size $placed] != $signal_pins} {
   utl::error FLW 43 "placed [dict size $placed] of $signal_pins top pins"
 }
-utl::info FLW 44 "placed [dict size $placed] top pins, [llength $south] and [llength $north] side pins of u_east in the south and north margins"
+utl::info FLW 44 "placed [dict size $placed] top pins, [llength $east_side] side pins of u_east fed from the $feed"

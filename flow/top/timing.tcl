@@ -19,6 +19,7 @@ set interfaces {
   status {} {done error}
   register {reg_req reg_we reg_addr[*] reg_wdata[*]} {reg_ack reg_rdata[*]}
   scan scan_in[*] scan_out[*]
+  reset {rst_n cfg_rst_n} {}
 }
 
 proc worst_slack {paths} {
@@ -51,10 +52,6 @@ proc interface_slacks {interfaces} {
         }
         dict set slacks $side $name $delay [worst_slack $paths]
       }
-    }
-    foreach delay {max min} {
-      dict set slacks $side reset $delay [worst_slack [find_timing_paths -path_delay $delay \
-        -group_path_count 1 -from [get_ports {rst_n cfg_rst_n}] -to [get_pins "u_$side/rst_n u_$side/cfg_rst_n"]]]
     }
   }
   return $slacks
