@@ -468,11 +468,76 @@ gave +204.8 ps of setup slack in shift at SS (run 010). The chains are listed
 in the flow's ``scan_chains.tsv``, which is not part of the hand-off.
 
 
+Placing the block
+=================
+
+We placed two blocks side by side in a trial top, ``cfu_pair``, built from the
+hand-off views alone (``make trial-top``, scripts in ``flow/top/``, run top-1). The
+abstract went in without a change to its pins or obstructions, every net routed
+clean, and every M7 supply strap was joined to the top's grid.
+
+Spacing
+-------
+
+The blocks block M1 to M7 over their whole area, so the only way to the side pins
+of every block but the westmost is the gap west of it. Fed from the channel and the
+cluster, half of the 118 side nets come down the gap from the north and half up
+from the south, and 59 of them cross the line of the block's corner. On M5 and M7
+the gap offers 20.8 and 15.6 tracks per um, so those nets need 1.6 um of gap at
+full use of both layers. The trial routed them clean in gaps down to 2.016 um.
+
+We recommend a gap of 10.656 um, which leaves about five times that need for the
+nets between the tile-buffer channel and the matrix-multiply cluster, which must
+pass between the blocks. The gap must be an odd multiple of 0.288 um:
+
+- The tracks of M3 to M7 share a pitch of 0.576 um, and the block is 400.032 um
+  wide, half a step off that pitch.
+- A gap of n x 0.576 + 0.288 um keeps every copy's origin, and with it every block
+  pin, on the top's tracks.
+
+The trial's north and south margins are 14.976 um. Tile in and tile out need only
+the straight run to the edge, and the margins were sized for the trial's west feed
+below.
+
+Feeding the side pins
+---------------------
+
+The block's side ports are budgeted for a BUFx2 driver and a 5 fF load, so their
+top wires must stay short. Fed through the gap, the east block's side nets were 22
+to 98 um long, and every port met its budget at SS and FF. Fed from the top's west
+edge, around the west block, they were 440 to 505 um long without a buffer, and
+``done``, ``error`` and the scan ports missed by up to 355 ps at SS. The clock then
+reached the block pin with a slew of 586 ps, over the model's limit of 320 ps,
+which also raised the model's hold times at ``tin`` and ``tout``.
+
+We therefore expect the chip to feed each block's side pins through the gap next to
+it, with at most about 100 um of wire, or to buffer longer nets.
+
+Supplies at the top
+-------------------
+
+The trial's grid has 1.6 um straps on M8 (VDD and VSS pairs at a 10.8 um pitch)
+and on M9 (21.6 um pitch), joined by V8 arrays at a cut pitch of 0.114 um. V7
+arrays join M8 to the block's M7 straps wherever they cross, which gave each strap
+8 or 9 arrays of 21 x 7 cuts. The technology's default V7 array passed the router's
+rule check.
+
+Timing at the top
+-----------------
+
+A top that times against the models must count the port budgets from the block's
+registers, not from its clock pin, or the outputs lose about 300 ps at SS. The
+models give that arrival only as the earliest and latest clock tree path behind
+the pin. The trial counted from the block's clock pin plus midway between the two
+(273.5 ps at SS and 172.4 ps at FF), about 25 ps ahead of the mean register
+arrival that run 013 measured at SS.
+
+
 Not checked
 ===========
 
-- No top exists yet, so the abstract has not been placed or routed in one, and
-  no flat timing across a top has been run.
+- The trial top (run top-1) was timed with the models only. No flat timing across
+  a top has been run, and no GDS, DRC, LVS or IR drop of a top.
 - The GDS was checked for its top cell and extent only. It was not compared
   with the abstract shape by shape, and no DRC or LVS was run on the views
   themselves (sign-off ran both on the same GDS in run 010).

@@ -1,0 +1,250 @@
+Trial top of two blocks
+=======================
+
+We built a trial top, ``cfu_pair``, from the block's hand-off views alone: the
+platform's technology LEF, ``cfu.lef`` and the Liberty models ``cfu_ss.lib`` and
+``cfu_ff.lib``. Two ``cfu`` instances stand side by side in one strip, unmirrored,
+as the chip places its 16. The netlist holds the two instances and their ports,
+each block with its own clock, reset and scan ports, as each gets a leaf of the
+chip's trees. The views were the set of the last layout in
+``/var/cache/cfu-build/views`` (``cfu.lef`` sha256 ``3e6105b0``), read unchanged.
+
+``make trial-top TOP_VIEWS=/var/cache/cfu-build/views`` ran the floorplan, grid,
+pins and routing in one session of the router, the supply and wiring checks in a
+second, timing in one session a corner, and the pictures in OpenROAD. It took 4 to
+6 s on 4 threads, and the same with ``TOP_SIDE_FEED=gap`` 4 to 5 s. A second run gave
+the same layout and reports.
+
+Layout
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - west feed
+     - gap feed
+   * - die
+     - 831.456 x 129.960 um
+     - same
+   * - gap between the blocks
+     - 10.656 um
+     - same
+   * - margins, west and east / north and south
+     - 10.368 um / 14.976 um
+     - same
+   * - signal nets routed
+     - 1,268 of 1,268
+     - 1,268 of 1,268
+   * - router violations, wiring faults
+     - 0, 0
+     - 0, 0
+   * - signal wire, vias
+     - 71,801 um, 582
+     - 23,641 um, 208
+   * - east block's side nets
+     - 440 to 505 um
+     - 22 to 98 um
+   * - M7 supply straps, without a V7 array
+     - 76, 0
+     - 76, 0
+
+Every top pin faces its block pin on the same layer and track, so that the tile in
+and tile out nets (15.0 um) and the west block's side nets (10.4 um) are straight
+wires. The router placed no wire on M8 or M9, and check_power_grid found all shapes
+of VDD and VSS connected::
+
+  [INFO FLW-0053] 76 M7 supply straps, 0 without a via, fewest V7 arrays on one strap: 8
+  [INFO PSM-0040] All shapes on net VDD are connected.
+  [INFO PSM-0040] All shapes on net VSS are connected.
+  [INFO FLW-0070] wiring faults 0, rule violations 0
+
+Each block has 19 VDD and 19 VSS straps on M7. Each VDD strap gets 8 V7 arrays of
+21 x 7 cuts from the M8 straps that cross it and each VSS strap 9.
+
+.. image:: ../doc/img/cfu_pair.png
+
+The pictures are written by ``make top-picture`` (``flow/top/picture.tcl``), the
+whole top and the gap of each feed, M8 and M9 left out:
+``doc/img/cfu_pair.png`` and ``cfu_pair_detail.png`` of the west feed,
+``cfu_pair_gap_feed.png`` and ``cfu_pair_gap_feed_detail.png`` of the gap feed.
+
+Timing
+------
+
+Each corner ran in a session of its own with the block model of that corner and
+the top's wires extracted with the platform's rules. Slack is in ps, with the wires,
+and the figure in parentheses is what the wires took against the same session
+before the extraction was read. The west block's figures are from the west feed
+layout. In the gap feed layout they are within 1 ps of these.
+
+SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - west block, setup
+     - west block, hold
+     - east block, west feed, setup
+     - east block, west feed, hold
+     - east block, gap feed, setup
+     - east block, gap feed, hold
+   * - tin
+     - +56.3 (6.1)
+     - +90.6 (-5.4)
+     - +46.7 (15.7)
+     - -4.4 (89.6)
+     - +61.1 (1.3)
+     - +83.7 (1.5)
+   * - tout
+     - +48.7 (7.1)
+     - +82.6 (-5.7)
+     - +12.0 (43.8)
+     - -11.8 (88.7)
+     - +52.8 (3.0)
+     - +76.3 (0.6)
+   * - status
+     - +89.8 (2.7)
+     - +188.7 (-3.0)
+     - -354.5 (447.0)
+     - +455.0 (-269.3)
+     - +44.9 (47.6)
+     - +232.6 (-46.9)
+   * - register
+     - +921.9 (3.8)
+     - +48.4 (-3.0)
+     - +619.6 (306.1)
+     - +211.3 (-165.9)
+     - +893.0 (32.7)
+     - +70.8 (-25.4)
+   * - scan
+     - +115.4 (2.7)
+     - +59.9 (-3.1)
+     - -164.0 (282.1)
+     - +209.4 (-152.6)
+     - +106.7 (11.4)
+     - +63.2 (-6.4)
+   * - reset
+     - +862.9 (3.9)
+     - -
+     - +614.8 (252.0)
+     - -
+     - +832.2 (34.6)
+     - -
+
+FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - west block, setup
+     - west block, hold
+     - east block, west feed, setup
+     - east block, west feed, hold
+     - east block, gap feed, setup
+     - east block, gap feed, hold
+   * - tin
+     - +261.9 (3.0)
+     - +45.8 (-3.2)
+     - +254.4 (10.5)
+     - -9.6 (52.2)
+     - +265.4 (-0.5)
+     - +40.1 (2.5)
+   * - tout
+     - +215.4 (3.3)
+     - +44.4 (-3.0)
+     - +210.1 (8.6)
+     - -10.6 (52.0)
+     - +218.6 (0.1)
+     - +39.1 (2.3)
+   * - status
+     - +252.8 (1.8)
+     - +78.9 (-1.9)
+     - -75.8 (330.4)
+     - +276.0 (-199.0)
+     - +223.7 (30.9)
+     - +105.0 (-28.0)
+   * - register
+     - +1316.9 (2.1)
+     - +17.2 (-1.7)
+     - +1054.8 (264.2)
+     - +144.2 (-128.7)
+     - +1300.5 (18.5)
+     - +28.8 (-13.3)
+   * - scan
+     - +262.6 (1.5)
+     - +20.8 (-1.7)
+     - +13.6 (250.5)
+     - +138.4 (-119.3)
+     - +256.4 (7.7)
+     - +21.3 (-2.2)
+   * - reset
+     - +854.2 (1.8)
+     - -
+     - +691.0 (165.0)
+     - -
+     - +840.2 (15.8)
+     - -
+
+Fed from the west edge, the east block misses its budgets on status and scan and the
+hold of tile in and tile out. Its side nets run 440 to 505 um along a margin and up
+the gap without a buffer, and the worst path is ``done`` and ``error`` at SS::
+
+     Cap   Slew  Delay   Time   Description
+    59.9    0.0    0.0    0.0 ^ east_clk (in)
+          585.7  194.0  194.0 ^ u_east/clk (cfu)
+    66.6  561.2  707.3  901.3 ^ u_east/error (cfu)
+         1017.3  308.7 1210.0 ^ east_error (out)
+   ...
+                      -354.5   slack (VIOLATED)
+
+The block's output drives 67 fF in place of the 5 fF of its budget, and the clock
+reaches the block pin with a slew of 586 ps, over the model's limit of 320 ps. That
+slew also raises the model's hold times, so ``tin`` and ``tout`` fail hold by up to
+12 ps although their own wires are 15 um long. At SS 132 pins and at FF 67 break the
+slew limit, all on the east block's side nets.
+
+Fed over the gap, the same nets are 22 to 98 um long, every interface of both
+blocks meets setup and hold at both corners, and no limit is broken. The worst
+setup slack is then +44.9 ps (east ``status`` at SS, 47.6 ps of it taken by the
+wires) and the worst hold slack +17.2 ps (west ``register`` at FF). We therefore
+recommend that the chip feed each block's side pins through the gap west of it,
+from the tile-buffer channel or the matrix-multiply cluster, with no more than
+about 100 um of wire, or with repeaters.
+
+The gap feed also routed clean with gaps of 5.472, 3.168 and 2.016 um (0 router
+violations, 0 wiring faults), so the 10.656 um gap leaves room for the nets that
+must pass between the blocks.
+
+Checks seen to fail
+-------------------
+
+- The strap count failed (``FLW-0054 1 M7 supply straps are not joined to the top
+  grid``) on the routed DEF with the nine V7 arrays of one VSS strap of ``u_west``
+  removed.
+- The wiring check failed (``check_wiring: 9 faults``, 11 rule violations) on the
+  routed DEF with the gap segment of ``east_reg_addr[3]`` removed.
+- A grid without the connection between M7 and M8 stopped the grid generator
+  itself (``PDN-0233``).
+
+Not checked
+-----------
+
+- The top's budgets count from each block's clock pin plus midway between the
+  model's earliest and latest clock tree paths (273.5 ps at SS, 172.4 ps at FF).
+  Run 013 measured a mean register arrival of 298 ps at SS, so the top's reference
+  may stand about 25 ps early, which makes input setup and output hold look better
+  and output setup and input hold worse by that much.
+- No flat timing with ``cfu.v`` and ``cfu.spef`` under the instances was run, and
+  the block's own derates stand in the models, so the figures are estimates.
+- No GDS of the top was merged, and no DRC or LVS was run on it. The grid's vias
+  were checked only by the router's own rule check.
+- No static IR drop was computed at the top. M8 and M9 were given 8.4e-3 and
+  8.9e-3 ohm per square for the grid check.
+- Mirrored blocks were not tried.
+- The views differ from the integration notes (section Supplies and section
+  Outline and pins): 19 straps of each net, the first VSS strap at x = 3.888 um and
+  the first VDD strap at 4.560 um, and ``clk`` at y = 51.088 um. The trial finds
+  pins and straps by query, so it did not depend on either.

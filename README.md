@@ -104,6 +104,8 @@ design (`--early`), and the own floorplan, per-stage slack, fanout, Vt and scan 
 checks. A failing own check passes CI only while `signoff/pending` lists it. `make
 signoff` rebuilds the layout from a clean checkout and runs the whole sign-off (about
 36 GB and 40 minutes) and the own checks, and `make views` writes the hand-off views.
+`make trial-top` places two blocks from the views in a trial top, routes it and times its
+ports at SS and FF, outside CI (run top-1, integration notes, section Placing the block).
 `make help` lists the stages. A CI trial of commit e70c376 in a fresh clone with an empty
 HOME passed in 35 minutes at 8 threads, with the same layout figures as run 013.
 
