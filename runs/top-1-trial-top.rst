@@ -224,8 +224,9 @@ Checks seen to fail
 - The strap count failed (``FLW-0054 1 M7 supply straps are not joined to the top
   grid``) on the routed DEF with the nine V7 arrays of one VSS strap of ``u_west``
   removed.
-- The wiring check failed (``check_wiring: 9 faults``, 11 rule violations) on the
-  routed DEF with the gap segment of ``east_reg_addr[3]`` removed.
+- The wiring check failed (``FLW-0072 the top's wiring has 9 faults and 11 rule
+  violations``) on the routed DEF with the gap segment of ``east_reg_addr[3]``
+  removed.
 - A grid without the connection between M7 and M8 stopped the grid generator
   itself (``PDN-0233``).
 
