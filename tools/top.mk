@@ -1,6 +1,6 @@
 # TRIAL TOP
 # laypnr runs the top's OpenROAD scripts: the layout, the supply and wiring checks, and
-# timing in one session a corner.
+# timing with the models and flat, in one session a corner.
 LAYPNR_TOP = laypnr -exit -no_init -threads $(TOP_THREADS)
 
 TOP_LAYOUT_SCRIPTS = $(addprefix flow/top/,layout.tcl floorplan.tcl pdn.tcl pins.tcl route.tcl)
@@ -9,7 +9,7 @@ $(TOP_OUT)/cfu_pair.def: $(TOP_LAYOUT_SCRIPTS) flow/top/cfu_pair.v $(TOP_LEF)
 	mkdir -p $(TOP_OUT)
 	$(TOP_ENV) $(LAYPNR_TOP) -log $(TOP_OUT)/layout.log flow/top/layout.tcl > /dev/null
 
-.PHONY: top-layout top-checks top-timing-ss top-timing-ff
+.PHONY: top-layout top-checks top-timing-ss top-timing-ff top-flat-ss top-flat-ff
 top-layout: $(TOP_OUT)/cfu_pair.def
 
 top-checks: $(TOP_OUT)/cfu_pair.def
@@ -23,3 +23,14 @@ top-timing-ss: $(TOP_OUT)/cfu_pair.def
 top-timing-ff: $(TOP_OUT)/cfu_pair.def
 	$(TOP_ENV) TOP_CORNER=ff TOP_LIB=$(abspath $(TOP_FF_LIB)) $(LAYPNR_TOP) -log $(TOP_OUT)/timing_ff.log flow/top/timing.tcl > /dev/null
 	cat $(TOP_OUT)/timing_ff.rpt
+
+# Flat timing reads the top's wires that the session with the models extracted.
+top-flat-ss: top-timing-ss
+	$(TOP_ENV) TOP_FLAT=1 TOP_CORNER=ss $(LAYPNR_TOP) -log $(TOP_OUT)/timing_flat_ss.log flow/top/flat_timing.tcl > /dev/null
+	grep -h FLW-0061 $(TOP_OUT)/timing_flat_ss.log
+	cat $(TOP_OUT)/timing_flat_ss.rpt
+
+top-flat-ff: top-timing-ff
+	$(TOP_ENV) TOP_FLAT=1 TOP_CORNER=ff $(LAYPNR_TOP) -log $(TOP_OUT)/timing_flat_ff.log flow/top/flat_timing.tcl > /dev/null
+	grep -h FLW-0061 $(TOP_OUT)/timing_flat_ff.log
+	cat $(TOP_OUT)/timing_flat_ff.rpt
