@@ -135,24 +135,27 @@ signoff: $(FINAL_DEF)
 
 # TRIAL TOP
 # Two blocks side by side from the hand-off views alone, laid out, checked, timed at SS
-# and FF and drawn. It runs outside CI. TOP_VIEWS names another views folder, and the
+# and FF with the models and flat with the blocks' netlist and parasitics, and drawn. It runs outside CI. TOP_VIEWS names another views folder, and the
 # view variables other file names. TOP_SIDE_FEED=gap feeds the east block's side pins
 # over the gap instead of from the west edge, and needs a TOP_OUT of its own.
 TOP_VIEWS ?= build/views
 TOP_LEF ?= $(TOP_VIEWS)/cfu.lef
 TOP_SS_LIB ?= $(TOP_VIEWS)/cfu_ss.lib
 TOP_FF_LIB ?= $(TOP_VIEWS)/cfu_ff.lib
+TOP_BLOCK_NETLIST ?= $(TOP_VIEWS)/cfu.v
+TOP_BLOCK_SPEF ?= $(TOP_VIEWS)/cfu.spef
 TOP_OUT ?= build/top
 TOP_THREADS ?= 4
 TOP_SIDE_FEED ?= west
 TOP_PICTURE ?= doc/img/cfu_pair.png
 TOP_ENV = TOP_LEF=$(abspath $(TOP_LEF)) TOP_NETLIST=$(abspath flow/top/cfu_pair.v) \
-  TOP_SDC=$(abspath constraints/cfu_pair.sdc) TOP_OUT=$(abspath $(TOP_OUT)) TOP_SIDE_FEED=$(TOP_SIDE_FEED)
+  TOP_SDC=$(abspath constraints/cfu_pair.sdc) TOP_OUT=$(abspath $(TOP_OUT)) TOP_SIDE_FEED=$(TOP_SIDE_FEED) \
+  TOP_BLOCK_NETLIST=$(abspath $(TOP_BLOCK_NETLIST)) TOP_BLOCK_SPEF=$(abspath $(TOP_BLOCK_SPEF))
 
 include tools/top.mk
 
 .PHONY: trial-top top-picture
-trial-top: top-layout top-checks top-timing-ss top-timing-ff top-picture
+trial-top: top-layout top-checks top-timing-ss top-timing-ff top-flat-ss top-flat-ff top-picture
 
 top-picture: $(TOP_OUT)/cfu_pair.def
 	$(TOP_ENV) TOP_PICTURE=$(abspath $(TOP_PICTURE)) TOP_PICTURE_DETAIL=$(abspath $(TOP_PICTURE:.png=_detail.png)) \

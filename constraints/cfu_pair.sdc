@@ -1,9 +1,12 @@
 # CLOCKS
-# Each block has its own clock ports, as each gets a leaf of the chip's trees.
-create_clock -name clk -period 833 [get_ports {west_clk east_clk}]
-create_clock -name cfg_clk -period 4000 [get_ports {west_cfg_clk east_cfg_clk}]
-set_clock_uncertainty -setup 25 [get_clocks clk]
-set_clock_uncertainty -setup 120 [get_clocks cfg_clk]
+# Each block has its own clock ports, as each gets a leaf of the chip's trees, and its
+# own clocks, so that its budgets count from its own registers.
+foreach side {west east} {
+  create_clock -name ${side}_clk -period 833 [get_ports ${side}_clk]
+  create_clock -name ${side}_cfg_clk -period 4000 [get_ports ${side}_cfg_clk]
+  set_clock_uncertainty -setup 25 [get_clocks ${side}_clk]
+  set_clock_uncertainty -setup 120 [get_clocks ${side}_cfg_clk]
+}
 set_clock_uncertainty -hold 10 [all_clocks]
 set_propagated_clock [all_clocks]
 
@@ -16,15 +19,25 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
 set_load 5 [all_outputs]
 
 # DERATES
-# The block models already hold the block's derates, so only the top's wires are derated.
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# BLOCK INSERTION
-# The block's budgets count from the mean clock arrival at its registers. The model gives
+# The block models already hold the block's cell derates, so only flat timing (TOP_FLAT)
+# derates the blocks' cells here, and the macros twice as much, as in the block.
+set flat [info exists ::env(TOP_FLAT)]
+if {$flat} {
+  set_timing_derate -early 0.95 -cell_delay
+  set_timing_derate -late 1.05 -cell_delay
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+}
+
+# BUDGET REFERENCE
+# The block's budgets count from the mean clock arrival at its registers. Flat, the
+# sign-off command's helper finds a register of the block at that mean. A model gives
 # that arrival only as its earliest and latest clock tree path behind the clock pin, so
-# the top counts from midway between the two. It is taken before any wire is read, at
-# the pin's smallest slew.
+# with the models the top counts from the block's clock pin plus midway between the two,
+# taken before any wire is read.
 proc block_insertion {clock} {
   with_output_to_variable text {report_clock_latency -clock $clock -include_internal_latency -digits 3}
   if {![regexp {rise -> rise.*?\n\s*([-\d.]+)\s+([-\d.]+)\s+latency} $text -> early late]} {
@@ -32,8 +45,22 @@ proc block_insertion {clock} {
   }
   expr {($early + $late) / 2}
 }
-set core_insertion [block_insertion clk]
-set cfg_insertion [block_insertion cfg_clk]
+
+if {$flat} {
+  set ::clock_tree_built 1
+  source /opt/signoff/sdc.tcl
+}
+foreach side {west east} {
+  foreach pin {clk cfg_clk} {
+    set clock ${side}_$pin
+    if {$flat} {
+      set reference($clock) [list $clock [dict get [at_mean_arrival $clock] -reference_pin] 0]
+    } else {
+      set insertion($clock) [block_insertion $clock]
+      set reference($clock) [list $clock [get_pins u_$side/$pin] $insertion($clock)]
+    }
+  }
+}
 
 proc input_budget {clock pin insertion budget ports} {
   set_input_delay -clock $clock -reference_pin $pin -max [expr {$budget + $insertion}] $ports
@@ -46,11 +73,11 @@ proc output_budget {clock pin insertion budget ports} {
 }
 
 # PORT BUDGETS
-# Each block's ports count from its own clock pin, so the top's clock wires do not enter
-# the budgets.
+# The references follow each block's clock pin, so the top's clock wires enter the
+# budgets only through their slew and derates.
 foreach side {west east} {
-  set core [list clk [get_pins u_$side/clk] $core_insertion]
-  set cfg [list cfg_clk [get_pins u_$side/cfg_clk] $cfg_insertion]
+  set core $reference(${side}_clk)
+  set cfg $reference(${side}_cfg_clk)
 
   # Tile in
   input_budget {*}$core 330 [get_ports "${side}_tin_valid ${side}_tin_data[*]"]
