@@ -479,8 +479,8 @@ clean, and every M7 supply strap was joined to the top's grid.
 Spacing
 -------
 
-The blocks block M1 to M7 over their whole area, so the only way to the side pins
-of every block but the westmost is the gap west of it. Fed from the channel and the
+The abstract obstructs M1 to M7 over the whole block, so the only way to the side
+pins of every block but the westmost is the gap west of it. Fed from the channel and the
 cluster, half of the 118 side nets come down the gap from the north and half up
 from the south, and 59 of them cross the line of the block's corner. On M5 and M7
 the gap offers 20.8 and 15.6 tracks per um, so those nets need 1.6 um of gap at
@@ -527,17 +527,23 @@ Timing at the top
 
 A top that times against the models must count the port budgets from the block's
 registers, not from its clock pin, or the outputs lose about 300 ps at SS. The
-models give that arrival only as the earliest and latest clock tree path behind
-the pin. The trial counted from the block's clock pin plus midway between the two
-(273.5 ps at SS and 172.4 ps at FF), about 25 ps ahead of the mean register
-arrival that run 013 measured at SS.
+models give that arrival only as the earliest and latest clock tree path behind the
+pin. The trial counted from the block's clock pin plus midway between the two
+(273.5 ps at SS and 172.4 ps at FF), which lies within 10 ps of the mean register
+arrival that flat timing found (282.9 ps and 172.1 ps).
+
+Flat timing, with ``cfu.v`` and ``cfu.spef`` under each instance, counts the budgets
+from a register at that mean, with its own early and late arrival, as the block's
+constraints do. On the trial's ports the models read up to 36 ps more setup slack
+and 53 ps more hold slack than flat timing at SS, and up to 25 ps at FF. We
+therefore time the ports flat, or keep that margin on the models' figures.
 
 
 Not checked
 ===========
 
-- The trial top (run top-1) was timed with the models only. No flat timing across
-  a top has been run, and no GDS, DRC, LVS or IR drop of a top.
+- The trial top (run top-1) was timed flat on its port paths only, without the
+  blocks' internal exceptions. No GDS, DRC, LVS or IR drop of a top has been run.
 - The GDS was checked for its top cell and extent only. It was not compared
   with the abstract shape by shape, and no DRC or LVS was run on the views
   themselves (sign-off ran both on the same GDS in run 010).

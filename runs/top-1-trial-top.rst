@@ -11,9 +11,9 @@ chip's trees. The views were the set of the last layout in
 
 ``make trial-top TOP_VIEWS=/var/cache/cfu-build/views`` ran the floorplan, grid,
 pins and routing in one session of the router, the supply and wiring checks in a
-second, timing in one session a corner, and the pictures in OpenROAD. It took 4 to
-6 s on 4 threads, and the same with ``TOP_SIDE_FEED=gap`` 4 to 5 s. A second run gave
-the same layout and reports.
+second, timing with the models and then flat in one session a corner, and the
+pictures in OpenROAD. It took 35 s on 4 threads, 30 s of it flat timing, and the
+same with ``TOP_SIDE_FEED=gap`` 33 s. A second run gave the same layout and reports.
 
 Layout
 ------
@@ -69,8 +69,8 @@ whole top and the gap of each feed, M8 and M9 left out:
 ``doc/img/cfu_pair.png`` and ``cfu_pair_detail.png`` of the west feed,
 ``cfu_pair_gap_feed.png`` and ``cfu_pair_gap_feed_detail.png`` of the gap feed.
 
-Timing
-------
+Timing with the models
+----------------------
 
 Each corner ran in a session of its own with the block model of that corner and
 the top's wires extracted with the platform's rules. Slack is in ps, with the wires,
@@ -207,8 +207,8 @@ slew also raises the model's hold times, so ``tin`` and ``tout`` fail hold by up
 slew limit, all on the east block's side nets.
 
 Fed over the gap, the same nets are 22 to 98 um long, every interface of both
-blocks meets setup and hold at both corners, and no limit is broken. The worst
-setup slack is then +44.9 ps (east ``status`` at SS, 47.6 ps of it taken by the
+blocks meets setup and hold at both corners, and no limit is broken. With the
+models the worst setup slack is then +44.9 ps (east ``status`` at SS, 47.6 ps of it taken by the
 wires) and the worst hold slack +17.2 ps (west ``register`` at FF). We therefore
 recommend that the chip feed each block's side pins through the gap west of it,
 from the tile-buffer channel or the matrix-multiply cluster, with no more than
@@ -217,6 +217,146 @@ about 100 um of wire, or with repeaters.
 The gap feed also routed clean with gaps of 5.472, 3.168 and 2.016 um (0 router
 violations, 0 wiring faults), so the 10.656 um gap leaves room for the nets that
 must pass between the blocks.
+
+Flat timing
+-----------
+
+Flat timing put ``cfu.v`` and ``cfu.spef`` under both instances and read the top's
+wires from the SS and FF sessions above. Each block's budgets then count from a
+register at its own mean clock arrival, found by the sign-off command's helper, as
+in the block's constraints. The blocks' internal exceptions were not read, so only
+paths from and to the top's ports are judged.
+
+::
+
+  [INFO FLW-0061] ss: west_clk budgets count from u_west/u_engine.g_lane[6].u_lane.u_multiply.stage1_partial[3][26]$_DFF_P_/CLK, mean register arrival 282.9 ps
+  [INFO FLW-0061] ff: west_clk budgets count from u_west/u_engine.g_lane[6].u_lane.pivot[0][9]$_DFF_P_/CLK, mean register arrival 172.1 ps
+
+SS, flat:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - west block, setup
+     - west block, hold
+     - east block, west feed, setup
+     - east block, west feed, hold
+     - east block, gap feed, setup
+     - east block, gap feed, hold
+   * - tin
+     - +25.8 (7.1)
+     - +78.3 (-6.1)
+     - -0.3 (33.2)
+     - +50.1 (22.1)
+     - +25.4 (7.5)
+     - +75.9 (-3.7)
+   * - tout
+     - +18.1 (7.6)
+     - +70.3 (-5.9)
+     - -8.7 (34.4)
+     - +42.8 (21.6)
+     - +17.0 (8.7)
+     - +68.6 (-4.2)
+   * - status
+     - +57.8 (2.9)
+     - +143.7 (-3.2)
+     - -318.4 (379.1)
+     - +339.0 (-198.5)
+     - +18.2 (42.5)
+     - +179.9 (-39.4)
+   * - register
+     - +916.6 (4.1)
+     - +43.2 (-3.5)
+     - +559.0 (361.7)
+     - +256.0 (-216.3)
+     - +883.6 (37.1)
+     - +69.3 (-29.6)
+   * - scan
+     - +85.0 (3.4)
+     - +55.1 (-3.3)
+     - -268.4 (356.8)
+     - +239.4 (-187.6)
+     - +81.3 (7.1)
+     - +61.7 (-9.9)
+   * - reset
+     - +802.9 (4.1)
+     - -
+     - +445.1 (361.9)
+     - -
+     - +754.7 (52.3)
+     - -
+
+FF, flat:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - west block, setup
+     - west block, hold
+     - east block, west feed, setup
+     - east block, west feed, hold
+     - east block, gap feed, setup
+     - east block, gap feed, hold
+   * - tin
+     - +249.9 (4.0)
+     - +32.5 (-3.6)
+     - +227.1 (26.8)
+     - +8.7 (20.2)
+     - +249.0 (4.9)
+     - +30.7 (-1.8)
+   * - tout
+     - +203.3 (3.9)
+     - +31.3 (-3.4)
+     - +180.2 (27.0)
+     - +7.7 (20.2)
+     - +202.1 (5.1)
+     - +29.8 (-1.9)
+   * - status
+     - +230.2 (2.0)
+     - +59.4 (-2.0)
+     - -68.9 (301.1)
+     - +225.0 (-167.6)
+     - +205.5 (26.7)
+     - +80.2 (-22.8)
+   * - register
+     - +1313.9 (2.4)
+     - +14.2 (-2.3)
+     - +1023.8 (292.5)
+     - +166.5 (-154.6)
+     - +1294.1 (22.2)
+     - +29.0 (-17.1)
+   * - scan
+     - +240.3 (1.9)
+     - +18.1 (-1.8)
+     - -33.4 (275.6)
+     - +156.9 (-140.6)
+     - +238.2 (4.0)
+     - +21.4 (-5.1)
+   * - reset
+     - +817.3 (2.1)
+     - -
+     - +591.6 (227.8)
+     - -
+     - +794.0 (25.4)
+     - -
+
+Flat timing confirms both results. Fed over the gap, every interface meets at both
+corners, with a worst setup slack of +17.0 ps (east ``tout`` at SS) and a worst hold
+slack of +14.2 ps (west ``register`` at FF). Fed from the west edge, the east block
+misses on status and scan at both corners and on tile in and tile out setup at SS
+(-8.7 ps). Its hold of tile in and tile out passes flat, so the hold misses above
+come from the model's hold times at a clock slew far outside its tables.
+
+With the top's wires of the gap feed, the model sessions read the port slack
+better than flat timing, by up to 36 ps for setup and 53 ps for hold at SS (the
+hold of ``status``), by up to 23 ps and 25 ps at FF, and on the register port by
+10 ps or less. The model's midpoint (273.5
+ps at SS, 172.4 ps at FF) lies close to the mean register arrival (282.9 and 172.1
+ps), so most of the gap comes from the reference register's own early and late
+arrivals, which flat timing uses for the launch and capture of a port budget
+(304.3 ps late at SS for ``west_clk``) and a model does not have.
 
 Checks seen to fail
 -------------------
@@ -233,13 +373,11 @@ Checks seen to fail
 Not checked
 -----------
 
-- The top's budgets count from each block's clock pin plus midway between the
-  model's earliest and latest clock tree paths (273.5 ps at SS, 172.4 ps at FF).
-  Run 013 measured a mean register arrival of 298 ps at SS, so the top's reference
-  may stand about 25 ps early, which makes input setup and output hold look better
-  and output setup and input hold worse by that much.
-- No flat timing with ``cfu.v`` and ``cfu.spef`` under the instances was run, and
-  the block's own derates stand in the models, so the figures are estimates.
+- Flat timing judged only the paths from and to the top's ports, without the
+  blocks' internal exceptions, and read the block's one extraction at both corners,
+  as handed off. The models' figures rest on the block's derates as written into
+  them. Paths through the macros have a typical view only, so every figure here is
+  an estimate.
 - No GDS of the top was merged, and no DRC or LVS was run on it. The grid's vias
   were checked only by the router's own rule check.
 - No static IR drop was computed at the top. M8 and M9 were given 8.4e-3 and
