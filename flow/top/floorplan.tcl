@@ -7,9 +7,9 @@ read_verilog $::env(TOP_NETLIST)
 link_design cfu_pair
 
 # OUTLINE
-# Margins and the gap are whole multiples of 0.576 um, the common pitch of M3 to M7, so
-# that every block pin lies on a track of the top. The block is 400.032 um wide, half a
-# step off that pitch, so the gap takes the other half (10.368 + 0.288 um).
+# The margins are whole multiples of 0.576 um, the common pitch of the M3 to M7 tracks,
+# so that the west block's pins lie on the top's tracks. The block is 400.032 um wide,
+# half a step off that pitch, so the gap is 18.5 steps to put the east block on them too.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set margin_side 10.368

@@ -6,7 +6,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # TOP GRID
 # M8 runs east to west across the blocks' M7 straps, and M9 north to south over it, with
-# its straps as the top's supply pins. Every block strap is crossed by eight or nine M8 straps of its own net.
+# its straps as the top's supply pins. Every block strap is crossed by eight or nine M8
+# straps of its own net.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.4
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.8

@@ -41,9 +41,6 @@ foreach inst_name {u_west u_east} {
       continue
     }
     set pin [top_pin $iterm]
-    if {[dict exists $placed $pin]} {
-      continue
-    }
     lassign [pin_centre $iterm] x y
     set layer [pin_layer $iterm]
     if {abs($y - $north_edge) < 0.5} {
