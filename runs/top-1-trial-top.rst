@@ -12,7 +12,7 @@ chip's trees. The views were the set of the last layout in
 ``make trial-top TOP_VIEWS=/var/cache/cfu-build/views`` ran the floorplan, grid,
 pins and routing in one session of the router, the supply and wiring checks in a
 second, timing with the models and then flat in one session a corner, and the
-pictures in OpenROAD. It took 35 s on 4 threads, 30 s of it flat timing, and the
+pictures in OpenROAD. It took 35 s on 4 threads, most of it in flat timing, and the
 same with ``TOP_SIDE_FEED=gap`` 33 s. A second run gave the same layout and reports.
 
 Layout

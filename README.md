@@ -123,8 +123,8 @@ team's synthesis, layout, simulation and equivalence tools, which are named only
 | tb/ | top-level testbench and the project's macro simulation model |
 | tests/ | test cases from the model, unit benches, latency check |
 | model/ | bit-exact reference model, schedule model, case and seed-table generators |
-| constraints/ | SDC for the functional and scan-shift modes |
-| flow/ | floorplan, macro, pin, power-grid, scan, clock-tree, ECO and view scripts |
+| constraints/ | SDC for the functional and scan-shift modes, and for the trial top |
+| flow/ | floorplan, macro, pin, power-grid, scan, clock-tree, ECO and view scripts, and the trial top in flow/top/ |
 | scripts/ | own checks: floorplan rules, per-stage slack, fanout, Vt share, scan shift, views |
 | signoff/ | sign-off configuration, locked limits and the pending list |
 | doc/ | specification, interface, design review, integration notes |
