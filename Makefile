@@ -154,8 +154,12 @@ TOP_ENV = TOP_LEF=$(abspath $(TOP_LEF)) TOP_NETLIST=$(abspath flow/top/cfu_pair.
 
 include tools/top.mk
 
-.PHONY: trial-top top-picture
-trial-top: top-layout top-checks top-timing-ss top-timing-ff top-flat-ss top-flat-ff top-picture
+.PHONY: trial-top top-drc top-picture
+trial-top: top-layout top-checks top-drc top-timing-ss top-timing-ff top-flat-ss top-flat-ff top-picture
+
+top-drc: $(TOP_OUT)/cfu_pair.def
+	$(TOP_ENV) $(OPENROAD) -exit -no_init -threads $(TOP_THREADS) -log $(TOP_OUT)/drc.log flow/top/drc_check.tcl > /dev/null
+	grep -h FLW-0075 $(TOP_OUT)/drc.log
 
 top-picture: $(TOP_OUT)/cfu_pair.def
 	$(TOP_ENV) TOP_PICTURE=$(abspath $(TOP_PICTURE)) TOP_PICTURE_DETAIL=$(abspath $(TOP_PICTURE:.png=_detail.png)) \
