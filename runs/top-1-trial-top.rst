@@ -51,13 +51,15 @@ Layout
 
 Every top pin faces its block pin on the same layer and track, so that the tile in
 and tile out nets (15.0 um) and the west block's side nets (10.4 um) are straight
-wires. The router placed no wire on M8 or M9, and check_power_grid found all shapes
-of VDD and VSS connected::
+wires. The router placed no wire on M8 or M9, check_power_grid found all shapes of
+VDD and VSS connected, and OpenROAD's own rule check (``drt::check_drc``) agreed with
+the router's on both layouts::
 
   [INFO FLW-0053] 76 M7 supply straps, 0 without a via, fewest V7 arrays on one strap: 8
   [INFO PSM-0040] All shapes on net VDD are connected.
   [INFO PSM-0040] All shapes on net VSS are connected.
   [INFO FLW-0070] wiring faults 0, rule violations 0
+  [INFO FLW-0075] OpenROAD's rule check: 0 violations
 
 Each block has 19 VDD and 19 VSS straps on M7. Each VDD strap gets 8 V7 arrays of
 21 x 7 cuts from the M8 straps that cross it and each VSS strap 9.
@@ -364,9 +366,10 @@ Checks seen to fail
 - The strap count failed (``FLW-0054 1 M7 supply straps are not joined to the top
   grid``) on the routed DEF with the nine V7 arrays of one VSS strap of ``u_west``
   removed.
-- The wiring check failed (``FLW-0072 the top's wiring has 9 faults and 11 rule
-  violations``) on the routed DEF with the gap segment of ``east_reg_addr[3]``
-  removed.
+- The wiring check failed (``FLW-0072 the top's wiring has 8 faults and 10 rule
+  violations``) on the routed DEF of the west feed with the segment of
+  ``east_reg_addr[3]`` that climbs the gap removed, and OpenROAD's rule check on
+  the same DEF found 2 (``FLW-0076``).
 - A grid without the connection between M7 and M8 stopped the grid generator
   itself (``PDN-0233``).
 
