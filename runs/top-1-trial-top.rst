@@ -210,11 +210,11 @@ slew limit, all on the east block's side nets.
 
 Fed over the gap, the same nets are 22 to 98 um long, every interface of both
 blocks meets setup and hold at both corners, and no limit is broken. With the
-models the worst setup slack is then +44.9 ps (east ``status`` at SS, 47.6 ps of it taken by the
-wires) and the worst hold slack +17.2 ps (west ``register`` at FF). We therefore
-recommend that the chip feed each block's side pins through the gap west of it,
-from the tile-buffer channel or the matrix-multiply cluster, with no more than
-about 100 um of wire, or with repeaters.
+models the worst setup slack is then +44.9 ps (east ``status`` at SS, 47.6 ps of it
+taken by the wires) and the worst hold slack +17.2 ps (west ``register`` at FF). We
+therefore recommend that the chip feed each block's side pins through the gap west
+of it, from the tile-buffer channel or the matrix-multiply cluster, with no more
+than about 100 um of wire, or with repeaters.
 
 The gap feed also routed clean with gaps of 5.472, 3.168 and 2.016 um (0 router
 violations, 0 wiring faults), so the 10.656 um gap leaves room for the nets that
@@ -354,11 +354,11 @@ come from the model's hold times at a clock slew far outside its tables.
 With the top's wires of the gap feed, the model sessions read the port slack
 better than flat timing, by up to 36 ps for setup and 53 ps for hold at SS (the
 hold of ``status``), by up to 23 ps and 25 ps at FF, and on the register port by
-10 ps or less. The model's midpoint (273.5
-ps at SS, 172.4 ps at FF) lies close to the mean register arrival (282.9 and 172.1
-ps), so most of the gap comes from the reference register's own early and late
-arrivals, which flat timing uses for the launch and capture of a port budget
-(304.3 ps late at SS for ``west_clk``) and a model does not have.
+10 ps or less. The model's midpoint (273.5 ps at SS, 172.4 ps at FF) lies close to
+the mean register arrival (282.9 and 172.1 ps), so most of the difference comes from
+the reference register's own early and late arrivals, which flat timing uses for
+the launch and capture of a port budget (304.3 ps late at SS for ``west_clk``) and a
+model does not have.
 
 Checks seen to fail
 -------------------
@@ -382,7 +382,9 @@ Not checked
   them. Paths through the macros have a typical view only, so every figure here is
   an estimate.
 - No GDS of the top was merged, and no DRC or LVS was run on it. The grid's vias
-  were checked only by the router's own rule check.
+  were checked only by the two rule checks of the routers.
+- The routing script's count of nets without wire (``FLW-0046``) was never seen to
+  fail, since no net was left unrouted.
 - No static IR drop was computed at the top. M8 and M9 were given 8.4e-3 and
   8.9e-3 ohm per square for the grid check.
 - Mirrored blocks were not tried.
