@@ -29,6 +29,7 @@ help:
 	@echo "make views         GDS, LEF, Liberty, netlist, SPEF, SDC and pin table for the top"
 	@echo "make picture       doc/img/cfu_layout.png from the final layout, cells coloured by unit"
 	@echo "make signoff       the final layout, the whole sign-off run and the own checks"
+	@echo "make trial-top     two blocks from the views in a trial top: layout, checks, timing, picture"
 
 # MODEL AND CASES
 model:
@@ -144,6 +145,38 @@ signoff: $(FINAL_DEF)
 	status=0; signoff run signoff/cfu.toml --out build/signoff/cfu || status=1; \
 	  $(MAKE) -k route-check macro-clock-slew floorplan-check own-checks views || status=1; \
 	  exit $$status
+
+# TRIAL TOP
+# Two blocks side by side from the hand-off views alone, laid out, checked, timed at SS
+# and FF with the models and flat with the blocks' netlist and parasitics, and drawn. It runs outside CI. TOP_VIEWS names another views folder, and the
+# view variables other file names. TOP_SIDE_FEED=gap feeds the east block's side pins
+# over the gap instead of from the west edge, and needs a TOP_OUT of its own.
+TOP_VIEWS ?= build/views
+TOP_LEF ?= $(TOP_VIEWS)/cfu.lef
+TOP_SS_LIB ?= $(TOP_VIEWS)/cfu_ss.lib
+TOP_FF_LIB ?= $(TOP_VIEWS)/cfu_ff.lib
+TOP_BLOCK_NETLIST ?= $(TOP_VIEWS)/cfu.v
+TOP_BLOCK_SPEF ?= $(TOP_VIEWS)/cfu.spef
+TOP_OUT ?= build/top
+TOP_THREADS ?= 4
+TOP_SIDE_FEED ?= west
+TOP_PICTURE ?= doc/img/cfu_pair.png
+TOP_ENV = TOP_LEF=$(abspath $(TOP_LEF)) TOP_NETLIST=$(abspath flow/top/cfu_pair.v) \
+  TOP_SDC=$(abspath constraints/cfu_pair.sdc) TOP_OUT=$(abspath $(TOP_OUT)) TOP_SIDE_FEED=$(TOP_SIDE_FEED) \
+  TOP_BLOCK_NETLIST=$(abspath $(TOP_BLOCK_NETLIST)) TOP_BLOCK_SPEF=$(abspath $(TOP_BLOCK_SPEF))
+
+include tools/top.mk
+
+.PHONY: trial-top top-drc top-picture
+trial-top: top-layout top-checks top-drc top-timing-ss top-timing-ff top-flat-ss top-flat-ff top-picture
+
+top-drc: $(TOP_OUT)/cfu_pair.def
+	$(TOP_ENV) $(OPENROAD) -exit -no_init -threads $(TOP_THREADS) -log $(TOP_OUT)/drc.log flow/top/drc_check.tcl > /dev/null
+	grep -h FLW-0075 $(TOP_OUT)/drc.log
+
+top-picture: $(TOP_OUT)/cfu_pair.def
+	$(TOP_ENV) TOP_PICTURE=$(abspath $(TOP_PICTURE)) TOP_PICTURE_DETAIL=$(abspath $(TOP_PICTURE:.png=_detail.png)) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/top/picture.tcl > $(TOP_OUT)/picture.log 2>&1
 
 # CONTINUOUS INTEGRATION
 ci: model cases unit latency reset-sim bench-lanes4 signoff-ci finish eco route-check macro-clock-slew equivalence early floorplan-check own-checks
