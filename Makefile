@@ -148,9 +148,12 @@ signoff: $(FINAL_DEF)
 
 # TRIAL TOP
 # Two blocks side by side from the hand-off views alone, laid out, checked, timed at SS
-# and FF with the models and flat with the blocks' netlist and parasitics, and drawn. It runs outside CI. TOP_VIEWS names another views folder, and the
-# view variables other file names. TOP_SIDE_FEED=gap feeds the east block's side pins
-# over the gap instead of from the west edge, and needs a TOP_OUT of its own.
+# and FF with the models and flat with the blocks' netlist and parasitics, and drawn. It
+# runs outside CI. TOP_VIEWS names another views folder, and the view variables other
+# file names. The east block's side pins are fed over the gap between the blocks, as the
+# integration notes recommend. TOP_SIDE_FEED=west feeds them from the top's west edge
+# instead, which misses the port budgets by up to 355 ps (run top-1), and needs a TOP_OUT
+# and TOP_PICTURE of its own.
 TOP_VIEWS ?= build/views
 TOP_LEF ?= $(TOP_VIEWS)/cfu.lef
 TOP_SS_LIB ?= $(TOP_VIEWS)/cfu_ss.lib
@@ -159,7 +162,7 @@ TOP_BLOCK_NETLIST ?= $(TOP_VIEWS)/cfu.v
 TOP_BLOCK_SPEF ?= $(TOP_VIEWS)/cfu.spef
 TOP_OUT ?= build/top
 TOP_THREADS ?= 4
-TOP_SIDE_FEED ?= west
+TOP_SIDE_FEED ?= gap
 TOP_PICTURE ?= doc/img/cfu_pair.png
 TOP_ENV = TOP_LEF=$(abspath $(TOP_LEF)) TOP_NETLIST=$(abspath flow/top/cfu_pair.v) \
   TOP_SDC=$(abspath constraints/cfu_pair.sdc) TOP_OUT=$(abspath $(TOP_OUT)) TOP_SIDE_FEED=$(TOP_SIDE_FEED) \
