@@ -897,6 +897,9 @@ after the first global placement.
 - Each core chain takes one horizontal band of the block. It runs east through
   the lower half of the band and back west through the upper half, so both of
   its ports are on the west edge with the other scan pins.
+- The flop copies that the flow adds after global placement (section
+  Implementation) are stitched like every other scan flop, so each sits on a
+  chain of its own clock domain.
 - Synchronizer and reset synchronizer flops and the macros are not scanned,
   and no chain ends on a synchronizer's first stage. The registers of the
   reset tree are plain flops and are scanned.
@@ -1223,11 +1226,26 @@ Implementation
   which have the same footprint, so no wire changes. Swaps go from the
   largest slack down, and a swap that takes a path below the margin is
   undone. This also evens out the slack of the pipeline stages.
-- No flop may drive more than 24 loads, scan excluded. The registers with more
-  on the placed design, and those with little slack there, are copied in the
-  RTL, each copy driving one bank, lane or part of a bus, and the resets are
-  distributed by the reset tree. Synthesis keeps every register, so the copies
-  survive and the equivalence check pairs them with the RTL.
+- No flop may drive more than 24 loads, scan excluded. The RTL already copies
+  the registers that drive whole banks, lanes or buses (section Register
+  copies), but synthesis decides how many gates each bit drives, so the flow
+  copies the rest after global placement. Every flop that reaches more than
+  24 loads, counted through buffers and inverters, gets copies of the same
+  cell on the same clock, data and scan-enable nets. Its loads are split by
+  place into groups of at most 24 by halving along the longer span, the flop
+  keeps the group nearest to it, and each copy is placed at its group's
+  centroid, weighted toward the loads with the least setup slack at SS. The
+  latest quarter of the loads then moves to the nearest driver that has
+  room. Loads that were behind an odd number of inverters get one new
+  inverter per group. Synchronizer stages are never copied. The stitching
+  that follows puts the copies on their own domain's chains, and the
+  placement's repair and legalization and the timing repair after the clock
+  tree follow. The stage writes a report of each register, its copies and
+  their loads (``flop_copies.rpt``).
+- The timing repairs after the copies keep the netlist's logic (no pin swaps,
+  rebuilt cones or cloned gates). Rebuilt cones hung new loads on flops and
+  took one register from 24 loads at placement to 35 after the clock tree in
+  run 013. The fanout check runs on the final layout, after the ECO stage.
 - Every register stage in the lanes, tree, accumulator and reciprocal square
   root must end with non-negative setup slack and within 120 ps of the worst
   stage.
