@@ -63,23 +63,45 @@ $(FLOW_RESULTS)/6_final.odb:
 
 # HAND-OFF VIEWS
 # laypnr reads its own routed database, through the flow's run target so that the scripts
-# see the platform's library lists. Each Liberty corner gets a session of its own.
+# see the platform's library lists. Every timing model and every port table gets a session
+# of its own, with one corner loaded.
 VIEWS_DIR ?= build/views
 VIEW_THREADS ?= 2
 VIEW_SOURCE = $(ECO_RESULTS)/6_final.odb
-VIEW_SDC = $(VIEWS_DIR)/model/cfu_func.sdc
+VIEW_MODES = func shift
+VIEW_CORNERS = ss ff
 ORFS_VIEW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
   NUM_CORES=$(VIEW_THREADS) OPENROAD_EXE=$(LAYPNR) \
   VIEW_SOURCE=$(abspath $(VIEW_SOURCE)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) run
 
-.PHONY: views-abstract views-slow views-fast
+.PHONY: views-abstract views-models views-compare
 views-abstract: $(VIEW_SOURCE)
 	$(ORFS_VIEW) RUN_SCRIPT=flow/abstract.tcl RUN_LOG_NAME_STEM=views_abstract
 
-views-slow views-fast: views-%: $(VIEW_SOURCE) $(VIEW_SDC)
-	$(ORFS_VIEW) RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_$* \
-	  VIEW_CORNER=$* VIEW_SDC=$(abspath $(VIEW_SDC))
+# Mode and corner as arguments. The model reads the mode's constraints without driving
+# cells. The port tables come from the project's constraints, with the reference pins
+# that resolve them, and from the hand-off constraints.
+define view_sessions
+.PHONY: views-model-$(1)-$(2) views-ports-$(1)-$(2) views-compare-$(1)-$(2)
+views-model-$(1)-$(2): $(VIEW_SOURCE) $(VIEWS_DIR)/model/cfu_$(1).sdc
+	$(ORFS_VIEW) RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_model_$(1)_$(2) \
+	  VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(abspath $(VIEWS_DIR)/model/cfu_$(1).sdc)
+
+views-ports-$(1)-$(2): $(VIEW_SOURCE)
+	mkdir -p $(VIEWS_DIR)/model
+	$(ORFS_VIEW) RUN_SCRIPT=flow/view_ports.tcl RUN_LOG_NAME_STEM=views_ports_$(1)_$(2) \
+	  VIEW_CORNER=$(2) VIEW_SDC=$(abspath constraints/cfu_$(1).sdc) \
+	  VIEW_PORTS_NAME=$(1)_$(2).project VIEW_RESOLVE=1
+
+views-compare-$(1)-$(2): $(VIEWS_DIR)/cfu_$(1).sdc
+	$(ORFS_VIEW) RUN_SCRIPT=flow/view_ports.tcl RUN_LOG_NAME_STEM=views_compare_$(1)_$(2) \
+	  VIEW_CORNER=$(2) VIEW_SDC=$(abspath $(VIEWS_DIR)/cfu_$(1).sdc) VIEW_PORTS_NAME=$(1)_$(2).handoff
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_sessions,$(mode),$(corner)))))
+
+views-models: $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=views-model-$(mode)-%))
+views-compare: $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=views-compare-$(mode)-%))
 
 # EQUIVALENCE
 # The routed netlist against the RTL in functional mode, with scan_en held low and both
