@@ -107,21 +107,28 @@ macro-clock-slew: $(FINAL_DEF)
 	scripts/listed.sh macro_clock_slew $(PYTHON) scripts/macro_clock_slew.py $(FINAL_DEF)
 
 # HAND-OFF VIEWS
-# The views of the final layout, written to VIEWS_DIR and checked against its DEF. The timing models read the functional constraints without the driving cells,
-# because the model writer may count the clock port's driver into every arc.
+# The views of the final layout, written to VIEWS_DIR and checked against its DEF. The
+# timing models read each mode's constraints without the driving cells, because the model
+# writer counts the clock port's driver into every arc. The hand-off constraints are the
+# project's with the port delays resolved on this layout, and the check requires the same
+# port times from both at each corner.
 TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
 .PHONY: views
-views: views-abstract views-slow views-fast
+views: views-abstract views-models views-compare
 	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS_DIR)/cfu.gds
 	cp $(FINAL_RESULTS)/6_final.v $(VIEWS_DIR)/cfu.v
 	cp $(FINAL_RESULTS)/6_final.spef $(VIEWS_DIR)/cfu.spef
-	cp constraints/cfu_func.sdc constraints/cfu_shift.sdc $(VIEWS_DIR)/
-	$(PYTHON) scripts/check_views.py --def $(FINAL_DEF) --tech-lef $(TECH_LEF) --views $(VIEWS_DIR)
+	$(PYTHON) scripts/check_views.py --def $(FINAL_DEF) --source $(VIEW_SOURCE) \
+	  --tech-lef $(TECH_LEF) --views $(VIEWS_DIR)
 
-$(VIEW_SDC): constraints/cfu_func.sdc
+$(VIEWS_DIR)/model/cfu_%.sdc: constraints/cfu_%.sdc
 	mkdir -p $(@D)
 	sed '/^set_driving_cell/d' $< > $@
+
+$(VIEWS_DIR)/cfu_%.sdc: views-ports-%-ss views-ports-%-ff
+	$(PYTHON) scripts/handoff_sdc.py --mode $* --constraints constraints/cfu_$*.sdc \
+	  --source $(VIEW_SOURCE) --sessions $(VIEWS_DIR)/model -o $@
 
 # SIGN-OFF RUN
 # The layout is rebuilt to its final DEF and GDS, then the whole run (about 36 GB and

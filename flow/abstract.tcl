@@ -3,10 +3,38 @@ set block [ord::get_db_block]
 file mkdir $::env(VIEWS_DIR)
 
 # ABSTRACT
-# Every layer that the block uses, M1 to M7, is blocked over the whole die. The top
-# reaches the pins at the edges and the M7 supply straps from above, and keeps M8 and M9
-# for its own grid.
-write_abstract_lef -bloat_occupied_layers [file join $::env(VIEWS_DIR) cfu.lef]
+# Every routing layer that the block uses, M1 to M7, is blocked over the whole die. The
+# top reaches the pins at the edges and the M7 supply straps from above, and keeps M8 and
+# M9 for its own grid.
+set lef [file join $::env(VIEWS_DIR) cfu.lef]
+write_abstract_lef -bloat_occupied_layers $lef
+
+# The writer also blocks the implant layers (LVTN, LVTP) that the cells use. They are
+# dropped, because the top's placer keeps its cells off the whole outline and its router
+# reads routing and cut layers only.
+set tech [ord::get_db_tech]
+set file [open $lef]
+set lines [split [read -nonewline $file] \n]
+close $file
+set kept {}
+set in_obstruction 0
+set keep 1
+foreach line $lines {
+  if {[regexp {^\s*OBS\s*$} $line]} {
+    set in_obstruction 1
+  } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+    set in_obstruction 0
+    set keep 1
+  } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
+    set keep [expr {[[$tech findLayer $name] getType] in {ROUTING CUT}}]
+  }
+  if {$keep} {
+    lappend kept $line
+  }
+}
+set file [open $lef w]
+puts $file [join $kept \n]
+close $file
 
 # PIN TABLE
 # One row a pin shape, in order along each edge: north and south from west to east, west

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-# Run as: scripts/check_views.py --def 6_final.def --tech-lef TECH.lef --views build/views
+# Run as: scripts/check_views.py --def 6_final.def --source 6_final.odb --tech-lef TECH.lef --views build/views
 import argparse
 import csv
+import hashlib
 import re
 import sys
 from pathlib import Path
@@ -9,8 +10,14 @@ from pathlib import Path
 TOP = "cfu"
 TOP_LAYER = "M7"                 # M8 and M9 belong to the grid of the chip
 CLOCKS = ("clk", "cfg_clk")
-HANDOFF = ("cfu.gds", "cfu.lef", "cfu_ss.lib", "cfu_ff.lib", "cfu.v", "cfu.spef",
-           "cfu_func.sdc", "cfu_shift.sdc", "cfu_pins.csv")
+MODES = ("func", "shift")
+CORNERS = ("ss", "ff")
+HANDOFF = ("cfu.gds", "cfu.lef", "cfu.v", "cfu.spef", "cfu_pins.csv",
+           *(f"cfu_{mode}.sdc" for mode in MODES),
+           *(f"cfu_{mode}_{corner}.lib" for mode in MODES for corner in CORNERS))
+SCAN_INPUT = re.compile(r"scan_in\[\d+\]$")
+SDC_HELPERS = ("at_mean_arrival", "mean_clock_arrival", "-reference_pin", "/opt/signoff")
+TIME_TOLERANCE = 0.002           # ps, the rounding of the resolved delays and the tables
 SUMMARY_LOAD = 5.0               # fF, the load that the ports see at the top
 FAST_SHARE = 0.95                # FF arcs come out 55 to 70% of SS ones on ASAP7
 
@@ -196,6 +203,7 @@ def read_liberty(path):
     cell = re.search(r'\bcell\s*\(\s*"?(\w+)"?\s*\)', text)
     if not cell or cell.group(1) != TOP:
         stop(f"{path} has no cell {TOP}")
+    library = re.search(r'\blibrary\s*\(\s*"?(\w+)"?\s*\)', text)
     voltage = re.search(r"nom_voltage\s*:\s*([\d.]+)", text)
     templates = {}
     for match in re.finditer(r"lu_table_template\((\w+)\)\s*\{(.*?)\}", text, re.S):
@@ -223,7 +231,8 @@ def read_liberty(path):
                          "early": "sdf_cond" in group, "template": table.group(2), "rows": rows})
         pins[name] = {"direction": direction.group(1) if direction else None,
                       "clock": re.search(r"\bclock\s*:\s*true", body) is not None, "arcs": arcs}
-    return {"voltage": voltage.group(1) if voltage else None, "templates": templates, "pins": pins}
+    return {"library": library.group(1) if library else None, "voltage": voltage.group(1) if voltage else None,
+            "templates": templates, "pins": pins}
 
 
 def at_load(arc, templates, load):
@@ -239,20 +248,107 @@ def at_load(arc, templates, load):
     return row[-1]
 
 
+# CONSTRAINTS
+
+def file_hash(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as source:
+        for block in iter(lambda: source.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def check_sdc(path, source, source_hash):
+    lines = Path(path).read_text().splitlines()
+    stamp = re.fullmatch(r"# Written by make views from (\S+), sha256 ([0-9a-f]{64})", lines[0]) if lines else None
+    if not stamp:
+        fault(f"{path} does not begin with the layout that it was made from")
+    elif stamp.group(1) != source or stamp.group(2) != source_hash:
+        fault(f"{path} was made from {stamp.group(1)} ({stamp.group(2)[:12]}), the views from {source} ({source_hash[:12]})")
+    commands = [line for line in lines if not line.lstrip().startswith("#")]
+    for line in commands:
+        if line.lstrip().startswith("source ") or any(word in line for word in SDC_HELPERS):
+            fault(f"{path} still depends on the sign-off procedures: {line.strip()[:80]}")
+            break
+    for corner in CORNERS:
+        block = f'if {{$cfu_corner eq "{corner}"}} {{'
+        if block not in commands:
+            fault(f"{path} has no port delays for {corner}")
+            continue
+        start = commands.index(block)
+        end = commands.index("}", start)
+        delays = [line for line in commands[start + 1:end] if re.match(r"\s*set_(input|output)_delay -clock \w+ -(max|min) -?[\d.]+ ", line)]
+        if len(delays) != end - start - 1 or not delays:
+            fault(f"{path}: the {corner} delays are not all plain numbers")
+
+
+def read_times(path):
+    """{(port, kind, edge): [values]} from a port session's table."""
+    times = {}
+    for line in Path(path).read_text().splitlines():
+        port, kind, text = line.split("\t")
+        edge = re.match(r"\((\S+ [\^v])\)", text)
+        values = re.findall(r"[-\d.]+:[-\d.]+|---:[-\d.]+|[-\d.]+:---|---:---", text)
+        if text != "none" and not values:
+            stop(f"{path}: cannot read '{line}'")
+        times[(port, kind, edge.group(1) if edge else "")] = values
+    if not times:
+        stop(f"{path} is empty")
+    return times
+
+
+def compare_times(project_path, handoff_path):
+    project, handoff = read_times(project_path), read_times(handoff_path)
+    for key in sorted(set(project) ^ set(handoff)):
+        fault(f"{key[0]} ({key[2] or 'no clock'}) is timed by {'the project' if key in project else 'the hand-off'} constraints alone")
+    compared = 0
+    worst = 0.0
+    differ = 0
+    for key in sorted(set(project) & set(handoff)):
+        pairs = list(zip(project[key], handoff[key]))
+        if len(project[key]) != len(handoff[key]):
+            pairs = [("", "x")]
+        for wanted, found in pairs:
+            for one, other in zip(wanted.split(":"), found.split(":")):
+                if one == other == "---":
+                    continue
+                compared += 1
+                gap = abs(float(one) - float(other)) if "---" not in (one, other) and one and other else float("inf")
+                worst = max(worst, gap)
+                if gap > TIME_TOLERANCE:
+                    differ += 1
+                    if differ <= 5:
+                        fault(f"{key[0]} {key[1]} ({key[2]}): {wanted} from the project, {found} from the hand-off constraints")
+    if compared == 0:
+        fault(f"{project_path} and {handoff_path} have no port time in common")
+    elif differ:
+        fault(f"{differ} of {compared} port times differ between {project_path} and {handoff_path}")
+    return compared, worst
+
+
 # CHECKS
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--source", required=True, help="routed database that the views were written from")
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--views", required=True)
-    parser.add_argument("--lef", help="abstract to check in place of VIEWS/cfu.lef")
-    parser.add_argument("--fast-lib", help="fast model to check in place of VIEWS/cfu_ff.lib")
+    parser.add_argument("--sessions", help="port tables of the view sessions; default VIEWS/model")
+    parser.add_argument("--use", action="append", default=[], metavar="NAME=PATH",
+                        help="file to check in place of the hand-off file NAME")
     args = parser.parse_args()
     views = Path(args.views)
+    sessions = Path(args.sessions) if args.sessions else views / "model"
+    replaced = dict(item.split("=", 1) for item in args.use)
+    for name in sorted(set(replaced) - set(HANDOFF)):
+        stop(f"--use names {name}, which is no hand-off file")
+
+    def view(name):
+        return Path(replaced.get(name, views / name))
 
     for name in HANDOFF:
-        path = views / name
+        path = view(name)
         if not path.is_file() or path.stat().st_size == 0:
             fault(f"{path} is missing or empty")
     if faults:
@@ -263,7 +359,7 @@ def main():
     order = [name for name, kind in layers]
     above = {name for name, kind in layers[order.index(TOP_LAYER) + 1:] if kind in ("ROUTING", "CUT")}
     routing = [name for name, kind in layers[:order.index(TOP_LAYER) + 1] if kind == "ROUTING"]
-    size, lef_pins, obstructions = read_lef(args.lef or views / "cfu.lef", units)
+    size, lef_pins, obstructions = read_lef(view("cfu.lef"), units)
 
     # Outline
     if (die[0], die[1]) != (0, 0) or size != (die[2] - die[0], die[3] - die[1]):
@@ -298,9 +394,12 @@ def main():
             fault(f"abstract has no obstruction on {layer}")
     for layer in sorted(set(obstructions) - set(order)):
         fault(f"abstract blocks {layer}, which the technology does not define")
+    kinds = dict(layers)
+    for layer in sorted(layer for layer in obstructions if kinds.get(layer, "ROUTING") not in ("ROUTING", "CUT")):
+        fault(f"abstract blocks {layer}, a layer of type {kinds[layer]}")
 
     # Pin table against the layout
-    with open(views / "cfu_pins.csv") as table_file:
+    with open(view("cfu_pins.csv")) as table_file:
         table = list(csv.DictReader(table_file))
     listed = {}
     for row in table:
@@ -322,7 +421,7 @@ def main():
     except ImportError:
         stop("the klayout module is needed to read the GDS")
     layout = klayout.db.Layout()
-    layout.read(str(views / "cfu.gds"))
+    layout.read(str(view("cfu.gds")))
     tops = [cell.name for cell in layout.top_cells()]
     if tops != [TOP]:
         fault(f"GDS top cells are {tops}, not {TOP}")
@@ -334,7 +433,7 @@ def main():
 
     # Netlist
     signals = {name: pin for name, pin in def_pins.items() if pin["use"] == "SIGNAL"}
-    netlist = read_netlist_ports(views / "cfu.v")
+    netlist = read_netlist_ports(view("cfu.v"))
     for name in sorted(set(signals) ^ set(netlist)):
         fault(f"{name} is a port of {'the layout' if name in signals else 'the netlist'} alone")
     for name in sorted(set(signals) & set(netlist)):
@@ -342,18 +441,27 @@ def main():
             fault(f"netlist: {name} is {netlist[name]}")
 
     # Timing models
-    models = {"SS": read_liberty(views / "cfu_ss.lib"), "FF": read_liberty(args.fast_lib or views / "cfu_ff.lib")}
-    for corner, model in models.items():
-        for name in sorted(set(signals) - set(model["pins"])):
-            fault(f"{corner} model lacks port {name}")
-        for name in sorted(set(model["pins"]) - set(signals)):
-            fault(f"{corner} model has pin {name}, which is no signal port")
-        for name in sorted(set(signals) & set(model["pins"])):
-            if model["pins"][name]["direction"] != signals[name]["direction"].lower():
-                fault(f"{corner} model: {name} is {model['pins'][name]['direction']}")
-        for clock in CLOCKS:
-            if clock not in model["pins"] or not model["pins"][clock]["clock"]:
-                fault(f"{corner} model has no clock pin {clock}")
+    models = {}
+    for mode in MODES:
+        for corner in CORNERS:
+            name = f"cfu_{mode}_{corner}"
+            model = models[(mode, corner)] = read_liberty(view(f"{name}.lib"))
+            label = f"{mode} {corner.upper()} model"
+            if model["library"] != name:
+                fault(f"{label} is the library {model['library']}, not {name}")
+            for port in sorted(set(signals) - set(model["pins"])):
+                fault(f"{label} lacks port {port}")
+            for port in sorted(set(model["pins"]) - set(signals)):
+                fault(f"{label} has pin {port}, which is no signal port")
+            for port in sorted(set(signals) & set(model["pins"])):
+                if model["pins"][port]["direction"] != signals[port]["direction"].lower():
+                    fault(f"{label}: {port} is {model['pins'][port]['direction']}")
+            for clock in CLOCKS:
+                if clock not in model["pins"] or not model["pins"][clock]["clock"]:
+                    fault(f"{label} has no clock pin {clock}")
+            for port in sorted(port for port in signals if SCAN_INPUT.match(port)):
+                if not any(arc["type"].startswith("setup") for arc in model["pins"].get(port, {}).get("arcs", [])):
+                    fault(f"{label} has no setup arc on {port}")
 
     # A fast model that carries a slow clock-to-output or minimum period shows that the
     # corners were mixed. A mixed model can also land a hair under the slow figure, so each
@@ -362,32 +470,50 @@ def main():
         return {(arc["related"], arc["type"], arc["early"]): arc for arc in pin["arcs"]
                 if arc["type"].endswith("_edge") or arc["type"] == "minimum_period"}
 
-    slow, fast = models["SS"], models["FF"]
-    compared = slower = 0
-    for name in sorted(set(slow["pins"]) & set(fast["pins"])):
-        fast_arcs = corner_arcs(fast["pins"][name])
-        for key, arc in corner_arcs(slow["pins"][name]).items():
-            if key not in fast_arcs:
-                continue
-            compared += 1
-            if fast_arcs[key]["rows"][0][0] >= FAST_SHARE * arc["rows"][0][0]:
-                slower += 1
-                if slower <= 5:
-                    fault(f"{name} {key[1]} from {key[0]}: {fast_arcs[key]['rows'][0][0]} ps in the FF model, "
-                          f"{arc['rows'][0][0]} ps in the SS model")
-    if compared == 0:
-        fault("no clock-to-output or minimum-period arc is in both models")
-    elif slower:
-        fault(f"{slower} of {compared} clock-to-output and minimum-period arcs are not {1 - FAST_SHARE:.0%} faster in the FF model")
-    if slow["voltage"] == fast["voltage"]:
-        fault(f"both models have the nominal voltage {slow['voltage']}")
+    arcs_compared = 0
+    for mode in MODES:
+        slow, fast = models[(mode, "ss")], models[(mode, "ff")]
+        compared = slower = 0
+        for name in sorted(set(slow["pins"]) & set(fast["pins"])):
+            fast_arcs = corner_arcs(fast["pins"][name])
+            for key, arc in corner_arcs(slow["pins"][name]).items():
+                if key not in fast_arcs:
+                    continue
+                compared += 1
+                if fast_arcs[key]["rows"][0][0] >= FAST_SHARE * arc["rows"][0][0]:
+                    slower += 1
+                    if slower <= 5:
+                        fault(f"{mode} {name} {key[1]} from {key[0]}: {fast_arcs[key]['rows'][0][0]} ps in the FF model, "
+                              f"{arc['rows'][0][0]} ps in the SS model")
+        if compared == 0:
+            fault(f"no clock-to-output or minimum-period arc is in both {mode} models")
+        elif slower:
+            fault(f"{slower} of {compared} clock-to-output and minimum-period arcs are not "
+                  f"{1 - FAST_SHARE:.0%} faster in the {mode} FF model")
+        if slow["voltage"] == fast["voltage"]:
+            fault(f"both {mode} models have the nominal voltage {slow['voltage']}")
+        arcs_compared += compared
+
+    # Constraints
+    # Each mode's file must stand alone, name this layout, and give the port times of the
+    # project's constraints at each corner.
+    source_hash = file_hash(args.source)
+    times_compared = 0
+    worst_gap = 0.0
+    for mode in MODES:
+        check_sdc(view(f"cfu_{mode}.sdc"), args.source, source_hash)
+        for corner in CORNERS:
+            compared, worst = compare_times(sessions / f"{mode}_{corner}.project.times",
+                                            sessions / f"{mode}_{corner}.handoff.times")
+            times_compared += compared
+            worst_gap = max(worst_gap, worst)
 
     # SUMMARY
     # Worst figure of each port group, at the smallest slew and, for outputs, at the load of the top.
-    print(f"{'ports':<12} {'corner':<6} {'setup ps':>9} {'hold ps':>9} {'out late ps':>12} {'out early ps':>13}")
+    print(f"{'ports':<12} {'model':<9} {'setup ps':>9} {'hold ps':>9} {'out late ps':>12} {'out early ps':>13}")
     groups = sorted({re.sub(r"\[\d+\]$", "", name) for name in signals})
     for group in groups:
-        for corner, model in models.items():
+        for (mode, corner), model in models.items():
             arcs = [arc for name, pin in model["pins"].items() if re.sub(r"\[\d+\]$", "", name) == group for arc in pin["arcs"]]
             figures = []
             for kind in ("setup", "hold"):
@@ -398,11 +524,12 @@ def main():
             figures.append(f"{max(late):12.1f}" if late else f"{'':12}")
             figures.append(f"{min(early):13.1f}" if early else f"{'':13}")
             if any(figure.strip() for figure in figures):
-                print(f"{group:<12} {corner:<6} {' '.join(figures)}")
+                print(f"{group:<12} {mode + ' ' + corner.upper():<9} {' '.join(figures)}")
 
     print(f"{len(def_pins)} ports, {sum(len(pin['shapes']) for pin in def_pins.values())} pin shapes, "
           f"{len(table)} table rows, obstructions on {', '.join(layer for layer in order if layer in obstructions)}, "
-          f"{compared} corner arcs compared, nominal {slow['voltage']} V and {fast['voltage']} V")
+          f"{arcs_compared} corner arcs compared, nominal {models[('func', 'ss')]['voltage']} V and "
+          f"{models[('func', 'ff')]['voltage']} V, {times_compared} port times compared (largest gap {worst_gap:.4f} ps)")
     if faults:
         print(f"views check: FAIL: {len(faults)} faults, {moved} pins moved")
         sys.exit(1)
