@@ -298,27 +298,37 @@ def read_times(path):
 
 
 def compare_times(project_path, handoff_path):
+    for path in (project_path, handoff_path):
+        if not path.is_file():
+            fault(f"{path} is missing")
+            return 0, 0.0
     project, handoff = read_times(project_path), read_times(handoff_path)
     for key in sorted(set(project) ^ set(handoff)):
         fault(f"{key[0]} ({key[2] or 'no clock'}) is timed by {'the project' if key in project else 'the hand-off'} constraints alone")
     compared = 0
     worst = 0.0
     differ = 0
+    shown = 0
     for key in sorted(set(project) & set(handoff)):
-        pairs = list(zip(project[key], handoff[key]))
-        if len(project[key]) != len(handoff[key]):
-            pairs = [("", "x")]
-        for wanted, found in pairs:
-            for one, other in zip(wanted.split(":"), found.split(":")):
-                if one == other == "---":
-                    continue
-                compared += 1
-                gap = abs(float(one) - float(other)) if "---" not in (one, other) and one and other else float("inf")
-                worst = max(worst, gap)
-                if gap > TIME_TOLERANCE:
-                    differ += 1
-                    if differ <= 5:
-                        fault(f"{key[0]} {key[1]} ({key[2]}): {wanted} from the project, {found} from the hand-off constraints")
+        wanted = [time for pair in project[key] for time in pair.split(":")]
+        found = [time for pair in handoff[key] for time in pair.split(":")]
+        if len(wanted) != len(found):
+            fault(f"{key[0]} {key[1]} ({key[2]}): {' '.join(project[key])} from the project, "
+                  f"{' '.join(handoff[key])} from the hand-off constraints")
+            continue
+        gaps = []
+        for one, other in zip(wanted, found):
+            if one == other == "---":
+                continue
+            compared += 1
+            gaps.append(abs(float(one) - float(other)) if "---" not in (one, other) else float("inf"))
+        worst = max([worst, *gaps])
+        wrong = sum(gap > TIME_TOLERANCE for gap in gaps)
+        differ += wrong
+        if wrong and shown < 5:
+            shown += 1
+            fault(f"{key[0]} {key[1]} ({key[2]}): {' '.join(project[key])} from the project, "
+                  f"{' '.join(handoff[key])} from the hand-off constraints")
     if compared == 0:
         fault(f"{project_path} and {handoff_path} have no port time in common")
     elif differ:
