@@ -38,11 +38,17 @@ files to ``build/views``:
    * - ``cfu.lef``
      - abstract: pins, supply pins, obstructions on M1 to M7
      - the router, from its routed database
-   * - ``cfu_ss.lib``
-     - timing model at SS (0.63 V, 100 C), functional mode
+   * - ``cfu_func_ss.lib``
+     - timing model of functional mode at SS (0.63 V, 100 C)
      - the router, a session with the SS libraries alone
-   * - ``cfu_ff.lib``
-     - timing model at FF (0.77 V, 0 C), functional mode
+   * - ``cfu_func_ff.lib``
+     - timing model of functional mode at FF (0.77 V, 0 C)
+     - the router, a session with the FF libraries alone
+   * - ``cfu_shift_ss.lib``
+     - timing model of scan shift at SS
+     - the router, a session with the SS libraries alone
+   * - ``cfu_shift_ff.lib``
+     - timing model of scan shift at FF
      - the router, a session with the FF libraries alone
    * - ``cfu.v``
      - routed netlist, without fill, taps or supplies
@@ -51,26 +57,127 @@ files to ``build/views``:
      - parasitics of the routed design, one file for both corners
      - the flow's final extraction, copied
    * - ``cfu_func.sdc``, ``cfu_shift.sdc``
-     - the block's constraints by mode, as sign-off read them
-     - copied from ``constraints/``
+     - the block's constraints by mode, with the port delays resolved on this layout
+       for SS and FF
+     - ``scripts/handoff_sdc.py``, from ``constraints/`` and the router's port sessions
    * - ``cfu_pins.csv``
      - pin table: pin, direction, side, layer and centre (x, y in um) of
        every pin shape
      - the router, from its routed database
 
-The two models read the functional constraints with their
-``set_driving_cell`` lines removed, because a model writer can count the clock
-port's driving cell into every arc. With the router's present version the SS
-model came out the same with and without those lines. Each corner is written
-in a session that loads only that corner's libraries. A fast model written
-with both corners loaded took the slow minimum period of ``clk`` (802.4 ps in
-place of 561.1 ps), which is the kind of fault that hides hold misses at the
-top. The constraints hold ``scan_en`` low, so the models are of functional mode
-only.
+The four models read their mode's constraints with the ``set_driving_cell``
+lines removed, because a model writer can count the clock port's driving cell
+into every arc. With the router's present version the SS model came out the
+same with and without those lines. Each model is written in a session that
+loads only its corner's libraries. A fast model written with both corners
+loaded took the slow minimum period of ``clk`` (802.4 ps in place of 561.1 ps),
+which is the kind of fault that hides hold misses at the top.
 
-Note that the SDC files source the sign-off command's SDC procedures
-(``/opt/signoff/sdc.tcl``), which set the port budgets against the mean clock
-arrival of this layout's registers.
+The top times scan shift at 100 MHz too, so shift has models of its own. In
+both modes ``scan_en`` is a constant, so it has no arc in any model. On the run
+013 layout the shift models have the same pins and arcs as the functional
+ones. They differ mainly in the minimum period of ``cfg_clk``, which is
+716.2 ps in shift and 811.2 ps in functional mode at SS (367.4 and 462.4 ps at
+FF).
+
+Hand-off constraints
+--------------------
+
+The project's constraints count every port budget from the mean clock arrival
+at the registers of its domain, through the sign-off command's SDC procedures,
+which pick the register nearest the mean as a reference pin. A top does not
+have those procedures, so the hand-off files carry plain delays instead. For
+each mode and corner a session reads the project's constraints on the final
+layout, with the SPEF read first as at sign-off, and writes them out with the
+arrival of each reference register. ``scripts/handoff_sdc.py`` then replaces
+the section of port budgets with delays counted from the clock port:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Delay
+     - Input
+     - Output
+   * - ``-max``
+     - budget + late arrival
+     - budget - early arrival
+   * - ``-min``
+     - 0 + early arrival
+     - 0 - late arrival
+
+The arrivals differ by corner, so each file has a block of delays for SS and
+one for FF, and the top must set the Tcl variable ``cfu_corner`` to ``ss`` or
+``ff`` before it reads the file. Without it the file stops with an error. The
+delays hold with propagated clocks, as after the tree. The first line names the
+routed database and its SHA-256. Everything outside the port budgets is the
+project's own text. OpenSTA read both files at both corners on ``cfu.v``,
+with the four models, and warned only about the kit's own libraries.
+
+On the final layout of run 013 both modes took the same reference registers,
+with these rising arrivals (ps, early / late):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Clock
+     - SS
+     - FF
+   * - ``clk``
+     - 267.261 / 312.106
+     - 162.354 / 188.459
+   * - ``cfg_clk``
+     - 66.260 / 78.661
+     - 39.341 / 46.094
+
+These follow ``cfu.spef``, the parasitics that the top receives. Sign-off
+extracts its own at each corner, and in run 013 it put the mean arrival of
+``clk`` at 297.9 ps at SS and 182.2 ps at FF, about 8 and 7 ps later than the
+midpoints above (``cfg_clk`` within 1 ps).
+
+A second session for each mode and corner reads the hand-off file in the same
+way. The check compares the arrival at every input and the required time at
+every output, for each clock edge, with those of the project's constraints.
+Reconvergence credit is off in these tables, because a reference pin earns some
+on output paths and a delay counted from the clock port cannot. With the
+project's constraints that credit reached 24.2 ps at SS (setup of
+``tout_data[208]``), so output paths timed with the hand-off file can read up to
+that much worse. On run 013 all 10,112 port times agreed within 0.0003 ps, and
+each session reported the same worst slacks with either file:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Mode
+     - Corner
+     - Worst setup slack
+     - Worst hold slack
+   * - func
+     - SS
+     - +17.04 ps
+     - +32.43 ps
+   * - func
+     - FF
+     - +205.93 ps
+     - +9.55 ps
+   * - shift
+     - SS
+     - +51.75 ps
+     - +32.43 ps
+   * - shift
+     - FF
+     - +451.04 ps
+     - +9.55 ps
+
+The model sessions, without driving cells, reported +212.21 ps of setup slack
+in functional mode at FF and the other setup slacks as above, and +30.71 ps
+(SS) and +7.53 ps (FF) of hold slack in both modes. All of these are the
+router's timer on the flow's parasitics, not sign-off.
+
+Views check
+-----------
 
 At the end ``make views`` runs its own check (``scripts/check_views.py``)
 against the layout's DEF and fails on any of these:
@@ -79,15 +186,23 @@ against the layout's DEF and fails on any of these:
   and shapes to the database unit, or a LEF pin that is no port,
 - a LEF size or GDS extent other than the die, or a GDS whose top cell is not
   ``cfu``,
-- a LEF pin or obstruction on any layer above M7, or a layer from M1 to M7
-  without an obstruction,
+- a LEF pin or obstruction on any layer above M7, a layer from M1 to M7
+  without an obstruction, or an obstruction on a layer that is neither a
+  routing nor a cut layer (such as LVTN),
 - a pin table row that differs from the DEF in direction, side, layer or
   centre,
 - a netlist port list that differs from the DEF,
-- a model that lacks a signal port or has a wrong direction, or that has no
-  clock pin ``clk`` or ``cfg_clk``,
-- an FF clock-to-output or minimum-period arc that is not at least 5% faster
-  than the same SS arc, or two models with the same nominal voltage,
+- a model that lacks a signal port or has a wrong direction, that has no
+  clock pin ``clk`` or ``cfg_clk`` or no setup arc on a ``scan_in`` pin, or
+  whose library is not named as its file (``cfu_func_ss`` and so on),
+- in either mode, an FF clock-to-output or minimum-period arc that is not at
+  least 5% faster than the same SS arc, or two models with the same nominal
+  voltage,
+- a hand-off SDC whose first line does not name the routed database and its
+  SHA-256, that still calls the sign-off procedures or names a reference pin,
+  or whose SS or FF block holds anything but plain delays,
+- a port time of the hand-off constraints more than 0.002 ps from that of the
+  project's constraints, or a port table that is missing,
 - a hand-off file that is missing or empty.
 
 Run on the layout of run 007 at two threads, the abstract took 2.6 s, each
@@ -132,6 +247,31 @@ loaded (the two minimum-period arcs above), a netlist with one bit of
 ``tout_data`` missing and a GDS of the wrong height. OpenROAD also read ``cfu.lef``
 with the technology LEF, and both models, without a warning.
 
+On the run 013 layout ``make -j4 views`` took 1 min 49 s, and the check passed:
+
+.. code-block:: text
+
+   636 ports, 672 pin shapes, 672 table rows, obstructions on M1, M2, M3, M4, M5,
+   M6, M7, 1240 corner arcs compared, nominal 0.63 V and 0.77 V, 10112 port times
+   compared (largest gap 0.0003 ps)
+   views check: PASS
+
+There it was also seen to fail on each of these inputs:
+
+- the project's ``cfu_func.sdc`` given as the hand-off file (no layout line,
+  the sign-off procedures, no SS or FF block),
+- a hand-off file written from the layout before the ECO stage,
+- one SS delay written as an ``expr`` of budget and arrival,
+- a compare session on a file with the SS and FF blocks swapped (2,516 of
+  2,528 SS times differ, and that session's worst setup slack was -63.02 ps),
+- a missing port table of the hand-off constraints,
+- the functional SS model given as the shift SS model,
+- a shift FF model written with both corners defined (minimum periods of
+  ``clk`` and ``cfg_clk`` as at SS),
+- a missing shift SS model,
+- a shift SS model without the setup arc of ``scan_in[3]``,
+- the abstract with an LVTN obstruction over the die.
+
 
 Outline and pins
 ================
@@ -171,14 +311,44 @@ are in ``cfu_pins.csv``. The order comes from ``flow/pin_order.cfg``.
   y = 49.360 um) and ``cfg_clk`` sits at y = 47.824 um.
 - The east edge has no pin.
 
+Pin order
+---------
+
+The top takes the pin order from ``cfu_pins.csv``. It is written from the
+routed database and has one row for every pin shape: pin, direction, side,
+layer and centre (``x_um``, ``y_um``, from the block's lower left corner).
+Rows follow each edge, north and south from west to east and west from south
+to north, and the supply straps follow as ``area`` rows. The top plans its own
+pins and the tile buses from it. The same shapes are the pins of ``cfu.lef``,
+which the top's router reads, and the views check holds both to the layout.
+
+``flow/pin_order.cfg`` is the block's own input to pin placement. It gives an
+edge, an anchor (a macro channel, a macro pair, the middle of the edge or the
+logic below the macro row) and the ports in order, but no positions, and the
+top does not read it. A change of pin order is made there and reaches the top
+through a new ``cfu_pins.csv`` and ``cfu.lef``.
+
 Layers and blockages
 --------------------
 
-The abstract blocks every layer that the block uses, M1 to M7 and the LVT
-implant layers, over the whole die. Nothing is drawn on V7, M8 or M9, which
-belong to the top's power grid. The top therefore cannot route across the
-block below M8. Nets between the tile-buffer channel and the matrix-multiply
-cluster must run between the instances.
+The abstract blocks every routing layer that the block uses, M1 to M7, over
+the whole die. Nothing is drawn on V7, M8 or M9, which belong to the top's
+power grid. The top therefore cannot route across the block below M8. Nets
+between the tile-buffer channel and the matrix-multiply cluster must run
+between the instances.
+
+The abstract writer also blocks the implant layers LVTN and LVTP, which the
+block's cells use, and ``flow/abstract.tcl`` removes those obstructions. The
+top places no cells over the block, because its placer keeps them off the
+whole outline of a placed block, and its router reads only routing and cut
+layers. Implant spacing across the block's edge is a matter of the merged GDS
+and its DRC, not of the abstract.
+
+We tried this in a small top of 470 x 200 um, not kept in the repository, with
+the block placed, one buffer dropped over its north edge and wired to
+``tin_data[0]``. OpenROAD and the router each moved the buffer off the outline
+and routed the net on M5 without a violation, with the same results for the
+abstract with and without LVTN and LVTP obstructions.
 
 The ASAP7 technology LEF has no antenna rules, so the abstract carries no
 antenna values.
@@ -301,7 +471,8 @@ by BUFx2_ASAP7_75t_L and outputs load 5 fF.
      - output
 
 Scan ports have 420 ps in functional mode and 3.0 ns in shift, in the
-constraints. ``rst_n`` and ``cfg_rst_n`` are asynchronous.
+constraints. The hand-off constraints give these budgets with the clock
+arrival of the final layout resolved (section Views). ``rst_n`` and ``cfg_rst_n`` are asynchronous.
 
 Seen from the clock pin, the models give these worst figures by port group.
 Setup and hold are at the smallest slews. Clock-to-output is at the smallest
@@ -476,5 +647,9 @@ Not checked
 - The GDS was checked for its top cell and extent only. It was not compared
   with the abstract shape by shape, and no DRC or LVS was run on the views
   themselves (sign-off ran both on the same GDS in run 010).
-- There is no model at TT and none of shift mode.
+- There is no model at TT.
+- The hand-off constraints were compared with the project's in the router's
+  timer only, on the flow's parasitics. No top's tool has read them.
+- The abstract without implant obstructions has been placed only in the small
+  trial top above.
 - Which port arcs pass through a macro was not listed.

@@ -60,8 +60,9 @@ four-stage accumulator and the reset trees), the bit-exact reference and schedul
 the full-size RTL at LANES = 8, frozen at f7fc26f, the testbench (twelve runs on RTL and
 on the synthesized and routed netlists, and four runs at LANES = 4), coverage, the layout
 through detailed routing, an ECO stage with power recovery and GDS, equivalence of the
-final netlist, the hand-off views (`make views`: GDS, LEF, Liberty at SS and FF written
-one corner a session, netlist, SPEF, SDC, pin table, with their own check), the
+final netlist, the hand-off views (`make views`: GDS, LEF, Liberty of functional mode
+and scan shift at SS and FF written one corner a session, netlist, SPEF, SDC with the
+port delays resolved on the final layout, pin table, with their own check), the
 integration notes, and every sign-off check in run 013. The per-stage slack check, open
 before, passes on the final layout.
 
