@@ -54,8 +54,9 @@ set sta_crpr_enabled 1
 # early and late on the rising edge of its clock, goes beside the written constraints.
 if {[info exists ::env(VIEW_RESOLVE)]} {
   write_sdc -digits 6 $out.sdc
-  set text [read [set written [open $out.sdc]]]
-  close $written
+  set file [open $out.sdc]
+  set text [read $file]
+  close $file
   set arrivals [open $out.arrivals w]
   foreach pin [lsort -unique [regexp -all -inline {\-reference_pin \[get_pins \{[^\}]+\}\]} $text]] {
     regexp {\{([^\}]+)\}} $pin -> name
