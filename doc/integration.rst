@@ -247,7 +247,8 @@ loaded (the two minimum-period arcs above), a netlist with one bit of
 ``tout_data`` missing and a GDS of the wrong height. OpenROAD also read ``cfu.lef``
 with the technology LEF, and both models, without a warning.
 
-On the run 013 layout ``make -j4 views`` took 1 min 49 s, and the check passed:
+On the run 013 layout ``make views`` took 4 min 57 s (1 min 49 s with ``-j4``),
+and the check passed:
 
 .. code-block:: text
 
