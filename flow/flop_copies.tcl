@@ -11,6 +11,20 @@ set inverter_master [$db findMaster INVx2_ASAP7_75t_L]
 set synchronizer {(^|\.)u_\w+_sync\.(first|second|third|stage)_q}
 estimate_parasitics -placement
 
+# MACRO ROW
+set row_bottom [[$block getDieArea] yMax]
+set macro_edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set row_bottom [expr {min($row_bottom, [$box yMin])}]
+    lappend macro_edges [$box xMax]
+  }
+}
+if {![llength $macro_edges]} {
+  utl::error FLW 86 "no macro found"
+}
+
 # Loads of a net as {iterm parity} pairs, through buffers and inverters
 proc flop_loads {net parity} {
   set loads {}
@@ -77,6 +91,29 @@ proc split_loads {loads count} {
     [split_loads [lrange $loads $size end] [expr {$count - $first}]]]
 }
 
+# The base with the first number not yet taken
+proc free_name {block kind base} {
+  set number 1
+  while {[expr {$kind eq "inst" ? [$block findInst $base$number] : [$block findNet $base$number]}] ne "NULL"} {
+    incr number
+  }
+  return $base$number
+}
+
+# Region of a place: 0 south of the macro row, else 1 + the count of macros to its west
+proc load_region {x y row_bottom macro_edges} {
+  if {$y < $row_bottom} {
+    return 0
+  }
+  set region 1
+  foreach edge $macro_edges {
+    if {$x >= $edge} {
+      incr region
+    }
+  }
+  return $region
+}
+
 proc centroid {loads {weighted 0}} {
   set sum_x 0.0
   set sum_y 0.0
@@ -109,12 +146,12 @@ proc connect_group {block driver_net loads name inverter_master} {
   if {![llength $inverted]} {
     return
   }
-  set inverter [odb::dbInst_create $block $inverter_master ${name}_inverter]
+  set inverter [odb::dbInst_create $block $inverter_master [free_name $block inst ${name}_inverter]]
   lassign [centroid $inverted] x y
   $inverter setLocation $x $y
   $inverter setPlacementStatus PLACED
   [$inverter findITerm A] connect $driver_net
-  set inverted_net [odb::dbNet_create $block ${name}_inverted]
+  set inverted_net [odb::dbNet_create $block [free_name $block net ${name}_inverted]]
   [$inverter findITerm Y] connect $inverted_net
   foreach load $inverted {
     [lindex $load 3] connect $inverted_net
@@ -151,6 +188,7 @@ for {set round 1} {$round <= $copy_rounds} {incr round} {
     }
   }
   utl::info FLW 82 "flop copies, round $round: [llength $selected] flop outputs over $loads_max loads"
+  set pending {}
   if {![llength $selected]} {
     break
   }
@@ -175,10 +213,24 @@ for {set round 1} {$round <= $copy_rounds} {incr round} {
     set range [expr {max($best - $worst, 1.0)}]
     set placed [lmap load $placed {lreplace $load 2 2 [expr {1.0 + 3.0 * ($best - [lindex $load 2]) / $range}]}]
 
-    # Groups by place. The flop keeps the group nearest to it, and each other group gets
-    # a copy at its centroid weighted toward the late loads.
-    set count [expr {([llength $placed] + $loads_max - 1) / $loads_max}]
-    set groups [split_loads $placed $count]
+    # Groups by place, first by region: the area south of the macro row and each channel
+    # between macros, so that no group spans a macro. The flop keeps the group nearest to
+    # it, and each other group gets a copy at its centroid weighted toward the late loads.
+    set regions {}
+    foreach load $placed {
+      dict lappend regions [load_region [lindex $load 0] [lindex $load 1] $row_bottom $macro_edges] $load
+    }
+    set groups {}
+    set group_regions {}
+    foreach region [lsort -integer [dict keys $regions]] {
+      set region_loads [dict get $regions $region]
+      set region_count [expr {([llength $region_loads] + $loads_max - 1) / $loads_max}]
+      foreach group [split_loads $region_loads $region_count] {
+        lappend groups $group
+        lappend group_regions $region
+      }
+    }
+    set count [llength $groups]
     set home [$inst getLocation]
     set kept 0
     for {set group 1} {$group < $count} {incr group} {
@@ -194,12 +246,8 @@ for {set round 1} {$round <= $copy_rounds} {incr round} {
         lappend places $home
         continue
       }
-      set copy [odb::dbInst_create $block [$inst getMaster] ${name}_copy$group]
-      foreach pin [$inst getITerms] {
-        if {[$pin isInputSignal] && [[$pin getMTerm] getName] ne "SI" && [$pin getNet] ne "NULL"} {
-          [$copy findITerm [[$pin getMTerm] getName]] connect [$pin getNet]
-        }
-      }
+      set copy [odb::dbInst_create $block [$inst getMaster] [free_name $block inst ${name}_copy]]
+      lappend pending [list $copy $inst]
       lassign [centroid [lindex $groups $group] 1] x y
       $copy setLocation $x $y
       $copy setPlacementStatus PLACED
@@ -223,6 +271,7 @@ for {set round 1} {$round <= $copy_rounds} {incr round} {
       set nearest $group
       for {set other 0} {$other < $count} {incr other} {
         if {[lindex $sizes $other] < $loads_max
+            && [lindex $group_regions $other] == [lindex $group_regions $group]
             && [distance $load [lindex $places $other]] < [distance $load [lindex $places $nearest]]} {
           set nearest $other
         }
@@ -251,7 +300,7 @@ for {set round 1} {$round <= $copy_rounds} {incr round} {
       set driver_output [$driver findITerm [[$output getMTerm] getName]]
       set driver_net [$driver_output getNet]
       if {$driver_net eq "NULL"} {
-        set driver_net [odb::dbNet_create $block [$driver getName]_[[$output getMTerm] getName]]
+        set driver_net [odb::dbNet_create $block [free_name $block net [$driver getName]_[[$output getMTerm] getName]]]
         $driver_output connect $driver_net
       }
       connect_group $block $driver_net $group_loads [$driver getName] $inverter_master
@@ -260,6 +309,17 @@ for {set round 1} {$round <= $copy_rounds} {incr round} {
         [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     }
     incr copied [expr {$count - 1}]
+  }
+
+  # The copies' inputs are joined last, since rewiring a later flop of the round can
+  # replace the net before an earlier one's data pin.
+  foreach pair $pending {
+    lassign $pair copy inst
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [[$pin getMTerm] getName] ne "SI" && [$pin getNet] ne "NULL"} {
+        [$copy findITerm [[$pin getMTerm] getName]] connect [$pin getNet]
+      }
+    }
   }
   estimate_parasitics -placement
 }
