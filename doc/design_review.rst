@@ -7,9 +7,12 @@ had no part in it and who worked concrete cases through it. R1 to R12 are the
 findings of that review. S1 to S5 are the cases of a second review of the plan,
 which read it against the requirements. C1 to C4 are the findings of the review
 of a later change to the architecture: the four-stage accumulator and
-subtractor (row latency 25) and the reset trees. Every finding below has been
-taken into the specification or the interface specification, or is listed as
-open, and each names the test or run that covers it.
+subtractor (row latency 25) and the reset trees. D1 to D8 are the cases of the
+review of the flop copies made after global placement, each run on the layout
+built with that stage, on its globally placed design, or on a copy of either
+with a planted fault. Every finding below has been taken into the
+specification or the interface specification, or is listed as open, and each
+names the test or run that covers it.
 
 The statuses below come from the model and unit benches, the latency checker,
 the project's own checks on the final layout, and the whole sign-off run 013 on
@@ -276,3 +279,116 @@ start states, on the synthesized and the routed netlists.
      - The errors run checks that ``error`` rises before any result of the
        failing tile leaves. The exact cycle is not asserted.
      - Documents corrected. The exact cycle is not checked by a test.
+   * - D1
+     - none
+     - A copy left off its chain, or stitched into chain 15 (``cfg_clk``)
+       although it is clocked by ``clk``.
+     - None needed. The copies are made before the stitching, which assigns
+       every SDFH flop to a domain from the clock port behind its CLK net. The
+       four copies sit on chains 0, 0, 4 and 5, all on ``clk``.
+     - Floorplan check on copies of the placed DEF with the copy of
+       ``u_subtract.y[52]`` bypassed (fails, one scan flop in no chain) or moved
+       into chain 15 (fails, chain 15 clocked by ``cfg_clk`` and ``clk``). The
+       scan shift simulation fails on the bypassed final DEF. Both checks pass
+       on the layout as built.
+     - No fault. The scan shift simulation clocks both domains alike and
+       passes with the copy on chain 15, so only the floorplan check on the
+       placed DEF sees a chain that mixes domains.
+   * - D2
+     - none
+     - A copy whose data input, clock or scan enable differs from its
+       original's. Resets are in the data logic, so D carries them.
+     - None needed. A copy takes its original's input nets when it is made.
+       In the final DEF the D pin of every copy goes back to the same driver
+       as its original's, and CLK and SE go to ``clk`` and ``scan_en`` through
+       the buffer trees, with no clock gate on either.
+     - Pin comparison of the four copies and their originals in the final DEF
+       of the routed and the ECO layout. A copy of the final DEF with the
+       ``u_subtract.y[52]`` copy's SE on the ``tin_valid`` net fails the scan
+       shift simulation (chain 0, 21 of 64 bits wrong).
+     - No fault. A changed D is seen only by the equivalence check (D4).
+   * - D3
+     - low
+     - A copy merged back, or loads piled back onto a flop, by a later repair.
+       This does not happen on the ECO layout, but the fanout entry in
+       ``signoff/pending`` hides it if it does. With the loads of the
+       ``u_add.stage2_shift[7][4]`` copy moved back to its original (28
+       loads), the fanout script exits 1 while ``make fanout`` passes as a
+       listed miss.
+     - Remove the fanout entry from ``signoff/pending`` and the open item from
+       the README, because the final layout now passes.
+     - Fanout script on the final ECO layout (no output over 24, each driver
+       with the loads of ``flop_copies.rpt``: 10 and 18, 11 and 14, 12 and 13,
+       11 and 14), and on the planted copy of it.
+     - Open.
+   * - D4
+     - high
+     - An equivalence run that passes without comparing the copies. The job
+       compares the 293 outputs and the 1,200 macro pins, with registers paired
+       by name or behaviour. On the layout with copies it gives no answer in
+       mode replace and in mode settled (exit 2), and lists the four copies as
+       registers without a partner. It cannot pass as it stands, but the
+       requirement that equivalence holds is not met either.
+     - Open. Once a mode proves the layout, the same job must fail on a copy
+       of the final netlist in which ``.D(net5177)`` of the
+       ``u_subtract.y[52]`` copy becomes ``.D(net5176)`` (the D net of
+       ``y[51]``), and on one in which that D pin is left open (D6).
+     - Equivalence job logs of both modes on the final netlist. The mutants
+       have not been run.
+     - Open.
+   * - D5
+     - low
+     - A flop with 20 loads in the channel at x 27 to 41 um and 10 in each of
+       the channels at 74 to 88 um and 122 to 136 um, north of y 58 um. The
+       split by halving puts the two eastern channels in one group, whose
+       centroid (103.2, 91.9) lies on the macro of buffer 1, bank 1. Detailed
+       placement moves the copy 18.4 um west to (84.9, 91.8), about 40 um from
+       the loads in the far channel.
+     - Split the loads by placement region (each channel and the area south
+       of the macro row) before halving, and put a copy at the nearest free
+       site of its own region.
+     - Stage run on the globally placed design with those loads rewired to
+       one flop, then detailed placement. On the layout as built every copy
+       and its loads lie south of y 33 um.
+     - Open.
+   * - D6
+     - high
+     - A copy whose D pin is left unconnected. The copy is connected to its
+       original's D net before the old buffers and inverters of the round are
+       removed. When that net is the output of such a buffer or inverter, it
+       is destroyed with it, and only the original is rewired. This happens
+       when a copied flop's D comes through an inverter or buffer from its own
+       output, or from a flop copied later in the same round (names sort
+       later).
+     - Connect the inputs of every copy after all the loads of the round are
+       rewired, to the nets that its original's pins are on at that point.
+     - Stage runs on the globally placed design, once with a flop fed back
+       through an inverter to its own D with 30 more loads (two copies, both
+       with D unconnected), once with flop A's D behind a buffer of flop B,
+       both over 24 loads (the copy of A has D unconnected). The layout as
+       built has no such flop.
+     - Open.
+   * - D7
+     - medium
+     - A flop copied in round 1 that is over 24 loads again in round 2 stops
+       the flow. Copies and their nets are named by group number
+       (``<flop>_copy1``, ``<driver>_inverter``, ``<driver>_inverted``), so
+       the second round creates a name that exists and gets no instance. A
+       flop with 48 loads is split 24 and 24, and one of them is the D pin of
+       another copied flop, whose copy adds a 25th load.
+     - Give the names of a round a part of their own, such as the round
+       number.
+     - Stage run on the globally placed design with that case planted. It ends
+       in round 2 with ``invalid command name "NULL"``.
+     - Open.
+   * - D8
+     - none
+     - Copies, groups or chains that change between two runs of the same
+       placement at a fixed thread count.
+     - None needed. Flops are taken in name order, and the loads are sorted by
+       place with a stable sort.
+     - Global placement with the stage run twice at 4 threads from the same
+       placed I/O database. Both runs give ``flop_copies.rpt`` and
+       ``scan_chains.tsv`` byte for byte equal to each other and to the build
+       at 8 threads (HPWL 392,136.71 um in all three).
+     - No fault.
