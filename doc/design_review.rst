@@ -342,8 +342,8 @@ start states, on the synthesized and the routed netlists.
        the channels at 74 to 88 um and 122 to 136 um, north of y 58 um. The
        split by halving puts the two eastern channels in one group, whose
        centroid (103.2, 91.9) lies on the macro of buffer 1, bank 1. Detailed
-       placement moves the copy 18.4 um west to (84.9, 91.8), about 40 um from
-       the loads in the far channel.
+       placement moves the copy 18.4 um west to (84.9, 91.8), 38 to 51 um in x
+       from the loads in the far channel.
      - Split the loads by placement region (each channel and the area south
        of the macro row) before halving, and put a copy at the nearest free
        site of its own region.
