@@ -344,13 +344,15 @@ start states, on the synthesized and the routed netlists.
        centroid (103.2, 91.9) lies on the macro of buffer 1, bank 1. Detailed
        placement moves the copy 18.4 um west to (84.9, 91.8), 38 to 51 um in x
        from the loads in the far channel.
-     - Split the loads by placement region (each channel and the area south
-       of the macro row) before halving, and put a copy at the nearest free
-       site of its own region.
+     - The loads are split by region first (the area south of the macro row
+       and each channel between macros), then by halving within each region,
+       so every copy is placed at a centroid inside its own region.
      - Stage run on the globally placed design with those loads rewired to
-       one flop, then detailed placement. On the layout as built every copy
-       and its loads lie south of y 33 um.
-     - Open.
+       one flop, then detailed placement. After the fix the copies stand in
+       their own channels, at (83.2, 94.0) and (130.0, 91.5), and detailed
+       placement moves them by under 0.5 um. On the layout as built every
+       copy and its loads lie south of y 33 um.
+     - Fixed (commit 7a1867b).
    * - D6
      - high
      - A copy whose D pin is left unconnected. The copy is connected to its
@@ -360,14 +362,15 @@ start states, on the synthesized and the routed netlists.
        when a copied flop's D comes through an inverter or buffer from its own
        output, or from a flop copied later in the same round (names sort
        later).
-     - Connect the inputs of every copy after all the loads of the round are
-       rewired, to the nets that its original's pins are on at that point.
+     - The inputs of every copy are joined after all the loads of the round
+       are rewired, to the nets that its original's pins are on at that point.
      - Stage runs on the globally placed design, once with a flop fed back
        through an inverter to its own D with 30 more loads (two copies, both
        with D unconnected), once with flop A's D behind a buffer of flop B,
-       both over 24 loads (the copy of A has D unconnected). The layout as
+       both over 24 loads (the copy of A has D unconnected). After the fix
+       every copy's D is on its original's D net in both cases. The layout as
        built has no such flop.
-     - Open.
+     - Fixed (commit 7a1867b).
    * - D7
      - medium
      - A flop copied in round 1 that is over 24 loads again in round 2 stops
@@ -376,11 +379,13 @@ start states, on the synthesized and the routed netlists.
        the second round creates a name that exists and gets no instance. A
        flop with 48 loads is split 24 and 24, and one of them is the D pin of
        another copied flop, whose copy adds a 25th load.
-     - Give the names of a round a part of their own, such as the round
-       number.
-     - Stage run on the globally placed design with that case planted. It ends
-       in round 2 with ``invalid command name "NULL"``.
-     - Open.
+     - Every new copy, inverter and net takes the first free number after its
+       base name, so a copy of a copy is ``<flop>_copy1_copy1``.
+     - Stage run on the globally placed design with that case planted. It
+       ended in round 2 with ``invalid command name "NULL"``. After the fix it
+       copies the flop again in round 2 and ends in round 3 with no flop over
+       24 loads.
+     - Fixed (commit 7a1867b).
    * - D8
      - none
      - Copies, groups or chains that change between two runs of the same
