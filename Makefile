@@ -3,6 +3,10 @@ PYTHON ?= python3
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 
+# The equivalence check proves the final netlist with its flop copies merged back.
+COPIES_DIR = build/copies
+EQ_NETLIST ?= $(COPIES_DIR)/merged.v
+
 include tools/tools.mk
 
 PLACED_DEF = $(FLOW_RESULTS)/3_place.def
@@ -20,7 +24,8 @@ help:
 	@echo "make signoff-ci    sign-off lock, design, bench, mutants and coverage checks"
 	@echo "make synth | floorplan | place | cts | route | finish"
 	@echo "make eco           power recovery and repair on the routed design, the final layout"
-	@echo "make equivalence   routed netlist against the RTL (EQ_NETLIST for another)"
+	@echo "make equivalence   final netlist with its flop copies merged back against the RTL (EQ_NETLIST for another)"
+	@echo "make copies-equivalence   final netlist against the one with the copies merged back"
 	@echo "make equivalence-synth   synthesized netlist against the RTL"
 	@echo "make early         sign-off constraint and tap checks on the placed design"
 	@echo "make floorplan-check   floorplan and scan rules on the placed design"
@@ -109,6 +114,24 @@ route-check: $(FINAL_DEF)
 macro-clock-slew: $(FINAL_DEF)
 	scripts/listed.sh macro_clock_slew $(PYTHON) scripts/macro_clock_slew.py $(FINAL_DEF)
 
+# FLOP COPIES
+# The final netlist with every flop copy merged back into its original, after a check that
+# each copy's clock and scan enable come from its original's source. The equivalence check
+# proves it equal to the RTL, and an open sequential check proves the final netlist equal
+# to it, with the macros and clock gates cut out alike and scan_en held low.
+FINAL_NETLIST = $(FINAL_RESULTS)/6_final.v
+CELL_LIBS = $(foreach vt,LVT RVT,$(foreach lib,SEQ_$(vt)_SS_nldm_220123.lib INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz,\
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(lib))) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+
+$(COPIES_DIR)/merged.v: $(FINAL_NETLIST) scripts/merge_copies.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/merge_copies.py $< $@
+
+.PHONY: copies-equivalence
+copies-equivalence: $(COPIES_DIR)/merged.v
+	scripts/copies_equivalence.sh $(FINAL_NETLIST) $< $(COPIES_DIR)/miter $(CELL_LIBS)
+
 # HAND-OFF VIEWS
 # The views of the final layout, written to VIEWS_DIR and checked against its DEF. The
 # timing models read each mode's constraints without the driving cells, because the model
@@ -150,7 +173,7 @@ picture: $(FINAL_DEF)
 # earlier one fails.
 signoff: $(FINAL_DEF)
 	status=0; signoff run signoff/cfu.toml --out build/signoff/cfu || status=1; \
-	  $(MAKE) -k route-check macro-clock-slew floorplan-check own-checks views || status=1; \
+	  $(MAKE) -k route-check macro-clock-slew floorplan-check own-checks equivalence copies-equivalence views || status=1; \
 	  exit $$status
 
 # TRIAL TOP
@@ -189,7 +212,7 @@ top-picture: $(TOP_OUT)/cfu_pair.def
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/top/picture.tcl > $(TOP_OUT)/picture.log 2>&1
 
 # CONTINUOUS INTEGRATION
-ci: model cases unit latency reset-sim bench-lanes4 signoff-ci finish eco route-check macro-clock-slew equivalence early floorplan-check own-checks
+ci: model cases unit latency reset-sim bench-lanes4 signoff-ci finish eco route-check macro-clock-slew equivalence copies-equivalence early floorplan-check own-checks
 
 clean:
 	rm -rf build/*
