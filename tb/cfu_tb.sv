@@ -24,6 +24,8 @@ module cfu_tb;
   localparam real SNAPSHOT_AGE_NS = 200.0; // oldest state a shadow register may show
   localparam int TILE_CYCLES_LANES8 = 7531;
   localparam int TILE_CYCLES_LANES4 = 14959;
+  localparam int MACROS = 16;
+  localparam longint GATE_CLOSE = 4;       // clk cycles for a macro gate to close after its buffer empties
 
   // PORTS
   logic clk;
@@ -131,6 +133,14 @@ module cfu_tb;
   bit enable_hold_check;
   bit enable_model;             // CONTROL.ENABLE as last written or reset
   realtime enable_changed;
+
+  // MACRO CLOCKS
+  bit macros_armed;
+  int macro_buffer [MACROS];
+  longint macro_edges [MACROS];  // edges counted at the last sample
+  bit macro_edge_due [MACROS];   // the coming edge must reach the macro
+  bit macro_idle [MACROS];       // the coming edge must not reach it
+  longint buffer_used [2];       // last cycle with a tile of the buffer in the unit
 
   // ERROR RECORDS AS THE HOST SHOULD SEE THEM
   bit error_flag;
@@ -552,6 +562,59 @@ module cfu_tb;
       void'(state_log.pop_front());
   endfunction
 
+  // Tile n uses buffer n mod 2, and the macros give their buffer in their path names.
+  function automatic void find_macros();
+    string name;
+    if (fakeram_activity::names.size() != MACROS) begin
+      fail($sformatf("%0d macro models found, expected %0d", fakeram_activity::names.size(), MACROS));
+      return;
+    end
+    foreach (macro_buffer[m]) begin
+      name = fakeram_activity::names[m];
+      macro_buffer[m] = -1;
+      for (int k = 0; k + 9 < name.len(); k++)
+        if (name.substr(k, k + 8) == "g_buffer[" && (name[k + 9] == "0" || name[k + 9] == "1"))
+          macro_buffer[m] = name[k + 9] - "0";
+      if (macro_buffer[m] < 0)
+        fail($sformatf("no buffer number in the macro path %s", name));
+      macro_edges[m] = fakeram_activity::edges[m];
+    end
+    macros_armed = 1;
+  endfunction
+
+  // Each macro's gate passes every clk edge at which its ce is high and every edge of the
+  // core reset from the fifth on, and no edge while its buffer holds no tile.
+  function automatic void check_macro_clocks();
+    longint count;
+    longint seen;
+    bit idle [2];
+
+    if (!macros_armed) begin
+      if (!rst_n && core_fall_edges >= 4)
+        find_macros();
+      return;
+    end
+
+    foreach (in_unit[n])
+      buffer_used[in_unit[n].number % 2] = cycle;
+    for (int buffer = 0; buffer < 2; buffer++)
+      idle[buffer] = rst_n && core_rise_edges >= 9 && cycle - buffer_used[buffer] > GATE_CLOSE;
+
+    foreach (macro_edges[m]) begin
+      count = fakeram_activity::edges[m];
+      seen = count - macro_edges[m];
+      macro_edges[m] = count;
+      if (seen > 1)
+        fail($sformatf("%s saw %0d clock edges in one clk cycle", fakeram_activity::names[m], seen));
+      else if (macro_edge_due[m] && seen == 0)
+        fail($sformatf("%s saw no clock edge at an access or in the core reset", fakeram_activity::names[m]));
+      else if (macro_idle[m] && seen != 0)
+        fail($sformatf("%s saw a clock edge while buffer %0d held no tile", fakeram_activity::names[m], macro_buffer[m]));
+      macro_edge_due[m] = fakeram_activity::enables[m] || (!rst_n && core_fall_edges >= 4);
+      macro_idle[m] = idle[macro_buffer[m]];
+    end
+  endfunction
+
   // The cycle that ends at the coming edge
   function automatic void core_sample();
     bit reset_edge;
@@ -586,6 +649,7 @@ module cfu_tb;
         previous_data = tout_data;
       end
       log_core_state(!rst_n || quiet);
+      check_macro_clocks();
     end
 
     if (!rst_n)
@@ -1630,6 +1694,14 @@ module cfu_tb;
     enable_hold_check = 0;
     enable_model = 1;
     enable_changed = 0;
+    macros_armed = 0;
+    foreach (macro_buffer[m]) begin
+      macro_buffer[m] = 0;
+      macro_edges[m] = 0;
+      macro_edge_due[m] = 0;
+      macro_idle[m] = 0;
+    end
+    buffer_used = '{0, 0};
     error_flag = 0;
     first_tile = 0;
     first_column = 0;
