@@ -1315,6 +1315,65 @@ module cfu_tb;
       reg_write(12'(random.word()) | 12'h020, value);
     end
     check_settled("after random writes to unmapped addresses");
+
+    // Snapshot order. Snapshots come every 16 ns and the error leads the last write by about
+    // 6 ns, so of three tiles started 5 ns apart at least one has no snapshot between the two.
+    for (int n = 0; n < 3; n++)
+      watch_snapshot_order($sformatf("order_%0d", n), 6 * n);
+    pulse_core_reset(random_phase(period_ns));
+    first_read_after_core_reset("after the snapshot order tiles", 0);
+    check_settled("after the snapshot order tiles");
+  endtask
+
+  // Every snapshot that holds the first TILE_CYCLES after a core reset also holds the error
+  // of a tile that fails at column 63, because that error rises before the factorization
+  // ends. TILE_CYCLES and STATUS are read in turn across the end, so a STATUS read that
+  // follows the new TILE_CYCLES and still shows no error has gone back to an older snapshot.
+  task automatic watch_snapshot_order(input string name, input int offset);
+    cfu_tile tile;
+    bit [31:0] value;
+    bit [31:0] ignored;
+    int latency;
+    bit cycles_seen;
+    int reads_after;
+
+    // Snapshots are captured every fourth cfg_clk cycle, and a clear is acknowledged in the
+    // cycle after the capture that confirms it. The tile starts offset clk cycles after
+    // such an acknowledge, which sets where the snapshots fall against its error and its
+    // last write. The clears name no tile in the unit and have no effect.
+    pulse_core_reset(random_phase(period_ns));
+    first_read_after_core_reset({name, ", core reset"}, 0);
+    reg_access(1, ADDR_STATUS, 32'h0000_8000, ignored, latency);
+    wait_cycles(offset);
+    tile = failing_tile(name, 63, 32'hFF80_0000);
+    send(tile);
+    while (loaded_tiles == 0)
+      @(posedge clk);
+    wait_cycles(tile_cycles - 300);
+
+    // A snapshot can first be read early in the cycle of the acknowledge, modulo four, so
+    // the TILE_CYCLES reads are placed there.
+    reg_access(1, ADDR_STATUS, 32'h0000_8000, ignored, latency, 0, 1);
+    repeat (4)
+      @(posedge cfg_clk);
+    cycles_seen = 0;
+    reads_after = 0;
+    for (int pair = 0; pair < 400 && reads_after < 8; pair++) begin
+      reg_access(0, ADDR_TILE_CYCLES, 0, value, latency, 1, 1);
+      if (value == tile_cycles)
+        cycles_seen = 1;
+      else if (value != 0)
+        fail($sformatf("%s: TILE_CYCLES read %0d during the first factorization", name, value));
+      reg_access(0, ADDR_STATUS, 0, value, latency, 1, 1);
+      if (cycles_seen) begin
+        reads_after++;
+        if (value[2] !== 1)
+          fail($sformatf("%s: STATUS read %08h after TILE_CYCLES had read %0d", name, value, tile_cycles));
+      end
+    end
+    reg_port_busy = 0;
+    if (!cycles_seen)
+      fail($sformatf("%s: TILE_CYCLES did not change at the end of the factorization", name));
   endtask
 
   // ENABLE = 0 stops only the next tile's first beat
