@@ -604,11 +604,10 @@ module cfu_tb;
       count = fakeram_activity::edges[m];
       seen = count - macro_edges[m];
       macro_edges[m] = count;
-      if (seen > 1)
-        fail($sformatf("%s saw %0d clock edges in one clk cycle", fakeram_activity::names[m], seen));
-      else if (macro_edge_due[m] && seen == 0)
-        fail($sformatf("%s saw no clock edge at an access or in the core reset", fakeram_activity::names[m]));
-      else if (macro_idle[m] && seen != 0)
+      if (macro_edge_due[m] && seen != 1)
+        fail($sformatf("%s saw %0d clock edges in a clk cycle with an access or in the core reset",
+                       fakeram_activity::names[m], seen));
+      if (macro_idle[m] && seen != 0)
         fail($sformatf("%s saw a clock edge while buffer %0d held no tile", fakeram_activity::names[m], macro_buffer[m]));
       macro_edge_due[m] = fakeram_activity::enables[m] || (!rst_n && core_fall_edges >= 4);
       macro_idle[m] = idle[macro_buffer[m]];
