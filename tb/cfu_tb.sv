@@ -24,6 +24,8 @@ module cfu_tb;
   localparam real SNAPSHOT_AGE_NS = 200.0; // oldest state a shadow register may show
   localparam int TILE_CYCLES_LANES8 = 7531;
   localparam int TILE_CYCLES_LANES4 = 14959;
+  localparam int MACROS = 16;
+  localparam longint GATE_CLOSE = 4;       // clk cycles for a macro gate to close after its buffer empties
 
   // PORTS
   logic clk;
@@ -131,6 +133,14 @@ module cfu_tb;
   bit enable_hold_check;
   bit enable_model;             // CONTROL.ENABLE as last written or reset
   realtime enable_changed;
+
+  // MACRO CLOCKS
+  bit macros_armed;
+  int macro_buffer [MACROS];
+  longint macro_edges [MACROS];  // edges counted at the last sample
+  bit macro_edge_due [MACROS];   // the coming edge must reach the macro
+  bit macro_idle [MACROS];       // the coming edge must not reach it
+  longint buffer_used [2];       // last cycle with a tile of the buffer in the unit
 
   // ERROR RECORDS AS THE HOST SHOULD SEE THEM
   bit error_flag;
@@ -552,6 +562,58 @@ module cfu_tb;
       void'(state_log.pop_front());
   endfunction
 
+  // Tile n uses buffer n mod 2, and the macros give their buffer in their path names.
+  function automatic void find_macros();
+    string name;
+    if (fakeram_activity::names.size() != MACROS) begin
+      fail($sformatf("%0d macro models found, expected %0d", fakeram_activity::names.size(), MACROS));
+      return;
+    end
+    foreach (macro_buffer[m]) begin
+      name = fakeram_activity::names[m];
+      macro_buffer[m] = -1;
+      for (int k = 0; k + 9 < name.len(); k++)
+        if (name.substr(k, k + 8) == "g_buffer[" && (name[k + 9] == "0" || name[k + 9] == "1"))
+          macro_buffer[m] = name[k + 9] - "0";
+      if (macro_buffer[m] < 0)
+        fail($sformatf("no buffer number in the macro path %s", name));
+      macro_edges[m] = fakeram_activity::edges[m];
+    end
+    macros_armed = 1;
+  endfunction
+
+  // Each macro's gate passes every clk edge at which its ce is high and every edge of the
+  // core reset from the fifth on, and no edge while its buffer holds no tile.
+  function automatic void check_macro_clocks();
+    longint count;
+    longint seen;
+    bit idle [2];
+
+    if (!macros_armed) begin
+      if (!rst_n && core_fall_edges >= 4)
+        find_macros();
+      return;
+    end
+
+    foreach (in_unit[n])
+      buffer_used[in_unit[n].number % 2] = cycle;
+    for (int buffer = 0; buffer < 2; buffer++)
+      idle[buffer] = rst_n && core_rise_edges >= 9 && cycle - buffer_used[buffer] > GATE_CLOSE;
+
+    foreach (macro_edges[m]) begin
+      count = fakeram_activity::edges[m];
+      seen = count - macro_edges[m];
+      macro_edges[m] = count;
+      if (macro_edge_due[m] && seen != 1)
+        fail($sformatf("%s saw %0d clock edges in a clk cycle with an access or in the core reset",
+                       fakeram_activity::names[m], seen));
+      if (macro_idle[m] && seen != 0)
+        fail($sformatf("%s saw a clock edge while buffer %0d held no tile", fakeram_activity::names[m], macro_buffer[m]));
+      macro_edge_due[m] = fakeram_activity::enables[m] || (!rst_n && core_fall_edges >= 4);
+      macro_idle[m] = idle[macro_buffer[m]];
+    end
+  endfunction
+
   // The cycle that ends at the coming edge
   function automatic void core_sample();
     bit reset_edge;
@@ -586,6 +648,7 @@ module cfu_tb;
         previous_data = tout_data;
       end
       log_core_state(!rst_n || quiet);
+      check_macro_clocks();
     end
 
     if (!rst_n)
@@ -1251,6 +1314,65 @@ module cfu_tb;
       reg_write(12'(random.word()) | 12'h020, value);
     end
     check_settled("after random writes to unmapped addresses");
+
+    // Snapshot order. Snapshots come every 16 ns and the error leads the last write by about
+    // 6 ns, so of three tiles started 5 ns apart at least one has no snapshot between the two.
+    for (int n = 0; n < 3; n++)
+      watch_snapshot_order($sformatf("order_%0d", n), 6 * n);
+    pulse_core_reset(random_phase(period_ns));
+    first_read_after_core_reset("after the snapshot order tiles", 0);
+    check_settled("after the snapshot order tiles");
+  endtask
+
+  // Every snapshot that holds the first TILE_CYCLES after a core reset also holds the error
+  // of a tile that fails at column 63, because that error rises before the factorization
+  // ends. TILE_CYCLES and STATUS are read in turn across the end, so a STATUS read that
+  // follows the new TILE_CYCLES and still shows no error has gone back to an older snapshot.
+  task automatic watch_snapshot_order(input string name, input int offset);
+    cfu_tile tile;
+    bit [31:0] value;
+    bit [31:0] ignored;
+    int latency;
+    bit cycles_seen;
+    int reads_after;
+
+    // Snapshots are captured every fourth cfg_clk cycle, and a clear is acknowledged in the
+    // cycle after the capture that confirms it. The tile starts offset clk cycles after
+    // such an acknowledge, which sets where the snapshots fall against its error and its
+    // last write. The clears name no tile in the unit and have no effect.
+    pulse_core_reset(random_phase(period_ns));
+    first_read_after_core_reset({name, ", core reset"}, 0);
+    reg_access(1, ADDR_STATUS, 32'h0000_8000, ignored, latency);
+    wait_cycles(offset);
+    tile = failing_tile(name, 63, 32'hFF80_0000);
+    send(tile);
+    while (loaded_tiles == 0)
+      @(posedge clk);
+    wait_cycles(tile_cycles - 300);
+
+    // A snapshot can first be read early in the cycle of the acknowledge, modulo four, so
+    // the TILE_CYCLES reads are placed there.
+    reg_access(1, ADDR_STATUS, 32'h0000_8000, ignored, latency, 0, 1);
+    repeat (4)
+      @(posedge cfg_clk);
+    cycles_seen = 0;
+    reads_after = 0;
+    for (int pair = 0; pair < 400 && reads_after < 8; pair++) begin
+      reg_access(0, ADDR_TILE_CYCLES, 0, value, latency, 1, 1);
+      if (value == tile_cycles)
+        cycles_seen = 1;
+      else if (value != 0)
+        fail($sformatf("%s: TILE_CYCLES read %0d during the first factorization", name, value));
+      reg_access(0, ADDR_STATUS, 0, value, latency, 1, 1);
+      if (cycles_seen) begin
+        reads_after++;
+        if (value[2] !== 1)
+          fail($sformatf("%s: STATUS read %08h after TILE_CYCLES had read %0d", name, value, tile_cycles));
+      end
+    end
+    reg_port_busy = 0;
+    if (!cycles_seen)
+      fail($sformatf("%s: TILE_CYCLES did not change at the end of the factorization", name));
   endtask
 
   // ENABLE = 0 stops only the next tile's first beat
@@ -1630,6 +1752,14 @@ module cfu_tb;
     enable_hold_check = 0;
     enable_model = 1;
     enable_changed = 0;
+    macros_armed = 0;
+    foreach (macro_buffer[m]) begin
+      macro_buffer[m] = 0;
+      macro_edges[m] = 0;
+      macro_edge_due[m] = 0;
+      macro_idle[m] = 0;
+    end
+    buffer_used = '{0, 0};
     error_flag = 0;
     first_tile = 0;
     first_column = 0;
