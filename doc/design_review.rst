@@ -320,7 +320,7 @@ start states, on the synthesized and the routed netlists.
      - Fanout script on the final ECO layout (no output over 24, each driver
        with the loads of ``flop_copies.rpt``: 10 and 18, 11 and 14, 12 and 13,
        11 and 14), and on the planted copy of it.
-     - Open.
+     - Fixed: ``signoff/pending`` is empty, so a fanout failure fails CI.
    * - D4
      - high
      - An equivalence run that passes without comparing the copies. The job
@@ -329,13 +329,19 @@ start states, on the synthesized and the routed netlists.
        mode replace and in mode settled (exit 2), and lists the four copies as
        registers without a partner. It cannot pass as it stands, but the
        requirement that equivalence holds is not met either.
-     - Open. Once a mode proves the layout, the same job must fail on a copy
-       of the final netlist in which ``.D(net5177)`` of the
-       ``u_subtract.y[52]`` copy becomes ``.D(net5176)`` (the D net of
-       ``y[51]``), and on one in which that D pin is left open (D6).
-     - Equivalence job logs of both modes on the final netlist. The mutants
-       have not been run.
-     - Open.
+     - The equivalence check gave no answer in two further modes as well, so
+       the proof is split. The copies are merged back into their originals
+       (after a check that each copy takes CLK and SE from its original's
+       source), the equivalence check proves the merged netlist equal to the
+       RTL, and an open sequential check (Yosys and ABC) proves the final
+       netlist equal to the merged one over the region that the copies touch,
+       after a check that the two match outside it.
+     - ``make equivalence`` and ``make copies-equivalence`` in CI. The open
+       check fails on the final netlist with ``.D(net5177)`` of the
+       ``u_subtract.y[52]`` copy changed to ``.D(net5176)`` (the D net of
+       ``y[51]``) and with that pin left open, and the merge step fails on a
+       copy clocked by ``cfg_clk``. All three pass unplanted.
+     - Fixed.
    * - D5
      - low
      - A flop with 20 loads in the channel at x 27 to 41 um and 10 in each of
