@@ -1276,7 +1276,12 @@ The self-checking testbench (``tb/cfu_tb.sv``) was written from this
 specification and the interface specification, with a model of its own in
 ``tb/cfu_tb_model.sv``, and checks every result beat bit for bit. It uses the
 project's macro model (``tb/fakeram_256x64.sv``), which stores a write as
-written. The kit's model ORs a write into the old word and is not used.
+written. The kit's model ORs a write into the old word and is not used. Each
+macro model instance also reports its clock edges and chip enable to the
+testbench, which requires exactly one edge at every access and in every core
+reset cycle from the fifth on, and none while the macro's buffer holds no tile
+(from 4 cycles after its tile has left, a margin of the testbench, since the
+gate closing delay is not specified).
 
 .. list-table::
    :header-rows: 1
@@ -1299,7 +1304,9 @@ written. The kit's model ORs a write into the old word and is not used.
        fails, and clears at many clock phases
    * - registers
      - the register map, unmapped and misaligned addresses, back-to-back
-       requests and TILE_COUNT
+       requests and TILE_COUNT, and TILE_CYCLES and STATUS read alternately
+       across three factorization ends, where no STATUS read after TILE_CYCLES
+       shows the new figure may miss the error of the same snapshot
    * - enable
      - ENABLE cleared after beat 200 of a tile and while results leave
    * - reset_core
