@@ -171,8 +171,12 @@ picture: $(FINAL_DEF)
 # The layout is rebuilt to its final DEF and GDS, then the whole run (about 36 GB and
 # half an hour on this block) and the own checks follow. Every part runs even when an
 # earlier one fails.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, after a change
+# that moves them.
+SIGNOFF_ARGS ?=
+
 signoff: $(FINAL_DEF)
-	status=0; signoff run signoff/cfu.toml --out build/signoff/cfu || status=1; \
+	status=0; signoff run signoff/cfu.toml $(SIGNOFF_ARGS) --out build/signoff/cfu || status=1; \
 	  $(MAKE) -k route-check macro-clock-slew floorplan-check own-checks equivalence copies-equivalence views || status=1; \
 	  exit $$status
 
