@@ -186,7 +186,7 @@ signoff: $(FINAL_DEF)
 # runs outside CI. TOP_VIEWS names another views folder, and the view variables other
 # file names. The east block's side pins are fed over the gap between the blocks, as the
 # integration notes recommend. TOP_SIDE_FEED=west feeds them from the top's west edge
-# instead, which misses the port budgets by up to 355 ps (run top-1), and needs a TOP_OUT
+# instead, which misses the port budgets by up to 355 ps (run 015), and needs a TOP_OUT
 # and TOP_PICTURE of its own.
 TOP_VIEWS ?= build/views
 TOP_LEF ?= $(TOP_VIEWS)/cfu.lef

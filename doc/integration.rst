@@ -644,7 +644,7 @@ Placing the block
 =================
 
 We placed two blocks side by side in a trial top, ``cfu_pair``, built from the
-hand-off views alone (``make trial-top``, scripts in ``flow/top/``, run top-1). The
+hand-off views alone (``make trial-top``, scripts in ``flow/top/``, run 015). The
 abstract went in without a change to its pins or obstructions, every net routed
 clean, and every M7 supply strap was joined to the top's grid.
 
@@ -714,7 +714,7 @@ therefore time the ports flat, or keep that margin on the models' figures.
 Not checked
 ===========
 
-- The trial top (run top-1) was timed flat on its port paths only, without the
+- The trial top (run 015) was timed flat on its port paths only, without the
   blocks' internal exceptions. No GDS, DRC, LVS or IR drop of a top has been run.
 - The GDS was checked for its top cell and extent only. It was not compared
   with the abstract shape by shape, and no DRC or LVS was run on the views

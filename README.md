@@ -107,7 +107,7 @@ signoff` rebuilds the layout from a clean checkout and runs the whole sign-off (
 36 GB and 40 minutes) and the own checks, `make views` writes the hand-off views, and
 `make picture` redraws the layout picture from the final DEF. `make trial-top` places two
 blocks from the views in a trial top, routes it and times its ports at SS and FF, outside
-CI (run top-1, integration notes, section Placing the block).
+CI (run 015, integration notes, section Placing the block).
 `make help` lists the stages. A CI trial of commit e70c376 in a fresh clone with an empty
 HOME passed in 35 minutes at 8 threads, with the same layout figures as run 013.
 
@@ -130,7 +130,7 @@ team's synthesis, layout, simulation and equivalence tools, which are named only
 | model/ | bit-exact reference model, schedule model, case and seed-table generators |
 | constraints/ | SDC for the functional and scan-shift modes, and for the trial top |
 | flow/ | floorplan, macro, pin, power-grid, scan, clock-tree, flop copy, ECO and view scripts, and the trial top in flow/top/ |
-| scripts/ | own checks (floorplan rules, per-stage slack, fanout, Vt share, scan shift, views) and the layout picture |
+| scripts/ | own checks (floorplan rules, per-stage slack, fanout, Vt share, scan shift, views), the flop copy equivalence and the layout picture |
 | signoff/ | sign-off configuration, locked limits and the pending list |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | table of runs and a record of each run that decided something |
