@@ -53,6 +53,37 @@ foreach net [$block getNets] {
 }
 global_route -start_incremental
 
+# PORT BUFFERS
+# Every signal input must meet only its buffer, which sign-off requires. Repair during
+# placement hung a gate on tout_ready itself (run 016), so such a load moves behind the
+# port's buffer, and the port nets are kept out of the repairs below.
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} {
+    continue
+  }
+  set buffers {}
+  set others {}
+  foreach iterm [$net getITerms] {
+    if {[regexp {^BUF\w*_ASAP7_75t_} [[[$iterm getInst] getMaster] getName]]} {
+      lappend buffers $iterm
+    } else {
+      lappend others $iterm
+    }
+  }
+  if {[llength $buffers] == 1} {
+    set buffered [[[[lindex $buffers 0] getInst] getFirstOutput] getNet]
+    foreach iterm $others {
+      $iterm disconnect
+      $iterm connect $buffered
+      incr moved
+    }
+  }
+  $net setDoNotTouch 1
+}
+utl::info FLW 63 "ECO: $moved loads moved behind their input port's buffer"
+
 # RVT is kept out of the flow's repairs and opened here for the power recovery alone.
 unset_dont_use *_ASAP7_75t_R
 source $::env(POWER_RECOVERY_TCL)
