@@ -8,14 +8,24 @@ fakeram_256x64 macros in a row along the north edge. It runs on two clocks,
 chip places 16 copies in the strip between the tile-buffer channel (north) and
 the matrix-multiply cluster (south).
 
-``make views`` was last run on the final layout of run 013 (RTL frozen at
-commit f7fc26f), which passed the whole sign-off run 013, and its check passed
-there (636 ports, 672 pin shapes, 620 corner arcs compared). The block is not
-yet signed off, because flop fanout still fails the project's own check. The
-run times and several clock, hold and port figures below were measured on the
-layout of run 007 and its sign-off run 010, and each names its run. Run 013
-gave +7.3 ps of setup slack at SS, +9.4 ps of hold slack at FF, 298 ps of clock
-insertion at SS, 20.4 ps of port skew and a static drop of 1.13%.
+``make views`` was last run on the final layout of run 016, the whole sign-off
+run with ``--record`` from a clean checkout of commit 4d54cf6 (RTL frozen at
+f7fc26f, flop copies after global placement). Its views check passed there.
+Sign-off gave SIGNOFF FAIL in run 016, with 26 checks passed and two failed:
+
+- ``rtl`` found 9 differences from the RTL in 64 random runs of 20,000 cycles,
+  the first five in stage 2 of the reciprocal square root's multiplier
+  (``u_engine.u_row_tail.u_rsqrt.u_multiply.stage2_guard`` and
+  ``stage2_significand``) at cycle 1098. The check rests 1,296 of its 55,018
+  compare points on those random runs.
+- ``electrical`` found one port, ``tout_ready``, that meets logic with no
+  buffer between.
+
+The project's own checks passed on the same layout, flop fanout included. The
+equivalence check proved the netlist with its flop copies merged back equal to
+the RTL, and the final netlist equal to that one, both with ``scan_en`` held
+at 0. The block is therefore not signed off. Every figure below names its run.
+Where run 016 did not measure a figure, the older run's figure stays.
 
 
 Views
@@ -70,15 +80,15 @@ lines removed, because a model writer can count the clock port's driving cell
 into every arc. With the router's present version the SS model came out the
 same with and without those lines. Each model is written in a session that
 loads only its corner's libraries. A fast model written with both corners
-loaded took the slow minimum period of ``clk`` (802.4 ps in place of 561.1 ps),
-which is the kind of fault that hides hold misses at the top.
+loaded took the slow minimum period of ``clk`` (802.4 ps in place of 561.1 ps
+on the run 007 layout), which is the kind of fault that hides hold misses at the top.
 
 The top times scan shift at 100 MHz too, so shift has models of its own. In
-both modes ``scan_en`` is a constant, so it has no arc in any model. On the run
-013 layout the shift models have the same pins and arcs as the functional
-ones. They differ mainly in the minimum period of ``cfg_clk``, which is
-716.2 ps in shift and 811.2 ps in functional mode at SS (367.4 and 462.4 ps at
-FF).
+both modes ``scan_en`` is a constant, so it has no arc in any model. In run 016
+the shift models have the same pins and arcs as the functional ones. They
+differ only in the minimum period of ``cfg_clk``, which is 819.2 ps in shift
+and 914.2 ps in functional mode at SS (416.2 and 511.2 ps at FF), and by at
+most 0.01 ps elsewhere.
 
 Hand-off constraints
 --------------------
@@ -111,10 +121,11 @@ one for FF, and the top must set the Tcl variable ``cfu_corner`` to ``ss`` or
 ``ff`` before it reads the file. Without it the file stops with an error. The
 delays hold with propagated clocks, as after the tree. The first line names the
 routed database and its SHA-256. Everything outside the port budgets is the
-project's own text. OpenSTA read both files at both corners on ``cfu.v``,
-with the four models, and warned only about the kit's own libraries.
+project's own text. On the views of run 013 OpenSTA read both files at both
+corners on ``cfu.v``, with the four models, and warned only about the kit's
+own libraries.
 
-On the final layout of run 013 both modes took the same reference registers,
+On the final layout of run 016 both modes took the same reference registers,
 with these rising arrivals (ps, early / late):
 
 .. list-table::
@@ -125,15 +136,15 @@ with these rising arrivals (ps, early / late):
      - SS
      - FF
    * - ``clk``
-     - 267.261 / 312.106
-     - 162.354 / 188.459
+     - 279.216 / 323.124
+     - 167.393 / 191.907
    * - ``cfg_clk``
-     - 66.260 / 78.661
-     - 39.341 / 46.094
+     - 74.166 / 87.217
+     - 42.895 / 50.002
 
 These follow ``cfu.spef``, the parasitics that the top receives. Sign-off
-extracts its own at each corner, and in run 013 it put the mean arrival of
-``clk`` at 297.9 ps at SS and 182.2 ps at FF, about 8 and 7 ps later than the
+extracts its own at each corner, and in run 016 it put the mean arrival of
+``clk`` at 311.3 ps at SS and 188.3 ps at FF, about 10 and 9 ps later than the
 midpoints above (``cfg_clk`` within 1 ps).
 
 A second session for each mode and corner reads the hand-off file in the same
@@ -141,10 +152,10 @@ way. The check compares the arrival at every input and the required time at
 every output, for each clock edge, with those of the project's constraints.
 Reconvergence credit is off in these tables, because a reference pin earns some
 on output paths and a delay counted from the clock port cannot. With the
-project's constraints that credit reached 24.2 ps at SS (setup of
-``tout_data[208]``), so output paths timed with the hand-off file can read up to
-that much worse. On run 013 all 10,112 port times agreed within 0.0003 ps, and
-each session reported the same worst slacks with either file:
+project's constraints on the run 013 layout that credit reached 24.2 ps at SS
+(setup of ``tout_data[208]``), so output paths timed with the hand-off file can
+read up to that much worse. In run 016 all 10,112 port times agreed within
+0.0005 ps, and each session reported the same worst slacks with either file:
 
 .. list-table::
    :header-rows: 1
@@ -156,25 +167,25 @@ each session reported the same worst slacks with either file:
      - Worst hold slack
    * - func
      - SS
-     - +17.04 ps
-     - +32.43 ps
+     - +11.55 ps
+     - +31.74 ps
    * - func
      - FF
-     - +205.93 ps
-     - +9.55 ps
+     - +220.48 ps
+     - +9.49 ps
    * - shift
      - SS
-     - +51.75 ps
-     - +32.43 ps
+     - +79.22 ps
+     - +31.74 ps
    * - shift
      - FF
-     - +451.04 ps
-     - +9.55 ps
+     - +454.14 ps
+     - +9.49 ps
 
-The model sessions, without driving cells, reported +212.21 ps of setup slack
-in functional mode at FF and the other setup slacks as above, and +30.71 ps
-(SS) and +7.53 ps (FF) of hold slack in both modes. All of these are the
-router's timer on the flow's parasitics, not sign-off.
+The model sessions of run 016, without driving cells, reported +227.03 ps of
+setup slack in functional mode at FF, +79.23 ps in shift at SS and the other
+slacks as above. All of these are the router's timer on the flow's
+parasitics, not sign-off.
 
 Views check
 -----------
@@ -205,59 +216,49 @@ against the layout's DEF and fails on any of these:
   project's constraints, or a port table that is missing,
 - a hand-off file that is missing or empty.
 
-Run on the layout of run 007 at two threads, the abstract took 2.6 s, each
-corner's model 31 s, the check 7 s and the whole target 71 s, and the check
-passed:
+In run 016 the check passed:
 
 .. code-block:: text
 
-   636 ports, 670 pin shapes, 670 table rows, obstructions on LVTN, LVTP, M1, M2,
-   M3, M4, M5, M6, M7, 620 corner arcs compared, nominal 0.63 V and 0.77 V
+   636 ports, 672 pin shapes, 672 table rows, obstructions on M1, M2, M3, M4, M5,
+   M6, M7, 1240 corner arcs compared, nominal 0.63 V and 0.77 V, 10112 port times
+   compared (largest gap 0.0005 ps)
    views check: PASS
 
 .. list-table::
    :header-rows: 1
    :widths: 30 20 30 20
 
-   * - File
+   * - File (run 016)
      - Size
      - File
      - Size
    * - ``cfu.gds``
-     - 104.1 MB
+     - 109.9 MB
      - ``cfu.spef``
-     - 87.8 MB
+     - 91.4 MB
    * - ``cfu.v``
-     - 11.3 MB
-     - ``cfu_ss.lib``
-     - 1.70 MB
-   * - ``cfu_ff.lib``
-     - 1.71 MB
+     - 11.8 MB
+     - ``cfu_func_ss.lib``, ``cfu_shift_ss.lib``
+     - 1.70 MB each
+   * - ``cfu_func_ff.lib``, ``cfu_shift_ff.lib``
+     - 1.68 MB each
      - ``cfu.lef``
      - 100 kB
    * - ``cfu_pins.csv``
-     - 28.5 kB
+     - 28.6 kB
      - ``cfu_func.sdc``, ``cfu_shift.sdc``
-     - 5.1 kB, 4.2 kB
+     - 9.0 kB, 7.3 kB
 
-The check was seen to fail on six bad inputs: the LEF with ``tin_data[0]``
-moved east by one pin pitch (0.384 um), the LEF with an M8 obstruction added,
-the SS model given as the FF model, an FF model written with both corners
-loaded (the two minimum-period arcs above), a netlist with one bit of
-``tout_data`` missing and a GDS of the wrong height. OpenROAD also read ``cfu.lef``
-with the technology LEF, and both models, without a warning.
+On the layout of run 007 the check was seen to fail on six bad inputs: the LEF
+with ``tin_data[0]`` moved east by one pin pitch (0.384 um), the LEF with an M8
+obstruction added, the SS model given as the FF model, an FF model written with
+both corners loaded (the two minimum-period arcs above), a netlist with one bit
+of ``tout_data`` missing and a GDS of the wrong height. OpenROAD also read
+``cfu.lef`` with the technology LEF, and both models, without a warning.
 
 On the run 013 layout ``make views`` took 4 min 57 s (1 min 49 s with ``-j4``),
-and the check passed:
-
-.. code-block:: text
-
-   636 ports, 672 pin shapes, 672 table rows, obstructions on M1, M2, M3, M4, M5,
-   M6, M7, 1240 corner arcs compared, nominal 0.63 V and 0.77 V, 10112 port times
-   compared (largest gap 0.0003 ps)
-   views check: PASS
-
-There it was also seen to fail on each of these inputs:
+and the check was also seen to fail there on each of these inputs:
 
 - the project's ``cfu_func.sdc`` given as the hand-off file (no layout line,
   the sign-off procedures, no SS or FF block),
@@ -279,7 +280,8 @@ Outline and pins
 
 The LEF is a ``CLASS BLOCK`` macro of 400.032 x 100.008 um with its origin at
 the die's lower left corner. Pins sit on three edges, and the exact positions
-are in ``cfu_pins.csv``. The order comes from ``flow/pin_order.cfg``.
+are in ``cfu_pins.csv``. The order comes from ``flow/pin_order.cfg``. The spans
+below are pin centres in the views of run 016.
 
 .. list-table::
    :header-rows: 1
@@ -292,24 +294,25 @@ are in ``cfu_pins.csv``. The order comes from ``flow/pin_order.cfg``.
    * - north
      - ``tin_data[255:0]``, ``tin_valid``, ``tin_ready``
      - M5, M7
-     - 258 pins, x from 23.292 to 367.248 um
+     - 258 pins, x from 27.996 to 371.984 um
    * - south
      - ``tout_data[255:0]``, ``tout_valid``, ``tout_ready``
      - M5, M7
-     - 258 pins, x from 17.340 to 373.200 um
+     - 258 pins, x from 22.044 to 377.936 um
    * - west
      - register port, ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``,
        ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``, ``done``, ``error``
      - M4, M6
-     - 118 pins, y from 4.428 to 49.360 um
+     - 118 pins, y from 6.156 to 51.088 um
 
 - ``tin_data[32b+31:32b]`` sits above the channel of macro pair b and
   ``tout_data[32b+31:32b]`` below macro pair b and its lane. The valid and ready pins are at the
-  middle of their edge (x = 194.940 and 195.728 um).
-- Pins are 0.384 um apart on every edge, each on a track of its layer. North
-  and south pins alternate between M5 and M7, west pins between M4 and M6.
+  middle of their edge (x = 199.644 and 200.400 um).
+- North and west pins are 0.384 um apart and south pins 0.768 um, each on a
+  track of its layer. North and south pins alternate between M5 and M7, west
+  pins between M4 and M6.
 - The west pins stay below the macro row. ``clk`` is the top pin (M6,
-  y = 49.360 um) and ``cfg_clk`` sits at y = 47.824 um.
+  y = 51.088 um) and ``cfg_clk`` sits at y = 49.552 um.
 - The east edge has no pin.
 
 Pin order
@@ -358,10 +361,12 @@ antenna values.
 Supplies
 ========
 
-VDD and VSS are each 18 straps on M7, 0.544 um wide and 92.4 um long, running
-north to south. The straps of one net are 21.6 um apart, and a VSS strap lies
-0.672 um west of each VDD strap (first VSS strap at x = 4.160 um, first VDD
-strap at x = 4.832 um). The top connects its M8 straps to them through V7. The
+In the LEF of run 016, VDD and VSS are each 19 straps on M7, 0.544 um wide and
+93.168 um long (y from 4.041 to 97.209 um), running north to south. The straps
+of one net are 21.6 um apart, and a VSS strap lies 0.672 um west of each VDD
+strap. The first VSS strap spans x = 3.888 to 4.432 um and the first VDD strap
+x = 4.560 to 5.104 um. ``cfu_pins.csv`` gives their centres (4.160 and
+4.832 um, the last VDD strap at 393.632 um). The top connects its M8 straps to them through V7. The
 block's own grid below them is M1 and M2 rails, M5 straps joined to the macros'
 M4 supply rails, and M6 straps, as the specification describes (section Power
 grid).
@@ -372,8 +377,7 @@ Clocks
 
 ``clk`` and ``cfg_clk`` enter on the west edge. Each has its own tree. The
 macro clock gates hang on the register tree of ``clk``, so the macro clock pins
-are not balanced as separate sinks. Sign-off's clocks group on the run 007
-layout (run 010) gave:
+are not balanced as separate sinks. Sign-off's clocks group gave in run 016:
 
 .. list-table::
    :header-rows: 1
@@ -384,28 +388,28 @@ layout (run 010) gave:
      - TT
      - FF
    * - ``clk``, mean register arrival from the port
-     - 304.3 ps
-     - 227.1 ps
-     - 183.5 ps
+     - 311.3 ps
+     - 233.1 ps
+     - 188.3 ps
    * - ``cfg_clk``, mean register arrival from the port
-     - 79.0 ps
-     - 58.1 ps
-     - 45.9 ps
-   * - ``clk`` skew at the 634 port registers
-     - 16.9 ps
-     - 12.7 ps
-     - 10.5 ps
-   * - ``cfg_clk`` skew at the 54 port registers
-     - 1.5 ps
-     - 1.2 ps
-     - 1.2 ps
+     - 81.0 ps
+     - 59.3 ps
+     - 46.6 ps
+   * - ``clk`` skew at the 761 port registers (farthest from the mean)
+     - 27.8 ps
+     - 28.2 ps
+     - 28.6 ps
+   * - ``cfg_clk`` skew at the 53 port registers
+     - 1.0 ps
+     - 0.9 ps
+     - 1.0 ps
 
-The skew over all ``clk`` registers was 31.2 ps and the worst clock-pin slew
-24.9 ps at TT (limit 60 ps). In the flow's own report of run 007 the macro
-clock pins came 17 to 33 ps ahead of the registers at SS.
+The skew over all registers was 43.6 ps and the worst clock-pin slew 28.2 ps
+at TT (limit 60 ps). In the flow's own report of run 016 the macro clock pins
+came 8 to 26 ps ahead of the registers at SS after the tree's repair.
 
 The models carry the tree as clock-tree paths at the clock port. At the
-smallest input slew they give:
+smallest input slew those of run 016 give:
 
 .. list-table::
    :header-rows: 1
@@ -415,14 +419,14 @@ smallest input slew they give:
      - SS, min / max
      - FF, min / max
    * - ``clk``
-     - 251.4 / 314.5 ps
-     - 154.3 / 190.2 ps
+     - 262.1 / 330.2 ps
+     - 160.1 / 209.3 ps
    * - ``cfg_clk``
-     - 59.7 / 66.5 ps
-     - 36.5 / 40.8 ps
+     - 61.2 / 67.2 ps
+     - 37.0 / 41.0 ps
 
 A top that balances its own flops against the block's port registers must
-deliver ``clk`` at the block's pin about 300 ps early at SS, and the top's
+deliver ``clk`` at the block's pin about 310 ps early at SS, and the top's
 tree must allow for the latency that the models give.
 
 
@@ -475,7 +479,8 @@ Scan ports have 420 ps in functional mode and 3.0 ns in shift, in the
 constraints. The hand-off constraints give these budgets with the clock
 arrival of the final layout resolved (section Views). ``rst_n`` and ``cfg_rst_n`` are asynchronous.
 
-Seen from the clock pin, the models give these worst figures by port group.
+Seen from the clock pin, the models of run 016 give these worst figures by
+port group.
 Setup and hold are at the smallest slews. Clock-to-output is at the smallest
 clock slew and 5 fF, the latest arc at SS and the earliest at FF.
 
@@ -489,53 +494,53 @@ clock slew and 5 fF, the latest arc at SS and the earliest at FF.
      - output late, SS (ps)
      - output early, FF (ps)
    * - ``tin_data``
-     - -69.9 / -60.2
-     - 202.7 / 128.5
+     - 64.5 / -21.9
+     - 180.3 / 124.2
      -
      -
    * - ``tin_valid``
-     - 53.4 / 7.8
-     - 211.8 / 136.3
+     - 122.2 / 37.3
+     - 204.2 / 122.2
      -
      -
    * - ``tin_ready``
      -
      -
-     - 564.5
-     - 254.1
+     - 658.8
+     - 309.2
    * - ``tout_data``
      -
      -
-     - 429.3
-     - 218.5
+     - 496.9
+     - 235.2
    * - ``tout_valid``
      -
      -
-     - 562.4
-     - 244.7
+     - 629.3
+     - 282.8
    * - ``tout_ready``
-     - 42.5 / 14.1
-     - 212.0 / 127.1
+     - 80.5 / 18.0
+     - 208.7 / 125.5
      -
      -
    * - ``done``, ``error``
      -
      -
-     - 549.3
-     - 243.1
+     - 535.3
+     - 257.5
    * - ``reg_addr``, ``reg_req``, ``reg_we``, ``reg_wdata``
-     - 458.1 / 240.0
-     - 2.6 / 8.4
+     - 746.4 / 351.2
+     - 3.9 / 12.6
      -
      -
    * - ``reg_ack``, ``reg_rdata``
      -
      -
-     - 307.9
-     - 92.8
+     - 421.4
+     - 98.5
 
 The input hold figures are large because the port registers are clocked about
-300 ps after the clock pin at SS. They fall away once the top's tree delivers
+310 ps after the clock pin at SS. They fall away once the top's tree delivers
 ``clk`` early, as above.
 
 
@@ -569,15 +574,18 @@ cycles, whichever is longer (specification, section Minimum reset length):
 While the core is in reset ``tin_ready``, ``tout_valid``, ``done`` and
 ``error`` are 0, and while the configuration domain is in reset ``reg_ack`` is
 0 (interface specification, section Resets). The top may apply the two resets
-alone, together or overlapping.
+alone, together or overlapping. Both clocks must run during a reset, because
+every register but the synchronizers resets synchronously, and the clock gates
+of the macros and lanes open during the core reset so that the registers
+behind them see it.
 
 
 IR drop
 =======
 
 The limit is 3% of the supply on each rail, and it is shared between the block
-and the top, whose drops add. Sign-off's static analysis in run 010 fed each
-rail ideally at its 18 M7 pin shapes, at TT (0.7 V):
+and the top, whose drops add. Sign-off's static analysis in run 016 fed each
+rail ideally at its 19 M7 pin shapes, at TT (0.7 V):
 
 .. list-table::
    :header-rows: 1
@@ -588,13 +596,13 @@ rail ideally at its 18 M7 pin shapes, at TT (0.7 V):
      - Limit
      - Left for the top
    * - VDD
-     - 6.98 mV (1.00%)
+     - 10.56 mV (1.51%)
      - 21 mV (3%)
-     - 14.0 mV (2.0%)
+     - 10.4 mV (1.49%)
    * - VSS
-     - 5.45 mV (0.78%)
+     - 8.31 mV (1.19%)
      - 21 mV (3%)
-     - 15.5 mV (2.2%)
+     - 12.7 mV (1.81%)
 
 The top's drop from its bumps down to the M7 pins must stay within the last
 column.
@@ -603,11 +611,11 @@ column.
 Hold margin
 ===========
 
-Sign-off gave +7.1 ps of hold slack at FF (+14.4 ps at TT and +25.0 ps at SS,
-run 010), and the flow repairs hold with a 10 ps margin. On this kit flat
+Sign-off gave +9.5 ps of hold slack at FF (+19.2 ps at TT and +31.3 ps at SS,
+run 016), and the flow repairs hold with a 10 ps margin. On this kit flat
 timing of a block inside its top has read 4 to 6 ps worse hold than the block
-alone, so the block keeps that margin. At the top about 1 ps may remain on the
-worst path. We expect the top to time hold flat, with ``cfu.v`` and
+alone, so the block keeps that margin. At the top about 3.5 ps may remain on
+the worst path. We expect the top to time hold flat, with ``cfu.v`` and
 ``cfu.spef`` under the instance, rather than from the models alone.
 
 
@@ -620,10 +628,13 @@ about 20 ps. The top must therefore not derate the ``cfu`` model cell again.
 
 fakeram_256x64 has a typical Liberty view only. It stands in at SS and FF, with
 a 10% derate (0.90 early, 1.10 late) in both modes. Every figure that rests on
-paths through the macros is therefore an estimate. That includes the block's
-setup slack (+35.4 ps at SS), the minimum periods in the models (802.4 ps at
-SS and 561.1 ps at FF for ``clk``) and any port arc whose path reaches a macro
-pin.
+paths through the macros is therefore an estimate, and so is any port arc
+whose path reaches a macro pin. In run 016 the worst setup path at SS touches
+no macro, in sign-off (+7.7 ps, ``u_engine.g_channel[7].u_channel.ce`` to
+``u_status.write_seen_q[1]``) or in the router's timer (+11.55 ps). The
+block's setup slack and the models' minimum period of ``clk`` at SS (821.5 ps,
+the period less those 11.55 ps) therefore do not rest on the macro view. The
+path behind the FF figure (576.1 ps) was not traced.
 
 
 Scan
@@ -632,12 +643,14 @@ Scan
 The block has 16 scan chains on the ports ``scan_en``, ``scan_in[15:0]`` and
 ``scan_out[15:0]``, all on the west edge. The flow swaps the flops for scan
 flops after the floorplan and stitches the chains by location after global
-placement. Chains 0 to 14 hold core flops (1,026 or 1,027 each on the run 007
-layout) and chain 15 the 175 flops of the configuration domain. Synchronizer flops and the
-macros are not scanned. Shift runs both clocks at 10 ns with ``scan_en`` at 1.
-Functional mode holds ``scan_en`` at 0, and the top must do the same. Sign-off
-gave +204.8 ps of setup slack in shift at SS (run 010). The chains are listed
-in the flow's ``scan_chains.tsv``, which is not part of the hand-off.
+placement. In run 016 chains 0 to 14 hold 1,160 or 1,161 core flops each and
+chain 15 the 175 flops of the configuration domain. Synchronizer flops and the
+macros are not scanned. Shift runs both clocks at 10 ns with ``scan_en`` at 1,
+which opens every clock gate. Functional mode holds ``scan_en`` at 0, and the
+top must do the same. In run 016 sign-off gave +84.5 ps of setup slack in
+shift at SS, and the own scan shift check passed on all 16 chains. The chains
+are listed in the flow's ``scan_chains.tsv``, which is not part of the
+hand-off.
 
 
 Placing the block
@@ -718,10 +731,13 @@ Not checked
   blocks' internal exceptions. No GDS, DRC, LVS or IR drop of a top has been run.
 - The GDS was checked for its top cell and extent only. It was not compared
   with the abstract shape by shape, and no DRC or LVS was run on the views
-  themselves (sign-off ran both on the same GDS in run 010).
+  themselves. Sign-off ran both on the same GDS in run 016, DRC on 91 of the
+  die's 451 windows and LVS as a trace of metal and vias to the cells' pins.
 - There is no model at TT.
 - The hand-off constraints were compared with the project's in the router's
   timer only, on the flow's parasitics. No top's tool has read them.
-- The abstract without implant obstructions has been placed only in the small
-  trial top above.
+- The abstract without implant obstructions, as written in run 016, has been
+  placed only in the small trial top above. The trial top of run 015 read the
+  abstract of run 013, which has the same pins and straps but still carried
+  implant obstructions.
 - Which port arcs pass through a macro was not listed.
