@@ -10,22 +10,15 @@ the matrix-multiply cluster (south).
 
 ``make views`` was last run on the final layout of run 016, the whole sign-off
 run with ``--record`` from a clean checkout of commit 4d54cf6 (RTL frozen at
-f7fc26f, flop copies after global placement). Its views check passed there.
-Sign-off gave SIGNOFF FAIL in run 016, with 26 checks passed and two failed:
-
-- ``rtl`` found 9 differences from the RTL in 64 random runs of 20,000 cycles,
-  the first five in stage 2 of the reciprocal square root's multiplier
-  (``u_engine.u_row_tail.u_rsqrt.u_multiply.stage2_guard`` and
-  ``stage2_significand``) at cycle 1098. The check rests 1,296 of its 55,018
-  compare points on those random runs.
-- ``electrical`` found one port, ``tout_ready``, that meets logic with no
-  buffer between.
-
-The project's own checks passed on the same layout, flop fanout included. The
-equivalence check proved the netlist with its flop copies merged back equal to
-the RTL, and the final netlist equal to that one, both with ``scan_en`` held
-at 0. The block is therefore not signed off. Every figure below names its run.
-Where run 016 did not measure a figure, the older run's figure stays.
+f7fc26f), and its check passed there. Sign-off gave SIGNOFF FAIL in run 016,
+with 26 checks passed. ``rtl`` found 9 differences from the RTL in 64 random
+runs, those it names in stage 2 of the reciprocal square root's multiplier
+(``u_engine.u_row_tail.u_rsqrt.u_multiply``) at cycle 1098, and
+``electrical`` found ``tout_ready`` meeting logic with no buffer between. The
+own checks passed, flop fanout included, and the equivalence check proved the
+final netlist equal to the RTL in two steps, with ``scan_en`` held at 0. The
+block is therefore not signed off. Every figure below names its run, and where
+run 016 did not measure one, the older run's figure stays.
 
 
 Views
@@ -81,7 +74,7 @@ into every arc. With the router's present version the SS model came out the
 same with and without those lines. Each model is written in a session that
 loads only its corner's libraries. A fast model written with both corners
 loaded took the slow minimum period of ``clk`` (802.4 ps in place of 561.1 ps
-on the run 007 layout), which is the kind of fault that hides hold misses at the top.
+on the run 007 layout), the kind of fault that hides hold misses at the top.
 
 The top times scan shift at 100 MHz too, so shift has models of its own. In
 both modes ``scan_en`` is a constant, so it has no arc in any model. In run 016
@@ -280,8 +273,7 @@ Outline and pins
 
 The LEF is a ``CLASS BLOCK`` macro of 400.032 x 100.008 um with its origin at
 the die's lower left corner. Pins sit on three edges, and the exact positions
-are in ``cfu_pins.csv``. The order comes from ``flow/pin_order.cfg``. The spans
-below are pin centres in the views of run 016.
+are in ``cfu_pins.csv``. The order comes from ``flow/pin_order.cfg``.
 
 .. list-table::
    :header-rows: 1
@@ -290,7 +282,7 @@ below are pin centres in the views of run 016.
    * - Edge
      - Ports
      - Layers
-     - Span
+     - Pin centres, run 016
    * - north
      - ``tin_data[255:0]``, ``tin_valid``, ``tin_ready``
      - M5, M7
@@ -361,15 +353,13 @@ antenna values.
 Supplies
 ========
 
-In the LEF of run 016, VDD and VSS are each 19 straps on M7, 0.544 um wide and
-93.168 um long (y from 4.041 to 97.209 um), running north to south. The straps
-of one net are 21.6 um apart, and a VSS strap lies 0.672 um west of each VDD
-strap. The first VSS strap spans x = 3.888 to 4.432 um and the first VDD strap
-x = 4.560 to 5.104 um. ``cfu_pins.csv`` gives their centres (4.160 and
-4.832 um, the last VDD strap at 393.632 um). The top connects its M8 straps to them through V7. The
-block's own grid below them is M1 and M2 rails, M5 straps joined to the macros'
-M4 supply rails, and M6 straps, as the specification describes (section Power
-grid).
+In the LEF of run 016 VDD and VSS are each 19 straps on M7, 0.544 um wide and
+93.168 um long (y from 4.041 to 97.209 um), running north to south and 21.6 um
+apart. The first VSS strap spans x = 3.888 to 4.432 um (centre 4.160 um) and
+the first VDD strap x = 4.560 to 5.104 um (centre 4.832 um). The top connects
+its M8 straps to them through V7. The block's own grid below them is M1 and
+M2 rails, M5 straps joined to the macros' M4 supply rails, and M6 straps, as
+the specification describes (section Power grid).
 
 
 Clocks
@@ -377,7 +367,7 @@ Clocks
 
 ``clk`` and ``cfg_clk`` enter on the west edge. Each has its own tree. The
 macro clock gates hang on the register tree of ``clk``, so the macro clock pins
-are not balanced as separate sinks. Sign-off's clocks group gave in run 016:
+are not balanced as separate sinks. In run 016 sign-off's clocks group gave:
 
 .. list-table::
    :header-rows: 1
@@ -575,9 +565,8 @@ While the core is in reset ``tin_ready``, ``tout_valid``, ``done`` and
 ``error`` are 0, and while the configuration domain is in reset ``reg_ack`` is
 0 (interface specification, section Resets). The top may apply the two resets
 alone, together or overlapping. Both clocks must run during a reset, because
-every register but the synchronizers resets synchronously, and the clock gates
-of the macros and lanes open during the core reset so that the registers
-behind them see it.
+every register but the synchronizers resets synchronously and every clock gate
+opens during the core reset.
 
 
 IR drop
@@ -630,11 +619,8 @@ fakeram_256x64 has a typical Liberty view only. It stands in at SS and FF, with
 a 10% derate (0.90 early, 1.10 late) in both modes. Every figure that rests on
 paths through the macros is therefore an estimate, and so is any port arc
 whose path reaches a macro pin. In run 016 the worst setup path at SS touches
-no macro, in sign-off (+7.7 ps, ``u_engine.g_channel[7].u_channel.ce`` to
-``u_status.write_seen_q[1]``) or in the router's timer (+11.55 ps). The
-block's setup slack and the models' minimum period of ``clk`` at SS (821.5 ps,
-the period less those 11.55 ps) therefore do not rest on the macro view. The
-path behind the FF figure (576.1 ps) was not traced.
+no macro, in sign-off (+7.7 ps) or in the router's timer (+11.55 ps, which sets
+the models' minimum period of ``clk`` at SS, 821.5 ps).
 
 
 Scan
@@ -647,10 +633,9 @@ placement. In run 016 chains 0 to 14 hold 1,160 or 1,161 core flops each and
 chain 15 the 175 flops of the configuration domain. Synchronizer flops and the
 macros are not scanned. Shift runs both clocks at 10 ns with ``scan_en`` at 1,
 which opens every clock gate. Functional mode holds ``scan_en`` at 0, and the
-top must do the same. In run 016 sign-off gave +84.5 ps of setup slack in
-shift at SS, and the own scan shift check passed on all 16 chains. The chains
-are listed in the flow's ``scan_chains.tsv``, which is not part of the
-hand-off.
+top must do the same. Sign-off gave +84.5 ps of setup slack in shift at SS
+(run 016). The chains are listed in the flow's ``scan_chains.tsv``, which is
+not part of the hand-off.
 
 
 Placing the block
@@ -736,8 +721,7 @@ Not checked
 - There is no model at TT.
 - The hand-off constraints were compared with the project's in the router's
   timer only, on the flow's parasitics. No top's tool has read them.
-- The abstract without implant obstructions, as written in run 016, has been
-  placed only in the small trial top above. The trial top of run 015 read the
-  abstract of run 013, which has the same pins and straps but still carried
-  implant obstructions.
+- The abstract of run 016, without implant obstructions, has been placed only
+  in the small trial top above. The trial top (run 015) read that of run 013,
+  with the same pins and straps and with implant obstructions.
 - Which port arcs pass through a macro was not listed.
