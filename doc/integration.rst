@@ -617,10 +617,11 @@ about 20 ps. The top must therefore not derate the ``cfu`` model cell again.
 
 fakeram_256x64 has a typical Liberty view only. It stands in at SS and FF, with
 a 10% derate (0.90 early, 1.10 late) in both modes. Every figure that rests on
-paths through the macros is therefore an estimate, and so is any port arc
-whose path reaches a macro pin. In run 016 the worst setup path at SS touches
-no macro, in sign-off (+7.7 ps) or in the router's timer (+11.55 ps, which sets
-the models' minimum period of ``clk`` at SS, 821.5 ps).
+paths through the macros is therefore an estimate. A trace of ``cfu.v`` of run
+016 through its combinational cells found no port with a path to a macro pin,
+so the models' port arcs do not rest on the macro view. Nor does the worst
+setup path at SS in run 016, in sign-off (+7.7 ps) or in the router's timer
+(+11.55 ps, which sets the models' minimum period of ``clk`` at SS, 821.5 ps).
 
 
 Scan
@@ -724,4 +725,3 @@ Not checked
 - The abstract of run 016, without implant obstructions, has been placed only
   in the small trial top above. The trial top (run 015) read that of run 013,
   with the same pins and straps and with implant obstructions.
-- Which port arcs pass through a macro was not listed.
