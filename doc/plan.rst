@@ -1187,24 +1187,66 @@ is the one to open first if routing needs tracks.
 Clock plan
 ==========
 
-``clk`` enters at the west end. A buffered trunk with a double-width,
-double-spacing rule runs east along the boundary between the macro row and the
-logic region, and the tree builder builds the leaves below its taps. This keeps
-the trunk equally close to the channel registers in the north and the lanes
-in the south.
+``clk`` enters at the west end. The flow's tree builder builds one tree for the
+whole block from BUFx4, BUFx8 and BUFx12 cells, and the root levels that it gives
+a non-default rule are routed at double spacing. ``cfg_clk`` has a small tree of
+its own at the west end. Each lane gate drives its own subtree, and each macro
+clock pin is driven by its own gate (section Clock gates).
 
-- Targets are about 300 ps of insertion delay and 30 ps of skew among the
-  port registers (the sign-off limit on ASAP7 is 5% of the period or 30 ps).
-  The tin registers are in the channels and the tout registers along the south
-  edge, so the trunk's position sets their balance.
-- Each macro clock pin is driven by its own gate, and the gates' clock inputs
-  hang on the register tree, not on a separate macro tree, with the macro pins
-  about 50 ps ahead of the registers. That helps the 50 ps hold requirement at
-  the macro inputs and gives the read path out of the macros the same 50 ps.
-  Because the tree builder would otherwise balance the macro pins as sinks of
-  their own, they are taken off its sink list while the tree is built.
-- The lane gates are leaves of the trunk, and each has its own subtree.
-- ``cfg_clk`` has a small tree of its own at the west end.
+The tree builder would balance each macro gate like a register, so the macro
+pins would come about 15 ps after the registers. After the tree is built, each
+gate moves one level up its branch, to the input net of its leaf buffer, which
+puts the macro pins a little ahead of the registers. The port budgets are then
+read again from the mean register arrival, and setup and hold are repaired at
+both corners with a 10 ps hold margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Target
+     - Run 016
+   * - insertion of ``clk`` at SS (mean register arrival)
+     - about 300 ps
+     - 311 ps
+   * - skew among the port registers of ``clk``, FF
+     - 30 ps
+     - 28.6 ps
+   * - skew over all registers
+     -
+     - 43.6 ps
+   * - macro clock lead over the registers, SS
+     - (see below)
+     - 6 to 28 ps
+   * - hold buffers added (tree step and global routing)
+     -
+     - 3,231
+   * - clock power on the workload, TT
+     -
+     - 10.6 mW
+
+The lead figure is the flow's timer on its own parasitics. The other figures
+are sign-off's (insertion, skew, power) or counted in the final netlist (hold
+buffers).
+
+We first planned a buffered trunk with a double-width, double-spacing rule
+along the boundary between the macro row and the logic region, and macro pins
+about 50 ps ahead of the registers. Neither was kept:
+
+- The trunk was built (run 005). The tree builder then built each tap's net
+  as a tree of its own and balanced none against the others, so the register
+  latency spread over 133 ps against 34 ps with the stock tree, and hold repair
+  took 5,888 buffers against 3,599. ASAP7's width tables have no double width
+  on the routing layers, so the rule can only double the spacing.
+- A 50 ps lead does not pay. On the final layout (run 016, flow parasitics at
+  SS) the worst setup path into the macros has +18.9 ps and the worst out of
+  their read data +15.1 ps, against +13.2 ps for the whole block. A larger lead
+  moves slack from the write paths to the read paths, one for one, so another
+  22 to 44 ps would leave the writes negative. Hold at the macro inputs has
+  +16.3 ps at FF with the present lead, so it needs none either. Moving the
+  gates two levels up loaded the upper nets, which were shared by up to seven
+  gates, and the registers' mean arrival rose from 328 to 343 ps (run 006).
 
 The macros have a typical view only, so every timing figure through them is an
 estimate, and they take a 10% derate in sign-off.
