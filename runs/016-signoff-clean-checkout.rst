@@ -47,7 +47,8 @@ Diagnosis and fix
   copy region. The sign-off configuration now lists the four copied registers
   under ``[[retimed]]``, the mechanism its help gives for registers that the
   back end moved, so that what they feed rests on the random runs (commit
-  91029ce).
+  91029ce). ``signoff run --only rtl`` on this run's layout with that entry
+  passed (7 of 7 items, 1,280 of 54,801 compare points on the random runs).
 
 Both fixes go into run 017.
 
