@@ -8,17 +8,18 @@ fakeram_256x64 macros in a row along the north edge. It runs on two clocks,
 chip places 16 copies in the strip between the tile-buffer channel (north) and
 the matrix-multiply cluster (south).
 
-``make views`` was last run on the final layout of run 016, the whole sign-off
-run with ``--record`` from a clean checkout of commit 4d54cf6 (RTL frozen at
-f7fc26f), and its check passed there. Sign-off gave SIGNOFF FAIL in run 016,
-with 26 checks passed. ``rtl`` found 9 differences from the RTL in 64 random
-runs, those it names in stage 2 of the reciprocal square root's multiplier
-(``u_engine.u_row_tail.u_rsqrt.u_multiply``) at cycle 1098, and
-``electrical`` found ``tout_ready`` meeting logic with no buffer between. The
-own checks passed, flop fanout included, and the equivalence check proved the
-final netlist equal to the RTL in two steps, with ``scan_en`` held at 0. The
-block is therefore not signed off. Every figure below names its run, and where
-run 016 did not measure one, the older run's figure stays.
+The release layout is that of run 017, which is run 016's routed layout with one
+load on ``tout_ready`` moved behind the port's buffer by the ECO stage. Run 017's
+sign-off figures equal run 016's within 0.1 ps and 0.1 mW (setup at TT and FF
+aside), so the figures below that name run 016 hold for the release. Run 017 gave
+SIGNOFF PASS.
+
+``make views`` ran in the same call as run 017 and its check passed. Run 016
+had failed ``rtl`` (the random compare pairs each register with one flop, and
+the flow's flop copies are unpaired) and ``electrical`` (a gate on
+``tout_ready`` beside its buffer). Both are fixed in run 017, where every own
+check and both equivalence steps pass. Every figure below names its run, and
+where runs 016 and 017 did not measure one, the older run's figure stays.
 
 
 Views
@@ -645,7 +646,9 @@ Placing the block
 We placed two blocks side by side in a trial top, ``cfu_pair``, built from the
 hand-off views alone (``make trial-top``, scripts in ``flow/top/``, run 015). The
 abstract went in without a change to its pins or obstructions, every net routed
-clean, and every M7 supply strap was joined to the top's grid.
+clean, and every M7 supply strap was joined to the top's grid. Repeated on the release views of run 017 (run 018), with the side pins
+fed over the gap, every interface of both blocks met its budget at SS and FF,
+flat and with the models, and the router and OpenROAD found no violation.
 
 Spacing
 -------

@@ -15,3 +15,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 014,2026-12-23,7a1867b,eco,15.0,0,8.9,0,0,,,flop copies after global placement (4 copies) and repairs that keep the logic; 0 flop outputs over 24 loads on the final layout; per-stage slack +15.3 ps spread 107.0 ps
 015,2026-12-23,3783a94,trial top (routed),-354.5,,-11.8,0,0,108056,2,two cfu abstracts side by side; east side pins fed from the west edge miss on status and scan (SS) and tin/tout hold; fed over the gap every interface meets (+44.9 ps setup and +17.2 ps hold with the models; +17.0 and +14.2 ps flat)
 016,2026-12-23,4d54cf6,sign-off,7.7,0,9.5,0,0,,79408,make signoff from a clean checkout (1 h 05 min): SIGNOFF FAIL on rtl (copies unpaired in the random compare) and electrical (a gate on tout_ready beside its buffer); every own check passes; fixes in run 017
+017,2026-12-23,74c072e,sign-off,7.7,0,9.5,0,0,,79408,release 1.0: make signoff from a clean checkout (1 h 00 min): SIGNOFF PASS (28 checks) with every own check and both equivalence steps passing; signoff/pending empty
+018,2026-12-23,74c072e,trial top (routed),17.5,,17.9,0,0,,2,two cfu abstracts from the run 017 views fed over the gap; 0 violations; every interface meets at SS and FF flat and with the models

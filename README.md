@@ -12,82 +12,83 @@ behaviour `doc/interface.rst`, and the notes for the top-level owner
 ![Placed cells of cfu coloured by unit](doc/img/cfu_layout.png)
 
 Standard cells coloured by unit (unnamed synthesized cells take the unit of the cells
-they connect to), macros outlined, routing not drawn. Final layout of run 013 (RTL frozen
-at f7fc26f, flow of commit 919c411), drawn by `make picture`.
+they connect to), macros outlined, routing not drawn. Final layout of run 017, drawn by
+`make picture`.
 
-**Status: not signed off.** The whole sign-off run 013 on the frozen RTL gives SIGNOFF
-PASS (28 checks), and the project's own checks pass except flop fanout: 6 flop outputs
-still drive more than 24 loads (worst 35), listed in `signoff/pending`. RTL freeze is
-declared at commit f7fc26f with the outline below (`doc/plan.rst`, section RTL freeze).
+**Release 1.0** is commit 74c072e (tag `v1.0`). It is signed off: the whole sign-off run 017, made by `make signoff` as one call from a fresh clone of that commit, gives SIGNOFF PASS (28 checks), and every own check, both equivalence steps and the views check pass in the same call. RTL freeze is declared at
+commit f7fc26f with the outline below (`doc/plan.rst`, section RTL freeze).
 
 ## Targets and results
 
-Figures from the whole sign-off run 013 (configuration of commit da66b72, RTL of f7fc26f,
-recorded in `runs/signoff.csv`) and the project's own checks on the same layout, unless
-the row names another source.
+Figures from the whole sign-off run 017 (`make signoff` as one call in a fresh clone of
+commit 74c072e, recorded in `runs/signoff.csv`) and the project's own checks in the same
+call, unless the row names another source.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock at SS, setup | 833 ps | +7.3 ps (func), +66.2 ps (shift) | sign-off slack, run 013 |
-| hold, every corner | >= 0 | +9.4 ps (FF), +17.4 ps (TT), +31.6 ps (SS) | sign-off slack, run 013 |
-| cycles per tile, sustained | at most 10,000 | 7,537 | bench workload, run 013 |
+| core clock `clk` at SS (0.63 V, 100 C) | 833 ps, 25 ps setup and 10 ps hold uncertainty | setup +7.7 ps (func), +84.5 ps (shift) | sign-off slack |
+| configuration clock `cfg_clk` | 4.0 ns, 120 ps setup uncertainty, asynchronous | met in the same slack check | sign-off slack, crossings |
+| hold, every corner | >= 0, 5% OCV | +9.5 ps (FF), +19.2 ps (TT), +31.3 ps (SS) | sign-off slack |
+| port budgets | tin 330 ps, tout 375 ps, done and error 420 ps, register port 2.2 ns | every port constrained and met, port skew 28.6 ps (FF) | sign-off sdc, constrained, slack, clocks |
+| clock | about 300 ps insertion, 30 ps skew at the port registers | 311 ps at SS, 28.6 ps port skew, 43.6 ps over all registers | sign-off clocks |
+| macro clock-pin slew | at most 60 ps at TT | 19.8 to 21.2 ps at TT (29.2 ps at SS) | own macro clock slew check |
+| throughput | at most 10,000 cycles per tile | 7,537 | bench workload |
 | row latency | at most 26 cycles | 25 on every row | latency check and schedule model |
 | column turnaround | at most 55 cycles | 53 worst (columns 48 to 55) | latency check and schedule model |
-| static IR drop per rail | at most 3% | 1.13% (7.9 mV) | sign-off ir, run 013 |
-| macro clock-pin slew | at most 60 ps at TT | 19.5 to 21.4 ps (29.3 ps at SS) | own macro clock slew check, run 013 layout |
-| clock skew at port registers | 30 ps planned | 20.4 ps port skew (FF), 34.7 ps over all registers | sign-off clocks, run 013 |
-| clock insertion | about 300 ps | 298 ps at SS | sign-off clocks, run 013 |
-| per-stage slack | all >= 0, spread <= 120 ps | worst +17.3 ps, spread 89.7 ps | own check on the routed ECO layout |
-| flop fanout | at most 24 loads, scan excluded | 6 outputs over, worst 35: open | own check on the routed ECO layout |
-| SLVT share | at most 25% | 0% (LVT 27.4%, RVT 72.6%) | own Vt check, run 013 layout |
-| outline | 4:1, long edges north and south, 62% | 400.032 x 100.008 um die, 62.0% at floorplan, 68% routed | flow, fixed at RTL freeze |
-| placed cells | about 85,000 | 79,408 synthesized, 87,873 logic cells placed | sign-off size, own Vt check |
-| routing layers | M1 to M7 | M2 to M7 used, M8 and M9 empty | sign-off routing, run 013 |
-| router violations | 0 | 0 (routing and ECO) | own route check |
-| scan | 16 chains | 16 chains shift end to end | own scan shift check |
-| coverage | 90% lines and branches | 99.2% lines, 99.0% branches | sign-off coverage, run 013 |
-| mutants | | 90% caught (85% of control mutants), 6 survivors | sign-off mutants (`--only`) after the exact TILE_CYCLES check, commit after run 013 |
-| power on the workload | | 121.7 mW at TT (62.8 mW macros, 2.1 mW leakage) | sign-off power, run 013 (estimate: macro power is assumed) |
+| per-stage slack | all >= 0, spread <= 120 ps | worst +13.1 ps, spread 60.6 ps | own check on the final layout |
+| flop fanout | at most 24 loads, scan excluded | 0 outputs over, worst 24 (4 flops copied after placement) | own check on the final layout |
+| SLVT share | at most 25% of cells | 0% (LVT 28.1%, RVT 71.9%) | own Vt check |
+| static IR drop per rail | at most 3%, 2 mW per macro | 1.51% (10.6 mV) | sign-off ir |
+| outline | 4:1, long edges north and south, 62% | 400.032 x 100.008 um die (40,006 um2), 62.0% at floorplan, 68.4% placed | flow, fixed at RTL freeze; sign-off goals |
+| pins | tin north, tout south, the rest west | as specified | own floorplan check |
+| routing layers | signals on M1 to M7 | M2 to M7 used, M8 and M9 empty | sign-off routing |
+| cells | about 85,000 placed (estimate) | 79,408 synthesized, 89,163 placed | sign-off size and placement |
+| macros | 16 fakeram_256x64 | 16 | sign-off macros |
+| scan | 16 chains, each in one clock domain | 16 chains shift end to end | own scan shift and floorplan checks |
+| equivalence | the final netlist equals the RTL | proved: the netlist with its 4 flop copies merged back (exit 0) and the copy region (sequential, proved) | `make equivalence`, `make copies-equivalence` |
+| coverage | 90% of lines and branches | 99.2% lines, 99.0% branches | sign-off coverage |
+| mutants | 85% of 30, 70% of 20 control | 93.3% (90.0% of control mutants) | sign-off mutants |
+| power on the workload | | 121.7 mW at TT (62.9 mW macros, 10.6 mW clock, 2.1 mW leakage) | sign-off power (estimate: macro power is assumed) |
 
 The macro has a typical timing view only, so every figure on a path through a macro is
-an estimate. The LANES = 4 build is checked in simulation only (14,937 cycles per tile,
+an estimate. The LANES = 4 build is checked in simulation only (14,965 cycles per tile,
 bit-exact), not laid out.
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table (including the review of the
-four-stage accumulator and the reset trees), the bit-exact reference and schedule models,
-the full-size RTL at LANES = 8, frozen at f7fc26f, the testbench (twelve runs on RTL and
-on the synthesized and routed netlists, and four runs at LANES = 4), coverage, the layout
-through detailed routing, an ECO stage with power recovery and GDS, equivalence of the
-final netlist, the hand-off views (`make views`: GDS, LEF, Liberty of functional mode
-and scan shift at SS and FF written one corner a session, netlist, SPEF, SDC with the
-port delays resolved on the final layout, pin table, with their own check), the
-integration notes, and every sign-off check in run 013. The per-stage slack check, open
-before, passes on the final layout.
+Closed: the specification, interface and review tables (including the reviews of the
+four-stage accumulator and reset trees, and of the flop copy stage), the bit-exact
+reference and schedule models, the full-size RTL at LANES = 8, frozen at f7fc26f, the
+testbench (on RTL and on the synthesized and routed netlists, and at LANES = 4), the
+layout with the flop copies after global placement (run 014), the ECO stage with power
+recovery and GDS, the two-step equivalence proof of the final netlist, the hand-off
+views with their own check, a trial top of two blocks built from the views alone (runs
+015 and 018, every interface met at SS and FF on the release views), the integration notes, and the whole sign-off run from a clean checkout (runs 016
+and 017).
 
 Open:
-- Flop fanout: eight rounds of register copies in the RTL took the count from 206 to
-  between 2 and 10, worst 30 to 38 loads, but each synthesis maps loads differently and
-  new registers go over (run 012). It needs a duplication step after placement and an
-  equivalence check that accepts its copies; the routed-netlist proof gave no answer on a
-  hand-copied register. Listed in `signoff/pending`.
-- Six mutants survive: a copy of the row column, the scaler's direct factor select, a
-  macro clock-gate enable, the TILE_CYCLES capture, a lane's pivot phase copy and the
-  slot-sum column copy. Most are copies whose effect the current tiles never expose, or
-  power-only. The testbench now requires the exact TILE_CYCLES figure of the
-  specification, which caught a seventh (a channel's reset enable) that survived run 013;
-  the others have no better test yet.
+- Four mutants survive, and we hold each to be equivalent at LANES = 8: the
+  sequencer's inputs are only reset, start and its own final-write tag, so every
+  factorization issues one fixed read sequence.
+  - 6 (`stream_match_column[4]` stuck at 0) and 105 (`sum_column` loaded every cycle)
+    change only terms of the issue rules that another term already decides; the issue
+    streams of the RTL and the mutants are identical cycle by cycle (3,696 reads a tile).
+  - 16 (`take_direct` compare stuck at 1) changes the scaler's factor only at the pivots
+    of columns 62 and 63, when the scaler holds a diagonal-pass chunk and an empty slot,
+    neither of which is written; the macro write streams are identical (15,840 writes).
+  - 103 (lane 7 `pivot_value[7:0]` loaded every cycle) reloads the same pivot entry,
+    which is not written between two loads; no reload in the directed and workload runs
+    gave another value.
 - The design review's finding C2: at LANES = 4 the accumulator loop keeps four
   register-only stages. Only LANES = 8 is laid out, so the per-stage check has not run
   at four lanes, and the four-lane floorplan (buffer 1 on the south edge) is not in the
   flow.
-- The planned clock trunk was built and dropped (run 005), and the macro clock pins come
-  15 to 35 ps early rather than about 50.
-- The integration notes still quote clock, hold and IR figures of run 007 and 010 in
-  places; run 013's are in this table.
-- The outline stands in the README and the specification; the locked limits file has no
-  outline entry.
+- The plan's clock trunk and 50 ps macro clock lead were not kept. The specification's
+  clock plan now describes the tree as built and why (section Clock plan).
+- The equivalence tool gave no answer on the netlist with flop copies in four modes, so
+  the proof is split into the merged netlist and an open sequential check of the copy
+  region (`tools/README.rst`). The sign-off configuration lists the four copied
+  registers for its RTL compare (`[[retimed]]`), which pairs each register with one flop.
 
 ## Building and testing
 
@@ -99,17 +100,17 @@ It runs the model self-tests, regenerates the test cases, the FP unit, store and
 unit benches, the latency check, the four-state reset simulation, the testbench at
 LANES = 4, the sign-off checks `lock`, `design`, `bench`, `mutants` and `coverage`, the
 layout at full size through detailed routing, the ECO stage with its power recovery and
-GDS, a check of router violations and slack, the macro clock slew, the equivalence check
-of the final netlist against the RTL, the sign-off constraint and tap checks on the placed
-design (`--early`), and the own floorplan, per-stage slack, fanout, Vt and scan shift
-checks. A failing own check passes CI only while `signoff/pending` lists it. `make
-signoff` rebuilds the layout from a clean checkout and runs the whole sign-off (about
-36 GB and 40 minutes) and the own checks, `make views` writes the hand-off views, and
-`make picture` redraws the layout picture from the final DEF. `make trial-top` places two
-blocks from the views in a trial top, routes it and times its ports at SS and FF, outside
-CI (run 015, integration notes, section Placing the block).
-`make help` lists the stages. A CI trial of commit e70c376 in a fresh clone with an empty
-HOME passed in 35 minutes at 8 threads, with the same layout figures as run 013.
+GDS, a check of router violations and slack, the macro clock slew, the two equivalence
+steps (`equivalence`, `copies-equivalence`), the sign-off constraint and tap checks on
+the placed design (`--early`), and the own floorplan, per-stage slack, fanout, Vt and scan
+shift checks. A failing own check passes CI only while `signoff/pending` lists it, and
+the list is empty. `make signoff` rebuilds the layout from a clean checkout and runs the
+whole sign-off (about 36 GB), the own checks, both equivalence steps and `make views`, in
+about 65 minutes at 8 threads (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`).
+`make picture` redraws the layout picture from the final DEF, and `make trial-top` places
+two blocks from the views in a trial top, routes it and times its ports at SS and FF,
+outside CI (integration notes, section Placing the block). `make help` lists the stages.
+A CI trial of commit 74c072e in a fresh clone with an empty HOME ran the non-layout part of `make ci` (model, cases, unit benches, latency, reset simulation, LANES = 4, sign-off lock, design, bench, coverage and mutants) and passed; the layout part ran in the same commit's `make signoff` (run 017).
 
 `cfu` is one flat level with no hardened partition inside it, so flat timing across a
 hierarchy does not apply: the sign-off run times the whole block at once.
