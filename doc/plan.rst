@@ -642,14 +642,15 @@ tree of four lanes, and the two half sums are added before the accumulator,
 which gives t(c) in the same order as at eight lanes. Results are therefore
 identical at both sizes, and the model has one arithmetic for both.
 
-The half-sum add takes the place of the third tree level, so the row path from
-the last read (the second half) is the same 25 cycles. A row gets a chunk
-every eight cycles, so the accumulator's loop holds a four-cycle delay behind
-its four-stage adder. That delay is a register-only stage at four lanes. The
-schedule model gives 14,960 cycles of tile time and a worst turnaround of 51
+The half-sum add takes the place of the third tree level, and the row path
+from the last read (the second half) is the same 25 cycles. A row gets a chunk
+every eight cycles. How the half-sum adder and the accumulator keep four-cycle
+loops without register-only stages is described in section Four-lane
+derivative. The schedule model gives 14,960 cycles of tile time and a worst turnaround of 51
 cycles at four lanes. The 10,000-cycle throughput target applies to eight lanes, and four
 lanes are accepted at twice the tile time. Four lanes remove about 40% of the
-cells, which changes the floorplan (see Floorplan).
+cells by the first estimate, and 17% by the trial synthesis (section
+Four-lane derivative).
 
 
 Clock domains and crossings
@@ -1250,6 +1251,231 @@ about 50 ps ahead of the registers. Neither was kept:
 
 The macros have a typical view only, so every timing figure through them is an
 estimate, and they take a 10% derate in sign-off.
+
+
+Four-lane derivative
+====================
+
+``cfu_lanes4`` is the same unit with ``LANES`` = 4, hardened as a second
+block of this repository. It keeps the clocks, modes, ports, port budgets,
+layers, pin sides, Vt rule, IR-drop limit and latency limits of ``cfu``, and
+has its own 4:1 outline at 62% utilization. The tile-time limit is 20,000
+cycles, twice the eight-lane one. Its top module is ``cfu``'s top with
+``LANES`` fixed at 4 and a name of its own, so that the two blocks' cells and
+views can sit in one library. ``scripts/lanes4_top.py`` writes it from
+``rtl/cfu.sv``, and every other module is shared.
+
+The eight-lane design must not move. Every RTL change for four lanes stays
+inside the ``LANES == 4`` branches of the generate blocks, the eight-lane RTL
+is proved equal to the released one, and the eight-lane synthesized netlist
+must come out unchanged.
+
+Size
+----
+
+The trial synthesis of the released RTL at ``LANES`` = 4 (same script, LVT,
+before the scan swap) gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Netlist
+     - Cells
+     - Flops
+     - Cell area
+   * - ``cfu``, RTL freeze
+     - 79,408
+     - 17,596
+     - 11,617 um2
+   * - ``LANES`` = 4, trial
+     - 65,664
+     - 15,683
+     - 9,710 um2
+
+Four lanes remove 17% of the cells, not the 40% of the first estimate. Only
+four multipliers and three tree adders go. The tile store's even-row buffer
+(2,048 flops), the tile-out skid buffer, the bank and write-back registers
+in the channels, the accumulator, the row tail with its delay lines, the
+reciprocal square root and the sequencer do not depend on the lane count,
+and they hold most of the flops. The cell ceiling of 102,000 is far above
+either figure.
+
+Accumulator loop at four lanes
+------------------------------
+
+At four lanes a row gets one half-chunk sum every four cycles and one chunk
+sum t(c) every eight. The released RTL delays the first half-sum by four
+register-only stages before the half-sum adder, and closes the accumulator's
+loop through its four-stage adder and four more register-only stages. Those
+eight registers would keep about 700 ps of slack against about 40 ps in the
+adder stages, so the per-stage slack rule could not hold (review finding C2).
+
+Both loops become four cycles long, the length of a four-stage adder, so that
+every register in them ends an adder stage:
+
+- The half-sum adder has four stages and feeds its own result back. When a
+  row's first half-sum h0 arrives, its left operand is forced to -0.0, and it
+  puts out h0 four cycles later, just as the second half-sum h1 arrives. It
+  then adds h0 + h1, in the operand order of the released RTL.
+- The accumulator keeps its four-stage adder with the sum fed straight back,
+  as at eight lanes. In the cycle where the half-sum adder puts out h0 alone,
+  the accumulator's term is forced to -0.0, so the row's partial sum passes
+  through unchanged. In the cycle of t(c) it adds t(c) as before, and the
+  first chunk still starts from +0.0.
+- A one-bit tag travels beside the half-sums to mark the first half, from the
+  read that the sequencer issued.
+
+Adding -0.0 returns the other operand unchanged for every value the adders
+can see, signed zeros included (+0.0 + -0.0 is +0.0, and -0.0 + -0.0 is
+-0.0), while adding +0.0 would turn a -0.0 into +0.0. The results are
+therefore bit-exact to the model, which has one arithmetic for both sizes.
+
+The half-sum adder's extra stage is taken back in the subtractor, which has
+three stages at four lanes. At eight lanes its fourth stage only moved the
+write onto an odd cycle. The row path therefore stays at 25 cycles:
+
+.. list-table:: Stage table at ``LANES`` = 4, from the read cycle t of the second half-chunk
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Stage group
+     - Cycles (even row)
+     - Length
+   * - Read data, read mux and multiply
+     - t+1 to t+3
+     - 3
+   * - Tree level 1
+     - t+4 to t+6
+     - 3
+   * - Tree level 2
+     - t+7 to t+9
+     - 3
+   * - Half-sum adder, h0 + h1
+     - t+10 to t+13
+     - 4
+   * - Accumulate
+     - t+14 to t+17
+     - 4
+   * - Subtract, s = A - acc
+     - t+18 to t+20
+     - 3
+   * - Scale, L = s x r(j)
+     - t+21 to t+23
+     - 3
+   * - Odd row of the pair, write slot
+     - t+24, t+25
+     - 2
+   * - Row latency
+     - 25
+     - limit 26
+
+s(j,j) leaves the subtractor at t+20 as at eight lanes, so the reciprocal
+square root, the sequencer's issue rules and the schedule do not change. The
+schedule model gives these figures at four lanes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure (schedule model, ``LANES`` = 4)
+     - Value
+     - Limit
+   * - Row latency
+     - 25 cycles
+     - 26
+   * - Worst column turnaround (column 8)
+     - 51 cycles
+     - 55
+   * - Tile time
+     - 14,960 cycles
+     - 20,000
+   * - Read slots used
+     - 7,392 of 7,468
+     -
+
+The per-stage slack script finds each unit's ranks by their register names,
+so at four lanes the half-sum adder has four ranks and the subtractor three.
+
+Floorplan
+---------
+
+The trial netlist gives a die of 383.508 x 95.877 um and a core of
+379.188 x 89.100 um at 62%. A fakeram_256x64 is 16.72 x 42.0 um. Data comes
+in at the north edge for both buffers, leaves at the south edge from both,
+and at four lanes lane b reads the macros of column classes b and b+4 (the
+two halves of a chunk) of the factoring buffer.
+
+.. list-table:: Macro arrangements in the trial core
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Arrangement
+     - Fit
+     - Data flow
+   * - One row along the north edge, eight facing pairs
+     - 267.5 um of macros and eight channels of 13.96 um fill the 379.2 um
+       width. 47.1 um are left below the row.
+     - As ``cfu``. Tile-in pins sit above their channel, tile-out pins below
+       their pair, lanes under their pairs.
+   * - Two rows facing each other (buffer 1 along the south edge)
+     - 42 + 10 + 42 = 94 um against 89.1 um of core height. Does not fit.
+     -
+   * - Buffer 1 along the south edge, staggered against buffer 0
+     - The macros still need 267.5 um of width, so nothing is gained.
+     - Tile-in data for buffer 1 and tile-out data from buffer 0 cross the
+       strip, about 50 um more wire against the 330 ps and 375 ps budgets,
+       and the logic region becomes a meander 47 um high.
+   * - Macros turned by 90 degrees, two rows along the north edge
+     - 8 x 42 = 336 um wide and 2 x 16.72 + 10 = 43.4 um high.
+     - The pins are on M4, whose tracks run east and west. Turned, they would
+       lie across their own tracks and be reached only from M5. One channel
+       then serves 1,120 pins.
+
+We keep the single north row. It fits with the same channel width as
+``cfu`` and keeps all of ``cfu``'s rules for pins, channels, taps, grid and
+orientation. The pairs are placed in the order 0, 4, 1, 5, 2, 6, 3, 7 from
+west to east, so that lane b sits under the two pairs whose macros it reads,
+and its read data never travels more than one pair's width. Pair k still
+holds column class k of both buffers, and its channel holds bank k's
+registers, muxes, gates and tile-in slice.
+
+- Logic region. Lane b under pairs b and b+4, about 95 um wide. Tree level 1
+  joins lanes 0 and 1 and lanes 2 and 3. Level 2, the half-sum adder, the
+  accumulator, the row tail and the sequencer sit at the centre, between
+  lanes 1 and 2. The configuration domain sits at the west end.
+- Tile-in. ``tin_data[32k+31:32k]`` sits above channel k, 32 pins at
+  0.384 um, 12.3 um against the 13.96 um channel. The path is the same pin,
+  buffer and row-buffer flop as in ``cfu``, within 330 ps at SS.
+- Tile-out. ``tout_data[32k+31:32k]`` sits below pair k, at 0.768 um. The
+  output register sits along the south edge below it, as in ``cfu``.
+- West pins. 118 pins at 0.384 um need 45.3 um. The west edge below the macro
+  row and its 2 um halo is about 49 um long.
+- Bank control. The sequencer at the centre feeds every channel through one
+  register stage. The farthest channel centre lies about 170 um away, which
+  ``cfu`` already meets at about 180 um.
+
+Clock, scan and power
+---------------------
+
+- The clock plan is ``cfu``'s: the stock tree, each macro gate moved one
+  level up after the tree. There are 16 macro gates and four lane gates.
+- 16 scan chains, one in ``cfg_clk`` and 15 in ``clk``, stitched by location.
+  At 15,683 flops a core chain holds about 1,045 flops.
+- The grid is ``cfu``'s at the same pitches. The macros are taken at 2 mW
+  each, 32 mW. The logic is estimated at 55 mW (run 017 gave about 59 mW for
+  the eight-lane logic, and the removed lanes hold about a fifth of it).
+  87 mW over the 33,786 um2 core is 3.7 uA/um2, under the 5 uA/um2 that the
+  grid's estimate in section Power grid assumes, so we expect a drop below
+  the 1.5% measured on ``cfu``.
+
+Outline
+-------
+
+The outline follows from the frozen four-lane netlist by ``flow/outline.py``,
+as for ``cfu``, and is fixed at the derivative's RTL freeze (section RTL
+freeze). The trial figures above move with the loop change by a few hundred
+cells.
 
 
 Implementation
