@@ -23,9 +23,11 @@ about 10 GB.
   outputs over 24 loads: 0, over 24 on the flop's own net: 0
   vt_share: pass, SLVT 0.0% of 25% allowed
   scan_shift: pass, 16 chains
-  eqcheck exit 0 on .../build/copies/merged.v
   copies_equivalence: pass
   views check: PASS
+
+The equivalence step (make equivalence) proved the final netlist with its four
+flop copies merged back equal to the RTL, with exit status 0.
 
 ``runs/signoff.csv`` holds this run's figures. The layout is the one of run 016
 with one load moved and two nets routed again, so its figures equal run 016's
