@@ -10,7 +10,9 @@ of a later change to the architecture: the four-stage accumulator and
 subtractor (row latency 25) and the reset trees. D1 to D8 are the cases of the
 review of the flop copies made after global placement, each run on the layout
 built with that stage, on its globally placed design, or on a copy of either
-with a planted fault. Every finding below has been taken into the
+with a planted fault. L1 to L4 are the findings of the review of the four-lane
+derivative's plan (specification, section Four-lane derivative), which worked
+its area, pins, budgets, loops, latencies, scan, gates and drop by hand. Every finding below has been taken into the
 specification or the interface specification, or is listed as open, and each
 names the test or run that covers it.
 
@@ -403,3 +405,42 @@ start states, on the synthesized and the routed netlists.
        ``scan_chains.tsv`` byte for byte equal to each other and to the build
        at 8 threads (HPWL 392,136.71 um in all three).
      - No fault.
+   * - L1
+     - medium
+     - At four lanes a row's last chunk is read in two half-chunks, at t-4
+       and t. Counted from t the row latency is 25. Counted from the first
+       half it is 29, over the limit of 26, and no stage is left to give back.
+       The plan did not say which read it counts from.
+     - The specification counts from the read that completes the last chunk
+       (the second half), as the eight-lane design counts from the read that
+       completes it. The latency check measures from that read.
+     - Latency check at four lanes on every row of a tile.
+     - Open until the four-lane latency check runs on the derivative's RTL.
+   * - L2
+     - low
+     - 16 x 16.72 + 8 x 13.96 = 379.200 um against a core of 379.188 um, so
+       channels of 13.96 um overrun the core by 12 nm.
+     - The macro script derives the channel from the core width on the site
+       grid, 13.93 um. The specification gives that figure.
+     - Floorplan check on the derivative's placed design.
+     - Open until the derivative is placed.
+   * - L3
+     - low
+     - The plan expected less drop than ``cfu``'s 1.51%, but its own figures
+       give 3.7 uA/um2 against about 3.5 for ``cfu``, so about 1.6% (11 mV).
+     - Expectation corrected to about 1.6%. The grid stays at ``cfu``'s
+       pitches, which leave about half the 3% limit.
+     - Sign-off ir on the derivative's routed layout.
+     - Open until the derivative's whole sign-off run.
+   * - L4
+     - low
+     - The half-sum loop is only right when h1 arrives exactly four cycles
+       after h0. With a gap, h0 = 1.0, a stale 2.0 and h1 = 4.0 would give
+       7.0 instead of 5.0. The plan stated no rule that excludes the gap.
+     - The specification cites the stream rule (an item's reads take its
+       stream's consecutive slots, with no gap), explains why an empty slot
+       between items reaches no result, and asks for an assertion that every
+       first-half read is followed by its second half four cycles later.
+     - The assertion in every testbench run at four lanes, and the bit-exact
+       runs.
+     - Open until the four-lane RTL passes the testbench.

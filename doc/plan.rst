@@ -1326,6 +1326,15 @@ every register in them ends an adder stage:
 - A one-bit tag travels beside the half-sums to mark the first half, from the
   read that the sequencer issued.
 
+The loops rely on the stream rule of section Streams: an item takes one read
+in each of its stream's next slots with no gap, so at four lanes a row's two
+half-chunks are read exactly four cycles apart, and its chunks eight cycles
+apart. An empty slot can only fall between two items. Its data may pass
+through either loop, but the next item's first half-chunk forces the half-sum
+adder's left operand, and its first chunk starts the accumulator from +0.0,
+so no stale value reaches a result. An assertion checks that every first-half
+read is followed by the second-half read of the same pair four cycles later.
+
 Adding -0.0 returns the other operand unchanged for every value the adders
 can see, signed zeros included (+0.0 + -0.0 is +0.0, and -0.0 + -0.0 is
 -0.0), while adding +0.0 would turn a -0.0 into +0.0. The results are
@@ -1369,6 +1378,11 @@ write onto an odd cycle. The row path therefore stays at 25 cycles:
    * - Row latency
      - 25
      - limit 26
+
+At four lanes a row's last chunk is read in two half-chunks, at t-4 and t.
+Only the read at t completes the chunk, so the row latency is counted from it,
+as the latency check and the schedule model do. Counted from the first half,
+the same path would give 29 cycles, and no stage could give back three.
 
 s(j,j) leaves the subtractor at t+20 as at eight lanes, so the reciprocal
 square root, the sequencer's issue rules and the schedule do not change. The
@@ -1414,8 +1428,9 @@ two halves of a chunk) of the factoring buffer.
      - Fit
      - Data flow
    * - One row along the north edge, eight facing pairs
-     - 267.5 um of macros and eight channels of 13.96 um fill the 379.2 um
-       width. 47.1 um are left below the row.
+     - 267.5 um of macros and eight channels of 13.93 um (the widest on the
+       site grid, 13.96 um exactly would overrun the 379.188 um core by
+       12 nm) fill the width. 47.1 um are left below the row.
      - As ``cfu``. Tile-in pins sit above their channel, tile-out pins below
        their pair, lanes under their pairs.
    * - Two rows facing each other (buffer 1 along the south edge)
@@ -1432,8 +1447,8 @@ two halves of a chunk) of the factoring buffer.
        lie across their own tracks and be reached only from M5. One channel
        then serves 1,120 pins.
 
-We keep the single north row. It fits with the same channel width as
-``cfu`` and keeps all of ``cfu``'s rules for pins, channels, taps, grid and
+We keep the single north row. It fits with channels nearly as wide as
+``cfu``'s 14 um and keeps all of ``cfu``'s rules for pins, channels, taps, grid and
 orientation. The pairs are placed in the order 0, 4, 1, 5, 2, 6, 3, 7 from
 west to east, so that lane b sits under the two pairs whose macros it reads,
 and its read data never travels more than one pair's width. Pair k still
@@ -1445,12 +1460,14 @@ registers, muxes, gates and tile-in slice.
   accumulator, the row tail and the sequencer sit at the centre, between
   lanes 1 and 2. The configuration domain sits at the west end.
 - Tile-in. ``tin_data[32k+31:32k]`` sits above channel k, 32 pins at
-  0.384 um, 12.3 um against the 13.96 um channel. The path is the same pin,
+  0.384 um, 12.3 um against the 13.93 um channel. The path is the same pin,
   buffer and row-buffer flop as in ``cfu``, within 330 ps at SS.
 - Tile-out. ``tout_data[32k+31:32k]`` sits below pair k, at 0.768 um. The
   output register sits along the south edge below it, as in ``cfu``.
-- West pins. 118 pins at 0.384 um need 45.3 um. The west edge below the macro
-  row and its 2 um halo is about 49 um long.
+- West pins. 118 pins at 0.384 um need 45.3 um. The die's west edge below
+  the macro row and its 2 um halo is 49.1 um long, down to the die corner.
+  The rows alone span only 45.1 um there, so the pins are not held to the
+  core's height.
 - Bank control. The sequencer at the centre feeds every channel through one
   register stage. The farthest channel centre lies about 170 um away, which
   ``cfu`` already meets at about 180 um.
@@ -1466,8 +1483,9 @@ Clock, scan and power
   each, 32 mW. The logic is estimated at 55 mW (run 017 gave about 59 mW for
   the eight-lane logic, and the removed lanes hold about a fifth of it).
   87 mW over the 33,786 um2 core is 3.7 uA/um2, under the 5 uA/um2 that the
-  grid's estimate in section Power grid assumes, so we expect a drop below
-  the 1.5% measured on ``cfu``.
+  grid's estimate in section Power grid assumes. ``cfu`` carries about
+  3.5 uA/um2 by the same count and dropped 1.51%, so we expect about 1.6%
+  (11 mV) against the 3% limit.
 
 Outline
 -------
