@@ -1,4 +1,4 @@
-lassign $argv lanes netlist reports stages threads
+lassign $argv lanes netlist reports stages threads top top_file
 set root [file dirname [file dirname [file normalize [info script]]]]
 set platform $::env(FLOW_HOME)/platforms/asap7
 file mkdir $reports
@@ -26,7 +26,14 @@ source $platform/setRC.tcl
 set_thread_count $threads
 
 # DESIGN
-read_rtl -top cfu -parameter LANES=$lanes [lsort [glob $root/rtl/*.sv]]
+# A derivative's top lies in a file of its own and fixes LANES itself, so it takes no
+# parameter.
+set sources [lsort [glob $root/rtl/*.sv]]
+if {$top_file eq ""} {
+  read_rtl -top cfu -parameter LANES=$lanes $sources
+} else {
+  read_rtl -top $top $sources [file normalize $top_file]
+}
 
 # Registers keep their names and store true values, so that equivalence and the scan
 # chains can name them.

@@ -3,29 +3,35 @@ THREADS ?= 8
 FLOW_WORK ?= build/flow
 FLOW_VARIANT ?= base
 
-FLOW_RESULTS = $(FLOW_WORK)/results/asap7/cfu/$(FLOW_VARIANT)
-FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/cfu/$(FLOW_VARIANT)
-FLOW_OBJECTS = $(FLOW_WORK)/objects/asap7/cfu/$(FLOW_VARIANT)
+# A derivative names its own top, the file that holds it and its flow configuration.
+DESIGN_NAME ?= cfu
+DESIGN_TOP_FILE ?=
+FLOW_CONFIG ?= flow/config.mk
+
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/$(DESIGN_NAME)/$(FLOW_VARIANT)
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/$(DESIGN_NAME)/$(FLOW_VARIANT)
+FLOW_OBJECTS = $(FLOW_WORK)/objects/asap7/$(DESIGN_NAME)/$(FLOW_VARIANT)
 NETLIST = $(FLOW_RESULTS)/1_2_yosys.v
 NETLIST_SDC = $(FLOW_RESULTS)/1_2_yosys.sdc
 
 LAYPNR := $(shell command -v laypnr)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+  DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
   NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYPNR) \
   -o $(abspath $(NETLIST)) -o $(abspath $(NETLIST_SDC)) -o $(NETLIST) -o $(NETLIST_SDC)
 
 # SYNTHESIS
 # gatesyn writes the netlist where the flow expects its own synthesis, so the flow starts
-# at the floorplan. Later stages of an older netlist are removed.
+# at the floorplan. Later stages of an older netlist are removed. A derivative's top and
+# its file follow the thread count.
 .PHONY: synth
 synth: $(NETLIST)
 
-$(NETLIST): $(wildcard rtl/*.sv) constraints/cfu_func.sdc tools/synth.tcl
+$(NETLIST): $(wildcard rtl/*.sv) $(DESIGN_TOP_FILE) constraints/cfu_func.sdc tools/synth.tcl
 	mkdir -p $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_OBJECTS)
 	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/[2-6]_*
 	gatesyn --run-record $(FLOW_REPORTS)/synth_run.json tools/synth.tcl \
-	  $(LANES) $(NETLIST) $(FLOW_REPORTS) $(FLOW_OBJECTS)/synth_stages $(THREADS) \
+	  $(LANES) $(NETLIST) $(FLOW_REPORTS) $(FLOW_OBJECTS)/synth_stages $(THREADS)$(if $(DESIGN_TOP_FILE), $(DESIGN_NAME) $(DESIGN_TOP_FILE)) \
 	  > $(FLOW_REPORTS)/synth.log 2>&1; status=$$?; tail -8 $(FLOW_REPORTS)/synth.log; exit $$status
 	cp constraints/cfu_func.sdc $(NETLIST_SDC)
 	python3 flow/outline.py $(NETLIST) $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -45,9 +51,9 @@ floorplan place place_repair_timing cts grt route finish: $(NETLIST)
 # through routing and fill even when nothing needs repair.
 ECO_VARIANT ?= $(FLOW_VARIANT)_eco
 ECO_SPEF_DIR ?=
-ECO_RESULTS = $(FLOW_WORK)/results/asap7/cfu/$(ECO_VARIANT)
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/$(DESIGN_NAME)/$(ECO_VARIANT)
 ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) \
+  DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) \
   NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST=$(abspath $(NETLIST)) \
   -o $(abspath $(ECO_RESULTS)/1_2_yosys.v) -o $(abspath $(ECO_RESULTS)/1_2_yosys.sdc)
 
@@ -71,7 +77,7 @@ VIEW_SOURCE = $(ECO_RESULTS)/6_final.odb
 VIEW_MODES = func shift
 VIEW_CORNERS = ss ff
 ORFS_VIEW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+  DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
   NUM_CORES=$(VIEW_THREADS) OPENROAD_EXE=$(LAYPNR) \
   VIEW_SOURCE=$(abspath $(VIEW_SOURCE)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) run
 
@@ -123,9 +129,9 @@ EQ_LIBS = $(foreach vt,LVT RVT,$(foreach lib,SEQ_$(vt)_SS_nldm_220123.lib INVBUF
 # its own wall budget. Every exit but 0 fails, a time-out or no answer included.
 define eqcheck_job
 rm -rf $(1) && mkdir -p $(1)/in
-gatesyn ref --top cfu -G LANES=$(LANES) $(foreach lib,$(EQ_LIBS),--lib $(lib)) \
+gatesyn ref --top $(DESIGN_NAME)$(if $(DESIGN_TOP_FILE),, -G LANES=$(LANES)) $(foreach lib,$(EQ_LIBS),--lib $(lib)) \
   $(foreach port,$(EQ_REMOVED_PORTS),--remove-port $(port)) \
-  -o $(1)/in/reference.v --findings $(1)/in/findings.txt $(sort $(wildcard rtl/*.sv))
+  -o $(1)/in/reference.v --findings $(1)/in/findings.txt $(sort $(wildcard rtl/*.sv))$(if $(DESIGN_TOP_FILE), $(DESIGN_TOP_FILE))
 $(PYTHON) tools/functional_netlist.py $(2) $(1)/in/netlist.v \
   $(foreach port,$(EQ_REMOVED_PORTS),--remove-port $(port)) \
   $(foreach cell,$(EQ_DROPPED_CELLS),--drop-cell '$(cell)')
