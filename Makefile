@@ -3,8 +3,27 @@ PYTHON ?= python3
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 
+# DESIGN
+# DESIGN=cfu_lanes4 selects the four-lane derivative, with its own top file, flow
+# configuration and build folder, for every target below. Its top fixes LANES at 4.
+DESIGN ?= cfu
+ifeq ($(DESIGN),cfu)
+  BUILD_DIR = build
+else ifeq ($(DESIGN),cfu_lanes4)
+  override LANES := 4
+  BUILD_DIR = build/lanes4
+  DESIGN_TOP_FILE = rtl/lanes4/cfu_lanes4.sv
+  FLOW_CONFIG = flow/lanes4/config.mk
+  FLOORPLAN_RULES = --config $(FLOW_CONFIG) --pin-order flow/lanes4/pin_order.cfg --pair-order 0,4,1,5,2,6,3,7
+else
+  $(error DESIGN is cfu or cfu_lanes4, not $(DESIGN))
+endif
+DESIGN_NAME = $(DESIGN)
+FLOW_WORK ?= $(BUILD_DIR)/flow
+VIEWS_DIR ?= $(BUILD_DIR)/views
+
 # The equivalence check proves the final netlist with its flop copies merged back.
-COPIES_DIR = build/copies
+COPIES_DIR = $(BUILD_DIR)/copies
 EQ_NETLIST ?= $(COPIES_DIR)/merged.v
 
 include tools/tools.mk
@@ -15,6 +34,7 @@ PLACED_DEF = $(FLOW_RESULTS)/3_place.def
 
 help:
 	@echo "make ci            the checks that CI runs (see README)"
+	@echo "DESIGN=cfu_lanes4  any target on the four-lane derivative, in build/lanes4"
 	@echo "make model         reference model self-tests"
 	@echo "make cases         regenerate tests/cases and require no change"
 	@echo "make unit          FP unit, store and engine unit benches"
@@ -62,14 +82,15 @@ bench-lanes4:
 
 # SIGN-OFF
 signoff-ci:
-	signoff run signoff/cfu.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci
+	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants,coverage --out $(BUILD_DIR)/signoff-ci
 
 early: $(PLACED_DEF)
-	signoff run signoff/cfu.toml --early $(PLACED_DEF) --out build/signoff-early
+	signoff run signoff/$(DESIGN_NAME).toml --early $(PLACED_DEF) --out $(BUILD_DIR)/signoff-early
 
+# A derivative names its own configuration, pin order and macro pair order.
 floorplan-check: $(PLACED_DEF)
 	$(OPENROAD) -exit -no_init -python scripts/check_floorplan.py --def $(PLACED_DEF) \
-	  --chains $(FLOW_RESULTS)/scan_chains.tsv --netlist $(NETLIST)
+	  --chains $(FLOW_RESULTS)/scan_chains.tsv --netlist $(NETLIST)$(if $(FLOORPLAN_RULES), $(FLOORPLAN_RULES))
 
 $(PLACED_DEF):
 	$(MAKE) place
@@ -78,7 +99,7 @@ $(PLACED_DEF):
 # The ECO stage, with its power recovery, gives the final layout, which sign-off, the
 # hand-off views and the own checks read.
 FINAL_RESULTS = $(ECO_RESULTS)
-FINAL_REPORTS = $(FLOW_WORK)/reports/asap7/cfu/$(ECO_VARIANT)
+FINAL_REPORTS = $(FLOW_WORK)/reports/asap7/$(DESIGN_NAME)/$(ECO_VARIANT)
 FINAL_DEF = $(FINAL_RESULTS)/6_final.def
 FINAL_SPEF = $(FINAL_RESULTS)/6_final.spef
 
@@ -99,7 +120,7 @@ vt-share: $(FINAL_DEF)
 	scripts/listed.sh vt_share $(PYTHON) scripts/vt_share.py --def $(FINAL_DEF)
 
 scan-shift: $(FINAL_DEF)
-	BUILD=build/scan_shift THREADS=4 scripts/listed.sh scan_shift scripts/scan_shift/run.sh $(FINAL_DEF) $(FLOW_RESULTS)/scan_chains.tsv
+	BUILD=$(BUILD_DIR)/scan_shift THREADS=4 scripts/listed.sh scan_shift scripts/scan_shift/run.sh $(FINAL_DEF) $(FLOW_RESULTS)/scan_chains.tsv
 
 own-checks: stage-slack fanout vt-share scan-shift
 
@@ -142,9 +163,9 @@ TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
 .PHONY: views
 views: views-abstract views-models views-compare
-	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS_DIR)/cfu.gds
-	cp $(FINAL_RESULTS)/6_final.v $(VIEWS_DIR)/cfu.v
-	cp $(FINAL_RESULTS)/6_final.spef $(VIEWS_DIR)/cfu.spef
+	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS_DIR)/$(DESIGN_NAME).gds
+	cp $(FINAL_RESULTS)/6_final.v $(VIEWS_DIR)/$(DESIGN_NAME).v
+	cp $(FINAL_RESULTS)/6_final.spef $(VIEWS_DIR)/$(DESIGN_NAME).spef
 	$(PYTHON) scripts/check_views.py --def $(FINAL_DEF) --source $(VIEW_SOURCE) \
 	  --tech-lef $(TECH_LEF) --views $(VIEWS_DIR)
 
@@ -158,6 +179,7 @@ $(VIEWS_DIR)/cfu_%.sdc: views-ports-%-ss views-ports-%-ff
 
 # LAYOUT PICTURE
 # The picture needs a font database, which KLayout has in -z mode but not in -zz.
+PICTURE ?= doc/img/$(DESIGN_NAME)_layout.png
 PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
   asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef)
@@ -165,7 +187,7 @@ PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, \
 .PHONY: picture
 picture: $(FINAL_DEF)
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -nc -rx -r scripts/picture.py \
-	  -rd def_file=$(FINAL_DEF) -rd png_file=doc/img/cfu_layout.png -rd lef_files="$(PICTURE_LEFS)"
+	  -rd def_file=$(FINAL_DEF) -rd png_file=$(PICTURE) -rd lef_files="$(PICTURE_LEFS)"
 
 # SIGN-OFF RUN
 # The layout is rebuilt to its final DEF and GDS, then the whole run (about 36 GB and
@@ -176,7 +198,7 @@ picture: $(FINAL_DEF)
 SIGNOFF_ARGS ?=
 
 signoff: $(FINAL_DEF)
-	status=0; signoff run signoff/cfu.toml $(SIGNOFF_ARGS) --out build/signoff/cfu || status=1; \
+	status=0; signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/$(DESIGN_NAME) || status=1; \
 	  $(MAKE) -k route-check macro-clock-slew floorplan-check own-checks equivalence copies-equivalence views || status=1; \
 	  exit $$status
 
