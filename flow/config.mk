@@ -2,7 +2,8 @@ export DESIGN_NAME = cfu
 export DESIGN_NICKNAME = cfu
 export PLATFORM = asap7
 
-FLOW_DIR := $(patsubst %/,%,$(dir $(DESIGN_CONFIG)))
+# A derivative's configuration in a folder below sets FLOW_DIR to this folder first.
+FLOW_DIR ?= $(patsubst %/,%,$(dir $(DESIGN_CONFIG)))
 PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
 ifeq ($(PROJECT_DIR),)
   PROJECT_DIR := .

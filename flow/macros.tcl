@@ -1,7 +1,8 @@
 # MACRO ROW
-# One row along the north core edge, eight facing pairs in bank order from west to east.
-# In pair b the buffer-0 macro is mirrored (pins east) and the buffer-1 macro is not (pins
-# west), with bank b's channel between them. Pairs abut back to back.
+# One row along the north core edge, eight facing pairs from west to east, in bank order
+# unless MACRO_PAIR_ORDER gives another. In pair b the buffer-0 macro is mirrored (pins
+# east) and the buffer-1 macro is not (pins west), with bank b's channel between them.
+# Pairs abut back to back.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -37,8 +38,17 @@ set row_width [expr {16 * $width + 8 * $channel}]
 set row_left [expr {$core_left + floor(($core_right - $core_left - $row_width) / 2 / $site) * $site}]
 set row_bottom [expr {$core_top - $height}]
 
-for {set bank 0} {$bank < 8} {incr bank} {
-  set pair_left [expr {$row_left + $bank * (2 * $width + $channel)}]
+set pair_order {0 1 2 3 4 5 6 7}
+if {[info exists ::env(MACRO_PAIR_ORDER)]} {
+  set pair_order $::env(MACRO_PAIR_ORDER)
+}
+if {[lsort -integer $pair_order] ne {0 1 2 3 4 5 6 7}} {
+  utl::error FLW 14 "MACRO_PAIR_ORDER $pair_order does not name each bank 0 to 7 once"
+}
+
+for {set slot 0} {$slot < 8} {incr slot} {
+  set bank [lindex $pair_order $slot]
+  set pair_left [expr {$row_left + $slot * (2 * $width + $channel)}]
   place_macro -macro_name [$macro(0,$bank) getName] -location [list $pair_left $row_bottom] -orientation MY -exact
   place_macro -macro_name [$macro(1,$bank) getName] -location [list [expr {$pair_left + $width + $channel}] $row_bottom] -orientation R0 -exact
   $macro(0,$bank) setPlacementStatus FIRM

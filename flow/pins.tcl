@@ -29,7 +29,14 @@ for {set bank 0} {$bank < 8} {incr bank} {
 }
 set middle [expr {($die_left + $die_right) / 2}]
 set span(middle) [list [expr {$middle - 2}] [expr {$middle + 2}]]
-set span(logic) [list [expr {$core_bottom + 1}] [expr {$row_bottom - $::env(MACRO_ROWS_HALO_Y) - 1}]]
+
+# The west pins start 1 um above the core's bottom edge, or at PIN_LOGIC_BOTTOM above the
+# die's where the edge below the macro row is too short for them.
+set logic_bottom [expr {$core_bottom + 1}]
+if {[info exists ::env(PIN_LOGIC_BOTTOM)]} {
+  set logic_bottom [expr {$die_bottom + $::env(PIN_LOGIC_BOTTOM)}]
+}
+set span(logic) [list $logic_bottom [expr {$row_bottom - $::env(MACRO_ROWS_HALO_Y) - 1}]]
 
 # Pitches are whole numbers of tracks on both layers of an edge.
 set layers(north) {M5 M7}
