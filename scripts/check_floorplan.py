@@ -26,10 +26,16 @@ def fail(text):
     failures.append(text)
 
 
-def read_config(path):
-    settings = {}
+def read_config(path, settings=None):
+    # A derivative's configuration includes the shared one by its own folder's name.
+    settings = {} if settings is None else settings
     with open(path) as config:
         for line in config:
+            include = re.match(r"^\s*include\s+(.+?)\s*$", line)
+            if include:
+                folder = os.path.dirname(os.path.abspath(path)) + os.sep
+                read_config(include.group(1).replace("$(dir $(DESIGN_CONFIG))", folder), settings)
+                continue
             match = re.match(r"^\s*(?:override\s+)?(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
             if match:
                 settings[match.group(1)] = match.group(2)
@@ -91,7 +97,7 @@ def check_utilization(block, um):
         fail(f"utilization {utilization:.3f} is over {UTILIZATION_MAX}")
 
 
-def check_macros(block, um, halo):
+def check_macros(block, um, halo, pair_order):
     core = block.getCoreArea()
     macros = {}
     for inst in block.getInsts():
@@ -121,8 +127,16 @@ def check_macros(block, um, halo):
         channel = (east.xMin() - west.xMax()) / um
         if not CHANNEL_MIN <= channel <= CHANNEL_MAX:
             fail(f"channel of bank {bank} is {channel:.3f} um wide, not 10 to 14 um")
-        if bank < 7 and east.xMax() != macros[(0, bank + 1)].getBBox().xMin():
-            fail(f"pairs of banks {bank} and {bank + 1} do not abut")
+
+    # Pairs from west to east in the given order, back to back
+    placed = sorted(range(8), key=lambda bank: macros[(0, bank)].getBBox().xMin())
+    print(f"macro pairs from west to east: {' '.join(map(str, placed))}")
+    if placed != pair_order:
+        fail(f"macro pairs run {' '.join(map(str, placed))} from west to east, "
+             f"expected {' '.join(map(str, pair_order))}")
+    for west_bank, east_bank in zip(pair_order, pair_order[1:]):
+        if macros[(1, west_bank)].getBBox().xMax() != macros[(0, east_bank)].getBBox().xMin():
+            fail(f"pairs of banks {west_bank} and {east_bank} do not abut")
 
     # Keep-outs: no cell within the row halo of a macro
     for inst in block.getInsts():
@@ -333,9 +347,17 @@ def main():
     parser.add_argument("--pin-order", default=os.path.join(root, "flow", "pin_order.cfg"))
     parser.add_argument("--chains", help="scan chain order written by the stitching")
     parser.add_argument("--netlist", help="synthesized netlist, whose area sets the outline")
+    parser.add_argument("--pair-order", default="0,1,2,3,4,5,6,7",
+                        help="banks of the macro pairs from west to east")
     args = parser.parse_args()
 
     settings = read_config(args.config)
+    pair_order = [int(bank) for bank in args.pair_order.split(",")]
+    if sorted(pair_order) != list(range(8)):
+        sys.exit(f"check_floorplan: --pair-order {args.pair_order} does not name each bank 0 to 7 once")
+    configured = [int(bank) for bank in settings.get("MACRO_PAIR_ORDER", "0 1 2 3 4 5 6 7").split()]
+    if configured != pair_order:
+        fail(f"MACRO_PAIR_ORDER is {' '.join(map(str, configured))}, expected {' '.join(map(str, pair_order))}")
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
     vts = [vt[:-2] for vt in settings.get("ASAP7_USE_VT", "LVT").split()]
     lefs = [os.path.join(platform, "lef", name) for name in
@@ -355,7 +377,7 @@ def main():
     if args.netlist:
         check_outline_from_netlist(block, um, args.netlist, lefs[1:], root)
     check_utilization(block, um)
-    macros = check_macros(block, um, halo)
+    macros = check_macros(block, um, halo, pair_order)
     check_pins(block, um, die, macros, args.pin_order)
     check_layers(block, settings)
     check_chains(block, args.chains)
