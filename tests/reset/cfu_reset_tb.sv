@@ -1,5 +1,10 @@
 `timescale 1ns/1ps
 
+// Top under test, cfu unless the build names another with the same ports
+`ifndef CFU_DUT
+`define CFU_DUT cfu
+`endif
+
 module cfu_reset_tb;
 
   localparam real CLK_NS = 0.833;
@@ -29,7 +34,7 @@ module cfu_reset_tb;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
 
-  cfu dut (
+  `CFU_DUT dut (
     .clk(clk),
     .rst_n(rst_n),
     .cfg_clk(cfg_clk),
