@@ -3,11 +3,16 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BUILD_DIR:-$root/build/reset_sim}
+# TOP names the top under test, which the bench instantiates by its define CFU_DUT.
+top=${TOP:-cfu}
 mkdir -p "$build"
 
 files="$build/files.f"
 {
   ls "$root"/rtl/*.sv
+  if [ "$top" != cfu ]; then
+    echo "$root/rtl/lanes4/$top.sv"
+  fi
   echo "$root/tb/fakeram_256x64.sv"
   echo "$root/tests/unit/store/ICGx2_ASAP7_75t_L.sv"
   echo "$root/tests/unit/store/ICGx8DC_ASAP7_75t_L.sv"
@@ -19,7 +24,7 @@ cd "$root"
 # The design's assertions may repeat every cycle while its state is unknown,
 # so the log is cut at a few megabytes.
 set +o pipefail
-timeout 600 poppy sim -f "$files" --top cfu_reset_tb "$@" 2>&1 | head -c 4000000 > "$build/run.log"
+timeout 600 poppy sim -f "$files" --top cfu_reset_tb -D CFU_DUT="$top" "$@" 2>&1 | head -c 4000000 > "$build/run.log"
 status=${PIPESTATUS[0]}
 set -o pipefail
 grep -v "concurrent assertion failed\|^ *Time:" "$build/run.log" | head -40
