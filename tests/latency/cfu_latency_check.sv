@@ -2,6 +2,7 @@ module cfu_latency_check #(
   parameter int LANES = 8,
   parameter int ROW_LIMIT = 26,
   parameter int TURN_LIMIT = 55,
+  parameter int TIME_LIMIT = (LANES == 8) ? 10000 : 20000,
   localparam int RBITS = (LANES == 8) ? 3 : 4
 ) (
   input logic             clk,
@@ -28,6 +29,7 @@ module cfu_latency_check #(
   int write_count [64][32];
   int violations;
   int tiles;
+  bit reset_seen;
   bit pending_read;
   bit pending_diagonal;
   bit pending_last;
@@ -48,6 +50,7 @@ module cfu_latency_check #(
   int expected_time;
 
   initial begin
+    reset_seen = 1'b0;
     tiles = 0;
     violations = 0;
     if (!$value$plusargs("row_latency=%d", expected_row)) begin
@@ -61,8 +64,11 @@ module cfu_latency_check #(
     end
   end
 
+  // In a whole top the engine's reset comes from a register, which holds its power-up
+  // value until the first edge, so nothing is checked before the reset has been seen.
   always @(posedge clk) begin
-    if (rst) begin
+    if (rst || !reset_seen) begin
+      reset_seen <= reset_seen || rst;
       pending_read <= 1'b0;
     end else if (fac_start) begin
       cycle <= 0;
@@ -150,7 +156,7 @@ module cfu_latency_check #(
   end
 
   always @(posedge clk) begin
-    if (!rst && fac_done) begin
+    if (!rst && reset_seen && fac_done) begin
       worst_row = -1;
       worst_turn = -1;
       for (int j = 0; j < 64; j++) begin
@@ -205,6 +211,9 @@ module cfu_latency_check #(
         end
       end
       tile_time = last_write - first_read + 1;
+      if (tile_time > TIME_LIMIT) begin
+        violation($sformatf("tile time %0d", tile_time));
+      end
       if (expected_turn >= 0 && worst_turn != expected_turn) begin
         violation($sformatf("worst turnaround %0d, the model gives %0d", worst_turn, expected_turn));
       end
