@@ -30,7 +30,7 @@ include tools/tools.mk
 
 PLACED_DEF = $(FLOW_RESULTS)/3_place.def
 
-.PHONY: help ci model cases unit latency reset-sim bench-lanes4 signoff-ci signoff-ci-lanes4 early floorplan-check signoff clean
+.PHONY: help ci model cases unit latency reset-sim bench-lanes4 signoff-ci early floorplan-check signoff clean
 
 help:
 	@echo "make ci            the checks that CI runs (see README)"
@@ -38,11 +38,10 @@ help:
 	@echo "make model         reference model self-tests"
 	@echo "make cases         regenerate tests/cases and require no change"
 	@echo "make unit          FP unit, store and engine unit benches"
-	@echo "make latency       row latency, column turnaround and write-once check (BLOCK=cfu_lanes4 for the four-lane top)"
-	@echo "make reset-sim     four-state reset simulation (BLOCK=cfu_lanes4 for the four-lane top)"
+	@echo "make latency       row latency, column turnaround and write-once check"
+	@echo "make reset-sim     four-state reset simulation"
 	@echo "make bench-lanes4  testbench runs at LANES = 4, bit-exact, with the tile time"
 	@echo "make signoff-ci    sign-off lock, design, bench, mutants and coverage checks"
-	@echo "make signoff-ci-lanes4   the same checks on the four-lane top cfu_lanes4"
 	@echo "make synth | floorplan | place | cts | route | finish"
 	@echo "make eco           power recovery and repair on the routed design, the final layout"
 	@echo "make equivalence   final netlist with its flop copies merged back against the RTL (EQ_NETLIST for another)"
@@ -71,11 +70,8 @@ unit:
 	BUILD=build/unit-store tests/unit/store/run.sh
 	BUILD=build/unit-engine tests/unit/engine/run.sh
 
-# BLOCK=cfu_lanes4 runs the latency check and the reset simulation on the four-lane top.
-# The latency check then feeds whole tiles through its tile-in port.
-BLOCK ?= cfu
-
-ifeq ($(BLOCK),cfu)
+# On the four-lane derivative the latency check feeds whole tiles through its tile-in port.
+ifeq ($(DESIGN),cfu)
 latency:
 	BUILD=build/latency tests/latency/run.sh
 
@@ -83,23 +79,20 @@ reset-sim:
 	BUILD_DIR=build/reset-sim tools/reset_sim.sh
 else
 latency:
-	TOP=$(BLOCK) BUILD_DIR=build/latency tests/latency/run.sh
+	TOP=$(DESIGN) BUILD_DIR=$(BUILD_DIR)/latency tests/latency/run.sh
 
 reset-sim:
-	TOP=$(BLOCK) BUILD_DIR=build/reset-sim-$(BLOCK) tools/reset_sim.sh
+	TOP=$(DESIGN) BUILD_DIR=$(BUILD_DIR)/reset-sim tools/reset_sim.sh
 endif
 
 # cfu with LANES = 4 given by a configuration. The four-lane top cfu_lanes4 has its own
-# sign-off bench (signoff-ci-lanes4).
+# sign-off bench (make signoff-ci DESIGN=cfu_lanes4).
 bench-lanes4:
 	LANES=4 BUILD_DIR=build/bench-lanes4 tools/bench_lanes.sh
 
 # SIGN-OFF
 signoff-ci:
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants,coverage --out $(BUILD_DIR)/signoff-ci
-
-signoff-ci-lanes4:
-	signoff run signoff/cfu_lanes4.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci-lanes4
 
 early: $(PLACED_DEF)
 	signoff run signoff/$(DESIGN_NAME).toml --early $(PLACED_DEF) --out $(BUILD_DIR)/signoff-early

@@ -87,7 +87,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
+    "config": "flow/lanes4/config.mk",
     "sdc": [
       "constraints/cfu_func.sdc"
     ]
