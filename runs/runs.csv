@@ -17,3 +17,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 016,2026-12-23,4d54cf6,sign-off,7.7,0,9.5,0,0,,79408,make signoff from a clean checkout (1 h 05 min): SIGNOFF FAIL on rtl (copies unpaired in the random compare) and electrical (a gate on tout_ready beside its buffer); every own check passes; fixes in run 017
 017,2026-12-23,74c072e,sign-off,7.7,0,9.5,0,0,,79408,release 1.0: make signoff from a clean checkout (1 h 00 min): SIGNOFF PASS (28 checks) with every own check and both equivalence steps passing; signoff/pending empty
 018,2026-12-23,74c072e,trial top (routed),17.5,,17.9,0,0,,2,two cfu abstracts from the run 017 views fed over the gap; 0 violations; every interface meets at SS and FF flat and with the models
+019,2026-12-23,45fae10,sign-off,,,,,,,,make signoff without --record from a clean checkout of the commit with run 017's record: lock fails (the derivative's locked limits are missing); stopped at 27 min with every other finished check passing
+020,2026-12-23,86038c5,sign-off,7.7,0,9.5,0,0,,79408,release 1.0: make signoff without --record from a clean checkout (1 h 01 min): SIGNOFF PASS (29 checks incl. record) with every own check and both equivalence steps passing; figures equal run 017's
