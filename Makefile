@@ -30,13 +30,14 @@ include tools/tools.mk
 
 PLACED_DEF = $(FLOW_RESULTS)/3_place.def
 
-.PHONY: help ci model cases unit latency reset-sim bench-lanes4 signoff-ci early floorplan-check signoff clean
+.PHONY: help ci lanes4-top model cases unit latency reset-sim bench-lanes4 signoff-ci early floorplan-check signoff clean
 
 help:
 	@echo "make ci            the checks that CI runs (see README)"
 	@echo "DESIGN=cfu_lanes4  any target on the four-lane derivative, in build/lanes4"
 	@echo "make model         reference model self-tests"
 	@echo "make cases         regenerate tests/cases and require no change"
+	@echo "make lanes4-top    write the four-lane top from rtl/cfu.sv again and require no change"
 	@echo "make unit          FP unit, store and engine unit benches"
 	@echo "make latency       row latency, column turnaround and write-once check"
 	@echo "make reset-sim     four-state reset simulation"
@@ -63,6 +64,13 @@ model:
 cases:
 	$(PYTHON) model/gen_cases.py > /dev/null
 	git diff --exit-code --stat tests/cases
+
+# FOUR-LANE TOP
+# rtl/lanes4/cfu_lanes4.sv is written from rtl/cfu.sv. CI writes it again and requires no
+# change.
+lanes4-top:
+	$(PYTHON) scripts/lanes4_top.py rtl/cfu.sv rtl/lanes4/cfu_lanes4.sv
+	git diff --exit-code --stat rtl/lanes4
 
 # OWN BENCHES
 unit:
