@@ -9,9 +9,11 @@ KLAYOUT ?= klayout
 DESIGN ?= cfu
 ifeq ($(DESIGN),cfu)
   BUILD_DIR = build
+  SIGNOFF_VIEWS = views
 else ifeq ($(DESIGN),cfu_lanes4)
   override LANES := 4
   BUILD_DIR = build/lanes4
+  OWN_KEY = cfu_lanes4_
   DESIGN_TOP_FILE = rtl/lanes4/cfu_lanes4.sv
   FLOW_CONFIG = flow/lanes4/config.mk
   FLOORPLAN_RULES = --config $(FLOW_CONFIG) --pin-order flow/lanes4/pin_order.cfg --pair-order 0,4,1,5,2,6,3,7
@@ -30,7 +32,7 @@ include tools/tools.mk
 
 PLACED_DEF = $(FLOW_RESULTS)/3_place.def
 
-.PHONY: help ci lanes4-top model cases unit latency reset-sim bench-lanes4 signoff-ci early floorplan-check signoff clean
+.PHONY: help ci lanes4-top model cases unit latency reset-sim bench-lanes4 signoff-ci early floorplan-check signoff signoff-lanes4 clean
 
 help:
 	@echo "make ci            the checks that CI runs (see README)"
@@ -55,6 +57,7 @@ help:
 	@echo "make views         GDS, LEF, Liberty, netlist, SPEF, SDC and pin table for the top"
 	@echo "make picture       doc/img/cfu_layout.png from the final layout, cells coloured by unit"
 	@echo "make signoff       the final layout, the whole sign-off run and the own checks"
+	@echo "make signoff-lanes4   the same for the four-lane derivative cfu_lanes4"
 	@echo "make trial-top     two blocks from the views in a trial top: layout, checks, timing, picture"
 
 # MODEL AND CASES
@@ -129,16 +132,16 @@ $(FINAL_DEF): $(FLOW_RESULTS)/6_final.odb
 # routed parasitics with propagated clocks.
 .PHONY: stage-slack fanout vt-share scan-shift own-checks
 stage-slack: $(FINAL_DEF)
-	STAGE_DEF=$(FINAL_DEF) STAGE_SPEF=$(FINAL_SPEF) scripts/listed.sh stage_slack $(OPENROAD) -exit -no_init -threads 4 scripts/stage_slack.tcl
+	STAGE_DEF=$(FINAL_DEF) STAGE_SPEF=$(FINAL_SPEF) scripts/listed.sh $(OWN_KEY)stage_slack $(OPENROAD) -exit -no_init -threads 4 scripts/stage_slack.tcl
 
 fanout: $(FINAL_DEF)
-	scripts/listed.sh fanout $(OPENROAD) -exit -no_init -python scripts/fanout_check.py --def $(FINAL_DEF)
+	scripts/listed.sh $(OWN_KEY)fanout $(OPENROAD) -exit -no_init -python scripts/fanout_check.py --def $(FINAL_DEF)
 
 vt-share: $(FINAL_DEF)
-	scripts/listed.sh vt_share $(PYTHON) scripts/vt_share.py --def $(FINAL_DEF)
+	scripts/listed.sh $(OWN_KEY)vt_share $(PYTHON) scripts/vt_share.py --def $(FINAL_DEF)
 
 scan-shift: $(FINAL_DEF)
-	BUILD=$(BUILD_DIR)/scan_shift THREADS=4 scripts/listed.sh scan_shift scripts/scan_shift/run.sh $(FINAL_DEF) $(FLOW_RESULTS)/scan_chains.tsv
+	BUILD=$(BUILD_DIR)/scan_shift THREADS=4 scripts/listed.sh $(OWN_KEY)scan_shift scripts/scan_shift/run.sh $(FINAL_DEF) $(FLOW_RESULTS)/scan_chains.tsv
 
 own-checks: stage-slack fanout vt-share scan-shift
 
@@ -147,11 +150,11 @@ own-checks: stage-slack fanout vt-share scan-shift
 # routing stage and again after the ECO stage.
 .PHONY: route-check macro-clock-slew
 route-check: $(FINAL_DEF)
-	scripts/listed.sh route_check $(PYTHON) scripts/route_check.py $(FLOW_REPORTS)/5_route_drc.rpt $(FLOW_REPORTS)/6_finish.rpt
-	scripts/listed.sh route_check $(PYTHON) scripts/route_check.py $(FINAL_REPORTS)/eco_drc.rpt $(FINAL_REPORTS)/6_finish.rpt
+	scripts/listed.sh $(OWN_KEY)route_check $(PYTHON) scripts/route_check.py $(FLOW_REPORTS)/5_route_drc.rpt $(FLOW_REPORTS)/6_finish.rpt
+	scripts/listed.sh $(OWN_KEY)route_check $(PYTHON) scripts/route_check.py $(FINAL_REPORTS)/eco_drc.rpt $(FINAL_REPORTS)/6_finish.rpt
 
 macro-clock-slew: $(FINAL_DEF)
-	scripts/listed.sh macro_clock_slew $(PYTHON) scripts/macro_clock_slew.py $(FINAL_DEF)
+	scripts/listed.sh $(OWN_KEY)macro_clock_slew $(PYTHON) scripts/macro_clock_slew.py $(FINAL_DEF)
 
 # FLOP COPIES
 # The final netlist with every flop copy merged back into its original, after a check that
@@ -208,6 +211,8 @@ picture: $(FINAL_DEF)
 	  -rd def_file=$(FINAL_DEF) -rd png_file=$(PICTURE) -rd lef_files="$(PICTURE_LEFS)"
 
 # SIGN-OFF RUN
+# On the four-lane derivative the own checks take keys of its own in signoff/pending
+# (cfu_lanes4_stage_slack, for example), and no hand-off views are built yet.
 # The layout is rebuilt to its final DEF and GDS, then the whole run (about 36 GB and
 # half an hour on this block) and the own checks follow. Every part runs even when an
 # earlier one fails.
@@ -217,8 +222,11 @@ SIGNOFF_ARGS ?=
 
 signoff: $(FINAL_DEF)
 	status=0; signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/$(DESIGN_NAME) || status=1; \
-	  $(MAKE) -k route-check macro-clock-slew floorplan-check own-checks equivalence copies-equivalence views || status=1; \
+	  $(MAKE) -k route-check macro-clock-slew floorplan-check own-checks equivalence copies-equivalence $(SIGNOFF_VIEWS) || status=1; \
 	  exit $$status
+
+signoff-lanes4:
+	$(MAKE) signoff DESIGN=cfu_lanes4
 
 # TRIAL TOP
 # Two blocks side by side from the hand-off views alone, laid out, checked, timed at SS
