@@ -264,7 +264,23 @@ top-picture: $(TOP_OUT)/cfu_pair.def
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/top/picture.tcl > $(TOP_OUT)/picture.log 2>&1
 
 # CONTINUOUS INTEGRATION
-ci: model cases unit latency reset-sim bench-lanes4 signoff-ci finish eco route-check macro-clock-slew equivalence copies-equivalence early floorplan-check own-checks
+# The two blocks run side by side, each as one sequence in its own build folder: cfu at
+# THREADS through its final layout and checks, and the four-lane derivative at
+# LANES4_THREADS through placement and its early sign-off check.
+LANES4_THREADS ?= 6
+CI_CFU = lanes4-top model cases unit latency reset-sim bench-lanes4 signoff-ci finish eco route-check \
+  macro-clock-slew equivalence copies-equivalence early floorplan-check own-checks
+CI_LANES4 = latency reset-sim signoff-ci place early floorplan-check
+
+.PHONY: ci-cfu ci-lanes4
+ci:
+	$(MAKE) -j2 ci-cfu ci-lanes4
+
+ci-cfu:
+	$(MAKE) -j1 $(CI_CFU)
+
+ci-lanes4:
+	$(MAKE) -j1 DESIGN=cfu_lanes4 THREADS=$(LANES4_THREADS) $(CI_LANES4)
 
 clean:
 	rm -rf build/*
