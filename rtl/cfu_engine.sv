@@ -111,7 +111,7 @@ module cfu_engine #(
 
   cfu_delay #(
     .WIDTH(1),
-    .DEPTH(13),
+    .DEPTH((LANES == 4) ? 14 : 13),      // the half-sum adder takes one stage more
     .RESET(1'b1)
   ) u_first_delay (
     .clk(clk),
@@ -217,6 +217,7 @@ module cfu_engine #(
   logic [31:0] level2_entry [LANES/4];
   logic [31:0] chunk_sum;
   logic [31:0] chunk_entry;
+  logic        hold_next;              // the accumulator keeps a row's partial sum next cycle
 
   for (genvar m = 0; m < LANES / 2; m++) begin : g_level1
     cfu_tree_node u_node (
@@ -252,29 +253,123 @@ module cfu_engine #(
       .sum        (chunk_sum),
       .entry      (chunk_entry)
     );
+
+    assign hold_next = 1'b0;
   end else begin : g_halves
-    // The first half chunk's sum waits one read for the second and is added on the left.
-    logic [31:0] first_half;
+    // HALF-SUM LOOP
+
+    // The half-sum adder feeds its result straight back, a loop of four cycles for its four
+    // stages, and the two half-chunks of a row are read one stream slot (four cycles)
+    // apart. A first half meets a left operand forced to -0.0, which returns it unchanged
+    // just as the second half arrives, and the two are then added in the order h0 + h1.
+    // The tag of a first-half read leaves the sequencer with the read and reaches the
+    // select a cycle ahead of the data, in one copy per four bits.
+    logic        half_reset;
+    logic        tag_first_half;
+    logic        first_half_even;
+    logic        first_half_odd;
+    logic [7:0]  first_half;
+    logic        hold_even;
+    logic        hold_odd;
+    logic [31:0] half_left;
+    logic [31:0] half_sum;
+
+    always_ff @(posedge clk) begin
+      half_reset <= rst;
+    end
+
+    assign tag_first_half = issue_valid && !issue_half;
 
     cfu_delay #(
-      .WIDTH(32),
-      .DEPTH(4)
-    ) u_half_delay (
+      .WIDTH(1),
+      .DEPTH(10),
+      .RESET(1'b1)
+    ) u_first_half_delay (
       .clk(clk),
-      .rst(1'b0),
-      .d  (level2_sum[0]),
-      .q  (first_half)
+      .rst(half_reset),
+      .d  (tag_first_half),
+      .q  (first_half_even)
     );
 
-    cfu_tree_node u_node (
-      .clk        (clk),
-      .left       (first_half),
-      .right      (level2_sum[0]),
-      .entry_left (level2_entry[0]),
-      .entry_right(32'd0),
-      .sum        (chunk_sum),
-      .entry      (chunk_entry)
+    always_ff @(posedge clk) begin
+      first_half_odd <= first_half_even;
+      first_half <= {8{first_half_even || first_half_odd}};
+    end
+
+    for (genvar k = 0; k < 8; k++) begin : g_left
+      assign half_left[4*k+3:4*k] = first_half[k] ? ((k == 7) ? 4'b1000 : 4'b0000) : half_sum[4*k+3:4*k];
+    end
+
+    cfu_fp_add #(
+      .STAGES(4)
+    ) u_add (
+      .clk(clk),
+      .en (1'b1),
+      .a  (half_left),
+      .b  (level2_sum[0]),
+      .y  (half_sum)
     );
+
+    assign chunk_sum = half_sum;
+
+    always_ff @(posedge clk) begin
+      chunk_entry <= level2_entry[0];
+    end
+
+    // The first half leaves the adder alone four cycles after it entered, and the
+    // accumulator must pass its partial sum through in that cycle.
+    cfu_delay #(
+      .WIDTH(1),
+      .DEPTH(4),
+      .RESET(1'b1)
+    ) u_hold_delay (
+      .clk(clk),
+      .rst(half_reset),
+      .d  (first_half_even),
+      .q  (hold_even)
+    );
+
+    always_ff @(posedge clk) begin
+      hold_odd <= hold_even;
+    end
+
+    assign hold_next = hold_even || hold_odd;
+
+    // STREAM ORDER OF THE HALVES
+
+    // The loop is only right when every first-half read is followed by the second half of
+    // the same item exactly four cycles later, and every second half has its first.
+    logic        seen_first [4];
+    logic [11:0] seen_item [4];
+    logic [3:0]  seen_read [4];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        seen_first <= '{default: 1'b0};
+      end else begin
+        seen_first[0] <= issue_valid && !issue_half;
+        for (int k = 1; k < 4; k++) begin
+          seen_first[k] <= seen_first[k-1];
+        end
+      end
+      seen_item[0] <= {issue_diagonal, issue_column, issue_pair};
+      seen_read[0] <= 4'(issue_read);
+      for (int k = 1; k < 4; k++) begin
+        seen_item[k] <= seen_item[k-1];
+        seen_read[k] <= seen_read[k-1];
+      end
+    end
+
+    assert property (@(posedge clk) disable iff (rst)
+                     seen_first[3] |-> issue_valid && issue_half &&
+                                       ({issue_diagonal, issue_column, issue_pair} == seen_item[3]) &&
+                                       (4'(issue_read) == seen_read[3] + 4'd1))
+      else $error("cfu_engine: first half of column %0d pair %0d without its second half four cycles later",
+                  seen_item[3][10:5], seen_item[3][4:0]);
+
+    assert property (@(posedge clk) disable iff (rst) issue_valid && issue_half |-> seen_first[3])
+      else $error("cfu_engine: second half of column %0d pair %0d without its first half four cycles earlier",
+                  issue_column, issue_pair);
   end
 
   // ACCUMULATOR
@@ -286,6 +381,7 @@ module cfu_engine #(
   ) u_accumulator (
     .clk  (clk),
     .first_next(first_even || first_odd),
+    .hold_next(hold_next),
     .term (chunk_sum),
     .sum  (accumulated)
   );

@@ -5,7 +5,7 @@ module cfu_row_tail #(
   input  logic        clk,
   input  logic        rst,
   input  logic        fac_start,
-  input  logic [31:0] entry,           // A(i,j) from the tree, 13 cycles ahead of the subtractor
+  input  logic [31:0] entry,           // A(i,j) from the tree, 13 cycles ahead of the subtractor, 14 at four lanes
   input  logic [31:0] accumulated,
   input  logic        pivot_start,     // s(j,j) leaves the subtractor
   input  logic        parity_next,     // column parity of the row entering the scaler next cycle
@@ -21,7 +21,7 @@ module cfu_row_tail #(
 
   cfu_delay #(
     .WIDTH(32),
-    .DEPTH(13)
+    .DEPTH((LANES == 4) ? 14 : 13)
   ) u_entry_delay (
     .clk(clk),
     .rst(1'b0),
@@ -52,13 +52,14 @@ module cfu_row_tail #(
   // SUBTRACT
 
   // With the four-stage accumulator alone a pair would complete on an even cycle, which
-  // belongs to the reads, so the subtractor takes a fourth stage as well. Its result
-  // register has copies for the reciprocal square root, each quarter of its seed table
-  // and each quarter of the scaler's partial products.
+  // belongs to the reads, so the subtractor takes a fourth stage as well. At four lanes
+  // the half-sum adder's fourth stage already fills that cycle, and the subtractor keeps
+  // three. Its result register has copies for the reciprocal square root, each quarter of
+  // its seed table and each quarter of the scaler's partial products.
   logic [8:0][31:0] reduced;
 
   cfu_fp_add #(
-    .STAGES(4),
+    .STAGES((LANES == 4) ? 3 : 4),
     .COPIES(9)
   ) u_subtract (
     .clk(clk),
