@@ -27,6 +27,7 @@ help:
 	@echo "make equivalence   final netlist with its flop copies merged back against the RTL (EQ_NETLIST for another)"
 	@echo "make copies-equivalence   final netlist against the one with the copies merged back"
 	@echo "make equivalence-synth   synthesized netlist against the RTL"
+	@echo "make rtl-unchanged   eight-lane netlist and equivalence against the release"
 	@echo "make early         sign-off constraint and tap checks on the placed design"
 	@echo "make floorplan-check   floorplan and scan rules on the placed design"
 	@echo "make route-check   router violations and slack of the routed and final layouts"
@@ -214,6 +215,14 @@ top-drc: $(TOP_OUT)/cfu_pair.def
 top-picture: $(TOP_OUT)/cfu_pair.def
 	$(TOP_ENV) TOP_PICTURE=$(abspath $(TOP_PICTURE)) TOP_PICTURE_DETAIL=$(abspath $(TOP_PICTURE:.png=_detail.png)) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/top/picture.tcl > $(TOP_OUT)/picture.log 2>&1
+
+# EIGHT LANES UNCHANGED
+# The current RTL synthesized at LANES = 8 must give the release's netlist byte for byte,
+# and the release netlist must be proved equal to the current RTL. RELEASE_NETLIST names a
+# kept copy of it, otherwise the release's own RTL is synthesized.
+.PHONY: rtl-unchanged
+rtl-unchanged:
+	THREADS=$(THREADS) scripts/rtl_unchanged.sh
 
 # CONTINUOUS INTEGRATION
 ci: model cases unit latency reset-sim bench-lanes4 signoff-ci finish eco route-check macro-clock-slew equivalence copies-equivalence early floorplan-check own-checks
