@@ -35,25 +35,43 @@ foreach path [list $def_file $sdc_file $spef_file] {
 # switch is unset.
 unset -nocomplain ::env(SCAN_EN_FREE)
 
+# DESIGN
+source [file join [file dirname [info script]] load_layout.tcl]
+puts "layout $def_file"
+puts "constraints $sdc_file, clocks [expr {$propagated ? {propagated} : {ideal}}]"
+puts "parasitics [expr {$spef_file ne "" ? $spef_file : {estimated from placement}}]"
+puts "liberty at $corner for [join [lmap tag [lsort [dict keys $used]] {dict get $vt_names $tag}] {, }]"
+
 # STAGES
 # Each group is the register rank that ends a pipeline stage. The FP units have three
-# stages, ended by stage1_*, stage2_* and y. The four-stage adders of the accumulator and
-# the subtractor end their first stage with swap_*.
+# stages, ended by stage1_*, stage2_* and y. A four-stage adder ends its first stage with
+# swap_*, so a unit gets four ranks where its swap_ registers are present: the accumulator
+# and the subtractor at eight lanes, the accumulator and the half-sum adder (tree level 3)
+# at four.
+set data_pins {}
+set data_names {}
+foreach pin [all_registers -edge_triggered -data_pins] {
+  set name [get_full_name $pin]
+  if {[string match */D $name]} {
+    lappend data_pins $pin
+    lappend data_names $name
+  }
+}
 set units {
-  "lane multiply"  3 {u_engine\.g_lane\[\d+\]\.u_lane\.u_multiply\.}
-  "tree level 1"   3 {u_engine\.g_level1\[\d+\]\.u_node\.u_add\.}
-  "tree level 2"   3 {u_engine\.g_level2\[\d+\]\.u_node\.u_add\.}
-  "tree level 3"   3 {u_engine\.g_(?:level3|halves)\.u_node\.u_add\.}
-  "accumulator"    4 {u_engine\.u_accumulator\.u_add\.}
-  "subtract"       4 {u_engine\.u_row_tail\.u_subtract\.}
-  "rsqrt multiply" 3 {u_engine\.u_row_tail\.u_rsqrt\.u_multiply\.}
-  "rsqrt add"      3 {u_engine\.u_row_tail\.u_rsqrt\.u_add\.}
-  "scale"          3 {u_engine\.u_row_tail\.u_scale\.}
+  "lane multiply"  {u_engine\.g_lane\[\d+\]\.u_lane\.u_multiply\.}
+  "tree level 1"   {u_engine\.g_level1\[\d+\]\.u_node\.u_add\.}
+  "tree level 2"   {u_engine\.g_level2\[\d+\]\.u_node\.u_add\.}
+  "tree level 3"   {u_engine\.g_(?:level3\.u_node|halves)\.u_add\.}
+  "accumulator"    {u_engine\.u_accumulator\.u_add\.}
+  "subtract"       {u_engine\.u_row_tail\.u_subtract\.}
+  "rsqrt multiply" {u_engine\.u_row_tail\.u_rsqrt\.u_multiply\.}
+  "rsqrt add"      {u_engine\.u_row_tail\.u_rsqrt\.u_add\.}
+  "scale"          {u_engine\.u_row_tail\.u_scale\.}
 }
 set stages {}
-foreach {unit depth prefix} $units {
+foreach {unit prefix} $units {
   set registers [list stage1_ stage2_ {y\[}]
-  if {$depth == 4} {
+  if {[lsearch -regexp $data_names "^${prefix}swap_"] >= 0} {
     set registers [linsert $registers 0 swap_]
   }
   set rank 0
@@ -63,23 +81,12 @@ foreach {unit depth prefix} $units {
   }
 }
 
-# DESIGN
-source [file join [file dirname [info script]] load_layout.tcl]
-puts "layout $def_file"
-puts "constraints $sdc_file, clocks [expr {$propagated ? {propagated} : {ideal}}]"
-puts "parasitics [expr {$spef_file ne "" ? $spef_file : {estimated from placement}}]"
-puts "liberty at $corner for [join [lmap tag [lsort [dict keys $used]] {dict get $vt_names $tag}] {, }]"
-
 # ENDPOINT SLACK BY STAGE
 foreach {stage pattern} $stages {
   set count($stage) 0
   set unconstrained($stage) {}
 }
-foreach pin [all_registers -edge_triggered -data_pins] {
-  set name [get_full_name $pin]
-  if {![string match */D $name]} {
-    continue
-  }
+foreach pin $data_pins name $data_names {
   foreach {stage pattern} $stages {
     if {[regexp $pattern $name]} {
       set slack [get_property $pin slack_max]
