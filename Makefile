@@ -272,12 +272,19 @@ top-picture: $(TOP_OUT)/cfu_pair.def
 rtl-unchanged:
 	THREADS=$(THREADS) scripts/rtl_unchanged.sh
 
+# In CI the check synthesizes into cfu's own flow folder, so the flow goes on from that
+# netlist. A netlist with the release's hash is the release netlist, so the proof reads it.
+.PHONY: rtl-unchanged-ci
+rtl-unchanged-ci:
+	THREADS=$(THREADS) UNCHANGED_WORK=$(FLOW_WORK) RELEASE_NETLIST=$(NETLIST) scripts/rtl_unchanged.sh
+
 # CONTINUOUS INTEGRATION
 # The two blocks run side by side, each as one sequence in its own build folder: cfu at
-# THREADS through its final layout and checks, and the four-lane derivative at
+# THREADS through its final layout and checks, its eight-lane netlist held to the
+# release's, and the four-lane derivative at
 # LANES4_THREADS through placement and its early sign-off check.
 LANES4_THREADS ?= 6
-CI_CFU = lanes4-top model cases unit latency reset-sim bench-lanes4 signoff-ci finish eco route-check \
+CI_CFU = lanes4-top model cases unit latency reset-sim bench-lanes4 signoff-ci rtl-unchanged-ci finish eco route-check \
   macro-clock-slew equivalence copies-equivalence early floorplan-check own-checks
 CI_LANES4 = latency reset-sim signoff-ci place early floorplan-check
 
