@@ -11,17 +11,17 @@ export DESIGN_NICKNAME = cfu_lanes4
 export VERILOG_FILES += $(PROJECT_DIR)/rtl/lanes4/cfu_lanes4.sv
 
 # FLOORPLAN
-# flow/outline.py on the derivative's synthesized netlist (65,664 cells, 9,710.4 um2): a 4:1
-# die whose core holds the cells and the macros at 62%, with 13.93 um channels. It is
-# derived again and fixed at the derivative's RTL freeze.
-export DIE_AREA = 0.000 0.000 383.508 95.877
-export CORE_AREA = 2.160 3.780 381.348 92.880
+# The outline is fixed since the derivative's RTL freeze. flow/outline.py derived it from
+# the frozen netlist (65,439 cells, 9,552.4 um2): a 4:1 die whose core holds the cells and
+# the macros at 62%, with 13.74 um channels.
+export DIE_AREA = 0.000 0.000 381.780 95.445
+export CORE_AREA = 2.160 4.050 379.620 92.880
 
 # Lane b reads the banks of column classes b and b+4, so their pairs sit side by side.
 export MACRO_PAIR_ORDER = 0 4 1 5 2 6 3 7
 export PIN_ORDER = $(dir $(DESIGN_CONFIG))pin_order.cfg
 
-# The west edge below the macro row and its halo is 48.9 um long. The 118 west pins need
-# 45.3 um at 0.384 um, more than the 43.1 um above the core's bottom edge, so they start
-# 1 um above the die's.
+# The die's west edge below the macro row and its halo is 48.9 um long. The 118 west pins
+# need 45.3 um at 0.384 um, more than the 42.8 um above the core's bottom edge, so they
+# start 1 um above the die's.
 export PIN_LOGIC_BOTTOM = 1.0
