@@ -415,6 +415,12 @@ written, so the copies reach the layout.
    * - ``phase`` in the sequencer
      - 1
      - the lanes, apart from the cycle counter's own bit
+   * - ``first_half`` of the half-sum adder, four lanes only
+     - 8
+     - four bits of the fed-back left operand
+   * - ``hold`` in the accumulator, four lanes only
+     - 8
+     - four bits of the forced term
 
 The reciprocal square root loads its operand registers in every idle cycle
 rather than on ``start``, because a start never meets a busy unit. The pivot
@@ -1274,7 +1280,8 @@ Size
 ----
 
 The trial synthesis of the released RTL at ``LANES`` = 4 (same script, LVT,
-before the scan swap) gives:
+before the scan swap) and the synthesis of the derivative with the loops below
+give:
 
 .. list-table::
    :header-rows: 1
@@ -1292,8 +1299,12 @@ before the scan swap) gives:
      - 65,664
      - 15,683
      - 9,710 um2
+   * - ``cfu_lanes4`` with the four-cycle loops
+     - 65,439
+     - 15,493
+     - 9,552 um2
 
-Four lanes remove 17% of the cells, not the 40% of the first estimate. Only
+Four lanes remove 18% of the cells, not the 40% of the first estimate. Only
 four multipliers and three tree adders go. The tile store's even-row buffer
 (2,048 flops), the tile-out skid buffer, the bank and write-back registers
 in the channels, the accumulator, the row tail with its delay lines, the
@@ -1312,7 +1323,9 @@ eight registers would keep about 700 ps of slack against about 40 ps in the
 adder stages, so the per-stage slack rule could not hold (review finding C2).
 
 Both loops become four cycles long, the length of a four-stage adder, so that
-every register in them ends an adder stage:
+every register in them ends an adder stage. This removes 256 register-only
+flops and adds 66 for the new stage, the tags and the select copies (190 fewer
+in all):
 
 - The half-sum adder has four stages and feeds its own result back. When a
   row's first half-sum h0 arrives, its left operand is forced to -0.0, and it

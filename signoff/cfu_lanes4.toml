@@ -73,3 +73,10 @@ reason = "the snapshot registers stay unchanged from the request toggle until th
 # POWER
 [power]
 workload = "test=workload,lanes=4"
+
+# FLOP COPIES
+# The flow's copy stage (flow/flop_copies.tcl) made these copies in run 021. The next-state
+# compare pairs each register with one flop, so a copy's loads read an unpaired register.
+[[retimed]]
+registers = ["u_engine.g_lane[3].u_lane.lane_read[2]", "u_engine.g_lane[3].u_lane.lane_read[3]", "u_engine.u_sequencer.column_issue_valid[7]", "u_engine.u_sequencer.running", "u_engine.u_sequencer.stream", "u_status.started_q", "u_store.fac_start_q"]
+reason = "the flow copies these registers after global placement to keep every flop within 24 loads; make equivalence proves the final netlist with the copies merged back and make copies-equivalence proves the copies equal to their originals"
