@@ -1001,6 +1001,38 @@ The flow configuration holds these figures instead of deriving them. From now
 on an RTL change needs a reason from a report, a review finding or a failing
 test, and coverage is part of CI.
 
+The four-lane derivative ``cfu_lanes4`` (section Four-lane derivative) froze its
+RTL at commit 2e5d00c, which brought the four-cycle loops. Its first full pass
+(run 022) called for no RTL change: its misses lie on wires into and out of the
+macros and in the placement of the lanes. Its synthesized netlist has 65,439
+cells and 9,552.4 um2 of cell area, and its outline is fixed in
+``flow/lanes4/config.mk`` at:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item (``cfu_lanes4``)
+     - Value
+   * - Die
+     - 381.780 x 95.445 um, 36,439.0 um2, 4:1, long edges north and south
+   * - Core
+     - 377.460 x 88.830 um, 33,529.8 um2
+   * - Utilization at the floorplan
+     - 62.0% (cells and macros over the core), 66.7% placed (run 021)
+   * - Macros
+     - one row along the north edge, eight facing pairs in the order 0, 4,
+       1, 5, 2, 6, 3, 7 from west to east, buffer-0 macro mirrored
+   * - Channels between macro pairs
+     - 13.74 um
+   * - West pins
+     - from 1 um above the die's south edge, because the 118 pins need
+       45.3 um and the core's part of the edge below the macro row has 42.8 um
+
+The eight-lane RTL of that commit gives the release's synthesized netlist byte
+for byte, and the equivalence check proves that netlist equal to it
+(``make rtl-unchanged``, also in CI).
+
 Macro row
 ---------
 
@@ -1505,8 +1537,8 @@ Outline
 
 The outline follows from the frozen four-lane netlist by ``flow/outline.py``,
 as for ``cfu``, and is fixed at the derivative's RTL freeze (section RTL
-freeze). The trial figures above move with the loop change by a few hundred
-cells.
+freeze). With the loop change the die became 381.780 x 95.445 um and the
+channels 13.74 um, against 383.508 x 95.877 um and 13.93 um at the trial.
 
 
 Implementation
