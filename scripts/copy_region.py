@@ -6,6 +6,7 @@ the region's instances become outputs, so the two regions can be compared alone.
 the region the two netlists must be the same instance by instance.
 """
 import argparse
+import re
 import sys
 
 from merge_copies import COPY, escaped, fail, read_netlist, root, write_net
@@ -47,6 +48,23 @@ def main():
     for cell, name, connections in final:
         if any(pin not in output_pins and set(nets_of(net)) & sources for pin, net in connections):
             region.add(name)
+
+    # Repair may put buffers between an original's D net and its copy's D. The buffers and
+    # inverters in front of every D join the region, so that both flops reach one input.
+    net_driver = {}
+    for cell, name, connections in final:
+        for pin, net in connections:
+            if pin in output_pins and isinstance(net, str) and net:
+                net_driver[net] = name
+    flops = set(copies) | {COPY.match(name).group(1) for name in copies}
+    for name in flops:
+        net = dict(final_by_name[name][2]).get("D", "")
+        while isinstance(net, str) and net in net_driver:
+            cell, driver, connections = final_by_name[net_driver[net]]
+            if not re.match(r"^(BUF|INV|HB)\w*_ASAP7_75t_", cell):
+                break
+            region.add(driver)
+            net = dict(connections).get("A", "")
 
     # Outside the region both netlists must match.
     outside_final = {name for name in final_by_name if name not in region}
