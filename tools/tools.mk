@@ -137,7 +137,7 @@ $(PYTHON) tools/functional_netlist.py $(2) $(1)/in/netlist.v \
   $(foreach cell,$(EQ_DROPPED_CELLS),--drop-cell '$(cell)')
 cp -r $(FLOW_OBJECTS)/synth_stages $(1)/in/stages
 sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(EQ_LIBS)))|' -e 's|@THREADS@|$(THREADS)|' \
-  -e 's|@WALL@|$(EQ_WALL_S)|' -e 's|@RSS@|$(EQ_RSS_GB)|' tools/eqcheck.yaml > $(1)/job.yaml
+  -e 's|@TOP@|$(DESIGN_NAME)|' -e 's|@WALL@|$(EQ_WALL_S)|' -e 's|@RSS@|$(EQ_RSS_GB)|' tools/eqcheck.yaml > $(1)/job.yaml
 cd $(1) && timeout -k 30 $$(($(EQ_WALL_S) + 120)) eqcheck --config job.yaml > eqcheck.log 2>&1; \
   status=$$?; tail -8 eqcheck.log; echo "eqcheck exit $$status on $(2)"; exit $$status
 endef
