@@ -142,7 +142,7 @@ vt-share: $(FINAL_DEF)
 	scripts/listed.sh $(OWN_KEY)vt_share $(PYTHON) scripts/vt_share.py --def $(FINAL_DEF)
 
 scan-shift: $(FINAL_DEF)
-	BUILD=$(BUILD_DIR)/scan_shift THREADS=4 scripts/listed.sh $(OWN_KEY)scan_shift scripts/scan_shift/run.sh $(FINAL_DEF) $(FLOW_RESULTS)/scan_chains.tsv
+	BUILD=$(BUILD_DIR)/scan_shift TOP=$(DESIGN_NAME) THREADS=4 scripts/listed.sh $(OWN_KEY)scan_shift scripts/scan_shift/run.sh $(FINAL_DEF) $(FLOW_RESULTS)/scan_chains.tsv
 
 own-checks: stage-slack fanout vt-share scan-shift
 

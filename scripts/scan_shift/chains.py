@@ -24,16 +24,16 @@ def net_name(text):
 
 
 class Netlist:
-    def __init__(self, path):
+    def __init__(self, path, top):
         self.cells = {}
         self.pins = {}
         self.loads = {}
         self.alias = {}
         with open(path) as source:
             text = re.sub(r"//[^\n]*", "", source.read())
-        body = re.search(r"\bmodule\s+cfu\s*\(.*?\);(.*)\bendmodule", text, re.DOTALL)
+        body = re.search(r"\bmodule\s+" + re.escape(top) + r"\s*\(.*?\);(.*)\bendmodule", text, re.DOTALL)
         if not body:
-            fail(f"{path} has no module cfu")
+            fail(f"{path} has no module {top}")
 
         for statement in body.group(1).split(";"):
             statement = statement.strip()
@@ -114,11 +114,12 @@ def recorded_chains(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--top", default="cfu")
     parser.add_argument("--chains", required=True, help="chain order written by the stitching")
     parser.add_argument("--out", required=True, help="include file for the testbench")
     args = parser.parse_args()
 
-    netlist = Netlist(args.netlist)
+    netlist = Netlist(args.netlist, args.top)
     recorded = recorded_chains(args.chains)
     if sorted(recorded) != list(range(CHAINS)):
         fail(f"{args.chains} holds chains {sorted(recorded)}, not 0 to {CHAINS - 1}")

@@ -6,6 +6,7 @@ here=$root/scripts/scan_shift
 build=${BUILD:-$root/build/scan_shift}
 threads=${THREADS:-4}
 seed=${SEED:-1}
+top=${TOP:-cfu}
 kit=$FLOW_HOME/platforms/asap7/verilog/stdcell
 
 fail() {
@@ -28,7 +29,7 @@ SCAN_DEF=$def_file SCAN_NETLIST=$build/cfu.v \
 [ -s "$build/cfu.v" ] || fail "no netlist written from $def_file"
 
 # CHAINS
-python3 "$here/chains.py" --netlist "$build/cfu.v" --chains "$chains" --out "$build/chains.svh" || fail "chains not traced"
+python3 "$here/chains.py" --netlist "$build/cfu.v" --top "$top" --chains "$chains" --out "$build/chains.svh" || fail "chains not traced"
 
 # CELL MODELS
 # The kit's models carry the RVT names, so every Vt of the netlist gets a renamed copy,
@@ -45,7 +46,7 @@ done
 verilator --binary --timing --timescale 1ns/1ps -O1 -j "$threads" \
   -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
   --x-initial unique --x-assign unique \
-  --top-module scan_shift_tb -I"$build" --Mdir "$build/obj" -o scan_shift_tb \
+  --top-module scan_shift_tb -DCFU_DUT="$top" -I"$build" --Mdir "$build/obj" -o scan_shift_tb \
   "$here/scan_shift_tb.sv" "$build/cfu.v" "$root/tb/fakeram_256x64.sv" "$build"/models/*.v \
   > "$build/build.log" 2>&1 || {
   grep -E "^%Error" "$build/build.log" | head -20

@@ -1,4 +1,8 @@
 // Scan shift through every chain of the placed netlist, checked at scan_out.
+`ifndef CFU_DUT
+`define CFU_DUT cfu
+`endif
+
 module scan_shift_tb;
 
   `include "chains.svh"  // CHAINS, LENGTH and INVERTED of the stitched netlist
@@ -23,7 +27,7 @@ module scan_shift_tb;
     cfg_clk = !cfg_clk;
   end
 
-  cfu dut (
+  `CFU_DUT dut (
     .clk       (clk),
     .rst_n     (1'b1),
     .cfg_clk   (cfg_clk),
