@@ -255,11 +255,17 @@ start states, on the synthesized and the routed netlists.
      - At LANES = 4 the accumulator loop is eight cycles, the four-stage adder
        and four register-only stages at about 700 ps of slack, against 43 ps
        elsewhere.
-     - Not fixed, because only LANES = 8 is built. A four-cycle loop at four
-       lanes, with the half-sum output forced to +0.0 in the first-half
-       cycle, would keep the arithmetic.
-     - Per-stage slack script on a four-lane layout.
-     - Open. No four-lane layout exists.
+     - At four lanes the half-sum adder has four stages and feeds its own
+       result back, with its left operand forced to -0.0 on a row's first
+       half, and the accumulator loop is four cycles, with its term forced to
+       -0.0 in that half's cycle. The subtractor has three stages at four
+       lanes, so the row latency stays 25. The eight-lane netlist is
+       unchanged (specification, section Four-lane derivative).
+     - Per-stage slack script on the four-lane routed layout, bit-exact runs
+       at four lanes, ``make rtl-unchanged``.
+     - Fixed in the RTL (commit 13519f4). Run 022: spread 82.1 ps, within 120,
+       best stage +78.3 ps. The worst stage, lane multiply stage 1, is at
+       -3.8 ps on a macro read path and stands in ``signoff/pending``.
    * - C3
      - low
      - The row tail's one reset register reset the 23-stage done prediction
@@ -415,7 +421,8 @@ start states, on the synthesized and the routed netlists.
        (the second half), as the eight-lane design counts from the read that
        completes it. The latency check measures from that read.
      - Latency check at four lanes on every row of a tile.
-     - Open until the four-lane latency check runs on the derivative's RTL.
+     - Closed. The latency check on ``cfu_lanes4`` gives row latency 25,
+       turnaround 51 and 14,960 cycles, equal to the schedule model.
    * - L2
      - low
      - 16 x 16.72 + 8 x 13.96 = 379.200 um against a core of 379.188 um, so
@@ -423,7 +430,8 @@ start states, on the synthesized and the routed netlists.
      - The macro script derives the channel from the core width on the site
        grid, 13.93 um. The specification gives that figure.
      - Floorplan check on the derivative's placed design.
-     - Open until the derivative is placed.
+     - Closed. At RTL freeze the core is 377.460 um wide and the channels
+       13.74 um. The floorplan check passes on run 021.
    * - L3
      - low
      - The plan expected less drop than ``cfu``'s 1.51%, but its own figures
@@ -431,7 +439,9 @@ start states, on the synthesized and the routed netlists.
      - Expectation corrected to about 1.6%. The grid stays at ``cfu``'s
        pitches, which leave about half the 3% limit.
      - Sign-off ir on the derivative's routed layout.
-     - Open until the derivative's whole sign-off run.
+     - Closed. Run 022 gives 0.94% (6.6 mV), below both estimates. The
+       workload draws 108.3 mW, but most of it in macros spread over the
+       north row.
    * - L4
      - low
      - The half-sum loop is only right when h1 arrives exactly four cycles
@@ -443,4 +453,6 @@ start states, on the synthesized and the routed netlists.
        first-half read is followed by its second half four cycles later.
      - The assertion in every testbench run at four lanes, and the bit-exact
        runs.
-     - Open until the four-lane RTL passes the testbench.
+     - Closed. The assertion holds in every bench run at four lanes (run 022
+       and the latency check), and fails on a copy with one column's second
+       halves mis-tagged.
