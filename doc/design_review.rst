@@ -439,9 +439,9 @@ start states, on the synthesized and the routed netlists.
      - Expectation corrected to about 1.6%. The grid stays at ``cfu``'s
        pitches, which leave about half the 3% limit.
      - Sign-off ir on the derivative's routed layout.
-     - Closed. Run 022 gives 0.94% (6.6 mV), below both estimates. The
-       workload draws 108.3 mW, but most of it in macros spread over the
-       north row.
+     - Closed. Run 022 gives 0.94% (6.6 mV), below both estimates and below
+       ``cfu``'s 1.51%. We have not traced why the drop fell further than
+       the current.
    * - L4
      - low
      - The half-sum loop is only right when h1 arrives exactly four cycles
