@@ -12,7 +12,10 @@ The release layout is that of run 017, which is run 016's routed layout with one
 load on ``tout_ready`` moved behind the port's buffer by the ECO stage. Run 017's
 sign-off figures equal run 016's within 0.1 ps and 0.1 mW (setup at TT and FF
 aside), so the figures below that name run 016 hold for the release. Run 017 gave
-SIGNOFF PASS.
+SIGNOFF PASS. Release 1.0 is commit 86038c5 (tag ``v1.0``), whose design files
+equal those of run 017's commit, and a plain ``make signoff`` of it (run 020)
+gave the same figures and SIGNOFF PASS, with ``make views`` and its check
+passing in the same call.
 
 ``make views`` ran in the same call as run 017 and its check passed. Run 016
 had failed ``rtl`` (the random compare pairs each register with one flop, and

@@ -5,7 +5,8 @@ Cholesky factor, left-looking by column, with eight dot-product lanes and a bank
 store of 16 fakeram_256x64 macros in two ping-pong buffers, so that the next tile loads
 and the last one unloads while the current one factors. It is hardened as one flat ASAP7
 block, `cfu`, at 1.2 GHz (833 ps at SS, 0.63 V, 100 C). Results are bit-exact to the
-reference model in `model/`. The specification is `doc/plan.rst`, the port and register
+reference model in `model/`. A second block of the same RTL with four lanes,
+`cfu_lanes4`, is being hardened beside it (section Four-lane derivative). The specification is `doc/plan.rst`, the port and register
 behaviour `doc/interface.rst`, and the notes for the top-level owner
 `doc/integration.rst`.
 
@@ -15,14 +16,21 @@ Standard cells coloured by unit (unnamed synthesized cells take the unit of the 
 they connect to), macros outlined, routing not drawn. Final layout of run 017, drawn by
 `make picture`.
 
-**Release 1.0** is commit 74c072e (tag `v1.0`). It is signed off: the whole sign-off run 017, made by `make signoff` as one call from a fresh clone of that commit, gives SIGNOFF PASS (28 checks), and every own check, both equivalence steps and the views check pass in the same call. RTL freeze is declared at
-commit f7fc26f with the outline below (`doc/plan.rst`, section RTL freeze).
+**Release 1.0** of `cfu` is commit 86038c5 (tag `v1.0`). It is signed off: `make signoff`
+without `--record`, as one call from a fresh clone of that commit (run 020), gives SIGNOFF
+PASS (29 checks, the record check included), and every own check, both equivalence steps
+and the views check pass in the same call. The commit carries run 017's record and the
+locked limits of both blocks, and its design files equal those of 74c072e, on which run
+017 was recorded. RTL freeze is declared at commit f7fc26f with the outline below
+(`doc/plan.rst`, section RTL freeze). Later commits leave the eight-lane design as
+released: CI synthesizes it and requires the release netlist's hash and an equivalence
+proof against the current RTL (`make rtl-unchanged`).
 
 ## Targets and results
 
-Figures from the whole sign-off run 017 (`make signoff` as one call in a fresh clone of
-commit 74c072e, recorded in `runs/signoff.csv`) and the project's own checks in the same
-call, unless the row names another source.
+Figures of `cfu` from the whole sign-off run 020 (`make signoff` as one call in a fresh
+clone of commit 86038c5), equal to run 017's, which `runs/signoff.csv` records, and from
+the project's own checks in the same call, unless the row names another source.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -51,20 +59,59 @@ call, unless the row names another source.
 | power on the workload | | 121.7 mW at TT (62.9 mW macros, 10.6 mW clock, 2.1 mW leakage) | sign-off power (estimate: macro power is assumed) |
 
 The macro has a typical timing view only, so every figure on a path through a macro is
-an estimate. The LANES = 4 build is checked in simulation only (14,965 cycles per tile,
-bit-exact), not laid out.
+an estimate.
+
+## Four-lane derivative
+
+![Placed cells of cfu_lanes4 coloured by unit](doc/img/cfu_lanes4_layout.png)
+
+`cfu_lanes4` is the same unit with four lanes, at the same clock, modes, port budgets,
+pins, layers, Vt rule and IR limit, and a tile-time goal of 20,000 cycles. Its top
+(`rtl/lanes4/cfu_lanes4.sv`) is written from `rtl/cfu.sv` with LANES fixed at 4 by
+`make lanes4-top`, and every other module is shared. At four lanes the half-sum adder and
+the accumulator close four-cycle loops with no register-only stage (review finding C2),
+and the eight-lane netlist is unchanged. Its RTL is frozen at 2e5d00c and its outline is
+fixed (`doc/plan.rst`, sections Four-lane derivative and RTL freeze). It is **not signed
+off**: its first whole sign-off run (run 022, on the layout of run 021, picture above)
+fails on setup slack alone, which `signoff/pending` lists.
+
+| target | limit | measured, run 022 | source |
+|---|---|---|---|
+| setup at SS, func / shift | >= 0 | -7.8 ps on 4 macro paths (pending) / +77.1 ps | sign-off slack |
+| hold, FF / TT / SS | >= 0 | +9.3 / +18.5 / +31.7 ps | sign-off slack |
+| clock | about 300 ps insertion, 30 ps port skew | 309 ps, 17.4 ps port skew, 30.5 ps skew | sign-off clocks |
+| tile time | at most 20,000 cycles | 14,965 | bench workload |
+| row latency, column turnaround | 26, 55 cycles | 25, 51 (column 8) | latency check on `cfu_lanes4`, schedule model |
+| per-stage slack | all >= 0, spread <= 120 ps | worst -3.8 ps (pending), spread 82.1 ps | own check |
+| flop fanout | at most 24 loads | 0 over (7 flops copied) | own check |
+| SLVT share | at most 25% | 0% (LVT 23.3%, RVT 76.7%) | own Vt check |
+| static IR drop | at most 3% | 0.94% (6.6 mV) | sign-off ir |
+| outline | 4:1, 62% at RTL freeze | 381.780 x 95.445 um die, 62.0% at floorplan, 68.0% placed | flow, sign-off goals |
+| cells | 102,000 ceiling (51,000 estimate) | 65,439 synthesized, 73,383 placed | sign-off size; the estimate assumed 40% fewer cells than `cfu`, synthesis gives 18% fewer (specification, section Four-lane derivative) |
+| scan | 16 chains, one domain each | 16 chains shift end to end | own scan shift and floorplan checks |
+| equivalence | final netlist equals the RTL | proved with the 7 copies merged back, copy region proved | `make equivalence`, `make copies-equivalence` with `DESIGN=cfu_lanes4` |
+| coverage, mutants | 90%; 85% and 70% | 99.4% / 99.1%; 93.3% and 95.0% | sign-off coverage, mutants |
+| power on the workload | | 108.3 mW at TT (61.5 mW macros, 9.3 mW clock) | sign-off power (estimate) |
+
+The scan shift, equivalence and copy equivalence steps of run 022 first stopped on
+scripts that still assumed the top `cfu`; after their fixes they were run again on the
+same layout and passed (run record 022). No hand-off views or trial top exist yet for
+the derivative.
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review tables (including the reviews of the
 four-stage accumulator and reset trees, and of the flop copy stage), the bit-exact
 reference and schedule models, the full-size RTL at LANES = 8, frozen at f7fc26f, the
-testbench (on RTL and on the synthesized and routed netlists, and at LANES = 4), the
+testbench (on RTL and on the synthesized and routed netlists, and on `cfu_lanes4`), the
 layout with the flop copies after global placement (run 014), the ECO stage with power
 recovery and GDS, the two-step equivalence proof of the final netlist, the hand-off
 views with their own check, a trial top of two blocks built from the views alone (runs
-015 and 018, every interface met at SS and FF on the release views), the integration notes, and the whole sign-off run from a clean checkout (runs 016
-and 017).
+015 and 018, every interface met at SS and FF on the release views), the integration
+notes, and the whole sign-off run from a clean checkout (runs 016, 017 and 020). For
+`cfu_lanes4`: its plan and review (findings L1 to L4), the four-cycle loops of finding C2,
+its RTL freeze and outline, its layout to GDS (run 021) and its first whole sign-off run
+(run 022).
 
 Open:
 - Four mutants survive, and we hold each to be equivalent at LANES = 8: the
@@ -79,10 +126,16 @@ Open:
   - 103 (lane 7 `pivot_value[7:0]` loaded every cycle) reloads the same pivot entry,
     which is not written between two loads; no reload in the directed and workload runs
     gave another value.
-- The design review's finding C2: at LANES = 4 the accumulator loop keeps four
-  register-only stages. Only LANES = 8 is laid out, so the per-stage check has not run
-  at four lanes, and the four-lane floorplan (buffer 1 on the south edge) is not in the
-  flow.
+- `cfu_lanes4` misses setup by 7.8 ps at SS on four paths into and out of the macros
+  (write data from the write-back registers at the centre to banks 4 and 7, and bank
+  0's read data into lane 0), and its lane multiply stage 1 by 3.8 ps on the same read
+  path (`signoff/pending`, run 022). Its closure, hand-off views and release follow.
+- At four lanes three mutants survive (4 and 16, the same terms as 6 and 16 above, and
+  105, `advance` stuck at 1 in `sum_column`), 93.3% in all; they have not been argued
+  one by one at four lanes.
+- The row latency at four lanes is counted from the read that completes a row's last
+  chunk, its second half (review finding L1). Counted from the first half-chunk read, the
+  same path would take 29 cycles against the limit of 26.
 - The plan's clock trunk and 50 ps macro clock lead were not kept. The specification's
   clock plan now describes the tree as built and why (section Clock plan).
 - The equivalence tool gave no answer on the netlist with flop copies in four modes, so
@@ -96,27 +149,37 @@ The test command, which CI runs (`.ci/run`):
 
     make ci
 
-It runs the model self-tests, regenerates the test cases, the FP unit, store and engine
-unit benches, the latency check, the four-state reset simulation, the testbench at
-LANES = 4, the sign-off checks `lock`, `design`, `bench`, `mutants` and `coverage`, the
-layout at full size through detailed routing, the ECO stage with its power recovery and
-GDS, a check of router violations and slack, the macro clock slew, the two equivalence
-steps (`equivalence`, `copies-equivalence`), the sign-off constraint and tap checks on
-the placed design (`--early`), and the own floorplan, per-stage slack, fanout, Vt and scan
-shift checks. A failing own check passes CI only while `signoff/pending` lists it, and
-the list is empty. `make signoff` rebuilds the layout from a clean checkout and runs the
-whole sign-off (about 36 GB), the own checks, both equivalence steps and `make views`, in
-about 65 minutes at 8 threads (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`).
+It runs the two blocks side by side. For `cfu`: the check that the four-lane top is
+written from `rtl/cfu.sv`, the model self-tests, the test cases, the FP unit, store and
+engine unit benches, the latency check, the four-state reset simulation, the testbench at
+LANES = 4 by configuration, the sign-off checks `lock`, `design`, `bench`, `mutants` and
+`coverage`, the eight-lane netlist against release 1.0 (`rtl-unchanged-ci`), the layout
+at full size through detailed routing, the ECO stage with its power recovery and GDS, a
+check of router violations and slack, the macro clock slew, the two equivalence steps,
+the sign-off constraint and tap checks on the placed design (`--early`), and the own
+floorplan, per-stage slack, fanout, Vt and scan shift checks. For `cfu_lanes4`
+(`DESIGN=cfu_lanes4`, in `build/lanes4`): its latency check, reset simulation, sign-off
+`lock`, `design`, `bench`, `mutants` and `coverage`, its layout through placement, its
+`--early` check and its floorplan check. A failing own check passes CI only while
+`signoff/pending` lists it. `make signoff` rebuilds `cfu` from a clean checkout and runs
+its whole sign-off (about 36 GB), the own checks, both equivalence steps and `make
+views`, in about 61 minutes at 8 threads. `make signoff-lanes4` does the same for
+`cfu_lanes4` without views, in about 41 minutes (layout 4.5 minutes, sign-off 36).
 `make picture` redraws the layout picture from the final DEF, and `make trial-top` places
 two blocks from the views in a trial top, routes it and times its ports at SS and FF,
 outside CI (integration notes, section Placing the block). `make help` lists the stages.
-A CI trial of commit 74c072e in a fresh clone with an empty HOME ran the non-layout part of `make ci` (model, cases, unit benches, latency, reset simulation, LANES = 4, sign-off lock, design, bench, coverage and mutants) and passed; the layout part ran in the same commit's `make signoff` (run 017).
+CITRIAL
+
+Release procedure: record the candidate's figures with `make signoff
+SIGNOFF_ARGS=--record` in a fresh clone and commit `runs/signoff.csv` with its run record;
+then run a plain `make signoff` in a fresh clone of that new commit, which must give
+SIGNOFF PASS with every own check; name that commit the release and tag it.
 
 `cfu` is one flat level with no hardened partition inside it, so flat timing across a
 hierarchy does not apply: the sign-off run times the whole block at once.
 
-The project needs the sign-off command `signoff` (configured in `signoff/cfu.toml`, with
-the specification's locked limits in `signoff/cfu.limits.toml`), OpenROAD-flow-scripts in
+The project needs the sign-off command `signoff` (configured in `signoff/cfu.toml` and
+`signoff/cfu_lanes4.toml`, with the specification's locked limits beside them), OpenROAD-flow-scripts in
 `$FLOW_HOME` with its asap7 platform, OpenROAD, Verilator, Python 3.11 with pytest, and the
 team's synthesis, layout, simulation and equivalence tools, which are named only in
 `tools/` (see `tools/README.rst`).
@@ -125,14 +188,15 @@ team's synthesis, layout, simulation and equivalence tools, which are named only
 
 | folder | contents |
 |---|---|
-| rtl/ | SystemVerilog, one module per file; `cfu.sv` is the top |
+| rtl/ | SystemVerilog, one module per file; `cfu.sv` is the top, and `lanes4/cfu_lanes4.sv` the four-lane top written from it |
 | tb/ | top-level testbench and the project's macro simulation model |
 | tests/ | test cases from the model, unit benches, latency check |
 | model/ | bit-exact reference model, schedule model, case and seed-table generators |
 | constraints/ | SDC for the functional and scan-shift modes, and for the trial top |
-| flow/ | floorplan, macro, pin, power-grid, scan, clock-tree, flop copy, ECO and view scripts, and the trial top in flow/top/ |
+| flow/ | floorplan, macro, pin, power-grid, scan, clock-tree, flop copy, ECO and view scripts, the derivative's settings in flow/lanes4/, and the trial top in flow/top/ |
 | scripts/ | own checks (floorplan rules, per-stage slack, fanout, Vt share, scan shift, views), the flop copy equivalence and the layout picture |
-| signoff/ | sign-off configuration, locked limits and the pending list |
+| signoff/ | sign-off configuration and locked limits of each block, and the pending list |
+| design.json, designs/ | design descriptions of `cfu` and of `cfu_lanes4` |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | table of runs and a record of each run that decided something |
 | tools/ | everything that names the team's tools |
