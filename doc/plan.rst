@@ -1657,7 +1657,9 @@ Project checks
 - The latency checker (``tests/latency``) is bound into the engine, which runs
   alone on the project's macro model at both lane counts. It asserts the read
   and write parity, the row latency of every row, the turnaround of every
-  column, read after write between columns and the write-once rule.
+  column, read after write between columns and the write-once rule, and holds
+  the tile time to its limit. On ``cfu_lanes4`` it runs in the whole top, fed
+  through the tile-in port.
 - Unit benches cover the FP adder, multiplier and reciprocal square root
   against the model's vectors (``tests/unit/fp``), the engine alone
   (``tests/unit/engine``), the tile store, streams and registers around a
@@ -1668,8 +1670,11 @@ Project checks
   orientation and keep-outs, pin edges and layers, the routing layers, taps
   and the scan chains.
 - The SLVT share, flop fanout, per-stage slack, the scan shift simulation
-  through every chain and the four-state reset simulation each need a script
-  of their own. These scripts are not written yet.
+  through every chain and the four-state reset simulation each have a script
+  of their own, run on both blocks (``DESIGN=cfu_lanes4`` for the
+  derivative).
+- ``make rtl-unchanged`` synthesizes the eight-lane RTL, requires release
+  1.0's netlist hash and proves that netlist equal to the current RTL.
 
 Figures in this document that rest on the macros' typical-only view, on the
 estimated cell area or on the estimated power are estimates, and are marked as
