@@ -6,9 +6,9 @@ store of 16 fakeram_256x64 macros in two ping-pong buffers, so that the next til
 and the last one unloads while the current one factors. It is hardened as one flat ASAP7
 block, `cfu`, at 1.2 GHz (833 ps at SS, 0.63 V, 100 C). Results are bit-exact to the
 reference model in `model/`. A second block of the same RTL with four lanes,
-`cfu_lanes4`, is being hardened beside it (section Four-lane derivative). The specification is `doc/plan.rst`, the port and register
-behaviour `doc/interface.rst`, and the notes for the top-level owner
-`doc/integration.rst`.
+`cfu_lanes4`, is being hardened beside it (section Four-lane derivative). The
+specification is `doc/plan.rst`, the port and register behaviour `doc/interface.rst`,
+and the notes for the top-level owner `doc/integration.rst`.
 
 ![Placed cells of cfu coloured by unit](doc/img/cfu_layout.png)
 
@@ -168,7 +168,11 @@ views`, in about 61 minutes at 8 threads. `make signoff-lanes4` does the same fo
 `make picture` redraws the layout picture from the final DEF, and `make trial-top` places
 two blocks from the views in a trial top, routes it and times its ports at SS and FF,
 outside CI (integration notes, section Placing the block). `make help` lists the stages.
-CITRIAL
+A CI trial of commit 7cd1444 in a fresh clone, with an empty HOME and a bare environment,
+ran `.ci/run` and passed in 36.5 minutes, both blocks side by side. The later commits
+change the copy region check, the scan shift script and the equivalence job for the
+derivative; `make equivalence copies-equivalence scan-shift` passed again on that build
+with them (commit eca2bb9).
 
 Release procedure: record the candidate's figures with `make signoff
 SIGNOFF_ARGS=--record` in a fresh clone and commit `runs/signoff.csv` with its run record;
