@@ -82,3 +82,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_cycles_per_tile"     # FIGURE cycles_per_tile, sustained workload
 max = 20000
+
+# OUTLINE, FIXED AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"              # 381.780 x 95.445 um, 4:1 at 62% starting utilization
+max = 36439
