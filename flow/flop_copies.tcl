@@ -11,6 +11,15 @@ set inverter_master [$db findMaster INVx2_ASAP7_75t_L]
 set synchronizer {(^|\.)u_\w+_sync\.(first|second|third|stage)_q}
 estimate_parasitics -placement
 
+# Registers that drive both ends of the strip get a copy in each half, whatever their load
+# count. The patterns match names without escapes.
+set halves_patterns {}
+if {[info exists ::env(FLOP_COPY_HALVES)]} {
+  set halves_patterns $::env(FLOP_COPY_HALVES)
+}
+set die [$block getDieArea]
+set strip_middle [expr {([$die xMin] + [$die xMax]) / 2}]
+
 # MACRO ROW
 set row_bottom [[$block getDieArea] yMax]
 set macro_edges {}
@@ -114,6 +123,31 @@ proc load_region {x y row_bottom macro_edges} {
   return $region
 }
 
+# A register named in FLOP_COPY_HALVES whose loads lie on both sides of the strip's middle
+proc spans_halves {inst loads patterns middle} {
+  set name [string map {\\ {}} [$inst getName]]
+  set matched 0
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      set matched 1
+    }
+  }
+  if {!$matched} {
+    return 0
+  }
+  set west 0
+  set east 0
+  foreach load $loads {
+    lassign [[lindex $load 0] getAvgXY] found x y
+    if {$x < $middle} {
+      set west 1
+    } else {
+      set east 1
+    }
+  }
+  return [expr {$west && $east}]
+}
+
 proc centroid {loads {weighted 0}} {
   set sum_x 0.0
   set sum_y 0.0
@@ -178,7 +212,7 @@ for {set round 1} {$round <= $copy_rounds} {incr round} {
     foreach output [$inst getITerms] {
       if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
         set loads [flop_loads [$output getNet] 0]
-        if {[llength $loads] > $loads_max} {
+        if {[llength $loads] > $loads_max || [spans_halves $inst $loads $halves_patterns $strip_middle]} {
           if {[lsearch -glob $loads {*dbBTerm*}] >= 0} {
             utl::error FLW 81 "[$inst getName] drives a port and more than $loads_max loads"
           }
@@ -214,11 +248,18 @@ for {set round 1} {$round <= $copy_rounds} {incr round} {
     set placed [lmap load $placed {lreplace $load 2 2 [expr {1.0 + 3.0 * ($best - [lindex $load 2]) / $range}]}]
 
     # Groups by place, first by region: the area south of the macro row and each channel
-    # between macros, so that no group spans a macro. The flop keeps the group nearest to
+    # between macros, so that no group spans a macro. A register named in
+    # FLOP_COPY_HALVES is split into the strip's west and east halves instead. The flop keeps the group nearest to
     # it, and each other group gets a copy at its centroid weighted toward the late loads.
+    set halves [spans_halves $inst $loads $halves_patterns $strip_middle]
     set regions {}
     foreach load $placed {
-      dict lappend regions [load_region [lindex $load 0] [lindex $load 1] $row_bottom $macro_edges] $load
+      if {$halves} {
+        set region [expr {[lindex $load 0] < $strip_middle ? 0 : 1}]
+      } else {
+        set region [load_region [lindex $load 0] [lindex $load 1] $row_bottom $macro_edges]
+      }
+      dict lappend regions $region $load
     }
     set groups {}
     set group_regions {}
@@ -241,6 +282,18 @@ for {set round 1} {$round <= $copy_rounds} {incr round} {
     set drivers {}
     set places {}
     for {set group 0} {$group < $count} {incr group} {
+      if {$group == $kept && $halves} {
+        # Both halves are driven from their own centroid, the register itself too, and
+        # it leaves its placement region for that.
+        lassign [centroid [lindex $groups $group] 1] x y
+        if {[$inst getGroup] ne "NULL"} {
+          [$inst getGroup] removeInst $inst
+        }
+        $inst setLocation $x $y
+        lappend drivers $inst
+        lappend places [list $x $y]
+        continue
+      }
       if {$group == $kept} {
         lappend drivers $inst
         lappend places $home

@@ -25,3 +25,10 @@ export PIN_ORDER = $(dir $(DESIGN_CONFIG))pin_order.cfg
 # need 45.3 um at 0.384 um, more than the 42.8 um above the core's bottom edge, so they
 # start 1 um above the die's.
 export PIN_LOGIC_BOTTOM = 1.0
+
+# PLACEMENT
+# The centre's units are held between lanes 1 and 2 through global placement, and the
+# even half of the write data gets a copy in each half of the strip (run 023).
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(dir $(DESIGN_CONFIG))regions.tcl
+export POST_GLOBAL_PLACE_TCL = $(dir $(DESIGN_CONFIG))global_placed.tcl
+export FLOP_COPY_HALVES = u_engine.u_writeback.even_hold?*
