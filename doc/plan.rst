@@ -1516,6 +1516,22 @@ registers, muxes, gates and tile-in slice.
 - Bank control. The sequencer at the centre feeds every channel through one
   register stage. The farthest channel centre lies about 170 um away, which
   ``cfu`` already meets at about 180 um.
+- Placement region. Left to itself, the placer put the row tail at the empty
+  west end, since its reciprocal square root connects only to the rest of
+  the row tail, and lane 0 then sat one pair east of its macros (run 021).
+  The centre's units (tree, half-sum adder, accumulator, row tail, write-back,
+  sequencer and its delay lines) are therefore held in one region through
+  global placement, with their unnamed logic found by connection. The region
+  is centred on the border between lane 1's and lane 2's pairs, spans the
+  rows under the macro row, and is as wide as its cells need at the placement
+  density (about 114 um). It is removed before the repairs, whose buffers
+  join no region and would be kept out of it.
+- Write data. The write-back registers sit at the centre and drive a macro
+  in every channel, up to 190 um each way. The even half of the write data
+  gets a register in each half of the strip from the flow's copy stage
+  (next section), placed at the centroid of that half's macros. The odd half
+  is the scaler's output register itself, whose input cone stays at the
+  centre, and it met timing there (run 023).
 
 Clock, scan and power
 ---------------------
@@ -1573,6 +1589,10 @@ Implementation
   placement's repair and legalization and the timing repair after the clock
   tree follow. The stage writes a report of each register, its copies and
   their loads (``flop_copies.rpt``).
+- Registers that ``FLOP_COPY_HALVES`` names (the derivative's even write
+  data) are split by the strip's west and east halves whatever their load
+  count, and both halves' drivers, the register itself too, go to their
+  half's centroid. ``cfu`` names none.
 - The timing repairs after the copies keep the netlist's logic (no pin swaps,
   rebuilt cones or cloned gates). Rebuilt cones hung new loads on flops and
   took one register from 24 loads at placement to 35 after the clock tree in
