@@ -14,16 +14,16 @@ cfu,synth_cells,79408
 cfu,timed_endpoints,73418
 cfu,wire_length_um,494625
 cfu_lanes4,bench_cycles_per_tile,14965
-cfu_lanes4,cell_area_um2,11443.1
+cfu_lanes4,cell_area_um2,11451.1
 cfu_lanes4,core_area_um2,33529.8
 cfu_lanes4,die_area_um2,36439
 cfu_lanes4,excepted_endpoints,744
 cfu_lanes4,exceptions,22
-cfu_lanes4,hold_slack_ns,0.009261
+cfu_lanes4,hold_slack_ns,0.009565
 cfu_lanes4,max_delays_ns,0.833
 cfu_lanes4,period_ns,0.833
-cfu_lanes4,power_mw,108.334
-cfu_lanes4,setup_slack_ns,-0.007822
+cfu_lanes4,power_mw,108.385
+cfu_lanes4,setup_slack_ns,0.002987
 cfu_lanes4,synth_cells,65439
-cfu_lanes4,timed_endpoints,65010
-cfu_lanes4,wire_length_um,435325
+cfu_lanes4,timed_endpoints,65150
+cfu_lanes4,wire_length_um,474182
