@@ -32,7 +32,7 @@ include tools/tools.mk
 
 PLACED_DEF = $(FLOW_RESULTS)/3_place.def
 
-.PHONY: help ci lanes4-top model cases unit latency reset-sim bench-lanes4 signoff-ci early floorplan-check signoff signoff-lanes4 clean
+.PHONY: help ci lanes4-top model cases unit latency reset-sim bench-lanes4 stream-compare signoff-ci early floorplan-check signoff signoff-lanes4 clean
 
 help:
 	@echo "make ci            the checks that CI runs (see README)"
@@ -44,6 +44,7 @@ help:
 	@echo "make latency       row latency, column turnaround and write-once check"
 	@echo "make reset-sim     four-state reset simulation"
 	@echo "make bench-lanes4  testbench runs at LANES = 4, bit-exact, with the tile time"
+	@echo "make stream-compare CANDIDATE_RTL=DIR   issue, write and output streams of a changed rtl/ against rtl/"
 	@echo "make signoff-ci    sign-off lock, design, bench, mutants and coverage checks"
 	@echo "make synth | floorplan | place | cts | route | finish"
 	@echo "make eco           power recovery and repair on the routed design, the final layout"
@@ -101,6 +102,12 @@ endif
 # sign-off bench (make signoff-ci DESIGN=cfu_lanes4).
 bench-lanes4:
 	LANES=4 BUILD_DIR=build/bench-lanes4 tools/bench_lanes.sh
+
+# A changed copy of rtl/ (a mutant, say) against rtl/ on every run of the design's sign-off
+# bench: read issues, macro writes and tile-out beats must match cycle by cycle.
+CANDIDATE_RTL ?=
+stream-compare:
+	TOP=$(DESIGN_NAME) CANDIDATE_RTL=$(CANDIDATE_RTL) BUILD_DIR=$(BUILD_DIR)/stream-compare tools/stream_compare.sh
 
 # SIGN-OFF
 signoff-ci:

@@ -126,13 +126,42 @@ Open:
   - 103 (lane 7 `pivot_value[7:0]` loaded every cycle) reloads the same pivot entry,
     which is not written between two loads; no reload in the directed and workload runs
     gave another value.
+
+  With each applied to a copy of `rtl/`, `make stream-compare` gives identical read
+  issue, macro write and tile-out streams on all 12 bench runs at eight lanes.
 - `cfu_lanes4` misses setup by 7.8 ps at SS on four paths into and out of the macros
   (write data from the write-back registers at the centre to banks 4 and 7, and bank
   0's read data into lane 0), and its lane multiply stage 1 by 3.8 ps on the same read
   path (`signoff/pending`, run 022). Its closure, hand-off views and release follow.
-- At four lanes three mutants survive (4 and 16, the same terms as 6 and 16 above, and
-  105, `advance` stuck at 1 in `sum_column`), 93.3% in all; they have not been argued
-  one by one at four lanes.
+- At four lanes three mutants survive, 93.3% of all and 95.0% of the control mutants
+  (`signoff run signoff/cfu_lanes4.toml --only mutants`). They are 4 and 16, the same
+  changes as 6 and 16 above, and 105, the same change as 105 above. No tile, error case,
+  reset or sequence of tiles can tell them apart, for the reason given above, and each
+  is equivalent at four lanes as well. Each mutant's change, made in a copy of `rtl/`
+  on the frozen RTL of 2e5d00c, was run through `make stream-compare DESIGN=cfu_lanes4
+  CANDIDATE_RTL=DIR`. It runs the 12 runs of the sign-off bench on the RTL and on the
+  copy and compares the read issues, macro writes and tile-out beats cycle by cycle.
+  For each mutant all 12 runs gave identical streams, 716,166 reads, 103,180 writes and
+  47,774 beats in all. The workload run alone has 36,960 reads (7,392 a tile), 5,280
+  writes and 2,560 beats for its five tiles.
+  - 4 (`stream_match_column[4]` read as 0 in `pivot_busy`) leaves `pivot_busy` false in
+    columns 16 to 31 and 48 to 63. A probe of the sequencer's checks on the workload
+    run shows the turn limit (`turn_ok`) holding the next diagonal pass back in every
+    check where that differs. With `pivot_busy` tied to 0 altogether, all 12 runs
+    still give identical streams.
+  - 16 (the compare in the `take_direct` line replaced by 1) changes the factor in two
+    cycles a tile (probe of the scaler, workload run), when r(62) and r(63) appear.
+    The scaler then holds the diagonal-pass chunk of column 63 and an empty slot, and
+    neither is written.
+  - 105 (`sum_column` loaded with `column_after` every cycle) keeps `sum_column` one
+    column ahead after the first check of each column. The same probe shows that this
+    changes `data_ok` only in checks where the turn limit is not met, and `raw_ok`
+    never.
+
+  The comparison was seen to fail on a copy with the same compare stuck at 0 instead
+  (`take_direct` never set, so a column's first row takes the previous column's
+  factor). On the workload run its write stream differs at the first write, and its
+  bench fails.
 - The row latency at four lanes is counted from the read that completes a row's last
   chunk, its second half (review finding L1). Counted from the first half-chunk read, the
   same path would take 29 cycles against the limit of 26.
@@ -193,12 +222,12 @@ team's synthesis, layout, simulation and equivalence tools, which are named only
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file; `cfu.sv` is the top, and `lanes4/cfu_lanes4.sv` the four-lane top written from it |
-| tb/ | top-level testbench and the project's macro simulation model |
+| tb/ | top-level testbench, the project's macro simulation model and a probe that prints the engine's streams |
 | tests/ | test cases from the model, unit benches, latency check |
 | model/ | bit-exact reference model, schedule model, case and seed-table generators |
 | constraints/ | SDC for the functional and scan-shift modes, and for the trial top |
 | flow/ | floorplan, macro, pin, power-grid, scan, clock-tree, flop copy, ECO and view scripts, the derivative's settings in flow/lanes4/, and the trial top in flow/top/ |
-| scripts/ | own checks (floorplan rules, per-stage slack, fanout, Vt share, scan shift, views), the flop copy equivalence and the layout picture |
+| scripts/ | own checks (floorplan rules, per-stage slack, fanout, Vt share, scan shift, views), the flop copy equivalence, the stream comparison and the layout picture |
 | signoff/ | sign-off configuration and locked limits of each block, and the pending list |
 | design.json, designs/ | design descriptions of `cfu` and of `cfu_lanes4` |
 | doc/ | specification, interface, design review, integration notes |
