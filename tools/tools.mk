@@ -90,9 +90,9 @@ views-abstract: $(VIEW_SOURCE)
 # that resolve them, and from the hand-off constraints.
 define view_sessions
 .PHONY: views-model-$(1)-$(2) views-ports-$(1)-$(2) views-compare-$(1)-$(2)
-views-model-$(1)-$(2): $(VIEW_SOURCE) $(VIEWS_DIR)/model/cfu_$(1).sdc
+views-model-$(1)-$(2): $(VIEW_SOURCE) $(VIEWS_DIR)/model/$(DESIGN_NAME)_$(1).sdc
 	$(ORFS_VIEW) RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_model_$(1)_$(2) \
-	  VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(abspath $(VIEWS_DIR)/model/cfu_$(1).sdc)
+	  VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(abspath $(VIEWS_DIR)/model/$(DESIGN_NAME)_$(1).sdc)
 
 views-ports-$(1)-$(2): $(VIEW_SOURCE)
 	mkdir -p $(VIEWS_DIR)/model
@@ -100,9 +100,9 @@ views-ports-$(1)-$(2): $(VIEW_SOURCE)
 	  VIEW_CORNER=$(2) VIEW_SDC=$(abspath constraints/cfu_$(1).sdc) \
 	  VIEW_PORTS_NAME=$(1)_$(2).project VIEW_RESOLVE=1
 
-views-compare-$(1)-$(2): $(VIEWS_DIR)/cfu_$(1).sdc
+views-compare-$(1)-$(2): $(VIEWS_DIR)/$(DESIGN_NAME)_$(1).sdc
 	$(ORFS_VIEW) RUN_SCRIPT=flow/view_ports.tcl RUN_LOG_NAME_STEM=views_compare_$(1)_$(2) \
-	  VIEW_CORNER=$(2) VIEW_SDC=$(abspath $(VIEWS_DIR)/cfu_$(1).sdc) VIEW_PORTS_NAME=$(1)_$(2).handoff
+	  VIEW_CORNER=$(2) VIEW_SDC=$(abspath $(VIEWS_DIR)/$(DESIGN_NAME)_$(1).sdc) VIEW_PORTS_NAME=$(1)_$(2).handoff
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_sessions,$(mode),$(corner)))))
 
