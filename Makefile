@@ -9,7 +9,6 @@ KLAYOUT ?= klayout
 DESIGN ?= cfu
 ifeq ($(DESIGN),cfu)
   BUILD_DIR = build
-  SIGNOFF_VIEWS = views
 else ifeq ($(DESIGN),cfu_lanes4)
   override LANES := 4
   BUILD_DIR = build/lanes4
@@ -176,7 +175,8 @@ copies-equivalence: $(COPIES_DIR)/merged.v
 	scripts/copies_equivalence.sh $(FINAL_NETLIST) $< $(COPIES_DIR)/miter $(CELL_LIBS)
 
 # HAND-OFF VIEWS
-# The views of the final layout, written to VIEWS_DIR and checked against its DEF. The
+# The views of the final layout, written to VIEWS_DIR and checked against its DEF. Every
+# file, Liberty library and cell and LEF macro is named after the design. The
 # timing models read each mode's constraints without the driving cells, because the model
 # writer counts the clock port's driver into every arc. The hand-off constraints are the
 # project's with the port delays resolved on this layout, and the check requires the same
@@ -188,15 +188,15 @@ views: views-abstract views-models views-compare
 	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS_DIR)/$(DESIGN_NAME).gds
 	cp $(FINAL_RESULTS)/6_final.v $(VIEWS_DIR)/$(DESIGN_NAME).v
 	cp $(FINAL_RESULTS)/6_final.spef $(VIEWS_DIR)/$(DESIGN_NAME).spef
-	$(PYTHON) scripts/check_views.py --def $(FINAL_DEF) --source $(VIEW_SOURCE) \
+	$(PYTHON) scripts/check_views.py --design $(DESIGN_NAME) --def $(FINAL_DEF) --source $(VIEW_SOURCE) \
 	  --tech-lef $(TECH_LEF) --views $(VIEWS_DIR)
 
-$(VIEWS_DIR)/model/cfu_%.sdc: constraints/cfu_%.sdc
+$(VIEWS_DIR)/model/$(DESIGN_NAME)_%.sdc: constraints/cfu_%.sdc
 	mkdir -p $(@D)
 	sed '/^set_driving_cell/d' $< > $@
 
-$(VIEWS_DIR)/cfu_%.sdc: views-ports-%-ss views-ports-%-ff
-	$(PYTHON) scripts/handoff_sdc.py --mode $* --constraints constraints/cfu_$*.sdc \
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: views-ports-%-ss views-ports-%-ff
+	$(PYTHON) scripts/handoff_sdc.py --design $(DESIGN_NAME) --mode $* --constraints constraints/cfu_$*.sdc \
 	  --source $(VIEW_SOURCE) --sessions $(VIEWS_DIR)/model -o $@
 
 # LAYOUT PICTURE
@@ -213,7 +213,7 @@ picture: $(FINAL_DEF)
 
 # SIGN-OFF RUN
 # On the four-lane derivative the own checks take keys of its own in signoff/pending
-# (cfu_lanes4_stage_slack, for example), and no hand-off views are built yet.
+# (cfu_lanes4_stage_slack, for example), and its views go to build/lanes4/views.
 # The layout is rebuilt to its final DEF and GDS, then the whole run (about 36 GB and
 # half an hour on this block) and the own checks follow. Every part runs even when an
 # earlier one fails.
@@ -223,7 +223,7 @@ SIGNOFF_ARGS ?=
 
 signoff: $(FINAL_DEF)
 	status=0; signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/$(DESIGN_NAME) || status=1; \
-	  $(MAKE) -k route-check macro-clock-slew floorplan-check own-checks equivalence copies-equivalence $(SIGNOFF_VIEWS) || status=1; \
+	  $(MAKE) -k route-check macro-clock-slew floorplan-check own-checks equivalence copies-equivalence views || status=1; \
 	  exit $$status
 
 signoff-lanes4:

@@ -1,12 +1,15 @@
 read_db $::env(VIEW_SOURCE)
 set block [ord::get_db_block]
+# Every hand-off file takes the block's name, which the LEF macro and the Liberty cell
+# carry too, so that the views of several blocks can share one library.
+set design [$block getName]
 file mkdir $::env(VIEWS_DIR)
 
 # ABSTRACT
 # Every routing layer that the block uses, M1 to M7, is blocked over the whole die. The
 # top reaches the pins at the edges and the M7 supply straps from above, and keeps M8 and
 # M9 for its own grid.
-set lef [file join $::env(VIEWS_DIR) cfu.lef]
+set lef [file join $::env(VIEWS_DIR) $design.lef]
 write_abstract_lef -bloat_occupied_layers $lef
 
 # The writer also blocks the implant layers (LVTN, LVTP) that the cells use. They are
@@ -68,7 +71,7 @@ foreach bterm [$block getBTerms] {
 set rows [lsort -real -index 1 $rows]
 set rows [lsort -integer -index 0 $rows]
 
-set table [open [file join $::env(VIEWS_DIR) cfu_pins.csv] w]
+set table [open [file join $::env(VIEWS_DIR) ${design}_pins.csv] w]
 puts $table "pin,direction,side,layer,x_um,y_um"
 foreach row $rows {
   lassign $row order along name direction side layer x y

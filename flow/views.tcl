@@ -25,7 +25,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # TIMING MODEL
-set name cfu_${mode}_$corner
+set name [[ord::get_db_block] getName]_${mode}_$corner
 file mkdir $::env(VIEWS_DIR)
 write_timing_model -library_name $name [file join $::env(VIEWS_DIR) $name.lib]
 utl::info FLW 71 "timing model of $mode mode at $corner written to $::env(VIEWS_DIR)/$name.lib"

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Run as: scripts/check_views.py --def 6_final.def --source 6_final.odb --tech-lef TECH.lef --views build/views
+# Run as: scripts/check_views.py --design cfu --def 6_final.def --source 6_final.odb --tech-lef TECH.lef --views build/views
 import argparse
 import csv
 import hashlib
@@ -7,14 +7,10 @@ import re
 import sys
 from pathlib import Path
 
-TOP = "cfu"
 TOP_LAYER = "M7"                 # M8 and M9 belong to the grid of the chip
 CLOCKS = ("clk", "cfg_clk")
 MODES = ("func", "shift")
 CORNERS = ("ss", "ff")
-HANDOFF = ("cfu.gds", "cfu.lef", "cfu.v", "cfu.spef", "cfu_pins.csv",
-           *(f"cfu_{mode}.sdc" for mode in MODES),
-           *(f"cfu_{mode}_{corner}.lib" for mode in MODES for corner in CORNERS))
 SCAN_INPUT = re.compile(r"scan_in\[\d+\]$")
 SDC_HELPERS = ("at_mean_arrival", "mean_clock_arrival", "-reference_pin", "/opt/signoff")
 TIME_TOLERANCE = 0.002           # ps, the rounding of the resolved delays and the tables
@@ -115,7 +111,7 @@ def read_layers(path):
     return layers
 
 
-def read_lef(path, units):
+def read_lef(path, units, top):
     lines = Path(path).read_text().splitlines()
     macro = None
     size = None
@@ -130,7 +126,7 @@ def read_lef(path, units):
             continue
         if words[0] == "MACRO":
             macro = words[1]
-        elif macro != TOP:
+        elif macro != top:
             continue
         elif words[0] == "SIZE":
             size = (round(float(words[1]) * units), round(float(words[3]) * units))
@@ -155,7 +151,7 @@ def read_lef(path, units):
             elif pin is not None:
                 pin["shapes"].append((layer, *numbers))
     if size is None:
-        stop(f"{path} has no MACRO {TOP} with a SIZE")
+        stop(f"{path} has no MACRO {top} with a SIZE")
     return size, pins, obstructions
 
 
@@ -172,12 +168,12 @@ def side_of(shape, die):
     return "area"
 
 
-def read_netlist_ports(path):
+def read_netlist_ports(path, top):
     ports = {}
     with open(path) as netlist:
         inside = False
         for line in netlist:
-            if re.match(rf"\s*module\s+{TOP}\b", line):
+            if re.match(rf"\s*module\s+{top}\b", line):
                 inside = True
             elif inside and re.match(r"\s*(wire|endmodule|\w+_ASAP7|fakeram)", line):
                 break
@@ -192,17 +188,17 @@ def read_netlist_ports(path):
                 for bit in range(min(int(high), int(low)), max(int(high), int(low)) + 1):
                     ports[f"{name}[{bit}]"] = kind.upper()
     if not ports:
-        stop(f"{path} declares no port of module {TOP}")
+        stop(f"{path} declares no port of module {top}")
     return ports
 
 
 # LIBERTY
 
-def read_liberty(path):
+def read_liberty(path, top):
     text = Path(path).read_text()
     cell = re.search(r'\bcell\s*\(\s*"?(\w+)"?\s*\)', text)
-    if not cell or cell.group(1) != TOP:
-        stop(f"{path} has no cell {TOP}")
+    if not cell or cell.group(1) != top:
+        stop(f"{path} has no cell {top}")
     library = re.search(r'\blibrary\s*\(\s*"?(\w+)"?\s*\)', text)
     voltage = re.search(r"nom_voltage\s*:\s*([\d.]+)", text)
     templates = {}
@@ -340,6 +336,7 @@ def compare_times(project_path, handoff_path):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--design", required=True, help="the block's name, which every hand-off file carries")
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--source", required=True, help="routed database that the views were written from")
     parser.add_argument("--tech-lef", required=True)
@@ -348,16 +345,20 @@ def main():
     parser.add_argument("--use", action="append", default=[], metavar="NAME=PATH",
                         help="file to check in place of the hand-off file NAME")
     args = parser.parse_args()
+    top = args.design
+    handoff = (f"{top}.gds", f"{top}.lef", f"{top}.v", f"{top}.spef", f"{top}_pins.csv",
+               *(f"{top}_{mode}.sdc" for mode in MODES),
+               *(f"{top}_{mode}_{corner}.lib" for mode in MODES for corner in CORNERS))
     views = Path(args.views)
     sessions = Path(args.sessions) if args.sessions else views / "model"
     replaced = dict(item.split("=", 1) for item in args.use)
-    for name in sorted(set(replaced) - set(HANDOFF)):
+    for name in sorted(set(replaced) - set(handoff)):
         stop(f"--use names {name}, which is no hand-off file")
 
     def view(name):
         return Path(replaced.get(name, views / name))
 
-    for name in HANDOFF:
+    for name in handoff:
         path = view(name)
         if not path.is_file() or path.stat().st_size == 0:
             fault(f"{path} is missing or empty")
@@ -369,7 +370,7 @@ def main():
     order = [name for name, kind in layers]
     above = {name for name, kind in layers[order.index(TOP_LAYER) + 1:] if kind in ("ROUTING", "CUT")}
     routing = [name for name, kind in layers[:order.index(TOP_LAYER) + 1] if kind == "ROUTING"]
-    size, lef_pins, obstructions = read_lef(view("cfu.lef"), units)
+    size, lef_pins, obstructions = read_lef(view(f"{top}.lef"), units, top)
 
     # Outline
     if (die[0], die[1]) != (0, 0) or size != (die[2] - die[0], die[3] - die[1]):
@@ -409,7 +410,7 @@ def main():
         fault(f"abstract blocks {layer}, a layer of type {kinds[layer]}")
 
     # Pin table against the layout
-    with open(view("cfu_pins.csv")) as table_file:
+    with open(view(f"{top}_pins.csv")) as table_file:
         table = list(csv.DictReader(table_file))
     listed = {}
     for row in table:
@@ -431,10 +432,10 @@ def main():
     except ImportError:
         stop("the klayout module is needed to read the GDS")
     layout = klayout.db.Layout()
-    layout.read(str(view("cfu.gds")))
+    layout.read(str(view(f"{top}.gds")))
     tops = [cell.name for cell in layout.top_cells()]
-    if tops != [TOP]:
-        fault(f"GDS top cells are {tops}, not {TOP}")
+    if tops != [top]:
+        fault(f"GDS top cells are {tops}, not {top}")
     else:
         box = layout.top_cell().dbbox()
         outline = tuple(round(value * units) for value in (box.left, box.bottom, box.right, box.top))
@@ -443,19 +444,26 @@ def main():
 
     # Netlist
     signals = {name: pin for name, pin in def_pins.items() if pin["use"] == "SIGNAL"}
-    netlist = read_netlist_ports(view("cfu.v"))
+    netlist = read_netlist_ports(view(f"{top}.v"), top)
     for name in sorted(set(signals) ^ set(netlist)):
         fault(f"{name} is a port of {'the layout' if name in signals else 'the netlist'} alone")
     for name in sorted(set(signals) & set(netlist)):
         if netlist[name] != signals[name]["direction"]:
             fault(f"netlist: {name} is {netlist[name]}")
 
+    # Parasitics
+    with open(view(f"{top}.spef")) as spef:
+        head = [next(spef, "") for _ in range(20)]
+    named = [line.split('"')[1] for line in head if line.startswith("*DESIGN ") and line.count('"') == 2]
+    if named != [top]:
+        fault(f"parasitics name the design {named or 'nowhere'}, not {top}")
+
     # Timing models
     models = {}
     for mode in MODES:
         for corner in CORNERS:
-            name = f"cfu_{mode}_{corner}"
-            model = models[(mode, corner)] = read_liberty(view(f"{name}.lib"))
+            name = f"{top}_{mode}_{corner}"
+            model = models[(mode, corner)] = read_liberty(view(f"{name}.lib"), top)
             label = f"{mode} {corner.upper()} model"
             if model["library"] != name:
                 fault(f"{label} is the library {model['library']}, not {name}")
@@ -511,7 +519,7 @@ def main():
     times_compared = 0
     worst_gap = 0.0
     for mode in MODES:
-        check_sdc(view(f"cfu_{mode}.sdc"), args.source, source_hash)
+        check_sdc(view(f"{top}_{mode}.sdc"), args.source, source_hash)
         for corner in CORNERS:
             compared, worst = compare_times(sessions / f"{mode}_{corner}.project.times",
                                             sessions / f"{mode}_{corner}.handoff.times")

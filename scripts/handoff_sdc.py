@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Run as: scripts/handoff_sdc.py --mode func --constraints constraints/cfu_func.sdc
+# Run as: scripts/handoff_sdc.py --design cfu --mode func --constraints constraints/cfu_func.sdc
 #   --source 6_final.odb --sessions build/views/model -o build/views/cfu_func.sdc
 import argparse
 import hashlib
@@ -119,6 +119,7 @@ def corner_lines(delays, clocks, buses):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--design", required=True, help="the block's name, which the error message gives")
     parser.add_argument("--mode", required=True)
     parser.add_argument("--constraints", required=True)
     parser.add_argument("--source", required=True, help="layout that the sessions read")
@@ -177,7 +178,7 @@ def main():
            "#   corner clock       early     late  register (rising arrival, ps)",
            *notes,
            'if {![info exists cfu_corner] || $cfu_corner ni {ss ff}} {',
-           '  error "set cfu_corner to ss or ff before reading the constraints of cfu"',
+           f'  error "set cfu_corner to ss or ff before reading the constraints of {args.design}"',
            "}",
            "",
            *blocks,
