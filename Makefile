@@ -59,6 +59,7 @@ help:
 	@echo "make signoff       the final layout, the whole sign-off run and the own checks"
 	@echo "make signoff-lanes4   the same for the four-lane derivative cfu_lanes4"
 	@echo "make trial-top     two blocks from the views in a trial top: layout, checks, timing, picture"
+	@echo "TOP_DESIGN=cfu_mixed   the trial top with one cfu and one cfu_lanes4"
 
 # MODEL AND CASES
 model:
@@ -231,36 +232,52 @@ signoff-lanes4:
 
 # TRIAL TOP
 # Two blocks side by side from the hand-off views alone, laid out, checked, timed at SS
-# and FF with the models and flat with the blocks' netlist and parasitics, and drawn. It
-# runs outside CI. TOP_VIEWS names another views folder, and the view variables other
-# file names. The east block's side pins are fed over the gap between the blocks, as the
-# integration notes recommend. TOP_SIDE_FEED=west feeds them from the top's west edge
-# instead, which misses the port budgets by up to 355 ps (run 015), and needs a TOP_OUT
-# and TOP_PICTURE of its own.
+# and FF with the models and flat with the blocks' netlists and parasitics, and drawn. It
+# runs outside CI. TOP_DESIGN=cfu_pair holds two cfu blocks, and TOP_DESIGN=cfu_mixed a
+# cfu block west of a cfu_lanes4 block, whose views it takes from TOP_EAST_VIEWS. Both
+# tops take the constraints of constraints/cfu_pair.sdc, which name the ports by side.
+# TOP_VIEWS names another views folder for cfu, and the view variables other file names.
+# The east block's side pins are fed over the gap between the blocks, as the integration
+# notes recommend. TOP_SIDE_FEED=west feeds them from the top's west edge instead, which
+# misses the port budgets by up to 355 ps (run 015), and needs a TOP_OUT and TOP_PICTURE
+# of its own.
+TOP_DESIGN ?= cfu_pair
 TOP_VIEWS ?= build/views
-TOP_LEF ?= $(TOP_VIEWS)/cfu.lef
-TOP_SS_LIB ?= $(TOP_VIEWS)/cfu_func_ss.lib
-TOP_FF_LIB ?= $(TOP_VIEWS)/cfu_func_ff.lib
-TOP_BLOCK_NETLIST ?= $(TOP_VIEWS)/cfu.v
-TOP_BLOCK_SPEF ?= $(TOP_VIEWS)/cfu.spef
-TOP_OUT ?= build/top
+ifeq ($(TOP_DESIGN),cfu_pair)
+  TOP_EAST = cfu
+  TOP_EAST_VIEWS ?= $(TOP_VIEWS)
+  TOP_OUT ?= build/top
+else ifeq ($(TOP_DESIGN),cfu_mixed)
+  TOP_EAST = cfu_lanes4
+  TOP_EAST_VIEWS ?= build/lanes4/views
+  TOP_OUT ?= build/top-mixed
+else
+  $(error TOP_DESIGN is cfu_pair or cfu_mixed, not $(TOP_DESIGN))
+endif
+TOP_LEF ?= $(sort $(TOP_VIEWS)/cfu.lef $(TOP_EAST_VIEWS)/$(TOP_EAST).lef)
+TOP_SS_LIB ?= $(sort $(TOP_VIEWS)/cfu_func_ss.lib $(TOP_EAST_VIEWS)/$(TOP_EAST)_func_ss.lib)
+TOP_FF_LIB ?= $(sort $(TOP_VIEWS)/cfu_func_ff.lib $(TOP_EAST_VIEWS)/$(TOP_EAST)_func_ff.lib)
+TOP_BLOCK_NETLIST ?= $(sort $(TOP_VIEWS)/cfu.v $(TOP_EAST_VIEWS)/$(TOP_EAST).v)
+TOP_WEST_SPEF ?= $(TOP_VIEWS)/cfu.spef
+TOP_EAST_SPEF ?= $(TOP_EAST_VIEWS)/$(TOP_EAST).spef
 TOP_THREADS ?= 4
 TOP_SIDE_FEED ?= gap
-TOP_PICTURE ?= doc/img/cfu_pair.png
-TOP_ENV = TOP_LEF=$(abspath $(TOP_LEF)) TOP_NETLIST=$(abspath flow/top/cfu_pair.v) \
+TOP_PICTURE ?= doc/img/$(TOP_DESIGN).png
+TOP_ENV = TOP_DESIGN=$(TOP_DESIGN) TOP_LEF="$(abspath $(TOP_LEF))" TOP_NETLIST=$(abspath flow/top/$(TOP_DESIGN).v) \
   TOP_SDC=$(abspath constraints/cfu_pair.sdc) TOP_OUT=$(abspath $(TOP_OUT)) TOP_SIDE_FEED=$(TOP_SIDE_FEED) \
-  TOP_BLOCK_NETLIST=$(abspath $(TOP_BLOCK_NETLIST)) TOP_BLOCK_SPEF=$(abspath $(TOP_BLOCK_SPEF))
+  TOP_BLOCK_NETLIST="$(abspath $(TOP_BLOCK_NETLIST))" TOP_WEST_SPEF=$(abspath $(TOP_WEST_SPEF)) \
+  TOP_EAST_SPEF=$(abspath $(TOP_EAST_SPEF))
 
 include tools/top.mk
 
 .PHONY: trial-top top-drc top-picture
 trial-top: top-layout top-checks top-drc top-timing-ss top-timing-ff top-flat-ss top-flat-ff top-picture
 
-top-drc: $(TOP_OUT)/cfu_pair.def
+top-drc: $(TOP_OUT)/$(TOP_DESIGN).def
 	$(TOP_ENV) $(OPENROAD) -exit -no_init -threads $(TOP_THREADS) -log $(TOP_OUT)/drc.log flow/top/drc_check.tcl > /dev/null
 	grep -h FLW-0075 $(TOP_OUT)/drc.log
 
-top-picture: $(TOP_OUT)/cfu_pair.def
+top-picture: $(TOP_OUT)/$(TOP_DESIGN).def
 	$(TOP_ENV) TOP_PICTURE=$(abspath $(TOP_PICTURE)) TOP_PICTURE_DETAIL=$(abspath $(TOP_PICTURE:.png=_detail.png)) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/top/picture.tcl > $(TOP_OUT)/picture.log 2>&1
 

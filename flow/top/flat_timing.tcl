@@ -1,5 +1,5 @@
 # LIBRARIES
-# Flat timing puts the blocks' routed netlist and parasitics under both instances, one
+# Flat timing puts each block's routed netlist and parasitics under its instance, one
 # corner a session, and reads the top's wires as the session with the models extracted
 # them. The cells are LVT and RVT.
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -9,11 +9,13 @@ foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,OA,SIMPLE,INVBUF,SEQ
   read_liberty $lib
 }
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
-read_verilog $::env(TOP_BLOCK_NETLIST)
+foreach netlist $::env(TOP_BLOCK_NETLIST) {
+  read_verilog $netlist
+}
 read_verilog $::env(TOP_NETLIST)
-link_design cfu_pair
-read_spef -path u_west $::env(TOP_BLOCK_SPEF)
-read_spef -path u_east $::env(TOP_BLOCK_SPEF)
+link_design $::env(TOP_DESIGN)
+read_spef -path u_west $::env(TOP_WEST_SPEF)
+read_spef -path u_east $::env(TOP_EAST_SPEF)
 
 # The blocks' own exceptions are not read, so paths inside a block are not judged here,
 # only those from and to the top's ports.
@@ -25,7 +27,7 @@ source [file dirname [info script]]/interfaces.tcl
 set bare [interface_slacks]
 
 # TOP WIRES
-read_spef $out/cfu_pair_$corner.spef
+read_spef $out/$::env(TOP_DESIGN)_$corner.spef
 set wired [interface_slacks]
 
 # REPORT

@@ -18,7 +18,13 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # BLOCKS
 # The blocks' supply pins are their M7 straps, joined from M8 through V7 alone.
-define_pdn_grid -name blocks -voltage_domains CORE -macro -cells cfu
+set block_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend block_masters [[$inst getMaster] getName]
+  }
+}
+define_pdn_grid -name blocks -voltage_domains CORE -macro -cells [lsort -unique $block_masters]
 add_pdn_connect -grid blocks -layers {M7 M8}
 
 pdngen

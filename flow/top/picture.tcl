@@ -2,8 +2,10 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $::env(TOP_LEF)
-read_def $::env(TOP_OUT)/cfu_pair.def
+foreach lef $::env(TOP_LEF) {
+  read_lef $lef
+}
+read_def $::env(TOP_OUT)/$::env(TOP_DESIGN).def
 
 # VIEW
 # The grid on M8 and M9 would cover the routing, so only its V7 arrays are shown.

@@ -24,4 +24,4 @@ if {[llength $unrouted]} {
   utl::error FLW 46 "nets without wire: [lrange $unrouted 0 9]"
 }
 
-write_def $out/cfu_pair.def
+write_def $out/$::env(TOP_DESIGN).def
