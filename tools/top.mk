@@ -5,23 +5,23 @@ LAYPNR_TOP = laypnr -exit -no_init -threads $(TOP_THREADS)
 
 TOP_LAYOUT_SCRIPTS = $(addprefix flow/top/,layout.tcl floorplan.tcl pdn.tcl pins.tcl route.tcl)
 
-$(TOP_OUT)/cfu_pair.def: $(TOP_LAYOUT_SCRIPTS) flow/top/cfu_pair.v $(TOP_LEF)
+$(TOP_OUT)/$(TOP_DESIGN).def: $(TOP_LAYOUT_SCRIPTS) flow/top/$(TOP_DESIGN).v $(TOP_LEF)
 	mkdir -p $(TOP_OUT)
 	$(TOP_ENV) $(LAYPNR_TOP) -log $(TOP_OUT)/layout.log flow/top/layout.tcl > /dev/null
 
 .PHONY: top-layout top-checks top-timing-ss top-timing-ff top-flat-ss top-flat-ff
-top-layout: $(TOP_OUT)/cfu_pair.def
+top-layout: $(TOP_OUT)/$(TOP_DESIGN).def
 
-top-checks: $(TOP_OUT)/cfu_pair.def
+top-checks: $(TOP_OUT)/$(TOP_DESIGN).def
 	$(TOP_ENV) $(LAYPNR_TOP) -log $(TOP_OUT)/checks.log tools/top_checks.tcl > /dev/null
 	grep -h -E 'FLW-00(53|70)|PSM-0040' $(TOP_OUT)/checks.log
 
-top-timing-ss: $(TOP_OUT)/cfu_pair.def
-	$(TOP_ENV) TOP_CORNER=ss TOP_LIB=$(abspath $(TOP_SS_LIB)) $(LAYPNR_TOP) -log $(TOP_OUT)/timing_ss.log flow/top/timing.tcl > /dev/null
+top-timing-ss: $(TOP_OUT)/$(TOP_DESIGN).def
+	$(TOP_ENV) TOP_CORNER=ss TOP_LIB="$(abspath $(TOP_SS_LIB))" $(LAYPNR_TOP) -log $(TOP_OUT)/timing_ss.log flow/top/timing.tcl > /dev/null
 	cat $(TOP_OUT)/timing_ss.rpt
 
-top-timing-ff: $(TOP_OUT)/cfu_pair.def
-	$(TOP_ENV) TOP_CORNER=ff TOP_LIB=$(abspath $(TOP_FF_LIB)) $(LAYPNR_TOP) -log $(TOP_OUT)/timing_ff.log flow/top/timing.tcl > /dev/null
+top-timing-ff: $(TOP_OUT)/$(TOP_DESIGN).def
+	$(TOP_ENV) TOP_CORNER=ff TOP_LIB="$(abspath $(TOP_FF_LIB))" $(LAYPNR_TOP) -log $(TOP_OUT)/timing_ff.log flow/top/timing.tcl > /dev/null
 	cat $(TOP_OUT)/timing_ff.rpt
 
 # Flat timing reads the top's wires that the session with the models extracted.

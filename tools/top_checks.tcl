@@ -2,8 +2,10 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set out $::env(TOP_OUT)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $::env(TOP_LEF)
-read_def $out/cfu_pair.def
+foreach lef $::env(TOP_LEF) {
+  read_lef $lef
+}
+read_def $out/$::env(TOP_DESIGN).def
 
 # SUPPLIES
 source flow/top/supply_check.tcl
