@@ -21,3 +21,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 020,2026-12-23,86038c5,sign-off,7.7,0,9.5,0,0,,79408,release 1.0: make signoff without --record from a clean checkout (1 h 01 min): SIGNOFF PASS (29 checks incl. record) with every own check and both equivalence steps passing; figures equal run 017's
 021,2026-12-23,9fdeee1,eco (routed),-4.0,-5.7,9.4,0,0,,65439,cfu_lanes4 first layout to its final DEF and GDS in 4.5 min; 66.7% placed; bank 0 read data into lane 0 misses by the flow's timer
 022,2026-12-23,7ff7b1e,sign-off,-7.8,-13.0,9.3,0,0,,65439,cfu_lanes4 first whole sign-off run: SIGNOFF FAIL on slack alone (4 macro paths); per-stage slack -3.8 ps with 82.1 ps spread; IR 0.94%; listed in signoff/pending
+023,2026-12-23,7277844,trial top (routed),14.4,,17.9,0,0,,2,one cfu (release 1.0 views) and one cfu_lanes4 (views of the run 021 layout; not signed off) fed over the gap; names do not collide; 0 violations; every interface meets at SS and FF flat and with the models
