@@ -192,8 +192,9 @@ against the layout's DEF and fails on any of these:
 
 - a port of the DEF that is not a LEF pin with the same direction, use, layers
   and shapes to the database unit, or a LEF pin that is no port,
-- a LEF size or GDS extent other than the die, or a GDS whose top cell is not
-  ``cfu``,
+- a LEF size or GDS extent other than the die, or a LEF macro, GDS top cell,
+  netlist module, SPEF design or model cell that does not carry the design's
+  name (``cfu``),
 - a LEF pin or obstruction on any layer above M7, a layer from M1 to M7
   without an obstruction, or an obstruction on a layer that is neither a
   routing nor a cut layer (such as LVTN),
@@ -716,6 +717,258 @@ and 53 ps more hold slack than flat timing at SS, and up to 25 ps at FF. We
 therefore time the ports flat, or keep that margin on the models' figures.
 
 
+Four-lane derivative
+====================
+
+``cfu_lanes4`` is the same unit with four lanes. Its ports, clocks, modes, port
+budgets, resets, scan chains, pin sides and layers are those of ``cfu``, and the
+sections above hold for it except where this one gives other figures. It is
+**not signed off**. Its first whole sign-off run (run 022, on the layout of run
+021) failed on setup at SS by 7.8 ps on four macro paths, and its views and trial
+top (run 023) come from that layout. Every figure in this section is therefore to
+be updated from the derivative's release run.
+
+Views
+-----
+
+``make DESIGN=cfu_lanes4 views`` writes the same set as ``make views`` to
+``build/lanes4/views``, from the derivative's final layout, and runs the same
+check. ``make signoff-lanes4`` builds and checks them too. Every file carries the
+design's name, and so do the LEF macro, the Liberty libraries and cell, the
+netlist module, the SPEF design and the GDS top cell:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - File
+     - Named inside
+   * - ``cfu_lanes4.gds``
+     - top cell ``cfu_lanes4``
+   * - ``cfu_lanes4.lef``
+     - macro ``cfu_lanes4``
+   * - ``cfu_lanes4_func_ss.lib``, ``_func_ff.lib``, ``_shift_ss.lib``,
+       ``_shift_ff.lib``
+     - library ``cfu_lanes4_func_ss`` and so on, cell ``cfu_lanes4``
+   * - ``cfu_lanes4.v``
+     - module ``cfu_lanes4``
+   * - ``cfu_lanes4.spef``
+     - design ``cfu_lanes4``
+   * - ``cfu_lanes4_func.sdc``, ``cfu_lanes4_shift.sdc``, ``cfu_lanes4_pins.csv``
+     -
+
+Both blocks' views can therefore sit in one library. The two GDS files share
+only the standard cells, fakeram_256x64 and 11 via cells, each with the same
+geometry in both (run 023). The hand-off constraints take the same Tcl variable
+``cfu_corner`` as those of ``cfu``, so one setting serves both blocks.
+
+On the run 021 layout the check passed with 636 ports, 670 pin shapes and 10,112
+port times within 0.0002 ps. With the derivative's name it was seen to fail on
+``cfu``'s LEF, FF functional model, GDS and SPEF given in place of the
+derivative's.
+
+Outline, pins and blockages
+---------------------------
+
+The LEF is a ``CLASS BLOCK`` macro of 381.780 x 95.445 um (36,439 um2) with its
+origin at the die's lower left corner. The core is 377.460 x 88.830 um, and the
+16 macros stand in a row along the north edge in pair order 0, 4, 1, 5, 2, 6, 3,
+7. Pins keep the sides, layers and spacing of ``cfu``, at other positions
+(``cfu_lanes4_pins.csv``, run 021 layout):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - Edge
+     - Pins
+     - Pin centres
+   * - north
+     - 258
+     - x from 19.836 to 361.808 um, ``tin_valid`` at 190.524 um and
+       ``tin_ready`` at 191.248 um
+   * - south
+     - 258
+     - x from 13.884 to 367.760 um, ``tout_valid`` at 190.524 um and
+       ``tout_ready`` at 191.248 um
+   * - west
+     - 118
+     - y from 1.980 to 46.928 um, ``clk`` on top (M6, 46.928 um) and
+       ``cfg_clk`` at 45.392 um
+
+The abstract blocks M1 to M7 over the whole die, and draws nothing on V7, M8 or
+M9, as for ``cfu``. VDD and VSS are each 18 straps on M7, 0.544 um wide, from y =
+4.041 to 92.889 um and 21.6 um apart. The first VSS strap is centred at x = 4.160
+um and the first VDD strap at 4.832 um.
+
+The derivative is 4.563 um lower than ``cfu``. Behind it, a block origin lands on
+the 0.576 um track pitch with a gap of n x 0.576 + 0.108 um (10.476 um is the
+nearest to the recommended 10.656 um). The trial top placed it east of ``cfu``
+only, so this gap rule is derived and not yet tried.
+
+Clocks
+------
+
+Sign-off's clocks group gave in run 022:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - ``clk``, mean register arrival from the port
+     - 309.5 ps
+     - 230.6 ps
+     - 186.4 ps
+   * - ``cfg_clk``, mean register arrival from the port
+     - 76.9 ps
+     - 56.6 ps
+     - 44.7 ps
+   * - ``clk`` skew at the 755 port registers
+     - 14.9 ps
+     - 16.2 ps
+     - 17.4 ps
+   * - ``cfg_clk`` skew at the 54 port registers
+     - 0.6 ps
+     - 0.6 ps
+     - 0.7 ps
+
+The skew over all registers was 30.5 ps and the worst clock-pin slew 28.9 ps at
+TT. The models of the run 021 layout give these clock tree paths at the smallest
+input slew, and the hand-off constraints these reference arrivals:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (rise)
+     - SS, min / max
+     - FF, min / max
+   * - ``clk`` clock tree path
+     - 258.5 / 318.7 ps
+     - 159.0 / 201.4 ps
+   * - ``cfg_clk`` clock tree path
+     - 60.7 / 66.0 ps
+     - 36.6 / 40.2 ps
+   * - ``clk`` reference register, early / late
+     - 278.809 / 323.153 ps
+     - 167.110 / 193.130 ps
+   * - ``cfg_clk`` reference register, early / late
+     - 70.729 / 83.804 ps
+     - 41.354 / 48.340 ps
+
+The SS functional model's minimum period of ``clk`` is 836.9 ps, above the 833
+ps period, because the block still misses setup inside. A top that checks the
+minimum period of its block models will flag it until the derivative closes
+timing.
+
+Ports
+-----
+
+Seen from the clock pin, the functional models of the run 021 layout give these
+worst figures, in the same terms as for ``cfu`` (section Port budgets):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Ports
+     - setup SS / FF (ps)
+     - hold SS / FF (ps)
+     - output late, SS (ps)
+     - output early, FF (ps)
+   * - ``tin_data``
+     - 26.1 / -22.1
+     - 175.9 / 119.8
+     -
+     -
+   * - ``tin_valid``
+     - 117.9 / 34.6
+     - 161.4 / 122.5
+     -
+     -
+   * - ``tin_ready``
+     -
+     -
+     - 593.2
+     - 286.6
+   * - ``tout_data``
+     -
+     -
+     - 508.0
+     - 237.4
+   * - ``tout_valid``
+     -
+     -
+     - 584.1
+     - 266.0
+   * - ``tout_ready``
+     - 83.5 / 28.7
+     - 209.5 / 128.2
+     -
+     -
+   * - ``done``, ``error``
+     -
+     -
+     - 543.3
+     - 265.3
+   * - ``reg_addr``, ``reg_req``, ``reg_we``, ``reg_wdata``
+     - 609.4 / 297.5
+     - -9.8 / 3.1
+     -
+     -
+   * - ``reg_ack``, ``reg_rdata``
+     -
+     -
+     - 343.3
+     - 97.9
+
+Sign-off gave +9.3 ps of hold slack at FF in run 022 (+18.5 ps at TT and +31.7 ps
+at SS), so the hold margin of section Hold margin applies unchanged.
+
+Power and IR drop
+-----------------
+
+On the four-lane workload sign-off gave 108.3 mW at TT in run 022, of which 61.5
+mW in the macros, 9.3 mW in the clock network and 2.1 mW leakage. The macro power
+is assumed, so this is an estimate.
+
+Sign-off's static analysis in run 022 fed each rail ideally at its 18 M7 pin
+shapes, at TT (0.7 V). The derivative leaves the top more of the shared 3% than
+``cfu`` does:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Rail
+     - Block's own drop
+     - Limit
+     - Left for the top
+   * - VDD
+     - 5.46 mV (0.78%)
+     - 21 mV (3%)
+     - 15.5 mV (2.22%)
+   * - VSS
+     - 6.60 mV (0.94%)
+     - 21 mV (3%)
+     - 14.4 mV (2.06%)
+
+Beside ``cfu``
+--------------
+
+Run 023 placed one ``cfu`` (release 1.0 views) and one ``cfu_lanes4`` east of it
+in a trial top, ``cfu_mixed`` (``make trial-top TOP_DESIGN=cfu_mixed``), fed over
+the 10.656 um gap. Both abstracts went in without a change to pins or
+obstructions, every net routed without a violation, and every M7 strap of both
+blocks was joined to the top's grid. Every interface of both blocks met its
+budget at SS and FF. The derivative's worst figures were +14.4 ps of setup (tile
+in, flat at SS) and +22.4 ps of hold (scan, with the models at FF).
+
+
 Not checked
 ===========
 
@@ -728,6 +981,9 @@ Not checked
 - There is no model at TT.
 - The hand-off constraints were compared with the project's in the router's
   timer only, on the flow's parasitics. No top's tool has read them.
+- The derivative's views, clock and port figures come from the run 021 layout,
+  which is not signed off, and its trial top (run 023) placed it east of ``cfu``
+  only.
 - The abstract of run 016, without implant obstructions, has been placed only
   in the small trial top above. The trial top (run 015) read that of run 013,
   with the same pins and straps and with implant obstructions.

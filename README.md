@@ -95,8 +95,10 @@ fails on setup slack alone, which `signoff/pending` lists.
 
 The scan shift, equivalence and copy equivalence steps of run 022 first stopped on
 scripts that still assumed the top `cfu`; after their fixes they were run again on the
-same layout and passed (run record 022). No hand-off views or trial top exist yet for
-the derivative.
+same layout and passed (run record 022). Its hand-off views (`make DESIGN=cfu_lanes4
+views`, in `build/lanes4/views`) carry its own name throughout, and a trial top of one
+`cfu` and one `cfu_lanes4` built from the views met every interface at SS and FF (run
+023). Both rest on the run 021 layout and must be taken again on the release layout.
 
 ## What is closed and what is open
 
@@ -110,8 +112,9 @@ views with their own check, a trial top of two blocks built from the views alone
 015 and 018, every interface met at SS and FF on the release views), the integration
 notes, and the whole sign-off run from a clean checkout (runs 016, 017 and 020). For
 `cfu_lanes4`: its plan and review (findings L1 to L4), the four-cycle loops of finding C2,
-its RTL freeze and outline, its layout to GDS (run 021) and its first whole sign-off run
-(run 022).
+its RTL freeze and outline, its layout to GDS (run 021), its first whole sign-off run
+(run 022), and its hand-off views with a trial top beside `cfu` (run 023, on the run 021
+layout).
 
 Open:
 - Four mutants survive, and we hold each to be equivalent at LANES = 8: the
@@ -129,7 +132,8 @@ Open:
 - `cfu_lanes4` misses setup by 7.8 ps at SS on four paths into and out of the macros
   (write data from the write-back registers at the centre to banks 4 and 7, and bank
   0's read data into lane 0), and its lane multiply stage 1 by 3.8 ps on the same read
-  path (`signoff/pending`, run 022). Its closure, hand-off views and release follow.
+  path (`signoff/pending`, run 022). Its closure and release follow, with its views and
+trial top taken again on the release layout.
 - At four lanes three mutants survive (4 and 16, the same terms as 6 and 16 above, and
   105, `advance` stuck at 1 in `sum_column`), 93.3% in all; they have not been argued
   one by one at four lanes.
@@ -164,10 +168,12 @@ floorplan, per-stage slack, fanout, Vt and scan shift checks. For `cfu_lanes4`
 `signoff/pending` lists it. `make signoff` rebuilds `cfu` from a clean checkout and runs
 its whole sign-off (about 36 GB), the own checks, both equivalence steps and `make
 views`, in about 61 minutes at 8 threads. `make signoff-lanes4` does the same for
-`cfu_lanes4` without views, in about 41 minutes (layout 4.5 minutes, sign-off 36).
+`cfu_lanes4`, its views included. Without the views it took about 41 minutes (layout 4.5
+minutes, sign-off 36). The derivative's views alone took 1 min 39 s with `-j2`.
 `make picture` redraws the layout picture from the final DEF, and `make trial-top` places
 two blocks from the views in a trial top, routes it and times its ports at SS and FF,
-outside CI (integration notes, section Placing the block). `make help` lists the stages.
+outside CI (integration notes, section Placing the block). `TOP_DESIGN=cfu_mixed` puts a
+`cfu_lanes4` east of the `cfu` block. `make help` lists the stages.
 A CI trial of commit 7cd1444 in a fresh clone, with an empty HOME and a bare environment,
 ran `.ci/run` and passed in 36.5 minutes, both blocks side by side. The later commits
 change the copy region check, the scan shift script and the equivalence job for the
