@@ -9,7 +9,6 @@ KLAYOUT ?= klayout
 DESIGN ?= cfu
 ifeq ($(DESIGN),cfu)
   BUILD_DIR = build
-  SIGNOFF_VIEWS = views
 else ifeq ($(DESIGN),cfu_lanes4)
   override LANES := 4
   BUILD_DIR = build/lanes4
@@ -61,6 +60,7 @@ help:
 	@echo "make signoff       the final layout, the whole sign-off run and the own checks"
 	@echo "make signoff-lanes4   the same for the four-lane derivative cfu_lanes4"
 	@echo "make trial-top     two blocks from the views in a trial top: layout, checks, timing, picture"
+	@echo "TOP_DESIGN=cfu_mixed   the trial top with one cfu and one cfu_lanes4"
 
 # MODEL AND CASES
 model:
@@ -183,7 +183,8 @@ copies-equivalence: $(COPIES_DIR)/merged.v
 	scripts/copies_equivalence.sh $(FINAL_NETLIST) $< $(COPIES_DIR)/miter $(CELL_LIBS)
 
 # HAND-OFF VIEWS
-# The views of the final layout, written to VIEWS_DIR and checked against its DEF. The
+# The views of the final layout, written to VIEWS_DIR and checked against its DEF. Every
+# file, Liberty library and cell and LEF macro is named after the design. The
 # timing models read each mode's constraints without the driving cells, because the model
 # writer counts the clock port's driver into every arc. The hand-off constraints are the
 # project's with the port delays resolved on this layout, and the check requires the same
@@ -195,15 +196,15 @@ views: views-abstract views-models views-compare
 	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS_DIR)/$(DESIGN_NAME).gds
 	cp $(FINAL_RESULTS)/6_final.v $(VIEWS_DIR)/$(DESIGN_NAME).v
 	cp $(FINAL_RESULTS)/6_final.spef $(VIEWS_DIR)/$(DESIGN_NAME).spef
-	$(PYTHON) scripts/check_views.py --def $(FINAL_DEF) --source $(VIEW_SOURCE) \
+	$(PYTHON) scripts/check_views.py --design $(DESIGN_NAME) --def $(FINAL_DEF) --source $(VIEW_SOURCE) \
 	  --tech-lef $(TECH_LEF) --views $(VIEWS_DIR)
 
-$(VIEWS_DIR)/model/cfu_%.sdc: constraints/cfu_%.sdc
+$(VIEWS_DIR)/model/$(DESIGN_NAME)_%.sdc: constraints/cfu_%.sdc
 	mkdir -p $(@D)
 	sed '/^set_driving_cell/d' $< > $@
 
-$(VIEWS_DIR)/cfu_%.sdc: views-ports-%-ss views-ports-%-ff
-	$(PYTHON) scripts/handoff_sdc.py --mode $* --constraints constraints/cfu_$*.sdc \
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: views-ports-%-ss views-ports-%-ff
+	$(PYTHON) scripts/handoff_sdc.py --design $(DESIGN_NAME) --mode $* --constraints constraints/cfu_$*.sdc \
 	  --source $(VIEW_SOURCE) --sessions $(VIEWS_DIR)/model -o $@
 
 # LAYOUT PICTURE
@@ -220,7 +221,7 @@ picture: $(FINAL_DEF)
 
 # SIGN-OFF RUN
 # On the four-lane derivative the own checks take keys of its own in signoff/pending
-# (cfu_lanes4_stage_slack, for example), and no hand-off views are built yet.
+# (cfu_lanes4_stage_slack, for example), and its views go to build/lanes4/views.
 # The layout is rebuilt to its final DEF and GDS, then the whole run (about 36 GB and
 # half an hour on this block) and the own checks follow. Every part runs even when an
 # earlier one fails.
@@ -230,7 +231,7 @@ SIGNOFF_ARGS ?=
 
 signoff: $(FINAL_DEF)
 	status=0; signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/$(DESIGN_NAME) || status=1; \
-	  $(MAKE) -k route-check macro-clock-slew floorplan-check own-checks equivalence copies-equivalence $(SIGNOFF_VIEWS) || status=1; \
+	  $(MAKE) -k route-check macro-clock-slew floorplan-check own-checks equivalence copies-equivalence views || status=1; \
 	  exit $$status
 
 signoff-lanes4:
@@ -238,36 +239,52 @@ signoff-lanes4:
 
 # TRIAL TOP
 # Two blocks side by side from the hand-off views alone, laid out, checked, timed at SS
-# and FF with the models and flat with the blocks' netlist and parasitics, and drawn. It
-# runs outside CI. TOP_VIEWS names another views folder, and the view variables other
-# file names. The east block's side pins are fed over the gap between the blocks, as the
-# integration notes recommend. TOP_SIDE_FEED=west feeds them from the top's west edge
-# instead, which misses the port budgets by up to 355 ps (run 015), and needs a TOP_OUT
-# and TOP_PICTURE of its own.
+# and FF with the models and flat with the blocks' netlists and parasitics, and drawn. It
+# runs outside CI. TOP_DESIGN=cfu_pair holds two cfu blocks, and TOP_DESIGN=cfu_mixed a
+# cfu block west of a cfu_lanes4 block, whose views it takes from TOP_EAST_VIEWS. Both
+# tops take the constraints of constraints/cfu_pair.sdc, which name the ports by side.
+# TOP_VIEWS names another views folder for cfu, and the view variables other file names.
+# The east block's side pins are fed over the gap between the blocks, as the integration
+# notes recommend. TOP_SIDE_FEED=west feeds them from the top's west edge instead, which
+# misses the port budgets by up to 355 ps (run 015), and needs a TOP_OUT and TOP_PICTURE
+# of its own.
+TOP_DESIGN ?= cfu_pair
 TOP_VIEWS ?= build/views
-TOP_LEF ?= $(TOP_VIEWS)/cfu.lef
-TOP_SS_LIB ?= $(TOP_VIEWS)/cfu_func_ss.lib
-TOP_FF_LIB ?= $(TOP_VIEWS)/cfu_func_ff.lib
-TOP_BLOCK_NETLIST ?= $(TOP_VIEWS)/cfu.v
-TOP_BLOCK_SPEF ?= $(TOP_VIEWS)/cfu.spef
-TOP_OUT ?= build/top
+ifeq ($(TOP_DESIGN),cfu_pair)
+  TOP_EAST = cfu
+  TOP_EAST_VIEWS ?= $(TOP_VIEWS)
+  TOP_OUT ?= build/top
+else ifeq ($(TOP_DESIGN),cfu_mixed)
+  TOP_EAST = cfu_lanes4
+  TOP_EAST_VIEWS ?= build/lanes4/views
+  TOP_OUT ?= build/top-mixed
+else
+  $(error TOP_DESIGN is cfu_pair or cfu_mixed, not $(TOP_DESIGN))
+endif
+TOP_LEF ?= $(sort $(TOP_VIEWS)/cfu.lef $(TOP_EAST_VIEWS)/$(TOP_EAST).lef)
+TOP_SS_LIB ?= $(sort $(TOP_VIEWS)/cfu_func_ss.lib $(TOP_EAST_VIEWS)/$(TOP_EAST)_func_ss.lib)
+TOP_FF_LIB ?= $(sort $(TOP_VIEWS)/cfu_func_ff.lib $(TOP_EAST_VIEWS)/$(TOP_EAST)_func_ff.lib)
+TOP_BLOCK_NETLIST ?= $(sort $(TOP_VIEWS)/cfu.v $(TOP_EAST_VIEWS)/$(TOP_EAST).v)
+TOP_WEST_SPEF ?= $(TOP_VIEWS)/cfu.spef
+TOP_EAST_SPEF ?= $(TOP_EAST_VIEWS)/$(TOP_EAST).spef
 TOP_THREADS ?= 4
 TOP_SIDE_FEED ?= gap
-TOP_PICTURE ?= doc/img/cfu_pair.png
-TOP_ENV = TOP_LEF=$(abspath $(TOP_LEF)) TOP_NETLIST=$(abspath flow/top/cfu_pair.v) \
+TOP_PICTURE ?= doc/img/$(TOP_DESIGN).png
+TOP_ENV = TOP_DESIGN=$(TOP_DESIGN) TOP_LEF="$(abspath $(TOP_LEF))" TOP_NETLIST=$(abspath flow/top/$(TOP_DESIGN).v) \
   TOP_SDC=$(abspath constraints/cfu_pair.sdc) TOP_OUT=$(abspath $(TOP_OUT)) TOP_SIDE_FEED=$(TOP_SIDE_FEED) \
-  TOP_BLOCK_NETLIST=$(abspath $(TOP_BLOCK_NETLIST)) TOP_BLOCK_SPEF=$(abspath $(TOP_BLOCK_SPEF))
+  TOP_BLOCK_NETLIST="$(abspath $(TOP_BLOCK_NETLIST))" TOP_WEST_SPEF=$(abspath $(TOP_WEST_SPEF)) \
+  TOP_EAST_SPEF=$(abspath $(TOP_EAST_SPEF))
 
 include tools/top.mk
 
 .PHONY: trial-top top-drc top-picture
 trial-top: top-layout top-checks top-drc top-timing-ss top-timing-ff top-flat-ss top-flat-ff top-picture
 
-top-drc: $(TOP_OUT)/cfu_pair.def
+top-drc: $(TOP_OUT)/$(TOP_DESIGN).def
 	$(TOP_ENV) $(OPENROAD) -exit -no_init -threads $(TOP_THREADS) -log $(TOP_OUT)/drc.log flow/top/drc_check.tcl > /dev/null
 	grep -h FLW-0075 $(TOP_OUT)/drc.log
 
-top-picture: $(TOP_OUT)/cfu_pair.def
+top-picture: $(TOP_OUT)/$(TOP_DESIGN).def
 	$(TOP_ENV) TOP_PICTURE=$(abspath $(TOP_PICTURE)) TOP_PICTURE_DETAIL=$(abspath $(TOP_PICTURE:.png=_detail.png)) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/top/picture.tcl > $(TOP_OUT)/picture.log 2>&1
 
