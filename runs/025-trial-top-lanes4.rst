@@ -4,22 +4,20 @@ Trial top with cfu and cfu_lanes4
 We built a trial top, ``cfu_mixed``, with one ``cfu`` block (``u_west``) and one
 ``cfu_lanes4`` block (``u_east``), from the two blocks' hand-off views alone, as run
 018 did with two ``cfu`` blocks. ``make trial-top TOP_DESIGN=cfu_mixed``, with
-``TOP_VIEWS`` naming a copy of release 1.0's views, ran at commit 7277844 in 32 s on
-4 threads. A second run into a fresh folder gave the same
-DEF and the same four timing reports, byte for byte.
+``TOP_VIEWS`` naming release 1.0's views, ran at commit 681fb9b in 32 s on 4 threads.
+A first run at commit 7277844 on the derivative's views of run 021 gave the same
+layout figures, and a repeat of that run into a fresh folder gave the same DEF and
+timing reports, byte for byte.
 
 The views were:
 
 - ``cfu``: release 1.0's views of run 020 (``cfu.lef`` sha256 ``8cf8fe61``), read
   unchanged. ``scripts/check_views.py --design cfu`` passed on them against run
   020's layout.
-- ``cfu_lanes4``: ``make DESIGN=cfu_lanes4 views`` on the layout of run 021, whose
-  DEF and GDS are those that run 022 judged (DEF sha256 ``c4f904cc``). Its check
-  passed (``636 ports, 670 pin shapes, 670 table rows, obstructions on M1, M2, M3,
-  M4, M5, M6, M7, 1240 corner arcs compared, nominal 0.63 V and 0.77 V, 10112 port
-  times compared (largest gap 0.0002 ps)``). This layout is **not signed off**. Run
-  022 failed on setup at SS (``signoff/pending``), so every figure of ``u_east`` here
-  must be taken again on the derivative's release views.
+- ``cfu_lanes4``: ``make DESIGN=cfu_lanes4 views`` on the layout of run 023, which
+  run 024 signed off (DEF sha256 ``11e61e95``, LEF ``c95cab0a``). Its check passed.
+  The SS functional model gives ``clk`` a minimum period of 830.7 ps, within the
+  833 ps period.
 
 Names
 -----
@@ -103,12 +101,12 @@ Timing
 
 Slack in ps with the top's extracted wires, and in parentheses what the wires took.
 The models count each block's budgets from its clock pin plus the midpoint of its
-clock tree paths (``u_east``: 288.6 ps at SS and 180.2 ps at FF, ``u_west``: 296.2
+clock tree paths (``u_east``: 283.3 ps at SS and 176.0 ps at FF, ``u_west``: 296.2
 and 184.7 ps). Flat timing counts them from the register at each block's mean
 arrival, as the blocks' constraints do::
 
-  [INFO FLW-0061] ss: east_clk budgets count from u_east/u_status.tile_cycles_q[3]$_DFFE_PP_/CLK, mean register arrival 305.1 ps
-  [INFO FLW-0061] ff: east_clk budgets count from u_east/u_engine.u_row_tail.u_entry_delay.stage[10][16]$_DFF_P_/CLK, mean register arrival 187.1 ps
+  [INFO FLW-0061] ss: east_clk budgets count from u_east/u_engine.u_sequencer.pair_write_cycle[3][14]$_DFFE_PP_/CLK, mean register arrival 298.4 ps
+  [INFO FLW-0061] ff: east_clk budgets count from u_east/u_tile_in.even_q[5][6][29]$_DFFE_PP_/CLK, mean register arrival 182.4 ps
 
 SS, models:
 
@@ -123,32 +121,32 @@ SS, models:
    * - tin
      - +37.7 (5.2)
      - +98.4 (-4.0)
-     - +46.4 (2.5)
-     - +99.9 (1.2)
+     - +63.4 (1.9)
+     - +99.0 (0.0)
    * - tout
      - +51.1 (7.3)
      - +95.9 (-5.4)
-     - +47.0 (4.4)
-     - +74.3 (-0.2)
+     - +44.4 (4.2)
+     - +78.7 (-1.0)
    * - status
      - +144.7 (3.4)
      - +170.1 (-3.1)
-     - +79.6 (51.5)
-     - +231.3 (-47.6)
+     - +61.7 (43.2)
+     - +195.3 (-40.7)
    * - register
      - +859.9 (3.7)
      - +58.1 (-2.9)
-     - +884.7 (32.4)
-     - +74.4 (-20.8)
+     - +871.9 (32.2)
+     - +76.6 (-20.8)
    * - scan
      - +140.1 (4.2)
      - +73.4 (-3.8)
-     - +134.7 (6.9)
-     - +66.9 (-2.7)
+     - +138.6 (6.8)
+     - +69.4 (-2.4)
    * - reset
      - +866.5 (3.7)
      - -
-     - +833.9 (34.7)
+     - +831.9 (34.5)
      - -
 
 FF, models:
@@ -164,32 +162,32 @@ FF, models:
    * - tin
      - +245.3 (2.8)
      - +57.6 (-2.6)
-     - +246.6 (0.3)
-     - +39.1 (2.4)
+     - +235.0 (0.3)
+     - +37.9 (1.7)
    * - tout
      - +212.4 (3.4)
      - +43.6 (-2.3)
-     - +218.3 (0.8)
-     - +42.5 (2.0)
+     - +213.4 (0.5)
+     - +39.4 (2.1)
    * - status
      - +286.1 (1.6)
      - +64.6 (-1.5)
-     - +238.6 (31.8)
-     - +104.3 (-28.9)
+     - +226.0 (29.2)
+     - +88.1 (-28.0)
    * - register
      - +1284.7 (2.0)
      - +20.7 (-1.5)
-     - +1291.9 (18.1)
-     - +28.0 (-10.5)
+     - +1284.7 (17.9)
+     - +30.0 (-10.8)
    * - scan
      - +257.6 (1.9)
      - +26.8 (-1.5)
-     - +261.6 (3.0)
-     - +22.4 (0.5)
+     - +260.3 (2.9)
+     - +24.4 (0.6)
    * - reset
      - +856.8 (1.6)
      - -
-     - +842.4 (15.4)
+     - +841.1 (15.2)
      - -
 
 SS, flat:
@@ -205,32 +203,32 @@ SS, flat:
    * - tin
      - +19.0 (6.6)
      - +75.2 (-5.2)
-     - +14.4 (9.1)
-     - +88.7 (-4.3)
+     - +33.0 (8.7)
+     - +86.8 (-4.9)
    * - tout
      - +32.0 (7.6)
      - +73.1 (-5.6)
-     - +14.9 (10.3)
-     - +63.4 (-5.3)
+     - +13.6 (10.3)
+     - +66.6 (-6.1)
    * - status
      - +128.3 (3.5)
      - +151.5 (-3.2)
-     - +75.3 (47.0)
-     - +206.8 (-39.8)
+     - +37.9 (38.6)
+     - +156.4 (-33.2)
    * - register
      - +854.5 (4.3)
      - +53.4 (-3.0)
-     - +874.3 (38.8)
-     - +74.3 (-25.8)
+     - +861.3 (39.0)
+     - +76.7 (-26.1)
    * - scan
      - +120.3 (2.9)
      - +68.7 (-3.9)
-     - +102.5 (12.7)
-     - +66.9 (-7.8)
+     - +107.8 (12.7)
+     - +69.5 (-7.7)
    * - reset
      - +804.3 (4.0)
      - -
-     - +754.9 (54.7)
+     - +736.6 (55.0)
      - -
 
 FF, flat:
@@ -246,51 +244,51 @@ FF, flat:
    * - tin
      - +242.4 (4.5)
      - +37.2 (-2.8)
-     - +233.1 (6.2)
-     - +26.8 (-2.5)
+     - +221.4 (6.4)
+     - +24.1 (-4.1)
    * - tout
      - +209.1 (3.6)
      - +33.6 (-2.4)
-     - +204.7 (5.8)
-     - +30.4 (-2.3)
+     - +199.4 (5.8)
+     - +26.2 (-2.2)
    * - status
      - +256.8 (1.8)
      - +53.7 (-1.6)
-     - +219.9 (27.4)
-     - +83.8 (-23.4)
+     - +207.8 (24.8)
+     - +70.5 (-22.7)
    * - register
      - +1281.6 (2.6)
      - +17.9 (-1.6)
-     - +1284.6 (23.2)
-     - +29.3 (-14.7)
+     - +1277.4 (23.3)
+     - +31.3 (-15.1)
    * - scan
      - +244.4 (3.2)
      - +24.1 (-1.6)
-     - +247.9 (7.9)
-     - +23.7 (-3.7)
+     - +246.4 (7.8)
+     - +25.7 (-3.7)
    * - reset
      - +818.2 (2.0)
      - -
-     - +794.6 (26.5)
+     - +785.9 (26.5)
      - -
 
 Every interface of both blocks meets its budget at SS and FF, flat and with the
-models, and the model sessions found no slew, capacitance or fanout limit broken. The worst setup slack is
-+14.4 ps flat at SS, ``east_tin_valid`` into the derivative's tile-in valid register
-through its input buffer::
+models, and the model sessions found no slew, capacitance or fanout limit broken. The
+worst setup slack is +13.6 ps flat at SS, ``east_tout_ready`` into the derivative's
+tile-out head select register, the same endpoint as the block's own worst TT and FF
+setup path::
 
-   6.0   41.5   16.3  673.4 ^ east_tin_valid (in)
-   8.2   23.7   33.3  706.7 ^ u_east/input413/Y (BUFx6f_ASAP7_75t_L)
-  ...
-  22.1  123.0   82.0 1004.7 ^ u_east/load_slew5401/Y (BUFx3_ASAP7_75t_R)
-        127.7   13.9 1018.6 ^ u_east/u_tile_in.beat_valid_q[6]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_R)
-                       14.4   slack (MET)
+               833.0  833.0   clock east_clk (rise edge)
+               272.4 1105.4   clock network delay (propagated)
+                     1050.4   data required time
+                     -1036.8   data arrival time
+                       13.6   slack (MET)
 
 The worst hold slack is +17.9 ps flat at FF on ``cfu``'s register port. The
-derivative's worst hold is +22.4 ps with the models and +23.7 ps flat, both on scan at
-FF. As over the gap of ``cfu_pair``, the side nets took up to 51.5 ps of setup on
-``status`` at SS, and the models read the port slacks up to 32 ps better for setup
-(the resets aside) and 25 ps better for hold than flat timing.
+derivative's worst hold is +24.1 ps flat (tile in) and +24.4 ps with the models
+(scan), both at FF. As over the gap of ``cfu_pair``, the side nets took up to
+43.2 ps of setup on ``status`` at SS, and the models read the port slacks up to
+31 ps better for setup (the resets aside) and 26 ps better for hold than flat timing.
 
 Against run 018
 ---------------
@@ -311,20 +309,20 @@ Worst slack per block over all its interfaces (ps):
      - +215.4 (tout)
      - +26.1 (scan)
    * - run 025, models, east block (``cfu_lanes4``)
-     - +46.4 (tin)
-     - +66.9 (scan)
-     - +218.3 (tout)
-     - +22.4 (scan)
+     - +44.4 (tout)
+     - +69.4 (scan)
+     - +213.4 (tout)
+     - +24.4 (scan)
    * - run 018, flat, east block (``cfu``)
      - +17.5 (tin)
      - +73.6 (tin)
      - +207.7 (tout)
      - +27.2 (scan)
    * - run 025, flat, east block (``cfu_lanes4``)
-     - +14.4 (tin)
-     - +63.4 (tout)
-     - +204.7 (tout)
-     - +23.7 (scan)
+     - +13.6 (tout)
+     - +66.6 (tout)
+     - +199.4 (tout)
+     - +24.1 (tin)
    * - runs 018 and 025, models, west block (``cfu``)
      - +37.7 (tin)
      - +58.1 (register)
@@ -345,11 +343,9 @@ came within 1.1 ps of run 015's, which are from the west feed layout.
 Findings
 --------
 
-- The derivative's SS functional model has a minimum period of 836.9 ps on ``clk``,
-  above the 833 ps period. It is the block's own setup miss (the model session
-  reported -3.87 ps on the flow's parasitics) and is not a path of the top. A top
-  that checks the minimum period of its block models will flag it until the
-  derivative closes timing.
+- On the views of run 021 the derivative's SS functional model had a minimum period
+  of 836.9 ps on ``clk``, that layout's own setup miss. On the release layout it is
+  830.7 ps.
 - Each flat session warned that the 618 port nets of ``cfu_lanes4.spef`` have loads
   not joined to their drivers by resistors (STA-3192). The ``cfu.spef`` of the older
   layout above gave the same warning in the two-cfu top, and release 1.0's
@@ -358,11 +354,11 @@ Findings
 Not checked
 -----------
 
-- The derivative's views come from the run 021 layout, which is not signed off. The
-  trial must be run again on its release views.
 - Only one arrangement was run: ``cfu`` west, ``cfu_lanes4`` east and fed over the
   gap. The derivative as the west block, the west feed and mirrored blocks were not
   tried.
+- ``cfu``'s views are release 1.0's. The release 1.1 run rebuilds them from the
+  same layout, and they came out byte for byte equal when the renaming was made.
 - The top was timed in functional mode only. No shift model was read at the top.
 - As in runs 015 and 018, flat timing judged only the paths from and to the top's
   ports, without the blocks' internal exceptions. No GDS of the top was merged and

@@ -22,4 +22,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 021,2026-12-23,9fdeee1,eco (routed),-4.0,-5.7,9.4,0,0,,65439,cfu_lanes4 first layout to its final DEF and GDS in 4.5 min; 66.7% placed; bank 0 read data into lane 0 misses by the flow's timer
 022,2026-12-23,7ff7b1e,sign-off,-7.8,-13.0,9.3,0,0,,65439,cfu_lanes4 first whole sign-off run: SIGNOFF FAIL on slack alone (4 macro paths); per-stage slack -3.8 ps with 82.1 ps spread; IR 0.94%; listed in signoff/pending
 023,2026-12-23,86f4bd6,eco (routed),2.1,0,6.7,0,0,22809,65439,cfu_lanes4 with the centre's units held between lanes 1 and 2 through global placement and the even write data copied into each half of the strip; sign-off slack alone +3.0 ps setup SS / +9.6 ps hold FF; every own check passes
-025,2026-12-23,7277844,trial top (routed),14.4,,17.9,0,0,,2,one cfu (release 1.0 views) and one cfu_lanes4 (views of the run 021 layout; not signed off) fed over the gap; names do not collide; 0 violations; every interface meets at SS and FF flat and with the models
+024,2026-12-23,d6a7d35,sign-off,3.0,0,9.6,0,0,,65439,cfu_lanes4 whole sign-off run of run 023's layout with --record (39.5 min): SIGNOFF PASS (28 checks) with every own check passing; IR 1.11%; per-stage slack +2.9 ps with 61.1 ps spread
+025,2026-12-23,681fb9b,trial top (routed),13.6,,17.9,0,0,,2,one cfu (release 1.0 views) and one cfu_lanes4 (views of the run 023 layout; signed off by run 024) fed over the gap; names do not collide; 0 violations; every interface meets at SS and FF flat and with the models
