@@ -722,11 +722,14 @@ Four-lane derivative
 
 ``cfu_lanes4`` is the same unit with four lanes. Its ports, clocks, modes, port
 budgets, resets, scan chains, pin sides and layers are those of ``cfu``, and the
-sections above hold for it except where this one gives other figures. It is
-**not signed off**. Its first whole sign-off run (run 022, on the layout of run
-021) failed on setup at SS by 7.8 ps on four macro paths, and its views and trial
-top (run 025) come from that layout. Every figure in this section is therefore to
-be updated from the derivative's release run.
+sections above hold for it except where this one gives other figures.
+
+The derivative is signed off by run 024, a whole sign-off run on the layout of
+run 023 that gave SIGNOFF PASS with +3.0 ps of setup slack at SS and +9.6 ps of
+hold slack at FF. Its first layout (run 021) had failed sign-off on setup at SS
+by 7.8 ps (run 022), and run 023 changed only the placement. The views below were
+built from the run 023 layout after run 024, and the trial top (run 025) reads
+them. Every figure here is from that layout unless it names another run.
 
 Views
 -----
@@ -762,10 +765,10 @@ only the standard cells, fakeram_256x64 and 11 via cells, each with the same
 geometry in both (run 025). The hand-off constraints take the same Tcl variable
 ``cfu_corner`` as those of ``cfu``, so one setting serves both blocks.
 
-On the run 021 layout the check passed with 636 ports, 670 pin shapes and 10,112
-port times within 0.0002 ps. With the derivative's name it was seen to fail on
+On the run 023 layout the check passed with 636 ports, 670 pin shapes and 10,112
+port times within 0.0010 ps. With the derivative's name it was seen to fail on
 ``cfu``'s LEF, FF functional model, GDS and SPEF given in place of the
-derivative's.
+derivative's. Those bad inputs were tried on the views of run 021 and not again.
 
 Outline, pins and blockages
 ---------------------------
@@ -774,7 +777,8 @@ The LEF is a ``CLASS BLOCK`` macro of 381.780 x 95.445 um (36,439 um2) with its
 origin at the die's lower left corner. The core is 377.460 x 88.830 um, and the
 16 macros stand in a row along the north edge in pair order 0, 4, 1, 5, 2, 6, 3,
 7. Pins keep the sides, layers and spacing of ``cfu``, at other positions
-(``cfu_lanes4_pins.csv``, run 021 layout):
+(``cfu_lanes4_pins.csv``, run 023 layout). Run 023 did not move a pin or a
+strap, and its LEF and pin table are byte for byte those of run 021:
 
 .. list-table::
    :header-rows: 1
@@ -809,7 +813,7 @@ only, so this gap rule is derived and not yet tried.
 Clocks
 ------
 
-Sign-off's clocks group gave in run 022:
+Sign-off's clocks group gave in run 024:
 
 .. list-table::
    :header-rows: 1
@@ -820,24 +824,24 @@ Sign-off's clocks group gave in run 022:
      - TT
      - FF
    * - ``clk``, mean register arrival from the port
-     - 309.5 ps
-     - 230.6 ps
-     - 186.4 ps
+     - 300.1 ps
+     - 223.3 ps
+     - 179.8 ps
    * - ``cfg_clk``, mean register arrival from the port
-     - 76.9 ps
-     - 56.6 ps
-     - 44.7 ps
-   * - ``clk`` skew at the 755 port registers
-     - 14.9 ps
-     - 16.2 ps
-     - 17.4 ps
+     - 78.0 ps
+     - 57.3 ps
+     - 45.2 ps
+   * - ``clk`` skew at the 759 port registers
+     - 17.8 ps
+     - 21.6 ps
+     - 23.6 ps
    * - ``cfg_clk`` skew at the 54 port registers
      - 0.6 ps
      - 0.6 ps
      - 0.7 ps
 
-The skew over all registers was 30.5 ps and the worst clock-pin slew 28.9 ps at
-TT. The models of the run 021 layout give these clock tree paths at the smallest
+The skew over all registers was 36.7 ps and the worst clock-pin slew 27.3 ps at
+TT. The models of the run 023 layout give these clock tree paths at the smallest
 input slew, and the hand-off constraints these reference arrivals:
 
 .. list-table::
@@ -848,27 +852,28 @@ input slew, and the hand-off constraints these reference arrivals:
      - SS, min / max
      - FF, min / max
    * - ``clk`` clock tree path
-     - 258.5 / 318.7 ps
-     - 159.0 / 201.4 ps
+     - 252.5 / 314.0 ps
+     - 150.1 / 201.9 ps
    * - ``cfg_clk`` clock tree path
-     - 60.7 / 66.0 ps
-     - 36.6 / 40.2 ps
+     - 60.4 / 66.1 ps
+     - 36.7 / 40.6 ps
    * - ``clk`` reference register, early / late
-     - 278.809 / 323.153 ps
-     - 167.110 / 193.130 ps
+     - 272.222 / 316.409 ps
+     - 161.754 / 189.177 ps
    * - ``cfg_clk`` reference register, early / late
-     - 70.729 / 83.804 ps
-     - 41.354 / 48.340 ps
+     - 71.721 / 84.897 ps
+     - 41.857 / 48.799 ps
 
-The SS functional model's minimum period of ``clk`` is 836.9 ps, above the 833
-ps period, because the block still misses setup inside. A top that checks the
-minimum period of its block models will flag it until the derivative closes
-timing.
+The SS functional model's minimum period of ``clk`` is 830.7 ps, within the 833
+ps period, so a top that checks the minimum period of its block models will pass
+the derivative. The margin is only 2.3 ps, close to the block's own worst setup
+slack at SS in sign-off (+3.0 ps, run 024). On the views of run 021 the same
+figure was 836.9 ps.
 
 Ports
 -----
 
-Seen from the clock pin, the functional models of the run 021 layout give these
+Seen from the clock pin, the functional models of the run 023 layout give these
 worst figures, in the same terms as for ``cfu`` (section Port budgets):
 
 .. list-table::
@@ -881,62 +886,62 @@ worst figures, in the same terms as for ``cfu`` (section Port budgets):
      - output late, SS (ps)
      - output early, FF (ps)
    * - ``tin_data``
-     - 26.1 / -22.1
-     - 175.9 / 119.8
+     - 38.0 / -17.9
+     - 198.2 / 130.1
      -
      -
    * - ``tin_valid``
-     - 117.9 / 34.6
-     - 161.4 / 122.5
+     - 93.6 / 46.7
+     - 153.2 / 96.7
      -
      -
    * - ``tin_ready``
      -
      -
-     - 593.2
-     - 286.6
+     - 619.9
+     - 303.7
    * - ``tout_data``
      -
      -
-     - 508.0
-     - 237.4
+     - 507.9
+     - 231.5
    * - ``tout_valid``
      -
      -
-     - 584.1
-     - 266.0
+     - 607.2
+     - 250.8
    * - ``tout_ready``
-     - 83.5 / 28.7
-     - 209.5 / 128.2
+     - 89.4 / 37.4
+     - 205.0 / 129.2
      -
      -
    * - ``done``, ``error``
      -
      -
-     - 543.3
-     - 265.3
+     - 557.9
+     - 245.6
    * - ``reg_addr``, ``reg_req``, ``reg_we``, ``reg_wdata``
-     - 609.4 / 297.5
-     - -9.8 / 3.1
+     - 619.9 / 301.0
+     - -10.5 / 2.6
      -
      -
    * - ``reg_ack``, ``reg_rdata``
      -
      -
-     - 343.3
-     - 97.9
+     - 380.4
+     - 96.6
 
-Sign-off gave +9.3 ps of hold slack at FF in run 022 (+18.5 ps at TT and +31.7 ps
+Sign-off gave +9.6 ps of hold slack at FF in run 024 (+18.0 ps at TT and +31.4 ps
 at SS), so the hold margin of section Hold margin applies unchanged.
 
 Power and IR drop
 -----------------
 
-On the four-lane workload sign-off gave 108.3 mW at TT in run 022, of which 61.5
+On the four-lane workload sign-off gave 108.4 mW at TT in run 024, of which 61.5
 mW in the macros, 9.3 mW in the clock network and 2.1 mW leakage. The macro power
 is assumed, so this is an estimate.
 
-Sign-off's static analysis in run 022 fed each rail ideally at its 18 M7 pin
+Sign-off's static analysis in run 024 fed each rail ideally at its 18 M7 pin
 shapes, at TT (0.7 V). The derivative leaves the top more of the shared 3% than
 ``cfu`` does:
 
@@ -949,24 +954,26 @@ shapes, at TT (0.7 V). The derivative leaves the top more of the shared 3% than
      - Limit
      - Left for the top
    * - VDD
-     - 5.46 mV (0.78%)
+     - 6.11 mV (0.87%)
      - 21 mV (3%)
-     - 15.5 mV (2.22%)
+     - 14.9 mV (2.13%)
    * - VSS
-     - 6.60 mV (0.94%)
+     - 7.74 mV (1.11%)
      - 21 mV (3%)
-     - 14.4 mV (2.06%)
+     - 13.3 mV (1.89%)
 
 Beside ``cfu``
 --------------
 
-Run 023 placed one ``cfu`` (release 1.0 views) and one ``cfu_lanes4`` east of it
-in a trial top, ``cfu_mixed`` (``make trial-top TOP_DESIGN=cfu_mixed``), fed over
-the 10.656 um gap. Both abstracts went in without a change to pins or
-obstructions, every net routed without a violation, and every M7 strap of both
-blocks was joined to the top's grid. Every interface of both blocks met its
-budget at SS and FF. The derivative's worst figures were +14.4 ps of setup (tile
-in, flat at SS) and +22.4 ps of hold (scan, with the models at FF).
+Run 025 placed one ``cfu`` (release 1.0 views) and one ``cfu_lanes4`` (views of
+the run 023 layout) east of it in a trial top, ``cfu_mixed`` (``make trial-top
+TOP_DESIGN=cfu_mixed``), fed over the 10.656 um gap. Both abstracts went in
+without a change to pins or obstructions, every net routed without a violation,
+and every M7 strap of both blocks was joined to the top's grid. Every interface
+of both blocks met its budget at SS and FF, flat and with the models. The
+derivative's worst setup slack was +13.6 ps (tile out, flat at SS), and its worst
+hold slack was +24.1 ps flat (tile in) and +24.4 ps with the models (scan), both
+at FF.
 
 
 Not checked
@@ -981,9 +988,8 @@ Not checked
 - There is no model at TT.
 - The hand-off constraints were compared with the project's in the router's
   timer only, on the flow's parasitics. No top's tool has read them.
-- The derivative's views, clock and port figures come from the run 021 layout,
-  which is not signed off, and its trial top (run 025) placed it east of ``cfu``
-  only.
+- The derivative's trial top (run 025) placed it east of ``cfu`` only and timed
+  it in functional mode only.
 - The abstract of run 016, without implant obstructions, has been placed only
   in the small trial top above. The trial top (run 015) read that of run 013,
   with the same pins and straps and with implant obstructions.
