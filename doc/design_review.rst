@@ -264,8 +264,9 @@ start states, on the synthesized and the routed netlists.
      - Per-stage slack script on the four-lane routed layout, bit-exact runs
        at four lanes, ``make rtl-unchanged``.
      - Fixed in the RTL (commit 13519f4). Run 022: spread 82.1 ps, within 120,
-       best stage +78.3 ps. The worst stage, lane multiply stage 1, is at
-       -3.8 ps on a macro read path and stands in ``signoff/pending``.
+       best stage +78.3 ps, worst -3.8 ps on a macro read path. After the
+       placement of run 023, run 024 gives a worst stage of +2.9 ps (lane
+       multiply stage 1) and a spread of 61.1 ps.
    * - C3
      - low
      - The row tail's one reset register reset the 23-stage done prediction

@@ -1003,8 +1003,8 @@ test, and coverage is part of CI.
 
 The four-lane derivative ``cfu_lanes4`` (section Four-lane derivative) froze its
 RTL at commit 2e5d00c, which brought the four-cycle loops. Its first full pass
-(run 022) called for no RTL change: its misses lie on wires into and out of the
-macros and in the placement of the lanes. Its synthesized netlist has 65,439
+(run 022) called for no RTL change: its misses lay on wires into and out of the
+macros and in the placement of the lanes, which the flow mended (runs 023 and 024). Its synthesized netlist has 65,439
 cells and 9,552.4 um2 of cell area, and its outline is fixed in
 ``flow/lanes4/config.mk`` at:
 
