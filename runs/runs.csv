@@ -24,3 +24,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 023,2026-12-23,86f4bd6,eco (routed),2.1,0,6.7,0,0,22809,65439,cfu_lanes4 with the centre's units held between lanes 1 and 2 through global placement and the even write data copied into each half of the strip; sign-off slack alone +3.0 ps setup SS / +9.6 ps hold FF; every own check passes
 024,2026-12-23,d6a7d35,sign-off,3.0,0,9.6,0,0,,65439,cfu_lanes4 whole sign-off run of run 023's layout with --record (39.5 min): SIGNOFF PASS (28 checks) with every own check passing; IR 1.11%; per-stage slack +2.9 ps with 61.1 ps spread
 025,2026-12-23,681fb9b,trial top (routed),13.6,,17.9,0,0,,2,one cfu (release 1.0 views) and one cfu_lanes4 (views of the run 023 layout; signed off by run 024) fed over the gap; names do not collide; 0 violations; every interface meets at SS and FF flat and with the models
+026,2026-12-23,e0d6fdd,sign-off,7.7,0,9.5,0,0,,79408,release 1.1: cfu by make signoff from a fresh clone (53 min): SIGNOFF PASS (29 checks) with every own check and the views check; figures equal run 020's
+027,2026-12-24,e0d6fdd,sign-off,3.0,0,9.6,0,0,,65439,release 1.1: cfu_lanes4 by make signoff-lanes4 from the same clone (47 min): SIGNOFF PASS (29 checks) with every own check and the views check; figures equal run 024's

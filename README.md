@@ -6,7 +6,7 @@ store of 16 fakeram_256x64 macros in two ping-pong buffers, so that the next til
 and the last one unloads while the current one factors. It is hardened as one flat ASAP7
 block, `cfu`, at 1.2 GHz (833 ps at SS, 0.63 V, 100 C). Results are bit-exact to the
 reference model in `model/`. A second block of the same RTL with four lanes,
-`cfu_lanes4`, is being hardened beside it (section Four-lane derivative). The
+`cfu_lanes4`, is hardened beside it (section Four-lane derivative). The
 specification is `doc/plan.rst`, the port and register behaviour `doc/interface.rst`,
 and the notes for the top-level owner `doc/integration.rst`.
 
@@ -16,20 +16,21 @@ Standard cells coloured by unit (unnamed synthesized cells take the unit of the 
 they connect to), macros outlined, routing not drawn. Final layout of run 017, drawn by
 `make picture`.
 
-**Release 1.0** of `cfu` is commit 86038c5 (tag `v1.0`). It is signed off: `make signoff`
-without `--record`, as one call from a fresh clone of that commit (run 020), gives SIGNOFF
-PASS (29 checks, the record check included), and every own check, both equivalence steps
-and the views check pass in the same call. The commit carries run 017's record and the
-locked limits of both blocks, and its design files equal those of 74c072e, on which run
-017 was recorded. RTL freeze is declared at commit f7fc26f with the outline below
+**Release 1.1** is commit e0d6fdd and holds both blocks, `cfu` as released in 1.0 and
+`cfu_lanes4`. Both are signed off: `make signoff` and `make signoff-lanes4`, each as
+one call from a fresh clone of that commit (runs 026 and 027), give SIGNOFF PASS, and
+every own check, both equivalence steps and the views check pass in the same calls.
+The commit carries the records of runs 017 (`cfu`) and 024 (`cfu_lanes4`).
+**Release 1.0** was commit 86038c5, `cfu` alone (run 020). `doc/releases.rst` lists the
+releases. RTL freeze is declared at commit f7fc26f with the outline below
 (`doc/plan.rst`, section RTL freeze). Later commits leave the eight-lane design as
 released: CI synthesizes it and requires the release netlist's hash and an equivalence
 proof against the current RTL (`make rtl-unchanged`).
 
 ## Targets and results
 
-Figures of `cfu` from the whole sign-off run 020 (`make signoff` as one call in a fresh
-clone of commit 86038c5), equal to run 017's, which `runs/signoff.csv` records, and from
+Figures of `cfu` from the whole sign-off run 026 (`make signoff` as one call in a fresh
+clone of commit e0d6fdd), equal to runs 017 and 020, which `runs/signoff.csv` records, and from
 the project's own checks in the same call, unless the row names another source.
 
 | target | limit | measured | source |
@@ -71,34 +72,38 @@ pins, layers, Vt rule and IR limit, and a tile-time goal of 20,000 cycles. Its t
 `make lanes4-top`, and every other module is shared. At four lanes the half-sum adder and
 the accumulator close four-cycle loops with no register-only stage (review finding C2),
 and the eight-lane netlist is unchanged. Its RTL is frozen at 2e5d00c and its outline is
-fixed (`doc/plan.rst`, sections Four-lane derivative and RTL freeze). It is **not signed
-off**: its first whole sign-off run (run 022, on the layout of run 021, picture above)
-fails on setup slack alone, which `signoff/pending` lists.
+fixed (`doc/plan.rst`, sections Four-lane derivative and RTL freeze). The centre's units
+are held between lanes 1 and 2 through global placement, and the even half of the write
+data has a register in each half of the strip (run 023, picture above). It is signed
+off by run 024, a whole sign-off run of that layout with every own check, and again by
+run 027 in release 1.1.
 
-| target | limit | measured, run 022 | source |
+| target | limit | measured, run 024 | source |
 |---|---|---|---|
-| setup at SS, func / shift | >= 0 | -7.8 ps on 4 macro paths (pending) / +77.1 ps | sign-off slack |
-| hold, FF / TT / SS | >= 0 | +9.3 / +18.5 / +31.7 ps | sign-off slack |
-| clock | about 300 ps insertion, 30 ps port skew | 309 ps, 17.4 ps port skew, 30.5 ps skew | sign-off clocks |
+| setup at SS, func / shift | >= 0 | +3.0 ps (bank 0 read data into lane 0, an estimate) / +84.3 ps | sign-off slack |
+| hold, FF / TT / SS | >= 0 | +9.6 / +18.0 / +31.4 ps | sign-off slack |
+| clock | about 300 ps insertion, 30 ps port skew | 300 ps at SS, 23.6 ps port skew (FF), 36.7 ps over all registers | sign-off clocks |
+| macro clock-pin slew | at most 60 ps at TT | 21.5 ps at TT (29.5 ps at SS) | own macro clock slew check |
 | tile time | at most 20,000 cycles | 14,965 | bench workload |
 | row latency, column turnaround | 26, 55 cycles | 25, 51 (column 8) | latency check on `cfu_lanes4`, schedule model |
-| per-stage slack | all >= 0, spread <= 120 ps | worst -3.8 ps (pending), spread 82.1 ps | own check |
-| flop fanout | at most 24 loads | 0 over (7 flops copied) | own check |
-| SLVT share | at most 25% | 0% (LVT 23.3%, RVT 76.7%) | own Vt check |
-| static IR drop | at most 3% | 0.94% (6.6 mV) | sign-off ir |
-| outline | 4:1, 62% at RTL freeze | 381.780 x 95.445 um die, 62.0% at floorplan, 68.0% placed | flow, sign-off goals |
-| cells | 102,000 ceiling (51,000 estimate) | 65,439 synthesized, 73,383 placed | sign-off size; the estimate assumed 40% fewer cells than `cfu`, synthesis gives 18% fewer (specification, section Four-lane derivative) |
+| per-stage slack | all >= 0, spread <= 120 ps | worst +2.9 ps (lane multiply stage 1), spread 61.1 ps | own check |
+| flop fanout | at most 24 loads | 0 over (39 flops copied, 32 of them the even write data) | own check |
+| SLVT share | at most 25% | 0% (LVT 23.4%, RVT 76.6%) | own Vt check |
+| static IR drop | at most 3% | 1.11% (VSS, 7.7 mV) | sign-off ir |
+| outline | 4:1, 62% at RTL freeze | 381.780 x 95.445 um die (36,439 um2), 62.0% at floorplan, 68.0% placed | flow, sign-off goals |
+| cells | 102,000 ceiling (51,000 estimate) | 65,439 synthesized, 74,215 placed | sign-off size; the estimate assumed 40% fewer cells than `cfu`, synthesis gives 18% fewer (specification, section Four-lane derivative) |
+| hold buffers | | 2,659 (`cfu`: 3,231) | final netlist |
 | scan | 16 chains, one domain each | 16 chains shift end to end | own scan shift and floorplan checks |
-| equivalence | final netlist equals the RTL | proved with the 7 copies merged back, copy region proved | `make equivalence`, `make copies-equivalence` with `DESIGN=cfu_lanes4` |
+| equivalence | final netlist equals the RTL | proved with the 39 copies merged back (exit 0), copy region proved | `make equivalence`, `make copies-equivalence` with `DESIGN=cfu_lanes4` |
 | coverage, mutants | 90%; 85% and 70% | 99.4% / 99.1%; 93.3% and 95.0% | sign-off coverage, mutants |
-| power on the workload | | 108.3 mW at TT (61.5 mW macros, 9.3 mW clock) | sign-off power (estimate) |
+| power on the workload | | 108.4 mW at TT (61.5 mW macros, 9.3 mW clock, 2.1 mW leakage) | sign-off power (estimate) |
 
-The scan shift, equivalence and copy equivalence steps of run 022 first stopped on
-scripts that still assumed the top `cfu`; after their fixes they were run again on the
-same layout and passed (run record 022). Its hand-off views (`make DESIGN=cfu_lanes4
-views`, in `build/lanes4/views`) carry its own name throughout, and a trial top of one
-`cfu` and one `cfu_lanes4` built from the views met every interface at SS and FF (run
-025). Both rest on the run 021 layout and must be taken again on the release layout.
+Run 023 found why the first layout missed (run 022, -7.8 ps): left free, the row tail,
+whose reciprocal square root connects only to the rest of it, settled at the empty
+west end and pushed lane 0 one pair east of its macros. Its hand-off views (`make
+DESIGN=cfu_lanes4 views`, in `build/lanes4/views`) carry its own name throughout, and a
+trial top of one `cfu` and one `cfu_lanes4` built from the views alone meets every
+interface at SS and FF, flat and with the models (run 025).
 
 ## What is closed and what is open
 
@@ -110,11 +115,12 @@ layout with the flop copies after global placement (run 014), the ECO stage with
 recovery and GDS, the two-step equivalence proof of the final netlist, the hand-off
 views with their own check, a trial top of two blocks built from the views alone (runs
 015 and 018, every interface met at SS and FF on the release views), the integration
-notes, and the whole sign-off run from a clean checkout (runs 016, 017 and 020). For
-`cfu_lanes4`: its plan and review (findings L1 to L4), the four-cycle loops of finding C2,
-its RTL freeze and outline, its layout to GDS (run 021), its first whole sign-off run
-(run 022), and its hand-off views with a trial top beside `cfu` (run 025, on the run 021
-layout).
+notes, and the whole sign-off run from a clean checkout (runs 016, 017, 020 and 026).
+For `cfu_lanes4`: its plan and review (findings L1 to L4), the four-cycle loops of
+finding C2, its RTL freeze and outline, its placement by the plan (run 023), its whole
+sign-off runs (run 024 and, from a clean checkout, run 027), its hand-off views and a
+trial top beside `cfu` (run 025), and its three surviving mutants, argued equivalent
+below.
 
 Open:
 - Four mutants survive, and we hold each to be equivalent at LANES = 8: the
@@ -132,10 +138,6 @@ Open:
 
   With each applied to a copy of `rtl/`, `make stream-compare` gives identical read
   issue, macro write and tile-out streams on all 12 bench runs at eight lanes.
-- `cfu_lanes4` misses setup by 7.8 ps at SS on four paths into and out of the macros
-  (write data from the write-back registers at the centre to banks 4 and 7, and bank
-  0's read data into lane 0), and its lane multiply stage 1 by 3.8 ps on the same read
-  path (`signoff/pending`, run 022). Its closure, hand-off views and release follow.
 - At four lanes three mutants survive, 93.3% of all and 95.0% of the control mutants
   (`signoff run signoff/cfu_lanes4.toml --only mutants`). They are 4 and 16, the same
   changes as 6 and 16 above, and 105, the same change as 105 above. No tile, error case,
@@ -196,8 +198,7 @@ floorplan, per-stage slack, fanout, Vt and scan shift checks. For `cfu_lanes4`
 `signoff/pending` lists it. `make signoff` rebuilds `cfu` from a clean checkout and runs
 its whole sign-off (about 36 GB), the own checks, both equivalence steps and `make
 views`, in about 61 minutes at 8 threads. `make signoff-lanes4` does the same for
-`cfu_lanes4`, its views included. Without the views it took about 41 minutes (layout 4.5
-minutes, sign-off 36). The derivative's views alone took 1 min 39 s with `-j2`.
+`cfu_lanes4`, its views included (run 027).
 `make picture` redraws the layout picture from the final DEF, and `make trial-top` places
 two blocks from the views in a trial top, routes it and times its ports at SS and FF,
 outside CI (integration notes, section Placing the block). `TOP_DESIGN=cfu_mixed` puts a
@@ -208,10 +209,12 @@ change the copy region check, the scan shift script and the equivalence job for 
 derivative; `make equivalence copies-equivalence scan-shift` passed again on that build
 with them (commit eca2bb9).
 
-Release procedure: record the candidate's figures with `make signoff
-SIGNOFF_ARGS=--record` in a fresh clone and commit `runs/signoff.csv` with its run record;
-then run a plain `make signoff` in a fresh clone of that new commit, which must give
-SIGNOFF PASS with every own check; name that commit the release and tag it.
+Release procedure: record each block's figures with `make signoff SIGNOFF_ARGS=--record`
+(and `DESIGN=cfu_lanes4`) and commit `runs/signoff.csv` with the run records; then run a
+plain `make signoff` and `make signoff-lanes4` in a fresh clone of that new commit, one
+after the other, which must give SIGNOFF PASS with every own check; name that commit
+the release in this README and in `doc/releases.rst`. Releases are named by commit
+only; the repository keeps no tags.
 
 `cfu` is one flat level with no hardened partition inside it, so flat timing across a
 hierarchy does not apply: the sign-off run times the whole block at once.
