@@ -27,6 +27,11 @@ VIEWS_DIR ?= $(BUILD_DIR)/views
 COPIES_DIR = $(BUILD_DIR)/copies
 EQ_NETLIST ?= $(COPIES_DIR)/merged.v
 
+# The min_pivot ECO works in a folder of its own beside the block's flow.
+MIN_PIVOT_DIR = $(BUILD_DIR)/min_pivot
+MIN_PIVOT_SRC = $(MIN_PIVOT_DIR)/src
+MIN_PIVOT_PATCHES = $(sort $(wildcard eco/min_pivot/*.patch))
+
 include tools/tools.mk
 
 PLACED_DEF = $(FLOW_RESULTS)/3_place.def
@@ -301,6 +306,21 @@ rtl-unchanged:
 .PHONY: rtl-unchanged-ci
 rtl-unchanged-ci:
 	THREADS=$(THREADS) UNCHANGED_WORK=$(FLOW_WORK) RELEASE_NETLIST=$(NETLIST) scripts/rtl_unchanged.sh
+
+# MIN_PIVOT ECO
+# The ECO's patches in eco/min_pivot apply to copies of rtl/, tb/, model/, tests/, the
+# constraints and the synthesis script under MIN_PIVOT_DIR. The copies are refreshed by
+# content, so a stage that reads them is redone only when a patch or a frozen file changes.
+# rtl/ and the released layout stay as they are.
+
+.PHONY: min-pivot-src
+min-pivot-src:
+	rm -rf $(MIN_PIVOT_DIR)/fresh && mkdir -p $(MIN_PIVOT_DIR)/fresh/tools $(MIN_PIVOT_SRC)
+	cp -r rtl tb model tests constraints $(MIN_PIVOT_DIR)/fresh/
+	cp tools/synth.tcl $(MIN_PIVOT_DIR)/fresh/tools/
+	for patch in $(MIN_PIVOT_PATCHES); do patch -s -p1 -d $(MIN_PIVOT_DIR)/fresh < $$patch || exit 1; done
+	rsync -a --checksum --delete $(MIN_PIVOT_DIR)/fresh/ $(MIN_PIVOT_SRC)/
+	rm -rf $(MIN_PIVOT_DIR)/fresh
 
 # CONTINUOUS INTEGRATION
 # The two blocks run side by side, each as one sequence in its own build folder: cfu at
