@@ -165,3 +165,20 @@ tools-present:
 	@for tool in $(TEAM_TOOLS); do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
+
+# MIN_PIVOT ECO, SYNTHESIS
+# The patched RTL, synthesized by the project's script in its patched copy, which reads
+# the copy's rtl/ and constraints. The netlist is the ECO's files.synth.
+MIN_PIVOT_NETLIST = $(MIN_PIVOT_DIR)/synth/1_2_yosys.v
+MIN_PIVOT_REPORTS = $(MIN_PIVOT_DIR)/synth/reports
+
+.PHONY: min-pivot-synth
+min-pivot-synth: min-pivot-src
+	$(MAKE) --no-print-directory $(MIN_PIVOT_NETLIST)
+
+$(MIN_PIVOT_NETLIST): $(wildcard $(MIN_PIVOT_SRC)/rtl/*.sv $(MIN_PIVOT_SRC)/rtl/lanes4/*.sv) \
+  $(MIN_PIVOT_SRC)/constraints/cfu_func.sdc $(MIN_PIVOT_SRC)/tools/synth.tcl
+	mkdir -p $(MIN_PIVOT_REPORTS)
+	gatesyn --run-record $(MIN_PIVOT_REPORTS)/synth_run.json $(MIN_PIVOT_SRC)/tools/synth.tcl \
+	  $(LANES) $@ $(MIN_PIVOT_REPORTS) $(MIN_PIVOT_DIR)/synth/stages $(THREADS)$(if $(DESIGN_TOP_FILE), $(DESIGN_NAME) $(MIN_PIVOT_SRC)/$(DESIGN_TOP_FILE)) \
+	  > $(MIN_PIVOT_REPORTS)/synth.log 2>&1; status=$$?; tail -8 $(MIN_PIVOT_REPORTS)/synth.log; exit $$status
