@@ -124,7 +124,7 @@ whole flow to the ECO's GDS 3 min 24 s.
      - 259.3 / 345.8 um
      - 121.3 / 183.8 um
 
-The wire figures are from ``scripts/macro_wires.tcl`` on each run's final
+The wire figures are from ``scripts/macro_wires.tcl`` (``make macro-wires``) on each run's final
 database: Manhattan lengths summed over the cells between register and macro pin.
 
 Sign-off's slack and electrical checks alone on the ECO layout (``signoff run

@@ -12,8 +12,8 @@ the first call, run 027 the second.
   SIGNOFF PASS cfu_lanes4: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Both calls ended with exit 0: the route check, macro clock slew, floorplan,
-per-stage slack, fanout, Vt share, scan shift, both equivalence steps (eqcheck
-exit 0, copy region proved) and the views check all passed. ``cfu`` took 53 min,
+per-stage slack, fanout, Vt share, scan shift, both equivalence steps (the
+equivalence check's exit 0, copy region proved) and the views check all passed. ``cfu`` took 53 min,
 ``cfu_lanes4`` 47 min.
 
 .. list-table::

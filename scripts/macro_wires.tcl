@@ -1,7 +1,3 @@
-# MACRO WIRES
-# Manhattan length between a register and a macro pin, summed over the cells between them:
-# from each even write data register (copies too) to the farthest macro it writes, and from
-# each of bank 0's read data pins through buffers to the farthest register it reaches. Run as: laypnr -exit scripts/macro_wires.tcl with LAYOUT set to a .odb.
 read_db $::env(LAYOUT)
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
