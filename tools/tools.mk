@@ -182,3 +182,13 @@ $(MIN_PIVOT_NETLIST): $(wildcard $(MIN_PIVOT_SRC)/rtl/*.sv $(MIN_PIVOT_SRC)/rtl/
 	gatesyn --run-record $(MIN_PIVOT_REPORTS)/synth_run.json $(MIN_PIVOT_SRC)/tools/synth.tcl \
 	  $(LANES) $@ $(MIN_PIVOT_REPORTS) $(MIN_PIVOT_DIR)/synth/stages $(THREADS)$(if $(DESIGN_TOP_FILE), $(DESIGN_NAME) $(MIN_PIVOT_SRC)/$(DESIGN_TOP_FILE)) \
 	  > $(MIN_PIVOT_REPORTS)/synth.log 2>&1; status=$$?; tail -8 $(MIN_PIVOT_REPORTS)/synth.log; exit $$status
+
+# MACRO WIRES
+# Wire lengths between the even write data registers and their macros, and from bank 0's
+# read data pins to their registers, on a routed database (LAYOUT, the final one unless
+# given).
+LAYOUT ?= $(ECO_RESULTS)/6_final.odb
+
+.PHONY: macro-wires
+macro-wires:
+	LAYOUT=$(abspath $(LAYOUT)) $(LAYPNR) -exit -no_init scripts/macro_wires.tcl
