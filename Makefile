@@ -27,10 +27,33 @@ VIEWS_DIR ?= $(BUILD_DIR)/views
 COPIES_DIR = $(BUILD_DIR)/copies
 EQ_NETLIST ?= $(COPIES_DIR)/merged.v
 
-# The min_pivot ECO works in a folder of its own beside the block's flow.
+# FINAL LAYOUT
+# The min_pivot ECO on the released layout gives the final layout, which sign-off, the
+# hand-off views and the own checks read, with the ECO's sign-off configuration and its
+# patched RTL. FINAL=release takes the released layout itself, the flow's ECO stage with
+# its power recovery, with the block's own configuration and the frozen RTL.
+FINAL ?= min_pivot
 MIN_PIVOT_DIR = $(BUILD_DIR)/min_pivot
 MIN_PIVOT_SRC = $(MIN_PIVOT_DIR)/src
 MIN_PIVOT_PATCHES = $(sort $(wildcard eco/min_pivot/*.patch))
+MIN_PIVOT_VARIANT = $(FLOW_VARIANT)_min_pivot
+ifeq ($(FINAL),min_pivot)
+  FINAL_VARIANT = $(MIN_PIVOT_VARIANT)
+  FINAL_KEY = $(DESIGN_NAME)_min_pivot_
+  SIGNOFF_CONFIG = signoff/$(DESIGN_NAME)_min_pivot.toml
+  EQ_RTL_ROOT = $(MIN_PIVOT_SRC)
+  EQ_STAGES = $(MIN_PIVOT_DIR)/synth/stages
+else ifeq ($(FINAL),release)
+  FINAL_VARIANT = $(ECO_VARIANT)
+  FINAL_KEY = $(OWN_KEY)
+  SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
+else
+  $(error FINAL is min_pivot or release, not $(FINAL))
+endif
+FINAL_RESULTS = $(FLOW_WORK)/results/asap7/$(DESIGN_NAME)/$(FINAL_VARIANT)
+FINAL_REPORTS = $(FLOW_WORK)/reports/asap7/$(DESIGN_NAME)/$(FINAL_VARIANT)
+FINAL_DEF = $(FINAL_RESULTS)/6_final.def
+FINAL_SPEF = $(FINAL_RESULTS)/6_final.spef
 
 include tools/tools.mk
 
@@ -118,6 +141,11 @@ stream-compare:
 signoff-ci:
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants,coverage --out $(BUILD_DIR)/signoff-ci
 
+# The ECO's configuration, on the patched RTL, testbench and model.
+.PHONY: signoff-ci-min-pivot
+signoff-ci-min-pivot: min-pivot-src
+	signoff run signoff/$(DESIGN_NAME)_min_pivot.toml --only lock,design,bench --out $(BUILD_DIR)/signoff-ci-min-pivot
+
 early: $(PLACED_DEF)
 	signoff run signoff/$(DESIGN_NAME).toml --early $(PLACED_DEF) --out $(BUILD_DIR)/signoff-early
 
@@ -130,14 +158,22 @@ $(PLACED_DEF):
 	$(MAKE) place
 
 # FINAL LAYOUT
-# The ECO stage, with its power recovery, gives the final layout, which sign-off, the
-# hand-off views and the own checks read.
-FINAL_RESULTS = $(ECO_RESULTS)
-FINAL_REPORTS = $(FLOW_WORK)/reports/asap7/$(DESIGN_NAME)/$(ECO_VARIANT)
-FINAL_DEF = $(FINAL_RESULTS)/6_final.def
-FINAL_SPEF = $(FINAL_RESULTS)/6_final.spef
+# The ECO writes its own scan chain table, since its flops join the chains.
+ifeq ($(FINAL),min_pivot)
+$(FINAL_DEF): $(ECO_RESULTS)/6_final.odb
+	$(MAKE) min-pivot
 
+FINAL_CHAINS = $(FINAL_RESULTS)/scan_chains.tsv
+
+$(FINAL_RESULTS)/6_final.v $(FINAL_RESULTS)/6_final.odb: $(FINAL_DEF)
+else
 $(FINAL_DEF): $(FLOW_RESULTS)/6_final.odb
+	$(MAKE) eco
+
+FINAL_CHAINS = $(FLOW_RESULTS)/scan_chains.tsv
+endif
+
+$(ECO_RESULTS)/6_final.odb:
 	$(MAKE) eco
 
 # OWN CHECKS ON THE FINAL LAYOUT
@@ -145,16 +181,16 @@ $(FINAL_DEF): $(FLOW_RESULTS)/6_final.odb
 # routed parasitics with propagated clocks.
 .PHONY: stage-slack fanout vt-share scan-shift own-checks
 stage-slack: $(FINAL_DEF)
-	STAGE_DEF=$(FINAL_DEF) STAGE_SPEF=$(FINAL_SPEF) scripts/listed.sh $(OWN_KEY)stage_slack $(OPENROAD) -exit -no_init -threads 4 scripts/stage_slack.tcl
+	STAGE_DEF=$(FINAL_DEF) STAGE_SPEF=$(FINAL_SPEF) scripts/listed.sh $(FINAL_KEY)stage_slack $(OPENROAD) -exit -no_init -threads 4 scripts/stage_slack.tcl
 
 fanout: $(FINAL_DEF)
-	scripts/listed.sh $(OWN_KEY)fanout $(OPENROAD) -exit -no_init -python scripts/fanout_check.py --def $(FINAL_DEF)
+	scripts/listed.sh $(FINAL_KEY)fanout $(OPENROAD) -exit -no_init -python scripts/fanout_check.py --def $(FINAL_DEF)
 
 vt-share: $(FINAL_DEF)
-	scripts/listed.sh $(OWN_KEY)vt_share $(PYTHON) scripts/vt_share.py --def $(FINAL_DEF)
+	scripts/listed.sh $(FINAL_KEY)vt_share $(PYTHON) scripts/vt_share.py --def $(FINAL_DEF)
 
 scan-shift: $(FINAL_DEF)
-	BUILD=$(BUILD_DIR)/scan_shift TOP=$(DESIGN_NAME) THREADS=4 scripts/listed.sh $(OWN_KEY)scan_shift scripts/scan_shift/run.sh $(FINAL_DEF) $(FLOW_RESULTS)/scan_chains.tsv
+	BUILD=$(BUILD_DIR)/scan_shift TOP=$(DESIGN_NAME) THREADS=4 scripts/listed.sh $(FINAL_KEY)scan_shift scripts/scan_shift/run.sh $(FINAL_DEF) $(FINAL_CHAINS)
 
 own-checks: stage-slack fanout vt-share scan-shift
 
@@ -164,10 +200,13 @@ own-checks: stage-slack fanout vt-share scan-shift
 .PHONY: route-check macro-clock-slew
 route-check: $(FINAL_DEF)
 	scripts/listed.sh $(OWN_KEY)route_check $(PYTHON) scripts/route_check.py $(FLOW_REPORTS)/5_route_drc.rpt $(FLOW_REPORTS)/6_finish.rpt
-	scripts/listed.sh $(OWN_KEY)route_check $(PYTHON) scripts/route_check.py $(FINAL_REPORTS)/eco_drc.rpt $(FINAL_REPORTS)/6_finish.rpt
+	scripts/listed.sh $(OWN_KEY)route_check $(PYTHON) scripts/route_check.py $(ECO_REPORTS)/eco_drc.rpt $(ECO_REPORTS)/6_finish.rpt
+ifeq ($(FINAL),min_pivot)
+	scripts/listed.sh $(FINAL_KEY)route_check $(PYTHON) scripts/route_check.py $(FINAL_REPORTS)/min_pivot_drc.rpt $(FINAL_REPORTS)/6_finish.rpt
+endif
 
 macro-clock-slew: $(FINAL_DEF)
-	scripts/listed.sh $(OWN_KEY)macro_clock_slew $(PYTHON) scripts/macro_clock_slew.py $(FINAL_DEF)
+	scripts/listed.sh $(FINAL_KEY)macro_clock_slew $(PYTHON) scripts/macro_clock_slew.py $(FINAL_DEF)
 
 # FLOP COPIES
 # The final netlist with every flop copy merged back into its original, after a check that
@@ -235,7 +274,7 @@ picture: $(FINAL_DEF)
 SIGNOFF_ARGS ?=
 
 signoff: $(FINAL_DEF)
-	status=0; signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/$(DESIGN_NAME) || status=1; \
+	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG))) || status=1; \
 	  $(MAKE) -k route-check macro-clock-slew floorplan-check own-checks equivalence copies-equivalence views || status=1; \
 	  exit $$status
 
@@ -328,8 +367,8 @@ min-pivot-src:
 # release's, and the four-lane derivative at
 # LANES4_THREADS through placement and its early sign-off check.
 LANES4_THREADS ?= 6
-CI_CFU = lanes4-top model cases unit latency reset-sim bench-lanes4 signoff-ci rtl-unchanged-ci finish eco route-check \
-  macro-clock-slew equivalence copies-equivalence early floorplan-check own-checks
+CI_CFU = lanes4-top model cases unit latency reset-sim bench-lanes4 signoff-ci signoff-ci-min-pivot rtl-unchanged-ci \
+  finish eco min-pivot route-check macro-clock-slew equivalence copies-equivalence early floorplan-check own-checks
 CI_LANES4 = latency reset-sim signoff-ci place early floorplan-check
 
 .PHONY: ci-cfu ci-lanes4
