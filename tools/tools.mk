@@ -52,6 +52,7 @@ floorplan place place_repair_timing cts grt route finish: $(NETLIST)
 ECO_VARIANT ?= $(FLOW_VARIANT)_eco
 ECO_SPEF_DIR ?=
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/$(DESIGN_NAME)/$(ECO_VARIANT)
+ECO_REPORTS = $(FLOW_WORK)/reports/asap7/$(DESIGN_NAME)/$(ECO_VARIANT)
 ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) \
   NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST=$(abspath $(NETLIST)) \
@@ -73,7 +74,7 @@ $(FLOW_RESULTS)/6_final.odb:
 # of its own, with one corner loaded.
 VIEWS_DIR ?= build/views
 VIEW_THREADS ?= 2
-VIEW_SOURCE = $(ECO_RESULTS)/6_final.odb
+VIEW_SOURCE = $(FINAL_RESULTS)/6_final.odb
 VIEW_MODES = func shift
 VIEW_CORNERS = ss ff
 ORFS_VIEW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -116,6 +117,8 @@ views-compare: $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=views-compare-$(mod
 # fill, tap and decap cells. eqcheck refuses links and inputs in its own folder, so each
 # job runs in the real folder with its inputs one folder below.
 EQ_NETLIST ?= $(ECO_RESULTS)/6_final.v
+EQ_RTL_ROOT ?= .
+EQ_STAGES ?= $(FLOW_OBJECTS)/synth_stages
 EQ_WALL_S ?= 600
 EQ_RSS_GB ?= 16
 EQ_REMOVED_PORTS = scan_out
@@ -125,17 +128,18 @@ EQ_LIBS = $(foreach vt,LVT RVT,$(foreach lib,SEQ_$(vt)_SS_nldm_220123.lib INVBUF
   SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz,\
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(lib))) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 
-# Job folder and netlist as arguments. The outer time-out catches a checker that overruns
-# its own wall budget. Every exit but 0 fails, a time-out or no answer included.
+# Job folder, netlist and synthesis stages as arguments. The outer time-out catches a
+# checker that overruns its own wall budget. Every exit but 0 fails, a time-out or no
+# answer included.
 define eqcheck_job
 rm -rf $(1) && mkdir -p $(1)/in
 gatesyn ref --top $(DESIGN_NAME)$(if $(DESIGN_TOP_FILE),, -G LANES=$(LANES)) $(foreach lib,$(EQ_LIBS),--lib $(lib)) \
   $(foreach port,$(EQ_REMOVED_PORTS),--remove-port $(port)) \
-  -o $(1)/in/reference.v --findings $(1)/in/findings.txt $(sort $(wildcard rtl/*.sv))$(if $(DESIGN_TOP_FILE), $(DESIGN_TOP_FILE))
+  -o $(1)/in/reference.v --findings $(1)/in/findings.txt $(sort $(wildcard $(EQ_RTL_ROOT)/rtl/*.sv))$(if $(DESIGN_TOP_FILE), $(EQ_RTL_ROOT)/$(DESIGN_TOP_FILE))
 $(PYTHON) tools/functional_netlist.py $(2) $(1)/in/netlist.v \
   $(foreach port,$(EQ_REMOVED_PORTS),--remove-port $(port)) \
   $(foreach cell,$(EQ_DROPPED_CELLS),--drop-cell '$(cell)')
-cp -r $(FLOW_OBJECTS)/synth_stages $(1)/in/stages
+cp -r $(3) $(1)/in/stages
 sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(EQ_LIBS)))|' -e 's|@THREADS@|$(THREADS)|' \
   -e 's|@TOP@|$(DESIGN_NAME)|' -e 's|@WALL@|$(EQ_WALL_S)|' -e 's|@RSS@|$(EQ_RSS_GB)|' tools/eqcheck.yaml > $(1)/job.yaml
 cd $(1) && timeout -k 30 $$(($(EQ_WALL_S) + 120)) eqcheck --config job.yaml > eqcheck.log 2>&1; \
@@ -143,11 +147,11 @@ cd $(1) && timeout -k 30 $$(($(EQ_WALL_S) + 120)) eqcheck --config job.yaml > eq
 endef
 
 .PHONY: equivalence equivalence-synth
-equivalence: $(EQ_NETLIST) $(FLOW_OBJECTS)/synth_stages
-	$(call eqcheck_job,$(EQ_ROOT)/eqcheck,$(abspath $(EQ_NETLIST)))
+equivalence: $(EQ_NETLIST) $(EQ_STAGES)
+	$(call eqcheck_job,$(EQ_ROOT)/eqcheck,$(abspath $(EQ_NETLIST)),$(EQ_STAGES))
 
 equivalence-synth: $(NETLIST)
-	$(call eqcheck_job,$(EQ_ROOT)/eqcheck_synth,$(abspath $(NETLIST)))
+	$(call eqcheck_job,$(EQ_ROOT)/eqcheck_synth,$(abspath $(NETLIST)),$(FLOW_OBJECTS)/synth_stages)
 
 $(ECO_RESULTS)/6_final.v:
 	$(MAKE) eco
@@ -192,3 +196,6 @@ LAYOUT ?= $(ECO_RESULTS)/6_final.odb
 .PHONY: macro-wires
 macro-wires:
 	LAYOUT=$(abspath $(LAYOUT)) $(LAYPNR) -exit -no_init scripts/macro_wires.tcl
+
+$(MIN_PIVOT_DIR)/synth/stages:
+	$(MAKE) --no-print-directory min-pivot-synth
