@@ -12,7 +12,11 @@ review of the flop copies made after global placement, each run on the layout
 built with that stage, on its globally placed design, or on a copy of either
 with a planted fault. L1 to L4 are the findings of the review of the four-lane
 derivative's plan (specification, section Four-lane derivative), which worked
-its area, pins, budgets, loops, latencies, scan, gates and drop by hand. Every finding below has been taken into the
+its area, pins, budgets, loops, latencies, scan, gates and drop by hand. M1 to M6
+are the findings of the review of the functional ECO min_pivot (specification,
+section Functional ECO min_pivot), which worked failing, tied, infinite and
+lowest-binade pivots, reads around the update, resets and both lane counts
+through the section and the interface specification. Every finding below has been taken into the
 specification or the interface specification, or is listed as open, and each
 names the test or run that covers it.
 
@@ -457,3 +461,58 @@ start states, on the synthesized and the routed netlists.
      - Closed. The assertion holds in every bench run at four lanes (run 022
        and the latency check), and fails on a copy with one column's second
        halves mis-tagged.
+   * - M1
+     - high
+     - The section named no test for the new registers, although each of the
+       no-pass reading, the revision and the crossings needs one. A failure in
+       column 0 or the ID change would go unseen.
+     - The testbench reads MIN_PIVOT and MIN_PIVOT_INFO after every tile of
+       every run and compares them with its model, with directed cases for a
+       failing column 0, ties, +inf and the lowest binade, the ID revision,
+       reads around the update, resets and an error clear.
+     - Testbench runs on the patched RTL at both lane counts, and sign-off
+       crossings on the ECO layouts.
+     - Open until the ECO sign-off runs.
+   * - M2
+     - medium
+     - The load rule "or when nothing has passed yet" either reloads the
+       tracker in columns 1 to 63 after a failing column 0 (INFO then reads
+       column 63) or can never fire, since a failure makes every later pivot
+       NaN. And with A(0,0) = -1.0 the section published 0x3F800000, which
+       looks like a passing +1.0.
+     - The clause is dropped, a later pivot loads only when it passes and is
+       strictly smaller, and the publish writes 0x7FC00000 and column 0 when
+       the pass bit is 0.
+     - Column-0 failures of every class in the testbench, and the mutants on
+       the patched RTL.
+     - Fixed in the RTL patch and the section.
+   * - M3
+     - medium
+     - 31 published value flops on one enable copy and one reset copy would
+       give each 31 loads, over the limit of 24.
+     - Three groups of 16, 15 and 22 flops, each with its own enable and
+       reset copy, as the RTL patch has them. The section now says so.
+     - Flop fanout check on both ECO layouts.
+     - Fixed in the section.
+   * - M4
+     - low
+     - The section said the tracker holds its minimum thousands of cycles after
+       the publish edge. The next factorization can start a few cycles after
+       it, and its first pivot is taken about 24 cycles later.
+     - The section states that margin.
+     - Stream run, back-to-back tiles with different minima.
+     - Fixed in the section.
+   * - M5
+     - low
+     - The INFO, MIN_PIVOT, INFO sequence pairs a value from before a core
+       reset with tile 0 after it, since tile numbers restart.
+     - Both documents say that the sequence does not span a core reset and
+       that software pairs MIN_PIVOT with the second read.
+     - Core reset run, reads during and after the reset.
+     - Fixed in the documents.
+   * - M6
+     - low
+     - The interface's core reset list left out the new registers.
+     - Added.
+     - Core reset run.
+     - Fixed in the interface specification.

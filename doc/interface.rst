@@ -270,6 +270,14 @@ reads 0 and ignores writes. Every request is acknowledged.
      - TILE_CYCLES
      - RO
      - factorization time of the last tile
+   * - 0x01C
+     - MIN_PIVOT
+     - RO
+     - smallest passing pivot of the last tile
+   * - 0x020
+     - MIN_PIVOT_INFO
+     - RO
+     - column and tile of that pivot
 
 .. list-table:: Fields
    :header-rows: 1
@@ -286,10 +294,15 @@ reads 0 and ignores writes. Every request is acknowledged.
      - 0x434655
      - "CFU" in ASCII
    * - ID
-     - 7:0
+     - 7:4
+     - revision
+     - 1
+     - 1 with MIN_PIVOT and MIN_PIVOT_INFO, 0 on release 1.1
+   * - ID
+     - 3:0
      - lanes
      - ``LANES``
-     - 8 or 4, so ID reads 0x43465508 at eight lanes
+     - 8 or 4, so ID reads 0x43465518 at eight lanes and 0x43465514 at four
    * - CONTROL
      - 0
      - ENABLE
@@ -386,12 +399,50 @@ reads 0 and ignores writes. Every request is acknowledged.
      - 0
      - ``clk`` cycle of the last write less the cycle of the first read, for
        the last completed factorization
+   * - MIN_PIVOT
+     - 31:0
+     - pivot
+     - 0
+     - FP32 pattern of the smallest passing pivot of the last completed
+       factorization, 0x7FC00000 if none passed
+   * - MIN_PIVOT_INFO
+     - 5:0
+     - column
+     - 0
+     - column of that pivot, the lowest among equal values, 0 if none passed
+   * - MIN_PIVOT_INFO
+     - 7:6
+     -
+     - 0
+     - read 0
+   * - MIN_PIVOT_INFO
+     - 23:8
+     - tile
+     - 0
+     - tile number of that factorization
+   * - MIN_PIVOT_INFO
+     - 31:24
+     -
+     - 0
+     - read 0
 
 The reset value of CONTROL is set by ``cfg_rst_n``. The fields of STATUS,
-ERROR_INFO, ERROR_LAST, TILE_COUNT and TILE_CYCLES belong to the core and take
-their reset values at ``rst_n``.
+ERROR_INFO, ERROR_LAST, TILE_COUNT, TILE_CYCLES, MIN_PIVOT and MIN_PIVOT_INFO
+belong to the core and take their reset values at ``rst_n``.
 
 TILE_CYCLES is updated when a factorization ends, before its tile unloads.
+MIN_PIVOT and MIN_PIVOT_INFO are updated at the same edge. A pivot passes when
+it is positive and not NaN after the flush to zero (+inf passes), which are
+exactly the pivots that raise no error. Among equal pivots the lowest column is
+kept. A failure in column 0 leaves no passing pivot, and the registers then
+read 0x7FC00000 and column 0 with the tile's number. To pair MIN_PIVOT with its
+tile across a tile's end, read MIN_PIVOT_INFO, MIN_PIVOT and MIN_PIVOT_INFO
+again, repeat while the tile numbers differ, and take the second read's tile.
+The sequence does not detect a core reset between the reads, after which tile
+numbers restart at 0. The error clear leaves both
+unchanged. Release 1.1 has neither register, reads 0 at both addresses and
+has revision 0 in ID, so software tests the revision (specification, section
+Functional ECO min_pivot).
 The schedule does not depend on the data, so TILE_CYCLES reads 7,531 at
 ``LANES`` = 8 and 14,959 at ``LANES`` = 4.
 
@@ -423,8 +474,8 @@ the unit sees ``reg_req`` at 1 with no acknowledge pending.
   - an access to an unmapped or misaligned address, or a write to a read-only
     register,
   - a read of a core-status register (STATUS, ERROR_INFO, ERROR_LAST,
-    TILE_COUNT, TILE_CYCLES) while the shadow copy is current, or while the
-    core is in reset,
+    TILE_COUNT, TILE_CYCLES, MIN_PIVOT, MIN_PIVOT_INFO) while the shadow
+    copy is current, or while the core is in reset,
   - a STATUS write while the core is in reset.
 
 - A read of a core-status register waits after either reset until the first
@@ -547,8 +598,9 @@ Core reset (``rst_n``)
 - Every tile in the unit is dropped, partly loaded, factored or unloaded. Beats
   of a partly sent or partly received tile are lost, and the next beat
   accepted after the reset is beat 0 of tile 0.
-- Tile numbers, the error flag, both records, COUNT, TILE_COUNT and
-  TILE_CYCLES return to 0, and busy and done to 0.
+- Tile numbers, the error flag, both records, COUNT, TILE_COUNT,
+  TILE_CYCLES, MIN_PIVOT and MIN_PIVOT_INFO return to 0, and busy and done
+  to 0. A factorization cut by the reset never updates MIN_PIVOT.
 - ``tin_ready`` is 0 up to the fifth rising edge of ``clk`` after ``rst_n``
   rises and follows ENABLE from just after that edge, so with ENABLE at 1 the
   first beat can transfer at the sixth edge. The first edge is counted only if

@@ -1602,6 +1602,153 @@ Implementation
   stage.
 
 
+Functional ECO min_pivot
+========================
+
+Software that drives the solver wants to see how close a tile came to failing
+before a pivot error is raised. The ECO ``min_pivot`` adds two read-only
+registers to the core-status group, at both lane counts, and a revision field
+in ID. The interface specification, section Registers, gives their addresses
+and fields. The change is made on the released routed layouts of ``cfu`` and
+``cfu_lanes4``. The frozen RTL, flow scripts and constraints stay as they are,
+so make still rebuilds each released layout, and every RTL, model and test
+change is a patch in ``eco/min_pivot/``, applied by make to copies under
+``build/``.
+
+Smallest pivot
+--------------
+
+The pivot of column j is the reduced diagonal s(j,j) as the reciprocal square
+root receives it, after the flush to zero. It passes when it is positive and
+not NaN: sign 0, exponent not 0, and not exponent 255 with a nonzero fraction.
++inf passes. Every zero, negative value, -inf and NaN fails, which are exactly
+the pivots that set the error. The bit patterns of passing pivots order like
+their values, so the smallest pivot is the smallest pattern, and among equal
+patterns the lowest column is kept.
+
+- A failing pivot never enters the minimum. After a failure the later pivots
+  are NaN and fail as well, so the minimum covers the columns before the first
+  failure.
+- With a failure in column 0 no pivot passes. MIN_PIVOT then reads 0x7FC00000,
+  the canonical NaN, which no passing pivot can be, and MIN_PIVOT_INFO holds
+  column 0 and the tile's number.
+- The pivots are bit-exact at both lane counts, so the registers read the same
+  at four and eight lanes.
+
+Update, reads and resets
+------------------------
+
+- Both registers are updated at the ``clk`` edge at which TILE_CYCLES is
+  updated for the same factorization, the edge after the engine's last write,
+  and hold until the next factorization completes.
+- They join the status snapshot, so they are sampled at one edge with every
+  other core field and read through the same shadows, with the acknowledge
+  rules of TILE_CYCLES. A read returns the shadow's snapshot, the old one or
+  the new one, never a register mixed from two factorizations.
+- Two reads can straddle a tile's end. To pair MIN_PIVOT with its tile,
+  software reads MIN_PIVOT_INFO, MIN_PIVOT and MIN_PIVOT_INFO again, repeats
+  while the two tile numbers differ, and pairs MIN_PIVOT with the second read.
+  Tile numbers restart at 0 after ``rst_n``, so the sequence does not detect a
+  core reset between the reads. Software that may reset the core watches
+  STATUS.core_in_reset or TILE_COUNT around the sequence.
+- Writes to them are ignored and acknowledged at once. The error clear does
+  not change them, and the error records are unchanged.
+- ``rst_n`` sets both to 0. A core reset in mid-factorization abandons the
+  tile, which never updates them, so they read 0 until a factorization
+  completes after the reset. While the core is in reset they read 0 like the
+  other core-status registers. ``cfg_rst_n`` alone leaves the core's values,
+  and reads wait for a live snapshot as for the other core-status registers.
+- ID bits 7:4 read 1 on a block with the ECO and 0 on release 1.1, whose ID is
+  0x43465508 (0x43465504 at four lanes) and which reads 0 at the two new
+  addresses. Software tests the revision, not MIN_PIVOT, because a block with
+  the ECO also reads 0 there until its first factorization completes. Release
+  1.1 gave the lane count as bits 7:0, so software that decoded those eight
+  bits now reads 0x18 or 0x14 and must take bits 3:0.
+
+Logic
+-----
+
+- Row tail. One cycle after each pivot start the pivot is taken from the
+  subtractor's copy for the reciprocal square root into a register without an
+  enable (31 bits and a pass bit), beside three copies of the start, so that
+  the start itself gains only three loads. A count of pivot starts gives the
+  column. Every factorization has 64 pivots, so the count wraps to 0 at its end
+  and is cleared only by the reset. The first pivot of a factorization loads
+  the tracker (value, pass bit and column 0) whatever it holds. A later pivot
+  loads it only when it passes and its 31 bits are strictly below the
+  tracker's. A failure makes every later pivot NaN, so after a failing column 0
+  nothing loads again and the pass bit stays 0. The tracker keeps a
+  factorization's minimum until the next one's first pivot. The next
+  factorization can start a few cycles after the publish edge, and its first
+  pivot is taken about 24 cycles after that start, well after the publish has
+  copied the tracker.
+- Status unit. Three copies of the TILE_CYCLES enable publish the value's low
+  half (16 flops), its high half (15) and the column with the tile number
+  (22), each group with its own reset copy of ``rst``, so that no enable or
+  reset register drives more than 24 loads. When the tracker's pass bit is 0
+  the publish writes 0x7FC00000 and column 0. The tile number still names the
+  finished tile at that edge, since the next factorization's number is
+  selected one cycle later at the earliest. The published fields join the
+  snapshot registers. The snapshot's sample enable and the shadows' capture
+  enable are gate outputs that the flow buffers, as for the existing fields.
+- Register block. Shadow copies of the three fields, two read entries, the
+  core-status range extended to 0x020, and the revision in ID.
+- Crossings. None is new. The new snapshot registers are held from the
+  request toggle to the acknowledge like the other ``*_s_q`` registers and
+  fall under the snapshot's qualified entry, and the shadows load only on a
+  capture.
+
+Estimate
+--------
+
+We estimated the change from the RTL patch before the first ECO run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Item
+     - Cells
+     - Goal in the ECO's sign-off
+   * - Flops: pivot taken 35, column count 6, tracker 38, publish and reset
+       copies 6, published 53, snapshot 53, shadows 53
+     - 244
+     -
+   * - Compare and pass test, tracker, publish, snapshot and shadow selects
+     - 280
+     -
+   * - Read data and acknowledge cones, copied anew
+     - 300
+     -
+   * - Buffers and hold buffers on the new paths
+     - 200
+     -
+   * - Cells added
+     - about 1,030
+     - at most 1,500
+   * - Cells removed (the old read data and acknowledge cones)
+     - about 300
+     - at most 600
+   * - Unchanged cells resized
+     - 0, repair of touched nets only
+     - at most 100
+   * - Unchanged cells moved
+     - 0
+     - 0
+   * - Nets rerouted
+     - about 1,600
+     - at most 3,000
+
+The nets expected to change are the new ones, the clock leaf nets that take
+the new flops, the scan nets at each insertion, the outputs of the
+subtractor's copy 0, the pivot start, the source of the TILE_CYCLES enable,
+the tile number, the snapshot and capture enables, and the read data and
+acknowledge cones. The tracker is placed beside the row tail's subtractor in
+the strip's centre, the published and snapshot registers beside the status
+unit, and the shadows and read entries beside the register block at the west
+end.
+
+
 Verification
 ============
 

@@ -171,7 +171,7 @@
  );
  
    // ENTRY DELAY
-@@ -129,6 +132,66 @@
+@@ -129,6 +132,68 @@
      end
    end
  
@@ -180,7 +180,9 @@
 +  // after it starts, so that pivot_start only loads three registers. A passing pivot is
 +  // positive and normal or +inf, so its bit patterns order like its values. Column 0 loads
 +  // the tracker whatever it holds, which keeps the last factorization's minimum until the
-+  // next one's first pivot.
++  // next one's first pivot. A failing pivot makes every later one NaN, so once column 0
++  // has failed nothing loads again. Every factorization has 64 pivots, so the column count
++  // wraps to 0 at its end and needs only the reset.
 +  logic [30:0] pivot_value;
 +  logic        pivot_passes;
 +  logic [2:0]  pivot_taken;            // copies of the start, one for each third of the tracker
@@ -202,14 +204,14 @@
 +  end
 +
 +  always_ff @(posedge clk) begin
-+    if (rst || fac_start) begin
++    if (rst) begin
 +      start_column <= 6'd0;
 +    end else if (pivot_taken[0]) begin
 +      start_column <= start_column + 6'd1;
 +    end
 +  end
 +
-+  assign pivot_smaller = !min_found || (pivot_value < min_value);
++  assign pivot_smaller = pivot_value < min_value;
 +
 +  always_ff @(posedge clk) begin
 +    if (pivot_taken[0]) begin
