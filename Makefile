@@ -149,10 +149,16 @@ signoff-ci-min-pivot: min-pivot-src
 early: $(PLACED_DEF)
 	signoff run signoff/$(DESIGN_NAME).toml --early $(PLACED_DEF) --out $(BUILD_DIR)/signoff-early
 
-# A derivative names its own configuration, pin order and macro pair order.
+# A derivative names its own configuration, pin order and macro pair order. The ECO's
+# layout is held to the same rules, with its own chains.
 floorplan-check: $(PLACED_DEF)
 	$(OPENROAD) -exit -no_init -python scripts/check_floorplan.py --def $(PLACED_DEF) \
 	  --chains $(FLOW_RESULTS)/scan_chains.tsv --netlist $(NETLIST)$(if $(FLOORPLAN_RULES), $(FLOORPLAN_RULES))
+ifeq ($(FINAL),min_pivot)
+	$(MAKE) --no-print-directory $(FINAL_DEF)
+	$(OPENROAD) -exit -no_init -python scripts/check_floorplan.py --def $(FINAL_DEF) \
+	  --chains $(FINAL_CHAINS) --netlist $(NETLIST)$(if $(FLOORPLAN_RULES), $(FLOORPLAN_RULES))
+endif
 
 $(PLACED_DEF):
 	$(MAKE) place

@@ -201,6 +201,24 @@ def check_pins(block, um, die, macros, pin_order):
             fail(f"{bterm.getName()} is not in the pin order file")
 
 
+# Layers of a routed net's wires and of the top of its vias
+def wire_layers(wire):
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    names = set()
+    while True:
+        step = decoder.next()
+        if step == odb.dbWireDecoder.END_DECODE:
+            return names
+        if step in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                    odb.dbWireDecoder.VWIRE):
+            names.add(decoder.getLayer().getName())
+        elif step == odb.dbWireDecoder.TECH_VIA:
+            names.add(decoder.getTechVia().getTopLayer().getName())
+        elif step == odb.dbWireDecoder.VIA:
+            names.add(decoder.getVia().getTopLayer().getName())
+
+
 def check_layers(block, settings):
     top = layer_level(settings.get("MAX_ROUTING_LAYER"))
     if top is None or top > TOP_LAYER:
@@ -217,9 +235,9 @@ def check_layers(block, settings):
                     break
         wire = net.getWire()
         if wire is not None:
-            for shape in wire.getShapes():
-                if (layer_level(shape.getTechLayer().getName()) or 0) > TOP_LAYER:
-                    fail(f"net {net.getName()} is routed on {shape.getTechLayer().getName()}")
+            for name in wire_layers(wire):
+                if (layer_level(name) or 0) > TOP_LAYER:
+                    fail(f"net {net.getName()} is routed on {name}")
                     break
 
 
