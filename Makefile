@@ -73,14 +73,18 @@ help:
 	@echo "make bench-lanes4  testbench runs at LANES = 4, bit-exact, with the tile time"
 	@echo "make stream-compare CANDIDATE_RTL=DIR   issue, write and output streams of a changed rtl/ against rtl/"
 	@echo "make signoff-ci    sign-off lock, design, bench, mutants and coverage checks"
+	@echo "make signoff-ci-min-pivot   sign-off lock, design and bench of the ECO's configuration"
 	@echo "make synth | floorplan | place | cts | route | finish"
-	@echo "make eco           power recovery and repair on the routed design, the final layout"
-	@echo "make equivalence   final netlist with its flop copies merged back against the RTL (EQ_NETLIST for another)"
+	@echo "make eco           power recovery and repair on the routed design, the released layout"
+	@echo "make min-pivot-src | min-pivot-synth   patched copies of the ECO min_pivot, and their synthesis"
+	@echo "make min-pivot     the ECO min_pivot on the released layout, the final layout"
+	@echo "FINAL=release      any target below on the released layout, its configuration and the frozen RTL"
+	@echo "make equivalence   final netlist with its flop copies merged back against its RTL (EQ_NETLIST for another)"
 	@echo "make copies-equivalence   final netlist against the one with the copies merged back"
 	@echo "make equivalence-synth   synthesized netlist against the RTL"
 	@echo "make rtl-unchanged   eight-lane netlist and equivalence against the release"
 	@echo "make early         sign-off constraint and tap checks on the placed design"
-	@echo "make floorplan-check   floorplan and scan rules on the placed design"
+	@echo "make floorplan-check   floorplan and scan rules on the placed design and the ECO layout"
 	@echo "make route-check   router violations and slack of the routed and final layouts"
 	@echo "make stage-slack | fanout | vt-share | scan-shift   own checks on the final layout"
 	@echo "make views         GDS, LEF, Liberty, netlist, SPEF, SDC and pin table for the top"
@@ -369,9 +373,9 @@ min-pivot-src:
 
 # CONTINUOUS INTEGRATION
 # The two blocks run side by side, each as one sequence in its own build folder: cfu at
-# THREADS through its final layout and checks, its eight-lane netlist held to the
-# release's, and the four-lane derivative at
-# LANES4_THREADS through placement and its early sign-off check.
+# THREADS through its released layout, the ECO min_pivot on it and the checks of the
+# ECO's layout, its eight-lane netlist held to the release's, and the four-lane
+# derivative at LANES4_THREADS through placement and its early sign-off check.
 LANES4_THREADS ?= 6
 CI_CFU = lanes4-top model cases unit latency reset-sim bench-lanes4 signoff-ci signoff-ci-min-pivot rtl-unchanged-ci \
   finish eco min-pivot route-check macro-clock-slew equivalence copies-equivalence early floorplan-check own-checks
