@@ -1670,8 +1670,12 @@ Logic
 
 - Row tail. One cycle after each pivot start the pivot is taken from the
   subtractor's copy for the reciprocal square root into a register without an
-  enable (31 bits and a pass bit), beside three copies of the start, so that
-  the start itself gains only three loads. A count of pivot starts gives the
+  enable (31 bits, a pass bit and the result of its compare with the tracker),
+  beside three copies of the start, so that the start itself gains only three
+  loads. The compare is registered with the pivot, so the tracker's load
+  depends on registered bits only. The tracker is settled when it is compared,
+  because it loads only one cycle after a pivot start and pivot starts are at
+  least 24 cycles apart, which the row tail asserts. A count of pivot starts gives the
   column. Every factorization has 64 pivots, so the count wraps to 0 at its end
   and is cleared only by the reset. The first pivot of a factorization loads
   the tracker (value, pass bit and column 0) whatever it holds. A later pivot
@@ -1710,9 +1714,9 @@ We estimated the change from the RTL patch before the first ECO run.
    * - Item
      - Cells
      - Goal in the ECO's sign-off
-   * - Flops: pivot taken 35, column count 6, tracker 38, publish and reset
+   * - Flops: pivot taken 36, column count 6, tracker 38, publish and reset
        copies 6, published 53, snapshot 53, shadows 53
-     - 244
+     - 245
      -
    * - Compare and pass test, tracker, publish, snapshot and shadow selects
      - 280

@@ -171,7 +171,7 @@
  );
  
    // ENTRY DELAY
-@@ -129,6 +132,68 @@
+@@ -129,6 +132,69 @@
      end
    end
  
@@ -189,10 +189,13 @@
 +  logic [5:0]  start_column;
 +  logic        pivot_smaller;
 +
++  // The compare is registered with the pivot. The tracker loads only at a pivot, and pivots
++  // start at least 24 cycles apart, so min_value is settled in the cycle of the compare.
 +  always_ff @(posedge clk) begin
 +    pivot_value <= reduced[0][30:0];
 +    pivot_passes <= !reduced[0][31] && (reduced[0][30:23] != 8'd0) &&
 +                    !((reduced[0][30:23] == 8'hff) && (reduced[0][22:0] != 23'd0));
++    pivot_smaller <= reduced[0][30:0] < min_value;
 +  end
 +
 +  always_ff @(posedge clk) begin
@@ -210,8 +213,6 @@
 +      start_column <= start_column + 6'd1;
 +    end
 +  end
-+
-+  assign pivot_smaller = pivot_value < min_value;
 +
 +  always_ff @(posedge clk) begin
 +    if (pivot_taken[0]) begin
