@@ -182,3 +182,33 @@ $(MIN_PIVOT_NETLIST): $(wildcard $(MIN_PIVOT_SRC)/rtl/*.sv $(MIN_PIVOT_SRC)/rtl/
 	gatesyn --run-record $(MIN_PIVOT_REPORTS)/synth_run.json $(MIN_PIVOT_SRC)/tools/synth.tcl \
 	  $(LANES) $@ $(MIN_PIVOT_REPORTS) $(MIN_PIVOT_DIR)/synth/stages $(THREADS)$(if $(DESIGN_TOP_FILE), $(DESIGN_NAME) $(MIN_PIVOT_SRC)/$(DESIGN_TOP_FILE)) \
 	  > $(MIN_PIVOT_REPORTS)/synth.log 2>&1; status=$$?; tail -8 $(MIN_PIVOT_REPORTS)/synth.log; exit $$status
+
+# MIN_PIVOT ECO, LAYOUT
+# The release's synthesized netlist and the patched one are compared register by register.
+# The new registers and the cones of the changed ones are copied from the patched netlist
+# into the released routed design, which the flow's report and GDS stages then finish as
+# a variant of its own.
+MIN_PIVOT_VARIANT = $(FLOW_VARIANT)_min_pivot
+MIN_PIVOT_RESULTS = $(FLOW_WORK)/results/asap7/$(DESIGN_NAME)/$(MIN_PIVOT_VARIANT)
+MIN_PIVOT_PLAN_DIR = $(MIN_PIVOT_DIR)/plan
+MIN_PIVOT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+MIN_PIVOT_LIBS = $(foreach lib,SEQ_LVT_SS_nldm_220123.lib INVBUF_LVT_SS_nldm_220122.lib.gz SIMPLE_LVT_SS_nldm_211120.lib.gz \
+  AO_LVT_SS_nldm_211120.lib.gz OA_LVT_SS_nldm_211120.lib.gz,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(lib))
+ORFS_MIN_PIVOT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(MIN_PIVOT_VARIANT) \
+  NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST=$(abspath $(NETLIST)) \
+  -o $(abspath $(MIN_PIVOT_RESULTS)/1_2_yosys.v) -o $(abspath $(MIN_PIVOT_RESULTS)/1_2_yosys.sdc)
+
+.PHONY: min-pivot min-pivot-plan
+min-pivot-plan: min-pivot-synth
+	mkdir -p $(MIN_PIVOT_PLAN_DIR)
+	$(PYTHON) scripts/changed_registers.py $(NETLIST) $(MIN_PIVOT_NETLIST) \
+	  $(foreach lef,$(MIN_PIVOT_LEFS),--lef $(lef)) $(foreach lib,$(MIN_PIVOT_LIBS),--liberty $(lib)) \
+	  --work $(MIN_PIVOT_PLAN_DIR) --plan $(MIN_PIVOT_PLAN_DIR)/plan.tsv --report $(MIN_PIVOT_PLAN_DIR)/registers.tsv
+
+min-pivot: $(ECO_RESULTS)/6_final.odb min-pivot-plan
+	rm -rf $(MIN_PIVOT_RESULTS) && mkdir -p $(MIN_PIVOT_RESULTS)
+	$(ORFS_MIN_PIVOT) run RUN_SCRIPT=flow/min_pivot.tcl RUN_LOG_NAME_STEM=6_min_pivot \
+	  ECO_SOURCE=$(abspath $<) MIN_PIVOT_PLAN=$(abspath $(MIN_PIVOT_PLAN_DIR)/plan.tsv) \
+	  SCAN_CHAINS=$(abspath $(FLOW_RESULTS)/scan_chains.tsv)
+	$(ORFS_MIN_PIVOT) do-6_report do-gds
