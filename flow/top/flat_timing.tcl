@@ -17,6 +17,43 @@ link_design $::env(TOP_DESIGN)
 read_spef -path u_west $::env(TOP_WEST_SPEF)
 read_spef -path u_east $::env(TOP_EAST_SPEF)
 
+# TOP NETS WITHOUT WIRE
+# A port net of a block is split at the block's pin, its inner part in the block's file
+# and its outer part in the top's. With the inner part alone the timer finds no resistor
+# path from the driver to the loads, so it lumps that part and drops its resistance. The
+# top's nets are therefore read first with every pin joined to the first by 1 mOhm and no
+# capacitance, copied from the top's file, which later replaces them.
+set wires $out/$::env(TOP_DESIGN)_$corner.spef
+set unwired $out/$::env(TOP_DESIGN)_${corner}_unwired.spef
+set source [open $wires]
+set target [open $unwired w]
+set net ""
+while {[gets $source line] >= 0} {
+  set line [string trim $line]
+  if {[regexp {^\*D_NET\s+(\S+)} $line -> net]} {
+    set pins {}
+    set section ""
+  } elseif {$net eq ""} {
+    puts $target $line
+  } elseif {$line in {*CONN *CAP *RES}} {
+    set section $line
+  } elseif {$line eq "*END"} {
+    puts $target "*D_NET $net 0\n*CONN\n[join $pins \n]\n*RES"
+    set nodes [lmap pin $pins {lindex $pin 1}]
+    set index 0
+    foreach node [lrange $nodes 1 end] {
+      puts $target "[incr index] [lindex $nodes 0] $node 0.001"
+    }
+    puts $target "*END\n"
+    set net ""
+  } elseif {$section eq "*CONN" && $line ne ""} {
+    lappend pins $line
+  }
+}
+close $source
+close $target
+read_spef $unwired
+
 # The blocks' own exceptions are not read, so paths inside a block are not judged here,
 # only those from and to the top's ports.
 read_sdc $::env(TOP_SDC)
@@ -27,7 +64,7 @@ source [file dirname [info script]]/interfaces.tcl
 set bare [interface_slacks]
 
 # TOP WIRES
-read_spef $out/$::env(TOP_DESIGN)_$corner.spef
+read_spef $wires
 set wired [interface_slacks]
 
 # REPORT
