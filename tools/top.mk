@@ -25,12 +25,16 @@ top-timing-ff: $(TOP_OUT)/$(TOP_DESIGN).def
 	cat $(TOP_OUT)/timing_ff.rpt
 
 # Flat timing reads the top's wires that the session with the models extracted.
+# STA-3192 means that port nets were timed as lumped loads without their resistance,
+# which fails the target. grep's exit 1 (no such line) is the only pass.
 top-flat-ss: top-timing-ss
 	$(TOP_ENV) TOP_FLAT=1 TOP_CORNER=ss $(LAYPNR_TOP) -log $(TOP_OUT)/timing_flat_ss.log flow/top/flat_timing.tcl > /dev/null
 	grep -h FLW-0061 $(TOP_OUT)/timing_flat_ss.log
 	cat $(TOP_OUT)/timing_flat_ss.rpt
+	grep -h STA-3192 $(TOP_OUT)/timing_flat_ss.log; test $$? -eq 1
 
 top-flat-ff: top-timing-ff
 	$(TOP_ENV) TOP_FLAT=1 TOP_CORNER=ff $(LAYPNR_TOP) -log $(TOP_OUT)/timing_flat_ff.log flow/top/flat_timing.tcl > /dev/null
 	grep -h FLW-0061 $(TOP_OUT)/timing_flat_ff.log
 	cat $(TOP_OUT)/timing_flat_ff.rpt
+	grep -h STA-3192 $(TOP_OUT)/timing_flat_ff.log; test $$? -eq 1
