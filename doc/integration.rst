@@ -716,6 +716,15 @@ constraints do. On the trial's ports the models read up to 36 ps more setup slac
 and 53 ps more hold slack than flat timing at SS, and up to 25 ps at FF. We
 therefore time the ports flat, or keep that margin on the models' figures.
 
+Each port net in ``cfu.spef`` holds only the part inside the block, from the pin to
+the port buffer, and joins the top's own net of that port at the block's pin. The
+top's parasitics must therefore be read before port paths are timed flat. Without
+them the timer cannot reach a port net's loads from its driver, so it takes the
+block's part as a lumped capacitance and loses its resistance. On the trial's
+ports that moved the slacks by up to 1.8 ps. For its figures without top
+wires, the trial reads the top's nets with no wire, each block pin joined to its
+top pin.
+
 
 Four-lane derivative
 ====================
