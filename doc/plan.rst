@@ -1670,10 +1670,13 @@ Logic
 
 - Row tail. One cycle after each pivot start the pivot is taken from the
   subtractor's copy for the reciprocal square root into a register without an
-  enable (31 bits, a pass bit and the result of its compare with the tracker),
+  enable (31 bits, a pass bit and its compare with the tracker by halves),
   beside three copies of the start, so that the start itself gains only three
-  loads. The compare is registered with the pivot, so the tracker's load
-  depends on registered bits only. The tracker is settled when it is compared,
+  loads. The two halves of the compare (below and equal for bits 30:16, below
+  for bits 15:0) are registered with the pivot and joined in the next cycle,
+  so the tracker's load depends on registered bits through two gates. A
+  single 31-bit compare, synthesized as a ripple of 20 gates, missed setup by
+  122 ps in the first ECO layout. The tracker is settled when it is compared,
   because it loads only one cycle after a pivot start and pivot starts are at
   least 24 cycles apart, which the row tail asserts. A count of pivot starts gives the
   column. Every factorization has 64 pivots, so the count wraps to 0 at its end
@@ -1714,9 +1717,9 @@ We estimated the change from the RTL patch before the first ECO run.
    * - Item
      - Cells
      - Goal in the ECO's sign-off
-   * - Flops: pivot taken 36, column count 6, tracker 38, publish and reset
+   * - Flops: pivot taken 38, column count 6, tracker 38, publish and reset
        copies 6, published 53, snapshot 53, shadows 53
-     - 245
+     - 247
      -
    * - Compare and pass test, tracker, publish, snapshot and shadow selects
      - 280

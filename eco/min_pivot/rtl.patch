@@ -171,7 +171,7 @@
  );
  
    // ENTRY DELAY
-@@ -129,6 +132,69 @@
+@@ -129,6 +132,77 @@
      end
    end
  
@@ -187,16 +187,24 @@
 +  logic        pivot_passes;
 +  logic [2:0]  pivot_taken;            // copies of the start, one for each third of the tracker
 +  logic [5:0]  start_column;
++  logic        below_high;             // compare with the tracker, by halves
++  logic        equal_high;
++  logic        below_low;
 +  logic        pivot_smaller;
 +
-+  // The compare is registered with the pivot. The tracker loads only at a pivot, and pivots
-+  // start at least 24 cycles apart, so min_value is settled in the cycle of the compare.
++  // The compare is registered with the pivot, in two halves that are joined in the next
++  // cycle. The tracker loads only at a pivot, and pivots start at least 24 cycles apart, so
++  // min_value is settled in the cycle of the compare.
 +  always_ff @(posedge clk) begin
 +    pivot_value <= reduced[0][30:0];
 +    pivot_passes <= !reduced[0][31] && (reduced[0][30:23] != 8'd0) &&
 +                    !((reduced[0][30:23] == 8'hff) && (reduced[0][22:0] != 23'd0));
-+    pivot_smaller <= reduced[0][30:0] < min_value;
++    below_high <= reduced[0][30:16] < min_value[30:16];
++    equal_high <= reduced[0][30:16] == min_value[30:16];
++    below_low <= reduced[0][15:0] < min_value[15:0];
 +  end
++
++  assign pivot_smaller = below_high || (equal_high && below_low);
 +
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
