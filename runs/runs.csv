@@ -26,3 +26,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 025,2026-12-23,681fb9b,trial top (routed),13.6,,17.9,0,0,,2,one cfu (release 1.0 views) and one cfu_lanes4 (views of the run 023 layout; signed off by run 024) fed over the gap; names do not collide; 0 violations; every interface meets at SS and FF flat and with the models
 026,2026-12-23,e0d6fdd,sign-off,7.7,0,9.5,0,0,,79408,release 1.1: cfu by make signoff from a fresh clone (53 min): SIGNOFF PASS (29 checks) with every own check and the views check; figures equal run 020's
 027,2026-12-24,e0d6fdd,sign-off,3.0,0,9.6,0,0,,65439,release 1.1: cfu_lanes4 by make signoff-lanes4 from the same clone (47 min): SIGNOFF PASS (29 checks) with every own check and the views check; figures equal run 024's
+028,2026-12-24,b9929d9,trial top (flat timing),13.6,,17.9,,,,2,cause of STA-3192 in flat timing: the block port nets were timed before the top's parasitics joined them; fixed by reading the top's nets without wire first; figures with top wires unchanged
