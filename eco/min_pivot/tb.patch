@@ -372,8 +372,8 @@
 -      fail("tests/cases/manifest.txt lists no cases");
 +      fail($sformatf("%s/manifest.txt lists no cases", cases_folder));
 +    load_min_pivots();
-+  endtask
-+
+   endtask
+ 
 +  // The reference model's smallest pivot of every case against the bench model's
 +  task automatic load_min_pivots();
 +    int file;
@@ -405,8 +405,8 @@
 +    $fclose(file);
 +    if (listed != case_tiles.size())
 +      fail($sformatf("min_pivot.txt lists %0d cases, the manifest %0d", listed, case_tiles.size()));
-   endtask
- 
++  endtask
++
 +  function automatic string parent_folder(string path);
 +    for (int k = path.len() - 1; k > 0; k--)
 +      if (path[k] == "/")
@@ -441,7 +441,7 @@
    endtask
  
    // ERROR_INFO read back to back while a failure is recorded. Each read must show
-@@ -1266,21 +1546,125 @@
+@@ -1266,21 +1546,128 @@
      check_settled("after the clear sequence");
    endtask
  
@@ -461,6 +461,9 @@
 +    bit [11:0] addresses [2];
 +
 +    addresses = '{ADDR_MIN_PIVOT, ADDR_MIN_PIVOT_INFO};
++    wait_cfg_cycles(random.range(0, 7));
++    @(posedge clk);
++    #(random_phase(period_ns));
 +    assert_core_reset();
 +    wait_cfg_cycles(6);
 +    reg_access(0, ADDR_STATUS, 0, value, latency);
@@ -569,7 +572,7 @@
      foreach (unmapped[n])
        reg_expect(unmapped[n], 0, "unmapped or misaligned address");
      foreach (unmapped[n])
-@@ -1291,6 +1675,10 @@
+@@ -1291,6 +1678,10 @@
      reg_write(ADDR_ERROR_LAST, 32'hFFFF_FFFF);
      reg_write(ADDR_TILE_COUNT, 32'hFFFF_FFFF);
      reg_write(ADDR_TILE_CYCLES, 32'hFFFF_FFFF);
@@ -580,7 +583,7 @@
      reg_expect(ADDR_ID, id_value, "ID after a write");
      foreach (unmapped[n])
        reg_expect(unmapped[n], 0, "unmapped address after writes");
-@@ -1314,6 +1702,28 @@
+@@ -1314,6 +1705,33 @@
      wait_idle("counted tiles");
      check_settled("after two tiles");
      reg_expect(ADDR_TILE_COUNT, 2, "TILE_COUNT");
@@ -594,13 +597,18 @@
 +    read_min_pivot_in_core_reset();
 +    first_read_after_core_reset("after the reads in the core reset", 0);
 +
-+    // Reads across the update, one cfg_clk phase at a time
++    // Reads across the update, one cfg_clk phase at a time, and in a core reset after
++    // every other tile
 +    for (int phase = 0; phase < 4; phase++) begin
++      if (phase % 2 == 1) begin
++        read_min_pivot_in_core_reset();
++        first_read_after_core_reset($sformatf("after the reads in the core reset, phase %0d", phase), 0);
++      end
 +      case (phase)
 +        0: tile = maker.pivots("update_min_normal", '{6}, '{32'h0080_0000});
-+        1: tile = failing_tile("update_fails_at_0", 0, 32'h8000_0000);
-+        2: tile = maker.pivots("update_tie", '{13, 50}, '{32'h3E80_0000, 32'h3E80_0000});
-+        default: tile = random_tile("update_random");
++        1: tile = maker.pivots("update_tie", '{13, 50}, '{32'h3E80_0000, 32'h3E80_0000});
++        2: tile = failing_tile("update_fails_at_0", 0, 32'h8000_0000);
++        default: tile = maker.pivots("update_eighth", '{40}, '{32'h3E00_0000});
 +      endcase
 +      watch_min_pivot_update(tile, phase);
 +      wait_idle("tile read across its update");
@@ -609,7 +617,7 @@
      for (int n = 0; n < 40; n++) begin
        value = random.word();
        reg_write(12'(random.word()) | 12'h020, value);
-@@ -1449,6 +1859,34 @@
+@@ -1449,6 +1867,34 @@
      reg_expect(ADDR_ERROR_INFO, 0, {what, ", ERROR_INFO"});
      reg_expect(ADDR_ERROR_LAST, 0, {what, ", ERROR_LAST"});
      reg_expect(ADDR_TILE_COUNT, 0, {what, ", TILE_COUNT"});
@@ -644,7 +652,18 @@
    endtask
  
    // Reads and a clear while rst_n is low, answered at once
-@@ -1477,6 +1915,7 @@
+@@ -1462,6 +1908,10 @@
+     reg_access(1, ADDR_STATUS, 0, value, latency, 1, 0);
+     if (latency != 1)
+       fail($sformatf("%s: clear during the core reset took %0d cycles", what, latency));
++
++    // 0 in the reset, and 0 after it until a factorization ends
++    reg_expect(ADDR_MIN_PIVOT, 0, {what, ", MIN_PIVOT in or right after the core reset"});
++    reg_expect(ADDR_MIN_PIVOT_INFO, 0, {what, ", MIN_PIVOT_INFO in or right after the core reset"});
+   endtask
+ 
+   task automatic core_reset_in_traffic(input string point, input cfu_tile after);
+@@ -1477,6 +1927,7 @@
        end
      join
      first_read_after_core_reset(point);
@@ -652,7 +671,7 @@
      wait_idle({"first tile after the core reset ", point});
      check_settled({"after the core reset ", point});
    endtask
-@@ -1559,8 +1998,8 @@
+@@ -1559,8 +2010,8 @@
    endtask
  
    task automatic test_reset_cfg();
@@ -663,7 +682,7 @@
      bit [31:0] value;
      int pick;
  
-@@ -1592,13 +2031,15 @@
+@@ -1592,13 +2043,15 @@
      wait_idle("tile after ENABLE was reset");
  
      // Sweep across a stale clear, one clk cycle a step
@@ -681,7 +700,7 @@
        cut_clear(latest_tile + 7, period_ns * step + 0.3 * random.uniform(), 0, addresses[pick], value);
        if (value !== expected[pick])
          fail($sformatf("clear sweep step %0d: address %03h read %08h in the first cycle after the reset, expected %08h",
-@@ -1790,6 +2231,16 @@
+@@ -1790,6 +2243,16 @@
      request_abandoned = 0;
      next_core_edge = 0;
      next_cfg_edge = 0;
@@ -698,7 +717,7 @@
    endfunction
  
    // MAIN
-@@ -1804,11 +2255,16 @@
+@@ -1804,11 +2267,16 @@
        period_ns = 0.833;
      if (!$value$plusargs("lanes=%d", lanes))
        lanes = 8;
@@ -716,7 +735,7 @@
      random = new(longint'(seed));
      maker = new(random);
      if (!$value$plusargs("cfg_phase_ns=%f", cfg_phase_ns))
-@@ -1835,6 +2291,7 @@
+@@ -1835,6 +2303,7 @@
        run_core_clock();
        run_cfg_clock();
        run_poller();
@@ -724,7 +743,7 @@
      join_none
  
      // Power-on reset, both domains from time 0, judged once it has acted
-@@ -1863,7 +2320,14 @@
+@@ -1863,7 +2332,14 @@
  
      if (!unit_idle())
        fail("tiles still pending at the end of the run");
