@@ -61,7 +61,7 @@
 +
 +
 +def failing_after_minimum_tile(base_seed):
-+    # -0 in column 40 has the smallest 31-bit pattern of all, yet fails.
++    # -0 in column 40 fails, though without its sign bit it would be the smallest pattern.
 +    tile = place_pivot(spd_tile(base_seed), 10, 0x3D000000, base_seed)
 +    isolate_row(tile, 40)
 +    tile[40][40] = fp32.SIGN_BIT
