@@ -526,12 +526,12 @@
 +      if (info_after !== old_info && info_after !== new_info)
 +        fail($sformatf("%s: MIN_PIVOT_INFO read %08h across the update, expected %08h or %08h", tile.name,
 +                       info_after, old_info, new_info));
-+      if (new_seen && (value === old_value || info_after === old_info))
-+        fail($sformatf("%s: MIN_PIVOT %08h, MIN_PIVOT_INFO %08h read after the new values had been seen",
-+                       tile.name, value, info_after));
 +      if (info_before === info_after && value !== (info_after === new_info ? new_value : old_value))
 +        fail($sformatf("%s: MIN_PIVOT read %08h between two MIN_PIVOT_INFO reads of %08h", tile.name, value,
 +                       info_after));
++      if (new_seen && (value === old_value || info_after === old_info))
++        fail($sformatf("%s: MIN_PIVOT %08h, MIN_PIVOT_INFO %08h read after the new values had been seen",
++                       tile.name, value, info_after));
 +      if (info_before !== info_after)
 +        straddles++;
 +      if (value === new_value || info_after === new_info)
@@ -617,7 +617,7 @@
      for (int n = 0; n < 40; n++) begin
        value = random.word();
        reg_write(12'(random.word()) | 12'h020, value);
-@@ -1449,6 +1867,34 @@
+@@ -1449,6 +1867,37 @@
      reg_expect(ADDR_ERROR_INFO, 0, {what, ", ERROR_INFO"});
      reg_expect(ADDR_ERROR_LAST, 0, {what, ", ERROR_LAST"});
      reg_expect(ADDR_TILE_COUNT, 0, {what, ", TILE_COUNT"});
@@ -640,7 +640,10 @@
 +      if (!done)
 +        fail($sformatf("%s: MIN_PIVOT reads cut by a reset", what));
 +      checks++;
-+      wait_cfg_cycles(random.range(0, 12));
++
++      // back to back once the factorization may be ending
++      if (min_pivot_newest(cycle) < 0)
++        wait_cfg_cycles(random.range(0, 12));
 +      waited++;
 +      if (waited > 20000)
 +        fail($sformatf("%s: no factorization ended after the core reset", what));
@@ -652,7 +655,7 @@
    endtask
  
    // Reads and a clear while rst_n is low, answered at once
-@@ -1462,6 +1908,10 @@
+@@ -1462,6 +1911,10 @@
      reg_access(1, ADDR_STATUS, 0, value, latency, 1, 0);
      if (latency != 1)
        fail($sformatf("%s: clear during the core reset took %0d cycles", what, latency));
@@ -663,7 +666,7 @@
    endtask
  
    task automatic core_reset_in_traffic(input string point, input cfu_tile after);
-@@ -1477,6 +1927,7 @@
+@@ -1477,6 +1930,7 @@
        end
      join
      first_read_after_core_reset(point);
@@ -671,7 +674,7 @@
      wait_idle({"first tile after the core reset ", point});
      check_settled({"after the core reset ", point});
    endtask
-@@ -1559,8 +2010,8 @@
+@@ -1559,8 +2013,8 @@
    endtask
  
    task automatic test_reset_cfg();
@@ -682,7 +685,7 @@
      bit [31:0] value;
      int pick;
  
-@@ -1592,13 +2043,15 @@
+@@ -1592,13 +2046,15 @@
      wait_idle("tile after ENABLE was reset");
  
      // Sweep across a stale clear, one clk cycle a step
@@ -700,7 +703,7 @@
        cut_clear(latest_tile + 7, period_ns * step + 0.3 * random.uniform(), 0, addresses[pick], value);
        if (value !== expected[pick])
          fail($sformatf("clear sweep step %0d: address %03h read %08h in the first cycle after the reset, expected %08h",
-@@ -1790,6 +2243,16 @@
+@@ -1790,6 +2246,16 @@
      request_abandoned = 0;
      next_core_edge = 0;
      next_cfg_edge = 0;
@@ -717,7 +720,7 @@
    endfunction
  
    // MAIN
-@@ -1804,11 +2267,16 @@
+@@ -1804,11 +2270,16 @@
        period_ns = 0.833;
      if (!$value$plusargs("lanes=%d", lanes))
        lanes = 8;
@@ -735,7 +738,7 @@
      random = new(longint'(seed));
      maker = new(random);
      if (!$value$plusargs("cfg_phase_ns=%f", cfg_phase_ns))
-@@ -1835,6 +2303,7 @@
+@@ -1835,6 +2306,7 @@
        run_core_clock();
        run_cfg_clock();
        run_poller();
@@ -743,7 +746,7 @@
      join_none
  
      // Power-on reset, both domains from time 0, judged once it has acted
-@@ -1863,7 +2332,14 @@
+@@ -1863,7 +2335,14 @@
  
      if (!unit_idle())
        fail("tiles still pending at the end of the run");
