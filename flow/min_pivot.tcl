@@ -278,6 +278,7 @@ foreach inst $new_insts {
     set links([$inst getName]) [neighbours $inst 100000]
   }
 }
+
 for {set pass 0} {$pass < 20} {incr pass} {
   foreach inst $new_insts {
     set sum_x 0
@@ -360,8 +361,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach flop $flops {
-  lassign $flop name master clock
+proc hook_flop {name clock} {
+  global block swapped
   set inst [$block findInst $name]
   lassign [location_of $inst] x y
   set best ""
@@ -380,11 +381,109 @@ foreach flop $flops {
   if {$best eq ""} {
     utl::error FLW 114 "no flop on $clock near $name"
   }
-  [$inst findITerm CLK] connect [[$best findITerm CLK] getNet]
-  [$inst findITerm SE] connect [[$best findITerm SE] getNet]
+  foreach pin {CLK SE} {
+    [$inst findITerm $pin] disconnect
+    [$inst findITerm $pin] connect [[$best findITerm $pin] getNet]
+  }
   regexp {_ASAP7_75t_(\w+)$} [[$best getMaster] getName] -> vt
   regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] _ASAP7_75t_$vt scan_master
   $inst swapMaster [master_of $scan_master]
+}
+foreach flop $flops {
+  hook_flop [lindex $flop 0] [lindex $flop 2]
+}
+
+# The new registers join the exceptions that name them by pattern.
+read_sdc $::env(CFU_SDC)
+set_propagated_clock [all_clocks]
+global_connect
+
+# PLACEMENT
+# Only the cells and nets that the change touched may be changed by placement and repair,
+# and every cell of the start point is locked while the new ones are placed and
+# legalised.
+proc touched_nets {{cell_array cell} {pin_array pins}} {
+  global block
+  upvar #0 $cell_array cell $pin_array pins
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists cell($name)] || $cell($name) ne [footprint $inst]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![info exists pins($name)] || $pins($name) ne [lsort [lmap iterm [$net getITerms] {$iterm getName}]]} {
+      dict set touched $name $net
+    }
+  }
+  return $touched
+}
+proc hold_start_point {} {
+  global block cell
+  set touched [touched_nets]
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch [info exists cell([$inst getName])]
+  }
+  foreach net [$block getNets] {
+    $net setDoNotTouch [expr {![dict exists $touched [$net getName]] || [$net getSigType] eq "CLOCK"}]
+  }
+}
+proc release_start_point {} {
+  global block
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+  }
+  foreach net [$block getNets] {
+    $net setDoNotTouch 0
+  }
+}
+proc legalise {} {
+  global block cell status
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists cell($name)] && $cell($name) eq [footprint $inst]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists status($name)]} {
+      $inst setPlacementStatus $status($name)
+    }
+  }
+}
+
+proc new_count {} {
+  global block cell
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![info exists cell([$inst getName])]} {
+      incr count
+    }
+  }
+  return $count
+}
+set count_copied [new_count]
+
+hold_start_point
+foreach inst [$block getInsts] {
+  if {[info exists cell([$inst getName])]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+global_placement -incremental -timing_driven
+legalise
+release_start_point
+foreach flop $flops {
+  hook_flop [lindex $flop 0] [lindex $flop 2]
 }
 
 # SCAN CHAINS
@@ -453,119 +552,84 @@ foreach chain [lsort -integer [array names chain_flops]] {
 }
 close $table
 
-# The new registers join the exceptions that name them by pattern.
-read_sdc $::env(CFU_SDC)
-set_propagated_clock [all_clocks]
-global_connect
-
-# LEGALISATION
-# Every cell of the start point is locked, so that only new cells move.
-proc legalise {} {
-  global block cell status
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[info exists cell($name)] && $cell($name) eq [footprint $inst]} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[info exists status($name)]} {
-      $inst setPlacementStatus $status($name)
-    }
-  }
-}
-legalise
-
 # REPAIR
-# Only the cells and nets that the change touched may be repaired.
-proc touched_nets {} {
-  global block cell pins
-  set touched {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![info exists cell($name)] || $cell($name) ne [footprint $inst]} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-          dict set touched [$net getName] $net
-        }
-      }
-    }
-  }
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {![info exists pins($name)] || $pins($name) ne [lsort [lmap iterm [$net getITerms] {$iterm getName}]]} {
-      dict set touched $name $net
-    }
-  }
-  return $touched
-}
-set touched [touched_nets]
-set free_insts {}
-dict for {name net} $touched {
-  if {[$net getSigType] eq "SIGNAL"} {
-    foreach iterm [$net getITerms] {
-      dict set free_insts [[$iterm getInst] getName] 1
-    }
+# A new flop that starts or ends a path missing setup goes back to LVT, as synthesized.
+hold_start_point
+set lvt_flops 0
+foreach flop $flops {
+  set inst [$block findInst [lindex $flop 0]]
+  set slack [expr {min([get_property [get_pins [lindex $flop 0]/D] slack_max], [get_property [get_pins [lindex $flop 0]/QN] slack_max])}]
+  if {$slack < 0 && ![string match *_L [[$inst getMaster] getName]]} {
+    regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] _ASAP7_75t_L scan_master
+    $inst swapMaster [master_of $scan_master]
+    incr lvt_flops
   }
 }
-foreach inst [$block getInsts] {
-  if {![dict exists $free_insts [$inst getName]] && ![[$inst getMaster] isFiller]} {
-    $inst setDoNotTouch 1
-  }
-}
-foreach net [$block getNets] {
-  if {![dict exists $touched [$net getName]] || [$net getSigType] eq "CLOCK"} {
-    $net setDoNotTouch 1
-  }
-}
+utl::info FLW 119 "min_pivot: $lvt_flops new flops on failing paths back to LVT"
 lappend record_lines [slack_line placed]
 
-proc new_count {} {
-  global block cell
-  set count 0
-  foreach inst [$block getInsts] {
-    if {![info exists cell([$inst getName])]} {
-      incr count
-    }
-  }
-  return $count
-}
 set count_placed [new_count]
 repair_design
 set count_design [new_count]
 if {[worst_slack -max] < 0} {
   repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -verbose
 }
-set count_setup [new_count]
+set count_setup [expr {[new_count] - $count_design}]
+set count_repaired [new_count]
 if {[worst_slack -min] < 0} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 }
-set count_hold [new_count]
+set count_hold [expr {[new_count] - $count_repaired}]
 legalise
 check_placement -verbose
 lappend record_lines [slack_line repaired]
-
-foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
-}
-foreach net [$block getNets] {
-  $net setDoNotTouch 0
-}
+release_start_point
 
 # ROUTING
-set touched [touched_nets]
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+proc route_again {touched} {
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
+  global_route -end_incremental
+  utl::info FLW 116 "min_pivot: [dict size $touched] nets to route again"
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc $::env(REPORTS_DIR)/min_pivot_drc.rpt -verbose 1
 }
-global_route -end_incremental
-utl::info FLW 116 "min_pivot: [dict size $touched] nets to route again"
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc $::env(REPORTS_DIR)/min_pivot_drc.rpt -verbose 1
+route_again [touched_nets]
+
+# REPAIR ON THE ROUTES
+# Slack on the placement's wire estimates ran 60 ps below that of the routed wires, so the
+# repair is done again on the extracted routes, and only its own changes are routed.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+lappend record_lines [slack_line routed]
+if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
+  foreach inst [$block getInsts] {
+    set routed_cell([$inst getName]) [footprint $inst]
+  }
+  foreach net [$block getNets] {
+    set routed_pins([$net getName]) [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+  }
+  global_route -start_incremental
+  hold_start_point
+  set count_routed [new_count]
+  if {[worst_slack -max] < 0} {
+    repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -verbose
+  }
+  set count_setup [expr {$count_setup + [new_count] - $count_routed}]
+  set count_routed [new_count]
+  if {[worst_slack -min] < 0} {
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  }
+  set count_hold [expr {$count_hold + [new_count] - $count_routed}]
+  legalise
+  check_placement -verbose
+  release_start_point
+  route_again [touched_nets routed_cell routed_pins]
+  extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+}
 
 # FILL
 filler_placement $::env(FILL_CELLS)
@@ -577,8 +641,6 @@ write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 
 # RECORD
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
 lappend record_lines [slack_line after]
 set path_lines [concat $path_lines [worst_paths after]]
 
@@ -602,13 +664,14 @@ set record [open $::env(REPORTS_DIR)/min_pivot.rpt w]
 puts $record "Cells added (fill aside)      $added"
 puts $record "  registers                   [llength $flops]"
 puts $record "  copied gates                [llength $cells]"
+puts $record "  placement buffers           [expr {$count_placed - $count_copied}]"
 puts $record "  repair_design buffers       [expr {$count_design - $count_placed}]"
-puts $record "  setup repair cells          [expr {$count_setup - $count_design}]"
-puts $record "  hold buffers                [expr {$count_hold - $count_setup}]"
+puts $record "  setup repair cells          $count_setup"
+puts $record "  hold buffers                $count_hold"
 puts $record "Cells removed                 [llength $removed]"
 puts $record "Cells resized                 $resized"
 puts $record "Cells moved                   $moved"
-puts $record "Nets routed again             [dict size $touched]"
+puts $record "Nets routed again             [dict size [touched_nets]]"
 puts $record ""
 puts $record [join $record_lines \n]
 puts $record ""
