@@ -14,11 +14,15 @@ proc worst_paths {stage} {
   set lines {}
   foreach corner {slow fast} {
     foreach check {max min} {
-      set paths [find_timing_paths -path_delay $check -corner $corner -group_path_count 3 -sort_by_slack]
-      foreach path $paths {
-        lappend lines [format "%-8s %-5s %-5s %8.1f  %s -> %s" $stage $corner \
-          [expr {$check eq "max" ? "setup" : "hold"}] [get_property $path slack] \
+      set found {}
+      foreach path [find_timing_paths -path_delay $check -corner $corner -group_path_count 3 -sort_by_slack] {
+        lappend found [list [get_property $path slack] \
           [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+      }
+      foreach path [lrange [lsort -real -index 0 $found] 0 2] {
+        lassign $path slack from to
+        lappend lines [format "%-8s %-5s %-5s %8.1f  %s -> %s" $stage $corner \
+          [expr {$check eq "max" ? "setup" : "hold"}] $slack $from $to]
       }
     }
   }
