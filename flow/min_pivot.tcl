@@ -115,7 +115,8 @@ foreach entry $cells {
   }
 }
 
-# Net of a plan reference: a new net, a register's output or an input port's buffered net
+# Net of a plan reference: a new net, the output of a register or of a gate that is
+# kept, or an input port's buffered net
 proc plan_net {reference} {
   global block
   lassign $reference kind name pin
@@ -139,6 +140,13 @@ proc plan_net {reference} {
         $iterm connect $net
       }
       return $net
+    }
+    gate {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [[$inst findITerm $pin] getNet] eq "NULL"} {
+        utl::error FLW 120 "gate $name has no net on $pin"
+      }
+      return [[$inst findITerm $pin] getNet]
     }
     port {
       set bterm [$block findBTerm $name]
@@ -323,8 +331,10 @@ foreach inst $new_insts {
 
 # CLOCK, SCAN ENABLE AND VT
 # A new flop takes the clock leaf net, the scan enable net and the Vt of the nearest
-# swapped flop of its own clock domain. The domain of a leaf net is traced back through
-# buffers to the clock port, so that flops behind a clock gate are never chosen.
+# swapped flop of its own clock domain whose leaf has fewer than three new flops. More
+# on one leaf delayed it enough to cost an untouched path 10 ps. The domain of a leaf
+# net is traced back through buffers to the clock port, so that flops behind a clock
+# gate are never chosen.
 proc clock_port {net} {
   global clock_port_of
   if {[info exists clock_port_of([$net getName])]} {
@@ -365,37 +375,44 @@ foreach inst [$block getInsts] {
     }
   }
 }
-proc hook_flop {name clock} {
-  global block swapped
-  set inst [$block findInst $name]
-  lassign [location_of $inst] x y
-  set best ""
-  set best_distance 0
-  foreach candidate $swapped {
-    lassign $candidate other_x other_y other other_clock
-    if {$other_clock ne $clock} {
-      continue
+proc hook_flops {} {
+  global block swapped flops
+  set per_leaf 3
+  array set leaf_load {}
+  foreach flop $flops {
+    lassign $flop name master clock
+    set inst [$block findInst $name]
+    lassign [location_of $inst] x y
+    set candidates {}
+    foreach candidate $swapped {
+      lassign $candidate other_x other_y other other_clock
+      if {$other_clock eq $clock} {
+        lappend candidates [list [expr {abs($other_x - $x) + abs($other_y - $y)}] $other]
+      }
     }
-    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $other
-      set best_distance $distance
+    set best ""
+    foreach candidate [lsort -integer -index 0 $candidates] {
+      set other [lindex $candidate 1]
+      set leaf [[[$other findITerm CLK] getNet] getName]
+      if {![info exists leaf_load($leaf)] || $leaf_load($leaf) < $per_leaf} {
+        set best $other
+        incr leaf_load($leaf)
+        break
+      }
     }
+    if {$best eq ""} {
+      utl::error FLW 114 "no clock leaf on $clock near $name"
+    }
+    foreach pin {CLK SE} {
+      [$inst findITerm $pin] disconnect
+      [$inst findITerm $pin] connect [[$best findITerm $pin] getNet]
+    }
+    regexp {_ASAP7_75t_(\w+)$} [[$best getMaster] getName] -> vt
+    regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] _ASAP7_75t_$vt scan_master
+    $inst swapMaster [master_of $scan_master]
   }
-  if {$best eq ""} {
-    utl::error FLW 114 "no flop on $clock near $name"
-  }
-  foreach pin {CLK SE} {
-    [$inst findITerm $pin] disconnect
-    [$inst findITerm $pin] connect [[$best findITerm $pin] getNet]
-  }
-  regexp {_ASAP7_75t_(\w+)$} [[$best getMaster] getName] -> vt
-  regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] _ASAP7_75t_$vt scan_master
-  $inst swapMaster [master_of $scan_master]
 }
-foreach flop $flops {
-  hook_flop [lindex $flop 0] [lindex $flop 2]
-}
+hook_flops
 
 # The new registers join the exceptions that name them by pattern.
 read_sdc $::env(CFU_SDC)
@@ -486,9 +503,7 @@ foreach inst [$block getInsts] {
 global_placement -incremental -timing_driven
 legalise
 release_start_point
-foreach flop $flops {
-  hook_flop [lindex $flop 0] [lindex $flop 2]
-}
+hook_flops
 
 # SCAN CHAINS
 # Each new flop goes into the gap of its domain's chains that it lengthens least, so its
@@ -681,4 +696,7 @@ puts $record [join $record_lines \n]
 puts $record ""
 puts $record "Three worst paths of each corner and check"
 puts $record [join $path_lines \n]
+puts $record ""
+puts $record "Dead gates removed"
+puts $record [join [lsort $removed] \n]
 close $record

@@ -27,7 +27,7 @@ def fail(text):
 
 
 def output_pins(lef_files):
-    outputs = defaultdict(set)
+    outputs = {}
     for path in lef_files:
         macro = pin = None
         with open(path) as lef:
@@ -37,6 +37,7 @@ def output_pins(lef_files):
                     continue
                 if words[0] == "MACRO":
                     macro = words[1]
+                    outputs[macro] = set()
                 elif words[0] == "PIN" and macro:
                     pin = words[1]
                 elif words[0] == "DIRECTION" and macro and pin and words[1] == "OUTPUT":
@@ -74,7 +75,7 @@ def plain(name):
 
 
 class Netlist:
-    def __init__(self, path, outputs):
+    def __init__(self, path, outputs, assigns=False):
         self.cells = {}
         self.widths = {}
         self.inputs = []
@@ -109,6 +110,8 @@ class Netlist:
             if not statement or DECLARATION.match(statement):
                 continue
             if statement.startswith("assign"):
+                if assigns:
+                    continue
                 fail(f"assign statements are not read: {statement[:80]}")
             instance = INSTANCE.match(statement)
             if not instance:
@@ -388,7 +391,7 @@ def sinks(netlist):
 
 
 # Combinational cells between the given nets and their state elements, ports or constants
-def cone(netlist, nets):
+def cone(netlist, nets, stop=()):
     cells = set()
     stack = list(nets)
     seen = set()
@@ -397,6 +400,8 @@ def cone(netlist, nets):
         if net is None or net in seen or net.startswith("1'b"):
             continue
         seen.add(net)
+        if net in stop:
+            continue
         driver = netlist.driver.get(net)
         if driver is None:
             fail(f"net {net} has no driver")
@@ -420,6 +425,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--work", required=True, help="folder for the miter")
+    parser.add_argument("--database", help="netlist of the routed release, whose gates the cones may reuse")
     parser.add_argument("--plan", help="ECO plan for the layout script")
     parser.add_argument("--report", help="table of new and changed registers")
     arguments = parser.parse_args()
@@ -484,11 +490,40 @@ def main():
     roots = [patched.cells[name][1][pin] if name != "port" else pin for name, pin in changed]
     roots += [net for name in new_cells for pin, net in patched.cells[name][1].items()
                   if pin not in ("CLK", "QN")]
-    copied = sorted(cone(patched, roots))
+
+    # A net of a new cone whose function a gate of the release already computes is taken
+    # from that gate, where the routed design still holds it with the same function, so
+    # that the copy adds no gates and no loads on registers for it.
+    reused = {}
+    if arguments.database:
+        database = Netlist(arguments.database, outputs, assigns=True)
+        release_hasher = Hasher(release)
+        gates = {}
+        for net, (cell, pin) in release.driver.items():
+            if cell == "port" or release.is_state(cell):
+                continue
+            master = release.cells[cell][0]
+            if TIE.match(master) or TRANSPARENT.match(master):
+                continue
+            routed = database.cells.get(cell)
+            if routed is None or DRIVE.sub("", routed[0]) != DRIVE.sub("", master) or routed[1].get(pin) is None:
+                continue
+            gates.setdefault(release_hasher.digest(net), (cell, pin))
+        patched_hasher = Hasher(patched)
+        for cell in cone(patched, roots):
+            master, pins = patched.cells[cell]
+            if TIE.match(master):
+                continue
+            for pin, net in pins.items():
+                if patched.driver.get(net) == (cell, pin) and patched_hasher.digest(net) in gates:
+                    reused[net] = gates[patched_hasher.digest(net)]
+    copied = sorted(cone(patched, roots, reused))
 
     def reference(net):
         if net.startswith("1'b"):
             fail(f"constant {net} in a copied cone")
+        if net in reused:
+            return f"gate\t{database_name(reused[net][0])}\t{reused[net][1]}"
         cell, pin = patched.driver[net]
         if cell == "port":
             return f"port\t{pin}"
@@ -524,7 +559,9 @@ def main():
             plan.append(f"pin\t{database_name(name)}\t{pin}\t{reference(patched.cells[name][1][pin])}")
     with open(arguments.plan, "w") as output:
         output.write("\n".join(plan) + "\n")
-    print(f"plan: {len(new_cells)} registers and {len(copied)} cells to add, "
+    gate_references = {line.split("\t", 3)[3] for line in plan if "\tgate\t" in line}
+    print(f"plan: {len(gate_references)} nets taken from gates of the release, "
+          f"{len(new_cells)} registers and {len(copied)} cells to add, "
           f"{len(changed)} state element pins or ports to reconnect")
 
 
