@@ -191,7 +191,8 @@ $(MIN_PIVOT_NETLIST): $(wildcard $(MIN_PIVOT_SRC)/rtl/*.sv $(MIN_PIVOT_SRC)/rtl/
 MIN_PIVOT_VARIANT = $(FLOW_VARIANT)_min_pivot
 MIN_PIVOT_RESULTS = $(FLOW_WORK)/results/asap7/$(DESIGN_NAME)/$(MIN_PIVOT_VARIANT)
 MIN_PIVOT_PLAN_DIR = $(MIN_PIVOT_DIR)/plan
-MIN_PIVOT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+MIN_PIVOT_LEFS = $(foreach vt,L R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 MIN_PIVOT_LIBS = $(foreach lib,SEQ_LVT_SS_nldm_220123.lib INVBUF_LVT_SS_nldm_220122.lib.gz SIMPLE_LVT_SS_nldm_211120.lib.gz \
   AO_LVT_SS_nldm_211120.lib.gz OA_LVT_SS_nldm_211120.lib.gz,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(lib))
 ORFS_MIN_PIVOT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -200,9 +201,9 @@ ORFS_MIN_PIVOT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(abspath $(MIN_PIVOT_RESULTS)/1_2_yosys.v) -o $(abspath $(MIN_PIVOT_RESULTS)/1_2_yosys.sdc)
 
 .PHONY: min-pivot min-pivot-plan
-min-pivot-plan: min-pivot-synth
+min-pivot-plan: min-pivot-synth $(ECO_RESULTS)/6_final.v
 	mkdir -p $(MIN_PIVOT_PLAN_DIR)
-	$(PYTHON) scripts/changed_registers.py $(NETLIST) $(MIN_PIVOT_NETLIST) \
+	$(PYTHON) scripts/changed_registers.py $(NETLIST) $(MIN_PIVOT_NETLIST) --database $(ECO_RESULTS)/6_final.v \
 	  $(foreach lef,$(MIN_PIVOT_LEFS),--lef $(lef)) $(foreach lib,$(MIN_PIVOT_LIBS),--liberty $(lib)) \
 	  --work $(MIN_PIVOT_PLAN_DIR) --plan $(MIN_PIVOT_PLAN_DIR)/plan.tsv --report $(MIN_PIVOT_PLAN_DIR)/registers.tsv
 
