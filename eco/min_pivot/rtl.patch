@@ -171,7 +171,7 @@
  );
  
    // ENTRY DELAY
-@@ -129,6 +132,66 @@
+@@ -129,6 +132,77 @@
      end
    end
  
@@ -180,18 +180,31 @@
 +  // after it starts, so that pivot_start only loads three registers. A passing pivot is
 +  // positive and normal or +inf, so its bit patterns order like its values. Column 0 loads
 +  // the tracker whatever it holds, which keeps the last factorization's minimum until the
-+  // next one's first pivot.
++  // next one's first pivot. A failing pivot makes every later one NaN, so once column 0
++  // has failed nothing loads again. Every factorization has 64 pivots, so the column count
++  // wraps to 0 at its end and needs only the reset.
 +  logic [30:0] pivot_value;
 +  logic        pivot_passes;
 +  logic [2:0]  pivot_taken;            // copies of the start, one for each third of the tracker
 +  logic [5:0]  start_column;
++  logic        below_high;             // compare with the tracker, by halves
++  logic        equal_high;
++  logic        below_low;
 +  logic        pivot_smaller;
 +
++  // The compare is registered with the pivot, in two halves that are joined in the next
++  // cycle. The tracker loads only at a pivot, and pivots start at least 24 cycles apart, so
++  // min_value is settled in the cycle of the compare.
 +  always_ff @(posedge clk) begin
 +    pivot_value <= reduced[0][30:0];
 +    pivot_passes <= !reduced[0][31] && (reduced[0][30:23] != 8'd0) &&
 +                    !((reduced[0][30:23] == 8'hff) && (reduced[0][22:0] != 23'd0));
++    below_high <= reduced[0][30:16] < min_value[30:16];
++    equal_high <= reduced[0][30:16] == min_value[30:16];
++    below_low <= reduced[0][15:0] < min_value[15:0];
 +  end
++
++  assign pivot_smaller = below_high || (equal_high && below_low);
 +
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
@@ -202,14 +215,12 @@
 +  end
 +
 +  always_ff @(posedge clk) begin
-+    if (rst || fac_start) begin
++    if (rst) begin
 +      start_column <= 6'd0;
 +    end else if (pivot_taken[0]) begin
 +      start_column <= start_column + 6'd1;
 +    end
 +  end
-+
-+  assign pivot_smaller = !min_found || (pivot_value < min_value);
 +
 +  always_ff @(posedge clk) begin
 +    if (pivot_taken[0]) begin
