@@ -331,10 +331,10 @@ foreach inst $new_insts {
 
 # CLOCK, SCAN ENABLE AND VT
 # A new flop takes the clock leaf net, the scan enable net and the Vt of the nearest
-# swapped flop of its own clock domain whose leaf has fewer than three new flops. More
-# on one leaf delayed it enough to cost an untouched path 10 ps. The domain of a leaf
-# net is traced back through buffers to the clock port, so that flops behind a clock
-# gate are never chosen.
+# swapped flop of its own clock domain whose leaf has fewer than three new flops, or else
+# of the leaf with fewest. More on one leaf delayed it enough to cost an untouched path
+# 10 ps. The domain of a leaf net is traced back through buffers to the clock port, so
+# that flops behind a clock gate are never chosen.
 proc clock_port {net} {
   global clock_port_of
   if {[info exists clock_port_of([$net getName])]} {
@@ -401,7 +401,19 @@ proc hook_flops {} {
       }
     }
     if {$best eq ""} {
-      utl::error FLW 114 "no clock leaf on $clock near $name"
+      set least ""
+      foreach candidate [lsort -integer -index 0 $candidates] {
+        set other [lindex $candidate 1]
+        set leaf [[[$other findITerm CLK] getNet] getName]
+        if {$least eq "" || $leaf_load($leaf) < $least} {
+          set best $other
+          set least $leaf_load($leaf)
+        }
+      }
+      if {$best eq ""} {
+        utl::error FLW 114 "no clock leaf on $clock near $name"
+      }
+      incr leaf_load([[[$best findITerm CLK] getNet] getName])
     }
     foreach pin {CLK SE} {
       [$inst findITerm $pin] disconnect
@@ -573,6 +585,7 @@ close $table
 
 # REPAIR
 # A new flop that starts or ends a path missing setup goes back to LVT, as synthesized.
+# Setup repair moves no cells, since its moves reached cells of the start point.
 hold_start_point
 set lvt_flops 0
 foreach flop $flops {
@@ -591,7 +604,7 @@ set count_placed [new_count]
 repair_design
 set count_design [new_count]
 if {[worst_slack -max] < 0} {
-  repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -verbose
+  repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_cell_moves -verbose
 }
 set count_setup [expr {[new_count] - $count_design}]
 set count_repaired [new_count]
@@ -635,7 +648,7 @@ if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
   hold_start_point
   set count_routed [new_count]
   if {[worst_slack -max] < 0} {
-    repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -verbose
+    repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_cell_moves -verbose
   }
   set count_setup [expr {$count_setup + [new_count] - $count_routed}]
   set count_routed [new_count]
@@ -664,8 +677,8 @@ lappend record_lines [slack_line after]
 set path_lines [concat $path_lines [worst_paths after]]
 
 set added 0
-set resized 0
-set moved 0
+set resized {}
+set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[[$inst getMaster] isFiller]} {
@@ -674,9 +687,9 @@ foreach inst [$block getInsts] {
   if {![info exists cell($name)]} {
     incr added
   } elseif {[lindex $cell($name) 0] ne [[$inst getMaster] getName]} {
-    incr resized
+    lappend resized $name
   } elseif {[lrange $cell($name) 1 end] ne [lrange [footprint $inst] 1 end]} {
-    incr moved
+    lappend moved $name
   }
 }
 set record [open $::env(REPORTS_DIR)/min_pivot.rpt w]
@@ -688,8 +701,8 @@ puts $record "  repair_design buffers       [expr {$count_design - $count_placed
 puts $record "  setup repair cells          $count_setup"
 puts $record "  hold buffers                $count_hold"
 puts $record "Cells removed                 [llength $removed]"
-puts $record "Cells resized                 $resized"
-puts $record "Cells moved                   $moved"
+puts $record "Cells resized                 [llength $resized] [join $resized]"
+puts $record "Cells moved                   [llength $moved] [join $moved]"
 puts $record "Nets routed again             [dict size [touched_nets]]"
 puts $record ""
 puts $record [join $record_lines \n]
