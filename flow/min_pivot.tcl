@@ -477,11 +477,22 @@ proc release_start_point {} {
     $net setDoNotTouch 0
   }
 }
+# A start cell that repair shifted to make room goes back to its place before it is
+# locked, and new cells give way to it.
 proc legalise {} {
   global block cell status
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[info exists cell($name)] && $cell($name) eq [footprint $inst]} {
+    if {![info exists cell($name)]} {
+      continue
+    }
+    lassign $cell($name) master x y orient
+    if {$master eq [[$inst getMaster] getName]} {
+      if {[list $x $y $orient] ne [lrange [footprint $inst] 1 end]} {
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        utl::info FLW 121 "min_pivot: $name put back in its place"
+      }
       $inst setPlacementStatus LOCKED
     }
   }
