@@ -10,6 +10,7 @@ from collections import defaultdict
 
 STATE = re.compile(r"^(DFF|SDF|ICG|DLL|DHL|fakeram)")
 TRANSPARENT = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_")
+INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_")
 TIE = re.compile(r"^TIE(HI|LO)\w*_ASAP7_75t_")
 SYMMETRIC = re.compile(r"^(AND|OR|NAND|NOR|XOR|XNOR)\d+x|^MAJ")
 DRIVE = re.compile(r"x\d+(p\d+)?(DC)?_ASAP7_75t_\w+$")
@@ -163,8 +164,8 @@ class Netlist:
         return bool(STATE.match(self.cells[cell][0]))
 
 
-# Canonical hash of a net: state outputs, ports and constants are leaves, buffers are
-# transparent, and symmetric inputs are sorted
+# Canonical hash of a net: state outputs, ports and constants are leaves, buffers and
+# inverter pairs are transparent, and symmetric inputs are sorted
 class Hasher:
     def __init__(self, netlist):
         self.netlist = netlist
@@ -220,7 +221,12 @@ class Hasher:
         inputs = self.inputs(net)
         if TRANSPARENT.match(master) and len(inputs) == 1:
             return self.memo[inputs[0][1]]
-        function = DRIVE.sub("", master)
+        if INVERTER.match(master) and len(inputs) == 1 and self.leaf(inputs[0][1]) is None:
+            inner, _ = self.netlist.driver[inputs[0][1]]
+            inner_inputs = self.inputs(inputs[0][1])
+            if INVERTER.match(self.netlist.cells[inner][0]) and len(inner_inputs) == 1:
+                return self.memo[inner_inputs[0][1]]
+        function = "INV" if INVERTER.match(master) else DRIVE.sub("", master)
         if SYMMETRIC.match(master):
             parts = sorted(self.memo[other] for _, other in inputs)
         elif function in SUM_INPUTS:
@@ -491,24 +497,22 @@ def main():
     roots += [net for name in new_cells for pin, net in patched.cells[name][1].items()
                   if pin not in ("CLK", "QN")]
 
-    # A net of a new cone whose function a gate of the release already computes is taken
-    # from that gate, where the routed design still holds it with the same function, so
-    # that the copy adds no gates and no loads on registers for it.
+    # A net of a new cone that a gate of the routed release computes with the same
+    # structure is taken from that gate, so that the copy adds no gates and no loads on
+    # registers for it. The structure is hashed in the routed netlist itself, since the
+    # flow's repairs put inverter pairs into synthesized nets.
     reused = {}
     if arguments.database:
         database = Netlist(arguments.database, outputs, assigns=True)
-        release_hasher = Hasher(release)
+        database_hasher = Hasher(database)
         gates = {}
-        for net, (cell, pin) in release.driver.items():
-            if cell == "port" or release.is_state(cell):
+        for net, (cell, pin) in database.driver.items():
+            if cell == "port" or database.is_state(cell):
                 continue
-            master = release.cells[cell][0]
+            master = database.cells[cell][0]
             if TIE.match(master) or TRANSPARENT.match(master):
                 continue
-            routed = database.cells.get(cell)
-            if routed is None or DRIVE.sub("", routed[0]) != DRIVE.sub("", master) or routed[1].get(pin) is None:
-                continue
-            gates.setdefault(release_hasher.digest(net), (cell, pin))
+            gates.setdefault(database_hasher.digest(net), (cell, pin))
         patched_hasher = Hasher(patched)
         for cell in cone(patched, roots):
             master, pins = patched.cells[cell]
