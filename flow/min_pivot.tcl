@@ -50,9 +50,7 @@ read_sdc $::env(CFU_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
-set db [ord::get_db]
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # PARASITICS
 set spef [file rootname $::env(ECO_SOURCE)].spef
@@ -106,7 +104,6 @@ foreach flop $flops {
   if {$inst eq "NULL"} {
     utl::error FLW 104 "$name exists already"
   }
-  set clock_of($name) $clock
 }
 foreach entry $cells {
   lassign $entry name master
