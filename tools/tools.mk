@@ -190,8 +190,8 @@ $(MIN_PIVOT_NETLIST): $(wildcard $(MIN_PIVOT_SRC)/rtl/*.sv $(MIN_PIVOT_SRC)/rtl/
 # MIN_PIVOT ECO, LAYOUT
 # The release's synthesized netlist and the patched one are compared register by register.
 # The new registers and the cones of the changed ones are copied from the patched netlist
-# into the released routed design, which the flow's report and GDS stages then finish as
-# a variant of its own.
+# into the released routed design, but for the nets that a gate of that design already
+# computes. The flow's report and GDS stages then finish it as a variant of its own.
 MIN_PIVOT_RESULTS = $(FLOW_WORK)/results/asap7/$(DESIGN_NAME)/$(MIN_PIVOT_VARIANT)
 MIN_PIVOT_PLAN_DIR = $(MIN_PIVOT_DIR)/plan
 MIN_PIVOT_LEFS = $(foreach vt,L R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
