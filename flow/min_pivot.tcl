@@ -14,11 +14,15 @@ proc worst_paths {stage} {
   set lines {}
   foreach corner {slow fast} {
     foreach check {max min} {
-      set paths [find_timing_paths -path_delay $check -corner $corner -group_path_count 3 -sort_by_slack]
-      foreach path $paths {
-        lappend lines [format "%-8s %-5s %-5s %8.1f  %s -> %s" $stage $corner \
-          [expr {$check eq "max" ? "setup" : "hold"}] [get_property $path slack] \
+      set found {}
+      foreach path [find_timing_paths -path_delay $check -corner $corner -group_path_count 3 -sort_by_slack] {
+        lappend found [list [get_property $path slack] \
           [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+      }
+      foreach path [lrange [lsort -real -index 0 $found] 0 2] {
+        lassign $path slack from to
+        lappend lines [format "%-8s %-5s %-5s %8.1f  %s -> %s" $stage $corner \
+          [expr {$check eq "max" ? "setup" : "hold"}] $slack $from $to]
       }
     }
   }
@@ -46,9 +50,7 @@ read_sdc $::env(CFU_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
-set db [ord::get_db]
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # PARASITICS
 set spef [file rootname $::env(ECO_SOURCE)].spef
@@ -102,7 +104,6 @@ foreach flop $flops {
   if {$inst eq "NULL"} {
     utl::error FLW 104 "$name exists already"
   }
-  set clock_of($name) $clock
 }
 foreach entry $cells {
   lassign $entry name master
@@ -111,7 +112,8 @@ foreach entry $cells {
   }
 }
 
-# Net of a plan reference: a new net, a register's output or an input port's buffered net
+# Net of a plan reference: a new net, the output of a register or of a gate that is
+# kept, or an input port's buffered net
 proc plan_net {reference} {
   global block
   lassign $reference kind name pin
@@ -135,6 +137,13 @@ proc plan_net {reference} {
         $iterm connect $net
       }
       return $net
+    }
+    gate {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [[$inst findITerm $pin] getNet] eq "NULL"} {
+        utl::error FLW 120 "gate $name has no net on $pin"
+      }
+      return [[$inst findITerm $pin] getNet]
     }
     port {
       set bterm [$block findBTerm $name]
@@ -278,6 +287,7 @@ foreach inst $new_insts {
     set links([$inst getName]) [neighbours $inst 100000]
   }
 }
+
 for {set pass 0} {$pass < 20} {incr pass} {
   foreach inst $new_insts {
     set sum_x 0
@@ -318,8 +328,10 @@ foreach inst $new_insts {
 
 # CLOCK, SCAN ENABLE AND VT
 # A new flop takes the clock leaf net, the scan enable net and the Vt of the nearest
-# swapped flop of its own clock domain. The domain of a leaf net is traced back through
-# buffers to the clock port, so that flops behind a clock gate are never chosen.
+# swapped flop of its own clock domain whose leaf has fewer than three new flops, or else
+# of the leaf with fewest. More on one leaf delayed it enough to cost an untouched path
+# 10 ps. The domain of a leaf net is traced back through buffers to the clock port, so
+# that flops behind a clock gate are never chosen.
 proc clock_port {net} {
   global clock_port_of
   if {[info exists clock_port_of([$net getName])]} {
@@ -360,32 +372,158 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach flop $flops {
-  lassign $flop name master clock
-  set inst [$block findInst $name]
-  lassign [location_of $inst] x y
-  set best ""
-  set best_distance 0
-  foreach candidate $swapped {
-    lassign $candidate other_x other_y other other_clock
-    if {$other_clock ne $clock} {
+proc hook_flops {} {
+  global block swapped flops
+  set per_leaf 3
+  array set leaf_load {}
+  foreach flop $flops {
+    lassign $flop name master clock
+    set inst [$block findInst $name]
+    lassign [location_of $inst] x y
+    set candidates {}
+    foreach candidate $swapped {
+      lassign $candidate other_x other_y other other_clock
+      if {$other_clock eq $clock} {
+        lappend candidates [list [expr {abs($other_x - $x) + abs($other_y - $y)}] $other]
+      }
+    }
+    set best ""
+    foreach candidate [lsort -integer -index 0 $candidates] {
+      set other [lindex $candidate 1]
+      set leaf [[[$other findITerm CLK] getNet] getName]
+      if {![info exists leaf_load($leaf)] || $leaf_load($leaf) < $per_leaf} {
+        set best $other
+        incr leaf_load($leaf)
+        break
+      }
+    }
+    if {$best eq ""} {
+      set least ""
+      foreach candidate [lsort -integer -index 0 $candidates] {
+        set other [lindex $candidate 1]
+        set leaf [[[$other findITerm CLK] getNet] getName]
+        if {$least eq "" || $leaf_load($leaf) < $least} {
+          set best $other
+          set least $leaf_load($leaf)
+        }
+      }
+      if {$best eq ""} {
+        utl::error FLW 114 "no clock leaf on $clock near $name"
+      }
+      incr leaf_load([[[$best findITerm CLK] getNet] getName])
+    }
+    foreach pin {CLK SE} {
+      [$inst findITerm $pin] disconnect
+      [$inst findITerm $pin] connect [[$best findITerm $pin] getNet]
+    }
+    regexp {_ASAP7_75t_(\w+)$} [[$best getMaster] getName] -> vt
+    regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] _ASAP7_75t_$vt scan_master
+    $inst swapMaster [master_of $scan_master]
+  }
+}
+hook_flops
+
+# The new registers join the exceptions that name them by pattern.
+read_sdc $::env(CFU_SDC)
+set_propagated_clock [all_clocks]
+global_connect
+
+# PLACEMENT
+# Only the cells and nets that the change touched may be changed by placement and repair,
+# and every cell of the start point is locked while the new ones are placed and
+# legalised.
+proc touched_nets {{cell_array cell} {pin_array pins}} {
+  global block
+  upvar #0 $cell_array cell $pin_array pins
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists cell($name)] || $cell($name) ne [footprint $inst]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![info exists pins($name)] || $pins($name) ne [lsort [lmap iterm [$net getITerms] {$iterm getName}]]} {
+      dict set touched $name $net
+    }
+  }
+  return $touched
+}
+proc hold_start_point {} {
+  global block cell
+  set touched [touched_nets]
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch [info exists cell([$inst getName])]
+  }
+  foreach net [$block getNets] {
+    $net setDoNotTouch [expr {![dict exists $touched [$net getName]] || [$net getSigType] eq "CLOCK"}]
+  }
+}
+proc release_start_point {} {
+  global block
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+  }
+  foreach net [$block getNets] {
+    $net setDoNotTouch 0
+  }
+}
+# A start cell that repair shifted to make room goes back to its place before it is
+# locked, and new cells give way to it.
+proc legalise {} {
+  global block cell status
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists cell($name)]} {
       continue
     }
-    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $other
-      set best_distance $distance
+    lassign $cell($name) master x y orient
+    if {$master eq [[$inst getMaster] getName]} {
+      if {[list $x $y $orient] ne [lrange [footprint $inst] 1 end]} {
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        utl::info FLW 121 "min_pivot: $name put back in its place"
+      }
+      $inst setPlacementStatus LOCKED
     }
   }
-  if {$best eq ""} {
-    utl::error FLW 114 "no flop on $clock near $name"
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists status($name)]} {
+      $inst setPlacementStatus $status($name)
+    }
   }
-  [$inst findITerm CLK] connect [[$best findITerm CLK] getNet]
-  [$inst findITerm SE] connect [[$best findITerm SE] getNet]
-  regexp {_ASAP7_75t_(\w+)$} [[$best getMaster] getName] -> vt
-  regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] _ASAP7_75t_$vt scan_master
-  $inst swapMaster [master_of $scan_master]
 }
+
+proc new_count {} {
+  global block cell
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![info exists cell([$inst getName])]} {
+      incr count
+    }
+  }
+  return $count
+}
+set count_copied [new_count]
+
+hold_start_point
+foreach inst [$block getInsts] {
+  if {[info exists cell([$inst getName])]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+global_placement -incremental -timing_driven
+legalise
+release_start_point
+hook_flops
 
 # SCAN CHAINS
 # Each new flop goes into the gap of its domain's chains that it lengthens least, so its
@@ -453,119 +591,85 @@ foreach chain [lsort -integer [array names chain_flops]] {
 }
 close $table
 
-# The new registers join the exceptions that name them by pattern.
-read_sdc $::env(CFU_SDC)
-set_propagated_clock [all_clocks]
-global_connect
-
-# LEGALISATION
-# Every cell of the start point is locked, so that only new cells move.
-proc legalise {} {
-  global block cell status
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[info exists cell($name)] && $cell($name) eq [footprint $inst]} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[info exists status($name)]} {
-      $inst setPlacementStatus $status($name)
-    }
-  }
-}
-legalise
-
 # REPAIR
-# Only the cells and nets that the change touched may be repaired.
-proc touched_nets {} {
-  global block cell pins
-  set touched {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![info exists cell($name)] || $cell($name) ne [footprint $inst]} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-          dict set touched [$net getName] $net
-        }
-      }
-    }
-  }
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {![info exists pins($name)] || $pins($name) ne [lsort [lmap iterm [$net getITerms] {$iterm getName}]]} {
-      dict set touched $name $net
-    }
-  }
-  return $touched
-}
-set touched [touched_nets]
-set free_insts {}
-dict for {name net} $touched {
-  if {[$net getSigType] eq "SIGNAL"} {
-    foreach iterm [$net getITerms] {
-      dict set free_insts [[$iterm getInst] getName] 1
-    }
+# A new flop that starts or ends a path missing setup goes back to LVT, as synthesized.
+# Setup repair moves no cells, since its moves reached cells of the start point.
+hold_start_point
+set lvt_flops 0
+foreach flop $flops {
+  set inst [$block findInst [lindex $flop 0]]
+  set slack [expr {min([get_property [get_pins [lindex $flop 0]/D] slack_max], [get_property [get_pins [lindex $flop 0]/QN] slack_max])}]
+  if {$slack < 0 && ![string match *_L [[$inst getMaster] getName]]} {
+    regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] _ASAP7_75t_L scan_master
+    $inst swapMaster [master_of $scan_master]
+    incr lvt_flops
   }
 }
-foreach inst [$block getInsts] {
-  if {![dict exists $free_insts [$inst getName]] && ![[$inst getMaster] isFiller]} {
-    $inst setDoNotTouch 1
-  }
-}
-foreach net [$block getNets] {
-  if {![dict exists $touched [$net getName]] || [$net getSigType] eq "CLOCK"} {
-    $net setDoNotTouch 1
-  }
-}
+utl::info FLW 119 "min_pivot: $lvt_flops new flops on failing paths back to LVT"
 lappend record_lines [slack_line placed]
 
-proc new_count {} {
-  global block cell
-  set count 0
-  foreach inst [$block getInsts] {
-    if {![info exists cell([$inst getName])]} {
-      incr count
-    }
-  }
-  return $count
-}
 set count_placed [new_count]
 repair_design
 set count_design [new_count]
 if {[worst_slack -max] < 0} {
-  repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -verbose
+  repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_cell_moves -verbose
 }
-set count_setup [new_count]
+set count_setup [expr {[new_count] - $count_design}]
+set count_repaired [new_count]
 if {[worst_slack -min] < 0} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 }
-set count_hold [new_count]
+set count_hold [expr {[new_count] - $count_repaired}]
 legalise
 check_placement -verbose
 lappend record_lines [slack_line repaired]
-
-foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
-}
-foreach net [$block getNets] {
-  $net setDoNotTouch 0
-}
+release_start_point
 
 # ROUTING
-set touched [touched_nets]
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+proc route_again {touched} {
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
+  global_route -end_incremental
+  utl::info FLW 116 "min_pivot: [dict size $touched] nets to route again"
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc $::env(REPORTS_DIR)/min_pivot_drc.rpt -verbose 1
 }
-global_route -end_incremental
-utl::info FLW 116 "min_pivot: [dict size $touched] nets to route again"
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc $::env(REPORTS_DIR)/min_pivot_drc.rpt -verbose 1
+route_again [touched_nets]
+
+# REPAIR ON THE ROUTES
+# Slack on the placement's wire estimates ran 60 ps below that of the routed wires, so the
+# repair is done again on the extracted routes, and only its own changes are routed.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+lappend record_lines [slack_line routed]
+if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
+  foreach inst [$block getInsts] {
+    set routed_cell([$inst getName]) [footprint $inst]
+  }
+  foreach net [$block getNets] {
+    set routed_pins([$net getName]) [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+  }
+  global_route -start_incremental
+  hold_start_point
+  set count_routed [new_count]
+  if {[worst_slack -max] < 0} {
+    repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_cell_moves -verbose
+  }
+  set count_setup [expr {$count_setup + [new_count] - $count_routed}]
+  set count_routed [new_count]
+  if {[worst_slack -min] < 0} {
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  }
+  set count_hold [expr {$count_hold + [new_count] - $count_routed}]
+  legalise
+  check_placement -verbose
+  release_start_point
+  route_again [touched_nets routed_cell routed_pins]
+  extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+}
 
 # FILL
 filler_placement $::env(FILL_CELLS)
@@ -577,14 +681,12 @@ write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 
 # RECORD
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
 lappend record_lines [slack_line after]
 set path_lines [concat $path_lines [worst_paths after]]
 
 set added 0
-set resized 0
-set moved 0
+set resized {}
+set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[[$inst getMaster] isFiller]} {
@@ -593,25 +695,29 @@ foreach inst [$block getInsts] {
   if {![info exists cell($name)]} {
     incr added
   } elseif {[lindex $cell($name) 0] ne [[$inst getMaster] getName]} {
-    incr resized
+    lappend resized $name
   } elseif {[lrange $cell($name) 1 end] ne [lrange [footprint $inst] 1 end]} {
-    incr moved
+    lappend moved $name
   }
 }
 set record [open $::env(REPORTS_DIR)/min_pivot.rpt w]
 puts $record "Cells added (fill aside)      $added"
 puts $record "  registers                   [llength $flops]"
 puts $record "  copied gates                [llength $cells]"
+puts $record "  placement buffers           [expr {$count_placed - $count_copied}]"
 puts $record "  repair_design buffers       [expr {$count_design - $count_placed}]"
-puts $record "  setup repair cells          [expr {$count_setup - $count_design}]"
-puts $record "  hold buffers                [expr {$count_hold - $count_setup}]"
+puts $record "  setup repair cells          $count_setup"
+puts $record "  hold buffers                $count_hold"
 puts $record "Cells removed                 [llength $removed]"
-puts $record "Cells resized                 $resized"
-puts $record "Cells moved                   $moved"
-puts $record "Nets routed again             [dict size $touched]"
+puts $record "Cells resized                 [llength $resized] [join $resized]"
+puts $record "Cells moved                   [llength $moved] [join $moved]"
+puts $record "Nets routed again             [dict size [touched_nets]]"
 puts $record ""
 puts $record [join $record_lines \n]
 puts $record ""
 puts $record "Three worst paths of each corner and check"
 puts $record [join $path_lines \n]
+puts $record ""
+puts $record "Dead gates removed"
+puts $record [join [lsort $removed] \n]
 close $record

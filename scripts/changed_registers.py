@@ -10,6 +10,7 @@ from collections import defaultdict
 
 STATE = re.compile(r"^(DFF|SDF|ICG|DLL|DHL|fakeram)")
 TRANSPARENT = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_")
+INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_")
 TIE = re.compile(r"^TIE(HI|LO)\w*_ASAP7_75t_")
 SYMMETRIC = re.compile(r"^(AND|OR|NAND|NOR|XOR|XNOR)\d+x|^MAJ")
 DRIVE = re.compile(r"x\d+(p\d+)?(DC)?_ASAP7_75t_\w+$")
@@ -27,7 +28,7 @@ def fail(text):
 
 
 def output_pins(lef_files):
-    outputs = defaultdict(set)
+    outputs = {}
     for path in lef_files:
         macro = pin = None
         with open(path) as lef:
@@ -37,6 +38,7 @@ def output_pins(lef_files):
                     continue
                 if words[0] == "MACRO":
                     macro = words[1]
+                    outputs[macro] = set()
                 elif words[0] == "PIN" and macro:
                     pin = words[1]
                 elif words[0] == "DIRECTION" and macro and pin and words[1] == "OUTPUT":
@@ -74,7 +76,7 @@ def plain(name):
 
 
 class Netlist:
-    def __init__(self, path, outputs):
+    def __init__(self, path, outputs, assigns=False):
         self.cells = {}
         self.widths = {}
         self.inputs = []
@@ -109,6 +111,8 @@ class Netlist:
             if not statement or DECLARATION.match(statement):
                 continue
             if statement.startswith("assign"):
+                if assigns:
+                    continue
                 fail(f"assign statements are not read: {statement[:80]}")
             instance = INSTANCE.match(statement)
             if not instance:
@@ -160,8 +164,8 @@ class Netlist:
         return bool(STATE.match(self.cells[cell][0]))
 
 
-# Canonical hash of a net: state outputs, ports and constants are leaves, buffers are
-# transparent, and symmetric inputs are sorted
+# Canonical hash of a net: state outputs, ports and constants are leaves, buffers and
+# inverter pairs are transparent, and symmetric inputs are sorted
 class Hasher:
     def __init__(self, netlist):
         self.netlist = netlist
@@ -217,7 +221,12 @@ class Hasher:
         inputs = self.inputs(net)
         if TRANSPARENT.match(master) and len(inputs) == 1:
             return self.memo[inputs[0][1]]
-        function = DRIVE.sub("", master)
+        if INVERTER.match(master) and len(inputs) == 1 and self.leaf(inputs[0][1]) is None:
+            inner, _ = self.netlist.driver[inputs[0][1]]
+            inner_inputs = self.inputs(inputs[0][1])
+            if INVERTER.match(self.netlist.cells[inner][0]) and len(inner_inputs) == 1:
+                return self.memo[inner_inputs[0][1]]
+        function = "INV" if INVERTER.match(master) else DRIVE.sub("", master)
         if SYMMETRIC.match(master):
             parts = sorted(self.memo[other] for _, other in inputs)
         elif function in SUM_INPUTS:
@@ -388,7 +397,7 @@ def sinks(netlist):
 
 
 # Combinational cells between the given nets and their state elements, ports or constants
-def cone(netlist, nets):
+def cone(netlist, nets, stop=()):
     cells = set()
     stack = list(nets)
     seen = set()
@@ -397,6 +406,8 @@ def cone(netlist, nets):
         if net is None or net in seen or net.startswith("1'b"):
             continue
         seen.add(net)
+        if net in stop:
+            continue
         driver = netlist.driver.get(net)
         if driver is None:
             fail(f"net {net} has no driver")
@@ -420,6 +431,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--work", required=True, help="folder for the miter")
+    parser.add_argument("--database", help="netlist of the routed release, whose gates the cones may reuse")
     parser.add_argument("--plan", help="ECO plan for the layout script")
     parser.add_argument("--report", help="table of new and changed registers")
     arguments = parser.parse_args()
@@ -484,11 +496,38 @@ def main():
     roots = [patched.cells[name][1][pin] if name != "port" else pin for name, pin in changed]
     roots += [net for name in new_cells for pin, net in patched.cells[name][1].items()
                   if pin not in ("CLK", "QN")]
-    copied = sorted(cone(patched, roots))
+
+    # A net of a new cone that a gate of the routed release computes with the same
+    # structure is taken from that gate, so that the copy adds no gates and no loads on
+    # registers for it. The structure is hashed in the routed netlist itself, since the
+    # flow's repairs put inverter pairs into synthesized nets.
+    reused = {}
+    if arguments.database:
+        database = Netlist(arguments.database, outputs, assigns=True)
+        database_hasher = Hasher(database)
+        gates = {}
+        for net, (cell, pin) in database.driver.items():
+            if cell == "port" or database.is_state(cell):
+                continue
+            master = database.cells[cell][0]
+            if TIE.match(master) or TRANSPARENT.match(master):
+                continue
+            gates.setdefault(database_hasher.digest(net), (cell, pin))
+        patched_hasher = Hasher(patched)
+        for cell in cone(patched, roots):
+            master, pins = patched.cells[cell]
+            if TIE.match(master):
+                continue
+            for pin, net in pins.items():
+                if patched.driver.get(net) == (cell, pin) and patched_hasher.digest(net) in gates:
+                    reused[net] = gates[patched_hasher.digest(net)]
+    copied = sorted(cone(patched, roots, reused))
 
     def reference(net):
         if net.startswith("1'b"):
             fail(f"constant {net} in a copied cone")
+        if net in reused:
+            return f"gate\t{database_name(reused[net][0])}\t{reused[net][1]}"
         cell, pin = patched.driver[net]
         if cell == "port":
             return f"port\t{pin}"
@@ -524,7 +563,9 @@ def main():
             plan.append(f"pin\t{database_name(name)}\t{pin}\t{reference(patched.cells[name][1][pin])}")
     with open(arguments.plan, "w") as output:
         output.write("\n".join(plan) + "\n")
-    print(f"plan: {len(new_cells)} registers and {len(copied)} cells to add, "
+    gate_references = {line.split("\t", 3)[3] for line in plan if "\tgate\t" in line}
+    print(f"plan: {len(gate_references)} nets taken from gates of the release, "
+          f"{len(new_cells)} registers and {len(copied)} cells to add, "
           f"{len(changed)} state element pins or ports to reconnect")
 
 
