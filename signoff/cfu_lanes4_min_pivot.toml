@@ -76,6 +76,21 @@ reason = "the snapshot registers stay unchanged from the request toggle until th
 [frozen]
 start = "build/lanes4/flow/results/asap7/cfu_lanes4/base_eco/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
+# The gates that the ECO leaves dead and removes (92), as its record lists them
+# (min_pivot.rpt, section Dead gates removed): the old read data and acknowledge cones.
+except = [
+  "_079718_", "_092794_", "_092798_", "_092799_", "_092800_", "_092801_", "_092802_", "_092955_", "_092956_", "_100891_",
+  "_100895_", "_100896_", "_100897_", "_100898_", "_100899_", "_100900_", "_100901_", "_100902_", "_100903_", "_100904_",
+  "_100905_", "_100906_", "_100907_", "_100908_", "_100909_", "_100910_", "_100911_", "_100912_", "_100913_", "_100914_",
+  "_100915_", "_100916_", "_100917_", "_100918_", "_100919_", "_100920_", "_100921_", "_100922_", "_100923_", "_100924_",
+  "_100925_", "_100926_", "_100927_", "_100928_", "_100929_", "_100930_", "_100931_", "_100932_", "_100933_", "_100934_",
+  "_100935_", "_100936_", "_100937_", "_100938_", "_100939_", "_100940_", "_100941_", "_100942_", "_100943_", "_100944_",
+  "_100945_", "_100946_", "_100947_", "_100948_", "_100949_", "_100950_", "_100951_", "_100952_", "_100953_", "_100954_",
+  "_100955_", "_100956_", "_100957_", "_100958_", "_100959_", "_100960_", "_100961_", "_100962_", "_100965_", "_100966_",
+  "_100967_", "_100968_", "_100969_", "_100970_", "_100971_", "_100975_", "_101122_", "_101123_", "_101124_", "_101125_",
+  "_101682_", "rebuffer1795"
+]
+reason = "the ECO replaces the read data and acknowledge cones of the register block and removes the gates of the old cones that nothing reads any more"
 
 # ECO TARGETS
 # From the estimate in the specification, section Functional ECO min_pivot.

@@ -76,6 +76,21 @@ reason = "the snapshot registers stay unchanged from the request toggle until th
 [frozen]
 start = "build/flow/results/asap7/cfu/base_eco/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
+# The gates that the ECO leaves dead and removes (94), as its record lists them
+# (min_pivot.rpt, section Dead gates removed): the old read data and acknowledge cones.
+except = [
+  "_104998_", "_105000_", "_105006_", "_105008_", "_105009_", "_105010_", "_105011_", "_118791_", "_126664_", "_126666_",
+  "_126667_", "_126669_", "_126670_", "_126671_", "_126672_", "_126673_", "_126674_", "_126675_", "_126676_", "_126677_",
+  "_126678_", "_126679_", "_126680_", "_126681_", "_126682_", "_126683_", "_126684_", "_126685_", "_126686_", "_126687_",
+  "_126688_", "_126689_", "_126690_", "_126691_", "_126692_", "_126693_", "_126694_", "_126695_", "_126696_", "_126697_",
+  "_126698_", "_126699_", "_126700_", "_126701_", "_126702_", "_126703_", "_126704_", "_126705_", "_126706_", "_126707_",
+  "_126708_", "_126709_", "_126710_", "_126711_", "_126712_", "_126713_", "_126714_", "_126715_", "_126716_", "_126717_",
+  "_126718_", "_126719_", "_126720_", "_126721_", "_126722_", "_126723_", "_126724_", "_126725_", "_126726_", "_126727_",
+  "_126728_", "_126729_", "_126730_", "_126731_", "_126732_", "_126733_", "_126734_", "_126735_", "_126736_", "_126737_",
+  "_126738_", "_126739_", "_126740_", "_126741_", "_126742_", "_126743_", "_126744_", "_126745_", "_126746_", "_126747_",
+  "_126748_", "_126749_", "_131375_", "_131376_"
+]
+reason = "the ECO replaces the read data and acknowledge cones of the register block and removes the gates of the old cones that nothing reads any more"
 
 # ECO TARGETS
 # From the estimate in the specification, section Functional ECO min_pivot.
