@@ -985,6 +985,65 @@ hold slack was +24.1 ps flat (tile in) and +24.4 ps with the models (scan), both
 at FF.
 
 
+Functional ECO min_pivot
+========================
+
+The ECO min_pivot (specification, section Functional ECO min_pivot) adds two
+read-only registers, MIN_PIVOT (0x01C) and MIN_PIVOT_INFO (0x020), and a revision
+field in ID to both blocks. It is made on each block's released routed layout by
+``make min-pivot``, and ``make views`` (``make DESIGN=cfu_lanes4 views``) now
+builds the hand-off views from the ECO's layout. Sections above that name runs of
+the released layouts keep their figures, and this section gives what moved.
+
+For software, ID bits 7:4 read 1 on a block with the ECO (0x43465518 at eight
+lanes, 0x43465514 at four). Release 1.1 gave the lane count in bits 7:0, so
+software that decoded those eight bits must now take bits 3:0. A block without
+the ECO reads 0 at both new addresses.
+
+Views of ``cfu`` after the ECO
+------------------------------
+
+The ECO moves no pin, blockage or start cell, so ``cfu.lef`` is byte for byte
+that of the released layout, and ``cfu_pins.csv`` is unchanged. The netlist, SPEF
+and GDS carry the ECO's cells. Every timing model keeps its 927 arcs. The ones
+that moved are the register port's, whose read multiplexer the ECO replaces, and
+the minimum periods (run 030's layout against the released one, at SS):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Figure
+     - Released
+     - ECO
+     - Change
+   * - ``clk`` minimum period, SS / FF
+     - 821.6 / 576.2 ps
+     - 822.8 / 575.8 ps
+     - +1.2 / -0.4 ps
+   * - ``cfg_clk`` minimum period in ``func``, SS / FF
+     - 914.2 / 511.2 ps
+     - 996.4 / 551.6 ps
+     - +82.2 / +40.5 ps
+   * - ``cfg_clk`` minimum period in ``shift``, SS / FF
+     - 819.2 / 416.2 ps
+     - 901.4 / 456.6 ps
+     - +82.2 / +40.5 ps
+   * - register port setup arcs (``reg_addr``, ``reg_we``), SS
+     - up to 809 ps
+     - up to 871 ps
+     - -130 to +84 ps
+   * - largest change of any other arc, SS / FF
+     -
+     -
+     - 15.3 / 6.5 ps (``tout_data``)
+
+The ``cfg_clk`` period stays far below its 4.0 ns, and the register port's budget
+of 2.2 ns each way is met in the sign-off run. The hand-off constraints resolve
+the port delays on the ECO's layout, so ``cfu_func.sdc`` and ``cfu_shift.sdc``
+differ from the released ones in those reference arrivals only.
+
+
 Not checked
 ===========
 

@@ -1850,6 +1850,29 @@ Project checks
 - ``make rtl-unchanged`` synthesizes the eight-lane RTL, requires release
   1.0's netlist hash and proves that netlist equal to the current RTL.
 
+ECO min_pivot checks
+--------------------
+
+The ECO's patches extend the model and the testbench, which run on the patched
+copies through the ECO's sign-off configurations.
+
+- The model predicts both registers for every tile, and its self-tests cover a
+  failure in column 0 and in column 40, ties, +inf, the pivots 0x00800000,
+  0x00C00000 and 0x00FFFFFF, the pass rule against the reciprocal square
+  root's error rule on 20,000 words, and equal results at both lane counts.
+  Three generated cases add a tie (columns 9 and 44), an all +inf diagonal and
+  a minimum followed by a failure in column 40, and ``min_pivot.txt`` gives
+  each case's expected registers.
+- After every factorization of every run the testbench reads MIN_PIVOT_INFO,
+  MIN_PIVOT and MIN_PIVOT_INFO and compares them bit for bit with its own
+  model, which is checked against ``min_pivot.txt``. It also checks the new ID,
+  the values at every idle point and after every error clear, 0 after
+  ``rst_n``, during a held core reset and after a core reset in
+  mid-factorization until the next tile ends, ignored writes, the values
+  across ``cfg_rst_n``, and four sweeps of back-to-back reads across the
+  update, in which every read is the old or the new value whole and each
+  MIN_PIVOT matches the INFO reads around it.
+
 Figures in this document that rest on the macros' typical-only view, on the
 estimated cell area or on the estimated power are estimates, and are marked as
 such where they appear.
