@@ -33,3 +33,8 @@ Changes from 1.0 to 1.1:
   design from the current scripts equals release 1.0's. Its views keep their names.
   Scripts shared with the derivative changed (the flop copy stage, the view and trial
   top rules), without effect on ``cfu``'s layout.
+
+Release 1.2 is to hold both blocks with the functional ECO ``min_pivot`` on their
+released layouts. Its whole sign-off runs with ``--record`` (runs 030 and 031) are
+done. It is named once both calls pass again as plain runs from a fresh clone of the
+commit that holds those records.

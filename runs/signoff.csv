@@ -27,3 +27,31 @@ cfu_lanes4,setup_slack_ns,0.002987
 cfu_lanes4,synth_cells,65439
 cfu_lanes4,timed_endpoints,65150
 cfu_lanes4,wire_length_um,474182
+cfu_lanes4_min_pivot,bench_cycles_per_tile,14965
+cfu_lanes4_min_pivot,cell_area_um2,11600.2
+cfu_lanes4_min_pivot,core_area_um2,33529.8
+cfu_lanes4_min_pivot,die_area_um2,36439
+cfu_lanes4_min_pivot,excepted_endpoints,956
+cfu_lanes4_min_pivot,exceptions,22
+cfu_lanes4_min_pivot,hold_slack_ns,0.008014
+cfu_lanes4_min_pivot,max_delays_ns,0.833
+cfu_lanes4_min_pivot,period_ns,0.833
+cfu_lanes4_min_pivot,power_mw,108.877
+cfu_lanes4_min_pivot,setup_slack_ns,0.002913
+cfu_lanes4_min_pivot,synth_cells,66799
+cfu_lanes4_min_pivot,timed_endpoints,66138
+cfu_lanes4_min_pivot,wire_length_um,485405
+cfu_min_pivot,bench_cycles_per_tile,7537
+cfu_min_pivot,cell_area_um2,13963.3
+cfu_min_pivot,core_area_um2,36860.6
+cfu_min_pivot,die_area_um2,40006.4
+cfu_min_pivot,excepted_endpoints,956
+cfu_min_pivot,exceptions,22
+cfu_min_pivot,hold_slack_ns,0.008806
+cfu_min_pivot,max_delays_ns,0.833
+cfu_min_pivot,period_ns,0.833
+cfu_min_pivot,power_mw,122.166
+cfu_min_pivot,setup_slack_ns,0.008661
+cfu_min_pivot,synth_cells,79067
+cfu_min_pivot,timed_endpoints,74406
+cfu_min_pivot,wire_length_um,507268
