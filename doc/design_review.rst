@@ -472,7 +472,10 @@ start states, on the synthesized and the routed netlists.
        reads around the update, resets and an error clear.
      - Testbench runs on the patched RTL at both lane counts, and sign-off
        crossings on the ECO layouts.
-     - Open until the ECO sign-off runs.
+     - Closed. In runs 030 and 031 the bench passes 16 of 16 items on the
+       patched RTL and netlists at both lane counts, and crossings pass with no
+       new entry. The new checks were seen to fail on broken copies of the RTL and
+       bench, except three of the bench's own time-out guards.
    * - M2
      - medium
      - The load rule "or when nothing has passed yet" either reloads the
@@ -485,7 +488,9 @@ start states, on the synthesized and the routed netlists.
        the pass bit is 0.
      - Column-0 failures of every class in the testbench, and the mutants on
        the patched RTL.
-     - Fixed in the RTL patch and the section.
+     - Fixed in the RTL patch and the section. The one mutant drawn in the
+       tracker (``start_column == 0`` stuck at 1) is killed at both lane
+       counts.
    * - M3
      - medium
      - 31 published value flops on one enable copy and one reset copy would
@@ -493,7 +498,8 @@ start states, on the synthesized and the routed netlists.
      - Three groups of 16, 15 and 22 flops, each with its own enable and
        reset copy, as the RTL patch has them. The section now says so.
      - Flop fanout check on both ECO layouts.
-     - Fixed in the section.
+     - Fixed in the section. The fanout check passes on both ECO layouts (runs
+       030 and 031).
    * - M4
      - low
      - The section said the tracker holds its minimum thousands of cycles after

@@ -1038,8 +1038,15 @@ the minimum periods (run 030's layout against the released one, at SS):
      -
      - 15.3 / 6.5 ps (``tout_data``)
 
+The views of ``cfu_lanes4`` after the ECO (run 031) behave the same way: its LEF
+and pin table are byte for byte those of its released layout, every model keeps its
+927 arcs, the ``clk`` minimum period moves from 830.7 to 830.7 ps at SS (579.6 to
+579.9 ps at FF), the ``cfg_clk`` one in ``func`` from 753.7 to 773.4 ps at SS (435.2
+to 466.2 ps at FF), the register port's setup arcs by up to 133 ps, and any other arc
+by at most 14.4 ps at SS and 6.8 ps at FF.
+
 The ``cfg_clk`` period stays far below its 4.0 ns, and the register port's budget
-of 2.2 ns each way is met in the sign-off run. The hand-off constraints resolve
+of 2.2 ns each way is met in the sign-off runs. The hand-off constraints resolve
 the port delays on the ECO's layout, so ``cfu_func.sdc`` and ``cfu_shift.sdc``
 differ from the released ones in those reference arrivals only.
 

@@ -27,3 +27,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 026,2026-12-23,e0d6fdd,sign-off,7.7,0,9.5,0,0,,79408,release 1.1: cfu by make signoff from a fresh clone (53 min): SIGNOFF PASS (29 checks) with every own check and the views check; figures equal run 020's
 027,2026-12-24,e0d6fdd,sign-off,3.0,0,9.6,0,0,,65439,release 1.1: cfu_lanes4 by make signoff-lanes4 from the same clone (47 min): SIGNOFF PASS (29 checks) with every own check and the views check; figures equal run 024's
 028,2026-12-24,b9929d9,trial top (flat timing),13.6,,17.9,,,,2,cause of STA-3192 in flat timing: the block port nets were timed before the top's parasitics joined them; fixed by reading the top's nets without wire first; figures with top wires unchanged
+029,2026-12-24,9355d5b,ECO min_pivot (routed),10.4,0,8.8,0,0,,1089,cfu: the ECO on the released layout in its own session with both corners (cfu_lanes4: +2.3 ps setup and +8.6 ps fast hold); 1089 cells added and 94 removed (cfu_lanes4 1062 and 92); three earlier layouts missed setup by 136.6 ps and 130.7 ps (compare in the tracker's load; ripple compare) and 28.5 ps (new cells loading the subtractor's copy)
+030,2026-12-24,8bea494,sign-off,8.7,0,8.8,0,0,,79067,cfu_min_pivot whole sign-off run with --record (43 min): SIGNOFF PASS (29 checks) with frozen and goals; every own check; IR 1.51%; per-stage slack +12.3 ps with 54.9 ps spread
+031,2026-12-24,8bea494,sign-off,2.9,0,8.0,0,0,,66799,cfu_lanes4_min_pivot whole sign-off run with --record (40 min): SIGNOFF PASS (29 checks) with frozen and goals; every own check; IR 1.11%; per-stage slack +2.8 ps with 61.2 ps spread

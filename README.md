@@ -6,15 +6,25 @@ store of 16 fakeram_256x64 macros in two ping-pong buffers, so that the next til
 and the last one unloads while the current one factors. It is hardened as one flat ASAP7
 block, `cfu`, at 1.2 GHz (833 ps at SS, 0.63 V, 100 C). Results are bit-exact to the
 reference model in `model/`. A second block of the same RTL with four lanes,
-`cfu_lanes4`, is hardened beside it (section Four-lane derivative). The
+`cfu_lanes4`, is hardened beside it (section Four-lane derivative). Both blocks
+carry the functional ECO `min_pivot`, made on their released routed layouts, which
+reports the smallest pivot of each tile (section Functional ECO min_pivot). The
 specification is `doc/plan.rst`, the port and register behaviour `doc/interface.rst`,
 and the notes for the top-level owner `doc/integration.rst`.
 
 ![Placed cells of cfu coloured by unit](doc/img/cfu_layout.png)
 
-Standard cells coloured by unit (unnamed synthesized cells take the unit of the cells
-they connect to), macros outlined, routing not drawn. Final layout of run 017, drawn by
-`make picture`.
+Standard cells coloured by unit (unnamed synthesized cells and the ECO's cells take the
+unit of the cells they connect to), macros outlined, routing not drawn. Final layout of
+run 030 (the ECO on the released layout), drawn by `make picture`.
+
+**The ECO `min_pivot`** is signed off on both blocks by whole sign-off runs with
+`--record`: `make signoff` (run 030, `cfu`) and `make signoff-lanes4` (run 031,
+`cfu_lanes4`) rebuild each released layout from the frozen scripts, apply the ECO and
+run the ECO's own configuration, `signoff/cfu_min_pivot.toml` and
+`signoff/cfu_lanes4_min_pivot.toml`, with the own checks and views. **Release 1.2 is
+not named yet**: it needs both calls again as plain runs from a fresh clone of the
+commit that holds these records, which has not been run.
 
 **Release 1.1** is commit e0d6fdd and holds both blocks, `cfu` as released in 1.0 and
 `cfu_lanes4`. Both are signed off: `make signoff` and `make signoff-lanes4`, each as
@@ -29,35 +39,38 @@ proof against the current RTL (`make rtl-unchanged`).
 
 ## Targets and results
 
-Figures of `cfu` from the whole sign-off run 026 (`make signoff` as one call in a fresh
-clone of commit e0d6fdd), equal to runs 017 and 020, which `runs/signoff.csv` records, and from
-the project's own checks in the same call, unless the row names another source.
+Figures of `cfu` with the ECO from the whole sign-off run 030 (`make signoff` with
+`--record`, which `runs/signoff.csv` records under `cfu_min_pivot`) and from the
+project's own checks in the same call, unless the row names another source. The
+released layout without the ECO gave the figures of run 026 (release 1.1), quoted where
+they differ.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock `clk` at SS (0.63 V, 100 C) | 833 ps, 25 ps setup and 10 ps hold uncertainty | setup +7.7 ps (func), +84.5 ps (shift) | sign-off slack |
+| core clock `clk` at SS (0.63 V, 100 C) | 833 ps, 25 ps setup and 10 ps hold uncertainty | setup +8.7 ps (func), +88.0 ps (shift); release +7.7 ps | sign-off slack |
 | configuration clock `cfg_clk` | 4.0 ns, 120 ps setup uncertainty, asynchronous | met in the same slack check | sign-off slack, crossings |
-| hold, every corner | >= 0, 5% OCV | +9.5 ps (FF), +19.2 ps (TT), +31.3 ps (SS) | sign-off slack |
-| port budgets | tin 330 ps, tout 375 ps, done and error 420 ps, register port 2.2 ns | every port constrained and met, port skew 28.6 ps (FF) | sign-off sdc, constrained, slack, clocks |
-| clock | about 300 ps insertion, 30 ps skew at the port registers | 311 ps at SS, 28.6 ps port skew, 43.6 ps over all registers | sign-off clocks |
+| hold, every corner | >= 0, 5% OCV | +8.8 ps (FF), +17.0 ps (TT), +31.5 ps (SS); release +9.5 ps (FF) | sign-off slack |
+| port budgets | tin 330 ps, tout 375 ps, done and error 420 ps, register port 2.2 ns | every port constrained and met, port skew 28.4 ps (FF) | sign-off sdc, constrained, slack, clocks |
+| clock | about 300 ps insertion, 30 ps skew at the port registers | 312 ps at SS, 28.4 ps port skew, 41.8 ps over all registers | sign-off clocks |
 | macro clock-pin slew | at most 60 ps at TT | 19.8 to 21.2 ps at TT (29.2 ps at SS) | own macro clock slew check |
 | throughput | at most 10,000 cycles per tile | 7,537 | bench workload |
 | row latency | at most 26 cycles | 25 on every row | latency check and schedule model |
 | column turnaround | at most 55 cycles | 53 worst (columns 48 to 55) | latency check and schedule model |
-| per-stage slack | all >= 0, spread <= 120 ps | worst +13.1 ps, spread 60.6 ps | own check on the final layout |
+| per-stage slack | all >= 0, spread <= 120 ps | worst +12.3 ps, spread 54.9 ps | own check on the final layout |
 | flop fanout | at most 24 loads, scan excluded | 0 outputs over, worst 24 (4 flops copied after placement) | own check on the final layout |
-| SLVT share | at most 25% of cells | 0% (LVT 28.1%, RVT 71.9%) | own Vt check |
+| SLVT share | at most 25% of cells | 0% (LVT 28.8%, RVT 71.2%) | own Vt check |
 | static IR drop per rail | at most 3%, 2 mW per macro | 1.51% (10.6 mV) | sign-off ir |
-| outline | 4:1, long edges north and south, 62% | 400.032 x 100.008 um die (40,006 um2), 62.0% at floorplan, 68.4% placed | flow, fixed at RTL freeze; sign-off goals |
+| outline | 4:1, long edges north and south, 62% | 400.032 x 100.008 um die (40,006 um2), 62.0% at floorplan, 68.8% placed | flow, fixed at RTL freeze; sign-off goals |
 | pins | tin north, tout south, the rest west | as specified | own floorplan check |
 | routing layers | signals on M1 to M7 | M2 to M7 used, M8 and M9 empty | sign-off routing |
-| cells | about 85,000 placed (estimate) | 79,408 synthesized, 89,163 placed | sign-off size and placement |
+| cells | about 85,000 placed (estimate) | 79,067 synthesized (patched RTL), 90,158 placed | sign-off size and placement |
 | macros | 16 fakeram_256x64 | 16 | sign-off macros |
-| scan | 16 chains, each in one clock domain | 16 chains shift end to end | own scan shift and floorplan checks |
-| equivalence | the final netlist equals the RTL | proved: the netlist with its 4 flop copies merged back (exit 0) and the copy region (sequential, proved) | `make equivalence`, `make copies-equivalence` |
-| coverage | 90% of lines and branches | 99.2% lines, 99.0% branches | sign-off coverage |
+| scan | 16 chains, each in one clock domain | 16 chains shift end to end, 17,829 flops with the ECO's 247 | own scan shift and floorplan checks |
+| equivalence | the final netlist equals the RTL | proved against the patched RTL: the netlist with its 4 flop copies merged back (exit 0) and the copy region (sequential, proved) | `make equivalence`, `make copies-equivalence` |
+| ECO goals | cells added <= 1,500, removed <= 600, resized <= 100, moved 0, nets rerouted <= 3,000 | 1,089, 94, 0, 0, 1,903 | sign-off frozen and goals |
+| coverage | 90% of lines and branches | 99.3% lines, 99.1% branches (patched RTL) | sign-off coverage |
 | mutants | 85% of 30, 70% of 20 control | 93.3% (90.0% of control mutants) | sign-off mutants |
-| power on the workload | | 121.7 mW at TT (62.9 mW macros, 10.6 mW clock, 2.1 mW leakage) | sign-off power (estimate: macro power is assumed) |
+| power on the workload | | 122.2 mW at TT (62.9 mW macros, 10.7 mW clock, 2.1 mW leakage) | sign-off power (estimate: macro power is assumed) |
 
 The macro has a typical timing view only, so every figure on a path through a macro is
 an estimate.
@@ -76,27 +89,28 @@ fixed (`doc/plan.rst`, sections Four-lane derivative and RTL freeze). The centre
 are held between lanes 1 and 2 through global placement, and the even half of the write
 data has a register in each half of the strip (run 023, picture above). It is signed
 off by run 024, a whole sign-off run of that layout with every own check, and again by
-run 027 in release 1.1.
+run 027 in release 1.1. With the ECO `min_pivot` on that layout it is signed off by run
+031, whose figures the table gives.
 
-| target | limit | measured, run 024 | source |
+| target | limit | measured with the ECO, run 031 | source |
 |---|---|---|---|
-| setup at SS, func / shift | >= 0 | +3.0 ps (bank 0 read data into lane 0, an estimate) / +84.3 ps | sign-off slack |
-| hold, FF / TT / SS | >= 0 | +9.6 / +18.0 / +31.4 ps | sign-off slack |
-| clock | about 300 ps insertion, 30 ps port skew | 300 ps at SS, 23.6 ps port skew (FF), 36.7 ps over all registers | sign-off clocks |
+| setup at SS, func / shift | >= 0 | +2.9 ps (bank 0 read data into lane 0, an estimate) / +68.3 ps; release +3.0 ps | sign-off slack |
+| hold, FF / TT / SS | >= 0 | +8.0 / +16.3 / +21.8 ps; release +9.6 ps (FF) | sign-off slack |
+| clock | about 300 ps insertion, 30 ps port skew | 300 ps at SS, 23.5 ps port skew (FF), 36.6 ps over all registers | sign-off clocks |
 | macro clock-pin slew | at most 60 ps at TT | 21.5 ps at TT (29.5 ps at SS) | own macro clock slew check |
 | tile time | at most 20,000 cycles | 14,965 | bench workload |
 | row latency, column turnaround | 26, 55 cycles | 25, 51 (column 8) | latency check on `cfu_lanes4`, schedule model |
-| per-stage slack | all >= 0, spread <= 120 ps | worst +2.9 ps (lane multiply stage 1), spread 61.1 ps | own check |
+| per-stage slack | all >= 0, spread <= 120 ps | worst +2.8 ps (lane multiply stage 1), spread 61.2 ps | own check |
 | flop fanout | at most 24 loads | 0 over (39 flops copied, 32 of them the even write data) | own check |
-| SLVT share | at most 25% | 0% (LVT 23.4%, RVT 76.6%) | own Vt check |
+| SLVT share | at most 25% | 0% (LVT 24.2%, RVT 75.8%) | own Vt check |
 | static IR drop | at most 3% | 1.11% (VSS, 7.7 mV) | sign-off ir |
-| outline | 4:1, 62% at RTL freeze | 381.780 x 95.445 um die (36,439 um2), 62.0% at floorplan, 68.0% placed | flow, sign-off goals |
-| cells | 102,000 ceiling (51,000 estimate) | 65,439 synthesized, 74,215 placed | sign-off size; the estimate assumed 40% fewer cells than `cfu`, synthesis gives 18% fewer (specification, section Four-lane derivative) |
-| hold buffers | | 2,659 (`cfu`: 3,231) | final netlist |
+| outline | 4:1, 62% at RTL freeze | 381.780 x 95.445 um die (36,439 um2), 62.0% at floorplan, 68.5% placed | flow, sign-off goals |
+| cells | 102,000 ceiling (51,000 estimate) | 66,799 synthesized (patched RTL; 65,439 frozen), 75,185 placed | sign-off size; the estimate assumed 40% fewer cells than `cfu`, synthesis gives 18% fewer (specification, section Four-lane derivative) |
+| hold buffers | | 2,659 in the released layout (`cfu`: 3,231), and 26 more by the ECO (`cfu`: 56) | final netlist, ECO record |
 | scan | 16 chains, one domain each | 16 chains shift end to end | own scan shift and floorplan checks |
-| equivalence | final netlist equals the RTL | proved with the 39 copies merged back (exit 0), copy region proved | `make equivalence`, `make copies-equivalence` with `DESIGN=cfu_lanes4` |
-| coverage, mutants | 90%; 85% and 70% | 99.4% / 99.1%; 93.3% and 95.0% | sign-off coverage, mutants |
-| power on the workload | | 108.4 mW at TT (61.5 mW macros, 9.3 mW clock, 2.1 mW leakage) | sign-off power (estimate) |
+| equivalence | final netlist equals the RTL | proved against the patched RTL with the 39 copies merged back (exit 0), copy region proved | `make equivalence`, `make copies-equivalence` with `DESIGN=cfu_lanes4` |
+| coverage, mutants | 90%; 85% and 70% | 99.3% / 98.9% (patched RTL); 93.3% and 95.0% | sign-off coverage, mutants |
+| power on the workload | | 108.9 mW at TT (61.5 mW macros, 9.4 mW clock, 2.1 mW leakage) | sign-off power (estimate) |
 
 Run 023 found why the first layout missed (run 022, -7.8 ps): left free, the row tail,
 whose reciprocal square root connects only to the rest of it, settled at the empty
@@ -104,6 +118,46 @@ west end and pushed lane 0 one pair east of its macros. Its hand-off views (`mak
 DESIGN=cfu_lanes4 views`, in `build/lanes4/views`) carry its own name throughout, and a
 trial top of one `cfu` and one `cfu_lanes4` built from the views alone meets every
 interface at SS and FF, flat and with the models (run 025).
+
+## Functional ECO min_pivot
+
+The ECO adds two read-only registers to the core-status group of both blocks,
+MIN_PIVOT (0x01C, the smallest passing pivot of the last factorization, 0x7FC00000 if
+none passed) and MIN_PIVOT_INFO (0x020, its column and tile), and sets ID bits 7:4 to
+revision 1 (specification, section Functional ECO min_pivot; interface, section
+Registers). It was reviewed before the first ECO run (review findings M1 to M6).
+
+The frozen RTL, scripts and constraints stay as they are, so make still rebuilds
+each released layout. Every RTL, model, testbench and test change is a patch in
+`eco/min_pivot/`, which `make min-pivot-src` applies to copies under `build/`. `make
+min-pivot` synthesizes the patched copy with the project's synthesis script, finds the
+new registers and those whose next-state logic changed (247 new, 32 changed: the read
+data and acknowledge of the register block), copies their cones into the released
+routed database with every start cell locked, removes the gates left dead, places,
+clocks and stitches the new flops into the nearest chain of their domain, repairs and
+routes only what changed, fills and writes the GDS (`flow/min_pivot.tcl`, run 029).
+The ECO's sign-off configurations include each block's locked limits unchanged, take
+the patched netlist and RTL, and hold the layout to the release's by a `[frozen]`
+table (ports, pins, pin order, outline and placement), with the removed gates listed.
+
+| figure | goal (specification) | `cfu`, run 030 | `cfu_lanes4`, run 031 |
+|---|---|---|---|
+| cells added | at most 1,500 | 1,089 | 1,062 |
+| cells removed | at most 600 | 94 | 92 |
+| start cells resized, moved | at most 100, 0 | 0, 0 | 0, 0 |
+| nets rerouted | at most 3,000 | 1,903 | 1,836 |
+| hold buffers added | | 56 | 26 |
+| setup at SS, before / after | >= 0 | +7.7 / +8.7 ps | +3.0 / +2.9 ps |
+| hold at FF, before / after | >= 0 | +9.5 / +8.8 ps | +9.6 / +8.0 ps |
+| LEF and pin table | equal to release 1.1's | byte for byte equal | byte for byte equal |
+
+Before the final stage three layouts of `cfu` missed setup (run 029): a 31-bit
+compare in the tracker's load path (-136.6 ps) and, once registered, the same compare
+built by synthesis as a ripple of 20 gates (-130.7 ps), both fixed in the RTL patch by
+registering the compare in two halves; then the new cells, placed at their pins'
+centroid, loaded the subtractor's copy far from its old loads (-28.5 ps), fixed by a
+timing-driven incremental placement of the new cells and a second repair after
+extraction.
 
 ## What is closed and what is open
 
@@ -122,7 +176,21 @@ sign-off runs (run 024 and, from a clean checkout, run 027), its hand-off views 
 trial top beside `cfu` (run 025), and its three surviving mutants, argued equivalent
 below.
 
+Also closed: the ECO `min_pivot` on both blocks, from its specification and review to
+its whole sign-off runs (runs 029 to 031), and the cause of the flat timing's STA-3192
+warning in the trial tops (run 028: the block port nets were timed before the top's
+parasitics joined them; figures with top wires are unchanged).
+
 Open:
+- Release 1.2 is not named. Both `make signoff` and `make signoff-lanes4` must still
+  run as plain calls from a fresh clone of the commit that holds the records of runs
+  030 and 031.
+- On the patched RTL the same mutants survive, renumbered by the draw: 6, 16, 104 and
+  106 at eight lanes (104 and 106 are 103 and 105 below) and 4, 16 and 106 at four
+  lanes (106 is 105 below). They change the same sequencer, lane and scaler logic,
+  which the ECO does not touch, and the one mutant drawn in the ECO's logic was
+  killed at both lane counts. The stream comparison below was run on the frozen RTL
+  and was not repeated on the patched copy.
 - Four mutants survive, and we hold each to be equivalent at LANES = 8: the
   sequencer's inputs are only reset, start and its own final-write tag, so every
   factorization issues one fixed read sequence.
@@ -187,18 +255,22 @@ It runs the two blocks side by side. For `cfu`: the check that the four-lane top
 written from `rtl/cfu.sv`, the model self-tests, the test cases, the FP unit, store and
 engine unit benches, the latency check, the four-state reset simulation, the testbench at
 LANES = 4 by configuration, the sign-off checks `lock`, `design`, `bench`, `mutants` and
-`coverage`, the eight-lane netlist against release 1.0 (`rtl-unchanged-ci`), the layout
-at full size through detailed routing, the ECO stage with its power recovery and GDS, a
-check of router violations and slack, the macro clock slew, the two equivalence steps,
-the sign-off constraint and tap checks on the placed design (`--early`), and the own
-floorplan, per-stage slack, fanout, Vt and scan shift checks. For `cfu_lanes4`
+`coverage`, the ECO configuration's `lock`, `design` and `bench` on the patched copy,
+the eight-lane netlist against release 1.0 (`rtl-unchanged-ci`), the layout at full
+size through detailed routing, the flow's ECO stage with its power recovery and GDS,
+the ECO `min_pivot` on that layout, a check of router violations and slack of all
+three, the macro clock slew, the two equivalence steps of the ECO's netlist against the
+patched RTL, the sign-off constraint and tap checks on the placed design (`--early`),
+and the own floorplan (placed design and ECO layout), per-stage slack, fanout, Vt and
+scan shift checks on the ECO layout. For `cfu_lanes4`
 (`DESIGN=cfu_lanes4`, in `build/lanes4`): its latency check, reset simulation, sign-off
 `lock`, `design`, `bench`, `mutants` and `coverage`, its layout through placement, its
 `--early` check and its floorplan check. A failing own check passes CI only while
-`signoff/pending` lists it. `make signoff` rebuilds `cfu` from a clean checkout and runs
-its whole sign-off (about 36 GB), the own checks, both equivalence steps and `make
-views`, in about 61 minutes at 8 threads. `make signoff-lanes4` does the same for
-`cfu_lanes4`, its views included (run 027).
+`signoff/pending` lists it. `make signoff` rebuilds `cfu` from a clean checkout, applies
+the ECO and runs the ECO configuration's whole sign-off (about 36 GB), the own checks,
+both equivalence steps and `make views` on the ECO layout. `make signoff-lanes4` does
+the same for `cfu_lanes4`. `FINAL=release` takes any of these targets back to the
+released layout, its own configuration and the frozen RTL.
 `make picture` redraws the layout picture from the final DEF, and `make trial-top` places
 two blocks from the views in a trial top, routes it and times its ports at SS and FF,
 outside CI (integration notes, section Placing the block). `TOP_DESIGN=cfu_mixed` puts a
