@@ -87,7 +87,7 @@ the accumulator close four-cycle loops with no register-only stage (review findi
 and the eight-lane netlist is unchanged. Its RTL is frozen at 2e5d00c and its outline is
 fixed (`doc/plan.rst`, sections Four-lane derivative and RTL freeze). The centre's units
 are held between lanes 1 and 2 through global placement, and the even half of the write
-data has a register in each half of the strip (run 023, picture above). It is signed
+data has a register in each half of the strip (run 023; the picture above is the ECO layout of run 031). It is signed
 off by run 024, a whole sign-off run of that layout with every own check, and again by
 run 027 in release 1.1. With the ECO `min_pivot` on that layout it is signed off by run
 031, whose figures the table gives.
