@@ -84,9 +84,9 @@ help:
 	@echo "make equivalence-synth   synthesized netlist against the RTL"
 	@echo "make rtl-unchanged   eight-lane netlist and equivalence against the release"
 	@echo "make early         sign-off constraint and tap checks on the placed design"
-	@echo "make floorplan-check   floorplan and scan rules on the placed design and the ECO layout"
+	@echo "make floorplan-check   floorplan and scan rules on the placed design"
 	@echo "make route-check   router violations and slack of the routed and final layouts"
-	@echo "make stage-slack | fanout | vt-share | scan-shift   own checks on the final layout"
+	@echo "make stage-slack | fanout | vt-share | scan-shift | floorplan-final   own checks on the final layout"
 	@echo "make views         GDS, LEF, Liberty, netlist, SPEF, SDC and pin table for the top"
 	@echo "make picture       doc/img/cfu_layout.png from the final layout, cells coloured by unit"
 	@echo "make signoff       the final layout, the whole sign-off run and the own checks"
@@ -153,16 +153,10 @@ signoff-ci-min-pivot: min-pivot-src
 early: $(PLACED_DEF)
 	signoff run signoff/$(DESIGN_NAME).toml --early $(PLACED_DEF) --out $(BUILD_DIR)/signoff-early
 
-# A derivative names its own configuration, pin order and macro pair order. The ECO's
-# layout is held to the same rules, with its own chains.
+# A derivative names its own configuration, pin order and macro pair order.
 floorplan-check: $(PLACED_DEF)
 	$(OPENROAD) -exit -no_init -python scripts/check_floorplan.py --def $(PLACED_DEF) \
 	  --chains $(FLOW_RESULTS)/scan_chains.tsv --netlist $(NETLIST)$(if $(FLOORPLAN_RULES), $(FLOORPLAN_RULES))
-ifeq ($(FINAL),min_pivot)
-	$(MAKE) --no-print-directory $(FINAL_DEF)
-	$(OPENROAD) -exit -no_init -python scripts/check_floorplan.py --def $(FINAL_DEF) \
-	  --chains $(FINAL_CHAINS) --netlist $(NETLIST)$(if $(FLOORPLAN_RULES), $(FLOORPLAN_RULES))
-endif
 
 $(PLACED_DEF):
 	$(MAKE) place
@@ -189,7 +183,7 @@ $(ECO_RESULTS)/6_final.odb:
 # OWN CHECKS ON THE FINAL LAYOUT
 # A failing check passes CI only while signoff/pending lists it. Per-stage slack reads the
 # routed parasitics with propagated clocks.
-.PHONY: stage-slack fanout vt-share scan-shift own-checks
+.PHONY: stage-slack fanout vt-share scan-shift floorplan-final own-checks
 stage-slack: $(FINAL_DEF)
 	STAGE_DEF=$(FINAL_DEF) STAGE_SPEF=$(FINAL_SPEF) scripts/listed.sh $(FINAL_KEY)stage_slack $(OPENROAD) -exit -no_init -threads 4 scripts/stage_slack.tcl
 
@@ -202,7 +196,12 @@ vt-share: $(FINAL_DEF)
 scan-shift: $(FINAL_DEF)
 	BUILD=$(BUILD_DIR)/scan_shift TOP=$(DESIGN_NAME) THREADS=4 scripts/listed.sh $(FINAL_KEY)scan_shift scripts/scan_shift/run.sh $(FINAL_DEF) $(FINAL_CHAINS)
 
-own-checks: stage-slack fanout vt-share scan-shift
+# The final layout and its chains are held to the placed design's floorplan rules.
+floorplan-final: $(FINAL_DEF)
+	$(OPENROAD) -exit -no_init -python scripts/check_floorplan.py --def $(FINAL_DEF) \
+	  --chains $(FINAL_CHAINS) --netlist $(NETLIST)$(if $(FLOORPLAN_RULES), $(FLOORPLAN_RULES))
+
+own-checks: stage-slack fanout vt-share scan-shift floorplan-final
 
 # ROUTED DESIGN
 # Router violations or negative slack fail CI unless signoff/pending lists them, in the
@@ -372,14 +371,17 @@ min-pivot-src:
 	rm -rf $(MIN_PIVOT_DIR)/fresh
 
 # CONTINUOUS INTEGRATION
-# The two blocks run side by side, each as one sequence in its own build folder: cfu at
-# THREADS through its released layout, the ECO min_pivot on it and the checks of the
-# ECO's layout, its eight-lane netlist held to the release's, and the four-lane
-# derivative at LANES4_THREADS through placement and its early sign-off check.
+# Two sequences run side by side, each in its own build folders: cfu at THREADS through
+# its released layout, the ECO min_pivot on it and the checks of the ECO's layout, its
+# eight-lane netlist held to the release's; and at LANES4_THREADS the four-lane
+# derivative through placement and its early sign-off check, then cfu's model, unit
+# benches, latency check and reset simulation, which need no layout.
 LANES4_THREADS ?= 6
-CI_CFU = lanes4-top model cases unit latency reset-sim bench-lanes4 signoff-ci signoff-ci-min-pivot rtl-unchanged-ci \
-  finish eco min-pivot route-check macro-clock-slew equivalence copies-equivalence early floorplan-check own-checks
+CI_CFU = signoff-ci signoff-ci-min-pivot rtl-unchanged-ci finish eco min-pivot route-check macro-clock-slew \
+  equivalence copies-equivalence early floorplan-check own-checks
 CI_LANES4 = latency reset-sim signoff-ci place early floorplan-check
+CI_CFU_SOURCES = lanes4-top model cases
+CI_CFU_BENCHES = unit latency reset-sim bench-lanes4
 
 .PHONY: ci-cfu ci-lanes4
 ci:
@@ -388,8 +390,11 @@ ci:
 ci-cfu:
 	$(MAKE) -j1 $(CI_CFU)
 
+# The case files are written again first, before any bench or copy reads them.
 ci-lanes4:
+	$(MAKE) -j1 $(CI_CFU_SOURCES)
 	$(MAKE) -j1 DESIGN=cfu_lanes4 THREADS=$(LANES4_THREADS) $(CI_LANES4)
+	$(MAKE) -j1 THREADS=$(LANES4_THREADS) $(CI_CFU_BENCHES)
 
 clean:
 	rm -rf build/*
