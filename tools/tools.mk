@@ -128,14 +128,15 @@ EQ_LIBS = $(foreach vt,LVT RVT,$(foreach lib,SEQ_$(vt)_SS_nldm_220123.lib INVBUF
   SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz,\
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(lib))) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 
-# Job folder, netlist and synthesis stages as arguments. The outer time-out catches a
-# checker that overruns its own wall budget. Every exit but 0 fails, a time-out or no
-# answer included.
+# Job folder, netlist, synthesis stages and the folder that holds the RTL as arguments.
+# The synthesized netlist is always proved against the frozen RTL. The outer time-out
+# catches a checker that overruns its own wall budget. Every exit but 0 fails, a
+# time-out or no answer included.
 define eqcheck_job
 rm -rf $(1) && mkdir -p $(1)/in
 gatesyn ref --top $(DESIGN_NAME)$(if $(DESIGN_TOP_FILE),, -G LANES=$(LANES)) $(foreach lib,$(EQ_LIBS),--lib $(lib)) \
   $(foreach port,$(EQ_REMOVED_PORTS),--remove-port $(port)) \
-  -o $(1)/in/reference.v --findings $(1)/in/findings.txt $(sort $(wildcard $(EQ_RTL_ROOT)/rtl/*.sv))$(if $(DESIGN_TOP_FILE), $(EQ_RTL_ROOT)/$(DESIGN_TOP_FILE))
+  -o $(1)/in/reference.v --findings $(1)/in/findings.txt $(sort $(wildcard $(4)/rtl/*.sv))$(if $(DESIGN_TOP_FILE), $(4)/$(DESIGN_TOP_FILE))
 $(PYTHON) tools/functional_netlist.py $(2) $(1)/in/netlist.v \
   $(foreach port,$(EQ_REMOVED_PORTS),--remove-port $(port)) \
   $(foreach cell,$(EQ_DROPPED_CELLS),--drop-cell '$(cell)')
@@ -148,10 +149,10 @@ endef
 
 .PHONY: equivalence equivalence-synth
 equivalence: $(EQ_NETLIST) $(EQ_STAGES)
-	$(call eqcheck_job,$(EQ_ROOT)/eqcheck,$(abspath $(EQ_NETLIST)),$(EQ_STAGES))
+	$(call eqcheck_job,$(EQ_ROOT)/eqcheck,$(abspath $(EQ_NETLIST)),$(EQ_STAGES),$(EQ_RTL_ROOT))
 
 equivalence-synth: $(NETLIST)
-	$(call eqcheck_job,$(EQ_ROOT)/eqcheck_synth,$(abspath $(NETLIST)),$(FLOW_OBJECTS)/synth_stages)
+	$(call eqcheck_job,$(EQ_ROOT)/eqcheck_synth,$(abspath $(NETLIST)),$(FLOW_OBJECTS)/synth_stages,.)
 
 $(ECO_RESULTS)/6_final.v:
 	$(MAKE) eco
