@@ -40,7 +40,7 @@ proof against the current RTL (`make rtl-unchanged`).
 ## Targets and results
 
 Figures of `cfu` with the ECO from the whole sign-off run 030 (`make signoff` with
-`--record`, which `runs/signoff.csv` records under `cfu_min_pivot`) and from the
+`--record` at commit 8bea494, which `runs/signoff.csv` records under `cfu_min_pivot`) and from the
 project's own checks in the same call, unless the row names another source. The
 released layout without the ECO gave the figures of run 026 (release 1.1), quoted where
 they differ.
@@ -275,11 +275,11 @@ released layout, its own configuration and the frozen RTL.
 two blocks from the views in a trial top, routes it and times its ports at SS and FF,
 outside CI (integration notes, section Placing the block). `TOP_DESIGN=cfu_mixed` puts a
 `cfu_lanes4` east of the `cfu` block. `make help` lists the stages.
-A CI trial of commit 7cd1444 in a fresh clone, with an empty HOME and a bare environment,
-ran `.ci/run` and passed in 36.5 minutes, both blocks side by side. The later commits
-change the copy region check, the scan shift script and the equivalence job for the
-derivative; `make equivalence copies-equivalence scan-shift` passed again on that build
-with them (commit eca2bb9).
+A CI trial of commit 80e2765 in a fresh clone, with an empty HOME and a bare environment
+(PATH only), ran `.ci/run` and passed in 32.3 minutes (1,935 s), both sequences side by
+side, the ECO stage and its checks included. A first trial of an earlier commit failed
+in the eight-lane release check, whose proof had taken the ECO's RTL; that is fixed.
+Later commits change only the README.
 
 Release procedure: record each block's figures with `make signoff SIGNOFF_ARGS=--record`
 (and `DESIGN=cfu_lanes4`) and commit `runs/signoff.csv` with the run records; then run a
