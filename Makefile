@@ -72,6 +72,7 @@ help:
 	@echo "make reset-sim     four-state reset simulation"
 	@echo "make bench-lanes4  testbench runs at LANES = 4, bit-exact, with the tile time"
 	@echo "make stream-compare CANDIDATE_RTL=DIR   issue, write and output streams of a changed rtl/ against rtl/"
+	@echo "make min-pivot-stream-compare CANDIDATE_RTL=DIR   the same against the ECO's patched RTL, testbench and cases"
 	@echo "make signoff-ci    sign-off lock, design, bench, mutants and coverage checks"
 	@echo "make signoff-ci-min-pivot   sign-off lock, design and bench of the ECO's configuration"
 	@echo "make synth | floorplan | place | cts | route | finish"
@@ -369,6 +370,12 @@ min-pivot-src:
 	for patch in $(MIN_PIVOT_PATCHES); do patch -s -p1 -d $(MIN_PIVOT_DIR)/fresh < $$patch || exit 1; done
 	rsync -a --checksum --delete $(MIN_PIVOT_DIR)/fresh/ $(MIN_PIVOT_SRC)/
 	rm -rf $(MIN_PIVOT_DIR)/fresh
+
+# CANDIDATE_RTL is a changed copy of the patched rtl/.
+.PHONY: min-pivot-stream-compare
+min-pivot-stream-compare: min-pivot-src
+	TOP=$(DESIGN_NAME) CANDIDATE_RTL=$(CANDIDATE_RTL) REFERENCE_RTL=$(MIN_PIVOT_SRC)/rtl TB_DIR=$(MIN_PIVOT_SRC)/tb \
+	  CASES_DIR=$(MIN_PIVOT_SRC)/tests/cases BUILD_DIR=$(MIN_PIVOT_DIR)/stream-compare tools/stream_compare.sh
 
 # CONTINUOUS INTEGRATION
 # Two sequences run side by side, each in its own build folders: cfu at THREADS through
