@@ -22,6 +22,11 @@ from a fresh clone of that commit.
      - ``cfu`` as in 1.0, ``cfu_lanes4``
      - ``cfu``: 017 (recorded figures), 026 (plain run); ``cfu_lanes4``: 024 (recorded
        figures), 027 (plain run); trial top of both blocks: 025
+   * - 1.2
+     - cdf16f2
+     - ``cfu`` and ``cfu_lanes4``, each with the ECO ``min_pivot``
+     - ``cfu``: 030 (recorded figures), 032 (plain run); ``cfu_lanes4``: 031
+       (recorded figures), 033 (plain run); ECO development: 029
 
 Changes from 1.0 to 1.1:
 
@@ -34,7 +39,14 @@ Changes from 1.0 to 1.1:
   Scripts shared with the derivative changed (the flop copy stage, the view and trial
   top rules), without effect on ``cfu``'s layout.
 
-Release 1.2 is to hold both blocks with the functional ECO ``min_pivot`` on their
-released layouts. Its whole sign-off runs with ``--record`` (runs 030 and 031) are
-done. It is named once both calls pass again as plain runs from a fresh clone of the
-commit that holds those records.
+Changes from 1.1 to 1.2:
+
+- Both blocks carry the functional ECO ``min_pivot`` (registers MIN_PIVOT and
+  MIN_PIVOT_INFO, ID revision 1), made by a script on each released routed layout.
+  The RTL, model, testbench and test changes are patches in ``eco/min_pivot/`` that
+  make applies to copies. ``rtl/`` and the release scripts are unchanged, so
+  ``FINAL=release`` still rebuilds release 1.1's layouts.
+- Each ECO layout is signed off by its own configuration, with the same limits, a
+  ``[frozen]`` table on the released layout and its own goals. The LEFs and pin tables
+  equal release 1.1's byte for byte, and the timing model figures that moved are in the
+  integration notes, section Functional ECO min_pivot.

@@ -123,9 +123,9 @@ Notes
   rebuilt. Hold repair in the ECO runs only on negative slack.
 - The shift-mode setup of ``cfu_lanes4`` fell from +84.3 to +68.3 ps on the same
   path as before, from the clear's tile number (``u_regs.clear_tile_q``) into the
-  error records (``u_status.first_tile_q``). We have not traced which change of the
-  ECO moved it; the new shadow flops share ``cfg_clk`` leaves with the register
-  block.
+  error records (``u_status.first_tile_q``). Its nets kept their routing and loads,
+  and the wires of new cells beside them added 0.1 to 1.6 fF each (traced in run 032's
+  record).
 - The hand-off views of both ECO layouts passed the views check. ``cfu.lef`` equals
   the released layout's byte for byte, and the model figures that moved are in the
   integration notes, section Functional ECO min_pivot.

@@ -30,3 +30,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 029,2026-12-24,9355d5b,ECO min_pivot (routed),10.4,0,8.8,0,0,,1089,cfu: the ECO on the released layout in its own session with both corners (cfu_lanes4: +2.3 ps setup and +8.6 ps fast hold); 1089 cells added and 94 removed (cfu_lanes4 1062 and 92); three earlier layouts missed setup by 136.6 ps and 130.7 ps (compare in the tracker's load; ripple compare) and 28.5 ps (new cells loading the subtractor's copy)
 030,2026-12-24,8bea494,sign-off,8.7,0,8.8,0,0,,79067,cfu_min_pivot whole sign-off run with --record (43 min): SIGNOFF PASS (29 checks) with frozen and goals; every own check; IR 1.51%; per-stage slack +12.3 ps with 54.9 ps spread
 031,2026-12-24,8bea494,sign-off,2.9,0,8.0,0,0,,66799,cfu_lanes4_min_pivot whole sign-off run with --record (40 min): SIGNOFF PASS (29 checks) with frozen and goals; every own check; IR 1.11%; per-stage slack +2.8 ps with 61.2 ps spread
+032,2026-12-24,cdf16f2,sign-off,8.7,0,8.8,0,0,,79067,release 1.2: cfu_min_pivot by make signoff from a fresh clone (72 min): SIGNOFF PASS (30 checks) with frozen goals and record; every own check and the views check; figures equal run 030's
+033,2026-12-24,cdf16f2,sign-off,2.9,0,8.0,0,0,,66799,release 1.2: cfu_lanes4_min_pivot by make signoff-lanes4 from the same clone (68 min): SIGNOFF PASS (30 checks) with frozen goals and record; every own check and the views check; figures equal run 031's

@@ -18,16 +18,19 @@ Standard cells coloured by unit (unnamed synthesized cells and the ECO's cells t
 unit of the cells they connect to), macros outlined, routing not drawn. Final layout of
 run 030 (the ECO on the released layout), drawn by `make picture`.
 
-**The ECO `min_pivot`** is signed off on both blocks by whole sign-off runs with
-`--record`: `make signoff` (run 030, `cfu`) and `make signoff-lanes4` (run 031,
-`cfu_lanes4`) rebuild each released layout from the frozen scripts, apply the ECO and
-run the ECO's own configuration, `signoff/cfu_min_pivot.toml` and
-`signoff/cfu_lanes4_min_pivot.toml`, with the own checks and views. **Release 1.2 is
-not named yet**: it needs both calls again as plain runs from a fresh clone of the
-commit that holds these records, which has not been run.
+**Release 1.2** is commit cdf16f2 and holds both blocks with the functional ECO
+`min_pivot`, made on their released routed layouts. Both are signed off: `make signoff`
+and `make signoff-lanes4`, each as one call from a fresh clone of that commit (runs 032
+and 033), rebuild each released layout from the frozen scripts, apply the ECO and run
+the ECO's own configuration, `signoff/cfu_min_pivot.toml` and
+`signoff/cfu_lanes4_min_pivot.toml`. Both give SIGNOFF PASS, with the frozen, goals and
+record checks, and every own check, both equivalence steps and the views check pass in
+the same calls. The commit carries the records of runs 030 and 031, whose figures the
+plain runs repeat exactly. Later commits add the stream comparison on the patched RTL
+and change documents only, so neither call's layout, configuration or checks changed.
 
-**Release 1.1** is commit e0d6fdd and holds both blocks, `cfu` as released in 1.0 and
-`cfu_lanes4`. Both are signed off: `make signoff` and `make signoff-lanes4`, each as
+**Release 1.1** was commit e0d6fdd and holds both blocks, `cfu` as released in 1.0 and
+`cfu_lanes4`, without the ECO. Both are signed off: `make signoff` and `make signoff-lanes4`, each as
 one call from a fresh clone of that commit (runs 026 and 027), give SIGNOFF PASS, and
 every own check, both equivalence steps and the views check pass in the same calls.
 The commit carries the records of runs 017 (`cfu`) and 024 (`cfu_lanes4`).
@@ -41,7 +44,8 @@ proof against the current RTL (`make rtl-unchanged`).
 
 Figures of `cfu` with the ECO from the whole sign-off run 030 (`make signoff` with
 `--record` at commit 8bea494, which `runs/signoff.csv` records under `cfu_min_pivot`) and from the
-project's own checks in the same call, unless the row names another source. The
+project's own checks in the same call, unless the row names another source. Run 032,
+the plain call of release 1.2 from a fresh clone, repeated every figure. The
 released layout without the ECO gave the figures of run 026 (release 1.1), quoted where
 they differ.
 
@@ -90,11 +94,11 @@ are held between lanes 1 and 2 through global placement, and the even half of th
 data has a register in each half of the strip (run 023; the picture above is the ECO layout of run 031). It is signed
 off by run 024, a whole sign-off run of that layout with every own check, and again by
 run 027 in release 1.1. With the ECO `min_pivot` on that layout it is signed off by run
-031, whose figures the table gives.
+031, whose figures the table gives, and again by run 033 in release 1.2.
 
 | target | limit | measured with the ECO, run 031 | source |
 |---|---|---|---|
-| setup at SS, func / shift | >= 0 | +2.9 ps (bank 0 read data into lane 0, an estimate) / +68.3 ps; release +3.0 ps | sign-off slack |
+| setup at SS, func / shift | >= 0 | +2.9 ps (bank 0 read data into lane 0, an estimate) / +68.3 ps (release +84.3 ps: the ECO's new wires beside the clear's crossing, run 032's record); release +3.0 ps | sign-off slack |
 | hold, FF / TT / SS | >= 0 | +8.0 / +16.3 / +21.8 ps; release +9.6 ps (FF) | sign-off slack |
 | clock | about 300 ps insertion, 30 ps port skew | 300 ps at SS, 23.5 ps port skew (FF), 36.6 ps over all registers | sign-off clocks |
 | macro clock-pin slew | at most 60 ps at TT | 21.5 ps at TT (29.5 ps at SS) | own macro clock slew check |
@@ -177,20 +181,21 @@ trial top beside `cfu` (run 025), and its three surviving mutants, argued equiva
 below.
 
 Also closed: the ECO `min_pivot` on both blocks, from its specification and review to
-its whole sign-off runs (runs 029 to 031), and the cause of the flat timing's STA-3192
+its whole sign-off runs (runs 029 to 031) and release 1.2 (runs 032 and 033), and the cause of the flat timing's STA-3192
 warning in the trial tops (run 028: the block port nets were timed before the top's
 parasitics joined them; figures with top wires are unchanged).
 
 Open:
-- Release 1.2 is not named. Both `make signoff` and `make signoff-lanes4` must still
-  run as plain calls from a fresh clone of the commit that holds the records of runs
-  030 and 031.
 - On the patched RTL the same mutants survive, renumbered by the draw: 6, 16, 104 and
   106 at eight lanes (104 and 106 are 103 and 105 below) and 4, 16 and 106 at four
   lanes (106 is 105 below). They change the same sequencer, lane and scaler logic,
   which the ECO does not touch, and the one mutant drawn in the ECO's logic was
-  killed at both lane counts. The stream comparison below was run on the frozen RTL
-  and was not repeated on the patched copy.
+  killed at both lane counts. `make min-pivot-stream-compare` repeats the stream
+  comparison below with the patched RTL, testbench and cases as the reference: with
+  each of the seven applied to a copy of the patched RTL, all 12 bench runs gave
+  identical streams (403,609 reads, 116,233 writes and 53,345 beats at eight lanes,
+  806,513, 116,236 and 53,832 at four). The same comparison of a copy with the
+  `take_direct` compare stuck at 0 parted at the first macro write and failed.
 - Four mutants survive, and we hold each to be equivalent at LANES = 8: the
   sequencer's inputs are only reset, start and its own final-write tag, so every
   factorization issues one fixed read sequence.
