@@ -280,11 +280,14 @@ released layout, its own configuration and the frozen RTL.
 two blocks from the views in a trial top, routes it and times its ports at SS and FF,
 outside CI (integration notes, section Placing the block). `TOP_DESIGN=cfu_mixed` puts a
 `cfu_lanes4` east of the `cfu` block. `make help` lists the stages.
-A CI trial of commit 80e2765 in a fresh clone, with an empty HOME and a bare environment
-(PATH only), ran `.ci/run` and passed in 32.3 minutes (1,935 s), both sequences side by
-side, the ECO stage and its checks included. A first trial of an earlier commit failed
-in the eight-lane release check, whose proof had taken the ECO's RTL; that is fixed.
-Later commits change only the README.
+A CI trial of commit 95de11f in a fresh clone, with an empty HOME and a bare environment
+(PATH only), ran `.ci/run` and passed in 43.9 minutes (2,634 s), both sequences side by
+side, the ECO stage and its checks included, with no other job on the machine. An
+earlier trial of commit 80e2765 passed in 32.3 minutes; the runs differ in
+nothing that CI builds, and we have not traced the difference. A first trial of an
+earlier commit failed in the eight-lane release check, whose proof had taken the ECO's
+RTL; that is fixed. Later commits change only the README, the release list and the run
+records.
 
 Release procedure: record each block's figures with `make signoff SIGNOFF_ARGS=--record`
 (and `DESIGN=cfu_lanes4`) and commit `runs/signoff.csv` with the run records; then run a
