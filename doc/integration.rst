@@ -1051,6 +1051,25 @@ the port delays on the ECO's layout, so ``cfu_func.sdc`` and ``cfu_shift.sdc``
 differ from the released ones in those reference arrivals only.
 
 
+Base-layer revision 2
+=====================
+
+Revision 2 is a full-layer layout of both blocks with the ECO ``min_pivot`` in
+its sources, spare cells and a revision field that the metal layers set
+(specification, section Base-layer revision 2). Its abstract is release 1.2's.
+The LEF, the pin table and the outline are the same byte for byte, so the top
+places the block as before. ID reads 0x43465528 at eight lanes and 0x43465524
+at four, and the registers behave otherwise as in release 1.2. The spare cells
+add about 0.08 mW of clock power and 1 uW of leakage at TT (estimates).
+
+A later fix of this revision can be a metal-only change. It moves no cell, pin
+or blockage, so it keeps the abstract (LEF, pins and outline), and the top
+takes a new GDS, netlist, SPEF and timing models with ID bits 7:4 at 3 or more.
+
+The timing model figures that move against release 1.2 are entered here from
+the revision's sign-off runs (to be filled in at the revision's sign-off).
+
+
 Not checked
 ===========
 

@@ -296,13 +296,15 @@ reads 0 and ignores writes. Every request is acknowledged.
    * - ID
      - 7:4
      - revision
-     - 1
-     - 1 with MIN_PIVOT and MIN_PIVOT_INFO, 0 on release 1.1
+     - 2
+     - 0 on release 1.1, 1 on release 1.2, 2 on revision 2, 3 and up after a
+       metal-only change of revision 2. MIN_PIVOT and MIN_PIVOT_INFO exist
+       from 1 on
    * - ID
      - 3:0
      - lanes
      - ``LANES``
-     - 8 or 4, so ID reads 0x43465518 at eight lanes and 0x43465514 at four
+     - 8 or 4, so ID reads 0x43465528 at eight lanes and 0x43465524 at four
    * - CONTROL
      - 0
      - ENABLE
@@ -441,8 +443,8 @@ again, repeat while the tile numbers differ, and take the second read's tile.
 The sequence does not detect a core reset between the reads, after which tile
 numbers restart at 0. The error clear leaves both
 unchanged. Release 1.1 has neither register, reads 0 at both addresses and
-has revision 0 in ID, so software tests the revision (specification, section
-Functional ECO min_pivot).
+has revision 0 in ID, so software tests the revision (specification, sections
+Functional ECO min_pivot and Base-layer revision 2).
 The schedule does not depend on the data, so TILE_CYCLES reads 7,531 at
 ``LANES`` = 8 and 14,959 at ``LANES`` = 4.
 
