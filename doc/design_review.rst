@@ -16,14 +16,20 @@ its area, pins, budgets, loops, latencies, scan, gates and drop by hand. M1 to M
 are the findings of the review of the functional ECO min_pivot (specification,
 section Functional ECO min_pivot), which worked failing, tied, infinite and
 lowest-binade pivots, reads around the update, resets and both lane counts
-through the section and the interface specification. Every finding below has been taken into the
+through the section and the interface specification. B1 to B8 are the
+findings of the review of base-layer revision 2's spare cells and revision
+field (specification, section Base-layer revision 2), by a reviewer who had no
+part in that section and worked concrete cases through it.
+Every finding below has been taken into the
 specification or the interface specification, or is listed as open, and each
 names the test or run that covers it.
 
 The statuses below come from the model and unit benches, the latency checker,
 the project's own checks on the final layout, and the whole sign-off run 013 on
 the frozen RTL, in which the testbench runs passed on the RTL and, from random
-start states, on the synthesized and the routed netlists.
+start states, on the synthesized and the routed netlists. Revision 2 has no
+layout yet, so B1 to B8 are fixed in the specification only, and their tests
+have not run.
 
 .. list-table::
    :header-rows: 1
@@ -522,3 +528,118 @@ start states, on the synthesized and the routed netlists.
      - Added.
      - Core reset run.
      - Fixed in the interface specification.
+   * - B1
+     - high
+     - The spare flops had ``dont_touch`` from their insertion, with CLK on the
+       root clock net before the tree. In a small test design OpenROAD's tree
+       builder stops (ODB-0370) because it cannot disconnect the CLK of a
+       ``dont_touch`` instance, which concerns all 136 spare flops of ``cfu``
+       and 120 of ``cfu_lanes4``. Our layout tool instead moved every spare
+       flop to a leaf of its own domain in the first layout with spares
+       (``spare_c01_sdfh_0`` on ``clknet_leaf_10_cfg_clk``).
+     - The spare flops get ``dont_touch`` in the clock tree hook, after the
+       tree. FIXED placement and the exclusions by name hold them before it,
+       so the flow does not rest on the tool's behaviour.
+     - Spare check on the placed design (CI) and on the final layout (``make
+       signoff``), which requires every spare flop's CLK on a clock net of
+       its own domain, a leaf net after the tree. Not run in this revision.
+     - Fixed in the specification.
+   * - B2
+     - high
+     - ``global_connect`` skips ``dont_touch`` cells (ODB-0383). Spares or
+       revision tie cells marked before the grid's ``global_connect`` would
+       keep VDD and VSS open, and the grid check and LVS would fail.
+     - VDD and VSS are connected on every spare and revision tie cell before
+       ``dont_touch`` is set. The DEF writes the supplies as wildcard
+       connections, and the cells abut the rails.
+     - Sign-off grid and LVS checks on the final layout, and the spare check,
+       which requires every spare's supply pins on VDD and VSS. Not run in
+       this revision.
+     - Fixed in the specification.
+   * - B3
+     - medium
+     - The floorplan check counts every SDFH as a scan flop, so the 136 spare
+       flops, which are on no chain, fail it. It also derives the outline from
+       the new netlist, 398.844 x 99.711 um against the fixed 400.032 x
+       100.008 um (``cfu_lanes4`` 381.672 x 95.418 um against 381.780 x
+       95.445 um).
+     - The check leaves the spare flops out of the chain check and requires
+       them on no chain. It holds die and core to the figures of section RTL
+       freeze and prints the new netlist's utilization.
+     - Floorplan check in CI on the placed design of both blocks. Not run in
+       this revision.
+     - Fixed in the specification.
+   * - B4
+     - medium
+     - The mix called AO32x1 a read multiplexer leg. 175 of the ECO's 186
+       AO32x1 in ``cfu`` are hold multiplexers of enabled registers, because
+       SDFHx1 has no enable and only QN, and its 356 INVx1 turn QN into Q.
+       The released read data cone (32 ``reg_rdata_q`` flops) has 231 gates,
+       among them 24 AO332x1, 19 OA332x1, 12 OR3x1, 12 NAND2 and only 6
+       AO32x1. Only the two logic-region clusters at x = 18.65 um lie near
+       the read multiplexer (median 21.8 and 24.9 um), and bank 0's channel
+       cluster is 46 um from the nearest ``cfg_clk`` register. The west end
+       offered 4 ``cfg_clk`` flops and 8 AO-type gates, a new field of at most
+       4 bits with enable and read leg. The list of kinds left out missed
+       AO332x1, OA332x1, AND3x1, AND4x1, AO221x1 and OA211x2.
+     - The use column is corrected, and every cluster gets an AO332x1 as a
+       read data leg. The two register-block clusters hold six flops (four
+       on ``cfg_clk``), four AO32x1 and five INVx1. Other ``cfg_clk`` spare
+       flops are only in ``cfu``'s west strip cluster, none in channels. A new
+       field at the west end can have up to 7 bits.
+     - Spare check, which counts each kind per cluster against the mix. A
+       trial metal-only change (a 4-bit enabled register with its read leg),
+       not run in this revision.
+     - Fixed in the specification. The trial change is open.
+   * - B5
+     - medium
+     - The unused revision tie cell of each bit has no net, so only density
+       places it. In a test a netless TIELOx1 landed at the core centre,
+       190 um from the ID leg, and a later change of that bit would need a
+       long new wire.
+     - After global placement each unused cell is moved onto its twin,
+       detailed placement puts the two side by side next to the ID leg, and
+       both are then FIXED. The spare check requires each pair within 3 um.
+     - Spare check on the placed and final layouts. A trial change to
+       revision 3, not run in this revision.
+     - Fixed in the specification. The trial change is open.
+   * - B6
+     - low
+     - At the 30 um rule a spare in lane 7 is 28.8 um away. Two hops of that
+       wire and the gate add about 90 to 105 ps at SS, more than the 12 to
+       67 ps of slack of the lane stages, so no spare can serve a lane
+       register stage at 833 ps.
+     - The specification states that the spares serve ``cfg_clk`` logic and
+       control paths with more than about 100 ps of setup slack, and that
+       lane, tree and row-tail datapath stages need a full-layer change.
+     - None, a stated limit.
+     - Fixed in the specification.
+   * - B7
+     - low
+     - The ``dont_touch`` flags are stored in the database, and the tool
+       refuses to reconnect a ``dont_touch`` cell or net, so a metal-only
+       change that reconnects a revision bit or a spare fails as written.
+     - A metal-only change clears ``dont_touch`` on exactly the cells and nets
+       it uses, and its record lists them. Its spare check compares the rest
+       with the record.
+     - The later metal-only change, not part of this revision.
+     - Fixed in the specification. Open until that change.
+   * - B8
+     - low
+     - Section Implementation named the wrappers that hold the RTL's only
+       cell instances without ``cfu_revision``, and the plan did not say which
+       targets and configurations the roll-in retires. ``make signoff`` still
+       ran ``signoff/cfu_min_pivot.toml``.
+     - ``cfu_revision`` joins the wrapper list. ``make signoff`` runs each
+       block's own configuration on the revision's layout. The ECO's patches,
+       configurations and script leave main, and release 1.2 is rebuilt from
+       its own commit, cdf16f2.
+     - ``make signoff`` from a clean checkout, not run in this revision.
+     - Fixed in the specification.
+
+The review's other cases held: an east-end hold fix (a cluster 20.9 um away,
+11.5 to 18 ps per BUFx2 at FF), the tie loads (at most 8 inputs, about 6 fF),
+routing (18.2% of the tracks, no overflow, 0.9% added to a channel's cells),
+utilization (62.17% in ``cfu`` and 63.08% in ``cfu_lanes4`` with the reviewed
+mix) and the ID values. The first layout with spares, built from the release's
+RTL, passed sign-off's placement, structure and equivalence checks.

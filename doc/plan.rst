@@ -1561,8 +1561,8 @@ Implementation
 ==============
 
 - The RTL is SystemVerilog, one module per file, pipelined for 833 ps at SS.
-  The only cell instances are in ``cfu_sram``, ``cfu_clock_gate``, ``cfu_sync``
-  and ``cfu_reset_sync``.
+  The only cell instances are in ``cfu_sram``, ``cfu_clock_gate``, ``cfu_sync``,
+  ``cfu_reset_sync`` and ``cfu_revision``.
 - Synthesis maps to LVT first, which also gives the flops and clock buffers.
   SLVT goes only where placed timing needs it, the FP add and multiply stages
   first, and at most 25% of cells.
@@ -1763,9 +1763,9 @@ Revision 2 is the next full-layer layout of ``cfu`` and ``cfu_lanes4``. It
 takes the ECO ``min_pivot`` into the sources, adds clusters of spare cells
 for metal-only changes after release, and drives ID's revision field from tie
 cells that a metal-only change can reconnect. The outline, pins and LEF
-abstract stay those of release 1.2, so the block drops into the top without
-pin or blockage changes. The LEF and the pin table must equal release 1.2's
-byte for byte.
+abstract stay those of release 1.2, and the LEF and the pin table must equal
+release 1.2's byte for byte, so the block drops into the top without pin or
+blockage changes.
 
 Roll-in
 -------
@@ -1785,168 +1785,116 @@ The registers behave as section Functional ECO min_pivot and the interface
 specification, section Registers, give them, with the fixes of review
 findings M1 to M6 (Design review findings) and the tracker's compare in two
 halves from run 029. Only the ID value differs from release 1.2. We take the
-change into the sources because a full-layer layout is built by the flow from
+change into the sources because the flow builds a full-layer layout from
 ``rtl/``, and synthesis, equivalence, coverage and mutants should then run on
-the sources, not on patched copies. The patches in ``eco/min_pivot/`` do not
-apply to the new sources, so release 1.2 and its ECO stage are rebuilt from
-their own commit.
+the sources, not on patched copies.
+
+The ECO then leaves main. Its patches (``eco/min_pivot/``), its sign-off
+configurations and design files, its layout script (``flow/min_pivot.tcl``)
+and the make targets that build them are removed. ``make signoff`` and ``make
+signoff-lanes4`` run each block's own configuration (``signoff/cfu.toml`` and
+``signoff/cfu_lanes4.toml``) on the revision's layout. Release 1.2 is rebuilt
+from its own commit, cdf16f2, in a separate worktree or clone, with ``make
+signoff`` there.
 
 This revision is a new RTL freeze of both blocks. The RTL is frozen at
 commit (to be named at the freeze). From then on the rules of section RTL
 freeze apply to this RTL, and its eight-lane netlist replaces release 1.0's as
 the reference of ``make rtl-unchanged``. The outline is not derived again from
-the new netlists. It stays at the figures of section RTL freeze, so the
-utilization at the floorplan moves (see Spare cells).
+the new netlists and stays at the figures of section RTL freeze, so the
+utilization at the floorplan moves (see Spare cells). The floorplan check
+holds die and core to those figures, which are also the die-area goal of the
+sign-off limits, and prints the utilization of the new netlist. It leaves the
+spare flops (``spare_c*``) out of the chain check and requires each of them
+to be on no chain.
 
 ID reads ``{24'h434655, revision, 4'(LANES)}``. Software tells the releases
 apart by bits 7:4:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 32 14 18 18 18
+.. csv-table::
+   :header: "Layout", "Bits 7:4", "ID, eight lanes", "ID, four lanes", "MIN_PIVOT, MIN_PIVOT_INFO"
+   :widths: 32, 14, 18, 18, 18
 
-   * - Layout
-     - Bits 7:4
-     - ID, eight lanes
-     - ID, four lanes
-     - MIN_PIVOT, MIN_PIVOT_INFO
-   * - Release 1.1
-     - 0
-     - 0x43465508
-     - 0x43465504
-     - absent, read 0
-   * - Release 1.2 (ECO ``min_pivot``)
-     - 1
-     - 0x43465518
-     - 0x43465514
-     - present
-   * - Revision 2
-     - 2
-     - 0x43465528
-     - 0x43465524
-     - present
-   * - Metal-only change of revision 2
-     - 3 to 15
-     - 0x43465538 and up
-     - 0x43465534 and up
-     - present
+   Release 1.1, 0, 0x43465508, 0x43465504, "absent, read 0"
+   Release 1.2 (ECO ``min_pivot``), 1, 0x43465518, 0x43465514, present
+   Revision 2, 2, 0x43465528, 0x43465524, present
+   Metal-only change of revision 2, 3 to 15, 0x43465538 and up, 0x43465534 and up, present
 
-Every revision from 1 on has both registers. Revisions 1 and 2 behave the same
-at every port and register apart from ID, and each metal-only change sets the
-next free value.
+Revisions 1 and 2 behave the same at every port and register apart from ID,
+and each metal-only change sets the next free value.
 
 Spare cells
 -----------
 
-Every spare cell is an LVT cell (suffix ``_ASAP7_75t_L``) in a cluster, and
-every cluster holds the same mix. The mix follows the kinds that the ECO
-``min_pivot`` added and the changes that a block like this takes after release.
-The ECO's record (run 029) gives its cells by role only, so the counts by
-master below come from a comparison of the instances of the released and the
-ECO layouts of ``cfu``.
+Every spare cell is an LVT cell (suffix ``_ASAP7_75t_L``) in a cluster. The
+mix follows the kinds that the ECO ``min_pivot`` added and the changes that a
+block like this takes after release. The ECO's record (run 029) gives its
+cells by role only, so the counts by master below come from a comparison of
+the instances of the released and the ECO layouts of ``cfu``. SDFHx1 has no
+enable and only a QN output, so most of the ECO's AO32x1 (175 of 186) are hold
+multiplexers of enabled registers, and its INVx1 turn QN back into Q.
 
-.. list-table:: Mix of one cluster
-   :header-rows: 1
-   :widths: 9 13 8 14 56
+The two logic-region clusters whose centre lies within 40 um of the core's
+west edge (x = 18.65 um in ``cfu``, 19.32 um in ``cfu_lanes4``) sit among the
+configuration domain and the register block. These register-block clusters
+carry more flops, hold multiplexers and inverters than the others.
 
-   * - Kind
-     - Master
-     - Count
-     - Added by the ECO, ``cfu``
-     - Use
-   * - sdfh
-     - SDFHx1
-     - 4
-     - 247
-     - a register or state bit, as the scan twin that the flow uses for every
-       flop
-   * - inv
-     - INVx1
-     - 3
-     - 356
-     - polarity
-   * - invs
-     - INVx2
-     - 1
-     -
-     - a stronger inverter
-   * - nand2
-     - NAND2x1
-     - 2
-     - 22
-     - a gate in a control path
-   * - nor2
-     - NOR2x1
-     - 2
-     - 5
-     - a gate in a control path, or a reset on a spare flop's D
-   * - and2
-     - AND2x2
-     - 2
-     - 14
-     - a gate in a control path, an enable, or a reset on a spare flop's D
-   * - or2
-     - OR2x2
-     - 2
-     - 8
-     - a gate in a control path
-   * - ao32
-     - AO32x1
-     - 2
-     - 186
-     - a leg of the register read multiplexer, as the ECO built its legs
-       (200 in ``cfu_lanes4``)
-   * - ao22
-     - AO22x1
-     - 1
-     -
-     - a multiplexer leg
-   * - oai22
-     - OAI22x1
-     - 1
-     - 32
-     - a compound gate
-   * - ao21
-     - AO21x1
-     - 1
-     - 6
-     - a compound gate
-   * - oa21
-     - OA21x2
-     - 1
-     -
-     - a compound gate
-   * - xor2
-     - XOR2x1
-     - 1
-     - 1
-     - a compare bit
-   * - buf
-     - BUFx2
-     - 2
-     - 73
-     - a hold fix, since the flow's hold buffers are BUFx2 and BUFx4
-   * - bufs
-     - BUFx4
-     - 1
-     -
-     - a hold fix or a buffer on a longer wire
-   * - tie
-     - TIELOx1
-     - 8
-     -
-     - ties the 61 spare inputs of the cluster, at most 8 each
+.. csv-table:: Mix of a cluster
+   :header: "Kind", "Master", "Count", "Count, register block", "Added by the ECO, ``cfu``", "Use"
+   :widths: 8, 11, 9, 11, 11, 50
 
-A cluster holds 26 spare cells and 8 tie cells, 14.15 um of row (3.82 um2).
-The ECO's OR3x1 (13), OA22x2 (8) and, in ``cfu_lanes4``, OA332x1 (44) are left
-out, because a few cells of the mix make each of them. The spares serve changes
-of a few gates in one place. A change the size of the ECO ``min_pivot`` (247
-flops, 1,089 cells) needs a new base-layer revision.
+   sdfh, SDFHx1, 4, 6, 247, "a register or state bit (the scan flop that the flow uses for every flop)"
+   inv, INVx1, 3, 5, 356, "Q from a flop's QN, or a polarity"
+   invs, INVx2, 1, 1, , a stronger inverter
+   nand2, NAND2x1, 2, 2, 22, a gate in a control path
+   nor2, NOR2x1, 2, 2, 5, "a gate in a control path, or a reset on a spare flop's D"
+   and2, AND2x2, 2, 2, 14, "a gate in a control path, an enable, or a reset on a spare flop's D"
+   or2, OR2x2, 2, 2, 8, a gate in a control path
+   ao32, AO32x1, 2, 4, 186, "the hold multiplexer of an enabled register bit (200 added in ``cfu_lanes4``)"
+   ao332, AO332x1, 1, 1, 26, "a read data leg, the most common gate of the released read cone"
+   ao22, AO22x1, 1, 1, , a multiplexer leg
+   oai22, OAI22x1, 1, 1, 32, a compound gate
+   ao21, AO21x1, 1, 1, 6, a compound gate
+   oa21, OA21x2, 1, 1, , a compound gate
+   xor2, XOR2x1, 1, 1, 1, a compare bit
+   buf, BUFx2, 2, 2, 73, "a hold fix (the flow's hold buffers are BUFx2 and BUFx4)"
+   bufs, BUFx4, 1, 1, , a hold fix on a longer wire
+   tie, TIELOx1, 9, 11, , "ties the spare inputs, at most 8 each"
+
+A cluster holds 27 spare cells and 9 tie cells on 14.90 um of row
+(4.02 um2), and a register-block cluster 33 spare cells and 11 tie cells on
+19.12 um (5.16 um2). The ECO's OR3x1 (13), OA332x1 (23, and 44 in
+``cfu_lanes4``), OA22x2 (8), AND3x1 (8), AND4x1 (7), AO221x1 (6) and OA211x2
+(6) are left out, because a few cells of the mix make each of them.
+
+What the spares can serve
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spares serve changes of a few gates in one place. A change the size of
+the ECO ``min_pivot`` (247 flops, 1,089 cells) needs a new base-layer
+revision.
+
+A spare can lie 28.8 um from the logic it joins. The wires there and back
+and the gate add about 90 to 105 ps at SS. The spares therefore serve ``cfg_clk``
+logic and control paths with more than about 100 ps of setup slack. The lane
+stages keep only 12 to 67 ps at 833 ps, and a change in a lane, tree or
+row-tail datapath stage needs a full-layer revision.
+
+A new register field can be built only at the west end, near the read
+multiplexer. Each bit with an enable and a read leg takes a ``cfg_clk`` flop,
+an AO32x1 as its hold multiplexer, an INVx1 on QN and one more AO-type gate
+(AO32x1, AO332x1, AO22x1 or AO21x1) as its read leg. The two register-block
+clusters hold 8 ``cfg_clk`` flops and 14 AO-type gates, so a new field has at
+most 7 bits in either block. Its address decode and write strobe take the
+other gates of the two clusters.
+
+Placement
+~~~~~~~~~
 
 The flow inserts the clusters at the end of the floorplan stage, after the taps
-and the power grid and before global placement, as FIXED instances. Its script
-finds the free rows by query (the core less the macros and their 2 um halos),
-so it serves both blocks. The standard-cell area is split into rectangles:
+and the power grid and before global placement. Its script finds the free rows
+by query (the core less the macros and their 2 um halos), so it serves both
+blocks. The standard-cell area is split into rectangles:
 
 - the logic region under the macro row, the full core width from the core's
   south edge to 2 um below the macros,
@@ -1957,188 +1905,169 @@ so it serves both blocks. The standard-cell area is split into rectangles:
 
 In a rectangle of w x h we put an nx x ny grid of cluster centres, evenly
 spaced, with the smallest nx x ny for which w/(2 nx) + h/(2 ny) is at most
-30 um. A point of the rectangle is then at most that far from its nearest
-centre, Manhattan. Each cluster is packed into adjacent rows around its centre
-on free legal sites, not over taps.
+30 um. Each cluster is packed into adjacent rows around its centre on free
+legal sites, not over taps. The rule that the spare check applies to the cells
+themselves is that every standard cell (fill, taps and decaps aside) lies
+within 30 um, Manhattan, centre to centre, of a cluster.
 
-.. list-table:: Clusters of ``cfu``
-   :header-rows: 1
-   :widths: 28 22 14 12 24
+.. csv-table:: Clusters of ``cfu``
+   :header: "Rectangle", "w x h", "Grid", "Clusters", "Worst distance"
+   :widths: 28, 22, 14, 12, 24
 
-   * - Rectangle
-     - w x h
-     - Grid
-     - Clusters
-     - Worst distance
-   * - logic region
-     - 395.71 x 49.14 um
-     - 12 x 2
-     - 24
-     - 16.49 + 12.29 = 28.8 um
-   * - channels
-     - 10.0 x 44.0 um each
-     - 1 x 1
-     - 8
-     - 5.0 + 22.0 = 27.0 um
-   * - west and east strips
-     - 6.05 and 6.15 x 44.0 um
-     - 1 x 1
-     - 2
-     - 3.1 + 22.0 = 25.1 um
-   * - block
-     -
-     -
-     - 34
-     -
+   logic region, 395.71 x 49.14 um, 12 x 2, 24, 16.49 + 12.29 = 28.8 um
+   channels, 10.0 x 44.0 um each, 1 x 1, 8, 5.0 + 22.0 = 27.0 um
+   west and east strips, 6.05 and 6.15 x 44.0 um, 1 x 1, 2, 3.1 + 22.0 = 25.1 um
+   block, , , 34,
 
-.. list-table:: Clusters of ``cfu_lanes4``
-   :header-rows: 1
-   :widths: 28 22 14 12 24
+.. csv-table:: Clusters of ``cfu_lanes4``
+   :header: "Rectangle", "w x h", "Grid", "Clusters", "Worst distance"
+   :widths: 28, 22, 14, 12, 24
 
-   * - Rectangle
-     - w x h
-     - Grid
-     - Clusters
-     - Worst distance
-   * - logic region
-     - 377.46 x 44.82 um
-     - 11 x 2
-     - 22
-     - 17.16 + 11.21 = 28.4 um
-   * - channels
-     - 9.7 x 44.0 um each
-     - 1 x 1
-     - 8
-     - 4.9 + 22.0 = 26.9 um
-   * - block
-     -
-     -
-     - 30
-     -
+   logic region, 377.46 x 44.82 um, 11 x 2, 22, 17.16 + 11.21 = 28.4 um
+   channels, 9.7 x 44.0 um each, 1 x 1, 8, 4.9 + 22.0 = 26.9 um
+   block, , , 30,
 
 One column fewer in the logic region would miss the bound, with 30.3 um for
 11 x 2 in ``cfu`` and 30.1 um for 10 x 2 in ``cfu_lanes4``. ``cfu_lanes4`` has
 no end strips, since its macro row leaves 0.05 and 0.16 um at the ends, inside
-the halo. The spare check applies the rule to the cells themselves. Every
-standard cell (fill, taps and decaps aside) must lie within 30 um, Manhattan,
-centre to centre, of a cluster.
+the halo.
 
 In ``cfu`` the logic-region columns are 32.98 um apart from x = 18.65 um, in
-rows at y = 16.3 and 40.9 um, and the others sit at the middle of their
-channel or strip (y = 75.2 um). They sit among these units:
-
-- West end: the two clusters at x = 18.65 um, the west strip's and bank 0's
-  channel's, among the configuration domain, the register block and lane 0.
-- Centre: the columns at x = 183.5 and 216.5 um, among the last tree level,
-  the accumulator, the row tail and the sequencer.
-- Lanes: the other 18 logic-region clusters, among lanes 0 to 7 and the tree
-  adders between them. The southern row also serves the tile-out registers
-  along the south edge.
-- Channels: one in each of the other seven, among the bank's address and
-  enable registers, write-data and read multiplexers, macro clock gates and
-  tile-in slice. The east strip's cluster serves the east end of lane 7.
+rows at y = 16.3 and 40.9 um, and the other clusters sit at the middle of
+their channel or strip (y = 75.2 um). The register-block clusters, the west
+strip's and bank 0's channel's lie among the configuration domain, the
+register block and lane 0. The columns at x = 183.5 and 216.5 um serve the
+last tree level, the accumulator, the row tail and the sequencer. The other 18
+logic-region clusters serve lanes 0 to 7 and the tree adders between them,
+and the southern row also the tile-out registers. Each channel's cluster
+serves its bank's address and enable registers, multiplexers, macro clock
+gates and tile-in slice, and the east strip's cluster the east end of lane 7.
 
 In ``cfu_lanes4`` the columns are 34.32 um apart from x = 19.32 um, in rows at
-y = 15.3 and 37.7 um. The two clusters at x = 19.32 um and bank 0's channel's
-are at the west end. The columns at x = 156.6, 190.9 and 225.2 um lie in the
+y = 15.3 and 37.7 um. The register-block clusters and bank 0's channel's are
+at the west end. The columns at x = 156.6, 190.9 and 225.2 um lie in the
 centre's placement region, among the tree, the half-sum adder, the
 accumulator, the row tail, the write-back registers and the sequencer. The
 other 14 logic-region clusters sit among lanes 0 to 3, and the channels are as
 in ``cfu``.
 
-.. list-table:: Area and utilization at the floorplan (estimate)
-   :header-rows: 1
-   :widths: 52 24 24
+.. csv-table:: Spare cells at the floorplan (estimate)
+   :header: "Figure", "``cfu``", "``cfu_lanes4``"
+   :widths: 52, 24, 24
 
-   * - Figure
-     - ``cfu``
-     - ``cfu_lanes4``
-   * - synthesized cell area of the ECO's patched RTL
-     - 11,548.9 um2 (79,067 cells)
-     - 9,799.9 um2 (66,799 cells)
-   * - spare and tie cells
-     - 884 and 272
-     - 780 and 240
-   * - cluster area
-     - 129.9 um2
-     - 114.6 um2
-   * - share of the synthesized cell area
-     - 1.12%
-     - 1.17%
-   * - utilization without the spares
-     - 61.8%
-     - 62.7%
-   * - utilization with the spares
-     - 62.2%
-     - 63.1%
+   synthesized cell area of the ECO's patched RTL, "11,548.9 um2 (79,067 cells)", "9,799.9 um2 (66,799 cells)"
+   "clusters, of them register-block", "34, 2", "30, 2"
+   spare and tie cells, 930 and 310, 822 and 274
+   spare flops on ``cfg_clk`` and ``clk``, 10 and 130, 8 and 116
+   cluster area, 139.1 um2, 123.0 um2
+   share of the synthesized cell area, 1.20%, 1.26%
+   utilization without the spares, 61.81%, 62.74%
+   utilization with the spares, 62.19%, 63.10%
+   leakage at TT, 1.17 uW, 1.03 uW
 
 Utilization counts cells and macros over the fixed core, as in section RTL
 freeze. The cell area is the project's synthesis of the ECO's patched RTL
-plus the eight revision tie cells (0.35 um2). It is an estimate until the
-revision's own synthesis and floorplan give the figures. The four-lane
-netlist grew by 247.5 um2 with the ECO, so ``cfu_lanes4`` starts above 62%
-even without the spares.
+plus the eight revision tie cells (0.35 um2), and the cell sizes come from the
+kit's LEF. These are estimates until the revision's own synthesis and
+floorplan give the figures. The four-lane netlist grew by 247.5 um2 with the
+ECO, so ``cfu_lanes4`` starts above 62% even without the spares.
 
-Every spare input is tied low by a TIELOx1 of its own cluster, and each tie cell
-drives at most 8 inputs. That keeps each tie net inside its cluster, a few
-microns long, with about 5 fF of pins, and a change that takes one input off a
-tie net leaves the others tied. Spare outputs stay open, with no net.
+The leakage is taken from the kit's LVT Liberty files at TT
+(``asap7sc7p5t_*_LVT_TT``, 0.7 V and 25 C), the power check's corner, with
+the state-dependent value of the tied state (inputs low, and a flop holding 0
+with its clock running). A cluster leaks 33.9 nW, 9.5 nW of it in its four
+flops, and a register-block cluster 41.2 nW, 14.3 nW in six flops. The totals
+are about 0.05% of the 2.1 mW that the blocks leak on the workload. The spare
+flops' clock pins cost more, about 0.08 mW in ``cfu`` and 0.07 mW in
+``cfu_lanes4`` (the measured clock power per register of runs 030 and 031, an
+estimate).
+
+Ties and clocks
+~~~~~~~~~~~~~~~
+
+Every spare input is tied low by a TIELOx1 of its own cluster, and each tie
+cell drives at most 8 inputs. That keeps each tie net inside its cluster, a
+few microns long with 6 to 10 fF of pins, and a change that takes one input
+off a tie net leaves the others tied. Spare outputs stay open, with no net.
 
 A spare flop's D, SE and SI are tied low, and QN stays open. CLK is connected
 to the ungated root net of its domain before the clock tree is built, so the
 tree builder balances it like any register and a metal-only change needs no
 clock wire. A gated branch would stop the flop whenever its gate's unit is
-idle. In clusters whose centre lies within 40 um of the core's west edge, the
-configuration domain's region, two of the four flops are on ``cfg_clk`` and
-two on ``clk``. Everywhere else all four are on ``clk``. ``cfu`` then has 8
-spare flops on ``cfg_clk`` (four clusters) and 128 on ``clk``, and
-``cfu_lanes4`` 6 and 114 (three clusters). The spare flops are not in a scan
-chain. A chain flop would carry shift data and load the next flop's SI, and
-using it later would change the chain order, while its constant D adds no
-coverage. ASAP7's scan flops have no reset pin, so a spare flop that takes a
-reset gets it through a spare AND2 or NOR2 on its D.
+idle. ``sdfh_0`` to ``sdfh_3`` of a register-block cluster and ``sdfh_0`` and
+``sdfh_1`` of ``cfu``'s west strip cluster are on ``cfg_clk``, and every other
+spare flop is on ``clk``. Channel clusters have no ``cfg_clk`` flop.
+
+The spare flops are not in a scan chain. A chain flop would carry shift data
+and load the next flop's SI, and using it later would change the chain order,
+while its constant D adds no coverage. ASAP7's scan flops have no reset pin,
+so a spare flop that takes a reset gets it through a spare AND2 or NOR2 on its
+D.
+
+Names and keeping
+~~~~~~~~~~~~~~~~~
 
 The spares are named ``spare_cNN_KIND_K``, with NN the cluster's number from
-west to east and from south to north within a column, KIND from the table and
-K from 0 within the kind (``spare_c07_sdfh_3``). Their tie cells are
+west to east and from south to north within a column, KIND from the mix table
+and K from 0 within the kind (``spare_c07_sdfh_3``). Their tie cells are
 ``spare_cNN_tie_K``. The flow writes ``spare_cells.tsv`` beside the floorplan
 results with each spare's name, kind, master, place, orientation and cluster,
-and the tie cell on each input pin (the clock net for a flop's CLK). They stay
-unchanged through every later stage:
+and the tie cell on each input pin (the clock net for a flop's CLK).
 
-- FIXED placement, so global and detailed placement and legalization do not
-  move them.
-- ``dont_touch`` on every spare, every spare tie cell and every tie net, so
-  the repairs, the buffer removal before global placement, resizing and
-  dead-logic removal leave them and their nets alone.
-- Excluded by name from the scan swap and stitching, the flop copy stage and
-  power recovery, which would otherwise stitch the flops or move the cells to
-  RVT.
+The spares stay unchanged through every later stage. The order of the steps
+matters, because ``global_connect`` skips a cell that has ``dont_touch``, and
+the tree builder must be free to move a spare flop's CLK from the root net to
+a leaf:
 
-Their leakage is small. We take it from the kit's LVT Liberty files at TT
-(``asap7sc7p5t_*_LVT_TT``, 0.7 V and 25 C), the power check's corner, with the
-state-dependent value of the tied state (inputs low, and a flop holding 0 with
-its clock running). One cluster leaks 33.0 nW, 9.5 nW of it in the four flops.
-That is 1.12 uW for ``cfu`` and 0.99 uW for ``cfu_lanes4``, about 0.05% of the
-2.1 mW that the blocks leak on the workload. The spare flops' clock pins cost
-more, about 0.08 and 0.07 mW (the measured clock power per register of runs 030
-and 031, an estimate).
+1. The insertion script places every cluster FIXED, connects the tie nets and
+   the flops' CLK, and connects VDD and VSS on every spare and tie cell
+   (``global_connect``). Then it sets ``dont_touch`` on every spare except the
+   flops, on every spare tie cell and on every tie net.
+2. The scan swap and stitching, the flop copy stage and power recovery exclude
+   the spares by name. They would otherwise stitch the flops or move the cells
+   to RVT.
+3. The clock tree hook sets ``dont_touch`` on the spare flops after the tree is
+   built, when each of them hangs on a leaf of its own domain. Until then
+   their FIXED placement and the exclusions hold them.
+
+With ``dont_touch`` the repairs, the buffer removal before global placement,
+resizing and dead-logic removal leave the spares and their nets alone. The
+final DEF writes the supplies as wildcard connections, and the cells abut the
+rails.
+
+Spare check
+~~~~~~~~~~~
+
+The project's spare check compares a placed or final DEF with the record and
+with this section. It requires:
+
+- the count of each kind in every cluster as the mix table gives it for that
+  cluster,
+- the 30 um rule,
+- every spare input on a tie cell of the record, and every spare flop's CLK on
+  a clock net of its own domain (the root net when placed, a leaf net after
+  the tree),
+- VDD and VSS of every spare and tie cell on the supply nets of the database
+  it reads,
+- no spare output loaded, and no spare or tie cell moved, resized or removed,
+- the eight revision tie cells under their names, with each bit's pair within
+  3 um.
+
+It runs in CI on the placed design of both blocks and in ``make signoff`` on
+the final layout. It must be seen to fail on a removed spare, a moved spare and
+an open spare input.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
 
 A later metal-only change uses only these spares. It reconnects their inputs
 and outputs in the metal layers and keeps the base layers, which means the
 same cells in the same places, fill included. Its sign-off configuration keeps
 ``base_layers`` in its ``[frozen]`` table against this revision's routed
-layout, and its record lists the spares that it uses.
-
-The project's spare check compares a placed or final DEF with the record and
-with this section: the count of each kind in every cluster, the 30 um rule,
-every spare input on a tie cell of the record (a flop's CLK on its domain's
-clock tree), no spare output loaded, no spare or tie cell moved, resized or
-removed, and the eight revision tie cells present under their names. After a
-metal-only change it holds the spares that the change does not list to the
-record. It runs in CI on the placed design of both blocks and in ``make
-signoff`` on the final layout, and it must be seen to fail on a removed spare,
-a moved spare and an open spare input.
+layout. The database stores the ``dont_touch`` flags, and the layout tool
+will not reconnect a cell or net that has one. The change therefore clears
+``dont_touch`` on exactly the cells and nets it uses, and its record lists
+them. Its spare check holds every other spare to this revision's record.
 
 Metal-programmable revision
 ---------------------------
@@ -2154,16 +2083,20 @@ its output open. In the layout they are
 - Synthesis keeps all eight cells and feeds the ID leg of the read multiplexer
   from the selected cell's output. No constant is propagated past it, or no
   single net would carry the bit.
-- The layout keeps them. The floorplan's dead-logic removal would delete the
-  unused cells, and its tie fanout repair would replace the used ones by one
-  tie cell per load under new names. A hook before the floorplan finds the
-  eight cells by query and sets ``dont_touch`` on them, and the spare check
-  finds them by name in the placed and final layouts.
+- The floorplan's dead-logic removal would delete the unused cells, and its
+  tie fanout repair would replace the used ones by one tie cell per load under
+  new names. A hook before the floorplan finds the eight cells by query,
+  connects their VDD and VSS and then sets ``dont_touch`` on them.
+- The unused cell has no net, so density alone would place it (in a test, at
+  the core centre, 190 um from the ID leg). After global placement the flow moves each bit's
+  unused cell onto its twin, detailed placement puts the two side by side next
+  to the ID leg, and both are then FIXED.
 
 A metal-only change sets any revision by moving each bit that differs from one
 cell to the other in the metal layers. The bit's net leaves the output of one
 cell and joins the output of the other. For revision 3 (0011) that is bit 0,
-from ``u_low`` to ``u_high``. No cell is added, removed or moved.
+from ``u_low`` to ``u_high``. No cell is added, removed or moved, and only the
+two cells of that bit and its net lose ``dont_touch``.
 
 
 Verification
@@ -2250,9 +2183,9 @@ Project checks
   stand-in engine, and the macro model with a write over a nonzero word
   (``tests/unit/store``).
 - ``scripts/check_floorplan.py`` holds the placed design to the floorplan:
-  the outline from the synthesized netlist, utilization, macro row, channels,
+  the outline fixed at RTL freeze, utilization, macro row, channels,
   orientation and keep-outs, pin edges and layers, the routing layers, taps
-  and the scan chains.
+  and the scan chains, with the spare flops on none.
 - The SLVT share, flop fanout, per-stage slack, the scan shift simulation
   through every chain and the four-state reset simulation each have a script
   of their own, run on both blocks (``DESIGN=cfu_lanes4`` for the
@@ -2263,8 +2196,9 @@ Project checks
 ECO min_pivot checks
 --------------------
 
-The ECO's patches extend the model and the testbench, which run on the patched
-copies through the ECO's sign-off configurations.
+The ECO's changes to the model and the testbench ran on patched copies through
+the ECO's sign-off configurations, and from revision 2 they are part of the
+sources.
 
 - The model predicts both registers for every tile, and its self-tests cover a
   failure in column 0 and in column 40, ties, +inf, the pivots 0x00800000,
