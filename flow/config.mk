@@ -38,6 +38,7 @@ export SCAN_EN_FREE = 1
 export DIE_AREA = 0.000 0.000 400.032 100.008
 export CORE_AREA = 2.160 4.050 397.872 97.200
 
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_pre.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
