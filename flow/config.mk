@@ -48,6 +48,9 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
+# Spare cells go in once the taps and the grid stand, before global placement.
+export POST_PDN_TCL = $(FLOW_DIR)/spares.tcl
+
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_placed.tcl

@@ -18,6 +18,15 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
+# SPARE CELLS
+# The repairs below leave cells under dont_touch alone, and power recovery passes spare
+# cells over by name. A spare that lost the mark would be open to them, so it stops here.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![$inst isDoNotTouch]} {
+    utl::error FLW 135 "spare cell [$inst getName] is not under dont_touch"
+  }
+}
+
 # PARASITICS
 # The parasitics that the flow extracted from the routed design, read for each corner,
 # or sign-off's own, one file a corner, where ECO_SPEF_DIR names them. An extraction of

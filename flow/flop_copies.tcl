@@ -1,7 +1,8 @@
 # FLOP COPIES
 # Loads are counted through buffers and inverters, scan inputs aside. A copy shares its
 # flop's clock, data and scan-enable nets, and the stitching that follows gives it its
-# scan input. Synchronizer stages are never copied, since a stage may feed one flop only.
+# scan input. Synchronizer stages are never copied, since a stage may feed one flop only,
+# and neither are spare flops.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -203,7 +204,7 @@ for {set round 1} {$round <= $copy_rounds} {incr round} {
   set flops {}
   foreach inst [$block getInsts] {
     if {[regexp {^S?DFF?\w*_ASAP7_75t_} [[$inst getMaster] getName]]
-        && ![regexp $synchronizer [$inst getName]]} {
+        && ![regexp $synchronizer [$inst getName]] && ![string match spare_* [$inst getName]]} {
       lappend flops [list [$inst getName] $inst]
     }
   }

@@ -2,7 +2,8 @@
 # Combinational LVT cells on paths with slack to spare become their RVT twins, which
 # have the same footprint and pins, so no wire changes. Flops, clock gates and the
 # clock network stay LVT. Rounds swap from the largest slack down; a swapped cell
-# whose paths then fall below the margin goes back to LVT.
+# whose paths then fall below the margin goes back to LVT. Spare cells stay LVT, since
+# they have no path and the base layers must not change under them.
 set recovery_margin [expr {[info exists ::env(RECOVERY_MARGIN)] ? $::env(RECOVERY_MARGIN) : 60.0}]
 set recovery_rounds {400 250 160 100 60 30}
 set recovery_block [ord::get_db_block]
@@ -35,7 +36,8 @@ proc recovery_swap {inst from to} {
 set recovery_candidates {}
 foreach inst [$recovery_block getInsts] {
   set master [$inst getMaster]
-  if {![string match *_ASAP7_75t_L [$master getName]] || [$master isSequential] || [$master getType] ne "CORE"} {
+  if {![string match *_ASAP7_75t_L [$master getName]] || [$master isSequential] || [$master getType] ne "CORE"
+      || [string match spare_* [$inst getName]]} {
     continue
   }
   if {[$recovery_db findMaster [string range [$master getName] 0 end-1]R] eq "NULL"} {

@@ -91,10 +91,12 @@ proc pin_location {bterm} {
 }
 
 # FLOPS BY DOMAIN
+# Spare flops stay out of the chains, so that a metal-only change that uses one leaves the
+# chain order as it is.
 set core_flops {}
 set cfg_flops {}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   lassign [$inst getLocation] x y

@@ -1,7 +1,7 @@
 # SCAN SWAP
 # Every DFFHQN becomes the SDFH of the same drive, with SE on scan_en and SI left open
 # for the stitching after placement. The synchronizer stages stay plain flops, and the
-# reset synchronizers' flops have no scan twin.
+# reset synchronizers' flops have no scan twin. Spare cells (spare_*) are left alone.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set synchronizer {\.u_\w+_sync\.(first|second|third)_q}
@@ -15,7 +15,7 @@ set swapped 0
 set kept 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w)$} $master -> drive vt]} {
+  if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w)$} $master -> drive vt] || [string match spare_* [$inst getName]]} {
     continue
   }
   if {[regexp $synchronizer [$inst getName]]} {
