@@ -286,10 +286,11 @@ def next_in_chain(net, scan_flops):
 
 
 def check_chains(block, chain_file):
+    # Spare flops are scan flops that stay out of the chains on purpose.
     scan_flops = {}
     for inst in block.getInsts():
         name = inst.getMaster().getName()
-        if name.startswith("SDFH"):
+        if name.startswith("SDFH") and not inst.getName().startswith("spare_"):
             scan_flops[inst.getName()] = inst
             if SYNCHRONIZER.search(inst.getName()):
                 fail(f"synchronizer flop {inst.getName()} is a scan flop")

@@ -159,7 +159,8 @@ def main():
         inverted.append(inversions % 2)
         print(f"chain {chain}: {len(order)} flops, {inversions} inversions")
 
-    scan_flops = {name for name, cell in netlist.cells.items() if SCAN_FLOP.match(cell)}
+    # Spare flops are scan flops that stay out of the chains on purpose.
+    scan_flops = {name for name, cell in netlist.cells.items() if SCAN_FLOP.match(cell) and not name.startswith("spare_")}
     if scan_flops - chained:
         fail(f"{len(scan_flops - chained)} scan flops are in no chain, such as {sorted(scan_flops - chained)[0]}")
 
