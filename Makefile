@@ -86,6 +86,8 @@ help:
 	@echo "make rtl-unchanged   eight-lane netlist and equivalence against the release"
 	@echo "make early         sign-off constraint and tap checks on the placed design"
 	@echo "make floorplan-check   floorplan and scan rules on the placed design"
+	@echo "make spare-check | spare-check-final   spare cells of the placed and final layouts against their record"
+	@echo "make spare-check-faults   the spare check on three edited copies of the placed DEF, each of which must fail"
 	@echo "make route-check   router violations and slack of the routed and final layouts"
 	@echo "make stage-slack | fanout | vt-share | scan-shift | floorplan-final   own checks on the final layout"
 	@echo "make views         GDS, LEF, Liberty, netlist, SPEF, SDC and pin table for the top"
@@ -376,6 +378,25 @@ min-pivot-src:
 min-pivot-stream-compare: min-pivot-src
 	TOP=$(DESIGN_NAME) CANDIDATE_RTL=$(CANDIDATE_RTL) REFERENCE_RTL=$(MIN_PIVOT_SRC)/rtl TB_DIR=$(MIN_PIVOT_SRC)/tb \
 	  CASES_DIR=$(MIN_PIVOT_SRC)/tests/cases BUILD_DIR=$(MIN_PIVOT_DIR)/stream-compare tools/stream_compare.sh
+
+# SPARE CELLS
+# The spare cells of the placed and the final layout against the record that the
+# floorplan wrote and the plan's cluster rule. The revision tie cells are required once
+# the synthesized netlist has them.
+SPARE_RECORD = $(FLOW_RESULTS)/spare_cells.tsv
+SPARE_CHECK = scripts/check_spares.py --record $(SPARE_RECORD) --config $(FLOW_CONFIG) --netlist $(NETLIST)
+
+.PHONY: spare-check spare-check-final spare-check-faults
+spare-check: $(PLACED_DEF)
+	scripts/listed.sh $(OWN_KEY)spare_check $(OPENROAD) -exit -no_init -python $(SPARE_CHECK) --def $(PLACED_DEF)
+
+spare-check-final: $(FINAL_DEF)
+	scripts/listed.sh $(FINAL_KEY)spare_check $(OPENROAD) -exit -no_init -python $(SPARE_CHECK) --def $(FINAL_DEF)
+
+# A spare removed, one moved and an input left open, in copies of the placed DEF
+spare-check-faults: $(PLACED_DEF)
+	$(PYTHON) scripts/spare_faults.py --def $(PLACED_DEF) --work $(BUILD_DIR)/spare_faults --openroad $(OPENROAD) \
+	  --record $(SPARE_RECORD) --config $(FLOW_CONFIG) --netlist $(NETLIST)
 
 # CONTINUOUS INTEGRATION
 # Two sequences run side by side, each in its own build folders: cfu at THREADS through
