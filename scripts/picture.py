@@ -19,10 +19,12 @@ UNITS = [
     ("tile_out", "tile out", (140, 86, 75), ["u_tile_out."]),
     ("regs", "register port, status", (227, 119, 194), ["u_regs.", "u_status.", "u_cfg_reset_sync."]),
     ("rest", "buffers, clock tree", (128, 128, 128), []),
+    ("spare", "spare cells", (0, 0, 0), []),
     ("physical", "taps, fill, decap", (222, 222, 222), []),
 ]
 UNIT_INDEX = {unit[0]: index for index, unit in enumerate(UNITS)}
 REST = UNIT_INDEX["rest"]
+SPARE = UNIT_INDEX["spare"]
 PHYSICAL = UNIT_INDEX["physical"]
 BACKGROUND = len(UNITS)
 MACRO_FILL = len(UNITS) + 1
@@ -30,6 +32,7 @@ COLOURS = [unit[2] for unit in UNITS] + [(255, 255, 255), (246, 246, 246)]
 
 LANE = re.compile(r"^u_engine\.g_lane\[(\d+)\]\.")
 UNNAMED = re.compile(r"^(_\d+_|remap\d+)$")    # synthesized logic and its remapped gates
+SPARE_NAME = re.compile(r"^spare_c\d+_")
 PHYSICAL_MASTER = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 MACRO_MASTER = re.compile(r"^fakeram")
 
@@ -146,6 +149,8 @@ for index, (name, master) in enumerate(zip(names, masters)):
         is_macro[index] = True
     elif PHYSICAL_MASTER.match(master):
         unit[index] = PHYSICAL
+    elif SPARE_NAME.match(name):
+        unit[index] = SPARE
     else:
         found = unit_of(name)
         if found is not None:
