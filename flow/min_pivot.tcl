@@ -363,9 +363,11 @@ proc clock_port {net} {
   return $port
 }
 
+# Spare flops have their scan enable tied low, so no new flop takes its nets from one.
 set swapped {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]] && [info exists cell([$inst getName])]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [info exists cell([$inst getName])]
+      && ![string match spare_* [$inst getName]]} {
     set clock_net [[$inst findITerm CLK] getNet]
     if {$clock_net ne "NULL"} {
       lappend swapped [list {*}[location_of $inst] $inst [clock_port $clock_net]]
@@ -465,13 +467,14 @@ proc hold_start_point {} {
     $net setDoNotTouch [expr {![dict exists $touched [$net getName]] || [$net getSigType] eq "CLOCK"}]
   }
 }
+# Spare cells and their tie nets stay under dont_touch.
 proc release_start_point {} {
   global block
   foreach inst [$block getInsts] {
-    $inst setDoNotTouch 0
+    $inst setDoNotTouch [string match spare_* [$inst getName]]
   }
   foreach net [$block getNets] {
-    $net setDoNotTouch 0
+    $net setDoNotTouch [string match spare_* [$net getName]]
   }
 }
 # A start cell that repair shifted to make room goes back to its place before it is
