@@ -204,7 +204,7 @@ floorplan-final: $(FINAL_DEF)
 	$(OPENROAD) -exit -no_init -python scripts/check_floorplan.py --def $(FINAL_DEF) \
 	  --chains $(FINAL_CHAINS) --netlist $(NETLIST)$(if $(FLOORPLAN_RULES), $(FLOORPLAN_RULES))
 
-own-checks: stage-slack fanout vt-share scan-shift floorplan-final
+own-checks: stage-slack fanout vt-share scan-shift floorplan-final spare-check-final
 
 # ROUTED DESIGN
 # Router violations or negative slack fail CI unless signoff/pending lists them, in the
@@ -287,7 +287,7 @@ SIGNOFF_ARGS ?=
 
 signoff: $(FINAL_DEF)
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG))) || status=1; \
-	  $(MAKE) -k route-check macro-clock-slew floorplan-check own-checks equivalence copies-equivalence views || status=1; \
+	  $(MAKE) -k route-check macro-clock-slew floorplan-check spare-check own-checks equivalence copies-equivalence views || status=1; \
 	  exit $$status
 
 signoff-lanes4:
@@ -406,8 +406,8 @@ spare-check-faults: $(PLACED_DEF)
 # benches, latency check and reset simulation, which need no layout.
 LANES4_THREADS ?= 6
 CI_CFU = signoff-ci signoff-ci-min-pivot rtl-unchanged-ci finish eco min-pivot route-check macro-clock-slew \
-  equivalence copies-equivalence early floorplan-check own-checks
-CI_LANES4 = latency reset-sim signoff-ci place early floorplan-check
+  equivalence copies-equivalence early floorplan-check spare-check own-checks
+CI_LANES4 = latency reset-sim signoff-ci place early floorplan-check spare-check
 CI_CFU_SOURCES = lanes4-top model cases
 CI_CFU_BENCHES = unit latency reset-sim bench-lanes4
 
