@@ -212,7 +212,7 @@ Not checked
 - The revision tie cells on the real RTL. The trial shows the hooks at work, and
   the check requires the eight cells once the synthesized netlist names
   ``u_revision``.
-- A whole sign-off run. Sign-off's placement and structure checks pass on the final
-  layout of ``cfu``.
+- A whole sign-off run. Sign-off's placement, structure, electrical, clocks and
+  constrained checks pass on the ECO stage's layout of ``cfu``.
 - The equivalence check of ``cfu_lanes4``, and the leakage in sign-off's own power
   analysis.
