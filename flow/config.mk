@@ -38,6 +38,7 @@ export SCAN_EN_FREE = 1
 export DIE_AREA = 0.000 0.000 400.032 100.008
 export CORE_AREA = 2.160 4.050 397.872 97.200
 
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_pre.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
@@ -46,6 +47,9 @@ export TAPCELL_TCL = $(FLOW_DIR)/taps.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Spare cells go in once the taps and the grid stand, before global placement.
+export POST_PDN_TCL = $(FLOW_DIR)/spares.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
