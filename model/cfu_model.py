@@ -136,6 +136,36 @@ def factor(tile, lanes=8, pivots=None):
     return result, error_column
 
 
+# SMALLEST PIVOT
+
+def pivot_passes(x):
+    x = fp32.flush_input(x & 0xFFFFFFFF)
+    return fp32.sign_of(x) == 0 and not fp32.is_zero_after_flush(x) and not fp32.is_nan(x)
+
+
+def min_pivot(pivots):
+    # Passing patterns order like their values, so the smallest pattern wins, and only a
+    # strictly smaller one replaces it.
+    best = None
+    for column, pivot in enumerate(pivots):
+        pivot = fp32.flush_input(pivot & 0xFFFFFFFF)
+        if pivot_passes(pivot) and (best is None or pivot < best[0]):
+            best = (pivot, column)
+    if best is None:
+        return fp32.CANONICAL_NAN, 0
+    return best
+
+
+def tile_min_pivot(tile, lanes=8):
+    pivots = []
+    factor(tile, lanes, pivots)
+    return min_pivot([pivot for pivot, _ in pivots])
+
+
+def min_pivot_info(column, tile_number):
+    return ((tile_number & 0xFFFF) << 8) | (column & 0x3F)
+
+
 # COMMAND LINE
 
 def random_positive_normal(rng):

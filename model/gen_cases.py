@@ -134,6 +134,31 @@ def place_pivot(tile, column, pivot, seed):
     return tile
 
 
+def place_pivots(tile, placements, seed):
+    for n, (column, pivot) in enumerate(placements):
+        place_pivot(tile, column, pivot, seed + n)
+    return tile
+
+
+def infinite_diagonal_tile(seed):
+    # Every r is +0, so every column's products vanish and every pivot stays +inf.
+    rng = random.Random(seed)
+    tile = empty_tile()
+    for i in range(SIZE):
+        tile[i][i] = fp32.POSITIVE_INFINITY
+        for j in range(i):
+            tile[i][j] = fp32.from_scaled_integer(rng.randint(-8, 8), -4)
+    return mirror(tile)
+
+
+def failing_after_minimum_tile(base_seed):
+    # -0 in column 40 fails, though without its sign bit it would be the smallest pattern.
+    tile = place_pivot(spd_tile(base_seed), 10, 0x3D000000, base_seed)
+    isolate_row(tile, 40)
+    tile[40][40] = fp32.SIGN_BIT
+    return tile
+
+
 def directed_product_tile():
     # L(45,9) * L(20,9) = (1 - 2^-24) * 2^-126, which flushes to zero and leaves L(45,20) = +0.
     tile = identity_tile()
@@ -258,6 +283,10 @@ def cases():
         ("pivot_max_normal", place_pivot(spd_tile(18), 50, 0x7F7FFFFF, 18), None),
         ("directed_product", directed_product_tile(), None),
         ("cancellation", cancellation_tile(19), None),
+        ("min_pivot_tie", place_pivots(spd_tile(20), [(2, 0x3E800001), (9, 0x3E800000), (44, 0x3E800000)], 20),
+         None),
+        ("min_pivot_all_infinite", infinite_diagonal_tile(21), None),
+        ("min_pivot_then_fail", failing_after_minimum_tile(22), 40),
     ]
 
 
@@ -288,26 +317,34 @@ def read_beats(path):
 def generate():
     results = []
     for name, tile, expected_error in cases():
-        result, error_column = cfu_model.factor(tile)
+        pivots = []
+        result, error_column = cfu_model.factor(tile, pivots=pivots)
         if error_column != expected_error:
             raise RuntimeError(f"{name}: error column {error_column}, expected {expected_error}")
-        results.append((name, beat_lines(tile), beat_lines(result), error_column))
+        smallest = cfu_model.min_pivot([pivot for pivot, _ in pivots])
+        results.append((name, beat_lines(tile), beat_lines(result), error_column, smallest))
     return results
 
 
+# The manifest keeps its two fields, which the engine bench reads as well, so the smallest
+# pivots go in a file of their own.
 def write(directory):
     os.makedirs(directory, exist_ok=True)
     manifest = []
-    for name, input_text, output_text, error_column in generate():
+    smallest_pivots = []
+    for name, input_text, output_text, error_column, (pivot, pivot_column) in generate():
         for suffix, text in ((".in.hex", input_text), (".out.hex", output_text)):
             with open(os.path.join(directory, name + suffix), "w", newline="\n") as handle:
                 handle.write(text)
         column = -1 if error_column is None else error_column
         manifest.append(f"{name} {column}\n")
+        smallest_pivots.append(f"{name} {pivot:08x} {pivot_column}\n")
         checksum = zlib.crc32(output_text.encode())
-        print(f"{name:18s} error {column:3d}  out crc32 {checksum:08x}")
+        print(f"{name:22s} error {column:3d}  min pivot {pivot:08x} at {pivot_column:2d}  out crc32 {checksum:08x}")
     with open(os.path.join(directory, "manifest.txt"), "w", newline="\n") as handle:
         handle.write("".join(manifest))
+    with open(os.path.join(directory, "min_pivot.txt"), "w", newline="\n") as handle:
+        handle.write("".join(smallest_pivots))
 
 
 def main(argv):

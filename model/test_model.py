@@ -324,6 +324,92 @@ def test_error_columns(case_list):
                 assert not fp32.is_nan(result[i][j])
 
 
+# SMALLEST PIVOT
+
+def test_pivot_passes_exactly_where_rsqrt_does_not_fail():
+    rng = random.Random(23)
+    values = cfu_model.DIRECTED_PIVOTS + [0x007FFFFF, 0x807FFFFF, 0x80800000, 0x7F800001, 0xFFFFFFFF, 0x7FFFFFFF]
+    values += [rng.getrandbits(32) for _ in range(20000)]
+    for x in values:
+        assert cfu_model.pivot_passes(x) == (not cfu_model.rsqrt(x)[1]), f"{x:08x}"
+
+
+@pytest.mark.parametrize("pivots, expected", [
+    ([0x40000000, 0x3F800000, 0x3F800000, 0x3F800001], (0x3F800000, 1)),   # lowest column of a tie
+    ([0x3F800001, 0x3F800000], (0x3F800000, 1)),
+    ([0x7F800000, 0x7F800000], (0x7F800000, 0)),                             # +inf passes
+    ([0x7F800000, 0x7F7FFFFF], (0x7F7FFFFF, 1)),
+    ([0x00800000, 0x00C00000, 0x00FFFFFF], (0x00800000, 0)),
+    ([0x00FFFFFF, 0x00C00000], (0x00C00000, 1)),
+    ([0x00000001, 0x007FFFFF, 0x3F800000], (0x3F800000, 2)),                 # subnormals flush and fail
+    ([0x80000000, 0x00000000, 0xBF800000, 0xFF800000, 0x7FC00000, 0x7F800001], (0x7FC00000, 0)),
+    ([0x80000000, 0x40000000], (0x40000000, 1)),
+    ([], (0x7FC00000, 0)),
+])
+def test_min_pivot_rules(pivots, expected):
+    assert cfu_model.min_pivot(pivots) == expected
+
+
+@pytest.mark.parametrize("name, expected", [
+    ("error_col0", (0x7FC00000, 0)),
+    ("min_pivot_tie", (0x3E800000, 9)),
+    ("identity", (fp32.ONE, 0)),
+    ("min_pivot_all_infinite", (0x7F800000, 0)),
+    ("pivot_min_normal", (0x00800000, 5)),
+    ("pivot_00c00000", (0x00C00000, 12)),
+    ("pivot_00ffffff", (0x00FFFFFF, 27)),
+    ("min_pivot_then_fail", (0x3D000000, 10)),
+])
+def test_min_pivot_of_directed_cases(case_list, name, expected):
+    assert cfu_model.tile_min_pivot(case_list[name][0]) == expected
+
+
+def test_min_pivot_stops_at_the_first_failure(case_list):
+    # Columns after the failure have NaN pivots, so the minimum comes from the columns before it.
+    for name in ("error_col40", "min_pivot_then_fail"):
+        pivots = []
+        cfu_model.factor(case_list[name][0], pivots=pivots)
+        values = [pivot for pivot, _ in pivots]
+        assert not cfu_model.pivot_passes(values[40])
+        assert all(value == fp32.CANONICAL_NAN for value in values[41:])
+        passing = [(value, column) for column, value in enumerate(values[:40]) if cfu_model.pivot_passes(value)]
+        assert len(passing) == 40
+        assert cfu_model.min_pivot(values) == min(passing)
+        assert cfu_model.min_pivot(values)[1] < 40
+
+
+def test_infinite_pivot_is_kept_only_when_nothing_is_smaller(case_list):
+    pivots = []
+    cfu_model.factor(case_list["pivot_infinite"][0], pivots=pivots)
+    assert pivots[33][0] == fp32.POSITIVE_INFINITY
+    assert cfu_model.min_pivot([pivot for pivot, _ in pivots])[1] != 33
+    pivots = []
+    cfu_model.factor(case_list["min_pivot_all_infinite"][0], pivots=pivots)
+    assert all(pivot == fp32.POSITIVE_INFINITY for pivot, _ in pivots)
+
+
+def test_min_pivot_is_the_same_at_both_lane_counts(case_list):
+    for name in ("spd_a", "wide_range", "signed_zeros", "error_col40", "min_pivot_tie"):
+        tile = case_list[name][0]
+        assert cfu_model.tile_min_pivot(tile, lanes=4) == cfu_model.tile_min_pivot(tile, lanes=8)
+
+
+def test_min_pivot_info_fields():
+    assert cfu_model.min_pivot_info(9, 0) == 0x00000009
+    assert cfu_model.min_pivot_info(63, 0xABCD) == 0x00ABCD3F
+    assert cfu_model.min_pivot_info(0, 0x12345) == 0x00234500
+
+
+def test_min_pivot_file_matches_the_model(case_list):
+    with open(os.path.join(gen_cases.CASES_DIRECTORY, "min_pivot.txt")) as handle:
+        lines = [line.split() for line in handle.read().splitlines()]
+    with open(os.path.join(gen_cases.CASES_DIRECTORY, "manifest.txt")) as handle:
+        names = [line.split()[0] for line in handle.read().splitlines()]
+    assert [line[0] for line in lines] == names
+    for name, value, column in lines:
+        assert (int(value, 16), int(column)) == cfu_model.tile_min_pivot(case_list[name][0]), name
+
+
 # CASE FILES
 
 def test_cases_regenerate_identically(tmp_path):

@@ -17,6 +17,9 @@ module cfu_engine #(
   output logic         fac_done,
   output logic [1:0]   err_valid,
   output logic [5:0]   err_column,
+  output logic         min_found,
+  output logic [30:0]  min_value,
+  output logic [5:0]   min_column,
   output logic         busy
 );
 
@@ -402,7 +405,10 @@ module cfu_engine #(
     .parity_next(parity_even || parity_odd),
     .result     (result),
     .err_valid  (err_valid),
-    .err_column (err_column)
+    .err_column (err_column),
+    .min_found  (min_found),
+    .min_value  (min_value),
+    .min_column (min_column)
   );
 
   // WRITE-BACK

@@ -35,6 +35,9 @@ module cfu_regs #(
   input  logic [15:0] snapshot_latest_tile,
   input  logic [31:0] snapshot_tile_count,
   input  logic [31:0] snapshot_tile_cycles,
+  input  logic [30:0] snapshot_min_pivot,
+  input  logic [5:0]  snapshot_min_column,
+  input  logic [15:0] snapshot_min_tile,
   input  logic        snapshot_clear_applied
 );
 
@@ -45,6 +48,9 @@ module cfu_regs #(
   localparam logic [9:0] ERROR_LAST_INDEX  = 10'd4;
   localparam logic [9:0] TILE_COUNT_INDEX  = 10'd5;
   localparam logic [9:0] TILE_CYCLES_INDEX = 10'd6;
+  localparam logic [9:0] MIN_PIVOT_INDEX   = 10'd7;
+  localparam logic [9:0] MIN_INFO_INDEX    = 10'd8;
+  localparam logic [3:0] REVISION          = 4'd1;     // MIN_PIVOT and MIN_PIVOT_INFO present
 
   // SYNCHRONIZERS
   logic core_in_reset;
@@ -78,6 +84,9 @@ module cfu_regs #(
   logic [15:0] latest_tile_q;
   logic [31:0] tile_count_q;
   logic [31:0] tile_cycles_q;
+  logic [30:0] min_pivot_q;
+  logic [5:0]  min_column_q;
+  logic [15:0] min_tile_q;
   logic        clear_applied_q;
   logic        capture;
 
@@ -105,6 +114,9 @@ module cfu_regs #(
       latest_tile_q <= snapshot_latest_tile;
       tile_count_q <= snapshot_tile_count;
       tile_cycles_q <= snapshot_tile_cycles;
+      min_pivot_q <= snapshot_min_pivot;
+      min_column_q <= snapshot_min_column;
+      min_tile_q <= snapshot_min_tile;
       clear_applied_q <= snapshot_clear_applied;
     end
   end
@@ -124,7 +136,7 @@ module cfu_regs #(
   assign pending = reg_req & ~reg_ack_q;
   assign aligned = (reg_addr[1:0] == 2'b00);
   assign index = reg_addr[11:2];
-  assign core_status = aligned & (index >= STATUS_INDEX) & (index <= TILE_CYCLES_INDEX);
+  assign core_status = aligned & (index >= STATUS_INDEX) & (index <= MIN_INFO_INDEX);
   assign status_write = pending & reg_we & aligned & (index == STATUS_INDEX);
   assign control_write = pending & reg_we & aligned & (index == CONTROL_INDEX);
 
@@ -205,7 +217,7 @@ module cfu_regs #(
     if (aligned) begin
       case (index)
         ID_INDEX: begin
-          read_value = {24'h434655, 8'(LANES)};
+          read_value = {24'h434655, REVISION, 4'(LANES)};
         end
         CONTROL_INDEX: begin
           read_value = {31'd0, enable_q};
@@ -224,6 +236,12 @@ module cfu_regs #(
         end
         TILE_CYCLES_INDEX: begin
           read_value = tile_cycles_q;
+        end
+        MIN_PIVOT_INDEX: begin
+          read_value = {1'b0, min_pivot_q};
+        end
+        MIN_INFO_INDEX: begin
+          read_value = {8'd0, min_tile_q, 2'd0, min_column_q};
         end
         default: begin
           read_value = '0;

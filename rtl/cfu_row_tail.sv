@@ -11,7 +11,10 @@ module cfu_row_tail #(
   input  logic        parity_next,     // column parity of the row entering the scaler next cycle
   output logic [31:0] result,
   output logic [1:0]  err_valid,       // two copies for the status records
-  output logic [5:0]  err_column
+  output logic [5:0]  err_column,
+  output logic        min_found,       // a pivot of the factorization has passed
+  output logic [30:0] min_value,       // smallest passing pivot, sign bit left off
+  output logic [5:0]  min_column
 );
 
   // ENTRY DELAY
@@ -126,6 +129,77 @@ module cfu_row_tail #(
   always_ff @(posedge clk) begin
     if (rsqrt_done) begin
       scale[pivot_column[0]] <= rsqrt_value;
+    end
+  end
+
+  // SMALLEST PIVOT
+  // The pivot is taken from the subtractor's copy for the reciprocal square root one cycle
+  // after it starts, so that pivot_start only loads three registers. A passing pivot is
+  // positive and normal or +inf, so its bit patterns order like its values. Column 0 loads
+  // the tracker whatever it holds, which keeps the last factorization's minimum until the
+  // next one's first pivot. A failing pivot makes every later one NaN, so once column 0
+  // has failed nothing loads again. Every factorization has 64 pivots, so the column count
+  // wraps to 0 at its end and needs only the reset.
+  logic [30:0] pivot_value;
+  logic        pivot_passes;
+  logic [2:0]  pivot_taken;            // copies of the start, one for each third of the tracker
+  logic [5:0]  start_column;
+  logic        below_high;             // compare with the tracker, by halves
+  logic        equal_high;
+  logic        below_low;
+  logic        pivot_smaller;
+
+  // The compare is registered with the pivot, in two halves that are joined in the next
+  // cycle. The tracker loads only at a pivot, and pivots start at least 24 cycles apart, so
+  // min_value is settled in the cycle of the compare.
+  always_ff @(posedge clk) begin
+    pivot_value <= reduced[0][30:0];
+    pivot_passes <= !reduced[0][31] && (reduced[0][30:23] != 8'd0) &&
+                    !((reduced[0][30:23] == 8'hff) && (reduced[0][22:0] != 23'd0));
+    below_high <= reduced[0][30:16] < min_value[30:16];
+    equal_high <= reduced[0][30:16] == min_value[30:16];
+    below_low <= reduced[0][15:0] < min_value[15:0];
+  end
+
+  assign pivot_smaller = below_high || (equal_high && below_low);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pivot_taken <= '0;
+    end else begin
+      pivot_taken <= {3{pivot_start}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_column <= 6'd0;
+    end else if (pivot_taken[0]) begin
+      start_column <= start_column + 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pivot_taken[0]) begin
+      if (start_column == 6'd0) begin
+        min_found <= pivot_passes;
+        min_column <= 6'd0;
+      end else if (pivot_passes && pivot_smaller) begin
+        min_found <= 1'b1;
+        min_column <= start_column;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pivot_taken[1] && ((start_column == 6'd0) || (pivot_passes && pivot_smaller))) begin
+      min_value[15:0] <= pivot_value[15:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pivot_taken[2] && ((start_column == 6'd0) || (pivot_passes && pivot_smaller))) begin
+      min_value[30:16] <= pivot_value[30:16];
     end
   end
 

@@ -15,6 +15,9 @@ module cfu_status (
   input  logic [7:0]  bank_we,
   input  logic [1:0]  err_valid,       // two copies, one for each record
   input  logic [5:0]  err_column,
+  input  logic        min_found,
+  input  logic [30:0] min_value,
+  input  logic [5:0]  min_column,
 
   // Ports
   output logic        done,
@@ -41,6 +44,9 @@ module cfu_status (
   output logic [15:0] snapshot_latest_tile,
   output logic [31:0] snapshot_tile_count,
   output logic [31:0] snapshot_tile_cycles,
+  output logic [30:0] snapshot_min_pivot,
+  output logic [5:0]  snapshot_min_column,
+  output logic [15:0] snapshot_min_tile,
   output logic        snapshot_clear_applied
 );
 
@@ -51,12 +57,14 @@ module cfu_status (
   logic [1:0] count_reset;                 // TILE_COUNT
   logic [1:0] cycles_reset;                // TILE_CYCLES
   logic [2:0] record_reset;                // FIRST tile, LATEST tile, both columns
+  logic [2:0] min_reset;                   // MIN_PIVOT low and high half, MIN_PIVOT_INFO
 
   always_ff @(posedge clk) begin
     level_reset <= rst;
     count_reset <= {2{rst}};
     cycles_reset <= {2{rst}};
     record_reset <= {3{rst}};
+    min_reset <= {3{rst}};
   end
 
   // SYNCHRONIZERS
@@ -186,6 +194,50 @@ module cfu_status (
     end
   end
 
+  // SMALLEST PIVOT
+  // Published at the same edge as TILE_CYCLES, from copies of its enable. The row tail
+  // keeps the finished factorization's minimum until the next one's first pivot, and the
+  // tile number stays until the next start, both well after this edge. With no passing
+  // pivot the value is the canonical NaN, which no passing pivot can be.
+  logic [2:0]  publish_q;                  // copies of fac_done_q
+  logic [30:0] min_pivot_q;
+  logic [5:0]  min_column_q;
+  logic [15:0] min_tile_q;
+
+  always_ff @(posedge clk) begin
+    if (level_reset) begin
+      publish_q <= '0;
+    end else begin
+      publish_q <= {3{fac_done}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (min_reset[0]) begin
+      min_pivot_q[15:0] <= '0;
+    end else if (publish_q[0]) begin
+      min_pivot_q[15:0] <= min_found ? min_value[15:0] : 16'h0000;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (min_reset[1]) begin
+      min_pivot_q[30:16] <= '0;
+    end else if (publish_q[1]) begin
+      min_pivot_q[30:16] <= min_found ? min_value[30:16] : 15'h7fc0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (min_reset[2]) begin
+      min_column_q <= '0;
+      min_tile_q <= '0;
+    end else if (publish_q[2]) begin
+      min_column_q <= min_found ? min_column : 6'd0;
+      min_tile_q <= fac_tile;
+    end
+  end
+
   // ERROR RECORDS
   // A clear is applied before a failure recorded at the same edge.
   logic        error_q;
@@ -309,6 +361,9 @@ module cfu_status (
   logic [15:0] latest_tile_s_q;
   logic [31:0] tile_count_s_q;
   logic [31:0] tile_cycles_s_q;
+  logic [30:0] min_pivot_s_q;
+  logic [5:0]  min_column_s_q;
+  logic [15:0] min_tile_s_q;
   logic        clear_applied_s_q;
   logic        take_snapshot;
 
@@ -338,6 +393,9 @@ module cfu_status (
       latest_tile_s_q <= latest_tile_q;
       tile_count_s_q <= tile_count_q;
       tile_cycles_s_q <= tile_cycles_q;
+      min_pivot_s_q <= min_pivot_q;
+      min_column_s_q <= min_column_q;
+      min_tile_s_q <= min_tile_q;
       clear_applied_s_q <= clear_applied_q;
     end
   end
@@ -354,6 +412,9 @@ module cfu_status (
   assign snapshot_latest_tile = latest_tile_s_q;
   assign snapshot_tile_count = tile_count_s_q;
   assign snapshot_tile_cycles = tile_cycles_s_q;
+  assign snapshot_min_pivot = min_pivot_s_q;
+  assign snapshot_min_column = min_column_s_q;
+  assign snapshot_min_tile = min_tile_s_q;
   assign snapshot_clear_applied = clear_applied_s_q;
 
   // CHECKS

@@ -31,6 +31,13 @@ package cfu_tb_model;
       return x;
     endfunction
 
+    // Positive and not NaN after the flush, +inf included
+    static function bit pivot_passes(bit [31:0] x_in);
+      bit [31:0] x;
+      x = flush(x_in);
+      return !x[31] && x[30:23] != 0 && !is_nan(x);
+    endfunction
+
     // The value is magnitude * 2^scale, magnitude nonzero. The significand is
     // rounded to 24 bits first, and only then is the exponent range applied.
     static function bit [31:0] round(bit sign, bit [127:0] magnitude, int scale);
@@ -262,14 +269,22 @@ package cfu_tb_model;
     bit [31:0] l [64][64];
     bit [255:0] expected [512];
     int error_column;
+    bit [31:0] min_pivot;       // MIN_PIVOT after this tile's factorization
+    int min_column;
     int number;
+    longint loaded_cycle;       // cycle of the last input beat, -1 before
+    longint first_out_cycle;    // cycle of the first result beat offered, -1 before
     int size;                   // a variable, so that loops over it are not unrolled
 
     function new(string tile_name);
       name = tile_name;
       size = 64;
       error_column = -1;
+      min_pivot = FP_QNAN;
+      min_column = 0;
       number = -1;
+      loaded_cycle = -1;
+      first_out_cycle = -1;
       for (int i = 0; i < size; i++)
         for (int j = 0; j < size; j++)
           a[i][j] = 0;
@@ -286,6 +301,8 @@ package cfu_tb_model;
       for (int k = 0; k < 8 * size; k++)
         tile.expected[k] = expected[k];
       tile.error_column = error_column;
+      tile.min_pivot = min_pivot;
+      tile.min_column = min_column;
       return tile;
     endfunction
 
@@ -333,18 +350,31 @@ package cfu_tb_model;
     endfunction
 
     function void factor();
+      bit [31:0] pivot;
       bit [31:0] scale;
       bit pivot_error;
+      bit passed;
 
       error_column = -1;
+      min_pivot = FP_QNAN;
+      min_column = 0;
+      passed = 0;
       for (int i = 0; i < size; i++)
         for (int j = 0; j < size; j++)
           l[i][j] = 0;
 
       for (int j = 0; j < size; j++) begin
-        scale = cfu_fp::rsqrt(cfu_fp::sub(a[j][j], reduction(j, j)), pivot_error);
+        pivot = cfu_fp::flush(cfu_fp::sub(a[j][j], reduction(j, j)));
+        scale = cfu_fp::rsqrt(pivot, pivot_error);
         if (pivot_error && error_column < 0)
           error_column = j;
+
+        // smallest passing pivot, lowest column on ties
+        if (cfu_fp::pivot_passes(pivot) && (!passed || pivot < min_pivot)) begin
+          min_pivot = pivot;
+          min_column = j;
+          passed = 1;
+        end
         for (int i = j; i < size; i++)
           l[i][j] = cfu_fp::mul(cfu_fp::sub(a[i][j], reduction(i, j)), scale);
       end

@@ -149,6 +149,9 @@ module cfu_lanes4 (
   // ENGINE
   logic [1:0] err_valid;
   logic [5:0] err_column;
+  logic        min_found;
+  logic [30:0] min_value;
+  logic [5:0]  min_column;
   /* verilator lint_off UNUSEDSIGNAL */
   logic       engine_busy;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -169,6 +172,9 @@ module cfu_lanes4 (
     .fac_done  (fac_done),
     .err_valid (err_valid),
     .err_column(err_column),
+    .min_found (min_found),
+    .min_value (min_value),
+    .min_column(min_column),
     .busy      (engine_busy)
   );
 
@@ -189,6 +195,9 @@ module cfu_lanes4 (
   logic [15:0] snapshot_latest_tile;
   logic [31:0] snapshot_tile_count;
   logic [31:0] snapshot_tile_cycles;
+  logic [30:0] snapshot_min_pivot;
+  logic [5:0]  snapshot_min_column;
+  logic [15:0] snapshot_min_tile;
   logic        snapshot_clear_applied;
 
   cfu_status u_status (
@@ -203,6 +212,9 @@ module cfu_lanes4 (
     .bank_we               (bank_we),
     .err_valid             (err_valid),
     .err_column            (err_column),
+    .min_found             (min_found),
+    .min_value             (min_value),
+    .min_column            (min_column),
     .done                  (done),
     .error                 (error),
     .enable                (enable),
@@ -223,6 +235,9 @@ module cfu_lanes4 (
     .snapshot_latest_tile  (snapshot_latest_tile),
     .snapshot_tile_count   (snapshot_tile_count),
     .snapshot_tile_cycles  (snapshot_tile_cycles),
+    .snapshot_min_pivot    (snapshot_min_pivot),
+    .snapshot_min_column   (snapshot_min_column),
+    .snapshot_min_tile     (snapshot_min_tile),
     .snapshot_clear_applied(snapshot_clear_applied)
   );
 
@@ -254,6 +269,9 @@ module cfu_lanes4 (
     .snapshot_latest_tile  (snapshot_latest_tile),
     .snapshot_tile_count   (snapshot_tile_count),
     .snapshot_tile_cycles  (snapshot_tile_cycles),
+    .snapshot_min_pivot    (snapshot_min_pivot),
+    .snapshot_min_column   (snapshot_min_column),
+    .snapshot_min_tile     (snapshot_min_tile),
     .snapshot_clear_applied(snapshot_clear_applied)
   );
 
