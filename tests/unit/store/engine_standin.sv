@@ -15,6 +15,9 @@ module cfu_engine #(
   output logic         fac_done,
   output logic [1:0]   err_valid,
   output logic [5:0]   err_column,
+  output logic         min_found,
+  output logic [30:0]  min_value,
+  output logic [5:0]   min_column,
   output logic         busy
 );
 
@@ -84,6 +87,11 @@ module cfu_engine #(
       end
     end
   end
+
+  // No pivot passes, so MIN_PIVOT reads the canonical NaN after each tile
+  assign min_found = 1'b0;
+  assign min_value = '0;
+  assign min_column = '0;
 
   wire unused = &{1'b0, fac_buf, scan_en, LANES[0]};
 

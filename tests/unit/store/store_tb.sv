@@ -412,7 +412,7 @@ module store_tb;
     logic [31:0] value;
     read(ID, value);
     expect_latency(1);
-    if (value !== 32'h43465508) begin
+    if (value !== 32'h43465518) begin
       fail($sformatf("ID %h", value));
     end
     expect_read(CONTROL, 32'h1);
@@ -422,7 +422,7 @@ module store_tb;
     expect_read(CONTROL, 32'h0);
     write(CONTROL, 32'h1);
     expect_read(CONTROL, 32'h1);
-    expect_read(12'h01c, 32'h0);
+    expect_read(12'h024, 32'h0);
     expect_latency(1);
     expect_read(12'hffc, 32'h0);
     expect_read(12'h005, 32'h0);
@@ -430,7 +430,7 @@ module store_tb;
     expect_latency(1);
     expect_read(CONTROL, 32'h1);
     write(ID, 32'h0);
-    expect_read(ID, 32'h43465508);
+    expect_read(ID, 32'h43465518);
     write(TILE_COUNT, 32'h55);
     expect_latency(1);
     expect_read(TILE_COUNT, 32'h0);
