@@ -19,6 +19,8 @@ EOF
   echo "$root/tb/fakeram_256x64.sv"
   echo "$root/tests/unit/store/ICGx2_ASAP7_75t_L.sv"
   echo "$root/tests/unit/store/ICGx8DC_ASAP7_75t_L.sv"
+  echo "$root/tests/unit/store/TIEHIx1_ASAP7_75t_L.sv"
+  echo "$root/tests/unit/store/TIELOx1_ASAP7_75t_L.sv"
   echo "$root/tb/cfu_tb_model.sv"
   echo "$root/tb/cfu_tb.sv"
   echo "$build/cfu_tb_lanes.sv"

@@ -16,6 +16,8 @@ files="$build/files.f"
   echo "$root/tb/fakeram_256x64.sv"
   echo "$root/tests/unit/store/ICGx2_ASAP7_75t_L.sv"
   echo "$root/tests/unit/store/ICGx8DC_ASAP7_75t_L.sv"
+  echo "$root/tests/unit/store/TIEHIx1_ASAP7_75t_L.sv"
+  echo "$root/tests/unit/store/TIELOx1_ASAP7_75t_L.sv"
   echo "$root/tests/reset/cfu_reset_tb.sv"
 } > "$files"
 

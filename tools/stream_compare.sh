@@ -29,6 +29,8 @@ list_files() {
   echo "$tb/fakeram_256x64.sv"
   echo "$root/tests/unit/store/ICGx2_ASAP7_75t_L.sv"
   echo "$root/tests/unit/store/ICGx8DC_ASAP7_75t_L.sv"
+  echo "$root/tests/unit/store/TIEHIx1_ASAP7_75t_L.sv"
+  echo "$root/tests/unit/store/TIELOx1_ASAP7_75t_L.sv"
   echo "$tb/cfu_tb_model.sv"
   echo "$tb/cfu_tb.sv"
   echo "$tb/cfu_stream_probe.sv"
