@@ -12,6 +12,7 @@
     "rtl/cfu_lane.sv",
     "rtl/cfu_regs.sv",
     "rtl/cfu_reset_sync.sv",
+    "rtl/cfu_revision.sv",
     "rtl/cfu_row_tail.sv",
     "rtl/cfu_rsqrt.sv",
     "rtl/cfu_rsqrt_seed.sv",

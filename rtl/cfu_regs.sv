@@ -50,7 +50,7 @@ module cfu_regs #(
   localparam logic [9:0] TILE_CYCLES_INDEX = 10'd6;
   localparam logic [9:0] MIN_PIVOT_INDEX   = 10'd7;
   localparam logic [9:0] MIN_INFO_INDEX    = 10'd8;
-  localparam logic [3:0] REVISION          = 4'd1;     // MIN_PIVOT and MIN_PIVOT_INFO present
+  localparam logic [3:0] REVISION          = 4'd2;     // 1 was the ECO min_pivot, 3 and up are metal-only changes
 
   // SYNCHRONIZERS
   logic core_in_reset;
@@ -210,14 +210,21 @@ module cfu_regs #(
   assign enable = enable_q;
 
   // READ DATA
+  logic [3:0]  revision;
   logic [31:0] read_value;
+
+  cfu_revision #(
+    .REVISION(REVISION)
+  ) u_revision (
+    .revision(revision)
+  );
 
   always_comb begin
     read_value = '0;
     if (aligned) begin
       case (index)
         ID_INDEX: begin
-          read_value = {24'h434655, REVISION, 4'(LANES)};
+          read_value = {24'h434655, revision, 4'(LANES)};
         end
         CONTROL_INDEX: begin
           read_value = {31'd0, enable_q};

@@ -19,7 +19,7 @@ module cfu_tb;
   localparam bit [11:0] ADDR_MIN_PIVOT = 12'h01C;
   localparam bit [11:0] ADDR_MIN_PIVOT_INFO = 12'h020;
   localparam bit [23:0] ID_NAME = 24'h434655;
-  localparam bit [3:0] ID_REVISION = 4'h1;
+  localparam bit [3:0] ID_REVISION = 4'h2;
   localparam bit [31:0] STATUS_IN_RESET = 32'h0000_0008;
 
   // LIMITS OF THE CHECKS

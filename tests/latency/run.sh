@@ -59,6 +59,8 @@ if [ -n "${TOP:-}" ]; then
     "$root/tb/fakeram_256x64.sv"
     "$root/tests/unit/store/ICGx2_ASAP7_75t_L.sv"
     "$root/tests/unit/store/ICGx8DC_ASAP7_75t_L.sv"
+    "$root/tests/unit/store/TIEHIx1_ASAP7_75t_L.sv"
+    "$root/tests/unit/store/TIELOx1_ASAP7_75t_L.sv"
     "$root/tests/latency/cfu_latency_check.sv"
     "$root/tests/latency/cfu_latency_bind.sv"
     "$root/tests/latency/latency_top_tb.sv"

@@ -21,9 +21,10 @@ record() {
   fi
 }
 
-models=("$here/ICGx8DC_ASAP7_75t_L.sv" "$here/ICGx2_ASAP7_75t_L.sv" "$repo/tb/fakeram_256x64.sv")
+models=("$here/ICGx8DC_ASAP7_75t_L.sv" "$here/ICGx2_ASAP7_75t_L.sv" "$here/TIEHIx1_ASAP7_75t_L.sv"
+        "$here/TIELOx1_ASAP7_75t_L.sv" "$repo/tb/fakeram_256x64.sv")
 own_rtl=(cfu_sram cfu_clock_gate cfu_sync cfu_reset_sync cfu_tile_store cfu_tile_in
-         cfu_tile_out cfu_status cfu_regs cfu)
+         cfu_tile_out cfu_status cfu_revision cfu_regs cfu)
 rtl_files=()
 for module in "${own_rtl[@]}"; do
   rtl_files+=("$repo/rtl/$module.sv")

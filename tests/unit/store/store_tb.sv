@@ -412,7 +412,7 @@ module store_tb;
     logic [31:0] value;
     read(ID, value);
     expect_latency(1);
-    if (value !== 32'h43465518) begin
+    if (value !== 32'h43465528) begin
       fail($sformatf("ID %h", value));
     end
     expect_read(CONTROL, 32'h1);
@@ -430,7 +430,7 @@ module store_tb;
     expect_latency(1);
     expect_read(CONTROL, 32'h1);
     write(ID, 32'h0);
-    expect_read(ID, 32'h43465518);
+    expect_read(ID, 32'h43465528);
     write(TILE_COUNT, 32'h55);
     expect_latency(1);
     expect_read(TILE_COUNT, 32'h0);
