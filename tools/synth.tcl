@@ -41,6 +41,17 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# The revision field's eight tie cells stay, the open ones too, because a metal-only
+# change sets another revision by moving a bit to the other cell of its pair. A copy
+# whose register block takes the revision from a port has no such field.
+if {[llength [get_cells -quiet u_regs.u_revision]] > 0} {
+  set revision_ties [get_cells -quiet -filter {ref_name =~ TIE*} u_regs.u_revision.*]
+  if {[llength $revision_ties] != 8} {
+    error "revision field: [llength $revision_ties] tie cells found, 8 expected"
+  }
+  set_dont_touch $revision_ties
+}
+
 read_sdc -read_dir /opt/signoff $root/constraints/cfu_func.sdc
 
 # SYNTHESIS
