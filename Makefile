@@ -84,6 +84,7 @@ help:
 	@echo "make copies-equivalence   final netlist against the one with the copies merged back"
 	@echo "make equivalence-synth   synthesized netlist against the RTL"
 	@echo "make rtl-unchanged   eight-lane netlist and equivalence against the release"
+	@echo "make revision-port-equivalence   rtl/ against release 1.2's patched RTL, the revision taken from a port"
 	@echo "make early         sign-off constraint and tap checks on the placed design"
 	@echo "make floorplan-check   floorplan and scan rules on the placed design"
 	@echo "make route-check   router violations and slack of the routed and final layouts"
@@ -376,6 +377,25 @@ min-pivot-src:
 min-pivot-stream-compare: min-pivot-src
 	TOP=$(DESIGN_NAME) CANDIDATE_RTL=$(CANDIDATE_RTL) REFERENCE_RTL=$(MIN_PIVOT_SRC)/rtl TB_DIR=$(MIN_PIVOT_SRC)/tb \
 	  CASES_DIR=$(MIN_PIVOT_SRC)/tests/cases BUILD_DIR=$(MIN_PIVOT_DIR)/stream-compare tools/stream_compare.sh
+
+# REVISION AS A PORT
+# rtl/ against release 1.2's RTL, whose ECO patches make applies at that commit. In copies
+# of both, ID bits 7:4 come from a new input port in place of the constant or the tie
+# cells, and the two synthesized netlists must be proved equal. The file compare of the
+# two RTL folders is written beside them.
+RELEASE_1_2 = cdf16f2
+REVISION_PORT_DIR = $(BUILD_DIR)/revision-port
+
+.PHONY: revision-port-equivalence
+revision-port-equivalence:
+	rm -rf $(REVISION_PORT_DIR) && mkdir -p $(REVISION_PORT_DIR)/release
+	git archive $(RELEASE_1_2) | tar -x -C $(REVISION_PORT_DIR)/release
+	$(MAKE) --no-print-directory -C $(REVISION_PORT_DIR)/release min-pivot-src DESIGN=cfu > $(REVISION_PORT_DIR)/release.log
+	diff -r $(REVISION_PORT_DIR)/release/build/min_pivot/src/rtl rtl > $(REVISION_PORT_DIR)/rtl.diff; test $$? -le 1
+	$(PYTHON) scripts/revision_port.py $(REVISION_PORT_DIR)/release/build/min_pivot/src/rtl $(REVISION_PORT_DIR)/reference
+	$(PYTHON) scripts/revision_port.py rtl $(REVISION_PORT_DIR)/candidate
+	TOP=$(DESIGN_NAME) THREADS=$(THREADS) REFERENCE_RTL=$(REVISION_PORT_DIR)/reference \
+	  CANDIDATE_RTL=$(REVISION_PORT_DIR)/candidate BUILD_DIR=$(REVISION_PORT_DIR)/proof tools/pair_equivalence.sh
 
 # CONTINUOUS INTEGRATION
 # Two sequences run side by side, each in its own build folders: cfu at THREADS through
