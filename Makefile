@@ -28,28 +28,11 @@ COPIES_DIR = $(BUILD_DIR)/copies
 EQ_NETLIST ?= $(COPIES_DIR)/merged.v
 
 # FINAL LAYOUT
-# The min_pivot ECO on the released layout gives the final layout, which sign-off, the
-# hand-off views and the own checks read, with the ECO's sign-off configuration and its
-# patched RTL. FINAL=release takes the released layout itself, the flow's ECO stage with
-# its power recovery, with the block's own configuration and the frozen RTL.
-FINAL ?= min_pivot
-MIN_PIVOT_DIR = $(BUILD_DIR)/min_pivot
-MIN_PIVOT_SRC = $(MIN_PIVOT_DIR)/src
-MIN_PIVOT_PATCHES = $(sort $(wildcard eco/min_pivot/*.patch))
-MIN_PIVOT_VARIANT = $(FLOW_VARIANT)_min_pivot
-ifeq ($(FINAL),min_pivot)
-  FINAL_VARIANT = $(MIN_PIVOT_VARIANT)
-  FINAL_KEY = $(DESIGN_NAME)_min_pivot_
-  SIGNOFF_CONFIG = signoff/$(DESIGN_NAME)_min_pivot.toml
-  EQ_RTL_ROOT = $(MIN_PIVOT_SRC)
-  EQ_STAGES = $(MIN_PIVOT_DIR)/synth/stages
-else ifeq ($(FINAL),release)
-  FINAL_VARIANT = $(ECO_VARIANT)
-  FINAL_KEY = $(OWN_KEY)
-  SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
-else
-  $(error FINAL is min_pivot or release, not $(FINAL))
-endif
+# The flow's ECO stage, with its power recovery, gives the final layout, which sign-off,
+# the hand-off views and the own checks read with the block's own configuration.
+FINAL_VARIANT = $(ECO_VARIANT)
+FINAL_KEY = $(OWN_KEY)
+SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
 FINAL_RESULTS = $(FLOW_WORK)/results/asap7/$(DESIGN_NAME)/$(FINAL_VARIANT)
 FINAL_REPORTS = $(FLOW_WORK)/reports/asap7/$(DESIGN_NAME)/$(FINAL_VARIANT)
 FINAL_DEF = $(FINAL_RESULTS)/6_final.def
@@ -72,18 +55,13 @@ help:
 	@echo "make reset-sim     four-state reset simulation"
 	@echo "make bench-lanes4  testbench runs at LANES = 4, bit-exact, with the tile time"
 	@echo "make stream-compare CANDIDATE_RTL=DIR   issue, write and output streams of a changed rtl/ against rtl/"
-	@echo "make min-pivot-stream-compare CANDIDATE_RTL=DIR   the same against the ECO's patched RTL, testbench and cases"
 	@echo "make signoff-ci    sign-off lock, design, bench, mutants and coverage checks"
-	@echo "make signoff-ci-min-pivot   sign-off lock, design and bench of the ECO's configuration"
 	@echo "make synth | floorplan | place | cts | route | finish"
-	@echo "make eco           power recovery and repair on the routed design, the released layout"
-	@echo "make min-pivot-src | min-pivot-synth   patched copies of the ECO min_pivot, and their synthesis"
-	@echo "make min-pivot     the ECO min_pivot on the released layout, the final layout"
-	@echo "FINAL=release      any target below on the released layout, its configuration and the frozen RTL"
+	@echo "make eco           power recovery and repair on the routed design, the final layout"
 	@echo "make equivalence   final netlist with its flop copies merged back against its RTL (EQ_NETLIST for another)"
 	@echo "make copies-equivalence   final netlist against the one with the copies merged back"
 	@echo "make equivalence-synth   synthesized netlist against the RTL"
-	@echo "make rtl-unchanged   eight-lane netlist and equivalence against the release"
+	@echo "make rtl-unchanged   eight-lane netlist and equivalence against the RTL freeze"
 	@echo "make revision-port-equivalence   rtl/ against release 1.2's patched RTL, the revision taken from a port"
 	@echo "make early         sign-off constraint and tap checks on the placed design"
 	@echo "make floorplan-check   floorplan and scan rules on the placed design"
@@ -147,11 +125,6 @@ stream-compare:
 signoff-ci:
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants,coverage --out $(BUILD_DIR)/signoff-ci
 
-# The ECO's configuration, on the patched RTL, testbench and model.
-.PHONY: signoff-ci-min-pivot
-signoff-ci-min-pivot: min-pivot-src
-	signoff run signoff/$(DESIGN_NAME)_min_pivot.toml --only lock,design,bench --out $(BUILD_DIR)/signoff-ci-min-pivot
-
 early: $(PLACED_DEF)
 	signoff run signoff/$(DESIGN_NAME).toml --early $(PLACED_DEF) --out $(BUILD_DIR)/signoff-early
 
@@ -164,20 +137,10 @@ $(PLACED_DEF):
 	$(MAKE) place
 
 # FINAL LAYOUT
-# The ECO writes its own scan chain table, since its flops join the chains.
-ifeq ($(FINAL),min_pivot)
-$(FINAL_DEF): $(ECO_RESULTS)/6_final.odb
-	$(MAKE) min-pivot
-
-FINAL_CHAINS = $(FINAL_RESULTS)/scan_chains.tsv
-
-$(FINAL_RESULTS)/6_final.v $(FINAL_RESULTS)/6_final.odb: $(FINAL_DEF)
-else
 $(FINAL_DEF): $(FLOW_RESULTS)/6_final.odb
 	$(MAKE) eco
 
 FINAL_CHAINS = $(FLOW_RESULTS)/scan_chains.tsv
-endif
 
 $(ECO_RESULTS)/6_final.odb:
 	$(MAKE) eco
@@ -212,9 +175,6 @@ own-checks: stage-slack fanout vt-share scan-shift floorplan-final
 route-check: $(FINAL_DEF)
 	scripts/listed.sh $(OWN_KEY)route_check $(PYTHON) scripts/route_check.py $(FLOW_REPORTS)/5_route_drc.rpt $(FLOW_REPORTS)/6_finish.rpt
 	scripts/listed.sh $(OWN_KEY)route_check $(PYTHON) scripts/route_check.py $(ECO_REPORTS)/eco_drc.rpt $(ECO_REPORTS)/6_finish.rpt
-ifeq ($(FINAL),min_pivot)
-	scripts/listed.sh $(FINAL_KEY)route_check $(PYTHON) scripts/route_check.py $(FINAL_REPORTS)/min_pivot_drc.rpt $(FINAL_REPORTS)/6_finish.rpt
-endif
 
 macro-clock-slew: $(FINAL_DEF)
 	scripts/listed.sh $(FINAL_KEY)macro_clock_slew $(PYTHON) scripts/macro_clock_slew.py $(FINAL_DEF)
@@ -357,27 +317,6 @@ rtl-unchanged:
 rtl-unchanged-ci:
 	THREADS=$(THREADS) UNCHANGED_WORK=$(FLOW_WORK) RELEASE_NETLIST=$(NETLIST) scripts/rtl_unchanged.sh
 
-# MIN_PIVOT ECO
-# The ECO's patches in eco/min_pivot apply to copies of rtl/, tb/, model/, tests/, the
-# constraints and the synthesis script under MIN_PIVOT_DIR. The copies are refreshed by
-# content, so a stage that reads them is redone only when a patch or a frozen file changes.
-# rtl/ and the released layout stay as they are.
-
-.PHONY: min-pivot-src
-min-pivot-src:
-	rm -rf $(MIN_PIVOT_DIR)/fresh && mkdir -p $(MIN_PIVOT_DIR)/fresh/tools $(MIN_PIVOT_SRC)
-	cp -r rtl tb model tests constraints $(MIN_PIVOT_DIR)/fresh/
-	cp tools/synth.tcl $(MIN_PIVOT_DIR)/fresh/tools/
-	for patch in $(MIN_PIVOT_PATCHES); do patch -s -p1 -d $(MIN_PIVOT_DIR)/fresh < $$patch || exit 1; done
-	rsync -a --checksum --delete $(MIN_PIVOT_DIR)/fresh/ $(MIN_PIVOT_SRC)/
-	rm -rf $(MIN_PIVOT_DIR)/fresh
-
-# CANDIDATE_RTL is a changed copy of the patched rtl/.
-.PHONY: min-pivot-stream-compare
-min-pivot-stream-compare: min-pivot-src
-	TOP=$(DESIGN_NAME) CANDIDATE_RTL=$(CANDIDATE_RTL) REFERENCE_RTL=$(MIN_PIVOT_SRC)/rtl TB_DIR=$(MIN_PIVOT_SRC)/tb \
-	  CASES_DIR=$(MIN_PIVOT_SRC)/tests/cases BUILD_DIR=$(MIN_PIVOT_DIR)/stream-compare tools/stream_compare.sh
-
 # REVISION AS A PORT
 # rtl/ against release 1.2's RTL, whose ECO patches make applies at that commit. In copies
 # of both, ID bits 7:4 come from a new input port in place of the constant or the tie
@@ -399,12 +338,12 @@ revision-port-equivalence:
 
 # CONTINUOUS INTEGRATION
 # Two sequences run side by side, each in its own build folders: cfu at THREADS through
-# its released layout, the ECO min_pivot on it and the checks of the ECO's layout, its
-# eight-lane netlist held to the release's; and at LANES4_THREADS the four-lane
-# derivative through placement and its early sign-off check, then cfu's model, unit
-# benches, latency check and reset simulation, which need no layout.
+# its final layout and the checks of that layout, its eight-lane netlist held to the RTL
+# freeze; and at LANES4_THREADS the four-lane derivative through placement and its early
+# sign-off check, then cfu's model, unit benches, latency check and reset simulation,
+# which need no layout.
 LANES4_THREADS ?= 6
-CI_CFU = signoff-ci signoff-ci-min-pivot rtl-unchanged-ci finish eco min-pivot route-check macro-clock-slew \
+CI_CFU = signoff-ci rtl-unchanged-ci finish eco route-check macro-clock-slew \
   equivalence copies-equivalence early floorplan-check own-checks
 CI_LANES4 = latency reset-sim signoff-ci place early floorplan-check
 CI_CFU_SOURCES = lanes4-top model cases
