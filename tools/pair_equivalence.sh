@@ -84,8 +84,9 @@ threads: $threads
 EOF
 
 cd "$job" || exit 1
+start=$(date +%s)
 timeout -k 30 $((wall + 120)) eqcheck --config job.yaml > eqcheck.log 2>&1
 status=$?
 tail -6 eqcheck.log
-echo "pair_equivalence: eqcheck exit $status, $top, $reference_rtl against $candidate_rtl"
+echo "pair_equivalence: eqcheck exit $status in $(( $(date +%s) - start )) s, $top, $reference_rtl against $candidate_rtl"
 exit $status

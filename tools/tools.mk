@@ -171,53 +171,6 @@ tools-present:
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 
-# MIN_PIVOT ECO, SYNTHESIS
-# The patched RTL, synthesized by the project's script in its patched copy, which reads
-# the copy's rtl/ and constraints. The netlist is the ECO's files.synth.
-MIN_PIVOT_NETLIST = $(MIN_PIVOT_DIR)/synth/1_2_yosys.v
-MIN_PIVOT_REPORTS = $(MIN_PIVOT_DIR)/synth/reports
-
-.PHONY: min-pivot-synth
-min-pivot-synth: min-pivot-src
-	$(MAKE) --no-print-directory $(MIN_PIVOT_NETLIST)
-
-$(MIN_PIVOT_NETLIST): $(wildcard $(MIN_PIVOT_SRC)/rtl/*.sv $(MIN_PIVOT_SRC)/rtl/lanes4/*.sv) \
-  $(MIN_PIVOT_SRC)/constraints/cfu_func.sdc $(MIN_PIVOT_SRC)/tools/synth.tcl
-	mkdir -p $(MIN_PIVOT_REPORTS)
-	gatesyn --run-record $(MIN_PIVOT_REPORTS)/synth_run.json $(MIN_PIVOT_SRC)/tools/synth.tcl \
-	  $(LANES) $@ $(MIN_PIVOT_REPORTS) $(MIN_PIVOT_DIR)/synth/stages $(THREADS)$(if $(DESIGN_TOP_FILE), $(DESIGN_NAME) $(MIN_PIVOT_SRC)/$(DESIGN_TOP_FILE)) \
-	  > $(MIN_PIVOT_REPORTS)/synth.log 2>&1; status=$$?; tail -8 $(MIN_PIVOT_REPORTS)/synth.log; exit $$status
-
-# MIN_PIVOT ECO, LAYOUT
-# The release's synthesized netlist and the patched one are compared register by register.
-# The new registers and the cones of the changed ones are copied from the patched netlist
-# into the released routed design, but for the nets that a gate of that design already
-# computes. The flow's report and GDS stages then finish it as a variant of its own.
-MIN_PIVOT_RESULTS = $(FLOW_WORK)/results/asap7/$(DESIGN_NAME)/$(MIN_PIVOT_VARIANT)
-MIN_PIVOT_PLAN_DIR = $(MIN_PIVOT_DIR)/plan
-MIN_PIVOT_LEFS = $(foreach vt,L R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
-MIN_PIVOT_LIBS = $(foreach lib,SEQ_LVT_SS_nldm_220123.lib INVBUF_LVT_SS_nldm_220122.lib.gz SIMPLE_LVT_SS_nldm_211120.lib.gz \
-  AO_LVT_SS_nldm_211120.lib.gz OA_LVT_SS_nldm_211120.lib.gz,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(lib))
-ORFS_MIN_PIVOT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(MIN_PIVOT_VARIANT) \
-  NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST=$(abspath $(NETLIST)) \
-  -o $(abspath $(MIN_PIVOT_RESULTS)/1_2_yosys.v) -o $(abspath $(MIN_PIVOT_RESULTS)/1_2_yosys.sdc)
-
-.PHONY: min-pivot min-pivot-plan
-min-pivot-plan: min-pivot-synth $(ECO_RESULTS)/6_final.v
-	mkdir -p $(MIN_PIVOT_PLAN_DIR)
-	$(PYTHON) scripts/changed_registers.py $(NETLIST) $(MIN_PIVOT_NETLIST) --database $(ECO_RESULTS)/6_final.v \
-	  $(foreach lef,$(MIN_PIVOT_LEFS),--lef $(lef)) $(foreach lib,$(MIN_PIVOT_LIBS),--liberty $(lib)) \
-	  --work $(MIN_PIVOT_PLAN_DIR) --plan $(MIN_PIVOT_PLAN_DIR)/plan.tsv --report $(MIN_PIVOT_PLAN_DIR)/registers.tsv
-
-min-pivot: $(ECO_RESULTS)/6_final.odb min-pivot-plan
-	rm -rf $(MIN_PIVOT_RESULTS) && mkdir -p $(MIN_PIVOT_RESULTS)
-	$(ORFS_MIN_PIVOT) run RUN_SCRIPT=flow/min_pivot.tcl RUN_LOG_NAME_STEM=6_min_pivot \
-	  ECO_SOURCE=$(abspath $<) MIN_PIVOT_PLAN=$(abspath $(MIN_PIVOT_PLAN_DIR)/plan.tsv) \
-	  SCAN_CHAINS=$(abspath $(FLOW_RESULTS)/scan_chains.tsv)
-	$(ORFS_MIN_PIVOT) do-6_report do-gds
-
 # MACRO WIRES
 # Wire lengths between the even write data registers and their macros, and from bank 0's
 # read data pins to their registers, on a routed database (LAYOUT, the final one unless
@@ -227,6 +180,3 @@ LAYOUT ?= $(ECO_RESULTS)/6_final.odb
 .PHONY: macro-wires
 macro-wires:
 	LAYOUT=$(abspath $(LAYOUT)) $(LAYPNR) -exit -no_init scripts/macro_wires.tcl
-
-$(MIN_PIVOT_DIR)/synth/stages:
-	$(MAKE) --no-print-directory min-pivot-synth
