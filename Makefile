@@ -304,18 +304,18 @@ top-picture: $(TOP_OUT)/$(TOP_DESIGN).def
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/top/picture.tcl > $(TOP_OUT)/picture.log 2>&1
 
 # EIGHT LANES UNCHANGED
-# The current RTL synthesized at LANES = 8 must give the release's netlist byte for byte,
-# and the release netlist must be proved equal to the current RTL. RELEASE_NETLIST names a
-# kept copy of it, otherwise the release's own RTL is synthesized.
+# The current RTL synthesized at LANES = 8 must give the netlist of the RTL freeze byte for
+# byte, and that netlist must be proved equal to the current RTL. FROZEN_NETLIST names a
+# kept copy of it, otherwise the frozen RTL is synthesized from its commit.
 .PHONY: rtl-unchanged
 rtl-unchanged:
 	THREADS=$(THREADS) scripts/rtl_unchanged.sh
 
 # In CI the check synthesizes into cfu's own flow folder, so the flow goes on from that
-# netlist. A netlist with the release's hash is the release netlist, so the proof reads it.
+# netlist. A netlist with the frozen hash is the frozen netlist, so the proof reads it.
 .PHONY: rtl-unchanged-ci
 rtl-unchanged-ci:
-	THREADS=$(THREADS) UNCHANGED_WORK=$(FLOW_WORK) RELEASE_NETLIST=$(NETLIST) scripts/rtl_unchanged.sh
+	THREADS=$(THREADS) UNCHANGED_WORK=$(FLOW_WORK) FROZEN_NETLIST=$(NETLIST) scripts/rtl_unchanged.sh
 
 # REVISION AS A PORT
 # rtl/ against release 1.2's RTL, whose ECO patches make applies at that commit. In copies

@@ -1,8 +1,9 @@
 #!/bin/bash
 # Run as: scripts/rtl_unchanged.sh
-# Proves that the eight-lane design has not moved since the release in rtl_unchanged.sha256.
-# The current RTL is synthesized at LANES = 8 as the release was, and its netlist must
-# have the release's hash. The release netlist is then proved equal to the current RTL.
+# Proves that the eight-lane design has not moved since the RTL freeze that
+# rtl_unchanged.sha256 names, the commit of revision 2's RTL and synthesis script. The
+# current RTL is synthesized at LANES = 8 as the frozen RTL was, and its netlist must have
+# the frozen netlist's hash. The frozen netlist is then proved equal to the current RTL.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -21,46 +22,46 @@ if ! make --no-print-directory synth LANES=8 THREADS="$threads" FLOW_WORK="$work
 fi
 found=$(sha256sum "$netlist" | cut -d' ' -f1)
 if [ "$found" = "$expected" ]; then
-  echo "rtl_unchanged: netlist at LANES=8 matches release $commit ($found)"
+  echo "rtl_unchanged: netlist at LANES=8 matches the RTL frozen at $commit ($found)"
 else
-  echo "rtl_unchanged: FAIL: netlist at LANES=8 is $found, release $commit is $expected"
+  echo "rtl_unchanged: FAIL: netlist at LANES=8 is $found, the RTL frozen at $commit gives $expected"
   status=1
 fi
 
-# RELEASE NETLIST
-# RELEASE_NETLIST names a kept copy. Otherwise the release's RTL is synthesized from its
+# FROZEN NETLIST
+# FROZEN_NETLIST names a kept copy. Otherwise the frozen RTL is synthesized from its
 # commit in a folder of its own.
-release=${RELEASE_NETLIST:-}
-if [ -z "$release" ]; then
-  source_dir=$root/$work/release_source
+frozen=${FROZEN_NETLIST:-}
+if [ -z "$frozen" ]; then
+  source_dir=$root/$work/frozen_source
   rm -rf "$source_dir" && mkdir -p "$source_dir"
   if ! git archive "$commit" | tar -x -C "$source_dir"; then
     echo "rtl_unchanged: FAIL: cannot read commit $commit"
     exit 1
   fi
-  release_work=$root/$work/release
-  rm -rf "$release_work"
-  if ! make --no-print-directory -C "$source_dir" synth LANES=8 THREADS="$threads" FLOW_WORK="$release_work"; then
-    echo "rtl_unchanged: FAIL: synthesis of release $commit failed"
+  frozen_work=$root/$work/frozen
+  rm -rf "$frozen_work"
+  if ! make --no-print-directory -C "$source_dir" synth LANES=8 THREADS="$threads" FLOW_WORK="$frozen_work"; then
+    echo "rtl_unchanged: FAIL: synthesis of the RTL frozen at $commit failed"
     exit 1
   fi
-  release=$release_work/results/asap7/cfu/base/1_2_yosys.v
+  frozen=$frozen_work/results/asap7/cfu/base/1_2_yosys.v
 fi
-release=$(realpath "$release")
-found=$(sha256sum "$release" | cut -d' ' -f1)
+frozen=$(realpath "$frozen")
+found=$(sha256sum "$frozen" | cut -d' ' -f1)
 if [ "$found" != "$expected" ]; then
-  echo "rtl_unchanged: FAIL: release netlist $release is $found, not $expected"
+  echo "rtl_unchanged: FAIL: frozen netlist $frozen is $found, not $expected"
   exit 1
 fi
 
 # EQUIVALENCE
-# The release netlist against the current RTL, with the synthesis stages of the current
-# synthesis. -o keeps make from rebuilding the release netlist from the newer RTL.
+# The frozen netlist against the current RTL, with the synthesis stages of the current
+# synthesis. -o keeps make from rebuilding the frozen netlist from the newer RTL.
 start=$(date +%s)
 make --no-print-directory equivalence-synth LANES=8 THREADS="$threads" FLOW_WORK="$work" \
-  NETLIST="$release" -o "$release"
+  NETLIST="$frozen" -o "$frozen"
 proof=$?
-echo "rtl_unchanged: equivalence of release $commit with the current RTL at LANES=8: exit $proof in $(( $(date +%s) - start )) s"
+echo "rtl_unchanged: equivalence of the netlist frozen at $commit with the current RTL at LANES=8: exit $proof in $(( $(date +%s) - start )) s"
 if [ "$proof" -ne 0 ]; then
   status=1
 fi
