@@ -374,14 +374,19 @@ CI_CFU_BENCHES = unit latency reset-sim bench-lanes4
 ci:
 	$(MAKE) -j2 ci-cfu ci-lanes4
 
+# Each target runs on its own and prints its time, so that the CI log shows where the
+# time goes.
+CI_TIMED = for target in $(1); do start=$$(date +%s); $(MAKE) -j1 $(2) $$target || exit 1; \
+  echo "ci time: $$target$(if $(2), ($(strip $(2))),) $$(( $$(date +%s) - start )) s"; done
+
 ci-cfu:
-	$(MAKE) -j1 $(CI_CFU)
+	$(call CI_TIMED,$(CI_CFU),)
 
 # The case files are written again first, before any bench or copy reads them.
 ci-lanes4:
-	$(MAKE) -j1 $(CI_CFU_SOURCES)
-	$(MAKE) -j1 DESIGN=cfu_lanes4 THREADS=$(LANES4_THREADS) $(CI_LANES4)
-	$(MAKE) -j1 THREADS=$(LANES4_THREADS) $(CI_CFU_BENCHES)
+	$(call CI_TIMED,$(CI_CFU_SOURCES),)
+	$(call CI_TIMED,$(CI_LANES4),DESIGN=cfu_lanes4 THREADS=$(LANES4_THREADS))
+	$(call CI_TIMED,$(CI_CFU_BENCHES),THREADS=$(LANES4_THREADS))
 
 clean:
 	rm -rf build/*
