@@ -69,6 +69,7 @@ help:
 	@echo "make spare-check-faults   the spare check on three edited copies of the placed DEF, each of which must fail"
 	@echo "make route-check   router violations and slack of the routed and final layouts"
 	@echo "make stage-slack | fanout | vt-share | scan-shift | floorplan-final   own checks on the final layout"
+	@echo "make abstract-compare REFERENCE_VIEWS=DIR   LEF and pin table against a release's views"
 	@echo "make views         GDS, LEF, Liberty, netlist, SPEF, SDC and pin table for the top"
 	@echo "make picture       doc/img/cfu_layout.png from the final layout, cells coloured by unit"
 	@echo "make signoff       the final layout, the whole sign-off run and the own checks"
@@ -223,6 +224,21 @@ $(VIEWS_DIR)/model/$(DESIGN_NAME)_%.sdc: constraints/cfu_%.sdc
 $(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: views-ports-%-ss views-ports-%-ff
 	$(PYTHON) scripts/handoff_sdc.py --design $(DESIGN_NAME) --mode $* --constraints constraints/cfu_$*.sdc \
 	  --source $(VIEW_SOURCE) --sessions $(VIEWS_DIR)/model -o $@
+
+# ABSTRACT AGAINST A RELEASE
+# The top takes a new layout of the block unchanged only if the LEF and the pin table
+# equal the release's. REFERENCE_VIEWS names a views folder built at the release's
+# commit; the LEF's generator comment is left out of the compare.
+REFERENCE_VIEWS ?=
+
+.PHONY: abstract-compare
+abstract-compare:
+	test -n "$(REFERENCE_VIEWS)" || { echo "abstract-compare needs REFERENCE_VIEWS"; exit 1; }
+	test -s $(REFERENCE_VIEWS)/$(DESIGN_NAME).lef && test -s $(VIEWS_DIR)/$(DESIGN_NAME).lef
+	diff <(grep -v '^#' $(REFERENCE_VIEWS)/$(DESIGN_NAME).lef) <(grep -v '^#' $(VIEWS_DIR)/$(DESIGN_NAME).lef) > /dev/null \
+	  || { echo "$(DESIGN_NAME).lef differs from $(REFERENCE_VIEWS)"; exit 1; }
+	cmp $(REFERENCE_VIEWS)/$(DESIGN_NAME)_pins.csv $(VIEWS_DIR)/$(DESIGN_NAME)_pins.csv
+	echo "$(DESIGN_NAME): LEF ($$(grep -c '^  PIN ' $(VIEWS_DIR)/$(DESIGN_NAME).lef) pins, $$(grep '^  SIZE' $(VIEWS_DIR)/$(DESIGN_NAME).lef)) and pin table equal to $(REFERENCE_VIEWS)"
 
 # LAYOUT PICTURE
 # The picture needs a font database, which KLayout has in -z mode but not in -zz.
