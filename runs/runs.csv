@@ -32,5 +32,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 031,2026-12-24,8bea494,sign-off,2.9,0,8.0,0,0,,66799,cfu_lanes4_min_pivot whole sign-off run with --record (40 min): SIGNOFF PASS (29 checks) with frozen and goals; every own check; IR 1.11%; per-stage slack +2.8 ps with 61.2 ps spread
 032,2026-12-24,cdf16f2,sign-off,8.7,0,8.8,0,0,,79067,release 1.2: cfu_min_pivot by make signoff from a fresh clone (72 min): SIGNOFF PASS (30 checks) with frozen goals and record; every own check and the views check; figures equal run 030's
 033,2026-12-24,cdf16f2,sign-off,2.9,0,8.0,0,0,,66799,release 1.2: cfu_lanes4_min_pivot by make signoff-lanes4 from the same clone (68 min): SIGNOFF PASS (30 checks) with frozen goals and record; every own check and the views check; figures equal run 031's
+034,2026-12-24,87cdc51,synthesis (roll-in),-21,,,,,22536,78784,revision 2 RTL freeze: the ECO min_pivot rolled into the sources and ID bits 7:4 from eight named tie cells (all kept by synthesis); cfu_lanes4 66231 cells and 17 ps missed (synthesis estimates); equal to release 1.2's patched RTL with the revision taken from a port (proof exit 0); coverage 99.3% / 99.1% and mutants 93.3% / 90.0% (cfu_lanes4 99.3% / 98.9% and 93.3% / 95.0%) with the known survivors
 035,2026-12-24,c95528a,eco (routed),14.4,0,9.8,0,0,25258,,cfu with 34 spare clusters (1156 cells and 129.9 um2 with their ties; 0.94% of the standard cells; worst distance 28.60 um); release layout rebuilt beside it +11.4 ps setup and +9.5 ps hold; spare check and every own check pass on the final layout
 035,2026-12-24,c95528a,eco (routed),0.5,0,9.4,0,0,22948,,cfu_lanes4 with 30 spare clusters (1020 cells and 114.6 um2; 0.99%; worst distance 28.21 um); release layout rebuilt beside it +2.1 ps setup and +6.7 ps hold; spare check and every own check pass on the final layout
