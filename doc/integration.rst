@@ -990,15 +990,16 @@ Functional ECO min_pivot
 
 The ECO min_pivot (specification, section Functional ECO min_pivot) adds two
 read-only registers, MIN_PIVOT (0x01C) and MIN_PIVOT_INFO (0x020), and a revision
-field in ID to both blocks. It is made on each block's released routed layout by
-``make min-pivot``, and ``make views`` (``make DESIGN=cfu_lanes4 views``) now
-builds the hand-off views from the ECO's layout. Sections above that name runs of
-the released layouts keep their figures, and this section gives what moved.
+field in ID to both blocks. Release 1.2 made it on each block's released routed
+layout, and its hand-off views come from the ECO's layout, built at release 1.2's
+commit (cdf16f2) with ``make views`` (``make DESIGN=cfu_lanes4 views``). From
+revision 2 the registers are part of the block's sources. Sections above that name
+runs of the released layouts keep their figures, and this section gives what moved.
 
-For software, ID bits 7:4 read 1 on a block with the ECO (0x43465518 at eight
-lanes, 0x43465514 at four). Release 1.1 gave the lane count in bits 7:0, so
-software that decoded those eight bits must now take bits 3:0. A block without
-the ECO reads 0 at both new addresses.
+For software, ID bits 7:4 read 1 on release 1.2 (0x43465518 at eight lanes,
+0x43465514 at four). Release 1.1 gave the lane count in bits 7:0, so software that
+decoded those eight bits must now take bits 3:0. A block without the ECO reads 0 at
+both new addresses.
 
 Views of ``cfu`` after the ECO
 ------------------------------
@@ -1058,9 +1059,11 @@ Revision 2 is a full-layer layout of both blocks with the ECO ``min_pivot`` in
 its sources, spare cells and a revision field that the metal layers set
 (specification, section Base-layer revision 2). Its abstract is release 1.2's.
 The LEF, the pin table and the outline are the same byte for byte, so the top
-places the block as before. ID reads 0x43465528 at eight lanes and 0x43465524
-at four, and the registers behave otherwise as in release 1.2. The spare cells
-add about 0.08 mW of clock power and 1 uW of leakage at TT (estimates).
+places the block as before. ``make abstract-compare`` checks the LEF, without its
+generator comment, and the pin table against release 1.2's views. ID reads
+0x43465528 at eight lanes and 0x43465524 at four, and the registers behave
+otherwise as in release 1.2. The spare cells add about 0.08 mW of clock power and
+1 uW of leakage at TT (estimates).
 
 A later fix of this revision can be a metal-only change. It moves no cell, pin
 or blockage, so it keeps the abstract (LEF, pins and outline), and the top

@@ -1029,9 +1029,36 @@ cells and 9,552.4 um2 of cell area, and its outline is fixed in
      - from 1 um above the die's south edge, because the 118 pins need
        45.3 um and the core's part of the edge below the macro row has 42.8 um
 
-The eight-lane RTL of that commit gives the release's synthesized netlist byte
-for byte, and the equivalence check proves that netlist equal to it
-(``make rtl-unchanged``, also in CI).
+The eight-lane RTL of that commit still gave release 1.0's synthesized netlist
+byte for byte.
+
+Base-layer revision 2 froze the RTL of both blocks again, at commit 87cdc51
+(RTL and synthesis script). We kept the outlines above for both blocks rather
+than derive them from the new netlists, so only the utilization at the
+floorplan moves:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Revision 2
+     - ``cfu``
+     - ``cfu_lanes4``
+   * - Synthesized netlist
+     - 78,768 cells, 11,528.3 um2
+     - 66,215 cells, 9,655.5 um2
+   * - Netlist sha256
+     - c98fb3cd9b35b9a99980038e51e9d0413a89d70f0b4dcb5378d79eefab186a59
+     - 20527fbae7461c3d69afcad694faa31bf62d138dbcec4788617c769ed4143482
+   * - Utilization at the floorplan
+     - 61.8%
+     - 62.3%
+
+The rules above apply to this RTL, and ``make rtl-unchanged`` holds the
+eight-lane netlist to its hash (section Project checks). CI runs it as ``make
+rtl-unchanged-ci``, which synthesizes into ``cfu``'s own flow folder, so the
+layout is built from the netlist that was checked. No target checks the
+four-lane hash, which is kept for comparison.
 
 Macro row
 ---------
@@ -1609,11 +1636,15 @@ Software that drives the solver wants to see how close a tile came to failing
 before a pivot error is raised. The ECO ``min_pivot`` adds two read-only
 registers to the core-status group, at both lane counts, and a revision field
 in ID. The interface specification, section Registers, gives their addresses
-and fields. The change is made on the released routed layouts of ``cfu`` and
-``cfu_lanes4``. The frozen RTL, flow scripts and constraints stay as they are,
-so make still rebuilds each released layout, and every RTL, model and test
-change is a patch in ``eco/min_pivot/``, applied by make to copies under
-``build/``.
+and fields.
+
+Release 1.2 made the change on the released routed layouts of ``cfu`` and
+``cfu_lanes4``. The frozen RTL, flow scripts and constraints of release 1.1
+stayed as they were, and every RTL, model and test change was a patch that
+make applied to copies. From revision 2 the change is part of the sources
+(section Base-layer revision 2). The patches, the ECO's sign-off
+configurations and its layout script are kept at release 1.2's commit
+(cdf16f2), which rebuilds the ECO layouts.
 
 Smallest pivot
 --------------
@@ -1658,12 +1689,12 @@ Update, reads and resets
   completes after the reset. While the core is in reset they read 0 like the
   other core-status registers. ``cfg_rst_n`` alone leaves the core's values,
   and reads wait for a live snapshot as for the other core-status registers.
-- ID bits 7:4 read 1 on a block with the ECO and 0 on release 1.1, whose ID is
+- ID bits 7:4 read 1 on release 1.2 and 0 on release 1.1, whose ID is
   0x43465508 (0x43465504 at four lanes) and which reads 0 at the two new
-  addresses. Software tests the revision, not MIN_PIVOT, because a block with
-  the ECO also reads 0 there until its first factorization completes. Release
-  1.1 gave the lane count as bits 7:0, so software that decoded those eight
-  bits now reads 0x18 or 0x14 and must take bits 3:0.
+  addresses. Revision 2 reads 2 in these bits. Software tests the revision, not
+  MIN_PIVOT, because a block with the ECO also reads 0 there until its first
+  factorization completes. Release 1.1 gave the lane count as bits 7:0, so
+  software that decoded those eight bits must now take bits 3:0.
 
 Logic
 -----
@@ -1780,6 +1811,13 @@ added:
 - Testbench: ``cfu_tb.sv`` and ``cfu_tb_model.sv``, whose expected revision
   becomes 2.
 - Tests: the three min_pivot cases, ``min_pivot.txt`` and the case manifest.
+- Store unit bench, which the patches had left out: its stand-in engine drives
+  the new outputs with no passing pivot, the bench expects the new ID, and its
+  read of an unmapped address moves from 0x01C, now MIN_PIVOT, to 0x024.
+- Tie cell models: behavioural TIEHIx1 and TIELOx1 in ``tests/unit/store``,
+  beside the clock gate models, which the project's own benches compile with
+  the RTL. The sign-off bench writes its own models from the kit's Liberty
+  functions.
 
 The registers behave as section Functional ECO min_pivot and the interface
 specification, section Registers, give them, with the fixes of review
@@ -1789,20 +1827,21 @@ change into the sources because the flow builds a full-layer layout from
 ``rtl/``, and synthesis, equivalence, coverage and mutants should then run on
 the sources, not on patched copies.
 
-The ECO then leaves main. Its patches (``eco/min_pivot/``), its sign-off
-configurations and design files, its layout script (``flow/min_pivot.tcl``)
-and the make targets that build them are removed. ``make signoff`` and ``make
-signoff-lanes4`` run each block's own configuration (``signoff/cfu.toml`` and
-``signoff/cfu_lanes4.toml``) on the revision's layout. Release 1.2 is rebuilt
-from its own commit, cdf16f2, in a separate worktree or clone, with ``make
-signoff`` there.
+The ECO then leaves main. Its patches, its sign-off configurations and design
+files, its layout script and the make targets that build them are removed, and
+they stay at release 1.2's commit. The final layout is again the flow's ECO
+stage (``make eco``), and ``make signoff`` and ``make signoff-lanes4`` run each
+block's own configuration (``signoff/cfu.toml`` and
+``signoff/cfu_lanes4.toml``) on it. Release 1.2 is rebuilt from its own
+commit, cdf16f2, in a clone or a separate worktree, with ``make signoff`` and
+``make signoff-lanes4`` there.
 
 This revision is a new RTL freeze of both blocks. The RTL is frozen at
-commit (to be named at the freeze). From then on the rules of section RTL
-freeze apply to this RTL, and its eight-lane netlist replaces release 1.0's as
-the reference of ``make rtl-unchanged``. The outline is not derived again from
-the new netlists and stays at the figures of section RTL freeze, so the
-utilization at the floorplan moves (see Spare cells). The floorplan check
+commit 87cdc51, and section RTL freeze gives its netlists. From then on the
+rules of section RTL freeze apply to this RTL, and its eight-lane netlist
+replaces release 1.0's as the reference of ``make rtl-unchanged``. The outline
+is not derived again from the new netlists and stays at the figures of section
+RTL freeze, so the utilization at the floorplan moves. The floorplan check
 holds die and core to those figures, which are also the die-area goal of the
 sign-off limits, and prints the utilization of the new netlist. It leaves the
 spare flops (``spare_c*``) out of the chain check and requires each of them
@@ -1968,9 +2007,11 @@ in ``cfu``.
 Utilization counts cells and macros over the fixed core, as in section RTL
 freeze. The cell area is the project's synthesis of the ECO's patched RTL
 plus the eight revision tie cells (0.35 um2), and the cell sizes come from the
-kit's LEF. These are estimates until the revision's own synthesis and
-floorplan give the figures. The four-lane netlist grew by 247.5 um2 with the
-ECO, so ``cfu_lanes4`` starts above 62% even without the spares.
+kit's LEF. The four-lane netlist grew by 247.5 um2 with the ECO, so
+``cfu_lanes4`` starts above 62% even without the spares. The revision's own
+netlists are smaller than these (section RTL freeze), and ``cfu_lanes4``
+still starts above 62%. The other figures remain estimates until the
+revision's floorplan gives them.
 
 The leakage is taken from the kit's LVT Liberty files at TT
 (``asap7sc7p5t_*_LVT_TT``, 0.7 V and 25 C), the power check's corner, with
@@ -2053,9 +2094,11 @@ with this section. It requires:
 - the eight revision tie cells under their names, with each bit's pair within
   3 um.
 
-It runs in CI on the placed design of both blocks and in ``make signoff`` on
-the final layout. It must be seen to fail on a removed spare, a moved spare and
-an open spare input.
+``make spare-check`` runs it on the placed design and ``make
+spare-check-final`` on the final layout. CI runs the first on both blocks and
+the second on ``cfu``, and ``make signoff`` runs both. It must be seen to fail
+on a removed spare, a moved spare and an open spare input. ``make
+spare-check-faults`` shows this on three edited copies of the placed DEF.
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
@@ -2190,15 +2233,23 @@ Project checks
   through every chain and the four-state reset simulation each have a script
   of their own, run on both blocks (``DESIGN=cfu_lanes4`` for the
   derivative).
-- ``make rtl-unchanged`` synthesizes the eight-lane RTL, requires release
-  1.0's netlist hash and proves that netlist equal to the current RTL.
+- ``make rtl-unchanged`` synthesizes the eight-lane RTL, requires the hash of
+  the netlist frozen at revision 2 (section RTL freeze) and proves that
+  netlist equal to the current RTL.
+- The spare check holds the spare cells of the placed and final layouts to
+  their record (section Spare check).
+- ``make abstract-compare REFERENCE_VIEWS=DIR`` compares the block's LEF,
+  without its generator comment, and its pin table with the views of a
+  release, built at the release's commit. For revision 2 the reference is
+  release 1.2.
 
 ECO min_pivot checks
 --------------------
 
-The ECO's changes to the model and the testbench ran on patched copies through
-the ECO's sign-off configurations, and from revision 2 they are part of the
-sources.
+In release 1.2 the ECO's changes to the model and the testbench ran on patched
+copies through the ECO's own sign-off configurations. From revision 2 they are
+part of the sources and run through each block's own configuration, in CI with
+``make signoff-ci``.
 
 - The model predicts both registers for every tile, and its self-tests cover a
   failure in column 0 and in column 40, ties, +inf, the pivots 0x00800000,
@@ -2216,6 +2267,10 @@ sources.
   across ``cfg_rst_n``, and four sweeps of back-to-back reads across the
   update, in which every read is the old or the new value whole and each
   MIN_PIVOT matches the INFO reads around it.
+- ``make revision-port-equivalence`` applies release 1.2's patches at its
+  commit and compares the patched RTL with ``rtl/``. In copies of both, ID
+  bits 7:4 come from a new input port, and the two synthesized netlists must
+  be proved equal, so the two revisions differ in the ID value only.
 
 Figures in this document that rest on the macros' typical-only view, on the
 estimated cell area or on the estimated power are estimates, and are marked as

@@ -3,7 +3,9 @@ Releases
 
 A release is named by its commit. Each block of a release gave SIGNOFF PASS with every
 own check in one call of ``make signoff`` (``make signoff-lanes4`` for the derivative)
-from a fresh clone of that commit.
+from a fresh clone of that commit. A release is rebuilt the same way from its own
+commit, in a clone or a worktree (``git worktree add DIR cdf16f2`` for release 1.2),
+because main no longer holds the targets of earlier layouts.
 
 .. list-table::
    :header-rows: 1
@@ -43,9 +45,9 @@ Changes from 1.1 to 1.2:
 
 - Both blocks carry the functional ECO ``min_pivot`` (registers MIN_PIVOT and
   MIN_PIVOT_INFO, ID revision 1), made by a script on each released routed layout.
-  The RTL, model, testbench and test changes are patches in ``eco/min_pivot/`` that
-  make applies to copies. ``rtl/`` and the release scripts are unchanged, so
-  ``FINAL=release`` still rebuilds release 1.1's layouts.
+  At that commit the RTL, model, testbench and test changes are patches that make
+  applies to copies, and ``rtl/`` and the release scripts are those of release 1.1,
+  which is rebuilt from its own commit.
 - Each ECO layout is signed off by its own configuration, with the same limits, a
   ``[frozen]`` table on the released layout and its own goals. The LEFs and pin tables
   equal release 1.1's byte for byte, and the timing model figures that moved are in the
