@@ -8,29 +8,31 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
+# Kind, master, count, count in a register-block cluster
 set cluster_kinds {
-  sdfh  SDFHx1  4
-  inv   INVx1   3
-  invs  INVx2   1
-  nand2 NAND2x1 2
-  nor2  NOR2x1  2
-  and2  AND2x2  2
-  or2   OR2x2   2
-  ao32  AO32x1  2
-  ao22  AO22x1  1
-  oai22 OAI22x1 1
-  ao21  AO21x1  1
-  oa21  OA21x2  1
-  xor2  XOR2x1  1
-  buf   BUFx2   2
-  bufs  BUFx4   1
+  sdfh  SDFHx1  4 6
+  inv   INVx1   3 5
+  invs  INVx2   1 1
+  nand2 NAND2x1 2 2
+  nor2  NOR2x1  2 2
+  and2  AND2x2  2 2
+  or2   OR2x2   2 2
+  ao32  AO32x1  2 4
+  ao332 AO332x1 1 1
+  ao22  AO22x1  1 1
+  oai22 OAI22x1 1 1
+  ao21  AO21x1  1 1
+  oa21  OA21x2  1 1
+  xor2  XOR2x1  1 1
+  buf   BUFx2   2 2
+  bufs  BUFx4   1 1
 }
 set vt_suffix _ASAP7_75t_L
 set tie_master [$db findMaster TIELOx1$vt_suffix]
 set tie_loads 8
 set reach 30.0                  ;# um, Manhattan, from any standard cell to a cluster centre
-set cfg_reach 40.0              ;# um from the core's west edge, the configuration domain
-set cfg_flops 2
+set register_reach 40.0         ;# um from the core's west edge to a register-block centre
+set cfg_flops {register 4 strip 2}
 
 # AREA BEFORE
 # Utilization counts every cell and the macros over the core, and the spare share counts
@@ -69,17 +71,18 @@ foreach inst [$block getInsts] {
 }
 set keep_bottom [expr {$row_bottom - ([llength $macro_spans] ? $halo_y : 0)}]
 
-set rectangles [list [list [$core xMin] [$core yMin] [$core xMax] $keep_bottom]]
+set rectangles [list [list logic [$core xMin] [$core yMin] [$core xMax] $keep_bottom]]
 set edge [$core xMin]
 foreach span [lsort -integer -index 0 $macro_spans] {
   lassign $span low high
   if {$low > $edge} {
-    lappend rectangles [list $edge $keep_bottom $low [$core yMax]]
+    set kind [expr {$edge == [$core xMin] ? "west" : "channel"}]
+    lappend rectangles [list $kind $edge $keep_bottom $low [$core yMax]]
   }
   set edge [expr {max($edge, $high)}]
 }
 if {$edge < [$core xMax] && [llength $macro_spans]} {
-  lappend rectangles [list $edge $keep_bottom [$core xMax] [$core yMax]]
+  lappend rectangles [list east $edge $keep_bottom [$core xMax] [$core yMax]]
 }
 
 set rows {}
@@ -93,7 +96,7 @@ foreach row [$block getRows] {
 # nx * ny for which w / 2nx + h / 2ny stays within the reach.
 set centres {}
 foreach rectangle $rectangles {
-  lassign $rectangle x0 y0 x1 y1
+  lassign $rectangle region x0 y0 x1 y1
   set has_rows 0
   foreach row $rows {
     lassign $row row_x0 row_y0 row_x1 row_y1
@@ -121,8 +124,15 @@ foreach rectangle $rectangles {
   lassign $best nx ny
   for {set i 0} {$i < $nx} {incr i} {
     for {set j 0} {$j < $ny} {incr j} {
-      lappend centres [list [expr {round($x0 + ($i + 0.5) * ($x1 - $x0) / $nx)}] \
-        [expr {round($y0 + ($j + 0.5) * ($y1 - $y0) / $ny)}]]
+      set x [expr {round($x0 + ($i + 0.5) * ($x1 - $x0) / $nx)}]
+      set y [expr {round($y0 + ($j + 0.5) * ($y1 - $y0) / $ny)}]
+      set kind ordinary
+      if {$region eq "logic" && $x - [$core xMin] <= $register_reach * $dbu} {
+        set kind register
+      } elseif {$region eq "west"} {
+        set kind strip
+      }
+      lappend centres [list $x $y $kind]
     }
   }
   utl::info FLW 130 [format "spare clusters: %d x %d in %.3f x %.3f um at (%.3f, %.3f)" \
@@ -200,7 +210,7 @@ set tie_nets {}
 set connections [dict create]
 set cfg_clusters 0
 for {set cluster 0} {$cluster < [llength $centres]} {incr cluster} {
-  lassign [lindex $centres $cluster] centre_x centre_y
+  lassign [lindex $centres $cluster] centre_x centre_y cluster_kind
   set prefix [format spare_c%02d $cluster]
   set near {}
   foreach row $rows {
@@ -209,13 +219,16 @@ for {set cluster 0} {$cluster < [llength $centres]} {incr cluster} {
       lappend near $row
     }
   }
-  set west [expr {$centre_x - [$core xMin] <= $cfg_reach * $dbu}]
-  incr cfg_clusters $west
+  set cfg_count [expr {[dict exists $cfg_flops $cluster_kind] ? [dict get $cfg_flops $cluster_kind] : 0}]
+  incr cfg_clusters [expr {$cfg_count > 0}]
 
   set members {}
   set ties {}
-  foreach {kind cell count} $cluster_kinds {
+  foreach {kind cell count register_count} $cluster_kinds {
     set master [$db findMaster $cell$vt_suffix]
+    if {$cluster_kind eq "register"} {
+      set count $register_count
+    }
     for {set index 0} {$index < $count} {incr index} {
       set inst [odb::dbInst_create $block $master ${prefix}_${kind}_$index]
       place_fixed $inst $near occupied $centre_x $centre_y
@@ -235,7 +248,7 @@ for {set cluster 0} {$cluster < [llength $centres]} {incr cluster} {
         continue
       }
       if {[$mterm getSigType] eq "CLOCK"} {
-        set net [expr {$west && $flops < $cfg_flops ? $cfg_clk_net : $clk_net}]
+        set net [expr {$flops < $cfg_count ? $cfg_clk_net : $clk_net}]
         $iterm connect $net
         lappend pins "[$mterm getName]=[$net getName]"
         incr flops
@@ -270,15 +283,19 @@ for {set cluster 0} {$cluster < [llength $centres]} {incr cluster} {
 }
 close $record
 
-# KEEP
-# Marked once wired, since no pin may join a net under dont_touch.
+# SUPPLIES AND KEEP
+# global_connect skips a cell under dont_touch, so the supplies come first. The spare
+# flops are left unmarked until the tree builder has moved their clock pins to leaf nets,
+# and their FIXED place and the exclusions by name hold them until then.
+global_connect
 foreach inst $spares {
-  $inst setDoNotTouch 1
+  if {![string match *_sdfh_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
 }
 foreach net $tie_nets {
   $net setDoNotTouch 1
 }
-global_connect
 
 lassign [cell_areas $block] area_after standard_area
 set spare_area [expr {$area_after - $area_before}]
