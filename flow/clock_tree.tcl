@@ -1,6 +1,18 @@
+# SPARE FLOPS
+# The tree builder has moved each spare flop's clock pin from the root net to a leaf, which
+# it cannot do on a cell under dont_touch, so the flops are marked only now.
+set block [ord::get_db_block]
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match spare_c*_sdfh_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+utl::info FLW 136 "spare flops kept: $spare_flops"
+
 # UPPER LEVELS
 # The nets that the tree builder gave its own rule, the root levels, take the trunk rule.
-set block [ord::get_db_block]
 set rule [$block findNonDefaultRule clock_trunk]
 foreach net [$block getNets] {
   set old [$net getNonDefaultRule]
