@@ -5,8 +5,8 @@ source $::env(DESIGN_DIR)/scan_stitch.tcl
 
 # REVISION TIE CELLS
 # Global placement leaves a tie cell with an open output where nothing pulls it, near the
-# middle of the strip. Each goes beside the other tie cell of its bit, so that a metal-only
-# change can reach it, and legalization follows.
+# middle of the strip. Each goes onto the other tie cell of its bit, so that a metal-only
+# change can reach it, and detailed placement puts the two side by side.
 set block [ord::get_db_block]
 set revision_pairs [dict create]
 foreach inst [$block getInsts] {
@@ -32,7 +32,7 @@ dict for {bit pair} $revision_pairs {
     continue
   }
   lassign [$loaded getLocation] x y
-  $open setLocation [expr {$x + [[$loaded getMaster] getWidth]}] $y
+  $open setLocation $x $y
   incr moved
 }
-utl::info FLW 142 "revision tie cells: $moved open ones moved beside their bits"
+utl::info FLW 142 "revision tie cells: $moved open ones moved onto their bits"
