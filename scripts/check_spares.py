@@ -10,28 +10,32 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_floorplan import read_config  # noqa: E402
 
 REACH = 30.0            # um, Manhattan, centre to centre
-CFG_REACH = 40.0        # um from the core's west edge
-CFG_FLOPS = 2
+REGISTER_REACH = 40.0   # um from the core's west edge to a register-block centre
 TIE_LOADS = 8
 TIE_MASTER = "TIELOx1_ASAP7_75t_L"
+# Master, then the count in an ordinary, a register-block and a west strip cluster
 KINDS = {
-    "sdfh": ("SDFHx1_ASAP7_75t_L", 4),
-    "inv": ("INVx1_ASAP7_75t_L", 3),
-    "invs": ("INVx2_ASAP7_75t_L", 1),
-    "nand2": ("NAND2x1_ASAP7_75t_L", 2),
-    "nor2": ("NOR2x1_ASAP7_75t_L", 2),
-    "and2": ("AND2x2_ASAP7_75t_L", 2),
-    "or2": ("OR2x2_ASAP7_75t_L", 2),
-    "ao32": ("AO32x1_ASAP7_75t_L", 2),
-    "ao22": ("AO22x1_ASAP7_75t_L", 1),
-    "oai22": ("OAI22x1_ASAP7_75t_L", 1),
-    "ao21": ("AO21x1_ASAP7_75t_L", 1),
-    "oa21": ("OA21x2_ASAP7_75t_L", 1),
-    "xor2": ("XOR2x1_ASAP7_75t_L", 1),
-    "buf": ("BUFx2_ASAP7_75t_L", 2),
-    "bufs": ("BUFx4_ASAP7_75t_L", 1),
+    "sdfh": ("SDFHx1_ASAP7_75t_L", 4, 6, 4),
+    "inv": ("INVx1_ASAP7_75t_L", 3, 5, 3),
+    "invs": ("INVx2_ASAP7_75t_L", 1, 1, 1),
+    "nand2": ("NAND2x1_ASAP7_75t_L", 2, 2, 2),
+    "nor2": ("NOR2x1_ASAP7_75t_L", 2, 2, 2),
+    "and2": ("AND2x2_ASAP7_75t_L", 2, 2, 2),
+    "or2": ("OR2x2_ASAP7_75t_L", 2, 2, 2),
+    "ao32": ("AO32x1_ASAP7_75t_L", 2, 4, 2),
+    "ao332": ("AO332x1_ASAP7_75t_L", 1, 1, 1),
+    "ao22": ("AO22x1_ASAP7_75t_L", 1, 1, 1),
+    "oai22": ("OAI22x1_ASAP7_75t_L", 1, 1, 1),
+    "ao21": ("AO21x1_ASAP7_75t_L", 1, 1, 1),
+    "oa21": ("OA21x2_ASAP7_75t_L", 1, 1, 1),
+    "xor2": ("XOR2x1_ASAP7_75t_L", 1, 1, 1),
+    "buf": ("BUFx2_ASAP7_75t_L", 2, 2, 2),
+    "bufs": ("BUFx4_ASAP7_75t_L", 1, 1, 1),
 }
+CLUSTER_KINDS = ("ordinary", "register", "strip")
+CFG_FLOPS = {"ordinary": 0, "register": 4, "strip": 2}   # sdfh_0 upwards
 REVISION_BITS = 4
+REVISION_SPREAD = 3.0   # um between the two cells of a bit, centre to centre
 REVISION_CELLS = {"u_high": "TIEHIx1_ASAP7_75t_L", "u_low": "TIELOx1_ASAP7_75t_L"}
 RECORD_HEADER = ["name", "kind", "master", "x_um", "y_um", "orientation", "cluster",
                  "centre_x_um", "centre_y_um", "inputs"]
@@ -104,24 +108,30 @@ def read_record(path):
 
 # Cluster centres by the rule, from the core, the macros and their halo: the logic region
 # under the macro row and every gap along the row that holds rows, each with an nx x ny
-# grid of the smallest nx * ny for which w / 2nx + h / 2ny stays within the reach
+# grid of the smallest nx * ny for which w / 2nx + h / 2ny stays within the reach. Each
+# centre comes with its cluster kind.
 def cluster_centres(block, halo):
     core = block.getCoreArea()
+    um = block.getDbUnitsPerMicron()
     macros = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()]
     keep_bottom = min([box.yMin() for box in macros], default=core.yMax()) - (halo[1] if macros else 0)
-    rectangles = [(core.xMin(), core.yMin(), core.xMax(), keep_bottom)]
+    rectangles = [("logic", core.xMin(), core.yMin(), core.xMax(), keep_bottom)]
     edge = core.xMin()
     for low, high in sorted((box.xMin() - halo[0], box.xMax() + halo[0]) for box in macros):
         if low > edge:
-            rectangles.append((edge, keep_bottom, low, core.yMax()))
+            rectangles.append(("west" if edge == core.xMin() else "channel", edge, keep_bottom, low, core.yMax()))
         edge = max(edge, high)
     if macros and edge < core.xMax():
-        rectangles.append((edge, keep_bottom, core.xMax(), core.yMax()))
+        rectangles.append(("east", edge, keep_bottom, core.xMax(), core.yMax()))
+
+    def kind(region, x):
+        if region == "logic" and x - core.xMin() <= REGISTER_REACH * um:
+            return "register"
+        return "strip" if region == "west" else "ordinary"
 
     rows = [row.getBBox() for row in block.getRows()]
-    um = block.getDbUnitsPerMicron()
     centres = []
-    for x0, y0, x1, y1 in rectangles:
+    for region, x0, y0, x1, y1 in rectangles:
         if not any(box.xMin() < x1 and box.xMax() > x0 and box.yMin() < y1 and box.yMax() > y0 for box in rows):
             continue
         width, height = (x1 - x0) / um, (y1 - y0) / um
@@ -136,8 +146,9 @@ def cluster_centres(block, halo):
             ny += 1
         nx, ny = best
         # Halves round up, as in the flow's Tcl.
-        centres += [(math.floor(x0 + (i + 0.5) * (x1 - x0) / nx + 0.5), math.floor(y0 + (j + 0.5) * (y1 - y0) / ny + 0.5))
-                    for i in range(nx) for j in range(ny)]
+        for i in range(nx):
+            x = math.floor(x0 + (i + 0.5) * (x1 - x0) / nx + 0.5)
+            centres += [(x, math.floor(y0 + (j + 0.5) * (y1 - y0) / ny + 0.5), kind(region, x)) for j in range(ny)]
     return sorted(centres)
 
 
@@ -176,20 +187,22 @@ def loads_of(iterm):
         [bterm for bterm in net.getBTerms() if bterm.getIoType() == "OUTPUT"]
 
 
-def check_revision(block, netlist, required):
+def check_supplies(inst):
+    for iterm in inst.getITerms():
+        kind = iterm.getMTerm().getSigType()
+        if kind not in ("POWER", "GROUND"):
+            continue
+        net = iterm.getNet()
+        if net is None or net.getSigType() != kind:
+            fail(f"{inst.getName()}/{iterm.getMTerm().getName()} is not on a {kind.lower()} net")
+
+
+def check_revision(block):
+    um = block.getDbUnitsPerMicron()
     bare = {inst.getName().replace("\\", ""): inst for inst in block.getInsts()}
-    in_layout = any("u_revision" in name for name in bare)
-    in_netlist = False
-    if netlist:
-        if not os.path.isfile(netlist):
-            stop(f"{netlist} does not exist")
-        with open(netlist) as source:
-            in_netlist = "u_revision" in source.read()
-    if not (required or in_layout or in_netlist):
-        print(f"revision tie cells not checked: {netlist or 'the layout'} holds no u_revision")
-        return
     for bit in range(REVISION_BITS):
         loaded = []
+        centres = []
         for cell, master in REVISION_CELLS.items():
             name = f"u_regs.u_revision.g_bit[{bit}].{cell}"
             inst = bare.get(name)
@@ -198,11 +211,20 @@ def check_revision(block, netlist, required):
                 continue
             if inst.getMaster().getName() != master:
                 fail(f"revision tie cell {name} is a {inst.getMaster().getName()}, not a {master}")
+            if inst.getPlacementStatus() not in ("FIRM", "LOCKED"):
+                fail(f"revision tie cell {name} is {inst.getPlacementStatus()}, not FIXED")
+            check_supplies(inst)
             output = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal()]
             if output and loads_of(output[0]):
                 loaded.append(cell)
+            box = inst.getBBox()
+            centres.append(((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2))
         if len(loaded) != 1:
             fail(f"revision bit {bit} has {len(loaded)} tie cells with loads, expected one")
+        if len(centres) == 2:
+            apart = (abs(centres[0][0] - centres[1][0]) + abs(centres[0][1] - centres[1][1])) / um
+            if apart > REVISION_SPREAD:
+                fail(f"revision bit {bit} has its tie cells {apart:.2f} um apart, more than {REVISION_SPREAD:.0f} um")
     print(f"revision tie cells: {2 * REVISION_BITS} checked")
 
 
@@ -212,8 +234,6 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--record", required=True, help="spare cell record written by the floorplan")
     parser.add_argument("--config", default=os.path.join(root, "flow", "config.mk"))
-    parser.add_argument("--netlist", help="synthesized netlist; the revision tie cells are required once it has them")
-    parser.add_argument("--revision", action="store_true", help="require the revision tie cells")
     args = parser.parse_args()
     if not os.path.isfile(args.def_file):
         stop(f"{args.def_file} does not exist")
@@ -234,9 +254,9 @@ def main():
     if sorted(clusters) != list(range(len(centres))):
         fail(f"the record has clusters {min(clusters)} to {max(clusters)} ({len(clusters)}), the rule gives {len(centres)}")
     for cluster, places in sorted(clusters.items()):
-        if cluster < len(centres) and places != {centres[cluster]}:
+        if cluster < len(centres) and places != {centres[cluster][:2]}:
             fail(f"cluster {cluster} is centred at {sorted(places)} in the record, "
-                 f"at {centres[cluster]} by the rule")
+                 f"at {centres[cluster][:2]} by the rule")
 
     # SPARES AGAINST THE RECORD
     spares = {inst.getName(): inst for inst in block.getInsts() if SPARE.match(inst.getName())}
@@ -266,10 +286,12 @@ def main():
 
     # COUNTS
     for cluster in sorted(kinds):
-        for kind, (master, count) in KINDS.items():
+        cluster_kind = centres[cluster][2] if cluster < len(centres) else "ordinary"
+        for kind, (master, *counts) in KINDS.items():
+            count = counts[CLUSTER_KINDS.index(cluster_kind)]
             names = kinds[cluster].get(kind, [])
             if len(names) != count:
-                fail(f"cluster {cluster} has {len(names)} {kind}, the plan gives {count}")
+                fail(f"cluster {cluster} ({cluster_kind}) has {len(names)} {kind}, the plan gives {count}")
             for name in names:
                 if record[name]["master"] != master:
                     fail(f"{name} is recorded as a {record[name]['master']}, the plan gives {master}")
@@ -280,6 +302,8 @@ def main():
                 fail(f"{name} is recorded as a {record[name]['master']}, not a {TIE_MASTER}")
 
     # INPUTS AND OUTPUTS
+    # Once the tree stands, every clock pin of the domain hangs on a leaf net.
+    tree_built = any(net.getName().startswith("clknet_") for net in block.getNets())
     flops = {}
     for name, row in sorted(record.items()):
         inst = spares.get(name)
@@ -305,11 +329,21 @@ def main():
                 fail(f"{name}/{pin} is open")
                 continue
             if mterm.getSigType() == "CLOCK":
+                index = int(name.rsplit("_", 1)[1])
+                cluster_kind = centres[row["cluster"]][2] if row["cluster"] < len(centres) else "ordinary"
+                domain = "cfg_clk" if index < CFG_FLOPS[cluster_kind] else "clk"
                 port, inversions = clock_root(net)
-                if port != source or inversions % 2:
+                if source != domain:
+                    fail(f"{name}/{pin} is recorded on {source}, the plan gives {domain}")
+                if port != domain or inversions % 2:
                     fail(f"{name}/{pin} is clocked from {port or 'no clock port'}"
-                         f"{' inverted' if inversions % 2 else ''}, recorded on {source}")
-                flops.setdefault(row["cluster"], []).append(source)
+                         f"{' inverted' if inversions % 2 else ''}, the plan gives {domain}")
+                on_root = any(bterm.getIoType() == "INPUT" for bterm in net.getBTerms())
+                if tree_built and on_root:
+                    fail(f"{name}/{pin} is on the root net {net.getName()} after the clock tree")
+                elif not tree_built and not on_root:
+                    fail(f"{name}/{pin} is on {net.getName()}, not on the root net of {domain}")
+                flops.setdefault(row["cluster"], []).append(port)
                 continue
             drivers = [other for other in net.getITerms() if other.isOutputSignal()]
             driver = drivers[0].getInst().getName() if len(drivers) == 1 else None
@@ -327,11 +361,14 @@ def main():
                 fail(f"{name} ties an input that is no spare cell's")
 
     # CLOCK DOMAINS
-    for cluster, centre in enumerate(centres):
-        want = CFG_FLOPS if centre[0] - core.xMin() <= CFG_REACH * um else 0
+    for cluster, (_, _, cluster_kind) in enumerate(centres):
         have = flops.get(cluster, []).count("cfg_clk")
-        if cluster in kinds and have != want:
-            fail(f"cluster {cluster} has {have} flops on cfg_clk, the plan gives {want}")
+        if cluster in kinds and have != CFG_FLOPS[cluster_kind]:
+            fail(f"cluster {cluster} ({cluster_kind}) has {have} flops on cfg_clk, the plan gives {CFG_FLOPS[cluster_kind]}")
+
+    # SUPPLIES
+    for name in sorted(set(record) & set(spares)):
+        check_supplies(spares[name])
 
     # DISTANCE RULE
     worst = (0, None)
@@ -343,19 +380,22 @@ def main():
         standard_area += master.getWidth() * master.getHeight() / um / um
         box = inst.getBBox()
         x, y = (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
-        nearest = min((abs(x - cx) + abs(y - cy) for cx, cy in centres), default=math.inf)
+        nearest = min((abs(x - cx) + abs(y - cy) for cx, cy, _ in centres), default=math.inf)
         if nearest > worst[0]:
             worst = (nearest, inst.getName())
     if worst[0] > REACH * um:
         fail(f"{worst[1]} lies {worst[0] / um:.2f} um from the nearest cluster centre, more than {REACH:.0f} um")
 
-    check_revision(block, args.netlist, args.revision)
+    check_revision(block)
 
     # FIGURES
     counts = {}
     for row in record.values():
         counts[row["kind"]] = counts.get(row["kind"], 0) + 1
-    print(f"clusters {len(centres)} by the rule, {len(kinds)} recorded, spare cells {len(record)}")
+    print(f"clusters {len(centres)} by the rule ({', '.join(f'{sum(c[2] == k for c in centres)} {k}' for k in CLUSTER_KINDS)}), "
+          f"{len(kinds)} recorded, spare cells {len(record)}")
+    print(f"spare flops on cfg_clk {sum(f.count('cfg_clk') for f in flops.values())}, "
+          f"on clk {sum(f.count('clk') for f in flops.values())}, on {'leaf' if tree_built else 'root'} nets")
     print("cells by kind: " + ", ".join(f"{kind} {counts.get(kind, 0)}" for kind in list(KINDS) + ["tie"]))
     print(f"spare area {area:.1f} um2, {area / standard_area:.2%} of {standard_area:.1f} um2 of standard cells")
     print(f"worst distance to a cluster centre {worst[0] / um:.2f} um ({worst[1]})")
