@@ -66,7 +66,7 @@ help:
 	@echo "make early         sign-off constraint and tap checks on the placed design"
 	@echo "make floorplan-check   floorplan and scan rules on the placed design"
 	@echo "make spare-check | spare-check-final   spare cells of the placed and final layouts against their record"
-	@echo "make spare-check-faults   the spare check on three edited copies of the placed DEF, each of which must fail"
+	@echo "make spare-check-faults   the spare check on five edited copies of the placed DEF, each of which must fail"
 	@echo "make route-check   router violations and slack of the routed and final layouts"
 	@echo "make stage-slack | fanout | vt-share | scan-shift | floorplan-final   own checks on the final layout"
 	@echo "make views         GDS, LEF, Liberty, netlist, SPEF, SDC and pin table for the top"
@@ -339,11 +339,10 @@ revision-port-equivalence:
 	  CANDIDATE_RTL=$(REVISION_PORT_DIR)/candidate BUILD_DIR=$(REVISION_PORT_DIR)/proof tools/pair_equivalence.sh
 
 # SPARE CELLS
-# The spare cells of the placed and the final layout against the record that the
-# floorplan wrote and the plan's cluster rule. The revision tie cells are required once
-# the synthesized netlist has them.
+# The spare cells and the revision tie cells of the placed and the final layout against
+# the record that the floorplan wrote and the plan's cluster rule.
 SPARE_RECORD = $(FLOW_RESULTS)/spare_cells.tsv
-SPARE_CHECK = scripts/check_spares.py --record $(SPARE_RECORD) --config $(FLOW_CONFIG) --netlist $(NETLIST)
+SPARE_CHECK = scripts/check_spares.py --record $(SPARE_RECORD) --config $(FLOW_CONFIG)
 
 .PHONY: spare-check spare-check-final spare-check-faults
 spare-check: $(PLACED_DEF)
@@ -352,10 +351,11 @@ spare-check: $(PLACED_DEF)
 spare-check-final: $(FINAL_DEF)
 	scripts/listed.sh $(FINAL_KEY)spare_check $(OPENROAD) -exit -no_init -python $(SPARE_CHECK) --def $(FINAL_DEF)
 
-# A spare removed, one moved and an input left open, in copies of the placed DEF
+# A spare removed, one moved, an input and a supply pin left open and a revision pair
+# pulled apart, in copies of the placed DEF
 spare-check-faults: $(PLACED_DEF)
 	$(PYTHON) scripts/spare_faults.py --def $(PLACED_DEF) --work $(BUILD_DIR)/spare_faults --openroad $(OPENROAD) \
-	  --record $(SPARE_RECORD) --config $(FLOW_CONFIG) --netlist $(NETLIST)
+	  --record $(SPARE_RECORD) --config $(FLOW_CONFIG)
 
 # CONTINUOUS INTEGRATION
 # Two sequences run side by side, each in its own build folders: cfu at THREADS through
