@@ -18,6 +18,7 @@ TOP_LAYER = 7
 M4_PITCH = 0.048
 SYNCHRONIZER = re.compile(r"\.u_\w+_sync\.(first|second|third)_q")
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
+SPARE_FLOP = re.compile(r"^spare_c\d+_sdfh_")
 
 failures = []
 
@@ -61,25 +62,33 @@ def macro_index(inst):
     return (int(match.group(1)), int(match.group(2))) if match else None
 
 
-def check_outline(block, um):
-    die = block.getDieArea()
+# The outline is fixed at RTL freeze, so die and core must equal the flow configuration's.
+def check_outline(block, um, settings):
+    die, core = block.getDieArea(), block.getCoreArea()
+    for key, box in (("DIE_AREA", die), ("CORE_AREA", core)):
+        have = [box.xMin(), box.yMin(), box.xMax(), box.yMax()]
+        try:
+            want = [round(float(value) * um) for value in settings[key].split()]
+        except (KeyError, ValueError):
+            fail(f"{key} of the flow configuration cannot be read")
+            continue
+        text = " ".join(f"{value / um:.3f}" for value in have)
+        print(f"{key.lower().replace('_', ' ')} {text} um")
+        if len(want) != 4 or want != have:
+            fail(f"{key.lower().replace('_', ' ')} is {text} um, the flow configuration gives {settings[key]}")
     width, height = die.dx() / um, die.dy() / um
     if abs(width / height - ASPECT) > 0.001:
         fail(f"die is {width:.3f} x {height:.3f} um, not a 4:1 rectangle with long edges north and south")
     return die
 
 
-def check_outline_from_netlist(block, um, netlist, lefs, root):
+def report_netlist(block, um, netlist, lefs, root):
     sys.path.insert(0, os.path.join(root, "flow"))
     import outline
     count, cells, macros, _ = outline.areas(netlist, lefs)
-    _, _, die, core = outline.outline(cells, macros)
-    want = [round(value * um) for value in die + core]
-    box, rows = block.getDieArea(), block.getCoreArea()
-    have = [box.xMin(), box.yMin(), box.xMax(), box.yMax(), rows.xMin(), rows.yMin(), rows.xMax(), rows.yMax()]
-    print(f"synthesized cells {count}, {cells:.1f} um2, with the macros {(cells + macros) / (core[2] - core[0]) / (core[3] - core[1]):.3f} of the core")
-    if any(abs(a - b) > 1 for a, b in zip(want, have)):
-        fail(f"die and core {have} differ from the outline of the synthesized netlist {want}")
+    core = block.getCoreArea()
+    core_area = core.dx() * core.dy() / um / um
+    print(f"synthesized cells {count}, {cells:.1f} um2, with the macros {(cells + macros) / core_area:.4f} of the fixed core")
 
 
 def check_utilization(block, um):
@@ -286,12 +295,15 @@ def next_in_chain(net, scan_flops):
 
 
 def check_chains(block, chain_file):
-    # Spare flops are scan flops that stay out of the chains on purpose.
+    # Spare flops are scan flops that must stay out of the chains.
     scan_flops = {}
+    spare_flops = set()
     for inst in block.getInsts():
         name = inst.getMaster().getName()
-        if name.startswith("SDFH") and not inst.getName().startswith("spare_"):
+        if name.startswith("SDFH"):
             scan_flops[inst.getName()] = inst
+            if SPARE_FLOP.match(inst.getName()):
+                spare_flops.add(inst.getName())
             if SYNCHRONIZER.search(inst.getName()):
                 fail(f"synchronizer flop {inst.getName()} is a scan flop")
     cache = {}
@@ -316,6 +328,9 @@ def check_chains(block, chain_file):
             if step.getName() in chained:
                 fail(f"chain {chain} loops back to {step.getName()}")
                 break
+            if step.getName() in spare_flops:
+                fail(f"spare flop {step.getName()} is on chain {chain}")
+                break
             chained.add(step.getName())
             order.append(step.getName())
             domains.add(clock_root(step.findITerm("CLK").getNet(), cache))
@@ -325,9 +340,14 @@ def check_chains(block, chain_file):
         if domains != {want}:
             fail(f"chain {chain} has flops clocked by {', '.join(sorted(map(str, domains)))}, expected {want} alone")
         print(f"chain {chain}: {len(order)} flops on {', '.join(sorted(map(str, domains)))}")
-    missing = set(scan_flops) - chained
+    missing = set(scan_flops) - chained - spare_flops
     if missing:
         fail(f"{len(missing)} scan flops are in no chain, such as {sorted(missing)[0]}")
+    for name in sorted(spare_flops):
+        output = scan_flops[name].findITerm("QN")
+        if output is not None and output.getNet() is not None:
+            fail(f"spare flop {name} drives {output.getNet().getName()}")
+    print(f"spare flops on no chain: {len(spare_flops - chained)} of {len(spare_flops)}")
 
     if chain_file:
         recorded = {}
@@ -365,7 +385,7 @@ def main():
     parser.add_argument("--config", default=os.path.join(root, "flow", "config.mk"))
     parser.add_argument("--pin-order", default=os.path.join(root, "flow", "pin_order.cfg"))
     parser.add_argument("--chains", help="scan chain order written by the stitching")
-    parser.add_argument("--netlist", help="synthesized netlist, whose area sets the outline")
+    parser.add_argument("--netlist", help="synthesized netlist, whose utilization at the fixed outline is printed")
     parser.add_argument("--pair-order", default="0,1,2,3,4,5,6,7",
                         help="banks of the macro pairs from west to east")
     args = parser.parse_args()
@@ -392,9 +412,9 @@ def main():
     um = block.getDbUnitsPerMicron()
     halo = (float(settings.get("MACRO_ROWS_HALO_X", 0)) * um, float(settings.get("MACRO_ROWS_HALO_Y", 0)) * um)
 
-    die = check_outline(block, um)
+    die = check_outline(block, um, settings)
     if args.netlist:
-        check_outline_from_netlist(block, um, args.netlist, lefs[1:], root)
+        report_netlist(block, um, args.netlist, lefs[1:], root)
     check_utilization(block, um)
     macros = check_macros(block, um, halo, pair_order)
     check_pins(block, um, die, macros, args.pin_order)
