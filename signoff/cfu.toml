@@ -75,8 +75,9 @@ reason = "the snapshot registers stay unchanged from the request toggle until th
 workload = "test=workload"
 
 # FLOP COPIES
-# The flow's copy stage (flow/flop_copies.tcl) made these copies in run 016. The next-state
-# compare pairs each register with one flop, so a copy's loads read an unpaired register.
+# The flow's copy stage (flow/flop_copies.tcl) made these copies in run 036, on the RTL of
+# revision 2. The next-state compare pairs each register with one flop, so a copy's loads
+# read an unpaired register.
 [[retimed]]
-registers = ["u_engine.u_accumulator.u_add.stage2_shift[7][4]", "u_engine.u_row_tail.take_odd[1]", "u_engine.u_row_tail.u_rsqrt.idle[17]", "u_engine.u_row_tail.u_subtract.y[52]"]
+registers = ["u_engine.g_level1[0].u_node.u_add.stage2_shift[5][0]", "u_engine.u_sequencer.running", "u_engine.u_sequencer.slot_cycle[12]", "u_engine.u_sequencer.stream"]
 reason = "the flow copies these registers after global placement to keep every flop within 24 loads; make equivalence proves the final netlist with the copies merged back and make copies-equivalence proves the copies equal to their originals"

@@ -75,9 +75,10 @@ reason = "the snapshot registers stay unchanged from the request toggle until th
 workload = "test=workload,lanes=4"
 
 # FLOP COPIES
-# The flow's copy stage (flow/flop_copies.tcl) made these copies in run 023. The next-state
-# compare pairs each register with one flop, so a copy's loads read an unpaired register.
+# The flow's copy stage (flow/flop_copies.tcl) made these copies in run 036, on the RTL of
+# revision 2. The next-state compare pairs each register with one flop, so a copy's loads
+# read an unpaired register.
 [[retimed]]
-registers = ["u_engine.g_lane[3].u_lane.lane_read[2]", "u_engine.g_lane[3].u_lane.lane_read[3]", "u_engine.u_sequencer.column_issue_valid[7]", "u_engine.u_sequencer.running", "u_engine.u_sequencer.stream", "u_status.started_q", "u_store.fac_start_q",
+registers = ["u_engine.u_row_tail.u_rsqrt.idle[17]", "u_engine.u_sequencer.column_issue_valid[7]", "u_engine.u_sequencer.stream", "u_status.started_q", "u_store.fac_start_q",
   "u_engine.u_writeback.even_hold[0]", "u_engine.u_writeback.even_hold[1]", "u_engine.u_writeback.even_hold[2]", "u_engine.u_writeback.even_hold[3]", "u_engine.u_writeback.even_hold[4]", "u_engine.u_writeback.even_hold[5]", "u_engine.u_writeback.even_hold[6]", "u_engine.u_writeback.even_hold[7]", "u_engine.u_writeback.even_hold[8]", "u_engine.u_writeback.even_hold[9]", "u_engine.u_writeback.even_hold[10]", "u_engine.u_writeback.even_hold[11]", "u_engine.u_writeback.even_hold[12]", "u_engine.u_writeback.even_hold[13]", "u_engine.u_writeback.even_hold[14]", "u_engine.u_writeback.even_hold[15]", "u_engine.u_writeback.even_hold[16]", "u_engine.u_writeback.even_hold[17]", "u_engine.u_writeback.even_hold[18]", "u_engine.u_writeback.even_hold[19]", "u_engine.u_writeback.even_hold[20]", "u_engine.u_writeback.even_hold[21]", "u_engine.u_writeback.even_hold[22]", "u_engine.u_writeback.even_hold[23]", "u_engine.u_writeback.even_hold[24]", "u_engine.u_writeback.even_hold[25]", "u_engine.u_writeback.even_hold[26]", "u_engine.u_writeback.even_hold[27]", "u_engine.u_writeback.even_hold[28]", "u_engine.u_writeback.even_hold[29]", "u_engine.u_writeback.even_hold[30]", "u_engine.u_writeback.even_hold[31]"]
 reason = "the flow copies these registers after global placement to keep every flop within 24 loads, and the even write data registers to drive each half of the strip from its own copy; make equivalence proves the final netlist with the copies merged back and make copies-equivalence proves the copies equal to their originals"
