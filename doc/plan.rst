@@ -2011,7 +2011,10 @@ kit's LEF. The four-lane netlist grew by 247.5 um2 with the ECO, so
 ``cfu_lanes4`` starts above 62% even without the spares. The revision's own
 netlists are smaller than these (section RTL freeze), and ``cfu_lanes4``
 still starts above 62%. The other figures remain estimates until the
-revision's floorplan gives them.
+revision's floorplan gives them. The first layouts of the revision (run 036)
+give 930 and 310, and 822 and 274 spare and tie cells, 139.1 um2 and
+123.0 um2, 1.05% and 1.09% of the placed cell area, and 61.76% and 62.31%
+without the spares by this count.
 
 The leakage is taken from the kit's LVT Liberty files at TT
 (``asap7sc7p5t_*_LVT_TT``, 0.7 V and 25 C), the power check's corner, with
@@ -2097,8 +2100,9 @@ with this section. It requires:
 ``make spare-check`` runs it on the placed design and ``make
 spare-check-final`` on the final layout. CI runs the first on both blocks and
 the second on ``cfu``, and ``make signoff`` runs both. It must be seen to fail
-on a removed spare, a moved spare and an open spare input. ``make
-spare-check-faults`` shows this on three edited copies of the placed DEF.
+on a removed spare, a moved spare, an open spare input, a revision pair
+pulled apart and a spare with an open supply pin. ``make spare-check-faults``
+shows this on five edited copies of the placed DEF (run 036).
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
