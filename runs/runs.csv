@@ -37,3 +37,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 035,2026-12-24,c95528a,eco (routed),0.5,0,9.4,0,0,22948,,cfu_lanes4 with 30 spare clusters (1020 cells and 114.6 um2; 0.99%; worst distance 28.21 um); release layout rebuilt beside it +2.1 ps setup and +6.7 ps hold; spare check and every own check pass on the final layout
 036,2026-12-24,664d9a3,eco (routed),12.8,0,8.5,0,0,25331,90620,cfu on the revision 2 RTL from scratch with the reviewed spare mix (34 clusters of them 2 register-block and 1 strip; 1240 cells and 139.1 um2; 1.00% of the standard cells; worst distance 28.63 um) and the revision pairs fixed 0.3 to 0.7 um apart; 3590 hold buffers; every own check and the spare check pass and equivalence exit 0
 036,2026-12-24,664d9a3,eco (routed),-41.9,-4658,9.9,1,0,23110,76749,cfu_lanes4 on the revision 2 RTL from scratch with the reviewed spare mix (30 clusters of them 2 register-block; 1096 cells and 123.0 um2; 1.05%; worst distance 28.23 um); 3462 hold buffers; route check and per-stage slack fail on setup (280 endpoints); main's spare flow on the same netlist gave -21.3 ps with 49 endpoints
+038,2026-12-24,4b6ee1a,sign-off,15.2,0,8.8,0,0,,78768,revision 2 cfu by make signoff with --record from an empty build folder (60 min): SIGNOFF PASS (28 checks); every own check with the spare check and the views check; shift +133.1 ps; 3590 hold buffers; IR 1.30%; 122.0 mW; per-stage slack +13.2 ps with 110.4 ps spread; LEF and pin table equal to release 1.2

@@ -1,18 +1,18 @@
 name,figure,value
 cfu,bench_cycles_per_tile,7537
-cfu,cell_area_um2,13813.2
+cfu,cell_area_um2,13949.1
 cfu,core_area_um2,36860.6
 cfu,die_area_um2,40006.4
-cfu,excepted_endpoints,744
+cfu,excepted_endpoints,956
 cfu,exceptions,22
-cfu,hold_slack_ns,0.009469
+cfu,hold_slack_ns,0.008765
 cfu,max_delays_ns,0.833
 cfu,period_ns,0.833
-cfu,power_mw,121.717
-cfu,setup_slack_ns,0.007673
-cfu,synth_cells,79408
-cfu,timed_endpoints,73418
-cfu,wire_length_um,494625
+cfu,power_mw,121.968
+cfu,setup_slack_ns,0.015191
+cfu,synth_cells,78768
+cfu,timed_endpoints,74406
+cfu,wire_length_um,490598
 cfu_lanes4,bench_cycles_per_tile,14965
 cfu_lanes4,cell_area_um2,11451.1
 cfu_lanes4,core_area_um2,33529.8
