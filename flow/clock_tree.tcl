@@ -43,6 +43,24 @@ foreach inst [$block getInsts] {
 }
 set macro_lead 50
 hang_macro_gates $macros $macro_lead 1 1
+
+# MACRO GATE NET DRIVERS
+# The tree builder sized each buffer for the loads it was given, and a gate moved up
+# brings its wire to the channel with it. Where MACRO_GATE_DRIVER names a buffer, the
+# driver of every net that took a gate becomes that buffer, to avoid a slow edge at the
+# gates and at the leaf buffers beside them (170 ps behind a BUFx4 in run 036).
+if {[info exists ::env(MACRO_GATE_DRIVER)]} {
+  set resized 0
+  foreach macro $macros {
+    set driver [[net_driver [[[macro_gate $macro] findITerm CLK] getNet]] getInst]
+    if {[[$driver getMaster] getName] ne $::env(MACRO_GATE_DRIVER)} {
+      replace_cell [get_cells [$driver getName]] $::env(MACRO_GATE_DRIVER)
+      incr resized
+    }
+  }
+  estimate_parasitics -placement
+  utl::info FLW 57 "macro gate nets: $resized drivers made $::env(MACRO_GATE_DRIVER)"
+}
 report_macro_clocks $macros $macro_lead
 
 # The port budgets are counted again from the tree as it now stands.

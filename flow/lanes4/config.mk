@@ -32,3 +32,6 @@ export PIN_LOGIC_BOTTOM = 1.0
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(dir $(DESIGN_CONFIG))regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(dir $(DESIGN_CONFIG))global_placed.tcl
 export FLOP_COPY_HALVES = u_engine.u_writeback.even_hold?*
+
+# CLOCK TREE
+export MACRO_GATE_DRIVER = BUFx12_ASAP7_75t_L
