@@ -37,3 +37,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 035,2026-12-24,c95528a,eco (routed),0.5,0,9.4,0,0,22948,,cfu_lanes4 with 30 spare clusters (1020 cells and 114.6 um2; 0.99%; worst distance 28.21 um); release layout rebuilt beside it +2.1 ps setup and +6.7 ps hold; spare check and every own check pass on the final layout
 036,2026-12-24,664d9a3,eco (routed),12.8,0,8.5,0,0,25331,90620,cfu on the revision 2 RTL from scratch with the reviewed spare mix (34 clusters of them 2 register-block and 1 strip; 1240 cells and 139.1 um2; 1.00% of the standard cells; worst distance 28.63 um) and the revision pairs fixed 0.3 to 0.7 um apart; 3590 hold buffers; every own check and the spare check pass and equivalence exit 0
 036,2026-12-24,664d9a3,eco (routed),-41.9,-4658,9.9,1,0,23110,76749,cfu_lanes4 on the revision 2 RTL from scratch with the reviewed spare mix (30 clusters of them 2 register-block; 1096 cells and 123.0 um2; 1.05%; worst distance 28.23 um); 3462 hold buffers; route check and per-stage slack fail on setup (280 endpoints); main's spare flow on the same netlist gave -21.3 ps with 49 endpoints
+037,2026-12-24,be5f1fc,eco (routed),3.8,0,9.9,1,0,23094,76462,cfu_lanes4 from the clock tree on run 036's placement with a BUFx12 driving every tree net that takes a macro gate (two drivers; the BUFx4 with five gates had run at 170 ps slew and clocked banks 1 4 and 5 up to 27 ps after the registers); macro pins now lead by 11 to 31 ps; global route -0.7 ps against -56.6 ps; 2994 hold buffers; every own check passes and equivalence exit 0
