@@ -542,7 +542,8 @@ have not run.
        so the flow does not rest on the tool's behaviour.
      - Spare check on the placed design (CI) and on the final layout (``make
        signoff``), which requires every spare flop's CLK on a clock net of
-       its own domain, a leaf net after the tree. Not run in this revision.
+       its own domain, a leaf net after the tree. Passed on both blocks in
+       runs 036 and 037, and on ``cfu``'s final layout in run 038.
      - Fixed in the specification.
    * - B2
      - high
@@ -553,8 +554,9 @@ have not run.
        ``dont_touch`` is set. The DEF writes the supplies as wildcard
        connections, and the cells abut the rails.
      - Sign-off grid and LVS checks on the final layout, and the spare check,
-       which requires every spare's supply pins on VDD and VSS. Not run in
-       this revision.
+       which requires every spare's supply pins on VDD and VSS. Grid and LVS
+       passed in run 038 (``cfu``), the spare check in runs 036 to 038, and
+       it fails on a spare with an open VDD (``make spare-check-faults``).
      - Fixed in the specification.
    * - B3
      - medium
@@ -566,8 +568,9 @@ have not run.
      - The check leaves the spare flops out of the chain check and requires
        them on no chain. It holds die and core to the figures of section RTL
        freeze and prints the new netlist's utilization.
-     - Floorplan check in CI on the placed design of both blocks. Not run in
-       this revision.
+     - Floorplan check in CI on the placed design of both blocks. Passed in
+       runs 036 to 038, and fails on a die of the new netlist's own outline
+       (run 036).
      - Fixed in the specification.
    * - B4
      - medium
@@ -587,8 +590,8 @@ have not run.
        on ``cfg_clk``), four AO32x1 and five INVx1. Other ``cfg_clk`` spare
        flops are only in ``cfu``'s west strip cluster, none in channels. A new
        field at the west end can have up to 7 bits.
-     - Spare check, which counts each kind per cluster against the mix. A
-       trial metal-only change (a 4-bit enabled register with its read leg),
+     - Spare check, which counts each kind per cluster against the mix
+       (runs 036 to 038). A trial metal-only change (a 4-bit enabled register with its read leg),
        not run in this revision.
      - Fixed in the specification. The trial change is open.
    * - B5
@@ -634,7 +637,7 @@ have not run.
        block's own configuration on the revision's layout. The ECO's patches,
        configurations and script leave main, and release 1.2 is rebuilt from
        its own commit, cdf16f2.
-     - ``make signoff`` from a clean checkout, not run in this revision.
+     - ``make signoff`` from an empty build folder, run 038 (``cfu``).
      - Fixed in the specification.
 
 The review's other cases held: an east-end hold fix (a cluster 20.9 um away,
