@@ -1069,8 +1069,48 @@ A later fix of this revision can be a metal-only change. It moves no cell, pin
 or blockage, so it keeps the abstract (LEF, pins and outline), and the top
 takes a new GDS, netlist, SPEF and timing models with ID bits 7:4 at 3 or more.
 
-The timing model figures that move against release 1.2 are entered here from
-the revision's sign-off runs (to be filled in at the revision's sign-off).
+The timing models of ``cfu`` from run 038 against release 1.2's, in the
+functional mode at SS (the views check's port tables). Ports not listed moved by
+less than 10 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - figure
+     - release 1.2
+     - revision 2
+   * - ``done``, ``error``
+     - clock to output, late
+     - 529.6, 544.2 ps
+     - 573.3, 574.4 ps
+   * - ``reg_addr``, ``reg_req``, ``reg_we``
+     - setup
+     - 784.4, 426.5, 413.2 ps
+     - 911.6, 495.9, 511.9 ps
+   * - ``reg_ack``, ``reg_rdata``
+     - clock to output, late
+     - 411.2, 430.4 ps
+     - 372.7, 390.6 ps
+   * - ``tin_valid``
+     - setup, hold
+     - 121.9, 188.5 ps
+     - 94.5, 164.8 ps
+   * - ``tin_ready``, ``tout_valid``
+     - clock to output, early
+     - 604.7, 525.5 ps
+     - 464.5, 445.9 ps
+   * - ``scan_in``
+     - hold
+     - 191.1 ps
+     - 150.5 ps
+
+Every figure stays inside its port budget (sign-off slack and sdc checks of run
+038). The register port's figures are against ``cfg_clk`` (4 ns), so its larger
+setup times leave the 2.2 ns budget met. The early clock-to-output of
+``tin_ready`` and ``tout_valid`` fell by 80 to 140 ps, which a top's hold
+check on those nets must take into account. The models of ``cfu_lanes4`` are
+compared in its own run record.
 
 
 Not checked
