@@ -14,19 +14,19 @@ cfu,synth_cells,78768
 cfu,timed_endpoints,74406
 cfu,wire_length_um,490598
 cfu_lanes4,bench_cycles_per_tile,14965
-cfu_lanes4,cell_area_um2,11451.1
+cfu_lanes4,cell_area_um2,11735.3
 cfu_lanes4,core_area_um2,33529.8
 cfu_lanes4,die_area_um2,36439
-cfu_lanes4,excepted_endpoints,744
+cfu_lanes4,excepted_endpoints,956
 cfu_lanes4,exceptions,22
-cfu_lanes4,hold_slack_ns,0.009565
+cfu_lanes4,hold_slack_ns,0.009642
 cfu_lanes4,max_delays_ns,0.833
 cfu_lanes4,period_ns,0.833
-cfu_lanes4,power_mw,108.385
-cfu_lanes4,setup_slack_ns,0.002987
-cfu_lanes4,synth_cells,65439
-cfu_lanes4,timed_endpoints,65150
-cfu_lanes4,wire_length_um,474182
+cfu_lanes4,power_mw,110.115
+cfu_lanes4,setup_slack_ns,0.005644
+cfu_lanes4,synth_cells,66215
+cfu_lanes4,timed_endpoints,66122
+cfu_lanes4,wire_length_um,486845
 cfu_lanes4_min_pivot,bench_cycles_per_tile,14965
 cfu_lanes4_min_pivot,cell_area_um2,11600.2
 cfu_lanes4_min_pivot,core_area_um2,33529.8
