@@ -180,7 +180,7 @@ Open:
   hold buffers by 308 (run 039).
 - No trial top was built from revision 2's views. Their abstracts equal release 1.2's,
   and the integration notes list the timing model figures that moved (section
-  Revision 2).
+  Base-layer revision 2).
 - No trial metal-only change has used the spares yet (a new register field at the west
   end, or revision 3). The specification states what the spares can serve: logic in
   `cfg_clk` and control paths with more than about 100 ps of setup slack, not the lane,
