@@ -1565,6 +1565,11 @@ Clock, scan and power
 
 - The clock plan is ``cfu``'s: the stock tree, each macro gate moved one
   level up after the tree. There are 16 macro gates and four lane gates.
+  From revision 2 on, the driver of every tree net that takes a macro gate is
+  made a BUFx12. The tree builder sizes a buffer for the loads it was given,
+  and on revision 2's netlist a BUFx4 that took five gates with their wires to
+  the channels ran at 170 ps slew and clocked banks 1, 4 and 5 up to 27 ps
+  after the registers (runs 036 and 037). ``cfu`` keeps the builder's sizes.
 - 16 scan chains, one in ``cfg_clk`` and 15 in ``clk``, stitched by location.
   At 15,683 flops a core chain holds about 1,045 flops.
 - The grid is ``cfu``'s at the same pitches. The macros are taken at 2 mW
