@@ -40,3 +40,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 037,2026-12-24,be5f1fc,eco (routed),3.8,0,9.9,1,0,23094,76462,cfu_lanes4 from the clock tree on run 036's placement with a BUFx12 driving every tree net that takes a macro gate (two drivers; the BUFx4 with five gates had run at 170 ps slew and clocked banks 1 4 and 5 up to 27 ps after the registers); macro pins now lead by 11 to 31 ps; global route -0.7 ps against -56.6 ps; 2994 hold buffers; every own check passes and equivalence exit 0
 038,2026-12-24,4b6ee1a,sign-off,15.2,0,8.8,0,0,,78768,revision 2 cfu by make signoff with --record from an empty build folder (60 min): SIGNOFF PASS (28 checks); every own check with the spare check and the views check; shift +133.1 ps; 3590 hold buffers; IR 1.30%; 122.0 mW; per-stage slack +13.2 ps with 110.4 ps spread; LEF and pin table equal to release 1.2
 039,2026-12-24,0c68642,sign-off,5.6,0,9.6,0,0,,66215,revision 2 cfu_lanes4 by make signoff-lanes4 with --record from an empty build folder (49 min): SIGNOFF PASS (28 checks); every own check with the spare check and the views check; shift +99.0 ps; 2994 hold buffers; IR 1.09%; 110.1 mW; per-stage slack +4.3 ps with 103.7 ps spread; LEF and pin table equal to release 1.2
+040,2026-12-24,656386d,ci trial,,,,,,,,CI trial of revision 2 in a fresh clone with an empty HOME: .ci/run passed in 2784 s (46.4 min); cfu sequence 29.6 min; second sequence 46.4 min of which the two latency checks 1683 s

@@ -208,9 +208,9 @@ Open:
   the proof is split into the merged netlist and an open sequential check of the copy
   region (`tools/README.rst`). The sign-off configurations list the copied registers
   for their RTL compare (`[[retimed]]`), which pairs each register with one flop.
-- The CI time of release 1.2's trials (32 and 44 minutes with nothing built
-  differently) is not traced. CI now prints the time of every target (`ci time:`), so
-  the next trial shows where it goes.
+- CI takes 46 minutes against the aim of 30. The latency checks' simulator builds
+  (28 minutes of the second sequence) are the first target for that; the difference
+  between release 1.2's trials (32 and 44 minutes) was not traced.
 
 ## Building and testing
 
@@ -243,9 +243,15 @@ two blocks from the views in a trial top, routes it and times its ports at SS an
 outside CI (integration notes, section Placing the block). `TOP_DESIGN=cfu_mixed` puts a
 `cfu_lanes4` east of the `cfu` block. `make help` lists the stages.
 
-The last CI trial from a fresh clone was of release 1.2's commit 95de11f: 43.9 minutes
-with an empty HOME and a bare environment. No trial of revision 2's commits has been
-made.
+A CI trial of commit 656386d in a fresh clone, with an empty HOME and a bare
+environment (PATH only), passed in 46.4 minutes (2,784 s), with no other job on the
+machine. Later commits change only documents and run records. The per-target times show
+where the time goes: the `cfu` sequence took 29.6 minutes (sign-off checks 338 s,
+layout to the ECO stage 395 s, `early` 342 s, own checks 366 s), and the second
+sequence took all 46.4, of which the two latency checks took 28 minutes (696 s for
+`cfu_lanes4`, 987 s for `cfu`), most of it compiling the whole tops in the simulator
+while the layout ran beside them. Release 1.2's trials (32 and 44 minutes) printed no
+times, so their difference stays untraced.
 
 Release procedure: record each block's figures with `make signoff SIGNOFF_ARGS=--record`
 (and `DESIGN=cfu_lanes4`) and commit `runs/signoff.csv` with the run records; then run a
