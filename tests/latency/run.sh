@@ -40,6 +40,11 @@ run_check() {
   grep -q "$3: LANES=$lanes PASS" "$dir/run.log" || status=1
 }
 
+# The checker's unrolled loops keep Verilator's statement reorder pass busy for minutes, and
+# the compiler as long again at its default level. Both are off, because two tiles run in
+# a few seconds without them.
+quick_build=(-fno-reorder -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0")
+
 status=0
 
 # WHOLE TOP
@@ -65,7 +70,7 @@ if [ -n "${TOP:-}" ]; then
     "$root/tests/latency/cfu_latency_bind.sv"
     "$root/tests/latency/latency_top_tb.sv"
   )
-  verilator --binary --timing --assert -j "${THREADS:-8}" -Wno-fatal -Wno-lint -Wno-style \
+  verilator --binary --timing --assert -j "${THREADS:-8}" "${quick_build[@]}" -Wno-fatal -Wno-lint -Wno-style \
     --x-assign unique --x-initial unique +define+CFU_DUT="$TOP" \
     --top-module latency_top_tb -Mdir "$dir" -o latency_top_tb "${top_sources[@]}" > "$dir/build.log" 2>&1 \
     || { tail -20 "$dir/build.log"; exit 1; }
@@ -77,7 +82,7 @@ fi
 for lanes in $lanes_list; do
   dir="$build/lanes$lanes"
   mkdir -p "$dir"
-  verilator --binary --timing --assert -j "${THREADS:-8}" -Wno-fatal -Wno-lint -Wno-style \
+  verilator --binary --timing --assert -j "${THREADS:-8}" "${quick_build[@]}" -Wno-fatal -Wno-lint -Wno-style \
     --x-assign unique --x-initial unique -GLANES="$lanes" \
     --top-module latency_tb -Mdir "$dir" -o latency_tb "${sources[@]}" > "$dir/build.log" 2>&1 \
     || { tail -20 "$dir/build.log"; exit 1; }
