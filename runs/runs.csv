@@ -41,3 +41,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 038,2026-12-24,4b6ee1a,sign-off,15.2,0,8.8,0,0,,78768,revision 2 cfu by make signoff with --record from an empty build folder (60 min): SIGNOFF PASS (28 checks); every own check with the spare check and the views check; shift +133.1 ps; 3590 hold buffers; IR 1.30%; 122.0 mW; per-stage slack +13.2 ps with 110.4 ps spread; LEF and pin table equal to release 1.2
 039,2026-12-24,0c68642,sign-off,5.6,0,9.6,0,0,,66215,revision 2 cfu_lanes4 by make signoff-lanes4 with --record from an empty build folder (49 min): SIGNOFF PASS (28 checks); every own check with the spare check and the views check; shift +99.0 ps; 2994 hold buffers; IR 1.09%; 110.1 mW; per-stage slack +4.3 ps with 103.7 ps spread; LEF and pin table equal to release 1.2
 040,2026-12-24,656386d,ci trial,,,,,,,,CI trial of revision 2 in a fresh clone with an empty HOME: .ci/run passed in 2784 s (46.4 min); cfu sequence 29.6 min; second sequence 46.4 min of which the two latency checks 1683 s
+041,2026-12-24,dda6ad4,sign-off,15.2,0,8.8,0,0,,78768,release 1.3 cfu: plain make signoff in a fresh clone with an empty HOME (53 min): SIGNOFF PASS (29 checks; record equal to run 038); every own check with the spare check and the views check; LEF and pin table equal to release 1.2
+042,2026-12-24,dda6ad4,sign-off,5.6,0,9.6,0,0,,66215,release 1.3 cfu_lanes4: plain make signoff-lanes4 in the same clone after run 041 (62 min): SIGNOFF PASS (29 checks; record equal to run 039); every own check with the spare check and the views check; LEF and pin table equal to release 1.2
+043,2026-12-25,ec8a7f9,trial top,9.4,,16.2,,0,,,trial top cfu_mixed from release 1.3's views: layout and picture equal to run 025; every interface met at SS and FF with the models and flat; worst flat setup +9.4 ps (cfu_lanes4 tile out at SS) and hold +16.2 ps (cfu register port at FF)

@@ -1,0 +1,78 @@
+Release 1.3, revision 2 of both blocks from a fresh clone
+=========================================================
+
+A fresh clone of commit dda6ad4, with ``build/`` linked to an empty folder, ran
+``make signoff THREADS=8`` and then ``make signoff-lanes4 THREADS=8``, one after the
+other, with an empty HOME and only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE set. Each
+call synthesized the frozen revision 2 RTL, laid the block out with its spare cells,
+ran the ECO stage, the whole sign-off run of the block's configuration, every own
+check with the spare check, both equivalence steps and the views with their check.
+Run 041 is the first call, run 042 the second. Both ended with exit 0.
+
+::
+
+  SIGNOFF PASS cfu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS cfu_lanes4: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  PASS  goals        2 of 2 items passed
+  PASS  record       16 of 16 items passed
+
+The ``record`` check compares each run's figures with those that runs 038 and 039
+wrote to ``runs/signoff.csv``. Every figure came out equal, to the last digit that the
+report prints, so the layouts of the fresh clone are those of the recorded runs.
+``cfu`` took 53 minutes (35 of them in the sign-off command), ``cfu_lanes4`` 62 (43).
+
+Own checks of the same calls::
+
+  cfu         route check: pass (0 router violations, +12.4 ps routed, +12.9 ps final)
+              macro clock slew: worst TT 21.5 ps, worst SS 29.4 ps, limit 60 ps at TT
+              check_floorplan: pass, check_spares: pass (placed design and final layout)
+              stage_slack: worst 13.2 ps (lane multiply stage 1), spread 110.4 ps, pass
+              fanout_check: pass; vt_share: pass, SLVT 0.0%; scan_shift: pass, 16 chains
+              eqcheck exit 0 on build/copies/merged.v; copies_equivalence: pass
+              views check: PASS
+  cfu_lanes4  route check: pass (0 router violations, +3.8 ps routed, +3.8 ps final)
+              macro clock slew: worst TT 20.5 ps, worst SS 28.5 ps, limit 60 ps at TT
+              check_floorplan: pass, check_spares: pass (placed design and final layout)
+              stage_slack: worst 4.3 ps (lane multiply stage 2), spread 103.7 ps, pass
+              fanout_check: pass; vt_share: pass, SLVT 0.0%; scan_shift: pass, 16 chains
+              eqcheck exit 0 on build/lanes4/copies/merged.v; copies_equivalence: pass
+              views check: PASS
+
+``make abstract-compare REFERENCE_VIEWS=DIR`` in the same clone, with DIR the views
+that release 1.2's commit (cdf16f2) built, gave::
+
+  cfu: LEF (636 pins,   SIZE 400.032 BY 100.008 ;) and pin table equal to DIR
+  cfu_lanes4: LEF (636 pins,   SIZE 381.78 BY 95.445 ;) and pin table equal to DIR
+
+Commit dda6ad4 is named release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``cfu``, run 041
+     - ``cfu_lanes4``, run 042
+   * - setup SS func / shift
+     - +15.2 / +133.1 ps
+     - +5.6 / +99.0 ps
+   * - hold FF / TT / SS
+     - +8.8 / +17.7 / +32.1 ps
+     - +9.6 / +16.8 / +31.7 ps
+   * - clock insertion at SS, port skew
+     - 309 ps, 19.8 ps
+     - 305 ps, 14.3 ps
+   * - IR drop
+     - 1.30% (9.1 mV)
+     - 1.09% (7.6 mV)
+   * - power on the workload, TT (leakage)
+     - 122.0 mW (2.1 mW)
+     - 110.1 mW (2.1 mW)
+   * - cells synthesized, placed
+     - 78,768, 90,604
+     - 66,215, 76,446
+   * - tile time in the bench workload
+     - 7,537 cycles
+     - 14,965 cycles
+
+Not run in these calls: CI's latency checks and unit benches (they need no layout and
+are not part of ``make signoff``), and a trial top (run 043).
