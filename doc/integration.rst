@@ -1112,6 +1112,12 @@ setup times leave the 2.2 ns budget met. The early clock-to-output of
 check on those nets must take into account. The models of ``cfu_lanes4`` are
 compared in its own run record.
 
+Release 1.3 holds revision 2 of both blocks. The trial top ``cfu_mixed``, built
+from release 1.3's views alone, placed and routed as with the earlier views and
+met every interface at SS and FF, with the models and flat (run 043). Its worst
+flat slacks were +9.4 ps setup (``cfu_lanes4`` tile out, SS) and +16.2 ps hold
+(``cfu`` register port, FF).
+
 
 Not checked
 ===========
@@ -1125,8 +1131,8 @@ Not checked
 - There is no model at TT.
 - The hand-off constraints were compared with the project's in the router's
   timer only, on the flow's parasitics. No top's tool has read them.
-- The derivative's trial top (run 025) placed it east of ``cfu`` only and timed
-  it in functional mode only.
+- The derivative's trial tops (runs 025 and 043) placed it east of ``cfu`` only
+  and timed it in functional mode only.
 - The abstract of run 016, without implant obstructions, has been placed only
   in the small trial top above. The trial top (run 015) read that of run 013,
   with the same pins and straps and with implant obstructions.

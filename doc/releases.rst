@@ -29,6 +29,11 @@ because main no longer holds the targets of earlier layouts.
      - ``cfu`` and ``cfu_lanes4``, each with the ECO ``min_pivot``
      - ``cfu``: 030 (recorded figures), 032 (plain run); ``cfu_lanes4``: 031
        (recorded figures), 033 (plain run); ECO development: 029
+   * - 1.3
+     - dda6ad4
+     - ``cfu`` and ``cfu_lanes4``, revision 2
+     - ``cfu``: 038 (recorded figures), 041 (plain run); ``cfu_lanes4``: 039
+       (recorded figures), 042 (plain run); trial top of both blocks: 043
 
 Changes from 1.0 to 1.1:
 
@@ -52,3 +57,18 @@ Changes from 1.1 to 1.2:
   ``[frozen]`` table on the released layout and its own goals. The LEFs and pin tables
   equal release 1.1's byte for byte, and the timing model figures that moved are in the
   integration notes, section Functional ECO min_pivot.
+
+Changes from 1.2 to 1.3:
+
+- Revision 2 of both blocks, laid out again from the RTL on release 1.2's outline,
+  pins and locked limits. The ECO ``min_pivot`` is now part of the RTL, model,
+  testbench and tests, and the RTL of both blocks is frozen at 87cdc51. ID bits 7:4
+  read 2, from eight named tie cells that a metal-only change can reconnect.
+- Both layouts hold clusters of spare cells (34 in ``cfu``, 30 in ``cfu_lanes4``),
+  written to a record that the spare check holds the placed and final layouts to.
+- ``cfu_lanes4``'s clock tree drives every net that takes a macro gate from a BUFx12.
+- The LEFs and pin tables equal release 1.2's, so the top takes the blocks without a
+  change. The timing model figures that moved are in the integration notes, section
+  Base-layer revision 2.
+- The ECO patches, configurations and scripts of release 1.2 are no longer in main.
+  Release 1.2 is rebuilt from its own commit.

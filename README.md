@@ -10,12 +10,12 @@ reference model in `model/`. A second block of the same RTL with four lanes,
 is `doc/plan.rst`, the port and register behaviour `doc/interface.rst`, and the notes
 for the top-level owner `doc/integration.rst`.
 
-This commit holds revision 2 of both blocks, a full-layer layout on the outline and pins
-of release 1.2. Its RTL carries the register change that release 1.2 made as an ECO
-(MIN_PIVOT and MIN_PIVOT_INFO, the smallest pivot of each tile), reads 2 in ID bits 7:4
-from eight named tie cells that a metal-only change can reconnect, and its layout holds
-clusters of spare cells for metal-only changes after release (section Spare cells and
-revision field). Revision 2 is not yet a release.
+**Release 1.3** (commit dda6ad4) holds revision 2 of both blocks, a full-layer layout on
+the outline and pins of release 1.2. Its RTL carries the register change that release
+1.2 made as an ECO (MIN_PIVOT and MIN_PIVOT_INFO, the smallest pivot of each tile),
+reads 2 in ID bits 7:4 from eight named tie cells that a metal-only change can
+reconnect, and its layout holds clusters of spare cells for metal-only changes after
+release (section Spare cells and revision field).
 
 ![Placed cells of cfu coloured by unit](doc/img/cfu_layout.png)
 
@@ -24,31 +24,34 @@ they connect to), spare cells as black marks at their clusters' centres, macros
 outlined, routing not drawn. Final layout of run 038 (revision 2), drawn by `make
 picture`.
 
-Both blocks of revision 2 are signed off, each by one whole call from an empty build
-folder with `--record`: `make signoff` at commit 4b6ee1a (run 038) and `make
-signoff-lanes4` at 0c68642 (run 039) gave SIGNOFF PASS, and every own check, the spare
-check, both equivalence steps and the views check passed in the same calls. Their LEFs
-and pin tables equal release 1.2's (`make abstract-compare`), so the top takes them
-without change. Release 1.3 still needs the plain calls from a fresh clone. The RTL of
+Both blocks of revision 2 are signed off. Their figures were recorded by whole calls
+with `--record` from an empty build folder, `make signoff` at commit 4b6ee1a (run 038)
+and `make signoff-lanes4` at 0c68642 (run 039). Plain `make signoff` and `make
+signoff-lanes4` in a fresh clone of dda6ad4 then gave SIGNOFF PASS with figures equal
+to those records, and every own check, the spare check, both equivalence steps and the
+views check passed in the same calls (runs 041 and 042), so dda6ad4 is release 1.3.
+The LEFs and pin tables equal release 1.2's (`make abstract-compare`), and a trial top
+built from release 1.3's views met every interface (run 043), so the top takes the
+blocks without change. The RTL of
 both blocks is frozen at commit 87cdc51 (`doc/plan.rst`, section RTL freeze), and
 `make rtl-unchanged` holds the eight-lane netlist to that freeze's hash and proves it
 equal to the current RTL. The outline stays the one fixed at the first RTL freeze.
 
-**Release 1.2** is commit cdf16f2 and holds both blocks with the functional ECO
-`min_pivot`, made on release 1.1's routed layouts (runs 029 to 033). **Release 1.1**
-was commit e0d6fdd (both blocks without the ECO, runs 026 and 027), and **release
-1.0** commit 86038c5 (`cfu` alone, run 020). Each release is rebuilt from its own
-commit: `git worktree add ../release-1.2 cdf16f2`, then `make signoff` and `make
-signoff-lanes4` in that folder, which rebuild its layouts, its ECO and its sign-off
-runs. `doc/releases.rst` lists the releases.
+Earlier releases: **release 1.2**, commit cdf16f2, held both blocks with the functional
+ECO `min_pivot`, made on release 1.1's routed layouts (runs 029 to 033); **release
+1.1**, commit e0d6fdd, both blocks without the ECO (runs 026 and 027); and **release
+1.0**, commit 86038c5, `cfu` alone (run 020). Each release is rebuilt from its own
+commit, for example `git worktree add ../release-1.2 cdf16f2`, then `make signoff` and
+`make signoff-lanes4` in that folder, which rebuild its layouts, its ECO and its
+sign-off runs. `doc/releases.rst` lists the releases.
 
 ## Targets and results
 
 Figures of `cfu` revision 2 from the whole sign-off run 038 (`make signoff` with
 `--record` at commit 4b6ee1a, which `runs/signoff.csv` records under `cfu`) and from
-the project's own checks in the same call, unless the row names another source. Run
-038's record compares them with release 1.2 (run 032) and gives the cause of every
-figure that moved.
+the project's own checks in the same call, unless the row names another source. Release
+1.3's plain run 041 gave the same figures. Run 038's record compares them with release
+1.2 (run 032) and gives the cause of every figure that moved.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -95,11 +98,11 @@ data has a register in each half of the strip (run 023).
 Revision 2 of `cfu_lanes4` is signed off: `make signoff-lanes4 SIGNOFF_ARGS=--record`
 from an empty build folder at commit 0c68642 (run 039) gave SIGNOFF PASS, with every own
 check, the spare check, both equivalence steps and the views check, and its LEF and pin
-table equal release 1.2's. Its first layout on the revision's RTL missed setup by
-41.9 ps (run 036): after the macro gates were moved one level up the tree, a BUFx4 of
-the register tree took five of them, ran at 170 ps slew and clocked their macros after
-the registers. The flow now makes the driver of every net that takes a macro gate a
-BUFx12, in `cfu_lanes4` only (run 037).
+table equal release 1.2's. Release 1.3's plain run 042 gave the same figures. Its first
+layout on the revision's RTL missed setup by 41.9 ps (run 036): after the macro gates
+were moved one level up the tree, a BUFx4 of the register tree took five of them, ran at
+170 ps slew and clocked their macros after the registers. The flow now makes the driver
+of every net that takes a macro gate a BUFx12, in `cfu_lanes4` only (run 037).
 
 | target | limit | measured, run 039 | source |
 |---|---|---|---|
@@ -124,7 +127,8 @@ BUFx12, in `cfu_lanes4` only (run 037).
 
 Its hand-off views (`make DESIGN=cfu_lanes4 views`, in `build/lanes4/views`) carry its
 own name throughout, and a trial top of one `cfu` and one `cfu_lanes4` built from
-release 1.1's views met every interface at SS and FF (run 025).
+release 1.3's views met every interface at SS and FF, with the models and flat (run
+043).
 
 ## Spare cells and revision field
 
@@ -162,25 +166,21 @@ and schedule models, the full-size RTL at LANES = 8 and 4, the testbench (on RTL
 the synthesized and routed netlists), the layout with the flop copies after global
 placement, the ECO stage with power recovery and GDS, the two-step equivalence proof of
 the final netlist, the hand-off views with their own check, trial tops of two blocks
-built from the views alone (runs 015, 018 and 025), and the integration notes. Releases
-1.0 to 1.2 were each signed off by plain `make signoff` calls from a fresh clone.
+built from the views alone (runs 015, 018, 025 and 043), and the integration notes.
+Releases 1.0 to 1.3 were each signed off by plain `make signoff` calls from a fresh
+clone.
 
 For revision 2: the roll-in of the ECO `min_pivot` and the revision field, with its
 RTL freeze at 87cdc51 (run 034); spare cells in the base flow of both blocks, their
 record and the spare check, seen to fail on five bad inputs (runs 035 and 036); and the
 whole sign-off runs of `cfu` and `cfu_lanes4` (runs 038 and 039), whose LEFs and pin
-tables equal release 1.2's, and `cfu_lanes4`'s macro gate nets (run 037).
+tables equal release 1.2's, `cfu_lanes4`'s macro gate nets (run 037), release 1.3 from
+a fresh clone (runs 041 and 042) and the trial top from its views (run 043).
 
 Open:
-- Release 1.3 is not named. Both blocks' whole `--record` runs are done (runs 038 and
-  039); the plain `make signoff` and `make signoff-lanes4` from a fresh clone of this
-  commit remain.
 - `cfu_lanes4`'s power rose by 1.2 mW against release 1.2, 0.9 mW of it clock power
   (the BUFx12 gate net drivers and the spare flops' clock pins, not split), and its
   hold buffers by 308 (run 039).
-- No trial top was built from revision 2's views. Their abstracts equal release 1.2's,
-  and the integration notes list the timing model figures that moved (section
-  Base-layer revision 2).
 - No trial metal-only change has used the spares yet (a new register field at the west
   end, or revision 3). The specification states what the spares can serve: logic in
   `cfg_clk` and control paths with more than about 100 ps of setup slack, not the lane,
@@ -235,7 +235,8 @@ LANES = 4 by configuration. Every target prints its time. A failing own check pa
 only while `signoff/pending` lists it.
 
 `make signoff` rebuilds `cfu` from a clean checkout and runs its whole sign-off (about
-36 GB and 40 minutes), the own checks with the spare check, both equivalence steps and
+36 GB and 55 minutes on 8 threads; 53 minutes in run 041, and 62 for `cfu_lanes4` in run
+042), the own checks with the spare check, both equivalence steps and
 `make views`. `make signoff-lanes4` does the same for `cfu_lanes4`. `make
 abstract-compare REFERENCE_VIEWS=DIR` holds the views' LEF and pin table to a release's.
 `make picture` redraws the layout picture from the final DEF, and `make trial-top` places
