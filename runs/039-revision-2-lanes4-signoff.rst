@@ -107,7 +107,9 @@ Figures that moved
 - Clock power rose by 0.87 mW (9%) and total power by 1.24 mW. The two tree
   buffers made BUFx12 drive the macro gate nets, which reach out to the channels,
   and the 124 spare flops add clock pins (about 0.07 mW by the specification's
-  estimate). We have not split the rise between the two.
+  estimate). We have not split the rise between the two. (Run 041's record
+  later split it by cell: the tree builder's move to BUFx12 leaves gave the
+  0.87 mW, and the spare flops 0.18 mW outside the clock figure.)
 - Hold buffers rose by 308 (11%), as in ``cfu`` (run 038), where the added
   buffers sit before the macro pins and the tile-in and tile-out registers. Not
   separated from placement noise here either.

@@ -74,5 +74,61 @@ Commit dda6ad4 is named release 1.3.
      - 7,537 cycles
      - 14,965 cycles
 
+Power of cfu_lanes4 split by cell
+---------------------------------
+
+Run 039 left the derivative's power rise against release 1.2 (+1.24 mW, 0.87 mW of it
+clock power) unsplit. The sign-off power check writes the power of every instance
+(``power/instances.tsv``), so we summed it by kind of cell for release 1.2's run 033
+and for run 042, with the same workload activity. Macro power is the kit view's, so
+these sums leave out the assumed macro power that the report's total adds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - release 1.2 (run 033)
+     - release 1.3 (run 042)
+     - change
+   * - clock tree buffers
+     - 562, 9.287 mW
+     - 550, 10.160 mW
+     - +0.873 mW
+   * - spare cells and their ties
+     - none
+     - 1,096, 0.178 mW
+     - +0.178 mW
+   * - hold buffers
+     - 2,686, 0.398 mW
+     - 2,994, 0.480 mW
+     - +0.082 mW
+   * - flops
+     - 15,788, 25.276 mW
+     - 15,784, 25.318 mW
+     - +0.042 mW
+   * - other logic
+     - 56,124, 12.365 mW
+     - 55,990, 12.415 mW
+     - +0.050 mW
+   * - macros and clock gates
+     - 36, 29.550 mW
+     - 36, 29.563 mW
+     - +0.013 mW
+   * - sum
+     - 76.877 mW
+     - 78.115 mW
+     - +1.238 mW
+
+The clock power rise is the tree builder's choice of buffer, not the two macro gate
+net drivers that run 037 made BUFx12. Release 1.2's tree had 181 BUFx12 and 380 BUFx8;
+revision 2's has 538 BUFx12 and 9 BUFx8, the same at the tree stage and in the final
+layout. Its sink clustering made 502 leaves of mostly 32 to 36 registers, where
+release 1.2 had 514 leaves of mostly 28 to 31, and it drives the larger leaves with
+BUFx12 to hold its 32.6 ps slew aim. Why the clusters came out larger on this
+placement was not traced. The spare cells' 0.178 mW is the internal power of the 124
+spare flops, whose clock pins toggle, and their 1 uW of leakage. In ``cfu`` the same
+sums give clock buffers +0.012 mW, spare cells +0.201 mW and a total change of
+-0.20 mW against release 1.2.
+
 Not run in these calls: CI's latency checks and unit benches (they need no layout and
 are not part of ``make signoff``), and a trial top (run 043).

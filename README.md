@@ -178,9 +178,11 @@ tables equal release 1.2's, `cfu_lanes4`'s macro gate nets (run 037), release 1.
 a fresh clone (runs 041 and 042) and the trial top from its views (run 043).
 
 Open:
-- `cfu_lanes4`'s power rose by 1.2 mW against release 1.2, 0.9 mW of it clock power
-  (the BUFx12 gate net drivers and the spare flops' clock pins, not split), and its
-  hold buffers by 308 (run 039).
+- `cfu_lanes4`'s power rose by 1.2 mW against release 1.2. Split by cell (run 041's
+  record), 0.87 mW of it is the clock tree, whose builder now drives leaves of 32 to 36
+  registers with BUFx12 (538 of 550 tree buffers, 181 of 562 in release 1.2), and
+  0.18 mW the spare flops' clock pins. Why the builder's leaf clusters grew on this
+  placement was not traced. Its hold buffers rose by 308 (run 039).
 - No trial metal-only change has used the spares yet (a new register field at the west
   end, or revision 3). The specification states what the spares can serve: logic in
   `cfg_clk` and control paths with more than about 100 ps of setup slack, not the lane,
