@@ -210,9 +210,10 @@ Open:
   the proof is split into the merged netlist and an open sequential check of the copy
   region (`tools/README.rst`). The sign-off configurations list the copied registers
   for their RTL compare (`[[retimed]]`), which pairs each register with one flop.
-- CI takes 46 minutes against the aim of 30. The latency checks' simulator builds
-  (28 minutes of the second sequence) are the first target for that; the difference
-  between release 1.2's trials (32 and 44 minutes) was not traced.
+- CI takes 30.4 minutes against the aim of 30 (run 044). The `cfu` sequence sets it;
+  its largest parts are the sign-off checks, `early` and the own checks, about 6 to
+  7 minutes each. The difference between release 1.2's trials (32 and 44 minutes) was
+  not traced.
 
 ## Building and testing
 
@@ -246,15 +247,15 @@ two blocks from the views in a trial top, routes it and times its ports at SS an
 outside CI (integration notes, section Placing the block). `TOP_DESIGN=cfu_mixed` puts a
 `cfu_lanes4` east of the `cfu` block. `make help` lists the stages.
 
-A CI trial of commit 656386d in a fresh clone, with an empty HOME and a bare
-environment (PATH only), passed in 46.4 minutes (2,784 s), with no other job on the
-machine. Later commits change only documents and run records. The per-target times show
-where the time goes: the `cfu` sequence took 29.6 minutes (sign-off checks 338 s,
-layout to the ECO stage 395 s, `early` 342 s, own checks 366 s), and the second
-sequence took all 46.4, of which the two latency checks took 28 minutes (696 s for
-`cfu_lanes4`, 987 s for `cfu`), most of it compiling the whole tops in the simulator
-while the layout ran beside them. Release 1.2's trials (32 and 44 minutes) printed no
-times, so their difference stays untraced.
+A CI trial of commit ec8a7f9 in a fresh clone, with an empty HOME and a bare
+environment (PATH only), passed in 30.4 minutes (1,826 s, run 044), with no other job on
+the machine. Later commits change only documents and run records. The per-target times
+show where the time goes. The `cfu` sequence is the longer one at 30.4 minutes:
+sign-off checks 407 s, layout to the ECO stage 364 s, `early` 356 s, own checks 402 s,
+`rtl-unchanged-ci` 118 s and macro clock slew 98 s. The second sequence took 23.3
+minutes. Its two latency checks now take 65 s and 104 s, against 696 s and 987 s in the
+trial of commit 656386d (46.4 minutes, run 040), because their simulator builds skip
+the statement reorder pass and compile without optimization.
 
 Release procedure: record each block's figures with `make signoff SIGNOFF_ARGS=--record`
 (and `DESIGN=cfu_lanes4`) and commit `runs/signoff.csv` with the run records; then run a
