@@ -121,6 +121,8 @@ Figures that moved
 - Per-stage slack spread rose from 54.9 to 110.4 ps, within the 120 ps limit. The
   spread is set by accumulator stage 2 (+123.6 ps), not by a slower worst stage
   (+13.2 ps against +12.3 ps). We have not traced why that stage gained slack.
+  (Run 041's record later traced it to the synthesized netlist: the stage's worst
+  path has 9 gates against 13 in release 1.2.)
 - IR drop fell from 1.51% to 1.30%, and wire length by 3.3%, since the logic was
   placed together rather than beside an ECO's new cells.
 - Leakage rose by 0.7 uW, against the specification's estimate of 1.17 uW for the

@@ -130,5 +130,28 @@ spare flops, whose clock pins toggle, and their 1 uW of leakage. In ``cfu`` the 
 sums give clock buffers +0.012 mW, spare cells +0.201 mW and a total change of
 -0.20 mW against release 1.2.
 
+Per-stage slack spread of cfu
+-----------------------------
+
+Run 038 left untraced why ``cfu``'s accumulator stage 2 gained slack (+24.4 ps in
+release 1.2, +123.6 ps now), which sets the spread of 110.4 ps. We timed the worst path
+into ``u_engine.u_accumulator.u_add.stage1_aligned_small`` at SS on both final layouts
+with their SPEF (run 032's layout for release 1.2, run 041's for release 1.3)::
+
+  release 1.2  swap_shift[5] -> stage1_aligned_small[0]  13 gates  arrival 1058.1 ps  slack  24.4 ps
+               AND3 AND2 AO221 INV OR2 OR2 OR2 AO221 OA211 AND5 AND4 OA211 NAND2
+  release 1.3  swap_shift[0] -> stage1_aligned_small[1]   9 gates  arrival  950.7 ps  slack 123.6 ps
+               OA21 OR3 AND4 AND2 INV INV(rebuffer) AO32 AO32 AO221
+
+The clock arrivals differ by less than 10 ps at either end. Every gate on the
+revision 2 path but the rebuffer carries its name from synthesis
+(``1_2_yosys.v``), so the shorter logic is the synthesized netlist's, not a repair of
+the layout. The alignment stage's RTL is the same in both releases, but the whole flat
+design goes through the logic mapper at once, and with the rolled-in registers it
+mapped the select of the alignment shift into fewer levels. The subtractor's copy of
+the same stage moved the same way (13 gates and +22.1 ps in release 1.2, 10 gates and
++92.4 ps now). The worst stage (+13.2 ps, lane multiply stage 1) and the 120 ps limit
+are unaffected, but a later synthesis can move these stages again by as much.
+
 Not run in these calls: CI's latency checks and unit benches (they need no layout and
 are not part of ``make signoff``), and a trial top (run 043).

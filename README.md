@@ -188,9 +188,11 @@ Open:
   `cfg_clk` and control paths with more than about 100 ps of setup slack, not the lane,
   tree or row-tail stages, and a new west-end register field of at most 7 bits.
 - `cfu`'s hold buffers rose from 3,287 (release 1.2) to 3,590, most of them before the
-  macro pins and the tile-in and tile-out registers, and its per-stage slack spread from
-  54.9 to 110.4 ps (within 120 ps); neither cause is separated from placement noise
-  (run 038).
+  macro pins and the tile-in and tile-out registers; the cause is not separated from
+  placement noise (run 038). Its per-stage slack spread rose from 54.9 to 110.4 ps,
+  within the 120 ps limit, because synthesis now maps the alignment select of the
+  accumulator's adder into 9 gate levels where release 1.2 had 13 (+123.6 against
+  +24.4 ps, run 041's record). A later synthesis can move that stage again.
 - The same mutants survive on the revision 2 RTL as on release 1.2's patched RTL: 6, 16,
   104 and 106 at eight lanes, and 4, 16 and 106 at four. We hold each to be equivalent:
   the sequencer's inputs are only reset, start and its own final-write tag, so every
