@@ -153,5 +153,37 @@ the same stage moved the same way (13 gates and +22.1 ps in release 1.2, 10 gate
 +92.4 ps now). The worst stage (+13.2 ps, lane multiply stage 1) and the 120 ps limit
 are unaffected, but a later synthesis can move these stages again by as much.
 
+Hold at the macro inputs of cfu
+-------------------------------
+
+Run 038 counted 136 more hold buffers before ``cfu``'s macro pins than in release 1.2.
+We timed the worst hold path into each of the 1,184 macro inputs at FF on both final
+layouts with their SPEF, and compared the macro's clock arrival with that of the
+register that launches the path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, FF
+     - release 1.2 (run 032)
+     - release 1.3 (run 041)
+   * - macro clock after the launching register, mean / largest
+     - 12.9 / 37.5 ps
+     - 15.4 / 32.7 ps
+   * - worst paths with a hold buffer (address, write data)
+     - 11, 136
+     - 34, 155
+   * - hold buffers on those worst paths
+     - 222
+     - 232
+   * - worst hold slack at a macro input
+     - +16.3 ps
+     - +12.8 ps
+
+The macros' clocks trail their launching registers by 2.5 ps more on average, which
+asks more hold delay at every macro input, but the worst paths carry only 10 more
+buffers. The rest of the 136 sit on the other branches into the same pins, which this
+report does not count. We have not separated the rise from placement noise.
+
 Not run in these calls: CI's latency checks and unit benches (they need no layout and
 are not part of ``make signoff``), and a trial top (run 043).

@@ -189,7 +189,9 @@ Open:
   tree or row-tail stages, and a new west-end register field of at most 7 bits.
 - `cfu`'s hold buffers rose from 3,287 (release 1.2) to 3,590, most of them before the
   macro pins and the tile-in and tile-out registers; the cause is not separated from
-  placement noise (run 038). Its per-stage slack spread rose from 54.9 to 110.4 ps,
+  placement noise (run 038). At FF the macro clock pins now arrive 15.4 ps after the
+  registers that feed them on average, against 12.9 ps in release 1.2 (run 041's
+  record), which asks a little more hold delay at every macro input. Its per-stage slack spread rose from 54.9 to 110.4 ps,
   within the 120 ps limit, because synthesis now maps the alignment select of the
   accumulator's adder into 9 gate levels where release 1.2 had 13 (+123.6 against
   +24.4 ps, run 041's record). A later synthesis can move that stage again.
