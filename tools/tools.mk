@@ -180,3 +180,38 @@ LAYOUT ?= $(ECO_RESULTS)/6_final.odb
 .PHONY: macro-wires
 macro-wires:
 	LAYOUT=$(abspath $(LAYOUT)) $(LAYPNR) -exit -no_init scripts/macro_wires.tcl
+
+# METAL-ONLY CHANGE HALT_ON_ERROR, SYNTHESIS
+# The patched RTL, synthesized by the project's script in its patched copy. The netlist is
+# the change's files.synth, against which equivalence proves the changed layout.
+HALT_NETLIST = $(HALT_DIR)/synth/1_2_yosys.v
+HALT_REPORTS = $(HALT_DIR)/synth/reports
+
+.PHONY: halt-on-error-synth
+halt-on-error-synth: halt-on-error-src
+	$(MAKE) --no-print-directory $(HALT_NETLIST)
+
+$(HALT_NETLIST): $(wildcard $(HALT_SRC)/rtl/*.sv $(HALT_SRC)/rtl/lanes4/*.sv) \
+  $(HALT_SRC)/constraints/cfu_func.sdc $(HALT_SRC)/tools/synth.tcl
+	mkdir -p $(HALT_REPORTS)
+	gatesyn --run-record $(HALT_REPORTS)/synth_run.json $(HALT_SRC)/tools/synth.tcl \
+	  $(LANES) $@ $(HALT_REPORTS) $(HALT_DIR)/synth/stages $(THREADS)$(if $(DESIGN_TOP_FILE), $(DESIGN_NAME) $(HALT_SRC)/$(DESIGN_TOP_FILE)) \
+	  > $(HALT_REPORTS)/synth.log 2>&1; status=$$?; tail -8 $(HALT_REPORTS)/synth.log; exit $$status
+
+$(HALT_DIR)/synth/stages:
+	$(MAKE) --no-print-directory halt-on-error-synth
+
+# METAL-ONLY CHANGE HALT_ON_ERROR, LAYOUT
+# The change's script on the release's routed database, as a variant of its own, whose
+# final report and GDS merge give its DEF, netlist, parasitics and GDS.
+HALT_RESULTS = $(FLOW_WORK)/results/asap7/$(DESIGN_NAME)/$(HALT_VARIANT)
+ORFS_HALT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(HALT_VARIANT) \
+  NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST=$(abspath $(NETLIST)) \
+  -o $(abspath $(HALT_RESULTS)/1_2_yosys.v) -o $(abspath $(HALT_RESULTS)/1_2_yosys.sdc)
+
+.PHONY: halt-on-error
+halt-on-error: $(ECO_RESULTS)/6_final.odb
+	rm -rf $(HALT_RESULTS) && mkdir -p $(HALT_RESULTS)
+	$(ORFS_HALT) run RUN_SCRIPT=flow/halt_on_error.tcl RUN_LOG_NAME_STEM=6_halt_on_error ECO_SOURCE=$(abspath $<)
+	$(ORFS_HALT) do-6_report do-gds
