@@ -24,15 +24,33 @@ FLOW_WORK ?= $(BUILD_DIR)/flow
 VIEWS_DIR ?= $(BUILD_DIR)/views
 
 # The equivalence check proves the final netlist with its flop copies merged back.
-COPIES_DIR = $(BUILD_DIR)/copies
+COPIES_DIR = $(BUILD_DIR)/copies$(if $(filter halt_on_error,$(FINAL)),/halt_on_error)
 EQ_NETLIST ?= $(COPIES_DIR)/merged.v
 
 # FINAL LAYOUT
-# The flow's ECO stage, with its power recovery, gives the final layout, which sign-off,
-# the hand-off views and the own checks read with the block's own configuration.
-FINAL_VARIANT = $(ECO_VARIANT)
-FINAL_KEY = $(OWN_KEY)
-SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
+# The metal-only change halt_on_error on release 1.3's routed layout gives the final
+# layout, which sign-off, the hand-off views and the own checks read, with the change's
+# sign-off configuration and its patched RTL. FINAL=release takes release 1.3's layout
+# itself, the flow's ECO stage with its power recovery, with the block's own
+# configuration and the frozen RTL.
+FINAL ?= halt_on_error
+HALT_DIR = $(BUILD_DIR)/halt_on_error
+HALT_SRC = $(HALT_DIR)/src
+HALT_PATCHES = $(sort $(wildcard eco/halt_on_error/*.patch))
+HALT_VARIANT = $(FLOW_VARIANT)_halt_on_error
+ifeq ($(FINAL),halt_on_error)
+  FINAL_VARIANT = $(HALT_VARIANT)
+  FINAL_KEY = $(DESIGN_NAME)_halt_on_error_
+  SIGNOFF_CONFIG = signoff/$(DESIGN_NAME)_halt_on_error.toml
+  EQ_RTL_ROOT = $(HALT_SRC)
+  EQ_STAGES = $(HALT_DIR)/synth/stages
+else ifeq ($(FINAL),release)
+  FINAL_VARIANT = $(ECO_VARIANT)
+  FINAL_KEY = $(OWN_KEY)
+  SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
+else
+  $(error FINAL is halt_on_error or release, not $(FINAL))
+endif
 FINAL_RESULTS = $(FLOW_WORK)/results/asap7/$(DESIGN_NAME)/$(FINAL_VARIANT)
 FINAL_REPORTS = $(FLOW_WORK)/reports/asap7/$(DESIGN_NAME)/$(FINAL_VARIANT)
 FINAL_DEF = $(FINAL_RESULTS)/6_final.def
@@ -140,8 +158,16 @@ $(PLACED_DEF):
 	$(MAKE) place
 
 # FINAL LAYOUT
+# The change's spare flop is on no chain, so the release's chain table serves both.
+ifeq ($(FINAL),halt_on_error)
+$(FINAL_DEF): $(ECO_RESULTS)/6_final.odb
+	$(MAKE) halt-on-error
+
+$(FINAL_RESULTS)/6_final.v $(FINAL_RESULTS)/6_final.odb: $(FINAL_DEF)
+else
 $(FINAL_DEF): $(FLOW_RESULTS)/6_final.odb
 	$(MAKE) eco
+endif
 
 FINAL_CHAINS = $(FLOW_RESULTS)/scan_chains.tsv
 
@@ -178,6 +204,9 @@ own-checks: stage-slack fanout vt-share scan-shift floorplan-final spare-check-f
 route-check: $(FINAL_DEF)
 	scripts/listed.sh $(OWN_KEY)route_check $(PYTHON) scripts/route_check.py $(FLOW_REPORTS)/5_route_drc.rpt $(FLOW_REPORTS)/6_finish.rpt
 	scripts/listed.sh $(OWN_KEY)route_check $(PYTHON) scripts/route_check.py $(ECO_REPORTS)/eco_drc.rpt $(ECO_REPORTS)/6_finish.rpt
+ifeq ($(FINAL),halt_on_error)
+	scripts/listed.sh $(FINAL_KEY)route_check $(PYTHON) scripts/route_check.py $(FINAL_REPORTS)/halt_on_error_drc.rpt $(FINAL_REPORTS)/6_finish.rpt
+endif
 
 macro-clock-slew: $(FINAL_DEF)
 	scripts/listed.sh $(FINAL_KEY)macro_clock_slew $(PYTHON) scripts/macro_clock_slew.py $(FINAL_DEF)
@@ -335,6 +364,25 @@ rtl-unchanged:
 rtl-unchanged-ci:
 	THREADS=$(THREADS) UNCHANGED_WORK=$(FLOW_WORK) FROZEN_NETLIST=$(NETLIST) scripts/rtl_unchanged.sh
 
+# METAL-ONLY CHANGE HALT_ON_ERROR
+# The change's patches in eco/halt_on_error apply to copies of rtl/, tb/, model/, tests/,
+# the constraints and the synthesis script under HALT_DIR. The copies are refreshed by
+# content, so a stage that reads them is redone only when a patch or a source changes.
+# rtl/ and release 1.3's layout stay as they are.
+.PHONY: halt-on-error-src
+halt-on-error-src:
+	rm -rf $(HALT_DIR)/fresh && mkdir -p $(HALT_DIR)/fresh/tools $(HALT_SRC)
+	cp -r rtl tb model tests constraints $(HALT_DIR)/fresh/
+	cp tools/synth.tcl $(HALT_DIR)/fresh/tools/
+	for patch in $(HALT_PATCHES); do patch -s -p1 -d $(HALT_DIR)/fresh < $$patch || exit 1; done
+	rsync -a --checksum --delete $(HALT_DIR)/fresh/ $(HALT_SRC)/
+	rm -rf $(HALT_DIR)/fresh
+
+# The change's configuration, on the patched RTL, testbench and model.
+.PHONY: signoff-ci-halt-on-error
+signoff-ci-halt-on-error: halt-on-error-src
+	signoff run signoff/$(DESIGN_NAME)_halt_on_error.toml --only lock,design,bench --out $(BUILD_DIR)/signoff-ci-halt-on-error
+
 # REVISION AS A PORT
 # rtl/ against release 1.2's RTL, whose ECO patches make applies at that commit. In copies
 # of both, ID bits 7:4 come from a new input port in place of the constant or the tie
@@ -364,8 +412,27 @@ SPARE_CHECK = scripts/check_spares.py --record $(SPARE_RECORD) --config $(FLOW_C
 spare-check: $(PLACED_DEF)
 	scripts/listed.sh $(OWN_KEY)spare_check $(OPENROAD) -exit -no_init -python $(SPARE_CHECK) --def $(PLACED_DEF)
 
+# On the changed layout the spares that the change used, and the revision cells, are held
+# to the change's record instead.
+SPARE_CHANGE = $(if $(filter halt_on_error,$(FINAL)),$(FINAL_RESULTS)/halt_on_error_changes.tsv)
+
 spare-check-final: $(FINAL_DEF)
-	scripts/listed.sh $(FINAL_KEY)spare_check $(OPENROAD) -exit -no_init -python $(SPARE_CHECK) --def $(FINAL_DEF)
+	scripts/listed.sh $(FINAL_KEY)spare_check $(OPENROAD) -exit -no_init -python $(SPARE_CHECK) --def $(FINAL_DEF)$(if $(SPARE_CHANGE), --change $(SPARE_CHANGE))
+
+# The same check with a copy of the change's record that leaves out the first spare the
+# change used must fail on that spare.
+SPARE_FAULT_DIR = $(HALT_DIR)/spare_fault
+
+.PHONY: spare-check-change-fault
+spare-check-change-fault: $(FINAL_DEF)
+	test -n "$(SPARE_CHANGE)" && test -s $(SPARE_CHANGE)
+	mkdir -p $(SPARE_FAULT_DIR)
+	spare=$$(awk -F'\t' 'NR > 1 && $$1 ~ /^spare_c/ {print $$1; exit}' $(SPARE_CHANGE)); \
+	  awk -F'\t' -v spare=$$spare '$$1 != spare' $(SPARE_CHANGE) > $(SPARE_FAULT_DIR)/changes.tsv; \
+	  if $(OPENROAD) -exit -no_init -python $(SPARE_CHECK) --def $(FINAL_DEF) --change $(SPARE_FAULT_DIR)/changes.tsv \
+	    > $(SPARE_FAULT_DIR)/check.log 2>&1; then echo "spare check passed without $$spare in the change record"; exit 1; fi; \
+	  grep "^FAIL: $$spare/" $(SPARE_FAULT_DIR)/check.log | head -3; \
+	  grep -q "^FAIL: $$spare/" $(SPARE_FAULT_DIR)/check.log && echo "spare check fails on $$spare, left out of the change record"
 
 # A spare removed, one moved, an input and a supply pin left open and a revision pair
 # pulled apart, in copies of the placed DEF

@@ -39,6 +39,7 @@ REVISION_SPREAD = 3.0   # um between the two cells of a bit, centre to centre
 REVISION_CELLS = {"u_high": "TIEHIx1_ASAP7_75t_L", "u_low": "TIELOx1_ASAP7_75t_L"}
 RECORD_HEADER = ["name", "kind", "master", "x_um", "y_um", "orientation", "cluster",
                  "centre_x_um", "centre_y_um", "inputs"]
+CHANGE_HEADER = ["cell", "master", "pin", "before", "after"]
 SPARE = re.compile(r"^spare_c(\d+)_")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 CLOCK_BUFFER = re.compile(r"^(BUF|INV|CKINV)\w*_ASAP7_75t_")
@@ -104,6 +105,46 @@ def read_record(path):
     if not rows:
         stop(f"{path} records no spare cell")
     return rows
+
+
+# A metal-only change's record: each pin that the change connected, in order, with its net
+# before and after ('-' for none). The last row of a pin gives its net now.
+def read_change(path):
+    if not os.path.isfile(path):
+        stop(f"{path} does not exist")
+    pins = {}
+    with open(path) as record:
+        if record.readline().rstrip("\n").split("\t") != CHANGE_HEADER:
+            stop(f"{path} does not start with the change record header")
+        for number, line in enumerate(record, 2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != len(CHANGE_HEADER):
+                stop(f"{path}:{number}: cannot read '{line.strip()}'")
+            row = dict(zip(CHANGE_HEADER, fields))
+            pins.setdefault(row["cell"], {"master": row["master"], "pins": {}})
+            if pins[row["cell"]]["master"] != row["master"]:
+                stop(f"{path}:{number}: {row['cell']} is recorded as two masters")
+            pins[row["cell"]]["pins"][row["pin"]] = row["after"]
+    if not pins:
+        stop(f"{path} records no change")
+    return pins
+
+
+def check_changed(block, change):
+    for name, entry in sorted(change.items()):
+        inst = block.findInst(name)
+        if inst is None:
+            fail(f"{name}, changed by the record, is missing")
+            continue
+        if inst.getMaster().getName() != entry["master"]:
+            fail(f"{name} is a {inst.getMaster().getName()}, the change record gives {entry['master']}")
+        for pin, after in sorted(entry["pins"].items()):
+            iterm = inst.findITerm(pin)
+            net = iterm.getNet() if iterm else None
+            now = net.getName() if net else "-"
+            if now != after:
+                fail(f"{name}/{pin} is on {now}, the change record gives {after}")
+    print(f"changed cells: {len(change)} checked against the change record")
 
 
 # Cluster centres by the rule, from the core, the macros and their halo: the logic region
@@ -234,11 +275,13 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--record", required=True, help="spare cell record written by the floorplan")
     parser.add_argument("--config", default=os.path.join(root, "flow", "config.mk"))
+    parser.add_argument("--change", help="record of a metal-only change, whose spares it holds to that record")
     args = parser.parse_args()
     if not os.path.isfile(args.def_file):
         stop(f"{args.def_file} does not exist")
 
     record = read_record(args.record)
+    change = read_change(args.change) if args.change else {}
     settings = read_config(args.config)
     tech, design = read_design(args.def_file, "fakeram_256x64.lef")
     block = design.getBlock()
@@ -314,6 +357,8 @@ def main():
             if mterm.getSigType() in ("POWER", "GROUND"):
                 continue
             pin = mterm.getName()
+            if pin in change.get(name, {}).get("pins", {}):
+                continue
             if iterm.isOutputSignal():
                 if row["kind"] == "tie":
                     continue
@@ -387,6 +432,8 @@ def main():
         fail(f"{worst[1]} lies {worst[0] / um:.2f} um from the nearest cluster centre, more than {REACH:.0f} um")
 
     check_revision(block)
+    if change:
+        check_changed(block, change)
 
     # FIGURES
     counts = {}
