@@ -13,7 +13,20 @@ parser.add_argument("--remove-port", action="append", default=[], metavar="NAME"
                     help="output port that becomes an internal wire")
 parser.add_argument("--drop-cell", action="append", default=[], metavar="PATTERN",
                     help="cells without function, as glob patterns of the cell name")
+parser.add_argument("--rename", metavar="FILE",
+                    help="lines 'INSTANCE REGISTER': a spare flop that a metal-only change made a register "
+                         "takes the register's name, which the checker's search reads as a hint only")
 arguments = parser.parse_args()
+
+renamed = {}
+if arguments.rename:
+    with open(arguments.rename) as table:
+        for number, line in enumerate(table, 1):
+            fields = line.split()
+            if len(fields) != 2:
+                sys.exit(f"error: {arguments.rename}:{number}: cannot read '{line.strip()}'")
+            renamed[fields[0]] = fields[1]
+found_renamed = set()
 
 with open(arguments.netlist) as source:
     text = source.read()
@@ -53,12 +66,21 @@ for statement in re.split(r"(?<=;)", text):
         dropped[instance.group(1)] += 1
         continue
 
+    named = re.match(r"(\s*[A-Za-z_]\w*\s+)(\S+)(\s*\()", statement)
+    if named and named.group(2) in renamed:
+        found_renamed.add(named.group(2))
+        statement = (named.group(1) + "\\" + renamed[named.group(2)] + " " + named.group(3)
+                     + statement[named.end():])
+
     statements.append(statement)
 
-# A port that is not found means the netlist changed, so the copy is refused.
+# A port or an instance that is not found means the netlist changed, so the copy is refused.
 missing = removed_ports - found_ports
 if missing:
     sys.exit(f"error: {arguments.netlist} has no port {', '.join(sorted(missing))}")
+missing = set(renamed) - found_renamed
+if missing:
+    sys.exit(f"error: {arguments.netlist} has no instance {', '.join(sorted(missing))}")
 
 with open(arguments.output, "w") as target:
     target.write("".join(statements))
@@ -66,5 +88,7 @@ with open(arguments.output, "w") as target:
 # SUMMARY
 print(f"ports made internal: {', '.join(sorted(removed_ports)) or 'none'}")
 print(f"cells dropped: {sum(dropped.values())}")
+for old_name, new_name in sorted(renamed.items()):
+    print(f"instance renamed: {old_name} as {new_name}")
 for cell, count in sorted(dropped.items()):
     print(f"  {cell:28} {count}")

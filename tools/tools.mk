@@ -128,7 +128,8 @@ EQ_LIBS = $(foreach vt,LVT RVT,$(foreach lib,SEQ_$(vt)_SS_nldm_220123.lib INVBUF
   SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz,\
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(lib))) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 
-# Job folder, netlist, synthesis stages and the folder that holds the RTL as arguments.
+# Job folder, netlist, synthesis stages, the folder that holds the RTL and a table of
+# renamed spare flops as arguments.
 # The synthesized netlist is always proved against the frozen RTL. The outer time-out
 # catches a checker that overruns its own wall budget. Every exit but 0 fails, a
 # time-out or no answer included.
@@ -139,7 +140,7 @@ gatesyn ref --top $(DESIGN_NAME)$(if $(DESIGN_TOP_FILE),, -G LANES=$(LANES)) $(f
   -o $(1)/in/reference.v --findings $(1)/in/findings.txt $(sort $(wildcard $(4)/rtl/*.sv))$(if $(DESIGN_TOP_FILE), $(4)/$(DESIGN_TOP_FILE))
 $(PYTHON) tools/functional_netlist.py $(2) $(1)/in/netlist.v \
   $(foreach port,$(EQ_REMOVED_PORTS),--remove-port $(port)) \
-  $(foreach cell,$(EQ_DROPPED_CELLS),--drop-cell '$(cell)')
+  $(foreach cell,$(EQ_DROPPED_CELLS),--drop-cell '$(cell)')$(if $(5), --rename $(5))
 cp -r $(3) $(1)/in/stages
 sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(EQ_LIBS)))|' -e 's|@THREADS@|$(THREADS)|' \
   -e 's|@TOP@|$(DESIGN_NAME)|' -e 's|@WALL@|$(EQ_WALL_S)|' -e 's|@RSS@|$(EQ_RSS_GB)|' tools/eqcheck.yaml > $(1)/job.yaml
@@ -149,7 +150,7 @@ endef
 
 .PHONY: equivalence equivalence-synth
 equivalence: $(EQ_NETLIST) $(EQ_STAGES)
-	$(call eqcheck_job,$(EQ_ROOT)/eqcheck,$(abspath $(EQ_NETLIST)),$(EQ_STAGES),$(EQ_RTL_ROOT))
+	$(call eqcheck_job,$(EQ_ROOT)/eqcheck,$(abspath $(EQ_NETLIST)),$(EQ_STAGES),$(EQ_RTL_ROOT),$(EQ_RENAME))
 
 equivalence-synth: $(NETLIST)
 	$(call eqcheck_job,$(EQ_ROOT)/eqcheck_synth,$(abspath $(NETLIST)),$(FLOW_OBJECTS)/synth_stages,.)
