@@ -44,6 +44,7 @@ ifeq ($(FINAL),halt_on_error)
   SIGNOFF_CONFIG = signoff/$(DESIGN_NAME)_halt_on_error.toml
   EQ_RTL_ROOT = $(HALT_SRC)
   EQ_STAGES = $(HALT_DIR)/synth/stages
+  EQ_RENAME = $(FINAL_RESULTS)/halt_on_error_registers.txt
 else ifeq ($(FINAL),release)
   FINAL_VARIANT = $(ECO_VARIANT)
   FINAL_KEY = $(OWN_KEY)
@@ -368,20 +369,24 @@ rtl-unchanged-ci:
 # The change's patches in eco/halt_on_error apply to copies of rtl/, tb/, model/, tests/,
 # the constraints and the synthesis script under HALT_DIR. The copies are refreshed by
 # content, so a stage that reads them is redone only when a patch or a source changes.
-# rtl/ and release 1.3's layout stay as they are.
+# rtl/ and release 1.3's layout stay as they are. Each call patches a folder of its own,
+# since both CI sequences refresh the copies.
 .PHONY: halt-on-error-src
 halt-on-error-src:
-	rm -rf $(HALT_DIR)/fresh && mkdir -p $(HALT_DIR)/fresh/tools $(HALT_SRC)
-	cp -r rtl tb model tests constraints $(HALT_DIR)/fresh/
-	cp tools/synth.tcl $(HALT_DIR)/fresh/tools/
-	for patch in $(HALT_PATCHES); do patch -s -p1 -d $(HALT_DIR)/fresh < $$patch || exit 1; done
-	rsync -a --checksum --delete $(HALT_DIR)/fresh/ $(HALT_SRC)/
-	rm -rf $(HALT_DIR)/fresh
+	mkdir -p $(HALT_SRC)
+	fresh=$$(mktemp -d $(HALT_DIR)/fresh.XXXXXX) && mkdir $$fresh/tools && \
+	  cp -r rtl tb model tests constraints $$fresh/ && cp tools/synth.tcl $$fresh/tools/ && \
+	  for patch in $(HALT_PATCHES); do patch -s -p1 -d $$fresh < $$patch || exit 1; done && \
+	  rsync -a --checksum --delete $$fresh/ $(HALT_SRC)/ && rm -rf $$fresh
 
-# The change's configuration, on the patched RTL, testbench and model.
-.PHONY: signoff-ci-halt-on-error
+# The change's configuration, on the patched RTL, testbench and model, and its frozen
+# check with the change's targets on the changed layout.
+.PHONY: signoff-ci-halt-on-error frozen
 signoff-ci-halt-on-error: halt-on-error-src
 	signoff run signoff/$(DESIGN_NAME)_halt_on_error.toml --only lock,design,bench --out $(BUILD_DIR)/signoff-ci-halt-on-error
+
+frozen: $(FINAL_DEF)
+	signoff run signoff/$(DESIGN_NAME)_halt_on_error.toml --only frozen --out $(BUILD_DIR)/signoff-frozen
 
 # REVISION AS A PORT
 # rtl/ against release 1.2's RTL, whose ECO patches make applies at that commit. In copies
@@ -440,18 +445,26 @@ spare-check-faults: $(PLACED_DEF)
 	$(PYTHON) scripts/spare_faults.py --def $(PLACED_DEF) --work $(BUILD_DIR)/spare_faults --openroad $(OPENROAD) \
 	  --record $(SPARE_RECORD) --config $(FLOW_CONFIG)
 
+# RELEASE LAYOUT EQUIVALENCE
+# Release 1.3's final netlist against the frozen RTL, beside the changed layout's proof.
+.PHONY: release-equivalence
+release-equivalence:
+	$(MAKE) --no-print-directory FINAL=release equivalence copies-equivalence
+
 # CONTINUOUS INTEGRATION
 # Two sequences run side by side, each in its own build folders: cfu at THREADS through
-# its final layout and the checks of that layout, its eight-lane netlist held to the RTL
-# freeze; and at LANES4_THREADS the four-lane derivative through placement and its early
-# sign-off check, then cfu's model, unit benches, latency check and reset simulation,
-# which need no layout.
+# release 1.3's layout, the change halt_on_error on it and the checks of the changed
+# layout, its eight-lane netlist held to the RTL freeze; and at LANES4_THREADS the
+# four-lane derivative through placement and its early sign-off check, then cfu's model,
+# unit benches, latency check, reset simulation and the sign-off bench checks of both of
+# cfu's configurations, which need no layout.
 LANES4_THREADS ?= 6
-CI_CFU = signoff-ci rtl-unchanged-ci finish eco route-check macro-clock-slew \
-  equivalence copies-equivalence early floorplan-check spare-check own-checks
+CI_CFU = rtl-unchanged-ci finish eco halt-on-error route-check macro-clock-slew \
+  equivalence copies-equivalence release-equivalence frozen early floorplan-check spare-check \
+  own-checks spare-check-change-fault
 CI_LANES4 = latency reset-sim signoff-ci place early floorplan-check spare-check
-CI_CFU_SOURCES = lanes4-top model cases
-CI_CFU_BENCHES = unit latency reset-sim bench-lanes4
+CI_CFU_SOURCES = lanes4-top model cases halt-on-error-src
+CI_CFU_BENCHES = unit latency reset-sim bench-lanes4 signoff-ci signoff-ci-halt-on-error
 
 .PHONY: ci-cfu ci-lanes4
 ci:

@@ -68,8 +68,8 @@
       "+test=stream +seed=2",
       "+test=errors",
       "+test=error_clear +seed=3",
-      "+test=registers",
-      "+test=enable",
+      "+test=registers_halt",
+      "+test=enable_halt_reset",
       "+test=reset_core +seed=4",
       "+test=reset_cfg +seed=5",
       "+test=reset_both +seed=6",

@@ -69,8 +69,8 @@
       "+test=stream +seed=2 +lanes=4",
       "+test=errors +lanes=4",
       "+test=error_clear +seed=3 +lanes=4",
-      "+test=registers +lanes=4",
-      "+test=enable +lanes=4",
+      "+test=registers_halt +lanes=4",
+      "+test=enable_halt_reset +lanes=4",
       "+test=reset_core +seed=4 +lanes=4",
       "+test=reset_cfg +seed=5 +lanes=4",
       "+test=reset_both +seed=6 +lanes=4",

@@ -294,8 +294,8 @@ foreach cluster [array names cluster_insts] {
   set cluster_centre($cluster) [list [expr {$sx / $count}] [expr {$sy / $count}]]
 }
 
-lassign [take_spares $enable {sdfh inv ao32 and2 or2 or2 oa21}] \
-  halt_flop halt_inverter halt_mux halt_reset keep_halt keep_status enable_gate_new
+lassign [take_spares $enable {sdfh inv inv ao32 and2 or2 or2 oa21}] \
+  halt_flop halt_inverter next_inverter halt_mux halt_reset keep_halt keep_status enable_gate_new
 lassign [take_spares $read1_gate {ao32}] read_leg
 
 # RECONNECTION
@@ -373,12 +373,16 @@ connect $halt_reset B $reset_n
 connect $halt_reset Y $halt_d
 connect $halt_flop D $halt_d
 
-# ENABLE: its next state is kept only while HALT_ON_ERROR, the live flag or the error
-# flag is low, or in reset, so the halt clears it ahead of a write.
+# ENABLE: its next state is kept only while the next HALT_ON_ERROR (that of a CONTROL write
+# in the same cycle), the live flag or the error flag is low, or in reset, so the halt
+# clears it ahead of the write's ENABLE bit.
+set halt_next_n [new_net halt_on_error_next_n]
 set keep_halt_net [new_net halt_on_error_keep_halt]
 set keep_status_net [new_net halt_on_error_keep_status]
 set enable_next [new_net halt_on_error_enable_d]
-connect $keep_halt A $halt_qn
+connect $next_inverter A $halt_next
+connect $next_inverter Y $halt_next_n
+connect $keep_halt A $halt_next_n
 connect $keep_halt B $reset
 connect $keep_halt Y $keep_halt_net
 connect $keep_status A $fresh_n
@@ -470,20 +474,12 @@ dict for {name entry} $changed {
   puts $file [join [list $name [llength $before] [llength $after]] \t]
 }
 close $file
+# The spare flop and the RTL register it now holds, for the equivalence check's copy
+set file [open $record_dir/halt_on_error_registers.txt w]
+puts $file "[$halt_flop getName] u_regs.halt_q"
+close $file
 utl::info FLW 174 "halt_on_error: dont_touch cleared on cells [lsort -unique $cleared_insts] and nets [lsort -unique $cleared_nets]"
 
 # RESULT
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-
-# TIMING OF THE NEW LOGIC
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-foreach corner {slow fast} {
-  utl::info FLW 175 [format "halt_on_error, %s corner: setup WNS %.1f ps, hold WNS %.1f ps" $corner \
-    [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
-}
-foreach pin [list [$halt_flop getName]/D [$enable getName]/D [$read1 getName]/D] {
-  report_checks -to [get_pins $pin] -path_delay max -corner slow -format end
-  report_checks -to [get_pins $pin] -path_delay min -corner fast -format end
-}

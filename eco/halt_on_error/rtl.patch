@@ -10,18 +10,21 @@ diff -ruN a/rtl/cfu_regs.sv b/rtl/cfu_regs.sv
  
    // SYNCHRONIZERS
    logic core_in_reset;
-@@ -197,16 +197,33 @@
+@@ -197,16 +197,36 @@
    assign clear_tile = clear_tile_q;
  
    // CONTROL
-+  // A live snapshot with the error flag set clears ENABLE while HALT_ON_ERROR is set, and
-+  // wins over a CONTROL write in the same cycle, so that ENABLE never pulses to 1 while the
-+  // unit is halted. A stale snapshot after a core reset is not live and halts nothing.
++  // A live snapshot with the error flag set clears ENABLE while HALT_ON_ERROR is set. The
++  // halt takes the HALT_ON_ERROR that a CONTROL write in the same cycle sets and wins over
++  // its ENABLE bit, so that ENABLE never rises for one cycle while the unit is halted. A
++  // stale snapshot after a core reset is not live and halts nothing.
    logic enable_q;
 +  logic halt_q;
++  logic halt_next;
 +  logic halt;
 +
-+  assign halt = halt_q & fresh_q & error_q;
++  assign halt_next = control_write ? reg_wdata[1] : halt_q;
++  assign halt = halt_next & fresh_q & error_q;
  
    always_ff @(posedge cfg_clk) begin
      if (cfg_rst) begin
@@ -36,15 +39,15 @@ diff -ruN a/rtl/cfu_regs.sv b/rtl/cfu_regs.sv
 +  always_ff @(posedge cfg_clk) begin
 +    if (cfg_rst) begin
 +      halt_q <= 1'b0;
-+    end else if (control_write) begin
-+      halt_q <= reg_wdata[1];
++    end else begin
++      halt_q <= halt_next;
 +    end
 +  end
 +
    assign enable = enable_q;
  
    // READ DATA
-@@ -227,7 +244,7 @@
+@@ -227,7 +247,7 @@
            read_value = {24'h434655, revision, 4'(LANES)};
          end
          CONTROL_INDEX: begin
