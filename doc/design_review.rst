@@ -27,9 +27,17 @@ names the test or run that covers it.
 The statuses below come from the model and unit benches, the latency checker,
 the project's own checks on the final layout, and the whole sign-off run 013 on
 the frozen RTL, in which the testbench runs passed on the RTL and, from random
-start states, on the synthesized and the routed netlists. Revision 2 has no
-layout yet, so B1 to B8 are fixed in the specification only, and their tests
-have not run.
+start states, on the synthesized and the routed netlists. A status that names a
+later run comes from that run.
+
+Revision 2 was laid out for both blocks in run 036, and ``cfu_lanes4`` again
+from its clock tree in run 037. Whole sign-off runs from an empty build folder
+then gave SIGNOFF PASS on ``cfu`` (run 038) and ``cfu_lanes4`` (run 039), the
+testbench on the revision's RTL and netlists included. The project's own checks,
+the spare check among them, passed in the same calls. Runs 041 and 042 repeated
+both calls in a fresh clone of release 1.3 and gave the same figures. No
+metal-only change has been made yet, so the trial changes that B4 and B5 name
+have not run, and B7 stays open.
 
 .. list-table::
    :header-rows: 1
@@ -542,9 +550,11 @@ have not run.
        so the flow does not rest on the tool's behaviour.
      - Spare check on the placed design (CI) and on the final layout (``make
        signoff``), which requires every spare flop's CLK on a clock net of
-       its own domain, a leaf net after the tree. Passed on both blocks in
-       runs 036 and 037, and on ``cfu``'s final layout in run 038.
-     - Fixed in the specification.
+       its own domain, a leaf net after the tree.
+     - Fixed in the specification and in the flow of run 036, whose clock
+       tree hook marked the 140 spare flops of ``cfu`` after the tree. The
+       spare check passed on the placed and final layouts of both blocks in
+       runs 036 to 039, 041 and 042.
    * - B2
      - high
      - ``global_connect`` skips ``dont_touch`` cells (ODB-0383). Spares or
@@ -554,10 +564,17 @@ have not run.
        ``dont_touch`` is set. The DEF writes the supplies as wildcard
        connections, and the cells abut the rails.
      - Sign-off grid and LVS checks on the final layout, and the spare check,
-       which requires every spare's supply pins on VDD and VSS. Grid and LVS
-       passed in run 038 (``cfu``), the spare check in runs 036 to 038, and
-       it fails on a spare with an open VDD (``make spare-check-faults``).
-     - Fixed in the specification.
+       which requires every spare's supply pins on VDD and VSS, with its bad
+       inputs (``make spare-check-faults``).
+     - Fixed in the specification and in the flow of run 036. Its final
+       databases have VDD and VSS connected on all 8 revision tie cells of
+       each block and on all 1,240 (``cfu``) and 1,096 (``cfu_lanes4``)
+       spare and tie cells. Sign-off's grid and LVS checks passed in runs 038
+       and 039, and again in runs 041 and 042. The spare check passed in runs
+       036 to 039, 041 and 042, and failed on a spare with an open VDD (run
+       036). With the old order a floorplan of ``cfu`` printed no ODB-0383,
+       and the layout tool connected the marked cells anyway (run 036), so
+       the failing case has not been seen in our flow.
    * - B3
      - medium
      - The floorplan check counts every SDFH as a scan flop, so the 136 spare
@@ -568,10 +585,12 @@ have not run.
      - The check leaves the spare flops out of the chain check and requires
        them on no chain. It holds die and core to the figures of section RTL
        freeze and prints the new netlist's utilization.
-     - Floorplan check in CI on the placed design of both blocks. Passed in
-       runs 036 to 038, and fails on a die of the new netlist's own outline
-       (run 036).
-     - Fixed in the specification.
+     - Floorplan check in CI on the placed design of both blocks, and on a
+       die of the new netlist's own outline.
+     - Fixed in the specification and in the check of run 036. The floorplan
+       check passed on the placed and final layouts of both blocks in runs
+       036 to 039, 041 and 042, and failed (exit 1) on a copy of ``cfu``'s
+       placed DEF with the die of the new netlist's own outline (run 036).
    * - B4
      - medium
      - The mix called AO32x1 a read multiplexer leg. 175 of the ECO's 186
@@ -590,10 +609,15 @@ have not run.
        on ``cfg_clk``), four AO32x1 and five INVx1. Other ``cfg_clk`` spare
        flops are only in ``cfu``'s west strip cluster, none in channels. A new
        field at the west end can have up to 7 bits.
-     - Spare check, which counts each kind per cluster against the mix
-       (runs 036 to 038). A trial metal-only change (a 4-bit enabled register with its read leg),
-       not run in this revision.
-     - Fixed in the specification. The trial change is open.
+     - Spare check, which counts each kind per cluster against the mix. A
+       trial metal-only change (a 4-bit enabled register with its read leg).
+     - Fixed in the specification and in the mix of run 036, in which every
+       cluster has an AO332x1 and 10 spare flops of ``cfu`` (8 of
+       ``cfu_lanes4``) are on ``cfg_clk``, none of them in a channel. The
+       spare check passed in runs 036 to 039, 041 and 042. The trial change
+       was not run and is open. The change halt_on_error, a new CONTROL bit
+       and revision 3 made from the spare cells, exercises this row, and the
+       change halt_on_error's run will give its result.
    * - B5
      - medium
      - The unused revision tie cell of each bit has no net, so only density
@@ -604,8 +628,15 @@ have not run.
        detailed placement puts the two side by side next to the ID leg, and
        both are then FIXED. The spare check requires each pair within 3 um.
      - Spare check on the placed and final layouts. A trial change to
-       revision 3, not run in this revision.
-     - Fixed in the specification. The trial change is open.
+       revision 3.
+     - Fixed in the specification and in the flow of run 036, in which each
+       bit's pair ended 0.3 to 0.7 um apart in ``cfu`` and 0.3 to 1.7 um in
+       ``cfu_lanes4``, all west of x = 17 um. The spare check passed in runs
+       036 to 039, 041 and 042, and failed on a copy with bit 0's cells
+       5.24 um apart (run 036). The trial change to revision 3 was not run
+       and is open. The change halt_on_error makes revision 3 from these
+       cells and exercises this row, and the change halt_on_error's run will
+       give its result.
    * - B6
      - low
      - At the 30 um rule a spare in lane 7 is 28.8 um away. Two hops of that
@@ -616,7 +647,7 @@ have not run.
        control paths with more than about 100 ps of setup slack, and that
        lane, tree and row-tail datapath stages need a full-layer change.
      - None, a stated limit.
-     - Fixed in the specification.
+     - Fixed in the specification. No run tests it.
    * - B7
      - low
      - The ``dont_touch`` flags are stored in the database, and the tool
@@ -626,7 +657,12 @@ have not run.
        it uses, and its record lists them. Its spare check compares the rest
        with the record.
      - The later metal-only change, not part of this revision.
-     - Fixed in the specification. Open until that change.
+     - Fixed in the specification. The final databases of run 036 hold the
+       flags that the row assumes (every spare, tie and revision tie cell
+       under ``dont_touch``, the spare flops marked by the clock tree hook).
+       No change has cleared them yet, so the row stays open. The change
+       halt_on_error exercises it, and the change halt_on_error's run will
+       give its result.
    * - B8
      - low
      - Section Implementation named the wrappers that hold the RTL's only
@@ -637,8 +673,14 @@ have not run.
        block's own configuration on the revision's layout. The ECO's patches,
        configurations and script leave main, and release 1.2 is rebuilt from
        its own commit, cdf16f2.
-     - ``make signoff`` from an empty build folder, run 038 (``cfu``).
-     - Fixed in the specification.
+     - ``make signoff`` and ``make signoff-lanes4`` from an empty build
+       folder.
+     - Fixed in the specification and the Makefile. From an empty build
+       folder ``make signoff`` ran ``signoff/cfu.toml`` on the revision's
+       layout and gave SIGNOFF PASS (run 038), as ``make signoff-lanes4`` did
+       with ``signoff/cfu_lanes4.toml`` (run 039). Runs 041 and 042 repeated
+       both in a fresh clone of release 1.3. Their abstract comparisons took
+       the reference views that release 1.2's own commit, cdf16f2, built.
 
 The review's other cases held: an east-end hold fix (a cluster 20.9 um away,
 11.5 to 18 ps per BUFx2 at FF), the tie loads (at most 8 inputs, about 6 fF),

@@ -20,8 +20,12 @@ command.
   fanout_check: pass
   vt_share: pass, SLVT 0.0% of 25% allowed
   scan_shift: pass, 16 chains
-  eqcheck exit 0 on build/copies/merged.v        copies_equivalence: pass
+  copies_equivalence: pass
   views check: PASS
+
+The equivalence step proved ``build/copies/merged.v``, the final netlist with its
+flop copies merged back, equal to the RTL (exit 0). Its full log is kept in the
+equivalence job's folder below ``build/flow/objects/asap7/cfu/base/``.
 
 ``make abstract-compare REFERENCE_VIEWS=DIR``, with DIR the views that release
 1.2's own commit (cdf16f2) built, then gave::

@@ -18,8 +18,13 @@ both equivalence steps and the views with their check.
   fanout_check: pass           (38 flop copies)
   vt_share: pass, SLVT 0.0% of 25% allowed
   scan_shift: pass, 16 chains
-  eqcheck exit 0 on build/lanes4/copies/merged.v        copies_equivalence: pass
+  copies_equivalence: pass
   macro clock slew: worst TT 20.5 ps, worst SS 28.5 ps, limit 60 ps at TT
+
+The equivalence step proved ``build/lanes4/copies/merged.v``, the final netlist
+with its 38 flop copies merged back, equal to the RTL (exit 0). Its full log is
+kept in the equivalence job's folder below
+``build/lanes4/flow/objects/asap7/cfu_lanes4/base/``.
 
 ::
 

@@ -28,15 +28,21 @@ Own checks of the same calls::
               check_floorplan: pass, check_spares: pass (placed design and final layout)
               stage_slack: worst 13.2 ps (lane multiply stage 1), spread 110.4 ps, pass
               fanout_check: pass; vt_share: pass, SLVT 0.0%; scan_shift: pass, 16 chains
-              eqcheck exit 0 on build/copies/merged.v; copies_equivalence: pass
+              copies_equivalence: pass
               views check: PASS
   cfu_lanes4  route check: pass (0 router violations, +3.8 ps routed, +3.8 ps final)
               macro clock slew: worst TT 20.5 ps, worst SS 28.5 ps, limit 60 ps at TT
               check_floorplan: pass, check_spares: pass (placed design and final layout)
               stage_slack: worst 4.3 ps (lane multiply stage 2), spread 103.7 ps, pass
               fanout_check: pass; vt_share: pass, SLVT 0.0%; scan_shift: pass, 16 chains
-              eqcheck exit 0 on build/lanes4/copies/merged.v; copies_equivalence: pass
+              copies_equivalence: pass
               views check: PASS
+
+In both calls the equivalence step proved the final netlist with its flop copies
+merged back (``build/copies/merged.v`` and ``build/lanes4/copies/merged.v``) equal to
+the RTL (exit 0). The full logs are kept in the equivalence job's folders below
+``build/flow/objects/asap7/cfu/base/`` and
+``build/lanes4/flow/objects/asap7/cfu_lanes4/base/`` of the clone.
 
 ``make abstract-compare REFERENCE_VIEWS=DIR`` in the same clone, with DIR the views
 that release 1.2's commit (cdf16f2) built, gave::
