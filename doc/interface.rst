@@ -6,9 +6,9 @@ Cartagena-CFU takes 64x64 FP32 tiles on one 256-bit stream and returns their
 lower Cholesky factors on another, in the order the tiles came. Both streams
 and the ``done`` and ``error`` levels are synchronous to ``clk``. A register
 port on ``cfg_clk``, asynchronous to ``clk``, identifies the unit, holds its
-enable, and reports status, tile counts and pivot errors. This document gives
-what is seen at the ports and registers. The arithmetic and the internal
-timing are in the Cartagena-CFU specification.
+enable and its halt on error, and reports status, tile counts and pivot
+errors. This document gives what is seen at the ports and registers. The
+arithmetic and the internal timing are in the Cartagena-CFU specification.
 
 
 Ports
@@ -249,7 +249,7 @@ reads 0 and ignores writes. Every request is acknowledged.
    * - 0x004
      - CONTROL
      - RW
-     - enable
+     - enable and halt on error
    * - 0x008
      - STATUS
      - RO, write clears
@@ -296,22 +296,28 @@ reads 0 and ignores writes. Every request is acknowledged.
    * - ID
      - 7:4
      - revision
-     - 2
-     - 0 on release 1.1, 1 on release 1.2, 2 on revision 2, 3 and up after a
-       metal-only change of revision 2. MIN_PIVOT and MIN_PIVOT_INFO exist
-       from 1 on
+     - 3
+     - 0 on release 1.1, 1 on release 1.2, 2 on release 1.3 (revision 2), 3
+       on revision 3 (the metal-only change halt_on_error of revision 2), 4
+       and up after later metal-only changes. MIN_PIVOT and MIN_PIVOT_INFO
+       exist from 1 on, HALT_ON_ERROR from 3 on
    * - ID
      - 3:0
      - lanes
      - ``LANES``
-     - 8 or 4, so ID reads 0x43465528 at eight lanes and 0x43465524 at four
+     - 8 or 4, so ID reads 0x43465538 at eight lanes and 0x43465534 at four
    * - CONTROL
      - 0
      - ENABLE
      - 1
      - 0 holds back the first beat of the next tile
    * - CONTROL
-     - 31:1
+     - 1
+     - HALT_ON_ERROR
+     - 0
+     - 1 lets a set error flag clear ENABLE (see Halt on error)
+   * - CONTROL
+     - 31:2
      -
      - 0
      - read 0, writes ignored
@@ -428,7 +434,8 @@ reads 0 and ignores writes. Every request is acknowledged.
      - 0
      - read 0
 
-The reset value of CONTROL is set by ``cfg_rst_n``. The fields of STATUS,
+Both fields of CONTROL take their reset values at ``cfg_rst_n``, and
+``rst_n`` leaves them unchanged. The fields of STATUS,
 ERROR_INFO, ERROR_LAST, TILE_COUNT, TILE_CYCLES, MIN_PIVOT and MIN_PIVOT_INFO
 belong to the core and take their reset values at ``rst_n``.
 
@@ -582,6 +589,47 @@ write's ``reg_ack`` (four through the synchronizer and one for ``tin_ready``).
 A first beat offered inside that window may or may not be accepted.
 
 
+Halt on error
+=============
+
+With HALT_ON_ERROR at 1 the unit clears ENABLE by itself when the error flag
+is set, so that no further tile starts until software has handled the
+failure. The halt acts on STATUS.error, the shadow copy of the flag (see
+Status shadows). It does not act while the configuration domain sees the core
+in reset, nor after either reset until the first snapshot taken after that
+reset has arrived.
+
+- A CONTROL write takes effect at the ``cfg_clk`` edge that raises its
+  ``reg_ack``. At every edge at which HALT_ON_ERROR is 1 after the edge (the
+  written bit 1 if a write takes effect there) and STATUS.error is 1 in the
+  cycle before it, ENABLE is loaded with 0, and the write's bit 0 is not
+  taken. While STATUS.error is 1, a write can therefore set ENABLE only by
+  clearing HALT_ON_ERROR, and ENABLE never rises for one cycle while the unit
+  is halted.
+- ENABLE stays 0 when the flag falls. Only a CONTROL write or ``cfg_rst_n``
+  sets it again.
+- From the ``clk`` edge at which ``error`` rises, ENABLE reads 0 after at
+  most 11 ``cfg_clk`` cycles and 5 ``clk`` cycles (48.2 ns). The snapshot
+  sampled at or just before that edge lacks the error and is captured within
+  5 ``cfg_clk`` cycles, the next sample follows that capture within 5
+  ``clk`` cycles, its capture takes at most 5 ``cfg_clk`` cycles, and ENABLE
+  falls at the next ``cfg_clk`` edge. The core then sees ENABLE = 0 within
+  five ``clk`` edges of that edge, as under ENABLE. This bound is derived,
+  not measured.
+- A tile whose first beat is accepted before the core sees ENABLE = 0 loads,
+  factors and unloads normally.
+
+To resume, software reads ERROR_INFO and ERROR_LAST, handles the failures,
+writes STATUS naming LATEST's tile and then writes CONTROL with 0x3. The
+clear's ``reg_ack`` comes only after a snapshot shows it applied, so
+STATUS.error is 0 by then unless a new failure has been recorded. A read of
+CONTROL after the write shows 0x3 when the unit has resumed and 0x2 when the
+flag is set again.
+
+Release 1.3 and earlier read 0 in CONTROL bit 1 and ignore its write, so
+software tests the revision first (ID bits 7:4 at 3 or more).
+
+
 Resets
 ======
 
@@ -617,6 +665,10 @@ Core reset (``rst_n``)
   0x00000008, the others 0), and a STATUS write is acknowledged at once and has
   no effect. ID and CONTROL behave normally, and a CONTROL write takes effect
   for the core after the reset.
+- CONTROL keeps both fields. A unit that halted before the reset keeps
+  ENABLE at 0 after it, until software writes it. Once the configuration
+  domain sees the core in reset, the flag from before the reset halts
+  nothing, because the halt waits for the first snapshot after the reset.
 - A clear that was waiting for its acknowledge when the core reset began is
   acknowledged at once.
 
@@ -625,9 +677,10 @@ Configuration reset (``cfg_rst_n``)
 
 - ``reg_ack`` and ``reg_rdata`` are 0 from the moment ``cfg_rst_n`` falls. A
   request in progress is not acknowledged.
-- CONTROL returns to ENABLE = 1, so a cfg reset re-enables tile starts. The
-  shadow copies are refilled by the next snapshot, which reads of core status
-  wait for.
+- CONTROL returns to ENABLE = 1 and HALT_ON_ERROR = 0, so a cfg reset
+  re-enables tile starts, also after a halt and while the error flag is 1.
+  The shadow copies are refilled by the next snapshot, which reads of core
+  status wait for.
 - The core carries on. Tiles in flight, the streams, ``done``, ``error``, the
   records and the counters are not affected.
 - A clear whose acknowledge had not been returned when ``cfg_rst_n`` fell may
@@ -677,6 +730,44 @@ Order of simultaneous events
        waits while ENABLE is 0.
    * - ENABLE changed near a tile boundary
      - The order is free within the window given under ENABLE.
+   * - A failure in tile n while tile n+1 loads, with HALT_ON_ERROR at 1
+     - Tiles n and n+1 complete and leave. Tile n+2's first beat waits until
+       ENABLE is written 1, because tile n's buffer empties at least 512
+       ``clk`` cycles after the error rises, later than the core sees
+       ENABLE = 0.
+   * - A failure before the next tile's first beat is accepted, with
+       HALT_ON_ERROR at 1
+     - The order is free within the bound under Halt on error and the window
+       under ENABLE. The next tile starts if its first beat is accepted before
+       the core sees ENABLE = 0, and waits otherwise.
+   * - A CONTROL write while STATUS.error is 1, also at the edge at which
+       the halt would clear ENABLE
+     - The write's bit 1 decides. A write of 0x2 or 0x3 leaves CONTROL at 0x2,
+       whatever it held before, and ENABLE is 0 from the ``cfg_clk`` edge that
+       raises the write's ``reg_ack``. A write of 0x0 or 0x1 clears
+       HALT_ON_ERROR and is taken as written, so 0x1 reads back 0x1.
+   * - A clear that names only FIRST's tile, with HALT_ON_ERROR at 1
+     - The flag stays 1, and ENABLE can then be set only by a write of 0x1,
+       which clears HALT_ON_ERROR. After a clear naming LATEST's tile a write
+       of 0x3 sets it.
+   * - A failure between a clear's ``reg_ack`` and the write of 0x3 that sets
+       ENABLE
+     - If the snapshot showing the failure is captured before the write's
+       edge, ENABLE is not set at all. If it is captured at that edge or
+       later, ENABLE is set and the halt clears it at the edge after the
+       capture, so it can be 1 for a single cycle, and a first beat may be
+       accepted while it is 1.
+   * - A CONTROL read in the first cycle after ``cfg_rst_n``'s release
+     - Acknowledged in the next cycle with 0x00000001. HALT_ON_ERROR written 1
+       after the reset halts once the first snapshot after the reset shows the
+       flag at 1.
+   * - A CONTROL read in the first cycle after ``rst_n``'s release
+     - Acknowledged in the next cycle with the value that CONTROL held before
+       the reset.
+   * - A failure shortly before ``rst_n`` falls, with HALT_ON_ERROR at 1
+     - If its snapshot is captured in the first four ``cfg_clk`` cycles after
+       ``rst_n`` falls, ENABLE may be cleared, and it then stays 0 after the
+       reset.
    * - ``tout_ready`` held at 0
      - Results wait with ``tout_valid`` and ``tout_data`` stable. The tile behind
        finishes its factorization and waits, the next tile cannot start because

@@ -1862,7 +1862,8 @@ apart by bits 7:4:
    Release 1.1, 0, 0x43465508, 0x43465504, "absent, read 0"
    Release 1.2 (ECO ``min_pivot``), 1, 0x43465518, 0x43465514, present
    Revision 2, 2, 0x43465528, 0x43465524, present
-   Metal-only change of revision 2, 3 to 15, 0x43465538 and up, 0x43465534 and up, present
+   Revision 3 (metal-only change ``halt_on_error``), 3, 0x43465538, 0x43465534, present
+   Later metal-only changes, 4 to 15, 0x43465548 and up, 0x43465544 and up, present
 
 Revisions 1 and 2 behave the same at every port and register apart from ID,
 and each metal-only change sets the next free value.
@@ -2129,7 +2130,7 @@ block instantiates ``cfu_revision`` as ``u_revision`` with ``REVISION = 4'd2``.
 For each bit i the generate block ``g_bit[i]`` holds one TIEHIx1_ASAP7_75t_L
 (``u_high``) and one TIELOx1_ASAP7_75t_L (``u_low``), and ``revision[i]`` is
 driven by the one that REVISION selects. The other stays in the netlist with
-its output open. In the layout they are
+no load on its output. In the layout they are
 ``u_regs.u_revision.g_bit[i].u_high`` and ``u_regs.u_revision.g_bit[i].u_low``.
 
 - Synthesis keeps all eight cells and feeds the ID leg of the read multiplexer
@@ -2139,16 +2140,415 @@ its output open. In the layout they are
   tie fanout repair would replace the used ones by one tie cell per load under
   new names. A hook before the floorplan finds the eight cells by query,
   connects their VDD and VSS and then sets ``dont_touch`` on them.
-- The unused cell has no net, so density alone would place it (in a test, at
-  the core centre, 190 um from the ID leg). After global placement the flow moves each bit's
-  unused cell onto its twin, detailed placement puts the two side by side next
-  to the ID leg, and both are then FIXED.
+- The unused cell drives a net of its own with no load, a one-pin net in the
+  routed layout. Nothing pulls it towards the logic, so density alone would
+  place it (in a test, at the core centre, 190 um from the ID leg). After
+  global placement the flow moves each bit's unused cell onto its twin,
+  detailed placement puts the two side by side next to the ID leg, and both
+  are then FIXED.
 
-A metal-only change sets any revision by moving each bit that differs from one
-cell to the other in the metal layers. The bit's net leaves the output of one
-cell and joins the output of the other. For revision 3 (0011) that is bit 0,
-from ``u_low`` to ``u_high``. No cell is added, removed or moved, and only the
-two cells of that bit and its net lose ``dont_touch``.
+A metal-only change sets any revision by swapping the nets of the two cells
+of each bit that differs, in the metal layers. The ID leg's net moves to the
+other cell, and the unloaded net moves to the cell that the ID leg leaves. For
+revision 3 (0011) that is bit 0, whose ID leg moves from ``u_low`` to
+``u_high``. No cell is added, removed or moved, and only the two cells of that
+bit lose ``dont_touch``. Their nets never had it.
+
+
+Metal-only change halt_on_error
+===============================
+
+A failing pivot makes the host abandon the panel that the tile belongs to, so
+every tile queued behind the failing one is wasted work. With the change
+``halt_on_error`` the unit can stop by itself. A new CONTROL bit,
+HALT_ON_ERROR, lets a set error flag clear ENABLE, and the tiles that have
+not started wait until software has handled the failure. The change is a
+metal-only change of release 1.3 (revision 2) of ``cfu`` and ``cfu_lanes4``,
+made from the spare cells alone, and it sets revision 3. The base layers,
+outline, pins and LEF abstract stay those of release 1.3.
+
+Registers
+---------
+
+.. csv-table::
+   :header: "Register", "Bits", "Field", "Access", "Reset", "Meaning"
+   :widths: 12, 8, 18, 8, 16, 38
+
+   CONTROL, 0, ENABLE, RW, 1 at ``cfg_rst_n``, "0 holds back the first beat of the next tile"
+   CONTROL, 1, HALT_ON_ERROR, RW, 0 at ``cfg_rst_n``, "1 lets a set error flag clear ENABLE"
+   CONTROL, 31:2, , RO, 0, "read 0, writes ignored"
+   ID, 7:4, revision, RO, 3, "ID reads 0x43465538 at eight lanes and 0x43465534 at four"
+
+Release 1.3 and earlier read 0 in CONTROL bit 1 and ignore its write, so
+software reads ID bits 7:4 first and uses the halt only at 3 or more. The
+interface specification, section Halt on error, gives the rules that the
+testbench checks.
+
+Behaviour
+---------
+
+The RTL patch changes ``cfu_regs.sv`` only. It adds one ``cfg_clk`` register,
+``halt_q``, and a halt term built from two registers that the block already
+has. ``error_q`` is the shadow copy of the core's error flag, and ``fresh_q``
+is 1 while the shadows hold a live snapshot, one taken after both resets
+ended.
+
+::
+
+   halt_next = control_write ? reg_wdata[1] : halt_q
+   halt      = halt_next & fresh_q & error_q
+   enable_q <= cfg_rst ? 1 : halt ? 0 : control_write ? reg_wdata[0] : enable_q
+   halt_q   <= cfg_rst ? 0 : halt_next
+
+- The halt takes HALT_ON_ERROR as a CONTROL write in the same ``cfg_clk``
+  cycle leaves it, and it wins over the write's bit 0. ENABLE is held at 0
+  rather than set and cleared again one edge later, because a pulse of one
+  ``cfg_clk`` cycle (4 ns) would pass the three-flop synchronizer and could
+  let a first beat in. A halt on ``halt_q`` alone would allow such a pulse
+  when 0x3 is written over 0x0 while the error shows.
+- The unit never sets ENABLE again by itself. After a halt it stays 0 until
+  software writes it or ``cfg_rst_n`` comes.
+- No crossing is added. ``halt_q``, ``fresh_q``, ``error_q`` and ``enable_q``
+  are all ``cfg_clk`` registers, and ENABLE still reaches the core through its
+  own synchronizer.
+
+The delay from the ``clk`` edge at which ``error`` rises to the ``cfg_clk``
+edge after which ENABLE reads 0 follows from the interface specification,
+section Status shadows:
+
+- the snapshot sampled at or just before that edge lacks the error, and its
+  capture comes within 5 ``cfg_clk`` cycles,
+- the next sample follows the capture within 5 ``clk`` cycles and carries the
+  error,
+- its capture, within 5 ``cfg_clk`` cycles, sets ``error_q``,
+- ENABLE falls at the next ``cfg_clk`` edge.
+
+That is at most 11 ``cfg_clk`` cycles and 5 ``clk`` cycles, 44.0 + 4.2 =
+48.2 ns. The core then sees ENABLE = 0 within five ``clk`` edges (interface
+specification, section ENABLE), 52.3 ns or 63 ``clk`` cycles after the error
+in all. The bound is derived, not measured.
+
+When tile n fails while tile n+1 loads, both complete and unload, and tile
+n+2's first beat waits while ENABLE is 0. Tile n+2 needs tile n's buffer,
+which empties only after tile n's 512 result beats have left. The error rises
+before the first of them, so the buffer is free at least 512 ``clk`` cycles
+after the error, far beyond the 63 cycles of the halt. A failure early in
+tile n, while tile n-1 still unloads, can come before tile n+1's first beat.
+Tile n+1 then starts only if its first beat is accepted before the core sees
+ENABLE = 0.
+
+.. list-table:: Special cases
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - A CONTROL write while a live shadow shows the error
+     - A write of 0x2 or 0x3 leaves CONTROL at 0x2, whatever it held before,
+       and ENABLE is 0 from the edge that raises the write's ``reg_ack``. A
+       write of 0x0 or 0x1 clears HALT_ON_ERROR and takes its ENABLE bit at
+       once, so 0x1 reads back 0x1. The same holds at the edge at which the
+       halt would clear ENABLE.
+   * - Resume
+     - A clear that names LATEST's tile is acknowledged only once a snapshot
+       shows it applied, so ``error_q`` is 0 at its ``reg_ack``. A write of 0x3
+       then sets ENABLE. A clear that names only FIRST leaves the flag at 1,
+       and ENABLE can then be set only by a write of 0x1, which clears
+       HALT_ON_ERROR.
+   * - A failure after the clear
+     - It halts the unit again by the same rule. If its snapshot is captured
+       before the edge of the write of 0x3, ENABLE is not set. If it is
+       captured at that edge or later, ENABLE is set and falls at the edge
+       after the capture, so it can be 1 for a single cycle.
+   * - ``cfg_rst_n`` alone, in traffic
+     - CONTROL returns to 0x1. Tiles in flight carry on, and a held tile
+       starts even though the flag may still be 1. A CONTROL read in the first
+       cycle after the reset reads 0x1. HALT_ON_ERROR written 1 then halts once
+       the first snapshot after the reset has arrived and shows the error.
+   * - ``rst_n`` alone, in traffic
+     - CONTROL keeps both fields. Tiles are dropped and the flag returns to 0.
+       A unit that had halted keeps ENABLE at 0, and a CONTROL read in the
+       first cycle after the reset shows 0x2. A write of 0x3 sets ENABLE once
+       STATUS.core_in_reset reads 1, during or after the reset, and a write of
+       0x1 sets it at any time.
+   * - Stale snapshot after ``rst_n``
+     - ``error_q`` has no reset and can still hold 1 from before the core
+       reset. ``fresh_q`` is cleared while the configuration domain sees the
+       core in reset and stays 0 until the first live snapshot, which shows
+       the flag at 0, so the stale copy halts nothing.
+   * - Error just before ``rst_n`` falls
+     - A snapshot captured in the first four ``cfg_clk`` cycles after
+       ``rst_n`` falls, before the configuration domain sees the reset, may
+       still carry the error and clear ENABLE, which then stays 0 after the
+       reset.
+   * - Both resets
+     - CONTROL reads 0x1 and the flag 0.
+
+Gate-level change
+-----------------
+
+``flow/halt_on_error.tcl`` reads release 1.3's final database and finds every
+net by query from named registers and ports, so the one script serves both
+blocks.
+
+- ENABLE is ``u_regs.enable_q$_DFFE_PP_``. Its D net is cut, and its
+  next-state gate is the driver of D behind buffers (in ``cfu`` the hold
+  buffer ``hold9788`` and then the AO332 ``_087149_``, in ``cfu_lanes4`` the
+  AO221 ``_087520_``).
+- In that gate the leg that holds ``reg_wdata[0]``, after its input buffer,
+  also holds the load strobe (the CONTROL write, ORed with the reset in
+  ``cfu``). The leg that holds ENABLE's Q, an inverter of QN, also holds the
+  hold term, which is NOT load.
+- Write data bit 1 is the port ``reg_wdata[1]`` after its input and hold
+  buffers.
+- The reset comes from ``u_cfg_reset_sync.stage_q[2]``. Its QN is
+  ``reset_n``, low in reset, and the output of its inverter is ``reset``.
+- ``fresh_q`` and ``error_q`` are taken from the QN nets of
+  ``u_regs.fresh_q$_DFFE_PP_`` and ``u_regs.error_q$_DFFE_PP_``.
+- Read data bit 1 comes from the AO332 that drives
+  ``u_regs.reg_rdata_q[1]$_SDFF_PP0_/D``, whose legs A, B and C all start with
+  the read strobe. Its C2 input is cut and the new term is ORed in.
+- The CONTROL decode is the set of other inputs of the leg that gates
+  ENABLE's Q in the D cone of ``reg_rdata_q[0]``, less the read strobe and its
+  buffers. That is one net in ``cfu`` and two in ``cfu_lanes4``.
+
+The flop group (a ``cfg_clk`` sdfh, two inv, ao32, and2, two or2 and oa21)
+comes from the cluster nearest to ENABLE that has all of them, the read leg's
+ao32 from the cluster nearest to bit 1's read gate, and within a cluster we
+take the lowest-numbered spare of each kind. ``cfu`` uses its west strip
+cluster ``c00``, next to ENABLE at x 2.3 um and y 70.7 um, and for the read
+leg its register-block cluster ``c02``. ``cfu_lanes4`` uses its register-block
+cluster ``c01`` for all nine cells.
+
+::
+
+   halt_on_error_qn          = QN of the sdfh
+   halt_on_error             = NOT halt_on_error_qn                         (inv)
+   halt_on_error_next        = load & wd1 & wd1 | hold & halt_on_error      (ao32)
+   halt_on_error_d           = halt_on_error_next & reset_n                 (and2, to D)
+   halt_on_error_next_n      = NOT halt_on_error_next                       (inv)
+   halt_on_error_keep_halt   = halt_on_error_next_n | reset                 (or2)
+   halt_on_error_keep_status = fresh_qn | error_qn                          (or2)
+   halt_on_error_enable_d    = (keep_halt | keep_status) & old D            (oa21, to ENABLE)
+   halt_on_error_read        = decode & halt_on_error | old C2              (ao32, to C2)
+
+Outside reset ``halt_on_error_next`` is the RTL's ``halt_next``. The oa21
+gives old D & (NOT halt_next | NOT fresh | NOT error | reset), which is
+old D & (NOT halt | reset). That equals the RTL, because the old D is
+reset | (load ? wd0 : ``enable_q``). The and2 is the flop's synchronous
+reset. The flop's SE and SI stay on their tie net and its CLK on its
+``cfg_clk`` leaf, so it is on no chain. In ``cfu_lanes4`` the read leg's ao32
+takes the two decode nets and ``halt_on_error`` on A1 to A3.
+
+Bit 0 of the revision is moved by swapping the nets of
+``g_bit[0].u_low/L`` and ``g_bit[0].u_high/H``. Before the change ``u_low``
+drives the ID leg's net (ID bit 4) and ``u_high`` a one-pin net of its own
+with no load. After it ``u_high`` drives the ID leg's net and ``u_low`` the
+one-pin net, so each net keeps its pin count. Every other revision cell is
+left alone.
+
+Each spare input that the tables name was on a tie net of its cluster before
+the change, and each output was open. The change's record,
+``halt_on_error_changes.tsv`` in the variant's results, gives every pin with
+its net before and after. All spares are ``_ASAP7_75t_L`` cells.
+
+.. csv-table:: Cells reconnected in ``cfu``
+   :header: "Cell", "Master", "Connections after the change"
+   :widths: 30, 14, 56
+
+   ``spare_c00_sdfh_0``, SDFHx1, "D ``halt_on_error_d``, QN ``halt_on_error_qn``"
+   ``spare_c00_inv_0``, INVx1, "A ``halt_on_error_qn``, Y ``halt_on_error``"
+   ``spare_c00_ao32_0``, AO32x1, "A1 ``_023979_`` (load), A2 and A3 ``net175`` (wd1), B1 ``_023980_`` (hold), B2 ``halt_on_error``, Y ``halt_on_error_next``"
+   ``spare_c00_and2_0``, AND2x2, "A ``halt_on_error_next``, B ``_015720_`` (reset_n), Y ``halt_on_error_d``"
+   ``spare_c00_inv_1``, INVx1, "A ``halt_on_error_next``, Y ``halt_on_error_next_n``"
+   ``spare_c00_or2_0``, OR2x2, "A ``halt_on_error_next_n``, B ``_022779_`` (reset), Y ``halt_on_error_keep_halt``"
+   ``spare_c00_or2_1``, OR2x2, "A ``_017599_`` (fresh_q QN), B ``_017603_`` (error_q QN), Y ``halt_on_error_keep_status``"
+   ``spare_c00_oa21_0``, OA21x2, "A1 ``halt_on_error_keep_halt``, A2 ``halt_on_error_keep_status``, B ``net9788`` (old D), Y ``halt_on_error_enable_d``"
+   ``spare_c02_ao32_0``, AO32x1, "A1 ``_023397_`` (decode), A2 and A3 ``halt_on_error``, B1 and B2 ``_043457_`` (old C2), Y ``halt_on_error_read``"
+   ``u_regs.enable_q$_DFFE_PP_``, SDFHx1 (RVT), "D ``halt_on_error_enable_d``, was ``net9788``"
+   ``_106174_``, AO332x1 (RVT), "C2 ``halt_on_error_read``, was ``_043457_``"
+   ``g_bit[0].u_low``, TIELOx1, "L ``_019550_``, was ``_023582_``"
+   ``g_bit[0].u_high``, TIEHIx1, "H ``_023582_``, was ``_019550_``"
+
+.. csv-table:: Cells reconnected in ``cfu_lanes4``
+   :header: "Cell", "Master", "Connections after the change"
+   :widths: 30, 14, 56
+
+   ``spare_c01_sdfh_0``, SDFHx1, "D ``halt_on_error_d``, QN ``halt_on_error_qn``"
+   ``spare_c01_inv_0``, INVx1, "A ``halt_on_error_qn``, Y ``halt_on_error``"
+   ``spare_c01_ao32_0``, AO32x1, "A1 ``_035923_`` (load), A2 and A3 ``net102`` (wd1), B1 ``_035924_`` (hold), B2 ``halt_on_error``, Y ``halt_on_error_next``"
+   ``spare_c01_and2_0``, AND2x2, "A ``halt_on_error_next``, B ``_013686_`` (reset_n), Y ``halt_on_error_d``"
+   ``spare_c01_inv_1``, INVx1, "A ``halt_on_error_next``, Y ``halt_on_error_next_n``"
+   ``spare_c01_or2_0``, OR2x2, "A ``halt_on_error_next_n``, B ``_018364_`` (reset), Y ``halt_on_error_keep_halt``"
+   ``spare_c01_or2_1``, OR2x2, "A ``_015508_`` (fresh_q QN), B ``_015512_`` (error_q QN), Y ``halt_on_error_keep_status``"
+   ``spare_c01_oa21_0``, OA21x2, "A1 ``halt_on_error_keep_halt``, A2 ``halt_on_error_keep_status``, B ``_035933_`` (old D), Y ``halt_on_error_enable_d``"
+   ``spare_c01_ao32_1``, AO32x1, "A1 ``_018907_`` and A2 ``net86`` (decode), A3 ``halt_on_error``, B1 and B2 ``_037590_`` (old C2), Y ``halt_on_error_read``"
+   ``u_regs.enable_q$_DFFE_PP_``, SDFHx1 (RVT), "D ``halt_on_error_enable_d``, was ``_035933_``"
+   ``_089266_``, AO332x1 (RVT), "C2 ``halt_on_error_read``, was ``_037590_``"
+   ``g_bit[0].u_low``, TIELOx1, "L ``_017478_``, was ``_019007_``"
+   ``g_bit[0].u_high``, TIEHIx1, "H ``_019007_``, was ``_017478_``"
+
+No cell is added, removed, moved or resized, and the fill is untouched. The
+script clears ``dont_touch`` on exactly the nine spares, the two revision
+cells and the tie nets whose loads change, reconnects the pins, routes the
+changed nets and sets ``dont_touch`` again. The record of nets
+(``halt_on_error_nets.tsv``) has one row for each net routed again, 27 in
+``cfu`` and 29 in ``cfu_lanes4``. That is nine new nets and the tapped, cut,
+tie and revision nets. The router's first pass left 3 violations on M2 in
+``cfu`` and 4 in ``cfu_lanes4``, and it ended with none after its third pass
+in ``cfu`` and its second in ``cfu_lanes4``.
+
+The tapped and cut nets below count loads without the driver, which the pin
+counts of the record of nets include. The largest after the change is
+``cfu``'s ``reset`` with 8 loads, well inside the limit of 24.
+
+.. csv-table:: Nets cut and tapped, loads before and after
+   :header: "Net", "``cfu``", "Loads", "``cfu_lanes4``", "Loads"
+   :widths: 24, 16, 12, 30, 18
+
+   load, ``_023979_``, 3 to 4, ``_035923_``, 2 to 3
+   wd1, ``net175``, 1 to 3, ``net102``, 1 to 3
+   hold, ``_023980_``, 1 to 2, ``_035924_``, 1 to 2
+   reset_n, ``_015720_``, 1 to 2, ``_013686_``, 3 to 4
+   reset, ``_022779_``, 7 to 8, ``_018364_``, 3 to 4
+   fresh_q QN, ``_017599_``, 4 to 5, ``_015508_``, 3 to 4
+   error_q QN, ``_017603_``, 2 to 3, ``_015512_``, 3 to 4
+   decode, ``_023397_``, 2 to 3, "``_018907_``, ``net86``", "3 to 4, 5 to 6"
+   "old D, cut", ``net9788``, 1 to 1, ``_035933_``, 1 to 1
+   "old C2, cut", ``_043457_``, 1 to 2, ``_037590_``, 1 to 2
+   ID bit 4, ``_023582_``, 1 to 1, ``_019007_``, 1 to 1
+   unused revision net, ``_019550_``, 0 to 0, ``_017478_``, 0 to 0
+
+Of the new nets ``halt_on_error`` has 3 loads in ``cfu`` and 2 in
+``cfu_lanes4``, ``halt_on_error_next`` has 2, and each of the others 1. Each
+tie net that gave up inputs keeps the rest of its cluster's inputs tied. In
+``cfu_lanes4`` ``spare_c01_low_5`` gives up all eight of its inputs and keeps
+only its tie cell.
+
+Timing
+------
+
+The new logic is all on ``cfg_clk`` (4.0 ns, 120 ps setup uncertainty). The
+spares lie within 30 um, Manhattan, of the logic they join, and the cluster's
+distance costs about 90 to 105 ps at SS (section What the spares can serve)
+against more than 900 ps of slack on every new path. Hold at FF needs no
+added cell. Where a path falls short, the only fixes are a spare BUFx2 of the
+same cluster or a longer wire, because any other cell would break the base
+layers.
+
+The figures below are the flow's own estimates, printed by the change's layout
+step with both corners in one session. The step extracts the layout, but its
+log warns that the timing it reports saw no wire parasitics, so the figures
+leave out the wires. The log gives the whole-design figures by corner (setup
+at SS, hold at FF) and the endpoint figures without naming a corner. No hold
+buffer was needed by them. The whole-design hold figures lie on paths that the
+change does not touch. Release 1.3 signed off with positive hold on these
+paths, and sign-off's extraction read about 16 ps more hold slack than the
+flow's there. Sign-off's figures for the change are the ones that count.
+
+.. csv-table:: Slack of the new endpoints, flow's estimate (ps)
+   :header: "Endpoint", "``cfu`` setup", "``cfu`` hold", "``cfu_lanes4`` setup", "``cfu_lanes4`` hold"
+   :widths: 28, 18, 18, 18, 18
+
+   HALT_ON_ERROR flop D, +1254.5, +11.3, +1257.6, +11.4
+   ENABLE D, +1198.4, +20.7, +1204.8, +28.4
+   ``reg_rdata_q[1]`` D, +941.8, +30.6, +973.7, +18.7
+   whole design, +37.7, -1.2, +36.7, -4.6
+
+Scan coverage
+-------------
+
+The HALT_ON_ERROR flop is a spare on no chain, so a scan test can neither load
+nor observe it, and its logic is not covered by scan. We bound the faults that
+a single-capture scan test cannot reach by counting both stuck-at faults on
+every pin that the change connects on the nine spares: D and QN of the flop,
+2 pins of each inverter, 6 of each AO32x1, 3 of the AND2x2 and of each OR2x2,
+and 4 of the OA21x2. That is 31 pins and 62 faults in each block. Some of them
+can be reached through the scanned ENABLE and read data registers, so 62 is an
+upper bound. The flop's CLK, SE and SI keep their connections and are not
+counted. The testbench, patched with the RTL, covers the function on the RTL
+and on the changed layout's netlist.
+
+Equivalence
+-----------
+
+Synthesis of the patched RTL names the new register ``u_regs.halt_q``. In the
+changed layout it is ``spare_c00_sdfh_0`` in ``cfu`` and ``spare_c01_sdfh_0``
+in ``cfu_lanes4``, which holds the same value, not inverted, since its D is
+the next state and the first spare inverter turns QN back into Q. Sign-off's
+equivalence compares the changed netlist with ``files.synth`` register by
+register and pairs renamed registers by itself, and its RTL check compares it
+with the patched RTL. The project's own equivalence step proves the changed
+netlist, with the flop copies merged back, against the patched RTL, and it
+pairs registers by function rather than by name. The patch sets ``REVISION``
+to 3, so the synthesized netlist drives ID bit 4 from ``g_bit[0].u_high`` as
+the changed layout does.
+
+Sign-off configuration
+----------------------
+
+``signoff/cfu_halt_on_error.toml`` and
+``signoff/cfu_lanes4_halt_on_error.toml`` sign off the changed layouts. Each
+keeps its block's own configuration and differs in these points:
+
+- It includes the block's locked limits unchanged.
+- Its design file lists the patched RTL and testbench copies from
+  ``eco/halt_on_error``.
+- ``files.synth`` is the resynthesized patched netlist, and ``files.def`` and
+  ``files.gds`` are the change's final layout.
+- The reason of the ``unread_input`` entry says that CONTROL now uses
+  bits 1:0. No crossing entry is added.
+- Its ``[frozen]`` table starts from release 1.3's routed layout and keeps
+  ``base_layers``, ``ports``, ``pins``, ``pin_order`` and ``outline``, with no
+  ``except``.
+
+.. csv-table:: Own targets of the change
+   :header: "Figure", "Target", "First layouts, ``cfu`` and ``cfu_lanes4``"
+   :widths: 30, 20, 50
+
+   cells added, 0, "0, 0"
+   cells removed, 0, "0, 0"
+   cells resized, 0, "0, 0"
+   cells moved, 0, "0, 0"
+   nets rerouted, at most 40, "27, 29"
+
+The 40 nets leave room for neighbours that the router may rip up and route
+again.
+
+Spare check of the change
+-------------------------
+
+The project's spare check runs on the changed layout with two records:
+
+- every spare that the change does not use, and its tie cell, is held to
+  release 1.3's record (``spare_cells.tsv``) as in section Spare check,
+- every spare that it uses and the two revision cells of bit 0 are held to
+  the change's record, pin by pin, with the pins that the record does not
+  list on their release 1.3 nets,
+- the used flop's CLK stays on a ``cfg_clk`` leaf, and the revision pair
+  stays within 3 um.
+
+A spare that the change touched but its record does not list must make the
+check fail. Make shows this with a copy of the record less the rows of one
+used cell.
+
+Build
+-----
+
+``rtl/`` and release 1.3's scripts and constraints stay unchanged, so make
+still rebuilds the release, and ``make rtl-unchanged`` still holds. For the
+change, make:
+
+1. rebuilds release 1.3's routed database from the unchanged sources, through
+   the flow's ECO stage,
+2. applies ``eco/halt_on_error``'s patches to copies under ``build/`` and
+   synthesizes the patched RTL,
+3. runs ``flow/halt_on_error.tcl`` on the release's database as a flow variant
+   of its own (``base_halt_on_error``), which writes the changed layout, its
+   views and the two records.
+
+Sign-off, equivalence, the spare check and the other own checks of the change
+then read that variant's results.
 
 
 Verification
