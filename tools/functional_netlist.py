@@ -16,6 +16,9 @@ parser.add_argument("--drop-cell", action="append", default=[], metavar="PATTERN
 parser.add_argument("--rename", metavar="FILE",
                     help="lines 'INSTANCE REGISTER': a spare flop that a metal-only change made a register "
                          "takes the register's name, which the checker's search reads as a hint only")
+parser.add_argument("--register-names", metavar="NETLIST",
+                    help="a synthesized netlist, whose instance of each renamed register (the register's "
+                         "name, or it followed by '$') gives the new name")
 arguments = parser.parse_args()
 
 renamed = {}
@@ -26,6 +29,14 @@ if arguments.rename:
             if len(fields) != 2:
                 sys.exit(f"error: {arguments.rename}:{number}: cannot read '{line.strip()}'")
             renamed[fields[0]] = fields[1]
+if arguments.register_names:
+    with open(arguments.register_names) as synthesized:
+        instances = set(re.findall(r"^\s*[A-Za-z_]\w*\s+\\?(\S+)\s*\(", synthesized.read(), re.M))
+    for spare, register in renamed.items():
+        names = [name for name in instances if name == register or name.startswith(register + "$")]
+        if len(names) != 1:
+            sys.exit(f"error: {arguments.register_names} has {len(names)} instances of {register}")
+        renamed[spare] = names[0]
 found_renamed = set()
 
 with open(arguments.netlist) as source:

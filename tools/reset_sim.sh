@@ -3,22 +3,24 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BUILD_DIR:-$root/build/reset_sim}
+# SOURCE_ROOT names a patched copy of rtl/, tb/ and tests/ (a metal-only change's, say).
+source_root=$(cd "${SOURCE_ROOT:-$root}" && pwd)
 # TOP names the top under test, which the bench instantiates by its define CFU_DUT.
 top=${TOP:-cfu}
 mkdir -p "$build"
 
 files="$build/files.f"
 {
-  ls "$root"/rtl/*.sv
+  ls "$source_root"/rtl/*.sv
   if [ "$top" != cfu ]; then
-    echo "$root/rtl/lanes4/$top.sv"
+    echo "$source_root/rtl/lanes4/$top.sv"
   fi
-  echo "$root/tb/fakeram_256x64.sv"
-  echo "$root/tests/unit/store/ICGx2_ASAP7_75t_L.sv"
-  echo "$root/tests/unit/store/ICGx8DC_ASAP7_75t_L.sv"
-  echo "$root/tests/unit/store/TIEHIx1_ASAP7_75t_L.sv"
-  echo "$root/tests/unit/store/TIELOx1_ASAP7_75t_L.sv"
-  echo "$root/tests/reset/cfu_reset_tb.sv"
+  echo "$source_root/tb/fakeram_256x64.sv"
+  echo "$source_root/tests/unit/store/ICGx2_ASAP7_75t_L.sv"
+  echo "$source_root/tests/unit/store/ICGx8DC_ASAP7_75t_L.sv"
+  echo "$source_root/tests/unit/store/TIEHIx1_ASAP7_75t_L.sv"
+  echo "$source_root/tests/unit/store/TIELOx1_ASAP7_75t_L.sv"
+  echo "$source_root/tests/reset/cfu_reset_tb.sv"
 } > "$files"
 
 cd "$root"

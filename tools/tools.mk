@@ -148,9 +148,40 @@ cd $(1) && timeout -k 30 $$(($(EQ_WALL_S) + 120)) eqcheck --config job.yaml > eq
   status=$$?; tail -8 eqcheck.log; echo "eqcheck exit $$status on $(2)"; exit $$status
 endef
 
-.PHONY: equivalence equivalence-synth
+.PHONY: equivalence equivalence-synth equivalence-change-synth equivalence-change-layout
+ifeq ($(FINAL),halt_on_error)
+equivalence: equivalence-change-synth equivalence-change-layout
+else
 equivalence: $(EQ_NETLIST) $(EQ_STAGES)
-	$(call eqcheck_job,$(EQ_ROOT)/eqcheck,$(abspath $(EQ_NETLIST)),$(EQ_STAGES),$(EQ_RTL_ROOT),$(EQ_RENAME))
+	$(call eqcheck_job,$(EQ_ROOT)/eqcheck,$(abspath $(EQ_NETLIST)),$(EQ_STAGES),$(EQ_RTL_ROOT))
+endif
+
+# A METAL-ONLY CHANGE IN TWO STEPS
+# The one-step proof of the changed layout against the patched RTL found no relation
+# between the registers within its budget (run 045). The change is proved instead as the
+# patched RTL against its synthesized netlist, as after any synthesis, and that netlist
+# against the changed layout's, register by register in mode strict, with the flop copies
+# merged back and the spare flop named after the register that it holds.
+EQ_CHANGE_JOB = $(EQ_ROOT)/eqcheck_change
+
+equivalence-change-synth: $(HALT_NETLIST) $(EQ_STAGES)
+	$(call eqcheck_job,$(EQ_ROOT)/eqcheck_change_synth,$(abspath $(HALT_NETLIST)),$(EQ_STAGES),$(EQ_RTL_ROOT))
+
+equivalence-change-layout: $(EQ_NETLIST) $(HALT_NETLIST)
+	rm -rf $(EQ_CHANGE_JOB) && mkdir -p $(EQ_CHANGE_JOB)/in
+	$(PYTHON) tools/functional_netlist.py $(HALT_NETLIST) $(EQ_CHANGE_JOB)/in/reference.v \
+	  $(foreach port,$(EQ_REMOVED_PORTS),--remove-port $(port))
+	$(PYTHON) tools/functional_netlist.py $(EQ_NETLIST) $(EQ_CHANGE_JOB)/in/candidate.v \
+	  $(foreach port,$(EQ_REMOVED_PORTS),--remove-port $(port)) \
+	  $(foreach cell,$(EQ_DROPPED_CELLS),--drop-cell '$(cell)') --rename $(EQ_RENAME) --register-names $(HALT_NETLIST)
+	{ echo "input_paths: ['in/reference.v', 'in/candidate.v']"; \
+	  echo "verilog_design1_top: '$(DESIGN_NAME)'"; echo "verilog_design2_top: '$(DESIGN_NAME)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQ_LIBS)))]"; \
+	  echo "registers: paired"; echo "mode: strict"; echo "clock: ['clk', 'cfg_clk']"; echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; echo "budget_wall_s: $(EQ_WALL_S)"; echo "budget_rss_gb: $(EQ_RSS_GB)"; \
+	  echo "report_json: 'eqcheck.json'"; echo "threads: $(THREADS)"; } > $(EQ_CHANGE_JOB)/job.yaml
+	cd $(EQ_CHANGE_JOB) && timeout -k 30 $$(($(EQ_WALL_S) + 120)) eqcheck --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; tail -4 eqcheck.log; echo "eqcheck exit $$status on $(abspath $(EQ_NETLIST)) against $(HALT_NETLIST)"; exit $$status
 
 equivalence-synth: $(NETLIST)
 	$(call eqcheck_job,$(EQ_ROOT)/eqcheck_synth,$(abspath $(NETLIST)),$(FLOW_OBJECTS)/synth_stages,.)
@@ -185,7 +216,6 @@ macro-wires:
 # METAL-ONLY CHANGE HALT_ON_ERROR, SYNTHESIS
 # The patched RTL, synthesized by the project's script in its patched copy. The netlist is
 # the change's files.synth, against which equivalence proves the changed layout.
-HALT_NETLIST = $(HALT_DIR)/synth/1_2_yosys.v
 HALT_REPORTS = $(HALT_DIR)/synth/reports
 
 .PHONY: halt-on-error-synth
@@ -193,7 +223,7 @@ halt-on-error-synth: halt-on-error-src
 	$(MAKE) --no-print-directory $(HALT_NETLIST)
 
 $(HALT_NETLIST): $(wildcard $(HALT_SRC)/rtl/*.sv $(HALT_SRC)/rtl/lanes4/*.sv) \
-  $(HALT_SRC)/constraints/cfu_func.sdc $(HALT_SRC)/tools/synth.tcl
+  $(wildcard $(HALT_SRC)/constraints/cfu_func.sdc $(HALT_SRC)/tools/synth.tcl) | halt-on-error-src
 	mkdir -p $(HALT_REPORTS)
 	gatesyn --run-record $(HALT_REPORTS)/synth_run.json $(HALT_SRC)/tools/synth.tcl \
 	  $(LANES) $@ $(HALT_REPORTS) $(HALT_DIR)/synth/stages $(THREADS)$(if $(DESIGN_TOP_FILE), $(DESIGN_NAME) $(HALT_SRC)/$(DESIGN_TOP_FILE)) \
