@@ -37,6 +37,7 @@ FINAL ?= halt_on_error
 HALT_DIR = $(BUILD_DIR)/halt_on_error
 HALT_SRC = $(HALT_DIR)/src
 HALT_PATCHES = $(sort $(wildcard eco/halt_on_error/*.patch))
+HALT_NETLIST = $(HALT_DIR)/synth/1_2_yosys.v
 HALT_VARIANT = $(FLOW_VARIANT)_halt_on_error
 ifeq ($(FINAL),halt_on_error)
   FINAL_VARIANT = $(HALT_VARIANT)
@@ -194,7 +195,7 @@ scan-shift: $(FINAL_DEF)
 # The final layout and its chains are held to the placed design's floorplan rules.
 floorplan-final: $(FINAL_DEF)
 	$(OPENROAD) -exit -no_init -python scripts/check_floorplan.py --def $(FINAL_DEF) \
-	  --chains $(FINAL_CHAINS) --netlist $(NETLIST)$(if $(FLOORPLAN_RULES), $(FLOORPLAN_RULES))
+	  --chains $(FINAL_CHAINS) --netlist $(NETLIST)$(if $(FLOORPLAN_RULES), $(FLOORPLAN_RULES))$(if $(SPARE_CHANGE), --change $(SPARE_CHANGE))
 
 own-checks: stage-slack fanout vt-share scan-shift floorplan-final spare-check-final
 
@@ -294,7 +295,8 @@ SIGNOFF_ARGS ?=
 
 signoff: $(FINAL_DEF)
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG))) || status=1; \
-	  $(MAKE) -k route-check macro-clock-slew floorplan-check spare-check own-checks equivalence copies-equivalence views || status=1; \
+	  $(MAKE) -k route-check macro-clock-slew floorplan-check spare-check own-checks equivalence copies-equivalence views \
+	    $(if $(filter halt_on_error,$(FINAL)),spare-check-change-fault halt-on-error-reset-sim change-timing mask-list) || status=1; \
 	  exit $$status
 
 signoff-lanes4:
@@ -368,7 +370,8 @@ rtl-unchanged-ci:
 # METAL-ONLY CHANGE HALT_ON_ERROR
 # The change's patches in eco/halt_on_error apply to copies of rtl/, tb/, model/, tests/,
 # the constraints and the synthesis script under HALT_DIR. The copies are refreshed by
-# content, so a stage that reads them is redone only when a patch or a source changes.
+# content and keep their times when unchanged, so a stage that reads them is redone only
+# when a patch or a source changes.
 # rtl/ and release 1.3's layout stay as they are. Each call patches a folder of its own,
 # since both CI sequences refresh the copies.
 .PHONY: halt-on-error-src
@@ -377,13 +380,40 @@ halt-on-error-src:
 	fresh=$$(mktemp -d $(HALT_DIR)/fresh.XXXXXX) && mkdir $$fresh/tools && \
 	  cp -r rtl tb model tests constraints $$fresh/ && cp tools/synth.tcl $$fresh/tools/ && \
 	  for patch in $(HALT_PATCHES); do patch -s -p1 -d $$fresh < $$patch || exit 1; done && \
-	  rsync -a --checksum --delete $$fresh/ $(HALT_SRC)/ && rm -rf $$fresh
+	  rsync -rlp --checksum --delete $$fresh/ $(HALT_SRC)/ && rm -rf $$fresh
 
 # The change's configuration, on the patched RTL, testbench and model, and its frozen
 # check with the change's targets on the changed layout.
 .PHONY: signoff-ci-halt-on-error frozen
 signoff-ci-halt-on-error: halt-on-error-src
 	signoff run signoff/$(DESIGN_NAME)_halt_on_error.toml --only lock,design,bench --out $(BUILD_DIR)/signoff-ci-halt-on-error
+
+# Setup at SS and hold at FF through every net that the change made, with sign-off's
+# parasitics of the changed layout, into HALT_DIR/timing_SS.txt and timing_FF.txt
+CHANGE_SPEF_DIR ?= $(BUILD_DIR)/signoff/$(DESIGN_NAME)_halt_on_error/parasitics
+
+.PHONY: change-timing
+change-timing: $(FINAL_DEF)
+	mkdir -p $(HALT_DIR)
+	for corner in SS FF; do \
+	  CHANGE_DEF=$(FINAL_DEF) CHANGE_SPEF=$(CHANGE_SPEF_DIR)/$$corner.spef CHANGE_CORNER=$$corner \
+	    $(OPENROAD) -exit -no_init scripts/change_timing.tcl > $(HALT_DIR)/timing_$$corner.log 2>&1 \
+	    || { tail -5 $(HALT_DIR)/timing_$$corner.log; exit 1; }; \
+	  sed -n '/^layout /,/^Startpoint/p' $(HALT_DIR)/timing_$$corner.log | grep -v '^Startpoint\|^\[WARNING'; \
+	done
+
+# The GDS layers whose shapes differ from release 1.3's GDS, for the list of masks that
+# the change makes anew, into HALT_DIR/gds_layers.txt
+.PHONY: mask-list
+mask-list: $(FINAL_DEF)
+	$(PYTHON_EXE) scripts/gds_layers.py $(ECO_RESULTS)/6_final.gds $(FINAL_RESULTS)/6_final.gds --top $(DESIGN_NAME) \
+	  --layer-names $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp > $(HALT_DIR)/gds_layers.txt
+	grep -v ": equal$$" $(HALT_DIR)/gds_layers.txt
+
+# The four-state reset simulation on the patched RTL
+.PHONY: halt-on-error-reset-sim
+halt-on-error-reset-sim: halt-on-error-src
+	TOP=$(DESIGN_NAME) SOURCE_ROOT=$(HALT_SRC) BUILD_DIR=$(HALT_DIR)/reset-sim tools/reset_sim.sh
 
 frozen: $(FINAL_DEF)
 	signoff run signoff/$(DESIGN_NAME)_halt_on_error.toml --only frozen --out $(BUILD_DIR)/signoff-frozen
@@ -464,7 +494,7 @@ CI_CFU = rtl-unchanged-ci finish eco halt-on-error route-check macro-clock-slew 
   own-checks spare-check-change-fault
 CI_LANES4 = latency reset-sim signoff-ci place early floorplan-check spare-check
 CI_CFU_SOURCES = lanes4-top model cases halt-on-error-src
-CI_CFU_BENCHES = unit latency reset-sim bench-lanes4 signoff-ci signoff-ci-halt-on-error
+CI_CFU_BENCHES = unit latency reset-sim halt-on-error-reset-sim bench-lanes4 signoff-ci signoff-ci-halt-on-error
 
 .PHONY: ci-cfu ci-lanes4
 ci:

@@ -19,7 +19,13 @@ lowest-binade pivots, reads around the update, resets and both lane counts
 through the section and the interface specification. B1 to B8 are the
 findings of the review of base-layer revision 2's spare cells and revision
 field (specification, section Base-layer revision 2), by a reviewer who had no
-part in that section and worked concrete cases through it.
+part in that section and worked concrete cases through it. H1 to H5 are the
+findings of the review of the metal-only change halt_on_error (specification,
+section Metal-only change halt_on_error), by a reviewer who had no part in that
+section and worked its cases, the spare flop's reset gates, the tapped nets,
+the flop's hold loop, the routes, power-up from a random state, the spare check
+and the clusters of ``cfu_lanes4`` through the section, the RTL patch, the
+change's records and the routed netlists.
 Every finding below has been taken into the
 specification or the interface specification, or is listed as open, and each
 names the test or run that covers it.
@@ -681,6 +687,68 @@ have not run, and B7 stays open.
        with ``signoff/cfu_lanes4.toml`` (run 039). Runs 041 and 042 repeated
        both in a fresh clone of release 1.3. Their abstract comparisons took
        the reference views that release 1.2's own commit, cdf16f2, built.
+   * - H1
+     - medium
+     - A live shadow shows the error and ``rst_n`` falls. The configuration
+       domain sees the core in reset at edge e3 at the earliest, but the
+       shadow's live flag clears only at e4, so a CONTROL write of 0x3 that
+       takes effect at e4 is still halted and reads 0x2, while the interface
+       said the halt stops once the core reset is seen. The bench's write
+       during a core reset landed at e5 and passed only because the reset was
+       caught at the first edge, not at the fourth that the interface allows.
+     - The interface states that the halt stops from the second cycle in
+       which the core reset is seen, and that a write at the sixth edge after
+       ``rst_n`` falls or later is not overruled by the old flag. The bench
+       writes at the sixth edge or later.
+     - Run ``enable_halt_reset`` of the change's bench, on the RTL and on the
+       synthesized and routed netlists.
+     - Fixed in the interface and the bench patch. Run 045 ran the bench
+       before the fix (the write at the fifth edge passed); the fixed bench
+       passed in the simulator at seeds 1 and 4 and in run 046.
+   * - H2
+     - low
+     - The interface said that a CONTROL read in the first cycle after
+       ``rst_n``'s release returns the value held before the reset, while a
+       write during the reset, or a halt in its first cycles, changes it.
+     - The row gives the value that CONTROL holds then, since ``rst_n``
+       leaves it unchanged.
+     - Run ``enable_halt_reset`` (a write of 0x3 during the reset of a halted
+       unit reads back 0x3 at release).
+     - Fixed in the interface. The run passed in runs 045 and 046.
+   * - H3
+     - low
+     - The section said that every spare lies within 30 um of the logic it
+       joins. In ``cfu`` the error flag's QN runs 42.8 um to the west strip
+       cluster and ``halt_on_error`` 48.5 um to the read leg's cluster. The
+       slack table was the layout step's estimate without wires, from a
+       version of the step that no longer printed timing.
+     - The section gives the routed lengths, and ``make change-timing`` reports
+       setup at SS and hold at FF through every net of the change with
+       sign-off's parasitics. The table holds its figures.
+     - ``make change-timing`` (runs 045 and 046).
+     - Fixed in the specification and the Makefile.
+   * - H4
+     - low
+     - The four-state reset simulation compiled ``rtl/`` only, so the patched
+       register block never had the check that no control output is unknown
+       after reset. A patch that left ``halt_q`` without its reset would have
+       passed.
+     - The simulation takes a source folder, and ``make
+       halt-on-error-reset-sim`` runs it on the patched copy, in CI and in
+       ``make signoff``.
+     - ``make halt-on-error-reset-sim``. A copy without the reset of
+       ``halt_q`` failed it (an unknown read of address 0x004).
+     - Fixed. It passes on the patched RTL.
+   * - H5
+     - low
+     - Section What the spares can serve still gave 7 bits for a new field,
+       while this change used one ``cfg_clk`` flop and one or two AO32x1 of
+       the register-block clusters, and all OR2x2 and the OA21x2 of
+       ``cfu_lanes4``'s cluster c01.
+     - The section gives the capacity after revision 3: 6 bits in either
+       block, no OR2x2 or OA21x2 left in ``cfu_lanes4``'s c01.
+     - The change's records.
+     - Fixed in the specification.
 
 The review's other cases held: an east-end hold fix (a cluster 20.9 um away,
 11.5 to 18 ps per BUFx2 at FF), the tie loads (at most 8 inputs, about 6 fF),
@@ -688,3 +756,16 @@ routing (18.2% of the tracks, no overflow, 0.9% added to a channel's cells),
 utilization (62.17% in ``cfu`` and 63.08% in ``cfu_lanes4`` with the reviewed
 mix) and the ID values. The first layout with spares, built from the release's
 RTL, passed sign-off's placement, structure and equivalence checks.
+
+The halt_on_error review's other cases held: tiles n and n+1 complete and
+n+2 waits when the error rises while n+1 loads; the bound of 11 ``cfg_clk``
+and 5 ``clk`` cycles (48.2 ns) recomputed from the handshake RTL; a write in
+the halt's cycle, ENABLE written 1 and HALT_ON_ERROR set with the error shown,
+and the resume with a clear of LATEST or of FIRST only; the gate equations of
+ENABLE's D, the spare flop's D and bit 1 of the read data in both blocks,
+evaluated against the RTL patch over every state and data input at 38
+addresses (and 60,000 random vectors for the read bit); fanout (at most 10
+loads through buffers, on the configuration reset in ``cfu``); the spare
+flop's own loop (four cells within 1 um on one clock pin); power-up from a
+random state; the spare check against both records; and the spares of
+``cfu_lanes4``'s cluster c01.

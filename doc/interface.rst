@@ -595,9 +595,11 @@ Halt on error
 With HALT_ON_ERROR at 1 the unit clears ENABLE by itself when the error flag
 is set, so that no further tile starts until software has handled the
 failure. The halt acts on STATUS.error, the shadow copy of the flag (see
-Status shadows). It does not act while the configuration domain sees the core
-in reset, nor after either reset until the first snapshot taken after that
-reset has arrived.
+Status shadows). It does not act from the second ``cfg_clk`` cycle in which
+the configuration domain sees the core in reset, nor after either reset until
+the first snapshot taken after that reset has arrived. In the first such cycle
+the shadow from before the reset can still halt the unit, because the shadow
+is marked stale at that cycle's closing edge.
 
 - A CONTROL write takes effect at the ``cfg_clk`` edge that raises its
   ``reg_ack``. At every edge at which HALT_ON_ERROR is 1 after the edge (the
@@ -666,9 +668,12 @@ Core reset (``rst_n``)
   no effect. ID and CONTROL behave normally, and a CONTROL write takes effect
   for the core after the reset.
 - CONTROL keeps both fields. A unit that halted before the reset keeps
-  ENABLE at 0 after it, until software writes it. Once the configuration
-  domain sees the core in reset, the flag from before the reset halts
-  nothing, because the halt waits for the first snapshot after the reset.
+  ENABLE at 0 after it, until software writes it. From the second cycle in
+  which the configuration domain sees the core in reset, the flag from before
+  the reset halts nothing, because the halt waits for the first snapshot
+  after the reset. Since the core reset is seen within four ``cfg_clk``
+  edges of ``rst_n`` falling, a CONTROL write that takes effect at the sixth
+  edge or later is not overruled by the old flag.
 - A clear that was waiting for its acknowledge when the core reset began is
   acknowledged at once.
 
@@ -762,8 +767,8 @@ Order of simultaneous events
        after the reset halts once the first snapshot after the reset shows the
        flag at 1.
    * - A CONTROL read in the first cycle after ``rst_n``'s release
-     - Acknowledged in the next cycle with the value that CONTROL held before
-       the reset.
+     - Acknowledged in the next cycle with the value that CONTROL holds then,
+       since ``rst_n`` leaves it unchanged.
    * - A failure shortly before ``rst_n`` falls, with HALT_ON_ERROR at 1
      - If its snapshot is captured in the first four ``cfg_clk`` cycles after
        ``rst_n`` falls, ENABLE may be cleared, and it then stays 0 after the

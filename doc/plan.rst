@@ -1931,7 +1931,10 @@ an AO32x1 as its hold multiplexer, an INVx1 on QN and one more AO-type gate
 (AO32x1, AO332x1, AO22x1 or AO21x1) as its read leg. The two register-block
 clusters hold 8 ``cfg_clk`` flops and 14 AO-type gates, so a new field has at
 most 7 bits in either block. Its address decode and write strobe take the
-other gates of the two clusters.
+other gates of the two clusters. After the change halt_on_error (revision 3)
+a later field has at most 6 bits in either block: ``cfu`` keeps 8 ``cfg_clk``
+flops and 13 AO-type gates there, and ``cfu_lanes4`` 7 flops and 12 AO-type
+gates, with no OR2x2 and no OA21x2 left in its cluster c01.
 
 Placement
 ~~~~~~~~~
@@ -2428,32 +2431,31 @@ only its tie cell.
 Timing
 ------
 
-The new logic is all on ``cfg_clk`` (4.0 ns, 120 ps setup uncertainty). The
-spares lie within 30 um, Manhattan, of the logic they join, and the cluster's
-distance costs about 90 to 105 ps at SS (section What the spares can serve)
-against more than 900 ps of slack on every new path. Hold at FF needs no
-added cell. Where a path falls short, the only fixes are a spare BUFx2 of the
-same cluster or a longer wire, because any other cell would break the base
-layers.
+The new logic is all on ``cfg_clk`` (4.0 ns, 120 ps setup uncertainty). In
+``cfu_lanes4`` every new connection is at most 21.2 um long, routed. In
+``cfu`` the west strip cluster lies next to ENABLE, but two connections are
+longer than the 30 um of the cluster rule: the error flag's QN runs 42.8 um to
+``spare_c00_or2_1``, and ``halt_on_error`` 48.5 um to the read leg's
+``spare_c02_ao32_0``. Both are ``cfg_clk`` paths with more than a nanosecond of
+setup slack. Hold at FF needs no added cell. Where a path falls short, the only
+fixes are a spare BUFx2 of the same cluster or a longer wire, because any other
+cell would break the base layers.
 
-The figures below are the flow's own estimates, printed by the change's layout
-step with both corners in one session. The step extracts the layout, but its
-log warns that the timing it reports saw no wire parasitics, so the figures
-leave out the wires. The log gives the whole-design figures by corner (setup
-at SS, hold at FF) and the endpoint figures without naming a corner. No hold
-buffer was needed by them. The whole-design hold figures lie on paths that the
-change does not touch. Release 1.3 signed off with positive hold on these
-paths, and sign-off's extraction read about 16 ps more hold slack than the
-flow's there. Sign-off's figures for the change are the ones that count.
+``make change-timing`` reports the worst path through each net that the change
+made, setup at SS and hold at FF, on the changed layout with sign-off's
+parasitics of that corner and without the 5% OCV derate that sign-off adds.
+Sign-off's own slack check, with the derate, passed on both changed layouts
+with the release's figures (runs 045 and 046).
 
-.. csv-table:: Slack of the new endpoints, flow's estimate (ps)
-   :header: "Endpoint", "``cfu`` setup", "``cfu`` hold", "``cfu_lanes4`` setup", "``cfu_lanes4`` hold"
-   :widths: 28, 18, 18, 18, 18
+.. csv-table:: Worst slack through the change's nets, ``make change-timing`` (ps)
+   :header: "Path", "``cfu`` setup, SS", "``cfu`` hold, FF"
+   :widths: 40, 20, 20
 
-   HALT_ON_ERROR flop D, +1254.5, +11.3, +1257.6, +11.4
-   ENABLE D, +1198.4, +20.7, +1204.8, +28.4
-   ``reg_rdata_q[1]`` D, +941.8, +30.6, +973.7, +18.7
-   whole design, +37.7, -1.2, +36.7, -4.6
+   register port to the HALT_ON_ERROR flop D, +1110.7, +21.4
+   register port to ENABLE D, +1044.1, +33.3
+   live and error flags to ENABLE D, +3607.5, +52.0
+   HALT_ON_ERROR flop to read data bit 1 D, +3628.7, (own D) +57.1
+   register port to read data bit 1 D, +1110.3, +55.4
 
 Scan coverage
 -------------
@@ -2478,9 +2480,18 @@ in ``cfu_lanes4``, which holds the same value, not inverted, since its D is
 the next state and the first spare inverter turns QN back into Q. Sign-off's
 equivalence compares the changed netlist with ``files.synth`` register by
 register and pairs renamed registers by itself, and its RTL check compares it
-with the patched RTL. The project's own equivalence step proves the changed
-netlist, with the flop copies merged back, against the patched RTL, and it
-pairs registers by function rather than by name. The patch sets ``REVISION``
+with the patched RTL. The project's own equivalence step takes two proofs,
+because the one-step proof of the changed netlist against the patched RTL
+found no relation between the registers within its 600 s (run 045):
+
+- the patched RTL against its synthesized netlist, as after any synthesis,
+- that netlist against the changed netlist with the flop copies merged back,
+  register by register in strict mode, with scan_en held at 0. The copy that
+  the checker reads names the spare flop after the synthesized register, as
+  the change's record ``halt_on_error_registers.txt`` lists it. The name is
+  only a pairing, which the proof then checks.
+
+The patch sets ``REVISION``
 to 3, so the synthesized netlist drives ID bit 4 from ``g_bit[0].u_high`` as
 the changed layout does.
 

@@ -13,6 +13,20 @@ cfu,setup_slack_ns,0.015191
 cfu,synth_cells,78768
 cfu,timed_endpoints,74406
 cfu,wire_length_um,490598
+cfu_halt_on_error,bench_cycles_per_tile,7537
+cfu_halt_on_error,cell_area_um2,13949.1
+cfu_halt_on_error,core_area_um2,36860.6
+cfu_halt_on_error,die_area_um2,40006.4
+cfu_halt_on_error,excepted_endpoints,956
+cfu_halt_on_error,exceptions,22
+cfu_halt_on_error,hold_slack_ns,0.008765
+cfu_halt_on_error,max_delays_ns,0.833
+cfu_halt_on_error,period_ns,0.833
+cfu_halt_on_error,power_mw,121.968
+cfu_halt_on_error,setup_slack_ns,0.015191
+cfu_halt_on_error,synth_cells,79954
+cfu_halt_on_error,timed_endpoints,74408
+cfu_halt_on_error,wire_length_um,490787
 cfu_lanes4,bench_cycles_per_tile,14965
 cfu_lanes4,cell_area_um2,11735.3
 cfu_lanes4,core_area_um2,33529.8

@@ -294,7 +294,7 @@ def next_in_chain(net, scan_flops):
     return found
 
 
-def check_chains(block, chain_file):
+def check_chains(block, chain_file, used_spares=()):
     # Spare flops are scan flops that must stay out of the chains.
     scan_flops = {}
     spare_flops = set()
@@ -343,7 +343,9 @@ def check_chains(block, chain_file):
     missing = set(scan_flops) - chained - spare_flops
     if missing:
         fail(f"{len(missing)} scan flops are in no chain, such as {sorted(missing)[0]}")
-    for name in sorted(spare_flops):
+    # A spare flop that a metal-only change made a register drives its logic, but stays
+    # on no chain.
+    for name in sorted(spare_flops - set(used_spares)):
         output = scan_flops[name].findITerm("QN")
         if output is not None and output.getNet() is not None:
             fail(f"spare flop {name} drives {output.getNet().getName()}")
@@ -388,7 +390,14 @@ def main():
     parser.add_argument("--netlist", help="synthesized netlist, whose utilization at the fixed outline is printed")
     parser.add_argument("--pair-order", default="0,1,2,3,4,5,6,7",
                         help="banks of the macro pairs from west to east")
+    parser.add_argument("--change", help="record of a metal-only change, whose spare cells may drive logic")
     args = parser.parse_args()
+    used_spares = set()
+    if args.change:
+        with open(args.change) as record:
+            used_spares = {line.split("\t")[0] for line in record.readlines()[1:] if line.startswith("spare_c")}
+        if not used_spares:
+            sys.exit(f"check_floorplan: {args.change} names no spare cell")
 
     settings = read_config(args.config)
     pair_order = [int(bank) for bank in args.pair_order.split(",")]
@@ -419,7 +428,7 @@ def main():
     macros = check_macros(block, um, halo, pair_order)
     check_pins(block, um, die, macros, args.pin_order)
     check_layers(block, settings)
-    check_chains(block, args.chains)
+    check_chains(block, args.chains, used_spares)
     check_taps(block)
 
     for text in failures:

@@ -125,7 +125,7 @@ diff -ruN a/tb/cfu_tb.sv b/tb/cfu_tb.sv
  
      // Requests back to back, each starting in the cycle after the last acknowledge
      reg_access(0, ADDR_ID, 0, value, latency, 0, 1);
-@@ -2167,6 +2206,515 @@
+@@ -2167,6 +2206,517 @@
      $display("TILE_CYCLES %0d at LANES = %0d", value, lanes);
    endtask
  
@@ -605,7 +605,9 @@ diff -ruN a/tb/cfu_tb.sv b/tb/cfu_tb.sv
 +        wait (!rst_n);
 +        send(next);
 +        send(case_named("spd_b", "flows_second"));
-+        wait_cfg_cycles(3);
++        // The shadow stops being live one cycle after the core reset is seen, which takes
++        // up to four cfg_clk edges, so the write lands at the sixth edge or later.
++        wait_cfg_cycles(5);
 +        reg_write(ADDR_CONTROL, 32'h3);
 +      end
 +      begin
@@ -641,7 +643,7 @@ diff -ruN a/tb/cfu_tb.sv b/tb/cfu_tb.sv
    // WATCHDOG
  
    initial begin : watchdog
-@@ -2212,7 +2760,17 @@
+@@ -2212,7 +2762,17 @@
      stall_expected = 0;
      enable_hold_check = 0;
      enable_model = 1;
@@ -659,7 +661,7 @@ diff -ruN a/tb/cfu_tb.sv b/tb/cfu_tb.sv
      macros_armed = 0;
      foreach (macro_buffer[m]) begin
        macro_buffer[m] = 0;
-@@ -2240,6 +2798,7 @@
+@@ -2240,6 +2800,7 @@
      request_data = 0;
      response_data = 0;
      response_latency = 0;
@@ -667,7 +669,7 @@ diff -ruN a/tb/cfu_tb.sv b/tb/cfu_tb.sv
      port_active = 0;
      port_acknowledged = 0;
      port_timed = 0;
-@@ -2330,6 +2889,17 @@
+@@ -2330,6 +2891,17 @@
        "reset_cfg": test_reset_cfg();
        "reset_both": test_reset_both();
        "workload": test_workload();
@@ -685,7 +687,7 @@ diff -ruN a/tb/cfu_tb.sv b/tb/cfu_tb.sv
        default: fail($sformatf("unknown test %s", test_name));
      endcase
  
-@@ -2343,6 +2913,12 @@
+@@ -2343,6 +2915,12 @@
      $display("%0d tiles checked, %0d clk cycles", tiles_total, cycle);
      $display("MIN_PIVOT read after %0d of %0d factorizations, %0d of them with one possible value, %0d cut by a core reset",
               min_checks, min_watch_queued, min_checks_exact, min_checks_cut);
