@@ -1119,6 +1119,42 @@ flat slacks were +9.4 ps setup (``cfu_lanes4`` tile out, SS) and +16.2 ps hold
 (``cfu`` register port, FF).
 
 
+Metal-only change halt_on_error
+===============================
+
+Revision 3 is release 1.3's layout with the metal-only change halt_on_error
+(specification, section Metal-only change halt_on_error). CONTROL bit 1,
+HALT_ON_ERROR, lets the unit clear ENABLE by itself once the error flag is set
+(interface specification, section Halt on error), and ID reads 0x43465538 at
+eight lanes and 0x43465534 at four. Software reads ID bits 7:4 first, since
+release 1.3 and earlier read 0 in CONTROL bit 1 and ignore its write.
+
+The change keeps every cell of release 1.3 in its place, fill included, and the
+ports, pins, pin order and outline (sign-off's frozen check, run 045). The
+LEF and the pin table equal release 1.3's (``make abstract-compare`` against
+release 1.3's views), so the top keeps the abstract and takes a new GDS,
+netlist, SPEF and timing models. Against release 1.3's, no port time of the
+functional-mode models moved by more than 0.25 ps at SS and 0.01 ps at FF, on
+``done``'s required time.
+
+``make mask-list`` compares the change's GDS with release 1.3's layer by layer.
+Every cell and macro placement is equal, and the shapes differ on these layers
+only, so the change makes these 13 masks anew:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - GDS layer/datatype
+   * - M1, M2, M3, M4, M5, M6, M7
+     - 19/0, 20/0, 30/0, 40/0, 50/0, 60/0, 70/0
+   * - V1, V2, V3, V4, V5, V6
+     - 21/0, 25/0, 35/0, 45/0, 55/0, 65/0
+
+M1 changes where the router's vias land on it. The front-end layers, V0, the
+pin and label datatypes and M8 and M9 are equal.
+
+
 Not checked
 ===========
 

@@ -101,6 +101,24 @@ max = 0
 figure = "nets_rerouted"
 max = 40
 
+# FAULTS IN THE NEW LOGIC
+# Sign-off's mutant draw places none in the change's logic, so these bugs are planted in
+# the patched copy and each must fail the bench.
+[[fault]]
+name = "halt_write_wins"
+build = "make halt-on-error-src && python3 tests/faults/halt_on_error.py write_wins"
+fails = "bench"
+
+[[fault]]
+name = "halt_stale_shadow"
+build = "make halt-on-error-src && python3 tests/faults/halt_on_error.py stale_halts"
+fails = "bench"
+
+[[fault]]
+name = "halt_read_zero"
+build = "make halt-on-error-src && python3 tests/faults/halt_on_error.py read_zero"
+fails = "bench"
+
 # POWER
 [power]
 workload = "test=workload"

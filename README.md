@@ -10,6 +10,21 @@ reference model in `model/`. A second block of the same RTL with four lanes,
 is `doc/plan.rst`, the port and register behaviour `doc/interface.rst`, and the notes
 for the top-level owner `doc/integration.rst`.
 
+**Revision 3** is release 1.3's layout with the metal-only change `halt_on_error`:
+CONTROL bit 1, HALT_ON_ERROR, lets the unit clear ENABLE by itself when a pivot fails,
+so tiles queued behind a failing one do not start, and ID bits 7:4 read 3. Nine spare
+cells per block take the new function and two tie cells swap their nets; no cell is
+added, removed, moved or resized, fill included, and only wires and vias change
+(specification, section Metal-only change halt_on_error). `rtl/` and release 1.3's
+scripts are unchanged, so make rebuilds release 1.3's routed database, and the change
+is a script on it (`flow/halt_on_error.tcl`) with its RTL, testbench and test patches in
+`eco/halt_on_error/`, which make applies to copies under `build/`. Its sign-off
+configurations, `signoff/cfu_halt_on_error.toml` and
+`signoff/cfu_lanes4_halt_on_error.toml`, include the blocks' locked limits and a
+`[frozen]` table that keeps the base layers, ports, pins, pin order and outline of
+release 1.3's routed layout. `make signoff` and `make signoff-lanes4` now build and sign
+off the changed layouts.
+
 **Release 1.3** (commit dda6ad4) holds revision 2 of both blocks, a full-layer layout on
 the outline and pins of release 1.2. Its RTL carries the register change that release
 1.2 made as an ECO (MIN_PIVOT and MIN_PIVOT_INFO, the smallest pivot of each tile),
@@ -22,20 +37,28 @@ release (section Spare cells and revision field).
 Standard cells coloured by unit (unnamed synthesized cells take the unit of the cells
 they connect to), spare cells as black marks at their clusters' centres, macros
 outlined, routing not drawn. Final layout of run 038 (revision 2), drawn by `make
-picture`.
+picture`; revision 3 places every cell where revision 2 does.
 
-Both blocks of revision 2 are signed off. Their figures were recorded by whole calls
-with `--record` from an empty build folder, `make signoff` at commit 4b6ee1a (run 038)
-and `make signoff-lanes4` at 0c68642 (run 039). Plain `make signoff` and `make
-signoff-lanes4` in a fresh clone of dda6ad4 then gave SIGNOFF PASS with figures equal
-to those records, and every own check, the spare check, both equivalence steps and the
-views check passed in the same calls (runs 041 and 042), so dda6ad4 is release 1.3.
-The LEFs and pin tables equal release 1.2's (`make abstract-compare`), and a trial top
-built from release 1.3's views met every interface (run 043), so the top takes the
-blocks without change. The RTL of
-both blocks is frozen at commit 87cdc51 (`doc/plan.rst`, section RTL freeze), and
-`make rtl-unchanged` holds the eight-lane netlist to that freeze's hash and proves it
-equal to the current RTL. The outline stays the one fixed at the first RTL freeze.
+The change on `cfu` is signed off: `make signoff SIGNOFF_ARGS=--record` at commit
+3dd2aa6 gave SIGNOFF PASS on `signoff/cfu_halt_on_error.toml` (run 045), with the
+frozen check passing on the base layers (0 cells added, removed, resized or moved, 27
+nets rerouted against a goal of 40), and every own check, the spare check against the
+change's record, both equivalence proofs and the views check passed, the final
+floorplan check after a fix that run 045 records. Its LEF and pin table equal release
+1.3's. RELEASE_STATUS
+
+Revision 2 of both blocks is signed off and released as release 1.3: whole calls with
+`--record` from an empty build folder, `make signoff` at commit 4b6ee1a (run 038) and
+`make signoff-lanes4` at 0c68642 (run 039), then plain `make signoff` and `make
+signoff-lanes4` in a fresh clone of dda6ad4 with figures equal to those records, every
+own check, the spare check, both equivalence steps and the views check (runs 041 and
+042). Release 1.3 is rebuilt from its own commit (`git worktree add ../release-1.3
+dda6ad4`, then `make signoff` and `make signoff-lanes4` there). The LEFs and pin tables
+equal release 1.2's (`make abstract-compare`), and a trial top built from release 1.3's
+views met every interface (run 043). The RTL of both blocks is frozen at commit 87cdc51
+(`doc/plan.rst`, section RTL freeze), and `make rtl-unchanged` holds the eight-lane
+netlist to that freeze's hash and proves it equal to the current RTL. The outline stays
+the one fixed at the first RTL freeze.
 
 Earlier releases: **release 1.2**, commit cdf16f2, held both blocks with the functional
 ECO `min_pivot`, made on release 1.1's routed layouts (runs 029 to 033); **release
@@ -47,11 +70,12 @@ sign-off runs. `doc/releases.rst` lists the releases.
 
 ## Targets and results
 
-Figures of `cfu` revision 2 from the whole sign-off run 038 (`make signoff` with
-`--record` at commit 4b6ee1a, which `runs/signoff.csv` records under `cfu`) and from
-the project's own checks in the same call, unless the row names another source. Release
-1.3's plain run 041 gave the same figures. Run 038's record compares them with release
-1.2 (run 032) and gives the cause of every figure that moved.
+Figures of `cfu` with the change `halt_on_error` from the whole sign-off run 045
+(`make signoff` with `--record` at commit 3dd2aa6, which `runs/signoff.csv` records
+under `cfu_halt_on_error`) and from the project's own checks in the same call, unless
+the row names another source. The layout's figures equal release 1.3's (runs 038 and
+041) to the picosecond, since the change touches only `cfg_clk` logic with a
+nanosecond of slack; run 045's record compares them.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -73,9 +97,11 @@ the project's own checks in the same call, unless the row names another source. 
 | routing layers | signals on M1 to M7 | M2 to M7 used, M8 and M9 empty | sign-off routing |
 | cells | about 85,000 placed (estimate) | 78,768 synthesized, 90,604 placed | sign-off size and placement |
 | macros | 16 fakeram_256x64 | 16 | sign-off macros |
-| spare cells | 1 to 2% of the cell area, every cell within 30 um of a cluster | 34 clusters, 930 spares and 310 tie cells, 139.1 um2 (1.0% of the placed cells), worst distance 28.6 um | own spare check (run 036) |
+| spare cells | 1 to 2% of the cell area, every cell within 30 um of a cluster | 34 clusters, 930 spares and 310 tie cells, 139.1 um2 (1.0% of the placed cells), worst distance 28.6 um; 9 spares used by the change, the rest unchanged | own spare check on the final layout, run 045 (the same figures in runs 036, 038 and 041) |
+| metal-only change | same cells in the same places, fill included; ports, pins, pin order and outline kept | 0 cells added, removed, resized or moved; 27 nets rerouted (goal at most 40); masks M1 to M7 and V1 to V6 new | sign-off frozen and goals, `make mask-list` |
+| halt on error | ENABLE reads 0 within 11 `cfg_clk` and 5 `clk` cycles (48.2 ns) of `error` rising | at most 34.1 ns over 14 halts (8.5 `cfg_clk`, 41.0 `clk` cycles), bracketed by back-to-back reads | bench runs `registers_halt` and `enable_halt_reset` in run 045 |
 | scan | 16 chains, each in one clock domain | 16 chains shift end to end; the 140 spare flops are on none | own scan shift and floorplan checks |
-| equivalence | the final netlist equals the RTL | proved with its 4 flop copies merged back (exit 0), copy region proved | `make equivalence`, `make copies-equivalence` |
+| equivalence | the final netlist equals the RTL | patched RTL proved equal to its synthesized netlist, and that netlist to the changed layout's with its 4 flop copies merged back, register by register (exit 0 each); copy region proved | `make equivalence`, `make copies-equivalence` (run 045) |
 | coverage | 90% of lines and branches | 99.3% lines, 99.1% branches | sign-off coverage |
 | mutants | 85% of 30, 70% of 20 control | 93.3% (90.0% of control mutants) | sign-off mutants |
 | power on the workload | | 122.0 mW at TT (62.8 mW macros, 10.7 mW clock, 2.1 mW leakage) | sign-off power (estimate: macro power is assumed) |
@@ -146,10 +172,23 @@ its domain's tree, so a metal-only change needs no clock wire. The cells are FIX
 flow writes a record of every spare (`spare_cells.tsv`), and `make spare-check` and
 `spare-check-final` hold the placed and final layouts to it and to the rule.
 
-ID bits 7:4 read 2 from `u_regs.u_revision`, which holds a TIEHIx1 and a TIELOx1 for
-each bit. Synthesis and layout keep all eight, and each bit's two cells are FIXED side
-by side, so a metal-only change sets another revision by moving one net. Release 1.1
-reads 0 there and release 1.2 reads 1.
+ID bits 7:4 read 2 in revision 2 from `u_regs.u_revision`, which holds a TIEHIx1 and
+a TIELOx1 for each bit. Synthesis and layout keep all eight, and each bit's two cells
+are FIXED side by side, so a metal-only change sets another revision by moving one net.
+Release 1.1 reads 0 there, release 1.2 reads 1, and revision 3 reads 3: the change
+`halt_on_error` swaps the nets of bit 0's two tie cells.
+
+The change `halt_on_error` is the first to use the spares. In `cfu` it takes a
+`cfg_clk` flop, two inverters, an AO32, an AND2, two OR2 and the OA21 of the west strip
+cluster next to the ENABLE register, and an AO32 of a register-block cluster for the
+read leg; in `cfu_lanes4` all nine come from one register-block cluster. The script
+finds every tapped and cut net by query from named registers and ports, clears
+`dont_touch` on exactly the cells and nets it uses, and writes a record
+(`halt_on_error_changes.tsv`) that the spare check then holds the used spares to,
+while every other spare stays held to release 1.3's record (`make spare-check-final`,
+and `make spare-check-change-fault`, which must fail on a copy of the record that
+leaves a used spare out). A later field at the west end can have at most 6 bits in
+either block.
 
 The ECO `min_pivot` of release 1.2 is now part of the sources: the registers
 MIN_PIVOT and MIN_PIVOT_INFO (specification, section Functional ECO min_pivot, with
@@ -225,26 +264,35 @@ The test command, which CI runs (`.ci/run`):
 
     make ci
 
-It runs the two blocks side by side. For `cfu`: the sign-off checks `lock`, `design`,
-`bench`, `mutants` and `coverage`, the eight-lane netlist against the RTL freeze
-(`rtl-unchanged-ci`), the layout at full size through detailed routing and the ECO
-stage with its power recovery and GDS, a check of router violations and slack, the
-macro clock slew, the two equivalence steps of the final netlist against the RTL, the
-sign-off constraint and tap checks on the placed design (`--early`), the own floorplan
-and spare checks on the placed design, and the per-stage slack, fanout, Vt, scan shift,
-floorplan and spare checks on the final layout. For `cfu_lanes4` (`DESIGN=cfu_lanes4`,
-in `build/lanes4`): its latency check, reset simulation, sign-off `lock`, `design`,
-`bench`, `mutants` and `coverage`, its layout through placement, its `--early` check,
-and its floorplan and spare checks. Then the check that the four-lane top is written
-from `rtl/cfu.sv`, the model self-tests, the test cases, the FP unit, store and engine
-unit benches, the latency check, the four-state reset simulation and the testbench at
-LANES = 4 by configuration. Every target prints its time. A failing own check passes CI
-only while `signoff/pending` lists it.
+It runs the two blocks side by side. For `cfu`: the eight-lane netlist against the RTL
+freeze (`rtl-unchanged-ci`), release 1.3's layout at full size through detailed routing
+and the ECO stage with its power recovery and GDS, the change `halt_on_error` on it, a
+check of router violations and slack of each, the macro clock slew, the two-proof
+equivalence of the changed netlist against the patched RTL and the equivalence of
+release 1.3's netlist against the RTL, each with its flop copy region, the change's
+sign-off `frozen` check, the sign-off constraint and tap checks on the placed design
+(`--early`), the own floorplan and spare checks on the placed design, the per-stage
+slack, fanout, Vt, scan shift, floorplan and spare checks on the changed layout, and
+the spare check's fault with a used spare left out of the change's record. For
+`cfu_lanes4` (`DESIGN=cfu_lanes4`, in `build/lanes4`): its latency check, reset
+simulation, sign-off `lock`, `design`, `bench`, `mutants` and `coverage`, its layout
+through placement, its `--early` check, and its floorplan and spare checks. Then the
+check that the four-lane top is written from `rtl/cfu.sv`, the model self-tests, the
+test cases, the FP unit, store and engine unit benches, the latency check, the
+four-state reset simulation on `rtl/` and on the change's patched copy, the testbench
+at LANES = 4 by configuration, and `cfu`'s sign-off `lock`, `design`, `bench`,
+`mutants` and `coverage` on `rtl/` and `lock`, `design` and `bench` on the change's
+configuration. Every target prints its time. A failing own check passes CI only while
+`signoff/pending` lists it.
 
-`make signoff` rebuilds `cfu` from a clean checkout and runs its whole sign-off (about
-36 GB and 55 minutes on 8 threads; 53 minutes in run 041, and 62 for `cfu_lanes4` in run
-042), the own checks with the spare check, both equivalence steps and
-`make views`. `make signoff-lanes4` does the same for `cfu_lanes4`. `make
+`make signoff` rebuilds `cfu` from a clean checkout, release 1.3's layout and the
+change `halt_on_error` on it, and runs the change's whole sign-off (about 36 GB; 47
+minutes for the sign-off command alone in run 045; release 1.3's plain calls took 53
+and 62 minutes in runs 041 and 042), the own checks with the spare check and its fault,
+both equivalence steps, `make views`, the reset simulation of the patched copy, the
+change's timing (`make change-timing`) and its mask list (`make mask-list`). `make
+signoff-lanes4` does the same for `cfu_lanes4`. `FINAL=release` on any of these targets
+takes release 1.3's layout with the blocks' own configurations instead. `make
 abstract-compare REFERENCE_VIEWS=DIR` holds the views' LEF and pin table to a release's.
 `make picture` redraws the layout picture from the final DEF, and `make trial-top` places
 two blocks from the views in a trial top, routes it and times its ports at SS and FF,
