@@ -229,8 +229,9 @@ $(HALT_NETLIST): $(wildcard $(HALT_SRC)/rtl/*.sv $(HALT_SRC)/rtl/lanes4/*.sv) \
 	  $(LANES) $@ $(HALT_REPORTS) $(HALT_DIR)/synth/stages $(THREADS)$(if $(DESIGN_TOP_FILE), $(DESIGN_NAME) $(HALT_SRC)/$(DESIGN_TOP_FILE)) \
 	  > $(HALT_REPORTS)/synth.log 2>&1; status=$$?; tail -8 $(HALT_REPORTS)/synth.log; exit $$status
 
-$(HALT_DIR)/synth/stages:
-	$(MAKE) --no-print-directory halt-on-error-synth
+# The stages come from the netlist's synthesis run.
+$(HALT_DIR)/synth/stages: $(HALT_NETLIST)
+	test -d $@
 
 # METAL-ONLY CHANGE HALT_ON_ERROR, LAYOUT
 # The change's script on the release's routed database, as a variant of its own, whose
