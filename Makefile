@@ -483,18 +483,23 @@ release-equivalence:
 
 # CONTINUOUS INTEGRATION
 # Two sequences run side by side, each in its own build folders: cfu at THREADS through
-# release 1.3's layout, the change halt_on_error on it and the checks of the changed
-# layout, its eight-lane netlist held to the RTL freeze; and at LANES4_THREADS the
-# four-lane derivative through placement and its early sign-off check, then cfu's model,
-# unit benches, latency check, reset simulation and the sign-off bench checks of both of
-# cfu's configurations, which need no layout.
+# release 1.3's layout, the change halt_on_error on it and the checks of both layouts,
+# its eight-lane netlist held to the RTL freeze; and at LANES4_THREADS the four-lane
+# derivative through placement and its early sign-off check, then cfu's model, unit
+# benches, latency check, reset simulations and the change's sign-off bench check,
+# which need no layout.
 LANES4_THREADS ?= 6
-CI_CFU = rtl-unchanged-ci finish eco halt-on-error route-check macro-clock-slew \
-  equivalence copies-equivalence release-equivalence frozen early floorplan-check spare-check \
-  own-checks spare-check-change-fault
+CI_CFU = signoff-ci rtl-unchanged-ci finish eco halt-on-error ci-cfu-checks
+CI_CFU_CHECKS = route-check macro-clock-slew equivalence copies-equivalence release-equivalence frozen early \
+  floorplan-check spare-check own-checks spare-check-change-fault
 CI_LANES4 = latency reset-sim signoff-ci place early floorplan-check spare-check
 CI_CFU_SOURCES = lanes4-top model cases halt-on-error-src
-CI_CFU_BENCHES = unit latency reset-sim halt-on-error-reset-sim bench-lanes4 signoff-ci signoff-ci-halt-on-error
+CI_CFU_BENCHES = unit latency reset-sim halt-on-error-reset-sim bench-lanes4 signoff-ci-halt-on-error
+
+# The checks of cfu's layouts read them only, so they run three at a time.
+.PHONY: ci-cfu-checks
+ci-cfu-checks:
+	$(MAKE) -j3 --output-sync=target $(CI_CFU_CHECKS)
 
 .PHONY: ci-cfu ci-lanes4
 ci:
