@@ -2555,11 +2555,21 @@ change, make:
 2. applies ``eco/halt_on_error``'s patches to copies under ``build/`` and
    synthesizes the patched RTL,
 3. runs ``flow/halt_on_error.tcl`` on the release's database as a flow variant
-   of its own (``base_halt_on_error``), which writes the changed layout, its
-   views and the two records.
+   of its own (``base_halt_on_error``), which writes the changed layout and
+   its records of the changed pins, the nets routed again and the spare flop
+   that now holds ``u_regs.halt_q``.
 
 Sign-off, equivalence, the spare check and the other own checks of the change
 then read that variant's results.
+
+The change's testbench adds the tests ``halt`` and ``halt_reset``. The sign-off
+bench takes at most twelve runs, so its configurations run them after the
+existing ``registers`` and ``enable`` tests, as ``registers_halt`` and
+``enable_halt_reset``, and the other ten runs are those of release 1.3.
+Sign-off's mutant draw placed no mutant in the new logic (run 045), so the
+change's ``cfu`` configuration plants three faults there, a write that wins
+over the halt, a halt on a stale shadow and CONTROL bit 1 read as 0, and the
+bench must fail on each.
 
 
 Verification

@@ -41,6 +41,20 @@ cfu_lanes4,setup_slack_ns,0.005644
 cfu_lanes4,synth_cells,66215
 cfu_lanes4,timed_endpoints,66122
 cfu_lanes4,wire_length_um,486845
+cfu_lanes4_halt_on_error,bench_cycles_per_tile,14965
+cfu_lanes4_halt_on_error,cell_area_um2,11735.3
+cfu_lanes4_halt_on_error,core_area_um2,33529.8
+cfu_lanes4_halt_on_error,die_area_um2,36439
+cfu_lanes4_halt_on_error,excepted_endpoints,956
+cfu_lanes4_halt_on_error,exceptions,22
+cfu_lanes4_halt_on_error,hold_slack_ns,0.009649
+cfu_lanes4_halt_on_error,max_delays_ns,0.833
+cfu_lanes4_halt_on_error,period_ns,0.833
+cfu_lanes4_halt_on_error,power_mw,110.115
+cfu_lanes4_halt_on_error,setup_slack_ns,0.005644
+cfu_lanes4_halt_on_error,synth_cells,66059
+cfu_lanes4_halt_on_error,timed_endpoints,66124
+cfu_lanes4_halt_on_error,wire_length_um,487025
 cfu_lanes4_min_pivot,bench_cycles_per_tile,14965
 cfu_lanes4_min_pivot,cell_area_um2,11600.2
 cfu_lanes4_min_pivot,core_area_um2,33529.8
