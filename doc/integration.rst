@@ -1130,29 +1130,36 @@ eight lanes and 0x43465534 at four. Software reads ID bits 7:4 first, since
 release 1.3 and earlier read 0 in CONTROL bit 1 and ignore its write.
 
 The change keeps every cell of release 1.3 in its place, fill included, and the
-ports, pins, pin order and outline (sign-off's frozen check, run 045). The
-LEF and the pin table equal release 1.3's (``make abstract-compare`` against
-release 1.3's views), so the top keeps the abstract and takes a new GDS,
-netlist, SPEF and timing models. Against release 1.3's, no port time of the
-functional-mode models moved by more than 0.25 ps at SS and 0.01 ps at FF, on
-``done``'s required time.
+ports, pins, pin order and outline (sign-off's frozen check, runs 045 and 046).
+The LEF and the pin table of each block equal release 1.3's (``make
+abstract-compare`` against release 1.3's views), so the top keeps the abstract
+and takes a new GDS, netlist, SPEF and timing models. Against release 1.3's, no
+port time of ``cfu``'s functional-mode models moved by more than 0.25 ps at SS
+and 0.01 ps at FF, on ``done``'s required time, and none of
+``cfu_lanes4``'s by more than 0.39 ps at SS and 0.67 ps at FF, on ``tout_ready``'s
+arrival.
 
 ``make mask-list`` compares the change's GDS with release 1.3's layer by layer.
 Every cell and macro placement is equal, and the shapes differ on these layers
-only, so the change makes these 13 masks anew:
+only, so the change makes these masks anew (runs 045 and 046):
 
 .. list-table::
    :header-rows: 1
 
-   * - Layers
-     - GDS layer/datatype
-   * - M1, M2, M3, M4, M5, M6, M7
-     - 19/0, 20/0, 30/0, 40/0, 50/0, 60/0, 70/0
-   * - V1, V2, V3, V4, V5, V6
-     - 21/0, 25/0, 35/0, 45/0, 55/0, 65/0
+   * - Block
+     - Metal layers (GDS layer/datatype)
+     - Via layers
+   * - ``cfu``
+     - M1 to M7 (19/0, 20/0, 30/0, 40/0, 50/0, 60/0, 70/0)
+     - V1 to V6 (21/0, 25/0, 35/0, 45/0, 55/0, 65/0)
+   * - ``cfu_lanes4``
+     - M1 to M6
+     - V1 to V5
 
 M1 changes where the router's vias land on it. The front-end layers, V0, the
-pin and label datatypes and M8 and M9 are equal.
+pin and label datatypes and M8 and M9 are equal, and in ``cfu_lanes4`` M7 and V6
+too. A top that carries both blocks makes the union anew, M1 to M7 and V1 to
+V6.
 
 
 Not checked

@@ -2448,14 +2448,17 @@ Sign-off's own slack check, with the derate, passed on both changed layouts
 with the release's figures (runs 045 and 046).
 
 .. csv-table:: Worst slack through the change's nets, ``make change-timing`` (ps)
-   :header: "Path", "``cfu`` setup, SS", "``cfu`` hold, FF"
-   :widths: 40, 20, 20
+   :header: "Path", "``cfu`` setup, SS", "``cfu`` hold, FF", "``cfu_lanes4`` setup, SS", "``cfu_lanes4`` hold, FF"
+   :widths: 32, 17, 17, 17, 17
 
-   register port to the HALT_ON_ERROR flop D, +1110.7, +21.4
-   register port to ENABLE D, +1044.1, +33.3
-   live and error flags to ENABLE D, +3607.5, +52.0
-   HALT_ON_ERROR flop to read data bit 1 D, +3628.7, (own D) +57.1
-   register port to read data bit 1 D, +1110.3, +55.4
+   register port to the HALT_ON_ERROR flop D, +1110.7, +21.4, +1122.7, +23.1
+   register port to ENABLE D, +1044.1, +33.3, +1061.1, +39.7
+   live and error flags to ENABLE D, +3607.5, +52.0, +3654.9, +52.9
+   HALT_ON_ERROR flop's own loop (hold), , +57.1, , +44.1
+   register port to read data bit 1 D, +1110.3, +55.4, +925.5, +33.1
+
+The HALT_ON_ERROR flop's paths to read data bit 1 (``cfu``) and to ENABLE
+(``cfu_lanes4``) keep more than 3.6 ns of setup slack.
 
 Scan coverage
 -------------

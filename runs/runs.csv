@@ -45,3 +45,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 042,2026-12-24,dda6ad4,sign-off,5.6,0,9.6,0,0,,66215,release 1.3 cfu_lanes4: plain make signoff-lanes4 in the same clone after run 041 (62 min): SIGNOFF PASS (29 checks; record equal to run 039); every own check with the spare check and the views check; LEF and pin table equal to release 1.2
 043,2026-12-25,ec8a7f9,trial top,9.4,,16.2,,0,,,trial top cfu_mixed from release 1.3's views: layout and picture equal to run 025; every interface met at SS and FF with the models and flat; worst flat setup +9.4 ps (cfu_lanes4 tile out at SS) and hold +16.2 ps (cfu register port at FF)
 044,2026-12-25,ec8a7f9,ci trial,,,,,,,,CI trial in a fresh clone with an empty HOME and PATH only: .ci/run passed in 1826 s (30.4 min) against 2784 s in run 040; the latency checks took 65 s and 104 s (696 s and 987 s before); the cfu sequence (1824 s) is now the longer one
+045,2026-12-25,3dd2aa6,sign-off,15.2,0,8.8,0,0,,79954,metal-only change halt_on_error on cfu (make signoff with --record): SIGNOFF PASS (29 checks) with frozen base layers (0 cells added removed resized or moved; 27 nets rerouted); figures equal to release 1.3's; one-step own equivalence inconclusive and replaced by two proofs (exit 0); final floorplan check failed on the used spare flop until it took the change's record
+046,2026-12-25,35717a3,sign-off,5.6,0,9.6,0,0,,66059,metal-only change halt_on_error on cfu_lanes4 (make signoff-lanes4 with --record): SIGNOFF PASS (29 checks) with frozen base layers (28 nets rerouted); every own check passed in the same call; LEF and pin table equal to release 1.3

@@ -121,10 +121,16 @@ pins, layers, Vt rule and IR limit, and a tile-time goal of 20,000 cycles. Its t
 held between lanes 1 and 2 through global placement, and the even half of the write
 data has a register in each half of the strip (run 023).
 
-Revision 2 of `cfu_lanes4` is signed off: `make signoff-lanes4 SIGNOFF_ARGS=--record`
-from an empty build folder at commit 0c68642 (run 039) gave SIGNOFF PASS, with every own
-check, the spare check, both equivalence steps and the views check, and its LEF and pin
-table equal release 1.2's. Release 1.3's plain run 042 gave the same figures. Its first
+The change `halt_on_error` on `cfu_lanes4` is signed off: `make signoff-lanes4
+SIGNOFF_ARGS=--record` at commit 35717a3 gave SIGNOFF PASS on
+`signoff/cfu_lanes4_halt_on_error.toml` (run 046), with the frozen check on the base
+layers (0 cells added, removed, resized or moved, 28 nets rerouted), and its figures
+stay within a picosecond of release 1.3's; the table below is run 039's, which run 046
+repeats. Revision 2 of `cfu_lanes4` was signed off by `make signoff-lanes4
+SIGNOFF_ARGS=--record` from an empty build folder at commit 0c68642 (run 039), with
+every own check, the spare check, both equivalence steps and the views check, and its
+LEF and pin table equal release 1.2's. Release 1.3's plain run 042 gave the same
+figures. Its first
 layout on the revision's RTL missed setup by 41.9 ps (run 036): after the macro gates
 were moved one level up the tree, a BUFx4 of the register tree took five of them, ran at
 170 ps slew and clocked their macros after the registers. The flow now makes the driver
@@ -144,7 +150,7 @@ of every net that takes a macro gate a BUFx12, in `cfu_lanes4` only (run 037).
 | static IR drop | at most 3% | 1.09% (7.6 mV) | sign-off ir |
 | outline | 4:1, 62% at RTL freeze | 381.780 x 95.445 um die (36,439 um2), as released; the frozen netlist fills 62.3% of it, 68.9% placed | flow, sign-off goals |
 | cells | 102,000 ceiling (51,000 estimate) | 66,215 synthesized, 76,446 placed | sign-off size; synthesis gives 16% fewer cells than `cfu`, not the 40% estimated (specification, section Four-lane derivative) |
-| spare cells | as `cfu` | 30 clusters, 822 spares and 274 tie cells, 123.0 um2, worst distance 28.2 um | own spare check |
+| spare cells | as `cfu` | 30 clusters, 822 spares and 274 tie cells, 123.0 um2, worst distance 28.2 um; 9 used by the change | own spare check, runs 036 and 046 |
 | hold buffers | | 2,994 (release 1.2: 2,686) | final netlist, run 039's record |
 | scan | 16 chains, one domain each | 16 chains shift end to end, spare flops on none | own scan shift and floorplan checks |
 | equivalence | final netlist equals the RTL | proved with the 38 copies merged back (exit 0), copy region proved | `make equivalence`, `make copies-equivalence` with `DESIGN=cfu_lanes4` |
@@ -199,51 +205,67 @@ port in copies of both, the two synthesized netlists are proved equal (run 034).
 ## What is closed and what is open
 
 Closed: the specification, interface and review tables (including the reviews of the
-four-stage accumulator and reset trees, the flop copy stage, the ECO `min_pivot` and
-revision 2's spare cells and revision field, findings B1 to B8), the bit-exact reference
-and schedule models, the full-size RTL at LANES = 8 and 4, the testbench (on RTL and on
-the synthesized and routed netlists), the layout with the flop copies after global
-placement, the ECO stage with power recovery and GDS, the two-step equivalence proof of
-the final netlist, the hand-off views with their own check, trial tops of two blocks
-built from the views alone (runs 015, 018, 025 and 043), and the integration notes.
-Releases 1.0 to 1.3 were each signed off by plain `make signoff` calls from a fresh
-clone.
+four-stage accumulator and reset trees, the flop copy stage, the ECO `min_pivot`,
+revision 2's spare cells and revision field, findings B1 to B8, and the change
+`halt_on_error`, findings H1 to H5), the bit-exact reference and schedule models, the
+full-size RTL at LANES = 8 and 4, the testbench (on RTL and on the synthesized and
+routed netlists), the layout with the flop copies after global placement, the ECO stage
+with power recovery and GDS, the equivalence proofs of the final netlist, the hand-off
+views with their own check, trial tops of two blocks built from the views alone (runs
+015, 018, 025 and 043), and the integration notes. Releases 1.0 to 1.3 were each signed
+off by plain `make signoff` calls from a fresh clone.
 
-For revision 2: the roll-in of the ECO `min_pivot` and the revision field, with its
-RTL freeze at 87cdc51 (run 034); spare cells in the base flow of both blocks, their
-record and the spare check, seen to fail on five bad inputs (runs 035 and 036); and the
-whole sign-off runs of `cfu` and `cfu_lanes4` (runs 038 and 039), whose LEFs and pin
-tables equal release 1.2's, `cfu_lanes4`'s macro gate nets (run 037), release 1.3 from
-a fresh clone (runs 041 and 042) and the trial top from its views (run 043).
+For revision 3, the metal-only change `halt_on_error` of both blocks: its section of
+the specification and the interface, reviewed by a reviewer who had no part in it
+(H1 to H5, each taken in); the patches of the RTL, testbench and store bench, with the
+halt tests on RTL and netlists and three faults in the new logic that the bench
+catches; the layout script on release 1.3's routed databases, with the spare check
+against the change's record and its fault; the whole sign-off runs with `--record` of
+both changed layouts, SIGNOFF PASS with the frozen check keeping the base layers (runs
+045 and 046); every own check; the two-proof equivalence of the changed netlists; LEFs
+and pin tables equal to release 1.3's; and the mask list in the integration notes.
 
 Open:
+- RELEASE_OPEN
+- The project's one-step equivalence proof of a changed netlist against the patched RTL
+  found no relation between the registers within its budget, in four settings (run
+  045), while release 1.3's netlist still proves in about a minute. The change is
+  proved in two steps instead (through the synthesized patched netlist), each at exit
+  0, and sign-off's equiv and rtl checks pass on it; why the one-step search fails was
+  not traced.
+- The change's halt bound is checked by the bench through back-to-back register reads,
+  which bracket each halt to 8 ns, so a halt up to two `cfg_clk` cycles late would
+  still pass. The worst bracket was 34.1 ns against the bound of 48.2 ns (run 045).
+- The first `cfg_clk` cycle in which the core reset is seen can still halt the unit on
+  the shadow from before the reset (review finding H1). The interface states it and
+  the bench keeps its writes clear of it; the RTL does not mask it, which would take
+  one more spare gate.
 - `cfu_lanes4`'s power rose by 1.2 mW against release 1.2. Split by cell (run 041's
   record), 0.87 mW of it is the clock tree, whose builder now drives leaves of 32 to 36
   registers with BUFx12 (538 of 550 tree buffers, 181 of 562 in release 1.2), and
   0.18 mW the spare flops' clock pins. Why the builder's leaf clusters grew on this
   placement was not traced. Its hold buffers rose by 308 (run 039).
-- No trial metal-only change has used the spares yet (a new register field at the west
-  end, or revision 3). The specification states what the spares can serve: logic in
-  `cfg_clk` and control paths with more than about 100 ps of setup slack, not the lane,
-  tree or row-tail stages, and a new west-end register field of at most 7 bits.
 - `cfu`'s hold buffers rose from 3,287 (release 1.2) to 3,590, most of them before the
   macro pins and the tile-in and tile-out registers; the cause is not separated from
   placement noise (run 038). At FF the macro clock pins now arrive 15.4 ps after the
   registers that feed them on average, against 12.9 ps in release 1.2 (run 041's
-  record), which asks a little more hold delay at every macro input. Its per-stage slack spread rose from 54.9 to 110.4 ps,
-  within the 120 ps limit, because synthesis now maps the alignment select of the
-  accumulator's adder into 9 gate levels where release 1.2 had 13 (+123.6 against
-  +24.4 ps, run 041's record). A later synthesis can move that stage again.
-- The same mutants survive on the revision 2 RTL as on release 1.2's patched RTL: 6, 16,
-  104 and 106 at eight lanes, and 4, 16 and 106 at four. We hold each to be equivalent:
-  the sequencer's inputs are only reset, start and its own final-write tag, so every
-  factorization issues one fixed read sequence, and the changes touch only terms that
-  another term decides or values that are never written (runs 030 and 034 give the
-  argument for each). With each applied to a copy of `rtl/`, `make stream-compare`
-  gives identical read issue, macro write and tile-out streams on all 12 bench runs
-  (403,609 reads, 116,233 writes and 53,345 beats at eight lanes; 806,513, 116,236 and
-  53,832 at four, with `DESIGN=cfu_lanes4`). A copy with the `take_direct` compare
-  stuck at 0 fails the same comparison.
+  record), which asks a little more hold delay at every macro input. Its per-stage
+  slack spread rose from 54.9 to 110.4 ps, within the 120 ps limit, because synthesis
+  now maps the alignment select of the accumulator's adder into 9 gate levels where
+  release 1.2 had 13 (+123.6 against +24.4 ps, run 041's record). A later synthesis can
+  move that stage again.
+- The same mutants survive on the revision 2 RTL and on the change's patched RTL as on
+  release 1.2's patched RTL: 6, 16, 104 and 106 at eight lanes, and 4, 16 and 106 at
+  four (runs 045 and 046). We hold each to be equivalent: the sequencer's inputs are
+  only reset, start and its own final-write tag, so every factorization issues one
+  fixed read sequence, and the changes touch only terms that another term decides or
+  values that are never written (runs 030 and 034 give the argument for each). With
+  each applied to a copy of `rtl/`, `make stream-compare` gives identical read issue,
+  macro write and tile-out streams on all 12 bench runs (403,609 reads, 116,233 writes
+  and 53,345 beats at eight lanes; 806,513, 116,236 and 53,832 at four, with
+  `DESIGN=cfu_lanes4`). A copy with the `take_direct` compare stuck at 0 fails the same
+  comparison. Sign-off's draw placed no mutant in the change's logic, which the three
+  planted faults cover instead.
 - The row latency at four lanes is counted from the read that completes a row's last
   chunk, its second half (review finding L1). Counted from the first half-chunk read, the
   same path would take 29 cycles against the limit of 26.
@@ -253,10 +275,7 @@ Open:
   the proof is split into the merged netlist and an open sequential check of the copy
   region (`tools/README.rst`). The sign-off configurations list the copied registers
   for their RTL compare (`[[retimed]]`), which pairs each register with one flop.
-- CI takes 30.4 minutes against the aim of 30 (run 044). The `cfu` sequence sets it;
-  its largest parts are the sign-off checks, `early` and the own checks, about 6 to
-  7 minutes each. The difference between release 1.2's trials (32 and 44 minutes) was
-  not traced.
+- CI_OPEN
 
 ## Building and testing
 
