@@ -45,7 +45,11 @@ frozen check passing on the base layers (0 cells added, removed, resized or move
 nets rerouted against a goal of 40), and every own check, the spare check against the
 change's record, both equivalence proofs and the views check passed, the final
 floorplan check after a fix that run 045 records. Its LEF and pin table equal release
-1.3's. RELEASE_STATUS
+1.3's. `cfu_lanes4`'s change passed the same way (run 046, section Four-lane
+derivative). Revision 3 becomes release 1.4 once plain `make signoff` and `make
+signoff-lanes4` from a fresh clone of the commit that records runs 045 and 046 give
+SIGNOFF PASS with every own check (release procedure below); `doc/releases.rst` names
+it then.
 
 Revision 2 of both blocks is signed off and released as release 1.3: whole calls with
 `--record` from an empty build folder, `make signoff` at commit 4b6ee1a (run 038) and
@@ -226,7 +230,8 @@ both changed layouts, SIGNOFF PASS with the frozen check keeping the base layers
 and pin tables equal to release 1.3's; and the mask list in the integration notes.
 
 Open:
-- RELEASE_OPEN
+- Release 1.4 is not named yet: the plain calls from a fresh clone of the commit that
+  records runs 045 and 046 are the last step of the release procedure.
 - The project's one-step equivalence proof of a changed netlist against the patched RTL
   found no relation between the registers within its budget, in four settings (run
   045), while release 1.3's netlist still proves in about a minute. The change is
@@ -275,7 +280,8 @@ Open:
   the proof is split into the merged netlist and an open sequential check of the copy
   region (`tools/README.rst`). The sign-off configurations list the copied registers
   for their RTL compare (`[[retimed]]`), which pairs each register with one flop.
-- CI_OPEN
+- CI took 26.7 minutes in its last trial (run 047), within the 30-minute aim, with the
+  four-lane sequence the longer one; the figure rests on one trial.
 
 ## Building and testing
 
@@ -318,15 +324,17 @@ two blocks from the views in a trial top, routes it and times its ports at SS an
 outside CI (integration notes, section Placing the block). `TOP_DESIGN=cfu_mixed` puts a
 `cfu_lanes4` east of the `cfu` block. `make help` lists the stages.
 
-A CI trial of commit ec8a7f9 in a fresh clone, with an empty HOME and a bare
-environment (PATH only), passed in 30.4 minutes (1,826 s, run 044), with no other job on
-the machine. Later commits change only documents and run records. The per-target times
-show where the time goes. The `cfu` sequence is the longer one at 30.4 minutes:
-sign-off checks 407 s, layout to the ECO stage 364 s, `early` 356 s, own checks 402 s,
-`rtl-unchanged-ci` 118 s and macro clock slew 98 s. The second sequence took 23.3
-minutes. Its two latency checks now take 65 s and 104 s, against 696 s and 987 s in the
-trial of commit 656386d (46.4 minutes, run 040), because their simulator builds skip
-the statement reorder pass and compile without optimization.
+A CI trial of commit 1916653 in a fresh clone, with an empty HOME and a bare
+environment (PATH only), passed in 26.7 minutes (1,602 s, run 047); for its first
+quarter hour the machine also ran the light own checks of run 046. Later commits change
+only documents and run records. The per-target times show where the time goes. The
+`cfu` sequence took 22.8 minutes: sign-off checks 401 s, `rtl-unchanged-ci` 121 s,
+layout to the ECO stage 350 s, the change's layout 47 s and the checks of both layouts
+447 s, three at a time. The second sequence took 26.7 minutes: `cfu_lanes4`'s sign-off
+checks 448 s, placement 158 s and `early` 290 s, the unit benches 177 s, the two
+latency checks 69 s and 123 s, and the change's sign-off bench check 222 s. The trial
+before the change (commit ec8a7f9, run 044) took 30.4 minutes with the `cfu` checks
+one at a time.
 
 Release procedure: record each block's figures with `make signoff SIGNOFF_ARGS=--record`
 (and `DESIGN=cfu_lanes4`) and commit `runs/signoff.csv` with the run records; then run a
