@@ -293,7 +293,8 @@ picture: $(FINAL_DEF)
 # that moves them.
 SIGNOFF_ARGS ?=
 
-signoff: $(FINAL_DEF)
+# The change's sign-off reads its patched copies and their synthesis as well.
+signoff: $(FINAL_DEF) $(if $(filter halt_on_error,$(FINAL)),halt-on-error-synth)
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG))) || status=1; \
 	  $(MAKE) -k route-check macro-clock-slew floorplan-check spare-check own-checks equivalence copies-equivalence views \
 	    $(if $(filter halt_on_error,$(FINAL)),spare-check-change-fault halt-on-error-reset-sim change-timing mask-list) || status=1; \
