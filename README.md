@@ -230,8 +230,11 @@ both changed layouts, SIGNOFF PASS with the frozen check keeping the base layers
 and pin tables equal to release 1.3's; and the mask list in the integration notes.
 
 Open:
-- Release 1.4 is not named yet: the plain calls from a fresh clone of the commit that
-  records runs 045 and 046 are the last step of the release procedure.
+- Release 1.4 is not named yet. The first plain `make signoff` from a fresh clone
+  (run 048) failed because the target did not make the change's patched copies and
+  their synthesis before the sign-off run; the fixed commit 6f4444c is being run
+  again from a fresh clone (runs 049 and 050), and release 1.4 is named only when both
+  calls pass.
 - The project's one-step equivalence proof of a changed netlist against the patched RTL
   found no relation between the registers within its budget, in four settings (run
   045), while release 1.3's netlist still proves in about a minute. The change is
@@ -327,7 +330,8 @@ outside CI (integration notes, section Placing the block). `TOP_DESIGN=cfu_mixed
 A CI trial of commit 1916653 in a fresh clone, with an empty HOME and a bare
 environment (PATH only), passed in 26.7 minutes (1,602 s, run 047); for its first
 quarter hour the machine also ran the light own checks of run 046. Later commits change
-only documents and run records. The per-target times show where the time goes. The
+only documents, run records and the `signoff` target's prerequisites, which CI does
+not run. The per-target times show where the time goes. The
 `cfu` sequence took 22.8 minutes: sign-off checks 401 s, `rtl-unchanged-ci` 121 s,
 layout to the ECO stage 350 s, the change's layout 47 s and the checks of both layouts
 447 s, three at a time. The second sequence took 26.7 minutes: `cfu_lanes4`'s sign-off
