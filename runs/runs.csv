@@ -49,3 +49,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 046,2026-12-25,35717a3,sign-off,5.6,0,9.6,0,0,,66059,metal-only change halt_on_error on cfu_lanes4 (make signoff-lanes4 with --record): SIGNOFF PASS (29 checks) with frozen base layers (28 nets rerouted); every own check passed in the same call; LEF and pin table equal to release 1.3
 047,2026-12-25,1916653,ci trial,,,,,,,,CI trial of the change halt_on_error in a fresh clone with an empty HOME and PATH only: .ci/run passed in 1602 s (26.7 min); cfu sequence 1366 s with its layout checks three at a time (447 s); four-lane sequence 1599 s
 048,2026-12-25,6c888a4,sign-off,,,,,,,,first plain make signoff for release 1.4 in a fresh clone: the layouts rebuilt and 17 checks passed (frozen slack drc lvs among them) but SIGNOFF FAIL because make signoff did not make the change's patched copies and synthesis; fixed in 6f4444c
+049,2026-12-25,6f4444c,sign-off,15.2,0,8.8,0,0,,79954,release 1.4 cfu: plain make signoff in a fresh clone with an empty HOME (82 min): SIGNOFF PASS (31 checks with the three faults and the record equal to run 045); every own check with the spare check and its fault and the views check; LEF and pin table equal to release 1.3
