@@ -100,7 +100,7 @@ nanosecond of slack; run 045's record compares them.
 | outline | 4:1, long edges north and south, 62% | 400.032 x 100.008 um die (40,006 um2), as released; the frozen netlist fills 61.8% of it (cells and macros over the core), 68.7% placed | flow, fixed at RTL freeze; sign-off goals |
 | pins, LEF | tin north, tout south, the rest west; unchanged for the top | as specified; LEF and pin table equal to release 1.2's | own floorplan check, `make abstract-compare` |
 | routing layers | signals on M1 to M7 | M2 to M7 used, M8 and M9 empty | sign-off routing |
-| cells | about 85,000 placed (estimate) | 78,768 synthesized, 90,604 placed | sign-off size and placement |
+| cells | about 85,000 placed (estimate) | 79,954 synthesized from the patched RTL (release 1.3: 78,768), 90,604 placed, all kept by the change | sign-off size and placement |
 | macros | 16 fakeram_256x64 | 16 | sign-off macros |
 | spare cells | 1 to 2% of the cell area, every cell within 30 um of a cluster | 34 clusters, 930 spares and 310 tie cells, 139.1 um2 (1.0% of the placed cells), worst distance 28.6 um; 9 spares used by the change, the rest unchanged | own spare check on the final layout, run 045 (the same figures in runs 036, 038 and 041) |
 | metal-only change | same cells in the same places, fill included; ports, pins, pin order and outline kept | 0 cells added, removed, resized or moved; 27 nets rerouted (goal at most 40); masks M1 to M7 and V1 to V6 new | sign-off frozen and goals, `make mask-list` |
