@@ -2271,14 +2271,16 @@ ENABLE = 0.
    * - ``rst_n`` alone, in traffic
      - CONTROL keeps both fields. Tiles are dropped and the flag returns to 0.
        A unit that had halted keeps ENABLE at 0, and a CONTROL read in the
-       first cycle after the reset shows 0x2. A write of 0x3 sets ENABLE once
-       STATUS.core_in_reset reads 1, during or after the reset, and a write of
-       0x1 sets it at any time.
+       first cycle after the reset shows 0x2. A write of 0x3 sets ENABLE from
+       the second ``cfg_clk`` cycle in which the configuration domain sees
+       the core in reset (so from the sixth edge after ``rst_n`` falls), during
+       or after the reset, and a write of 0x1 sets it at any time.
    * - Stale snapshot after ``rst_n``
      - ``error_q`` has no reset and can still hold 1 from before the core
-       reset. ``fresh_q`` is cleared while the configuration domain sees the
-       core in reset and stays 0 until the first live snapshot, which shows
-       the flag at 0, so the stale copy halts nothing.
+       reset. ``fresh_q`` is cleared at the end of the first cycle in which the
+       configuration domain sees the core in reset and stays 0 until the
+       first live snapshot, which shows the flag at 0, so the stale copy
+       halts nothing after that first cycle (review finding H1).
    * - Error just before ``rst_n`` falls
      - A snapshot captured in the first four ``cfg_clk`` cycles after
        ``rst_n`` falls, before the configuration domain sees the reset, may
