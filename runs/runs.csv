@@ -50,3 +50,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 047,2026-12-25,1916653,ci trial,,,,,,,,CI trial of the change halt_on_error in a fresh clone with an empty HOME and PATH only: .ci/run passed in 1602 s (26.7 min); cfu sequence 1366 s with its layout checks three at a time (447 s); four-lane sequence 1599 s
 048,2026-12-25,6c888a4,sign-off,,,,,,,,first plain make signoff for release 1.4 in a fresh clone: the layouts rebuilt and 17 checks passed (frozen slack drc lvs among them) but SIGNOFF FAIL because make signoff did not make the change's patched copies and synthesis; fixed in 6f4444c
 049,2026-12-25,6f4444c,sign-off,15.2,0,8.8,0,0,,79954,release 1.4 cfu: plain make signoff in a fresh clone with an empty HOME (82 min): SIGNOFF PASS (31 checks with the three faults and the record equal to run 045); every own check with the spare check and its fault and the views check; LEF and pin table equal to release 1.3
+050,2026-12-25,6f4444c,sign-off,,,,,,,,release 1.4 cfu_lanes4: plain make signoff-lanes4 in a fresh clone of 6f4444c: SIGNOFF PASS (30 checks; record equal to run 046); its own checks were cut when the session landed, so release 1.4 is not named

@@ -50,7 +50,9 @@ derivative). Revision 3 becomes release 1.4 once plain `make signoff` and `make
 signoff-lanes4` from a fresh clone of one commit give SIGNOFF PASS with every own
 check (release procedure below). For commit 6f4444c, `cfu`'s call passed (run 049,
 with the record check equal to run 045 and the three planted faults caught), and
-`cfu_lanes4`'s is the one step left; `doc/releases.rst` names the release then.
+`cfu_lanes4`'s sign-off run passed (run 050) while its own checks were cut before
+they finished; a whole call of it is the one step left, and `doc/releases.rst` names
+the release then.
 
 Revision 2 of both blocks is signed off and released as release 1.3: whole calls with
 `--record` from an empty build folder, `make signoff` at commit 4b6ee1a (run 038) and
@@ -234,9 +236,10 @@ Open:
 - Release 1.4 is not named yet. The first plain `make signoff` from a fresh clone
   (run 048) failed because the target did not make the change's patched copies and
   their synthesis before the sign-off run. From a fresh clone of the fixed commit
-  6f4444c, plain `make signoff` then gave SIGNOFF PASS with every own check (run 049);
-  plain `make signoff-lanes4` from a fresh clone of 6f4444c (run 050) had not finished
-  when this README was written, so release 1.4 waits for it.
+  6f4444c, plain `make signoff` then gave SIGNOFF PASS with every own check (run 049).
+  Plain `make signoff-lanes4` from a fresh clone of 6f4444c gave SIGNOFF PASS in its
+  sign-off run (run 050, record equal to run 046), but its own checks were cut before
+  they finished, so release 1.4 waits for one whole call of it.
 - The project's one-step equivalence proof of a changed netlist against the patched RTL
   found no relation between the registers within its budget, in four settings (run
   045), while release 1.3's netlist still proves in about a minute. The change is
