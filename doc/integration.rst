@@ -573,6 +573,11 @@ alone, together or overlapping. Both clocks must run during a reset, because
 every register but the synchronizers resets synchronously and every clock gate
 opens during the core reset.
 
+Outside a reset either clock may stop. Without ``cfg_clk`` the core runs on.
+Without ``clk``, reads of ID, CONTROL and core status are acknowledged at
+latency 1, core status from the last snapshot, and a clear waits until
+``clk`` runs.
+
 
 IR drop
 =======

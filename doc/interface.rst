@@ -211,20 +211,25 @@ A beat moves on a rising edge of ``clk`` at which both valid and ready are 1.
 - Inside a tile, from the transfer of its first beat to the transfer of its
   last, ``tin_ready`` is 1 in every cycle. The unit never holds back beats 1 to
   511 of a tile.
-- At a tile boundary, ``tin_ready`` is 1 only while ENABLE is 1 and the buffer
-  that the next tile will use is empty. It may be 0 for any number of cycles.
+- At a tile boundary, ``tin_ready`` is 1 from the cycle after ENABLE, as the
+  core sees it, is 1 and the buffer that the next tile will use is empty, and
+  0 otherwise. A buffer is empty once the last beat of its tile has been read
+  from it, and up to four of that tile's beats may still wait to leave on tile
+  out.
 - ``tout_valid`` and ``tout_data`` stay stable while ``tout_valid`` is 1 and
   ``tout_ready`` is 0. ``tout_valid`` does not fall without a transfer.
 - With ``tout_ready`` held at 1, a tile's 512 result beats leave at one beat a
   cycle.
-- The first result beat of a tile follows its last input beat by the
-  factorization time, about 7,500 cycles at ``LANES`` = 8 (see the
-  specification, section Tile time), plus the wait for the other buffer where
-  one tile queues behind another.
 
 Tiles leave in the order they came. While one tile is factored, the previous
-one unloads and the next one loads, so with both streams free a tile leaves
-every tile time plus a few cycles.
+one unloads and the next one loads. TILE_CYCLES, MIN_PIVOT and MIN_PIVOT_INFO
+are updated at the ``clk`` edge TILE_CYCLES + 8 cycles after the transfer of
+the tile's last input beat, or TILE_CYCLES + 6 cycles after the previous
+tile's update if that is later, whatever tile out does. With tile out free
+the tile's first result beat can transfer 4 cycles after the update, so an
+idle unit returns it TILE_CYCLES + 12 cycles after the last input beat (7,543
+at ``LANES`` = 8, 14,971 at 4), and a tile leaves every TILE_CYCLES + 6 cycles
+(7,537 and 14,965).
 
 
 Registers
@@ -439,14 +444,15 @@ Both fields of CONTROL take their reset values at ``cfg_rst_n``, and
 ERROR_INFO, ERROR_LAST, TILE_COUNT, TILE_CYCLES, MIN_PIVOT and MIN_PIVOT_INFO
 belong to the core and take their reset values at ``rst_n``.
 
-TILE_CYCLES is updated when a factorization ends, before its tile unloads.
-MIN_PIVOT and MIN_PIVOT_INFO are updated at the same edge. A pivot passes when
+TILE_CYCLES, MIN_PIVOT and MIN_PIVOT_INFO are updated at one edge when a
+factorization ends, before its tile unloads (see Handshake). A pivot passes when
 it is positive and not NaN after the flush to zero (+inf passes), which are
 exactly the pivots that raise no error. Among equal pivots the lowest column is
 kept. A failure in column 0 leaves no passing pivot, and the registers then
 read 0x7FC00000 and column 0 with the tile's number. To pair MIN_PIVOT with its
 tile across a tile's end, read MIN_PIVOT_INFO, MIN_PIVOT and MIN_PIVOT_INFO
-again, repeat while the tile numbers differ, and take the second read's tile.
+again, repeat while the tile numbers differ or MIN_PIVOT reads 0 (no
+factorization has ended since ``rst_n``), and take the second read's tile.
 The sequence does not detect a core reset between the reads, after which tile
 numbers restart at 0. The error clear leaves both
 unchanged. Release 1.1 has neither register, reads 0 at both addresses and
@@ -484,8 +490,9 @@ the unit sees ``reg_req`` at 1 with no acknowledge pending.
     register,
   - a read of a core-status register (STATUS, ERROR_INFO, ERROR_LAST,
     TILE_COUNT, TILE_CYCLES, MIN_PIVOT, MIN_PIVOT_INFO) while the shadow
-    copy is current, or while the core is in reset,
-  - a STATUS write while the core is in reset.
+    copy is current, or while the configuration domain sees the core in
+    reset,
+  - a STATUS write while the configuration domain sees the core in reset.
 
 - A read of a core-status register waits after either reset until the first
   status snapshot taken after that reset has arrived (see Status shadows).
@@ -493,11 +500,36 @@ the unit sees ``reg_req`` at 1 with no acknowledge pending.
   core applied the clear has arrived. A further STATUS write also waits until
   the core has seen the previous clear end.
 
-The waits are bounded. From the derivation in Status shadows a clear is
-acknowledged within about 16 cycles and a read after a reset within about
-8 cycles of both domains being out of reset. The store unit bench measured
-7 to 10 cycles for a clear and 5 for a read after a reset. The host must wait
-for ``reg_ack`` rather than count cycles.
+The waits are bounded. The bounds below use the terms of Status shadows (a
+capture within five ``cfg_clk`` cycles of its sample, the next sample within
+five ``clk`` cycles of a capture), and the clear request reaches the core
+through a synchronizer like ENABLE, within five ``clk`` cycles.
+
+- A clear is acknowledged at most 11 ``cfg_clk`` cycles and 10 ``clk``
+  cycles (52.3 ns at the nominal clocks) after the ``cfg_clk`` edge that ends
+  cycle c. The request rises at that edge and the core applies the clear
+  within five ``clk`` cycles. The snapshot sampled at or just before the
+  core's edge lacks the clear and is captured within five ``cfg_clk`` cycles.
+  The next sample follows within five ``clk`` cycles and is captured within
+  five ``cfg_clk`` cycles, and ``reg_ack`` rises at the next ``cfg_clk`` edge.
+- A STATUS write that follows a clear is acknowledged within the later of
+  that bound and 23 ``cfg_clk`` cycles and 20 ``clk`` cycles (108.7 ns) after
+  the edge that raised the earlier clear's ``reg_ack``. The earlier request
+  falls at that edge, the core sees it fall within five ``clk`` cycles, and the
+  same two captures (10 ``cfg_clk`` and 5 ``clk`` cycles) show this to the
+  configuration side. The new request rises two ``cfg_clk`` edges later, and
+  the 11 ``cfg_clk`` and 10 ``clk`` cycles of a clear follow.
+- A core-status read that waits after a reset is acknowledged at most
+  6 ``cfg_clk`` cycles and 5 ``clk`` cycles (28.2 ns) after the later of the
+  configuration logic's release and the ``cfg_clk`` edge at which
+  STATUS.core_in_reset is seen 0, or in cycle c+1 if that is later. The core
+  samples its first snapshot after the reset within five ``clk`` cycles of
+  that edge (before it, after a core reset alone), the capture follows within
+  five ``cfg_clk`` cycles and ``reg_ack`` rises at the next edge.
+
+These bounds are derived, not measured. The store unit bench measured 7 to 10
+cycles for a clear and 5 for a read after a reset. The host must wait for
+``reg_ack`` rather than count cycles.
 
 Status shadows
 --------------
@@ -511,18 +543,20 @@ snapshot. Every read therefore returns one consistent state of the core.
 A capture follows its sample by at most five ``cfg_clk`` cycles (three
 synchronizer stages, one cycle of sampling uncertainty and the capture edge),
 and the next sample follows a capture by at most five ``clk`` cycles. A value
-read from a shadow is therefore a state that the core held at most about
-50 ns before the acknowledge (two captures and one return). This bound is
-derived, not measured.
+read from a shadow is therefore a state that the core held at most
+10 ``cfg_clk`` cycles and 5 ``clk`` cycles (44.2 ns at the nominal clocks)
+before the ``cfg_clk`` edge that raises ``reg_ack`` (two captures and one
+return). This bound is derived, not measured.
 
 
 Status levels
 =============
 
-- busy is 1 from the cycle after the transfer of a tile's first beat to the
-  cycle after the transfer of its last result beat, while any tile is in the
-  unit. Up to three tiles can be in the unit (one loading, one factoring and
-  the last beats of one leaving).
+- busy rises in the cycle after the transfer of a tile's first beat and is 1
+  while any tile is in the unit. Up to three tiles can be in the unit (one
+  loading, one factoring and the last beats of one leaving). busy falls in
+  the cycle after the transfer of the last result beat of the last tile in the
+  unit, when ``done`` rises, so busy and ``done`` are never 1 together.
 - ``done`` is 1 when at least one tile has completed since ``rst_n`` and no
   tile is in the unit. It rises in the cycle after the transfer of a tile's
   last result beat if no other tile's first beat has been accepted, and falls
@@ -573,6 +607,10 @@ everything at once.
 
 The flag and the records are cleared only by a clear as above or by
 ``rst_n``, never by ``cfg_rst_n``.
+
+Tile numbers restart at 0 after ``rst_n``, so a clear does not detect a core
+reset since its tile number was read. Software that may reset the core
+watches STATUS.core_in_reset or TILE_COUNT around the clear.
 
 
 ENABLE
@@ -727,9 +765,10 @@ Order of simultaneous events
    * - A register access during ``cfg_rst_n``
      - Not acknowledged during the reset. Served as a new request after it.
    * - A register access during ``rst_n``
-     - As listed under Core reset. A read whose request begins in the first
-       four ``cfg_clk`` cycles after ``rst_n`` falls may return either the last
-       state before the reset or the reset values.
+     - As listed under Core reset. A read whose cycle c ends at one of the
+       first four ``cfg_clk`` edges after ``rst_n`` falls may return either the
+       last state before the reset or the reset values, and is acknowledged by
+       the fifth ``cfg_clk`` edge after the fall.
    * - ENABLE cleared in the middle of a tile
      - The tile completes and leaves, busy falls, and the next tile's first beat
        waits while ENABLE is 0.

@@ -630,9 +630,9 @@ at column starts, from TURN in the columns whose turnaround binds (none at
 empty slots (5 DATA, 47 RSQRT, 6 at the end), so the tile time is 7,532 cycles at
 ``LANES`` = 8, 98.5% of the slots in use. The latency checker measures the
 same 7,532 cycles on the engine RTL. With a load and an unload hidden,
-a tile leaves every 7,532 cycles plus a few cycles of hand-over between the
-buffers, against the limit of 10,000. The testbench's workload run measures
-this figure.
+a tile leaves every 7,537 cycles, the tile time and five cycles of hand-over
+between the buffers (interface specification, section Handshake), against the
+limit of 10,000. The testbench's workload run measures this figure.
 
 
 Sizing: LANES = 4
@@ -1683,7 +1683,8 @@ Update, reads and resets
   the new one, never a register mixed from two factorizations.
 - Two reads can straddle a tile's end. To pair MIN_PIVOT with its tile,
   software reads MIN_PIVOT_INFO, MIN_PIVOT and MIN_PIVOT_INFO again, repeats
-  while the two tile numbers differ, and pairs MIN_PIVOT with the second read.
+  while the two tile numbers differ or MIN_PIVOT reads 0 (no factorization has
+  ended since ``rst_n``), and pairs MIN_PIVOT with the second read.
   Tile numbers restart at 0 after ``rst_n``, so the sequence does not detect a
   core reset between the reads. Software that may reset the core watches
   STATUS.core_in_reset or TILE_COUNT around the sequence.
