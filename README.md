@@ -297,6 +297,11 @@ The test command, which CI runs (`.ci/run`):
 
     make ci
 
+Before it, `.ci/run` looks for every program from Debian's packages that the checks
+run, directly or through the flow, the simulators and the sign-off command (`patch`,
+`rsync`, `make`, `git`, GNU `time` and a C++ compiler among them), and installs the
+package of any that is missing. The EDA tools, the kit and Python must be installed.
+
 It runs the two blocks side by side. For `cfu`: the eight-lane netlist against the RTL
 freeze (`rtl-unchanged-ci`), release 1.3's layout at full size through detailed routing
 and the ECO stage with its power recovery and GDS, the change `halt_on_error` on it, a
