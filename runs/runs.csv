@@ -52,3 +52,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 049,2026-12-25,6f4444c,sign-off,15.2,0,8.8,0,0,,79954,release 1.4 cfu: plain make signoff in a fresh clone with an empty HOME (82 min): SIGNOFF PASS (31 checks with the three faults and the record equal to run 045); every own check with the spare check and its fault and the views check; LEF and pin table equal to release 1.3
 050,2026-12-25,6f4444c,sign-off,,,,,,,,release 1.4 cfu_lanes4: plain make signoff-lanes4 in a fresh clone of 6f4444c: SIGNOFF PASS (30 checks; record equal to run 046); its own checks were cut when the session landed, so release 1.4 is not named
 051,2026-12-25,e5fda2f,simulation,,,,,,,,tile timing at the ports on rtl/ at both lane counts with a probe bench outside the project: update TILE_CYCLES + 8 after the last input beat or + 6 after the previous update; first result beat 4 after the update (7,543 and 14,971 from the last input beat); update edges unchanged with tile out stalled
+052,2026-12-25,482f2ed,ci trial,,,,,,,,CI in a fresh clone with an empty HOME and PATH only and the Debian packages patch and rsync removed: before the mend (e5fda2f) exit 2 after 611 s at halt-on-error-src (patch: command not found); after it .ci/run installed both and passed (1548197 in 1030 s; final list 482f2ed in 1132 s); times under an execve trace

@@ -288,8 +288,8 @@ Open:
   the proof is split into the merged netlist and an open sequential check of the copy
   region (`tools/README.rst`). The sign-off configurations list the copied registers
   for their RTL compare (`[[retimed]]`), which pairs each register with one flop.
-- CI took 26.7 minutes in its last trial (run 047), within the 30-minute aim, with the
-  four-lane sequence the longer one; the figure rests on one trial.
+- CI took 18.9 minutes in its last trial (run 052), within the 30-minute aim, with the
+  four-lane sequence the longer one.
 
 ## Building and testing
 
@@ -337,18 +337,17 @@ two blocks from the views in a trial top, routes it and times its ports at SS an
 outside CI (integration notes, section Placing the block). `TOP_DESIGN=cfu_mixed` puts a
 `cfu_lanes4` east of the `cfu` block. `make help` lists the stages.
 
-A CI trial of commit 1916653 in a fresh clone, with an empty HOME and a bare
-environment (PATH only), passed in 26.7 minutes (1,602 s, run 047); for its first
-quarter hour the machine also ran the light own checks of run 046. Later commits change
-only documents, run records and the `signoff` target's prerequisites, which CI does
-not run. The per-target times show where the time goes. The
-`cfu` sequence took 22.8 minutes: sign-off checks 401 s, `rtl-unchanged-ci` 121 s,
-layout to the ECO stage 350 s, the change's layout 47 s and the checks of both layouts
-447 s, three at a time. The second sequence took 26.7 minutes: `cfu_lanes4`'s sign-off
-checks 448 s, placement 158 s and `early` 290 s, the unit benches 177 s, the two
-latency checks 69 s and 123 s, and the change's sign-off bench check 222 s. The trial
-before the change (commit ec8a7f9, run 044) took 30.4 minutes with the `cfu` checks
-one at a time.
+A CI trial of commit 482f2ed in a fresh clone, with an empty HOME, a bare environment
+(PATH only) and the Debian packages `patch` and `rsync` removed, installed both and
+passed in 18.9 minutes (1,132 s, run 052, under an execve trace, on an otherwise idle
+machine). Later commits change only documents and run records. The per-target times
+show where the time goes. The `cfu` sequence took 16.2 minutes: sign-off checks 313 s,
+`rtl-unchanged-ci` 65 s, layout to the ECO stage 220 s, the change's layout 32 s and
+the checks of both layouts 344 s, three at a time. The second sequence took 18.8
+minutes: sources, model and cases 43 s, `cfu_lanes4`'s latency check 41 s, sign-off
+checks 340 s, placement 98 s and `early` 206 s, the unit benches 141 s, `cfu`'s latency
+check 81 s, and the change's sign-off bench check 152 s. The trial of run 047 took 26.7
+minutes while the machine also ran other checks.
 
 Release procedure: record each block's figures with `make signoff SIGNOFF_ARGS=--record`
 (and `DESIGN=cfu_lanes4`) and commit `runs/signoff.csv` with the run records; then run a
